@@ -1,0 +1,79 @@
+# Luoyang-PEA implementation flow
+
+LEVEL ?= pea_part
+BUILD ?= build
+RTL_DIR ?= rtl
+THREADS ?= 8
+export LEVEL RTL_DIR THREADS
+
+include flow/common.mk
+include flow/$(LEVEL).mk
+
+B := $(BUILD)/$(LEVEL)
+export BUILD_DIR := $(abspath $(B))
+export SDC_FILE := constraints/$(LEVEL).sdc
+FLOW_SCRIPTS := flow/common.mk flow/$(LEVEL).mk flow/open.tcl flow/supply_check.tcl flow/worst_paths.tcl
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+
+.PHONY: all synth floorplan macros pins pdn place abstract clean ci-flow FORCE
+all: place
+
+# level and stage targets, such as pea_part-place or pea_top-floorplan
+pea_part-% pea_top-%:
+	$(MAKE) LEVEL=$(firstword $(subst -, ,$@)) $*
+
+synth: $(B)/1_synth.v
+floorplan: $(B)/2_floorplan.odb
+macros: $(B)/3_macros.odb
+pins: $(B)/4_pins.odb
+pdn: $(B)/5_pdn.odb
+place: $(B)/6_place.odb
+abstract: $(B)/$(LEVEL).lef
+
+# stage inputs
+SYNTH_INPUTS := flow/synth.tcl flow/common.mk flow/$(LEVEL).mk $(RTL_FILES) $(MACRO_LIBS_SLOW)
+STAGE_INPUTS := $(FLOW_SCRIPTS) $(SDC_FILE) $(MACRO_LEFS) $(MACRO_LIBS_SLOW)
+
+# run one stage: stamp its inputs, then the tool only when the stamp changed
+$(B)/%.stamp: FORCE
+	@flow/stamp.sh $@ $(filter-out FORCE, $^)
+
+$(B)/1_synth.stamp: $(SYNTH_INPUTS)
+$(B)/1_synth.v: $(B)/1_synth.stamp
+	@mkdir -p $(B)/logs $(B)/reports
+	@echo "flow: $(LEVEL) synthesis"
+	TMPDIR=/tmp STAGE_DIR=$(B)/reports STAGE_OUT=$@.tmp yosys -q -l $(B)/logs/1_synth.log -c flow/synth.tcl
+	@mv $@.tmp $@
+
+define openroad_stage
+$(B)/$(1).stamp: $(2) flow/$(3).tcl $(STAGE_INPUTS) $(4)
+$(B)/$(1).odb: $(B)/$(1).stamp
+	@mkdir -p $(B)/logs $(B)/reports
+	@echo "flow: $(LEVEL) $(3)"
+	STAGE_IN=$(2) STAGE_OUT=$$@.tmp STAGE=$(1) $(OPENROAD) flow/$(3).tcl 2>&1 | tee $(B)/logs/$(1).log; \
+	  test $$$${PIPESTATUS[0]} -eq 0
+	@mv $$@.tmp $$@
+endef
+
+SHELL := /bin/bash
+$(eval $(call openroad_stage,2_floorplan,$(B)/1_synth.v,floorplan,))
+$(eval $(call openroad_stage,3_macros,$(B)/2_floorplan.odb,macros,))
+$(eval $(call openroad_stage,4_pins,$(B)/3_macros.odb,pins,))
+$(eval $(call openroad_stage,5_pdn,$(B)/4_pins.odb,pdn,))
+$(eval $(call openroad_stage,6_place,$(B)/5_pdn.odb,place,))
+
+# abstract of a placed level: LEF, then each corner's Liberty in a session of its own
+$(B)/7_abstract.stamp: $(B)/6_place.odb flow/abstract.tcl $(STAGE_INPUTS)
+$(B)/$(LEVEL).lef: $(B)/7_abstract.stamp
+	@echo "flow: $(LEVEL) abstract"
+	for corner in lef slow typ fast; do \
+	  STAGE_IN=$(B)/6_place.odb VIEW=$$corner $(OPENROAD) flow/abstract.tcl > $(B)/logs/7_abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(B)/logs/7_abstract_$$corner.log; exit 1; }; \
+	done
+
+# short run for continuous integration: the partition through placement
+ci-flow:
+	$(MAKE) LEVEL=pea_part place
+
+clean:
+	rm -rf $(B)

@@ -1,0 +1,83 @@
+# pea_part constraints
+
+if {![info exists ::env(PEA_MODE)]} { set ::env(PEA_MODE) func }
+set mode $::env(PEA_MODE)
+set test_free [expr {[info exists ::env(PEA_TEST_FREE)] && $::env(PEA_TEST_FREE)}]
+
+# clk
+set period [dict get {func 8.51 shift 50.0} $mode]
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 0.255 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# OCV
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# Mode pins
+# Hold the test pins at their mode's values. The implementation flow leaves
+# them free instead, so that one run closes both modes.
+if {!$test_free} {
+  set test_value [dict get {func 0 shift 1} $mode]
+  set_case_analysis $test_value [get_ports test_mode]
+  set_case_analysis $test_value [get_ports scan_en]
+}
+
+# Drivers and loads
+set inputs [all_inputs]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $inputs
+set_load 0.020 [all_outputs]
+set_max_fanout 8 [current_design]
+
+# Budgets against the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set half [expr {0.5 * $period}]
+
+if {$mode eq "func"} {
+  # Shift ports: 0.8 ns inside the sender, 1.8 ns across the channel
+  set_input_delay {*}$outside -max 2.6 [get_ports {shw_in[*] she_in[*]}]
+  set_input_delay {*}$outside -min 0.0 [get_ports {shw_in[*] she_in[*]}]
+  set_output_delay {*}$outside -max [expr {$period - 0.8}] [get_ports {shw_out[*] she_out[*]}]
+  set_output_delay {*}$outside -min 0.0 [get_ports {shw_out[*] she_out[*]}]
+
+  # Broadcast, mover and control ports, registered at both ends
+  set registered_in [get_ports {cg_en bc_* fill_* drain_en[*] drain_sel[*] drain_addr[*] bist_start}]
+  set registered_out [get_ports {drain_data[*] bist_done bist_fail}]
+  set_input_delay {*}$outside -max $half $registered_in
+  set_input_delay {*}$outside -min 0.0 $registered_in
+  set_output_delay {*}$outside -max $half $registered_out
+  set_output_delay {*}$outside -min 0.0 $registered_out
+
+  # Scan ports
+  set_input_delay {*}$outside -max $half [get_ports {scan_in[*]}]
+  set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+  set_output_delay {*}$outside -max $half [get_ports {scan_out[*]}]
+  set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+} else {
+  # Every port: 10 ns of the shift period outside
+  set clocked_in [get_ports {cg_en bc_* fill_* drain_en[*] drain_sel[*] drain_addr[*] bist_start shw_in[*] she_in[*] scan_in[*]}]
+  set_input_delay {*}$outside -max 10.0 $clocked_in
+  set_input_delay {*}$outside -min 0.0 $clocked_in
+  set_output_delay {*}$outside -max 10.0 [all_outputs]
+  set_output_delay {*}$outside -min 0.0 [all_outputs]
+}
+
+# Test pins while the flow leaves them free
+if {$test_free} {
+  set_input_delay {*}$outside -max $half [get_ports {test_mode scan_en}]
+  set_input_delay {*}$outside -min 0.0 [get_ports {test_mode scan_en}]
+}
+
+# Reset
+# rst_n is asynchronous to clk and enters through the two-stage synchronizer,
+# or in test mode straight to the reset pins. Bound its wire delay and drop
+# the hold check, which a signal from outside the clock domain cannot meet.
+set_input_delay {*}$outside 0.0 [get_ports rst_n]
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $half
+set_false_path -hold -from [get_ports rst_n]

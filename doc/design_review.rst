@@ -1,0 +1,256 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it, and the window, reset and crossing rules were reviewed again after they
+changed. Every finding is listed below with the fix that the plan of record
+now contains, or the reason for none, and the test or run that covers it.
+Serious findings are R1 to R13 and C1 to C6, minor ones M1 to M12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - With one operation per cycle and neighbor values entering only the
+       ALU, a 3x3 output row takes 13 cycles (1.85 pixels per cycle against
+       2.667), and no cycle can multiply and shift at once as the power
+       virus needs.
+     - serious
+     - A lane operation has a multiply-accumulate slot, an ALU and neighbor
+       slot and a load slot that issue together. The filter runs a 9-cycle
+       schedule.
+     - reference model, run ``workload`` (cycles_per_row, pixels_per_cycle)
+   * - R2
+     - At a window swap the fill writes row 0 of the idle half one cycle
+       before the drain reads its result, and back-pressure lets the fill run
+       further ahead. The two-port SRAM has no same-address protection.
+     - serious
+     - A fill of a word is issued only after the drain read of that word was
+       issued in an earlier cycle.
+     - assertion in ``pea_mover``, run ``backpressure``
+   * - R3
+     - The last window of a frame waits at ``sync`` for a fill that never
+       comes, so its results and ``tlast`` never leave and the idle clock
+       gates stay on. At frame start the first swaps drain halves that hold
+       no results.
+     - serious
+     - Each half has filled, last and result flags. Input ``tlast`` marks a
+       last window, which may be short. A final ``sync`` swaps without a
+       fill, and an empty half is never drained.
+     - run ``frames``
+   * - R4
+     - The wrap from lane 23 to lane 0 was budgeted at 0.8 + 2.0 + 4.9 ns
+       without capture setup (0.37 ns) and clock-path variation (0.27 ns),
+       which gives 8.98 ns against 8.51 ns.
+     - serious
+     - Split 0.8 + 1.8 + 4.0 ns with the shift operands entering the last
+       select level ahead of the adder, 7.83 ns in total with setup, derates
+       and uncertainty. The partition's shift-port delays follow this split.
+     - placed timing of ``pea_part`` at slow with its shift-port budgets,
+       flat timing script (pending)
+   * - R5
+     - 1.8 ns for the 9 mm wrap holds only on Metal5 with large repeaters.
+       Metal3 gives about 3.6 ns and the placer's average wire about 4.0 ns.
+     - serious
+     - The wrap is routed on Metal5 with double spacing and sg13g2_buf_16
+       repeaters about every 1.5 mm.
+     - flat timing script (pending), floorplan check in CI (pending)
+   * - R6
+     - A 60 um corridor gives about 192 usable horizontal tracks against at
+       least 270 signals at the busiest cut.
+     - serious
+     - The corridor is about 100 um and the top about 0.9 mm tall.
+     - global route of ``pea_top`` without overflow (pending)
+   * - R7
+     - With no insertion-delay budget the broadcast registers launch about
+       1.2 ns before the ingress registers capture, a hold miss of about
+       0.7 ns on over 440 bits. The short ``lite_clk`` tree gives about
+       1.7 ns of skew to ``clk``.
+     - serious
+     - Partition insertion delay is 1.2 +/- 0.1 ns at slow, and the top's
+       tree reaches the partition clock pins that much earlier. The
+       ``lite_clk`` tree is built to the insertion delay of ``clk`` at the
+       top's registers.
+     - flat timing script for hold across boundaries and between the clocks
+       (pending), clock report of each level (pending)
+   * - R8
+     - The locked cell counts (34,000 and 26,000) are twice the estimates,
+       so the size check would allow 51,000 cells in a partition.
+     - serious
+     - None. The locked count is a ceiling on synthesis, which moves by half
+       with settings alone. The size target is the count as placed against
+       about 81,000, set through ``LANES``, with the outline at 52%
+       utilization.
+     - cell counts at first synthesis and as placed in the run table
+       (pending)
+   * - R9
+     - A lite reset alone clears core controls that have no synchronizer,
+       changing the sequencer and mover in mid-window and possibly glitching
+       a root clock gate. A core reset during a status read can leave the
+       control port waiting forever.
+     - serious
+     - Every core control is a ``clk`` register cleared only by the core
+       reset and loaded by a command. ``cg_en`` comes from ``clk``
+       registers. Register reads complete during a core reset.
+     - runs ``reset_core``, ``reset_lite``, ``reset_both``
+   * - R10
+     - ``lite_clk`` edges fall on every second ``clk`` edge, so half of all
+       one-cycle events are missed and a ``lite_clk`` strobe is seen twice
+       (a double clear or a double address increment).
+     - serious
+     - Events are sticky levels held until cleared. Commands are toggles
+       that the core detects once.
+     - runs ``events``, ``regs`` (microcode read back word by word)
+   * - R11
+     - BIST during traffic breaks the SRAM rule of no access next to a
+       BIST_EN change and feeds March data to the lanes and the fetch. BIST
+       after a halt stalls because the partition clocks are gated off. After
+       BIST the microcode is March data.
+     - serious
+     - BIST starts only while halted and the mover is idle, holds the root
+       gates on and keeps memory enables low for one cycle around every
+       BIST_EN change. START is refused until the microcode is written again.
+     - run ``bist``
+   * - R12
+     - With every flip-flop on a chain, shifting 0101 through a reset
+       synchronizer asserts the domain reset on every second shift edge and
+       clears the rest of the chain.
+     - serious
+     - In test mode each synchronizer passes its reset port straight
+       through.
+     - scan shift simulation through every chain (pending)
+   * - R13
+     - 2.667 pixels per cycle exceeds 24/9 = 2.6667, and any cycle spent per
+       window lowers the figure (one cycle gives 2.6655).
+     - serious
+     - The figure is 24/9, and ``sync`` is a field of a work instruction so
+       that a swap costs no cycle. The goals are at least 2.666 pixels and at
+       most 9.0 cycles per row.
+     - run ``workload`` (both figures to six digits)
+   * - C1
+     - A final ``sync`` splits or reorders the next frame when its pixels
+       are already arriving.
+     - serious
+     - After the ``tlast`` beat no fill is issued until the ``wsw`` after the
+       final ``sync`` makes that half idle.
+     - run ``frames`` (back-to-back frames)
+   * - C2
+     - A window swap without lost cycles needs reads from the new half
+       before the last write to the old half.
+     - serious
+     - Separate read and write half pointers, moved by ``sync`` and ``wsw``.
+     - run ``workload`` (9.0 cycles per row)
+   * - C3
+     - A reset of one side creates or loses a command because the toggles
+       lose parity.
+     - serious
+     - Toggles, payloads and their core copies are cleared by the core reset
+       only. An access cut off by it gets SLVERR.
+     - runs ``reset_lite``, ``reset_core``
+   * - C4
+     - A stall at ``sync`` breaks fixed latencies, for example the load of a
+       captured word.
+     - serious
+     - The load travels with its read. No instruction at or after a
+       ``sync`` may rely on an old value still in flight, and the assembler
+       checks the rule.
+     - run ``slow``
+   * - C5
+     - Asynchronous reset assertion reaches running registers of the other
+       clock without a synchronizer.
+     - serious
+     - Assertion and release of each reset are registered on the domain's
+       clock. Paths from reset-driven registers into the other domain are
+       timed.
+     - sign-off timing and crossings (pending)
+   * - C6
+     - Register writes accepted during a core reset are then lost.
+     - serious
+     - Core writes are held off (``awready`` and ``wready`` low) until the
+       core has left reset.
+     - run ``reset_core``
+   * - M1
+     - The lane op register is loaded six edges after the program counter,
+       exactly the six cycles allowed.
+     - minor
+     - None needed. No stage may be added to the path.
+     - assertions in ``pea_seq``, ``pea_top`` and ``pea_part``, every bench
+       run
+   * - M2
+     - SRAM read data arrives 6.42 to 6.86 ns after the clock at slow, and
+       hold of 0.5 to 1.4 ns applies to address, data and mask pins, so 56 to
+       88 pins of every SRAM need delay cells.
+     - minor
+     - Read data goes straight into a capture register at the pins. The
+       delay cells are counted in the cell budget.
+     - sign-off setup and hold at slow and fast (pending)
+   * - M3
+     - A staging-queue write could meet a read of the same word.
+     - minor
+     - A full flag stops ``s_axis_pix_tready`` first.
+     - runs ``workload``, ``backpressure``, ``slow``
+   * - M4
+     - Drain data returns about eight cycles after scheduling.
+     - minor
+     - An 8-beat output queue, and a drain read is issued only when the
+       queue has room for every beat in flight.
+     - run ``backpressure``
+   * - M5
+     - Random 9-term sums overflow the accumulator in about 4.5% of outputs,
+       so model and design must agree on overflow.
+     - minor
+     - The accumulator wraps modulo 2^32. Only the write-back saturates.
+     - run ``workload``, formula check of the reference model
+   * - M6
+     - A microcode write while the sequencer runs.
+     - minor
+     - Answered with SLVERR, nothing changes.
+     - run ``regs``
+   * - M7
+     - After a core reset in mid-frame the mover would drop input beats up
+       to and including the next ``tlast``.
+     - minor
+     - Settled differently. The first beat after a core reset starts a frame
+       and the source restarts at a frame boundary, because the mover cannot
+       tell a reset in mid-frame from power-up and would drop the whole
+       first frame.
+     - run ``reset_core``
+   * - M8
+     - Metal1 and Metal5 both run horizontally, so more Metal5 straps do not
+       feed the multiplier band.
+     - minor
+     - A denser TopMetal1 pitch and more via stacks over the band.
+     - static IR drop of each partition instance (pending)
+   * - M9
+     - sg13g2_slgcp_1 drives only about 0.3 pF.
+     - minor
+     - One buffer beside each root gate, and the tree spreads the buffers
+       below it.
+     - clock slew check at every corner (pending)
+   * - M10
+     - The SRAM strip fixes the partition width. At eight lanes per
+       partition the row is about 11 mm and the mover needs every free slot.
+     - minor
+     - None at six lanes. Another ``LANES`` value must re-derive the
+       floorplan and the mover's slot budget.
+     - cell counts at first synthesis (pending)
+   * - M11
+     - In shift mode both clock ports carry the tester clock on separate
+       pins.
+     - minor
+     - Chains stay within one clock (chain 19 for ``lite_clk``), and the
+       shift constraints state the skew they assume.
+     - scan shift simulation (pending), timing in ``shift`` (pending)
+   * - M12
+     - A drain read could overwrite the pair's read-capture register between
+       a lane read and its use.
+     - minor
+     - The load travels with its read and takes the captured word in the
+       next cycle. Drain reads use only read slots that the lanes leave free.
+     - run ``workload``

@@ -1,0 +1,310 @@
+Integration notes
+=================
+
+Luoyang-PEA is delivered as one hard block, ``pea_top``, on IHP SG13G2. It
+contains four placed copies of the hardened partition ``pea_part``, the common
+logic and three SRAMs, and it is timed at 117.5 MHz. The chip carries one such
+row. The ports and registers are described in the Luoyang-PEA interface,
+and the cycle-level rules in the Luoyang-PEA specification.
+
+Hand-off views
+--------------
+
+The Makefile builds the views from a clean checkout and the installed tools,
+those of the partition first because the top reads them. Views marked pending
+are not built yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Levels
+     - Corners or modes
+     - State
+   * - GDS
+     - ``pea_part``, ``pea_top``
+     -
+     - pending (after routing)
+   * - LEF abstract
+     - ``pea_part``, ``pea_top``
+     -
+     - ``pea_part`` from placement (``make pea_part-abstract``), ``pea_top``
+       pending
+   * - Liberty timing model
+     - ``pea_part``, ``pea_top``
+     - slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C
+     - ``pea_part`` from placement, ``pea_top`` pending
+   * - Verilog netlist with scan
+     - ``pea_part``, ``pea_top``
+     -
+     - pending (after routing)
+   * - SPEF
+     - ``pea_part``, ``pea_top``
+     - one per corner
+     - pending (after routing)
+   * - SDC
+     - ``pea_top``
+     - ``func``, ``shift``
+     - pending
+   * - Power-virus activity
+     - ``pea_top``
+     - ``func``
+     - pending (bench run ``workload`` on the final netlists)
+
+The target that collects the views of both levels in one place is pending.
+Each Liberty view is written in an OpenROAD session that holds only its own
+corner, so every view carries its own clock-to-output figures.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Mode
+     - Period
+     - Requirement
+   * - ``clk``
+     - ``func``
+     - 8.51 ns (117.5 MHz)
+     - at slow, 1.08 V, 125 C. Setup uncertainty 255 ps, hold 50 ps.
+   * - ``lite_clk``
+     - ``func``
+     - 17.02 ns (58.75 MHz)
+     - ``clk`` divided by two outside the block. Its rising edges must
+       coincide at the block's pins with every second rising edge of
+       ``clk``.
+   * - ``clk``, ``lite_clk``
+     - ``shift``
+     - 50 ns (20 MHz)
+     - both ports carry the scan clock
+
+You must drive ``lite_clk`` from the same source as ``clk``, with the phase
+above. The crossings between the two clocks have no synchronizer and are timed
+as related single-cycle paths on ``clk``. A ``lite_clk`` that drifts against
+``clk`` breaks the control port. The block's ``lite_clk`` tree is built to the
+insertion delay that ``clk`` has at the top's registers. Each partition's
+clock tree has an insertion delay of 1.2 +/- 0.1 ns at slow, and the top's
+tree reaches the partition's clock pin that much earlier than the top's own
+registers. The measured insertion delays at each corner
+are pending.
+
+Keep both clocks running whenever the block is powered. The block gates its
+own core clock when idle, and it needs its clocks to apply a reset.
+
+Port timing
+-----------
+
+Every port is budgeted with a sg13g2_buf_4 driver and a load of 20 fF. Each
+figure is the delay outside the block, at the block's pins, relative to the
+clock of the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``s_axis_pix_*``, ``m_axis_res_*``
+     - ``clk``
+     - 3.8 ns
+     - 3.8 ns
+   * - ``s_axil_*``
+     - ``lite_clk``
+     - 6.8 ns
+     - 6.8 ns
+   * - ``irq``
+     - ``clk``
+     -
+     - 4.3 ns
+   * - every port in ``shift``
+     - scan clock
+     - 10 ns
+     - 10 ns
+
+``rst_n`` and ``lite_rst_n`` are asynchronous inputs, each into a synchronizer
+of two flip-flops. ``test_mode`` and ``scan_en`` are static in ``func``
+(both 0).
+
+Resets
+------
+
+Both resets are active low and can be asserted at any time. The block
+registers the assertion and the release of each reset on the clock of its own
+domain, so each reset takes effect only while that clock runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum length
+   * - ``rst_n``
+     - core (``clk``)
+     - 8 ``clk`` cycles
+   * - ``lite_rst_n``
+     - control port (``lite_clk``)
+     - 4 ``lite_clk`` cycles
+
+The lengths cover two synchronizer cycles, the six-stage path from the
+program counter to the lanes and the command handshake between the clocks. A
+shorter pulse is not supported. At power-up you start both clocks, assert both
+resets for at least the longer of the two lengths (8 ``clk`` cycles) and
+release them in either order. A reset of one domain alone leaves the other
+domain running. A core reset clears the microcode-valid flag, so software must
+load the microcode again before the next START.
+
+A typical bring-up is:
+
+1. Start ``clk`` and ``lite_clk`` and release both resets.
+2. Wait until ``STATUS`` shows CORE_RESET = 0.
+3. Write the microcode through ``UCODE_ADDR``, ``UCODE_LO`` and ``UCODE_HI``.
+4. Write ``START_PC`` and ``IRQ_EN``, then START in ``CTRL``.
+5. Stream frames in, and take results until the FRAME_OUT event.
+
+In test mode (``test_mode`` = 1) each synchronizer passes its reset port
+straight through, so the tester controls both resets directly and scan shift
+never pulses a domain reset.
+
+Floorplan and pins
+------------------
+
+The top is a wide rectangle of about 8.5 x 0.9 mm. The exact outline follows
+from the partition size at 52% utilization and is pending. The four partitions
+(about 2,080 x 520 um each) sit in a row along the north edge, all in
+orientation R0, partition 0 at the west, with 30 um channels between them.
+The common logic and its three SRAMs lie along the south edge, and a routing
+corridor of about 100 um separates them from the partition row.
+
+Every port of ``pea_top`` is on the south edge, beside the SRAMs. The block
+uses signal layers Metal1 to Metal5 and supply layers TopMetal1 (inside the
+partitions) and TopMetal2 (at the top, for power only). It occupies every
+layer up to TopMetal2, so no chip signal may cross it.
+
+Supply
+------
+
+Supply enters at five VDD and five VSS taps on TopMetal2, spread along the
+north and south edges. The positions are fractions of the block width,
+alternating between the nets along each edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - 1/6
+     - 1/3
+     - 1/2
+     - 2/3
+     - 5/6
+   * - North
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - South
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+The chip grid must reach every tap. The tap coordinates join the locked
+limits with the outline and are pending.
+
+The static IR drop limit is 2% per rail at 1.25 times the power-virus power.
+Static drop scales with current, so that is 2% / 1.25 = 1.6% at the
+workload's power. It is split equally between the levels, whose drops add:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - Budget at the workload's power
+     - Measured
+   * - inside each partition, from its TopMetal1 pins
+     - 0.8%
+     - pending
+   * - in the top, from the taps to the partition pins and the top's cells
+     - 0.8%
+     - pending
+   * - total per partition instance, at 1.25 times power
+     - 2.0%
+     - pending
+
+The drop in the chip grid up to the taps is outside this budget.
+
+Scan and BIST
+-------------
+
+Every flip-flop is a mux-D scan flip-flop. In ``shift`` mode you set
+``test_mode`` and ``scan_en`` to 1 and drive the scan clock into both clock
+ports. Every clock gate then passes its clock, because its test enable is
+``test_mode | scan_en``. Chains are stitched by location after placement, and
+each stays within one clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Through
+     - Clock
+     - Length
+   * - 0 to 3
+     - partition 0
+     - ``clk``
+     - pending
+   * - 4 to 7
+     - partition 1
+     - ``clk``
+     - pending
+   * - 8 to 11
+     - partition 2
+     - ``clk``
+     - pending
+   * - 12 to 15
+     - partition 3
+     - ``clk``
+     - pending
+   * - 16 to 18
+     - top
+     - ``clk``
+     - pending
+   * - 19
+     - top
+     - ``lite_clk``
+     - pending
+
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Every SRAM is tested by
+memory BIST, which software starts through ``CTRL`` and reads through
+``EVENTS`` and ``STATUS``. It needs no scan port.
+
+Power
+-----
+
+The power virus is the bench run ``workload``. It runs the 3x3 filter on
+random pixels and coefficients with a multiply-accumulate and a neighbor shift
+in every cycle, streams both ways at full rate and keeps the sequencer looping
+over windows. Its activity on the final netlists gives the power for IR drop
+and for the idle limit. Idle means the sequencer halted, the mover idle and
+the control port polled, and idle power of the whole block must be at most
+15% of the standard-cell power under the virus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Measured
+   * - standard-cell power, bench run ``workload``
+     -
+     - pending
+   * - power of the whole block, bench run ``idle``
+     - at most 15% of the line above
+     - pending
+   * - result pixels per cycle, bench run ``workload``
+     - at least 2.666
+     - pending

@@ -1,0 +1,796 @@
+Luoyang-PEA specification
+=========================
+
+Luoyang-PEA is one row of 24 SIMD pixel lanes for a smart-camera vision
+processor, built on IHP SG13G2 for a 117.5 MHz core clock. A sequencer at the
+top fetches 64-bit VLIW microcode and broadcasts one lane operation per cycle to
+every lane. A mover streams image columns from a 64-bit AXI4-Stream input into
+the lanes' memories and streams results back out on a second AXI4-Stream port.
+A 32-bit AXI4-Lite port loads microcode, starts and stops the sequencer, runs
+memory BIST and reports status. The block runs a 3x3 filter at 24 output pixels
+every 9 cycles while the mover keeps up with both streams.
+
+This document is the plan of record. What is seen at the ports and registers,
+with the outcome of every collision, is in the Luoyang-PEA interface guide.
+The Integration notes cover the hand-off views, the supply taps and the
+partition row.
+
+Structure
+---------
+
+The design has two levels. The partition ``pea_part`` holds ``LANES`` lanes
+(6) and ``LANES/2`` pair memories, and is hardened once and placed four times.
+It has no instance ID and no parameter override, so everything that differs
+between the four copies is decoded at the top. The top ``pea_top`` holds the
+sequencer, the mover, the control port, one broadcast stage per partition,
+the microcode memory and the two staging memories.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Level
+     - Contents
+   * - lane
+     - ``pea_lane``
+     - pea_part
+     - op register, register file of 8 x 16 bits, 16x16 multiplier, 32-bit
+       accumulator, saturating 16-bit ALU, result register, write-back narrowing
+   * - pair memory
+     - ``pea_pair_mem``
+     - pea_part
+     - wrapper ``pea_sram_2p`` of RM_IHPSG13_2P_512x32_c2_bm_bist, command
+       registers, read capture register, load and drain steering
+   * - partition shell
+     - ``pea_part``
+     - pea_part
+     - ingress registers, drain output register, shift port wiring, BIST engine,
+       root clock gate, reset synchronizer
+   * - sequencer
+     - ``pea_seq``
+     - pea_top
+     - microcode memory (``pea_sram_1p``), fetch, three hardware loops, four
+       address generators, decode, half control, issue register
+   * - mover
+     - ``pea_mover``
+     - pea_top
+     - input stream, staging queue on two ``pea_sram_2p``, fill engine, drain
+       engine, output queue, result stream, port scheduler for free slots
+   * - control port
+     - ``pea_ctrl``
+     - pea_top
+     - AXI4-Lite slave on lite_clk, command toggles, core control registers,
+       events, interrupt, idle and clock-enable control
+   * - broadcast stage
+     - ``pea_bcast``
+     - pea_top
+     - one register stage per partition, placed at that partition's south pins
+   * - BIST engine
+     - ``pea_mbist``
+     - both
+     - March C- engine on the SRAMs' BIST ports
+   * - wrappers
+     - ``pea_cg``, ``pea_rst_sync``, ``pea_sram_1p``, ``pea_sram_2p``
+     - both
+     - clock gate (sg13g2_slgcp_1), reset synchronizer, SRAM macros
+
+With six lanes per partition the block has 24 lanes, 12 pair memories and 15
+SRAMs. ``LANES`` may be 4, 6 or 8. Throughput scales with 4 x ``LANES``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Kind
+     - Value
+   * - ``clk``
+     - core clock
+     - 8.51 ns (117.5 MHz) at slow, 1.08 V, 125 C
+   * - ``lite_clk``
+     - AXI4-Lite clock
+     - 17.02 ns, divided by two from ``clk`` outside the block; its rising
+       edges coincide with every second rising edge of ``clk``
+   * - ``rst_n``
+     - core reset, active low
+     - at least 8 ``clk`` cycles
+   * - ``lite_rst_n``
+     - AXI4-Lite reset, active low
+     - at least 4 ``lite_clk`` cycles
+
+The two clocks are related, so the crossings between them carry no
+synchronizer and are timed as single-cycle paths on the faster clock. Events
+from ``clk`` to ``lite_clk`` are levels held until acknowledged, because a
+one-cycle ``clk`` pulse can fall between two ``lite_clk`` edges. Commands from
+``lite_clk`` to ``clk`` are toggles that the core detects once, because a
+``lite_clk`` level is seen by two ``clk`` edges.
+
+Each reset enters its domain through a ``pea_rst_sync`` of two flip-flops. Both
+the assertion and the release of the reset are registered on the domain's own
+clock, so a reset changes the domain's registers only at a clock edge and the
+paths from them into the other domain stay timed. Every register of the domain
+takes the synchronizer's output on its asynchronous reset pin. In test mode
+(``test_mode`` = 1) the synchronizer passes its reset port straight through,
+so scan shift never pulses a domain reset. Each partition synchronizes the
+``rst_n`` port of the top on its own, so a partition leaves reset within one
+cycle of the top.
+
+Because assertion is registered, a reset needs a running clock, and it takes
+effect at the second edge of the domain's clock after the port falls. Until
+then the domain works normally, so a transfer can still complete in that
+window. The minimum
+lengths cover two synchronizer cycles, the deepest pipeline that the reset must
+clear (six stages from the program counter to the lane op register) and the
+command handshake between the clocks.
+
+.. list-table:: Effect of each reset alone
+   :header-rows: 1
+
+   * - Reset
+     - Cleared
+     - Not changed
+   * - ``rst_n``
+     - sequencer (halted), loops, address generators, half state, mover
+       and both queues, events, interrupt, core control registers
+       (``IRQ_EN``, ``START_PC``), microcode-valid flag, every command toggle
+       and its payload on both sides, BIST engines
+     - microcode and pair-memory contents (no longer trusted), control-port
+       registers in ``lite_clk``
+   * - ``lite_rst_n``
+     - AXI4-Lite slave (no access in progress survives), ``UCODE_ADDR``,
+       microcode holding registers
+     - everything in ``clk``, including command toggles and their payloads
+
+While ``rst_n`` is asserted, and for 4 cycles after its synchronizer releases,
+``s_axis_pix_tready`` and ``m_axis_res_tvalid`` are low. Control-port reads
+complete and return the reset values of core registers. A write to a core
+register, a microcode access and a command are not accepted (``awready`` and
+``wready`` stay low) until the core has left reset. An access that was waiting
+for the core when ``rst_n`` was asserted completes with SLVERR. While
+``lite_rst_n`` is asserted the control port accepts nothing. A lite reset alone
+never changes what the core is doing.
+
+There are two modes. In ``func`` the clocks run as above. In ``shift``,
+``test_mode`` and ``scan_en`` are 1 and both clock ports carry the 20 MHz scan
+clock (50 ns). The partition has ``clk`` only and sees the same two modes.
+Every clock gate is sg13g2_slgcp_1 behind ``pea_cg``, with its test enable
+driven by ``test_mode | scan_en``.
+
+Ports
+-----
+
+Every port is synchronous to ``clk`` unless the table says otherwise.
+
+.. list-table:: pea_top ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Notes
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock and reset
+   * - ``lite_clk``, ``lite_rst_n``
+     - in
+     - 1
+     - control-port clock and reset
+   * - ``s_axis_pix_tdata``
+     - in
+     - 64
+     - four pixels, lane ``4b+q`` in bits ``16q+15:16q`` of beat ``b``
+   * - ``s_axis_pix_tvalid``, ``s_axis_pix_tlast``
+     - in
+     - 1
+     - ``tlast`` on the last beat of a frame
+   * - ``s_axis_pix_tready``
+     - out
+     - 1
+     -
+   * - ``m_axis_res_tdata``
+     - out
+     - 64
+     - four result pixels, same layout
+   * - ``m_axis_res_tvalid``, ``m_axis_res_tlast``
+     - out
+     - 1
+     - ``tlast`` on the last result beat of a frame
+   * - ``m_axis_res_tready``
+     - in
+     - 1
+     -
+   * - ``s_axil_awaddr``, ``s_axil_araddr``
+     - in
+     - 12
+     - ``lite_clk``; bits 1:0 are ignored
+   * - ``s_axil_awprot``, ``s_axil_arprot``
+     - in
+     - 3
+     - ``lite_clk``; ignored
+   * - ``s_axil_awvalid``, ``s_axil_wvalid``, ``s_axil_bready``,
+       ``s_axil_arvalid``, ``s_axil_rready``
+     - in
+     - 1
+     - ``lite_clk``
+   * - ``s_axil_wdata``, ``s_axil_wstrb``
+     - in
+     - 32, 4
+     - ``lite_clk``
+   * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``,
+       ``s_axil_arready``, ``s_axil_rvalid``
+     - out
+     - 1
+     - ``lite_clk``
+   * - ``s_axil_bresp``, ``s_axil_rresp``, ``s_axil_rdata``
+     - out
+     - 2, 2, 32
+     - ``lite_clk``
+   * - ``irq``
+     - out
+     - 1
+     - level, ``|(EVENTS & IRQ_EN)``, from a ``clk`` register
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - 0 in ``func``
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20
+     - chains 4k to 4k+3 run through partition k, chains 16 to 19 through
+       the top (chain 19 holds the ``lite_clk`` registers)
+
+.. list-table:: pea_part ports (``P`` = ``LANES/2`` = 3)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Notes
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - south
+     -
+   * - ``cg_en``
+     - in
+     - 1
+     - south
+     - enable of the root clock gate, from a ``clk`` register at the top
+   * - ``bc_lane``
+     - in
+     - 39
+     - south
+     - lane operation fields (table below)
+   * - ``bc_rd_en``, ``bc_rd_addr``, ``bc_ld_en``, ``bc_ld_reg``
+     - in
+     - 1, 9, 1, 3
+     - south
+     - lane read of every pair memory, with the load that travels with it
+   * - ``bc_wr_en``, ``bc_wr_addr``, ``bc_sh``
+     - in
+     - 1, 9, 4
+     - south
+     - lane write-back of every pair memory and its narrowing shift
+   * - ``fill_en``, ``fill_sel``
+     - in
+     - P, P
+     - south
+     - per pair: write this cycle, take the high (1) or low (0) word
+   * - ``fill_addr``, ``fill_data``
+     - in
+     - 9, 64
+     - south
+     - one input beat
+   * - ``drain_en``, ``drain_sel``
+     - in
+     - P, P
+     - south
+     - per pair: read this cycle, return in the high (1) or low (0) word
+   * - ``drain_addr``
+     - in
+     - 9
+     - south
+     -
+   * - ``drain_data``
+     - out
+     - 64
+     - south
+     - words of the pairs read, valid in the fourth cycle after the ingress
+       register captured the drain command, zero in words that no pair returns
+   * - ``shw_in``, ``shw_out``
+     - in, out
+     - 32
+     - west
+     - ``shw_out`` = {res of lane 1, res of lane 0}; ``shw_in`` = {two
+       positions west of lane 0, one position west of lane 0}
+   * - ``she_in``, ``she_out``
+     - in, out
+     - 32
+     - east
+     - ``she_out`` = {res of lane L-2, res of lane L-1}; ``she_in`` = {two
+       positions east of lane L-1, one position east of lane L-1}
+   * - ``bist_start``
+     - in
+     - 1
+     - south
+     - level; the engine runs while it is high
+   * - ``bist_done``, ``bist_fail``
+     - out
+     - 1
+     - south
+     - held until ``bist_start`` falls
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - south
+     -
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - south
+     - four chains
+
+At the top, partition k's ``shw_in`` is partition k-1's ``she_out`` and its
+``she_in`` is partition k+1's ``shw_out``, with partition 0 and partition 3
+joined around the row end (the wrap).
+
+Microcode
+---------
+
+The microcode memory holds 512 words of 64 bits. Bit 63 selects the format. A
+work instruction (bit 63 = 0) issues one lane operation and the memory commands
+for that cycle. A set-up instruction (bit 63 = 1) changes sequencer state and
+issues a lane no-op, so it costs one cycle of the lanes.
+
+.. list-table:: Work instruction
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 62
+     - ``sync``
+     - swap the lanes' read half (see Halves)
+   * - 61
+     - ``wsw``
+     - swap the lanes' write half
+   * - 60:59
+     - ``ctl``
+     - 0 none, 1 halt, 2 halt if the frame is done, 3 reserved (none)
+   * - 58:57
+     - ``mop``
+     - multiply slot: 0 none, 1 ``mul`` (acc = a x b), 2 ``mac``
+       (acc = acc + a x b), 3 reserved (none)
+   * - 56:53
+     - ``ma``
+     - multiplier operand a: 0 to 7 register r0 to r7, 8 ``res``, others 0
+   * - 52
+     - ``mbs``
+     - operand b: 0 the immediate, 1 register ``mb``
+   * - 51:49
+     - ``mb``
+     - register for operand b
+   * - 48:33
+     - ``imm``
+     - 16-bit immediate (signed)
+   * - 32:31
+     - ``aop``
+     - ALU slot: 0 none, 1 ``mov`` (res = A), 2 ``add`` (res = sat(A + B)),
+       3 ``sub`` (res = sat(A - B))
+   * - 30:27
+     - ``aa``
+     - ALU operand A: 0 to 7 r0 to r7, 8 ``res``, 9 ``w1``, 10 ``w2``,
+       11 ``e1``, 12 ``e2``, 13 the immediate, others 0
+   * - 26:24
+     - ``ab``
+     - ALU operand B, register
+   * - 23
+     - ``wb``
+     - also write the ALU result to register ``rd``
+   * - 22:20
+     - ``rd``
+     - write-back register
+   * - 19
+     - ``rd_en``
+     - read the pair memories at the address of generator ``rd_agu``
+   * - 18:17
+     - ``rd_agu``
+     -
+   * - 16
+     - ``ld_en``
+     - load the lane's word of that read into register ``ld_reg``
+   * - 15:13
+     - ``ld_reg``
+     -
+   * - 12
+     - ``wr_en``
+     - write ``sat(acc >>> sh)`` of every lane to the pair memories at the
+       address of generator ``wr_agu``
+   * - 11:10
+     - ``wr_agu``
+     -
+   * - 9:6
+     - ``sh``
+     - arithmetic right shift for the write-back, 0 to 15
+   * - 5:0
+     -
+     - reserved, write 0
+
+.. list-table:: Set-up instruction (bits 62:60 select the kind)
+   :header-rows: 1
+
+   * - Kind
+     - Fields
+     - Effect
+   * - 0, loop
+     - 59:58 loop (0 to 2), 57:49 start, 48:40 end, 39:28 count
+     - arms loop n; count 0 runs forever
+   * - 1, generator
+     - 59:58 generator (0 to 3), 57:50 base, 49:42 ``stride_x``,
+       41:34 ``count_x`` (0 means 256), 33:26 ``stride_y``
+     - loads and restarts address generator n
+   * - 2, jump
+     - 57:49 target
+     - continues at the target after two delay slots
+   * - 3 to 7
+     -
+     - no effect
+
+``bc_lane`` carries, from bit 38 down, ``mop``, ``ma``, ``mbs``, ``mb``,
+``imm``, ``aop``, ``aa``, ``ab``, ``wb`` and ``rd`` exactly as in the work
+instruction (bits 58:20). The read and write fields travel as ``bc_rd_*`` and
+``bc_wr_*`` with the generated addresses.
+
+Arithmetic
+~~~~~~~~~~
+
+Pixels, coefficients, registers and ``res`` are signed 16-bit values. The
+product is the signed 32-bit product. The accumulator wraps modulo 2^32 and is
+never saturated. ``sat`` clamps a value to -32768 to 32767. The write-back
+value is ``sat(acc >>> sh)`` with an arithmetic shift. ``w1`` and ``w2`` are
+the ``res`` of the lanes one and two positions west (lower index), ``e1`` and
+``e2`` those one and two positions east, wrapping around the row so that lane
+0 and lane 23 are neighbors.
+
+Lane pipeline and latencies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An instruction executes in the lanes in the cycle in which the lane op register
+holds it (cycle E). Everything else counts from there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Written at the end of
+     - First usable by the operation in cycle
+   * - ``res`` and ALU write-back register
+     - E
+     - E+1
+   * - product
+     - E
+     - (internal)
+   * - accumulator
+     - E+1
+     - E+2
+   * - pair-memory read and its load
+     - E+2 (capture at the end of E+1)
+     - E+3
+   * - pair-memory write-back
+     - E+1 (value from the accumulator visible in E)
+     - a read executed in E+2 or later
+
+A load and an ALU write-back to the same register in the same cycle leave the
+loaded word. A read of a word executed in the cycle after its write-back is not
+allowed, because both would reach the SRAM on the same edge.
+
+Lanes never stall. When the sequencer waits (at ``sync``) or is halted, it
+issues lane no-ops and operations already in flight complete on their own
+schedule. A program is therefore valid only if no instruction at or after a
+``sync`` reads a register, the accumulator or a pair-memory word expecting an
+old value that an instruction before the ``sync`` will still overwrite. With
+result latency L, an instruction j at or after a ``sync`` that reads the
+destination of an instruction i before it needs j - i >= L. The assembler
+rejects programs that break this rule.
+
+Sequencer
+---------
+
+The pipeline from the program counter to the lanes has six stages, and the
+lane op register is loaded exactly six clock edges after the program counter.
+No stage may be added to this path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Place
+   * - 0
+     - program counter drives the microcode SRAM address
+     - top, south centre
+   * - 1
+     - SRAM read into the instruction register at its pins
+     - top
+   * - 2
+     - decode, loops' effect, address generators, half control, port
+       scheduler, issue register
+     - top
+   * - 3
+     - broadcast stage, one copy per partition
+     - top, at that partition's south pins
+   * - 4
+     - ingress register
+     - partition, south edge
+   * - 5
+     - lane op register and pair-memory command registers
+     - partition, inside each lane pair
+
+Loops are resolved at fetch. Each of the three loops holds a start, an end and
+a count. Whenever the program counter reaches the end of an armed loop, the
+sequencer continues at its start until it has done so count - 1 times, then
+falls through and reloads the counter, so an inner loop runs again on each pass
+of its outer loop without a new set-up. Count 1 runs the body once, count 0
+forever. Armed loops must have different end addresses and must nest; the
+innermost is found first. A loop set-up at address a is decoded while a+2 is
+fetched, so its end address must be at least a+3. A jump at address a executes
+a+1 and a+2 before the target. A jump decoded while the program counter stands
+at the end of an armed loop wins, and that loop's counter is left unchanged.
+An instruction that reads and writes through the same generator uses one
+address for both, and the generator advances once.
+
+Each address generator produces an 8-bit row address and then advances:
+``x = x + stride_x``; after ``count_x`` uses the row base advances by
+``stride_y`` and x restarts from it. All arithmetic is modulo 256. The half bit
+(address bit 8) is the lanes' read half for ``rd_en`` and their write half for
+``wr_en``. A generator set-up takes effect for the next instruction.
+
+``ctl`` = 1 halts after the instruction. ``ctl`` = 2 halts after the
+instruction only if a final sync has happened since the start. The two
+instructions already fetched behind a halting instruction are discarded, and
+armed loops are disarmed. A HALT command stops the sequencer at the next
+instruction boundary and disarms the loops. An instruction waiting at a
+``sync`` is dropped, not issued. Both ways of halting raise the HALTED event.
+With ``ctl`` = 2 on an instruction whose ``sync`` is final, the sequencer
+halts, because the ``sync`` acts first.
+
+A START command is accepted only while the sequencer is halted, BIST is idle
+and the microcode-valid flag is set; otherwise the REFUSED event is raised. It
+clears the frame-done flag and starts fetching at ``START_PC``. The half state
+and the mover are not touched by START or by a halt.
+
+Halves
+~~~~~~
+
+Address bit 8 selects one of two halves of every pair memory. Each half holds
+one window, a column of up to 256 pixels for each lane, with row r of the
+window at row r of the half. The sequencer keeps two pointers, the lanes' read
+half and the lanes' write half, and the mover works on the idle half, which is
+the half that neither points to. Between a ``sync`` and the following ``wsw``
+the pointers differ and no half is idle.
+
+Each half carries a row count, a filled flag, a last flag (the window ends its
+frame), and a result count with its own last flag.
+
+- A ``sync`` in the normal case waits until the idle half is filled and holds
+  no undrained results, then moves the read half to it. The second condition
+  matters after a short window, which can fill before the results of the
+  window that it replaces have all been drained.
+- If the read half's last flag is set, the ``sync`` is final. It waits only
+  until the idle half has no undrained results, moves the read half and sets
+  the frame-done flag.
+- A ``wsw`` moves the write half to the read half. The half that it leaves
+  becomes idle. Its result count becomes its row count minus 2 (0 for fewer
+  than 3 rows), its result last flag takes its last flag, and its row count,
+  filled and last flags clear. The mover then drains its results and refills it.
+- A ``sync`` while the pointers differ, and a ``wsw`` while they are equal,
+  have no effect.
+- Both take effect for the accesses of their own instruction. A ``sync`` and
+  a ``wsw`` in one instruction act in that order.
+
+The program writes the result of output row c (c = 1 to H-2 of a window of H
+rows) to row c-1 of the write half. A window has 256 rows, except the last of a
+frame, which ends at the beat with ``tlast`` and may be shorter. Windows do not
+overlap. A window of fewer than 3 rows gives no output and no result
+``tlast``.
+
+Port scheduler
+~~~~~~~~~~~~~~
+
+Port A of each pair memory is its write port and port B its read port. The
+scheduler in the issue stage owns both ports of every pair memory, so no
+partition arbitrates. In each issue cycle, a lane read takes the read port and
+a lane write takes the write port of every pair memory. Where the lanes leave a
+port free, the mover may issue one drain read (two pair memories) and one fill
+write (two pair memories). The rules are these.
+
+- A fill of a word is issued only after the drain read of that word was issued
+  in an earlier cycle, or when that row holds no result.
+- The drain of a half starts no earlier than two cycles after the ``wsw`` that
+  made it idle, and a half that holds no results is never drained.
+- After the beat with ``tlast`` has been written into a half, no further fill
+  is issued until the ``wsw`` that follows the final ``sync`` makes that half
+  idle. The next frame therefore starts in a clean half.
+- A half becomes filled one cycle after its last fill is issued, so a lane
+  read never meets a fill of the same word on one edge.
+
+Writes reach the SRAM one cycle after reads that were issued with them, because
+the write-back value is computed from the accumulator in cycle E. Fills travel
+through the same extra stage, so fill and lane writes issued in different
+cycles never meet.
+
+Mover
+-----
+
+The input stream enters a staging queue of 512 beats built from two 512x32
+two-port SRAMs (low and high words). A full flag stops ``tready`` before a
+write could meet a read of the same word. A row of the image is
+``LANES`` beats (6 at 24 lanes). Beat b of a row holds the pixels of lanes 4b
+to 4b+3, which are the words of pair memories 2b and 2b+1, so the fill engine
+writes two pair words per cycle. The fill engine writes rows 0 to 255 of the
+idle half in order. The half is filled at 256 rows or at the beat with
+``tlast``. ``tlast`` is expected on the last beat of a row. If it comes earlier, the
+cut row still counts as a row of the window and the rest of it is left
+unwritten. A frame whose last window has fewer than 3 rows ends without a
+result ``tlast``. While BIST runs ``s_axis_pix_tready`` is low.
+
+The drain engine reads the idle half's result rows 0 to R-1 in the same beat
+order and returns each beat six cycles after it issues the read. An output
+queue of 8 beats absorbs the return, and a read is issued only when the queue
+has room for every beat in flight. ``m_axis_res_tlast`` is set on the last beat
+of a half whose result last flag is set.
+
+The mover treats the first beat after a core reset as the start of a frame. It
+cannot tell a reset in mid-frame from power-up, so the source must restart at a
+frame boundary after a core reset.
+
+Control port
+------------
+
+The AXI4-Lite slave serves one access at a time. A write is presented when
+``awvalid`` and ``wvalid`` are both high, and a read is taken only while
+neither is high, so a write presented together with a read is served first.
+The ready signals are registered and rise one cycle after valid. Several
+command bits in one ``CTRL`` write act in the order HALT, BIST, START, and a
+BIST or START behind an accepted command raises REFUSED. HALT while halted does
+nothing. A START write responds once RUNNING is set, a HALT write once RUNNING
+is clear. Writes to ``ID`` and ``STATUS`` are ignored with OKAY. Accesses to unmapped addresses get
+SLVERR, and such reads return 0. ``wstrb`` applies to every writable
+register; non-strobed bytes keep their value, and in a command register they
+count as 0.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Domain
+     - Contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - lite
+     - 0x5045_4100 + number of lanes (0x5045_4118)
+   * - 0x004
+     - ``CTRL``
+     - WO, reads 0
+     - command
+     - bit 0 START, bit 1 HALT, bit 2 BIST, bit 3 BIST_INJECT (with BIST:
+       the engine inverts one expected word, so the run must fail)
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - core
+     - bit 0 RUNNING, 1 SYNC_WAIT, 2 MOVER_BUSY, 3 IDLE, 4 UCODE_VALID,
+       5 BIST_BUSY, 6 BIST_FAIL, 7 FRAME_DONE, 8 CORE_RESET
+   * - 0x00C
+     - ``EVENTS``
+     - R/W1C
+     - core
+     - bit 0 HALTED, 1 BIST_DONE, 2 REFUSED, 3 FRAME_OUT (a result beat with
+       ``tlast`` left the block)
+   * - 0x010
+     - ``IRQ_EN``
+     - RW
+     - core
+     - bits 3:0, one per event
+   * - 0x014
+     - ``START_PC``
+     - RW
+     - core
+     - bits 8:0
+   * - 0x018
+     - ``UCODE_ADDR``
+     - RW
+     - lite
+     - bits 8:0, incremented after a ``UCODE_HI`` access that succeeded
+   * - 0x01C
+     - ``UCODE_LO``
+     - RW
+     - lite and core
+     - write: holding register for bits 31:0. Read: reads the word at
+       ``UCODE_ADDR`` from the core, returns bits 31:0 and keeps bits 63:32
+   * - 0x020
+     - ``UCODE_HI``
+     - RW
+     - lite and core
+     - write: writes {data, ``UCODE_LO`` holding register} at ``UCODE_ADDR``.
+       Read: returns the bits 63:32 kept by the last ``UCODE_LO`` read
+
+A write to ``CTRL``, ``EVENTS``, ``IRQ_EN``, ``START_PC`` or ``UCODE_HI`` and a
+read of ``UCODE_LO`` are core accesses. Each sends one command toggle with its
+payload to ``clk`` and waits until the core has acknowledged it before it
+responds. The toggles, payloads and their core copies are cleared by the core
+reset only. A microcode access while the sequencer runs or BIST runs is answered with
+SLVERR and changes nothing. A ``UCODE_HI`` write takes bytes that are not
+strobed from the ``UCODE_HI`` read holding register. The first microcode write after a core reset or a BIST run
+sets UCODE_VALID.
+
+Events are sticky ``clk`` registers. An event that is raised in the same cycle
+in which its W1C command arrives stays set. ``irq`` is a ``clk`` register.
+STATUS and EVENTS are read directly from their ``clk`` registers, which is safe
+because the two clocks are related.
+
+Idle and clock gating
+---------------------
+
+The core has one root clock gate at the top (``u_cg_core``, for the sequencer,
+mover, broadcast stages and their SRAMs) and one in each partition, enabled by
+``cg_en``. Both enables come from one ``clk`` register at the top, which is
+high while the sequencer runs, the mover is busy, BIST runs, a microcode access
+is pending or an input beat is offered, and for 16 cycles after the last of
+these. ``cg_en`` rises at least two cycles before the first command reaches a
+partition. The control port, the command receivers, events and the reset
+synchronizers run on ungated clocks.
+
+The block is idle when the sequencer is halted, the mover is not busy and no
+BIST runs. MOVER_BUSY is set while the staging queue or the output queue holds
+a beat, a half holds undrained results, or the idle half holds filled rows.
+When idle, only the control port and the core's command receivers are clocked.
+
+Memory BIST
+-----------
+
+A BIST command is accepted only while the sequencer is halted and the mover is
+not busy; otherwise REFUSED is raised. The top engine tests the microcode
+memory and both staging memories, and each partition's engine tests its pair
+memories, all at once with March C- (up w0; up r0 w1; up r1 w0; down r0 w1;
+down r1 w0; down r0). BIST holds the root gates on, and keeps every memory
+enable low for one cycle on each side of every BIST_EN change, as the SRAM
+datasheet requires. At the end BIST_DONE is raised and BIST_FAIL shows the
+result. BIST overwrites the microcode and the pair memories, so UCODE_VALID
+clears when BIST is accepted and
+the half state clear, and START is refused until microcode is written again.
+
+The 3x3 filter
+--------------
+
+Output row c of lane x of a window is
+
+    out(x, c) = sat((sum over a, b in {-1, 0, 1} of k(a, b) p(x+b, c+a)) >>> sh)
+
+with the sum taken modulo 2^32, x+b wrapping around the row, and c from 1 to
+H-2. The reference model (``model/pea_model.py``) runs the program
+``model/programs/filter3x3.py`` instruction by instruction and also computes
+this formula directly, and the two must agree.
+
+The program issues one ``mac`` and one ALU shift in every cycle. For each of
+the three image rows of an output, one ``mov`` puts the lane's own pixel into
+``res``, the next takes ``w1`` and the next ``e2``, and the multiplier takes
+each value from ``res`` one cycle later. That is nine multiply-accumulates and
+nine shifts in nine cycles. Each output row reads one new image row from the
+pair memory and writes back one result, which leaves the mover 8 of every 9
+slots on each port against the 6 it needs. The ``sync`` that brings in the next
+window and the ``wsw`` after the last result write of the old window are fields
+of working instructions, so a window costs exactly 254 x 9 = 2,286 cycles.
+
+The bench run ``workload`` streams several windows at full rate, and prints
+``FIGURE pixels_per_cycle`` (result pixels per cycle over whole windows after
+the first) and ``FIGURE cycles_per_row``. The required figures are 24/9 =
+2.66667 and 9.

@@ -1,0 +1,40 @@
+# Kit and tool settings shared by both levels
+
+export PLATFORM_DIR ?= /opt/orfs/flow/platforms/ihp-sg13g2
+export KIT_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# libraries
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export CELL_LEF = $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+export LIB_SLOW = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export LIB_FAST = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export LIB_TYP = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export MACRO_LEFS = $(foreach name, $(MACRO_NAMES), $(KIT_DIR)/sg13g2_sram/lef/$(name).lef)
+export MACRO_LIBS_SLOW = $(foreach name, $(MACRO_NAMES), $(KIT_DIR)/sg13g2_sram/lib/$(name)_slow_1p08V_125C.lib)
+export MACRO_LIBS_FAST = $(foreach name, $(MACRO_NAMES), $(KIT_DIR)/sg13g2_sram/lib/$(name)_fast_1p32V_m55C.lib)
+export MACRO_LIBS_TYP = $(foreach name, $(MACRO_NAMES), $(KIT_DIR)/sg13g2_sram/lib/$(name)_typ_1p20V_25C.lib)
+export RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+
+# synthesis
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+export TIEHI_CELL = sg13g2_tiehi L_HI
+export TIELO_CELL = sg13g2_tielo L_LO
+export MIN_BUFFER_PORTS = sg13g2_buf_1 A X
+export ABC_DRIVER_CELL = sg13g2_buf_4
+export ABC_LOAD_FF = 6.0
+export ABC_ARGS =
+
+# floorplan
+export SITE = CoreSite
+export TRACK_PITCH_X = 0.48
+export TRACK_PITCH_Y = 0.42
+export SCAN_CELLS = sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1
+
+# pins and routing
+export PIN_LAYER_HORIZONTAL = Metal3
+export PIN_LAYER_VERTICAL = Metal2
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# placement
+export TIMING_CORNER = slow

@@ -1,0 +1,75 @@
+# Global and detailed placement
+
+source [file dirname [info script]]/open.tcl
+set block [ord::get_db_block]
+read_constraints
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Stop on a constraint problem
+# check_setup only prints what it finds, so its report is captured and must be empty.
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+set setup_report [string trim [sta::redirect_string_end]]
+if {$setup_report ne ""} {
+  puts $setup_report
+  error "place: check_setup is not clean"
+}
+puts "place: constraints are complete"
+
+# Place globally at the slow corner
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+estimate_parasitics -placement
+
+# Repair slew, capacitance and fanout, then setup
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin 0.0
+
+# Legalise
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Check the macros
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {![$inst isFixed]} { error "place: macro [$inst getName] is not fixed" }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "place: macro [$inst getName] leaves the core"
+  }
+  if {[$box xMin] % 5 || [$box yMin] % 5} { error "place: macro [$inst getName] is off the manufacturing grid" }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "place: macros [$inst getName] and [$other getName] overlap"
+    }
+  }
+  lappend macros $inst
+}
+puts "place: [llength $macros] macros are legal"
+
+# Check the supplies of every cell on the rails
+global_connect
+source [file dirname [info script]]/supply_check.tcl
+
+# Report timing at the slow corner
+estimate_parasitics -placement
+set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set report $reports/6_place_timing.txt
+report_checks -path_delay max -group_path_count 10 -fields {fanout} -digits 3 > $report
+report_checks -path_delay min -digits 3 >> $report
+report_design_area >> $report
+set summary [format "place: %s slow corner WNS %.3f ns TNS %.3f ns" $level $wns $tns]
+puts $summary
+set handle [open $reports/6_place_summary.txt w]
+puts $handle $summary
+close $handle
+
+# Report the worst paths with their logic depth
+source [file dirname [info script]]/worst_paths.tcl
+report_worst_paths 20 $reports/6_place_worst_paths.txt
+
+save_stage

@@ -1,0 +1,1494 @@
+// Luoyang-PEA top-level testbench
+
+`timescale 1ns / 1ps
+
+module pea_tb;
+
+  // register offsets
+  localparam logic [11:0] A_ID = 12'h000;
+  localparam logic [11:0] A_CTRL = 12'h004;
+  localparam logic [11:0] A_STATUS = 12'h008;
+  localparam logic [11:0] A_EVENTS = 12'h00C;
+  localparam logic [11:0] A_IRQ_EN = 12'h010;
+  localparam logic [11:0] A_START_PC = 12'h014;
+  localparam logic [11:0] A_UCODE_ADDR = 12'h018;
+  localparam logic [11:0] A_UCODE_LO = 12'h01C;
+  localparam logic [11:0] A_UCODE_HI = 12'h020;
+  localparam logic [31:0] ID_VALUE = 32'h5045_4118;
+
+  // STATUS bits
+  localparam int S_RUNNING = 0;
+  localparam int S_SYNC_WAIT = 1;
+  localparam int S_MOVER_BUSY = 2;
+  localparam int S_IDLE = 3;
+  localparam int S_UCODE_VALID = 4;
+  localparam int S_BIST_BUSY = 5;
+  localparam int S_BIST_FAIL = 6;
+  localparam int S_FRAME_DONE = 7;
+  localparam int S_CORE_RESET = 8;
+  localparam logic [31:0] STATUS_RESET = 32'h0000_0008;
+  localparam logic [31:0] STATUS_IN_RESET = 32'h0000_0108;
+
+  // EVENTS and CTRL bits
+  localparam logic [31:0] E_HALTED = 32'h1;
+  localparam logic [31:0] E_BIST_DONE = 32'h2;
+  localparam logic [31:0] E_REFUSED = 32'h4;
+  localparam logic [31:0] E_FRAME_OUT = 32'h8;
+  localparam logic [31:0] C_START = 32'h1;
+  localparam logic [31:0] C_HALT = 32'h2;
+  localparam logic [31:0] C_BIST = 32'h4;
+  localparam logic [31:0] C_BIST_INJECT = 32'h8;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // row and window geometry
+  localparam int ROW_BEATS = 6;
+  localparam int WINDOW_RESULT_ROWS = 254;
+  localparam int WINDOW_BEATS = WINDOW_RESULT_ROWS * ROW_BEATS;
+  localparam int LIST_SIZE = 8192;
+
+  // Procedural code drives the block this long after a clk edge and samples right at the
+  // edge. Verilator runs a nonblocking assignment of an initial block as a blocking one,
+  // so a drive at the edge itself would race the flops that sample it.
+  localparam real SKEW = 1.0;
+
+  // bench microcode: no-ops, a halt, and a jump onto itself
+  localparam logic [63:0] U_NOP = 64'h0;
+  localparam logic [63:0] U_HALT = 64'h0800_0000_0000_0000;
+  localparam int PROBE_HALT_PC = 32;
+  localparam int PROBE_LOOP_PC = 40;
+  localparam int PROBE_WORDS = 43;
+
+  // stream modes
+  localparam int FULL_RATE = 0;
+  localparam int RANDOM_RATE = 1;
+  localparam int BURSTY = 2;
+  localparam int LONG_STALLS = 3;
+
+  // lists read from the case files
+  localparam int L_UCODE = 0;
+  localparam int L_IN = 1;
+  localparam int L_OUT = 2;
+
+  logic clk;
+  logic lite_clk;
+  logic rst_n;
+  logic lite_rst_n;
+  logic [63:0] s_axis_pix_tdata;
+  logic s_axis_pix_tvalid;
+  logic s_axis_pix_tlast;
+  logic s_axis_pix_tready;
+  logic [63:0] m_axis_res_tdata;
+  logic m_axis_res_tvalid;
+  logic m_axis_res_tlast;
+  logic m_axis_res_tready;
+  logic [11:0] s_axil_awaddr;
+  logic [2:0] s_axil_awprot;
+  logic s_axil_awvalid;
+  logic s_axil_awready;
+  logic [31:0] s_axil_wdata;
+  logic [3:0] s_axil_wstrb;
+  logic s_axil_wvalid;
+  logic s_axil_wready;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_bvalid;
+  logic s_axil_bready;
+  logic [11:0] s_axil_araddr;
+  logic [2:0] s_axil_arprot;
+  logic s_axil_arvalid;
+  logic s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+  logic s_axil_rvalid;
+  logic s_axil_rready;
+  logic irq;
+  logic test_mode;
+  logic scan_en;
+  logic [19:0] scan_in;
+  logic [19:0] scan_out;
+
+  pea_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .lite_clk(lite_clk),
+    .lite_rst_n(lite_rst_n),
+    .s_axis_pix_tdata(s_axis_pix_tdata),
+    .s_axis_pix_tvalid(s_axis_pix_tvalid),
+    .s_axis_pix_tlast(s_axis_pix_tlast),
+    .s_axis_pix_tready(s_axis_pix_tready),
+    .m_axis_res_tdata(m_axis_res_tdata),
+    .m_axis_res_tvalid(m_axis_res_tvalid),
+    .m_axis_res_tlast(m_axis_res_tlast),
+    .m_axis_res_tready(m_axis_res_tready),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_awprot(s_axil_awprot),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_arprot(s_axil_arprot),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .irq(irq),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run state
+  string test_name = "workload";
+  int seed = 1;
+  int errors = 0;
+  longint cycle = 0;
+  bit monitor_on = 0;
+  int watchdog_cycles = 200000;
+
+  // clocks
+  real period_ns = 8.51;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.51;
+    clk = 0;
+    lite_clk = 0;
+    forever begin
+      #(period_ns / 2.0);
+      lite_clk = ~lite_clk;
+      clk = 1;
+      #(period_ns / 2.0);
+      clk = 0;
+    end
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // watchdog
+  initial begin
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    repeat (watchdog_cycles) @(posedge clk);
+    $display("ERROR watchdog: run %s did not end within %0d clk cycles", test_name, watchdog_cycles);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 40) $display("ERROR cycle %0d (%0.3f ns): %s", cycle, $realtime, message);
+  endtask
+
+  task automatic expect_value(input string what, input logic [31:0] got, input logic [31:0] want);
+    if (got !== want) fail($sformatf("%s is 0x%08h, expected 0x%08h", what, got, want));
+  endtask
+
+  task automatic wait_clk(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Wait for a clk edge of one phase: 1 is an edge that is also a lite_clk rising edge.
+  task automatic wait_phase(input int phase);
+    do @(posedge clk); while (lite_clk != phase[0]);
+  endtask
+
+  // case files
+
+  logic [64:0] list [3][LIST_SIZE];
+  int list_count [3];
+
+  function automatic int hex_digit(input byte c);
+    if (c >= "0" && c <= "9") return c - "0";
+    if (c >= "a" && c <= "f") return c - "a" + 10;
+    if (c >= "A" && c <= "F") return c - "A" + 10;
+    return -1;
+  endfunction
+
+  task automatic load_list(input string path, input int kind);
+    int fd;
+    int count;
+    int digit;
+    bit ended;
+    string token;
+    logic [67:0] value;
+
+    list_count[kind] = 0;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open %s", path));
+      return;
+    end
+    count = 0;
+    ended = 0;
+    while (!ended && $fscanf(fd, "%s", token) == 1) begin
+      value = '0;
+      if (token.len() != 17) begin
+        fail($sformatf("%s: line %0d is not 17 hex digits: '%s'", path, count + 1, token));
+        break;
+      end
+      for (int i = 0; i < 17; i++) begin
+        digit = hex_digit(token.getc(i));
+        if (digit < 0) begin
+          fail($sformatf("%s: line %0d holds a character that is not hex: '%s'", path, count + 1, token));
+          break;
+        end
+        value = {value[63:0], digit[3:0]};
+      end
+      if (value[67]) ended = 1;
+      else if (count >= LIST_SIZE) begin
+        fail($sformatf("%s: more than %0d lines", path, LIST_SIZE));
+        break;
+      end
+      else begin
+        list[kind][count] = value[64:0];
+        count++;
+      end
+    end
+    $fclose(fd);
+    if (!ended) fail($sformatf("%s: no end line", path));
+    list_count[kind] = count;
+  endtask
+
+  string case_name;
+  int case_frames;
+  int case_result_frames;
+
+  task automatic load_case(input string name);
+    case_name = name;
+    load_list({"tests/cases/", name, ".ucode.hex"}, L_UCODE);
+    load_list({"tests/cases/", name, ".in.hex"}, L_IN);
+    load_list({"tests/cases/", name, ".out.hex"}, L_OUT);
+    case_frames = 0;
+    for (int i = 0; i < list_count[L_IN]; i++) case_frames += int'(list[L_IN][i][64]);
+    case_result_frames = 0;
+    for (int i = 0; i < list_count[L_OUT]; i++) case_result_frames += int'(list[L_OUT][i][64]);
+    $display("case %s: %0d microcode words, %0d input beats in %0d frames, %0d result beats",
+             name, list_count[L_UCODE], list_count[L_IN], case_frames, list_count[L_OUT]);
+    if (list_count[L_UCODE] == 0) fail($sformatf("case %s has no microcode", name));
+    if (case_frames == 0) fail($sformatf("case %s has no input frame", name));
+  endtask
+
+  // pixel source
+
+  bit source_on = 0;
+  int source_mode = FULL_RATE;
+  int source_percent = 100;
+  int in_index = 0;
+  int source_burst = 0;
+
+  function automatic bit source_offers();
+    case (source_mode)
+      FULL_RATE: return 1;
+      RANDOM_RATE: return $urandom_range(99) < source_percent;
+      default: begin
+        if (source_burst == 0) source_burst = $urandom_range(40, 1) * (($urandom_range(99) < source_percent) ? 1 : -1);
+        if (source_burst > 0) begin
+          source_burst--;
+          return 1;
+        end
+        source_burst++;
+        return 0;
+      end
+    endcase
+  endfunction
+
+  always @(posedge clk) begin
+    if (!source_on) begin
+      in_index = 0;
+      s_axis_pix_tvalid <= 0;
+    end
+    else begin
+      if (s_axis_pix_tvalid && s_axis_pix_tready) in_index++;
+      if (s_axis_pix_tvalid && !s_axis_pix_tready) begin
+      end
+      else if (in_index < list_count[L_IN] && source_offers()) begin
+        s_axis_pix_tvalid <= 1;
+        s_axis_pix_tdata <= list[L_IN][in_index][63:0];
+        s_axis_pix_tlast <= list[L_IN][in_index][64];
+      end
+      else begin
+        s_axis_pix_tvalid <= 0;
+      end
+    end
+  end
+
+  // result sink
+
+  bit sink_on = 0;
+  int sink_mode = FULL_RATE;
+  int sink_percent = 100;
+  int out_index = 0;
+  int hold_index = -1;
+  int stall_left = 0;
+  longint beat_cycle [LIST_SIZE];
+  logic [63:0] last_res_tdata;
+  logic last_res_tlast;
+  bit res_waiting = 0;
+
+  function automatic bit sink_takes();
+    case (sink_mode)
+      FULL_RATE: return 1;
+      RANDOM_RATE: return $urandom_range(99) < sink_percent;
+      BURSTY: begin
+        if (stall_left > 0) begin
+          stall_left--;
+          return 0;
+        end
+        if ($urandom_range(99) < 3) stall_left = $urandom_range(30, 1);
+        return 1;
+      end
+      default: begin
+        if (stall_left > 0) begin
+          stall_left--;
+          return 0;
+        end
+        if ($urandom_range(999) < 3) begin
+          stall_left = $urandom_range(600, 100);
+          return 0;
+        end
+        return $urandom_range(99) < sink_percent;
+      end
+    endcase
+  endfunction
+
+  always @(posedge clk) begin
+    logic [64:0] expected;
+    bit ready;
+
+    if (monitor_on && m_axis_res_tvalid && m_axis_res_tready) begin
+      if (!sink_on) fail($sformatf("result beat 0x%016h while no result is expected", m_axis_res_tdata));
+      else if (out_index >= list_count[L_OUT])
+        fail($sformatf("extra result beat %0d (0x%016h, tlast %0d) after the %0d expected", out_index,
+                       m_axis_res_tdata, m_axis_res_tlast, list_count[L_OUT]));
+      else begin
+        expected = list[L_OUT][out_index];
+        if (m_axis_res_tdata !== expected[63:0] || m_axis_res_tlast !== expected[64])
+          fail($sformatf("result beat %0d (row %0d beat %0d) is 0x%016h tlast %0d, expected 0x%016h tlast %0d",
+                         out_index, out_index / ROW_BEATS, out_index % ROW_BEATS, m_axis_res_tdata,
+                         m_axis_res_tlast, expected[63:0], expected[64]));
+        beat_cycle[out_index] = cycle;
+      end
+      out_index++;
+    end
+    if (!sink_on) out_index = 0;
+
+    // check that an offered result holds until taken
+    if (monitor_on && rst_n && res_waiting) begin
+      if (!m_axis_res_tvalid) fail("m_axis_res_tvalid fell before the beat was taken");
+      else if (m_axis_res_tdata !== last_res_tdata || m_axis_res_tlast !== last_res_tlast)
+        fail("m_axis_res_tdata changed while the beat waited for tready");
+    end
+    res_waiting = rst_n && m_axis_res_tvalid && !m_axis_res_tready;
+    last_res_tdata = m_axis_res_tdata;
+    last_res_tlast = m_axis_res_tlast;
+
+    ready = sink_takes();
+    if (hold_index >= 0 && out_index == hold_index) ready = 0;
+    m_axis_res_tready <= ready;
+  end
+
+  // Stream ports must be quiet from the third clk edge of a core reset (two synchronizer
+  // flops) until four cycles after the synchronizer releases.
+  int core_low_edges = 0;
+  int core_high_edges = 100;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end
+    else begin
+      core_low_edges = 0;
+      if (core_high_edges < 100) core_high_edges++;
+    end
+    if (monitor_on && ((!rst_n && core_low_edges >= 3) || (rst_n && core_high_edges <= 6))) begin
+      if (s_axis_pix_tready) fail("s_axis_pix_tready is high during or just after a core reset");
+      if (m_axis_res_tvalid) fail("m_axis_res_tvalid is high during or just after a core reset");
+    end
+    if (monitor_on && !rst_n && core_low_edges >= 3 && irq) fail("irq is high during a core reset");
+  end
+
+  // control-port master
+
+  bit write_busy = 0;
+  bit read_busy = 0;
+  bit axil_abort = 0;
+  int lite_low_edges = 0;
+  int axil_timeout = 4000;
+
+  // A response with no access outstanding, or any handshake while the port is in reset, is an error.
+  always @(posedge lite_clk) begin
+    if (!lite_rst_n) lite_low_edges <= lite_low_edges + 1;
+    else lite_low_edges <= 0;
+    if (monitor_on) begin
+      if (s_axil_bvalid && !write_busy) fail("bvalid without an outstanding write");
+      if (s_axil_rvalid && !read_busy) fail("rvalid without an outstanding read");
+      if (!lite_rst_n && lite_low_edges >= 2) begin
+        if (s_axil_awvalid && s_axil_awready) fail("write address accepted during a lite reset");
+        if (s_axil_wvalid && s_axil_wready) fail("write data accepted during a lite reset");
+        if (s_axil_arvalid && s_axil_arready) fail("read accepted during a lite reset");
+        if (s_axil_bvalid || s_axil_rvalid) fail("response valid during a lite reset");
+      end
+    end
+  end
+
+  // Issue one write. With now set the caller is at a lite_clk edge and the access starts there.
+  task automatic axil_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                            output logic [1:0] response, output bit answered, input bit now = 0);
+    bit address_done;
+    bit data_done;
+    int wait_count;
+
+    bit response_seen;
+    bit address_taken;
+    bit data_taken;
+    bit abort_now;
+    logic [1:0] response_value;
+
+    if (!now) @(posedge lite_clk);
+    #(SKEW);
+    s_axil_awaddr = address;
+    s_axil_awvalid = 1;
+    s_axil_wdata = data;
+    s_axil_wstrb = strobe;
+    s_axil_wvalid = 1;
+    write_busy = 1;
+    address_done = 0;
+    data_done = 0;
+    answered = 0;
+    response = 2'bxx;
+    wait_count = 0;
+    forever begin
+      @(posedge lite_clk);
+      response_seen = address_done && data_done && s_axil_bvalid && s_axil_bready;
+      response_value = s_axil_bresp;
+      address_taken = s_axil_awvalid && s_axil_awready;
+      data_taken = s_axil_wvalid && s_axil_wready;
+      abort_now = axil_abort && !lite_rst_n && lite_low_edges >= 1;
+      #(SKEW);
+      if (response_seen) begin
+        response = response_value;
+        answered = 1;
+        break;
+      end
+      if (address_taken) begin
+        address_done = 1;
+        s_axil_awvalid = 0;
+      end
+      if (data_taken) begin
+        data_done = 1;
+        s_axil_wvalid = 0;
+      end
+      if (abort_now) begin
+        s_axil_awvalid = 0;
+        s_axil_wvalid = 0;
+        break;
+      end
+      if (++wait_count > axil_timeout) begin
+        fail($sformatf("write to 0x%03h got no response", address));
+        s_axil_awvalid = 0;
+        s_axil_wvalid = 0;
+        break;
+      end
+    end
+    write_busy = 0;
+  endtask
+
+  task automatic axil_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
+                           output bit answered, input bit now = 0);
+    bit address_done;
+    int wait_count;
+
+    bit response_seen;
+    bit address_taken;
+    bit abort_now;
+    logic [1:0] response_value;
+    logic [31:0] data_value;
+
+    if (!now) @(posedge lite_clk);
+    #(SKEW);
+    s_axil_araddr = address;
+    s_axil_arvalid = 1;
+    read_busy = 1;
+    address_done = 0;
+    answered = 0;
+    response = 2'bxx;
+    data = 'x;
+    wait_count = 0;
+    forever begin
+      @(posedge lite_clk);
+      response_seen = address_done && s_axil_rvalid && s_axil_rready;
+      response_value = s_axil_rresp;
+      data_value = s_axil_rdata;
+      address_taken = s_axil_arvalid && s_axil_arready;
+      abort_now = axil_abort && !lite_rst_n && lite_low_edges >= 1;
+      #(SKEW);
+      if (response_seen) begin
+        response = response_value;
+        data = data_value;
+        answered = 1;
+        break;
+      end
+      if (address_taken) begin
+        address_done = 1;
+        s_axil_arvalid = 0;
+      end
+      if (abort_now) begin
+        s_axil_arvalid = 0;
+        break;
+      end
+      if (++wait_count > axil_timeout) begin
+        fail($sformatf("read of 0x%03h got no response", address));
+        s_axil_arvalid = 0;
+        break;
+      end
+    end
+    read_busy = 0;
+  endtask
+
+  task automatic write_reg(input logic [11:0] address, input logic [31:0] data,
+                           input logic [3:0] strobe = 4'hF, input logic [1:0] want = OKAY, input bit now = 0);
+    logic [1:0] response;
+    bit answered;
+    axil_write(address, data, strobe, response, answered, now);
+    if (answered && response !== want)
+      fail($sformatf("write of 0x%08h to 0x%03h answered %0d, expected %0d", data, address, response, want));
+  endtask
+
+  task automatic read_reg(input logic [11:0] address, output logic [31:0] data,
+                          input logic [1:0] want = OKAY, input bit now = 0);
+    logic [1:0] response;
+    bit answered;
+    axil_read(address, data, response, answered, now);
+    if (answered && response !== want)
+      fail($sformatf("read of 0x%03h answered %0d, expected %0d", address, response, want));
+    if (answered && response === SLVERR && data !== 32'h0)
+      fail($sformatf("read of 0x%03h with SLVERR returned 0x%08h", address, data));
+  endtask
+
+  task automatic check_reg(input logic [11:0] address, input logic [31:0] want, input logic [31:0] mask = '1);
+    logic [31:0] data;
+    read_reg(address, data);
+    if ((data & mask) !== (want & mask))
+      fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)", address, data, want, mask));
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    read_reg(A_STATUS, status);
+  endtask
+
+  // Poll EVENTS until every bit of mask is set.
+  task automatic wait_events(input logic [31:0] mask, input int limit, input string what);
+    logic [31:0] events;
+    longint start = cycle;
+    forever begin
+      read_reg(A_EVENTS, events);
+      if ((events & mask) == mask) break;
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: EVENTS 0x%08h never showed 0x%08h", what, events, mask));
+        break;
+      end
+      wait_clk(8);
+    end
+  endtask
+
+  // Poll STATUS until IDLE is set.
+  task automatic wait_idle(input int limit, input string what);
+    logic [31:0] status;
+    longint start = cycle;
+    forever begin
+      read_status(status);
+      if (status[S_IDLE]) break;
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: STATUS 0x%08h never showed IDLE", what, status));
+        break;
+      end
+      wait_clk(8);
+    end
+    if (status[S_RUNNING] || status[S_MOVER_BUSY] || status[S_BIST_BUSY] || status[S_SYNC_WAIT])
+      fail($sformatf("%s: STATUS 0x%08h shows IDLE with activity", what, status));
+  endtask
+
+  // microcode
+
+  logic [63:0] probe [PROBE_WORDS];
+
+  task automatic make_probe();
+    for (int i = 0; i < PROBE_WORDS; i++) probe[i] = U_NOP;
+    probe[PROBE_HALT_PC] = U_HALT;
+    probe[PROBE_LOOP_PC] = {1'b1, 3'd2, 2'd0, 9'(PROBE_LOOP_PC), 49'd0};
+  endtask
+
+  task automatic write_word(input logic [63:0] word, input logic [1:0] want = OKAY);
+    write_reg(A_UCODE_LO, word[31:0]);
+    write_reg(A_UCODE_HI, word[63:32], 4'hF, want);
+  endtask
+
+  task automatic check_word(input int address, input logic [63:0] want);
+    logic [31:0] low;
+    logic [31:0] high;
+    write_reg(A_UCODE_ADDR, 32'(address));
+    read_reg(A_UCODE_LO, low);
+    read_reg(A_UCODE_HI, high);
+    if ({high, low} !== want)
+      fail($sformatf("microcode word %0d reads 0x%016h, expected 0x%016h", address, {high, low}, want));
+  endtask
+
+  task automatic load_case_ucode();
+    int count = list_count[L_UCODE];
+    $display("loading %0d microcode words of case %s", count, case_name);
+    write_reg(A_UCODE_ADDR, 0);
+    for (int i = 0; i < count; i++) write_word(list[L_UCODE][i][63:0]);
+    check_reg(A_UCODE_ADDR, 32'(count % 512));
+    check_word(0, list[L_UCODE][0][63:0]);
+    check_word(count / 2, list[L_UCODE][count / 2][63:0]);
+    check_word(count - 1, list[L_UCODE][count - 1][63:0]);
+    check_reg(A_STATUS, 32'h1 << S_UCODE_VALID, 32'h1 << S_UCODE_VALID);
+  endtask
+
+  task automatic load_probe();
+    make_probe();
+    write_reg(A_UCODE_ADDR, 0);
+    for (int i = 0; i < PROBE_WORDS; i++) write_word(probe[i]);
+    check_reg(A_UCODE_ADDR, PROBE_WORDS);
+    check_word(PROBE_HALT_PC, U_HALT);
+    check_word(PROBE_LOOP_PC, probe[PROBE_LOOP_PC]);
+  endtask
+
+  // resets
+
+  // Drop rst_n at a clk edge of the given phase for length cycles and stop the streams.
+  task automatic core_reset_pulse(input int phase, input int length, input bit at_edge = 0);
+    if (!at_edge) wait_phase(phase);
+    #(SKEW);
+    rst_n = 0;
+    source_on = 0;
+    hold_index = -1;
+    fork
+      begin
+        wait_clk(2);
+        #(SKEW);
+        sink_on = 0;
+      end
+    join_none
+    wait_clk(length);
+    #(SKEW);
+    rst_n = 1;
+  endtask
+
+  // Drop lite_rst_n for 4 lite_clk cycles, and offer every channel once the port is in reset.
+  task automatic lite_reset_pulse(input int phase, input bit at_edge = 0);
+    int lite_edges = 0;
+    if (!at_edge) wait_phase(phase);
+    #(SKEW);
+    lite_rst_n = 0;
+    axil_abort = 1;
+
+    // offer every channel after the third lite_clk edge, once a cut access has given up
+    for (int i = 0; i < 8; i++) begin
+      @(posedge clk);
+      if (lite_clk) lite_edges++;
+      if (lite_clk && lite_edges == 3) begin
+        #(SKEW);
+        s_axil_awaddr = A_IRQ_EN;
+        s_axil_wdata = 32'hF;
+        s_axil_wstrb = 4'hF;
+        s_axil_araddr = A_ID;
+        s_axil_awvalid = 1;
+        s_axil_wvalid = 1;
+        s_axil_arvalid = 1;
+      end
+    end
+    #(SKEW);
+    lite_rst_n = 1;
+    axil_abort = 0;
+    s_axil_awvalid = 0;
+    s_axil_wvalid = 0;
+    s_axil_arvalid = 0;
+  endtask
+
+  // case runs
+
+  bit saw_sync_wait;
+
+  task automatic start_streams(input int source_mode_value, input int sink_mode_value);
+    @(posedge clk);
+    #(SKEW);
+    source_on = 0;
+    sink_on = 0;
+    @(posedge clk);
+    #(SKEW);
+    source_mode = source_mode_value;
+    sink_mode = sink_mode_value;
+    source_burst = 0;
+    stall_left = 0;
+    source_on = 1;
+    sink_on = 1;
+    @(posedge clk);
+  endtask
+
+  // Start the loaded case and follow it to the end, restarting the program after each frame.
+  task automatic run_case(input int source_mode_value, input int sink_mode_value, input int poll_gap,
+                          input int limit, input bit load_ucode = 1);
+    logic [31:0] status;
+    logic [31:0] events;
+    int halts = 0;
+    longint start;
+
+    $display("running case %s at cycle %0d", case_name, cycle);
+    if (load_ucode) load_case_ucode();
+    write_reg(A_EVENTS, 32'hF);
+    write_reg(A_START_PC, 0);
+    write_reg(A_CTRL, C_START);
+    start_streams(source_mode_value, sink_mode_value);
+    start = cycle;
+    saw_sync_wait = 0;
+    while (halts < case_frames || out_index < list_count[L_OUT]) begin
+      wait_clk(poll_gap);
+      read_status(status);
+      if (status[S_SYNC_WAIT]) saw_sync_wait = 1;
+      if (halts < case_frames) begin
+        read_reg(A_EVENTS, events);
+        if (events & E_REFUSED) fail($sformatf("case %s: REFUSED after START", case_name));
+        if (events & E_HALTED) begin
+          halts++;
+          read_status(status);
+          $display("case %s: frame %0d halted at cycle %0d, %0d input and %0d result beats so far",
+                   case_name, halts, cycle, in_index, out_index);
+          if (status[S_RUNNING]) fail($sformatf("case %s: RUNNING after HALTED", case_name));
+          if (!status[S_FRAME_DONE]) fail($sformatf("case %s: FRAME_DONE clear at the halt", case_name));
+          write_reg(A_EVENTS, E_HALTED);
+          if (halts < case_frames) begin
+            write_reg(A_CTRL, C_START);
+            check_reg(A_STATUS, 0, 32'h1 << S_FRAME_DONE);
+          end
+        end
+      end
+      if (cycle - start > limit) begin
+        fail($sformatf("case %s stalled: %0d of %0d frames halted, %0d of %0d input and %0d of %0d result beats",
+                       case_name, halts, case_frames, in_index, list_count[L_IN], out_index, list_count[L_OUT]));
+        break;
+      end
+    end
+    finish_case();
+  endtask
+
+  // Check the end state of a case: every beat in and out, nothing more, block idle.
+  task automatic finish_case();
+    logic [31:0] events;
+
+    wait_clk(300);
+    if (in_index != list_count[L_IN])
+      fail($sformatf("case %s: %0d of %0d input beats taken", case_name, in_index, list_count[L_IN]));
+    if (out_index != list_count[L_OUT])
+      fail($sformatf("case %s: %0d result beats, expected %0d", case_name, out_index, list_count[L_OUT]));
+    wait_idle(4000, {"case ", case_name});
+    read_reg(A_EVENTS, events);
+    if (events & E_REFUSED) fail($sformatf("case %s: REFUSED raised", case_name));
+    if ((events & E_FRAME_OUT) && case_result_frames == 0)
+      fail($sformatf("case %s: FRAME_OUT raised without a result tlast", case_name));
+    if (case_result_frames > 0 && !(events & E_FRAME_OUT))
+      fail($sformatf("case %s: FRAME_OUT not raised", case_name));
+    write_reg(A_EVENTS, 32'hF);
+    $display("case %s done at cycle %0d: %0d input and %0d result beats", case_name, cycle, in_index, out_index);
+  endtask
+
+  // Let a case run without polling, for reset tests that must not disturb the port.
+  task automatic launch_case(input int source_mode_value, input int sink_mode_value);
+    write_reg(A_EVENTS, 32'hF);
+    write_reg(A_START_PC, 0);
+    write_reg(A_CTRL, C_START);
+    start_streams(source_mode_value, sink_mode_value);
+  endtask
+
+  // runs
+
+  task automatic test_workload();
+    longint first_end;
+    longint last_end;
+    real cycles;
+    real pixels_per_cycle;
+    real cycles_per_row;
+
+    load_case("workload");
+    if (list_count[L_OUT] < 4 * WINDOW_BEATS) begin
+      fail($sformatf("workload has %0d result beats, expected 4 windows of %0d", list_count[L_OUT], WINDOW_BEATS));
+      return;
+    end
+    run_case(FULL_RATE, FULL_RATE, 500, 60000);
+    first_end = beat_cycle[WINDOW_BEATS - 1];
+    last_end = beat_cycle[4 * WINDOW_BEATS - 1];
+    cycles = real'(last_end - first_end);
+    if (cycles <= 0) begin
+      fail("workload: no cycles between window ends");
+      return;
+    end
+    pixels_per_cycle = 3.0 * WINDOW_RESULT_ROWS * 24.0 / cycles;
+    cycles_per_row = cycles / (3.0 * WINDOW_RESULT_ROWS);
+    $display("workload: window 1 ended at cycle %0d, window 4 at cycle %0d", first_end, last_end);
+    $display("FIGURE pixels_per_cycle %.6g", pixels_per_cycle);
+    $display("FIGURE cycles_per_row %.6g", cycles_per_row);
+    if (pixels_per_cycle < 2.666) fail($sformatf("pixels_per_cycle %.6g is below 2.666", pixels_per_cycle));
+    if (cycles_per_row > 9.0) fail($sformatf("cycles_per_row %.6g is above 9", cycles_per_row));
+  endtask
+
+  task automatic test_idle();
+    logic [31:0] status;
+    logic [31:0] events;
+
+    load_case("small");
+    load_case_ucode();
+    write_reg(A_EVENTS, 32'hF);
+    wait_clk(100);
+    $display("FIGURE idle_start_ns %.6g", $realtime);
+    for (int i = 0; i < 400; i++) begin
+      read_status(status);
+      if (status !== (STATUS_RESET | (32'h1 << S_UCODE_VALID)))
+        fail($sformatf("idle: STATUS 0x%08h, expected IDLE and UCODE_VALID only", status));
+      if (irq) fail("idle: irq is high");
+      if (i % 100 == 0) $display("idle: polled STATUS %0d times, cycle %0d", i, cycle);
+    end
+    $display("FIGURE idle_end_ns %.6g", $realtime);
+    read_reg(A_EVENTS, events);
+    expect_value("idle: EVENTS", events, 0);
+    if (out_index != 0) fail("idle: result beats appeared");
+  endtask
+
+  task automatic test_backpressure();
+    load_case("workload");
+    sink_percent = 45;
+    run_case(FULL_RATE, LONG_STALLS, 500, 150000);
+  endtask
+
+  task automatic test_frames();
+    load_case("frames");
+    if (case_frames != 2) fail($sformatf("frames case has %0d frames, expected 2", case_frames));
+    run_case(FULL_RATE, FULL_RATE, 64, 60000);
+    check_reg(A_STATUS, (32'h1 << S_IDLE) | (32'h1 << S_UCODE_VALID) | (32'h1 << S_FRAME_DONE));
+  endtask
+
+  task automatic test_slow();
+    load_case("frames");
+    source_percent = 55;
+    sink_percent = 70;
+    run_case(BURSTY, RANDOM_RATE, 40, 80000);
+    if (!saw_sync_wait) fail("slow: SYNC_WAIT was never seen");
+    else $display("slow: SYNC_WAIT seen");
+  endtask
+
+  // Reset the core in mid-traffic, then check the stream ports, the port and a clean case.
+  task automatic test_reset_core();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit answered;
+    longint released;
+    int phase;
+
+    load_case("small");
+    for (int round = 0; round < 6; round++) begin
+      phase = round % 2;
+      $display("reset_core: round %0d, phase %0d, cycle %0d", round, phase, cycle);
+      load_case_ucode();
+      write_reg(A_UCODE_ADDR, 32'h100 + 32'(round * 17));
+      write_reg(A_IRQ_EN, 32'h5);
+      source_percent = 40;
+      launch_case(RANDOM_RATE, RANDOM_RATE);
+      wait_clk($urandom_range(400, 4));
+
+      if (round == 2) begin
+        // hold the reset long enough to read the core registers inside it
+        wait_phase(phase);
+        #(SKEW);
+        rst_n = 0;
+        source_on = 0;
+        wait_clk(2);
+        #(SKEW);
+        sink_on = 0;
+        wait_clk(4);
+        check_reg(A_STATUS, STATUS_IN_RESET);
+        check_reg(A_IRQ_EN, 0);
+        check_reg(A_START_PC, 0);
+        check_reg(A_EVENTS, 0);
+        check_reg(A_ID, ID_VALUE);
+        if (irq) fail("reset_core: irq high during the reset");
+
+        // a core write issued during the reset completes only after it
+        fork
+          write_reg(A_START_PC, 32'h0C3);
+          begin
+            for (int i = 0; i < 30; i++) begin
+              @(posedge clk);
+              if (s_axil_awvalid && s_axil_awready) fail("reset_core: core write accepted during the core reset");
+            end
+            #(SKEW);
+            rst_n = 1;
+            released = cycle;
+          end
+        join
+        if (cycle - released < 2) fail("reset_core: core write answered before the core left reset");
+        check_reg(A_START_PC, 32'h0C3);
+      end
+      else if (round >= 3 && round <= 4) begin
+        // stop the case, then cut a pending microcode read with the reset
+        #(SKEW);
+        source_on = 0;
+        write_reg(A_CTRL, C_HALT);
+        wait_clk(40);
+        write_reg(A_UCODE_ADDR, 32'h3);
+        fork
+          begin
+            axil_read(A_UCODE_LO, data, response, answered);
+            if (!answered || response !== SLVERR)
+              fail($sformatf("reset_core: microcode read cut by the reset answered %0d, expected SLVERR", response));
+          end
+          begin
+            do @(posedge lite_clk); while (!(s_axil_arvalid && s_axil_arready));
+            if (round == 4) @(posedge clk);
+            core_reset_pulse(phase, 8, 1);
+          end
+        join
+        check_reg(A_UCODE_ADDR, 32'h3);
+      end
+      else begin
+        core_reset_pulse(phase, 8);
+
+        // issue a core write in the first lite_clk cycle after the release
+        write_reg(A_START_PC, 32'h0A5, 4'hF, OKAY, lite_clk);
+        check_reg(A_START_PC, 32'h0A5);
+        check_reg(A_UCODE_ADDR, 32'h100 + 32'(round * 17));
+      end
+      wait_clk(8);
+      check_reg(A_IRQ_EN, 0);
+      check_reg(A_STATUS, STATUS_RESET);
+      check_reg(A_EVENTS, 0);
+    end
+
+    $display("reset_core: clean small case after the resets");
+    run_case(FULL_RATE, FULL_RATE, 16, 20000);
+  endtask
+
+  // Reset the control port alone while the core streams, with and without a pending core access.
+  task automatic test_reset_lite();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit answered;
+    int phase;
+
+    load_case("small");
+    load_case_ucode();
+    source_percent = 8;
+    launch_case(RANDOM_RATE, RANDOM_RATE);
+
+    // plain lite reset in mid-traffic
+    phase = $urandom_range(1);
+    write_reg(A_IRQ_EN, 32'h5);
+    write_reg(A_UCODE_ADDR, 32'h77);
+    wait_clk($urandom_range(60, 4));
+    $display("reset_lite: reset in mid-traffic, phase %0d, cycle %0d", phase, cycle);
+    lite_reset_pulse(phase);
+    write_reg(A_IRQ_EN, 32'hA, 4'hF, OKAY, lite_clk);
+    check_reg(A_IRQ_EN, 32'hA);
+    check_reg(A_UCODE_ADDR, 0);
+    check_reg(A_UCODE_HI, 0);
+    check_reg(A_STATUS, 32'h1 << S_RUNNING, 32'h1 << S_RUNNING);
+
+    // lite reset while a core write waits for the core
+    phase = 1 - phase;
+    wait_clk($urandom_range(40, 1));
+    $display("reset_lite: reset on a pending core write, phase %0d, cycle %0d", phase, cycle);
+    fork
+      begin
+        axil_write(A_START_PC, 32'h033, 4'hF, response, answered);
+        if (answered) $display("reset_lite: the pending write was answered before the port reset");
+      end
+      begin
+        do @(posedge lite_clk); while (!(s_axil_awvalid && s_axil_awready));
+        if (phase == 0) @(posedge clk);
+        lite_reset_pulse(phase, 1);
+      end
+    join
+    read_reg(A_START_PC, data, OKAY, lite_clk);
+    expect_value("reset_lite: START_PC after the cut write", data, 32'h033);
+    write_reg(A_START_PC, 32'h0CC);
+    check_reg(A_START_PC, 32'h0CC);
+    write_reg(A_START_PC, 0);
+    check_reg(A_START_PC, 0);
+    check_reg(A_IRQ_EN, 32'hA);
+    write_reg(A_IRQ_EN, E_HALTED);
+
+    // A clear issued before the reset must not repeat after it and wipe later events.
+    write_reg(A_EVENTS, 32'hF);
+    wait_events(E_HALTED, 20000, "reset_lite");
+    wait_clk(200);
+    if (!irq) fail("reset_lite: irq low with HALTED enabled before the reset");
+    fork
+      lite_reset_pulse($urandom_range(1));
+      for (int i = 0; i < 16; i++) begin
+        @(posedge clk);
+        if (!irq) fail("reset_lite: irq fell during the lite reset");
+      end
+    join
+    wait_clk(20);
+    check_reg(A_EVENTS, E_HALTED, E_HALTED);
+    if (!irq) fail("reset_lite: irq low with HALTED enabled");
+    write_reg(A_EVENTS, E_HALTED);
+    check_reg(A_EVENTS, 0, E_HALTED);
+    write_reg(A_IRQ_EN, 0);
+
+    // the case must complete exactly
+    finish_case();
+    $display("reset_lite: second small case after the resets");
+    run_case(FULL_RATE, FULL_RATE, 16, 20000, 0);
+  endtask
+
+  task automatic test_reset_both();
+    logic [31:0] data;
+    for (int round = 0; round < 4; round++) begin
+      int phase = round % 2;
+      load_case("small");
+      load_case_ucode();
+      write_reg(A_IRQ_EN, 32'hF);
+      write_reg(A_UCODE_ADDR, 32'h1F0);
+      source_percent = 50;
+      launch_case(RANDOM_RATE, RANDOM_RATE);
+      wait_clk($urandom_range(300, 1));
+      $display("reset_both: round %0d, phase %0d, cycle %0d", round, phase, cycle);
+      wait_phase(phase);
+      #(SKEW);
+      lite_rst_n = 0;
+      core_reset_pulse(phase, 8, 1);
+      lite_rst_n = 1;
+      if (phase == 0) begin
+        read_reg(A_ID, data, OKAY, lite_clk);
+        expect_value("reset_both: ID", data, ID_VALUE);
+        check_reg(A_START_PC, 0);
+      end
+      else begin
+        write_reg(A_START_PC, 32'h1A0, 4'hF, OKAY, lite_clk);
+        check_reg(A_START_PC, 32'h1A0);
+      end
+      check_reg(A_UCODE_ADDR, 0);
+      check_reg(A_IRQ_EN, 0);
+      check_reg(A_EVENTS, 0);
+      check_reg(A_STATUS, STATUS_RESET);
+      if (irq) fail("reset_both: irq high after the reset");
+    end
+    load_case("small");
+    run_case(FULL_RATE, FULL_RATE, 16, 20000);
+    load_case("tiny");
+    run_case(FULL_RATE, FULL_RATE, 16, 20000);
+    load_case("small");
+    run_case(RANDOM_RATE, RANDOM_RATE, 16, 20000);
+  endtask
+
+  // Check irq against EVENTS for several enables while the events in mask are set.
+  task automatic check_irq(input logic [31:0] events);
+    logic [31:0] masks [4];
+    masks[0] = 0;
+    masks[1] = events;
+    masks[2] = ~events & 32'hF;
+    masks[3] = 32'hF;
+    for (int i = 0; i < 4; i++) begin
+      write_reg(A_IRQ_EN, masks[i]);
+      wait_clk(2);
+      if (irq !== |(events & masks[i] & 32'hF))
+        fail($sformatf("irq is %0d with EVENTS 0x%0h and IRQ_EN 0x%0h", irq, events, masks[i]));
+    end
+  endtask
+
+  // Raise one event, then check it reads once, drives irq, clears once and stays clear.
+  task automatic check_event(input logic [31:0] event_bit, input string name);
+    logic [31:0] events;
+    wait_events(event_bit, 20000, name);
+    read_reg(A_EVENTS, events);
+    if (events !== event_bit) fail($sformatf("%s: EVENTS 0x%08h, expected 0x%08h", name, events, event_bit));
+    check_irq(event_bit);
+    write_reg(A_EVENTS, event_bit);
+    wait_clk(2);
+    if (irq) fail($sformatf("%s: irq still high after the clear", name));
+    check_reg(A_EVENTS, 0);
+    wait_clk(60);
+    check_reg(A_EVENTS, 0);
+    write_reg(A_IRQ_EN, 0);
+  endtask
+
+  task automatic test_events();
+    logic [31:0] words [16];
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [63:0] word [16];
+
+    // microcode load with auto-increment, word by word
+    write_reg(A_UCODE_ADDR, 32'd504);
+    for (int i = 0; i < 16; i++) begin
+      word[i] = {$urandom(), $urandom()};
+      write_word(word[i]);
+      check_reg(A_UCODE_ADDR, 32'((505 + i) % 512));
+    end
+    write_reg(A_UCODE_ADDR, 32'd504);
+    for (int i = 0; i < 16; i++) begin
+      read_reg(A_UCODE_LO, low);
+      read_reg(A_UCODE_HI, high);
+      if ({high, low} !== word[i])
+        fail($sformatf("events: microcode word %0d reads 0x%016h, expected 0x%016h", (504 + i) % 512, {high, low}, word[i]));
+    end
+    check_reg(A_UCODE_ADDR, 32'd8);
+    $display("events: microcode auto-increment checked on 16 words across the wrap");
+
+    // HALTED from a halting instruction, moved by one cycle per phase
+    load_probe();
+    write_reg(A_EVENTS, 32'hF);
+    for (int phase = 0; phase < 2; phase++) begin
+      write_reg(A_START_PC, 32'(PROBE_HALT_PC - 10 - phase));
+      write_reg(A_CTRL, C_START);
+      check_event(E_HALTED, $sformatf("HALTED phase %0d", phase));
+      check_reg(A_STATUS, 0, 32'h1 << S_RUNNING);
+    end
+
+    // HALTED from a HALT command, no event from a HALT while halted
+    write_reg(A_START_PC, PROBE_LOOP_PC);
+    write_reg(A_CTRL, C_START);
+    wait_clk(20);
+    check_reg(A_STATUS, 32'h1 << S_RUNNING, 32'h1 << S_RUNNING);
+    write_reg(A_CTRL, C_START);
+    check_event(E_REFUSED, "REFUSED by START while running");
+    write_reg(A_CTRL, C_HALT);
+    check_event(E_HALTED, "HALTED by HALT");
+    write_reg(A_CTRL, C_HALT);
+    wait_clk(40);
+    check_reg(A_EVENTS, 0);
+    write_reg(A_CTRL, C_START | C_HALT);
+    check_event(E_REFUSED, "REFUSED by two commands");
+    check_reg(A_STATUS, 0, 32'h1 << S_RUNNING);
+
+    // FRAME_OUT with the last result beat taken in each phase
+    load_case("small");
+    load_case_ucode();
+    for (int phase = 0; phase < 2; phase++) begin
+      hold_index = list_count[L_OUT] - 1;
+      launch_case(FULL_RATE, FULL_RATE);
+      wait_events(E_HALTED, 20000, "FRAME_OUT case");
+      while (out_index < list_count[L_OUT] - 1) wait_clk(1);
+      wait_clk(20);
+      write_reg(A_EVENTS, E_HALTED);
+      check_reg(A_EVENTS, 0);
+      wait_phase(phase);
+      #(SKEW);
+      hold_index = -1;
+      check_event(E_FRAME_OUT, $sformatf("FRAME_OUT phase %0d", phase));
+      if (out_index != list_count[L_OUT]) fail("events: small case result count");
+      wait_idle(2000, "FRAME_OUT case");
+    end
+
+    // BIST_DONE, then START refused until new microcode
+    write_reg(A_CTRL, C_BIST);
+    check_event(E_BIST_DONE, "BIST_DONE");
+    check_reg(A_STATUS, 0, (32'h1 << S_BIST_FAIL) | (32'h1 << S_UCODE_VALID));
+    write_reg(A_CTRL, C_START);
+    check_event(E_REFUSED, "REFUSED by START without microcode");
+    check_reg(A_STATUS, 0, 32'h1 << S_RUNNING);
+  endtask
+
+  task automatic test_bist();
+    logic [31:0] status;
+    logic [31:0] events;
+    bit saw_busy;
+
+    // BIST refused during traffic, which must come through untouched
+    load_case("small");
+    load_case_ucode();
+    source_percent = 20;
+    launch_case(RANDOM_RATE, FULL_RATE);
+    wait_clk(100);
+    write_reg(A_CTRL, C_BIST);
+    read_reg(A_EVENTS, events);
+    if (!(events & E_REFUSED)) fail("bist: BIST during traffic not refused");
+    read_status(status);
+    if (status[S_BIST_BUSY]) fail("bist: BIST_BUSY during traffic");
+    write_reg(A_EVENTS, E_REFUSED);
+    wait_events(E_HALTED, 20000, "bist traffic");
+    while (out_index < list_count[L_OUT]) wait_clk(8);
+    finish_case();
+
+    // BIST after the halt with the mover idle
+    for (int inject = 0; inject < 2; inject++) begin
+      saw_busy = 0;
+      write_reg(A_CTRL, inject ? (C_BIST | C_BIST_INJECT) : C_BIST);
+      for (int i = 0; i < 4000; i++) begin
+        read_status(status);
+        if (status[S_BIST_BUSY] && !saw_busy) begin
+          saw_busy = 1;
+          write_reg(A_UCODE_ADDR, 0);
+          read_reg(A_UCODE_LO, events, SLVERR);
+          write_reg(A_CTRL, C_START);
+        end
+        else if (saw_busy && !status[S_BIST_BUSY]) break;
+        wait_clk(8);
+      end
+      if (!saw_busy) fail("bist: BIST_BUSY never seen");
+      wait_events(E_BIST_DONE, 2000, "bist");
+      read_reg(A_EVENTS, events);
+      if (!(events & E_REFUSED)) fail("bist: START during BIST not refused");
+      read_status(status);
+      $display("bist: run with inject %0d done at cycle %0d, STATUS 0x%08h", inject, cycle, status);
+      if (status[S_BIST_FAIL] !== inject[0]) fail($sformatf("bist: BIST_FAIL %0d with inject %0d", status[S_BIST_FAIL], inject));
+      if (status[S_UCODE_VALID]) fail("bist: UCODE_VALID set after BIST");
+      if (!status[S_IDLE]) fail("bist: not IDLE after BIST");
+      write_reg(A_EVENTS, 32'hF);
+    end
+
+    // START refused before the reload
+    write_reg(A_CTRL, C_START);
+    read_reg(A_EVENTS, events);
+    if (!(events & E_REFUSED)) fail("bist: START before the reload not refused");
+    read_status(status);
+    if (status[S_RUNNING]) fail("bist: running without microcode");
+    write_reg(A_EVENTS, 32'hF);
+
+    $display("bist: small case after the reload");
+    run_case(FULL_RATE, FULL_RATE, 16, 20000);
+  endtask
+
+  task automatic test_regs();
+    logic [31:0] data;
+    logic [31:0] read_data;
+    logic [1:0] response;
+    logic [1:0] read_response;
+    bit answered;
+    bit read_answered;
+    int first_set;
+    int last_clear;
+    logic [11:0] unmapped [6] = '{12'h024, 12'h028, 12'h030, 12'h110, 12'h800, 12'hFFC};
+
+    // reset values
+    check_reg(A_ID, ID_VALUE);
+    check_reg(A_CTRL, 0);
+    check_reg(A_STATUS, STATUS_RESET);
+    check_reg(A_EVENTS, 0);
+    check_reg(A_IRQ_EN, 0);
+    check_reg(A_START_PC, 0);
+    check_reg(A_UCODE_ADDR, 0);
+    check_reg(A_UCODE_HI, 0);
+    if (irq) fail("regs: irq high after reset");
+
+    // access types
+    write_reg(A_ID, 32'h0);
+    check_reg(A_ID, ID_VALUE);
+    write_reg(A_STATUS, 32'hFFFF_FFFF);
+    check_reg(A_STATUS, STATUS_RESET);
+    write_reg(A_CTRL, 32'hFFFF_FFF0);
+    check_reg(A_CTRL, 0);
+    check_reg(A_EVENTS, 0);
+    write_reg(A_IRQ_EN, 32'hFFFF_FFFF);
+    check_reg(A_IRQ_EN, 32'hF);
+    write_reg(A_START_PC, 32'hFFFF_FFFF);
+    check_reg(A_START_PC, 32'h1FF);
+    write_reg(A_UCODE_ADDR, 32'hFFFF_FFFF);
+    check_reg(A_UCODE_ADDR, 32'h1FF);
+    write_reg(A_EVENTS, 32'hFFFF_FFFF);
+    check_reg(A_EVENTS, 0);
+    check_reg(A_STATUS, STATUS_RESET);
+
+    // address bits 1:0 ignored
+    check_reg(12'h003, ID_VALUE);
+    write_reg(A_IRQ_EN | 12'h2, 32'h6);
+    check_reg(A_IRQ_EN | 12'h1, 32'h6);
+
+    // unmapped addresses
+    for (int i = 0; i < 6; i++) begin
+      read_reg(unmapped[i], data, SLVERR);
+      write_reg(unmapped[i], 32'hFFFF_FFFF, 4'hF, SLVERR);
+    end
+    check_reg(A_IRQ_EN, 32'h6);
+    check_reg(A_START_PC, 32'h1FF);
+    check_reg(A_UCODE_ADDR, 32'h1FF);
+    check_reg(A_EVENTS, 0);
+
+    // write strobes
+    write_reg(A_START_PC, 0);
+    write_reg(A_START_PC, 32'hFFFF_FFFF, 4'b0001);
+    check_reg(A_START_PC, 32'h0FF);
+    write_reg(A_START_PC, 32'h0000_0000, 4'b1110);
+    check_reg(A_START_PC, 32'h0FF);
+    write_reg(A_START_PC, 32'h0000_0100, 4'b0010);
+    check_reg(A_START_PC, 32'h1FF);
+    write_reg(A_START_PC, 32'h0, 4'b0000);
+    check_reg(A_START_PC, 32'h1FF);
+    write_reg(A_IRQ_EN, 32'h9, 4'b1110);
+    check_reg(A_IRQ_EN, 32'h6);
+    write_reg(A_UCODE_ADDR, 32'h0000_0012, 4'b0001);
+    check_reg(A_UCODE_ADDR, 32'h112);
+    write_reg(A_UCODE_ADDR, 32'h0, 4'b0010);
+    check_reg(A_UCODE_ADDR, 32'h012);
+
+    // microcode strobes: the holding register keeps unstrobed bytes, UCODE_HI stores them as 0
+    write_reg(A_UCODE_ADDR, 32'h20);
+    write_reg(A_UCODE_LO, 32'hAABB_CCDD);
+    write_reg(A_UCODE_LO, 32'h1122_3344, 4'b0011);
+    write_reg(A_UCODE_HI, 32'h5566_7788, 4'b1001);
+    check_reg(A_UCODE_ADDR, 32'h21);
+    check_word(32'h20, 64'h5500_0088_AABB_3344);
+    check_reg(A_STATUS, 32'h1 << S_UCODE_VALID, 32'h1 << S_UCODE_VALID);
+
+    // command strobes count as 0
+    load_probe();
+    write_reg(A_START_PC, PROBE_LOOP_PC);
+    write_reg(A_CTRL, C_START, 4'b1110);
+    wait_clk(20);
+    check_reg(A_STATUS, 0, 32'h1 << S_RUNNING);
+    check_reg(A_EVENTS, 0);
+
+    // microcode access while running
+    write_reg(A_CTRL, C_START);
+    wait_clk(20);
+    check_reg(A_STATUS, 32'h1 << S_RUNNING, 32'h1 << S_RUNNING);
+    write_reg(A_UCODE_ADDR, 32'h5);
+    read_reg(A_UCODE_HI, data);
+    write_reg(A_UCODE_ADDR, 32'h5);
+    write_word(64'hDEAD_BEEF_0123_4567, SLVERR);
+    check_reg(A_UCODE_ADDR, 32'h5);
+    read_reg(A_UCODE_LO, data, SLVERR);
+    check_reg(A_UCODE_ADDR, 32'h5);
+
+    // EVENTS clear strobes while REFUSED is set
+    write_reg(A_CTRL, C_START);
+    check_reg(A_EVENTS, E_REFUSED);
+    write_reg(A_EVENTS, E_REFUSED, 4'b1110);
+    check_reg(A_EVENTS, E_REFUSED);
+    write_reg(A_EVENTS, E_REFUSED);
+    check_reg(A_EVENTS, 0);
+    write_reg(A_CTRL, C_HALT);
+    wait_events(E_HALTED, 2000, "regs HALT");
+    write_reg(A_EVENTS, 32'hF);
+    check_word(5, U_NOP);
+
+    // read and write of one register in the same cycle: the write goes first
+    for (int i = 0; i < 3; i++) begin
+      logic [11:0] address = i == 0 ? A_IRQ_EN : i == 1 ? A_START_PC : A_UCODE_ADDR;
+      logic [31:0] value = i == 0 ? 32'h9 : i == 1 ? 32'h155 : 32'h0AA;
+      fork
+        axil_write(address, value, 4'hF, response, answered);
+        axil_read(address, read_data, read_response, read_answered);
+      join
+      if (!answered || response !== OKAY || !read_answered || read_response !== OKAY)
+        fail($sformatf("regs: read with write of 0x%03h not answered OKAY", address));
+      expect_value($sformatf("regs: read beside a write of 0x%03h", address), read_data, value);
+    end
+
+    // UCODE_HI write beside a UCODE_LO read reads the next word
+    write_reg(A_UCODE_ADDR, 32'h51);
+    write_word(64'hCAFE_0000_1234_5678);
+    write_reg(A_UCODE_ADDR, 32'h50);
+    write_reg(A_UCODE_LO, 32'h0);
+    fork
+      axil_write(A_UCODE_HI, 32'h0, 4'hF, response, answered);
+      axil_read(A_UCODE_LO, read_data, read_response, read_answered);
+    join
+    expect_value("regs: UCODE_LO read beside a UCODE_HI write", read_data, 32'h1234_5678);
+    check_reg(A_UCODE_ADDR, 32'h51);
+    check_reg(A_UCODE_HI, 32'hCAFE_0000);
+    check_reg(A_UCODE_ADDR, 32'h52);
+
+    // EVENTS read beside its clear shows the bits after the clear
+    write_reg(A_CTRL, C_START | C_HALT);
+    check_reg(A_EVENTS, E_REFUSED);
+    fork
+      axil_write(A_EVENTS, E_REFUSED, 4'hF, response, answered);
+      axil_read(A_EVENTS, read_data, read_response, read_answered);
+    join
+    expect_value("regs: EVENTS read beside its clear", read_data, 0);
+
+    // Sweep a halt across a clear of HALTED: the bit must read 0 while the halt comes first
+    // and 1 once it comes with or after the clear, changing exactly once.
+    first_set = -1;
+    last_clear = -1;
+    write_reg(A_IRQ_EN, E_HALTED);
+    for (int delay = 0; delay <= PROBE_HALT_PC; delay++) begin
+      write_reg(A_EVENTS, 32'hF);
+      write_reg(A_START_PC, 32'(PROBE_HALT_PC - delay));
+      write_reg(A_CTRL, C_START);
+      write_reg(A_EVENTS, E_HALTED);
+      wait_clk(60);
+      read_reg(A_EVENTS, data);
+      if (irq !== data[0]) fail($sformatf("regs: irq %0d with HALTED %0d", irq, data[0]));
+      if (data[0] && first_set < 0) first_set = delay;
+      if (!data[0]) last_clear = delay;
+      check_reg(A_STATUS, 0, 32'h1 << S_RUNNING);
+    end
+    write_reg(A_IRQ_EN, 0);
+    $display("regs: HALTED survives its clear from %0d instructions on", first_set);
+    if (first_set < 0 || last_clear < 0) fail("regs: the halt never crossed the clear of HALTED");
+    else if (last_clear > first_set) fail("regs: HALTED after the clear is not monotonic in the halt time");
+    write_reg(A_EVENTS, 32'hF);
+  endtask
+
+  // main
+
+  initial begin
+    rst_n = 0;
+    lite_rst_n = 0;
+    s_axis_pix_tvalid = 0;
+    s_axis_pix_tdata = '0;
+    s_axis_pix_tlast = 0;
+    m_axis_res_tready = 0;
+    s_axil_awaddr = '0;
+    s_axil_awprot = '0;
+    s_axil_awvalid = 0;
+    s_axil_wdata = '0;
+    s_axil_wstrb = '0;
+    s_axil_wvalid = 0;
+    s_axil_bready = 1;
+    s_axil_araddr = '0;
+    s_axil_arprot = '0;
+    s_axil_arvalid = 0;
+    s_axil_rready = 1;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    list_count = '{0, 0, 0};
+    $display("run %s, seed %0d, clk period %.4g ns", test_name, seed, period_ns);
+
+    // reset both domains from the random start state
+    wait_clk(3);
+    monitor_on = 1;
+    wait_clk(13);
+    #(SKEW);
+    rst_n = 1;
+    lite_rst_n = 1;
+    wait_clk(12);
+
+    case (test_name)
+      "workload": test_workload();
+      "idle": test_idle();
+      "backpressure": test_backpressure();
+      "frames": test_frames();
+      "slow": test_slow();
+      "reset_core": test_reset_core();
+      "reset_lite": test_reset_lite();
+      "reset_both": test_reset_both();
+      "events": test_events();
+      "bist": test_bist();
+      "regs": test_regs();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_clk(20);
+    $display("run %s ended at cycle %0d with %0d errors", test_name, cycle, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
