@@ -31,7 +31,7 @@ place: $(B)/6_place.odb
 abstract: $(B)/$(LEVEL).lef
 
 # stage inputs
-SYNTH_INPUTS := flow/synth.tcl flow/common.mk flow/$(LEVEL).mk $(RTL_FILES) $(MACRO_LIBS_SLOW)
+SYNTH_INPUTS := flow/synth.tcl flow/common.mk flow/$(LEVEL).mk $(RTL_FILES) $(BLACKBOX_RTL_FILES) $(SRAM_LIBS_SLOW)
 STAGE_INPUTS := $(FLOW_SCRIPTS) $(SDC_FILE) $(MACRO_LEFS) $(MACRO_LIBS_SLOW)
 
 # run one stage: stamp its inputs, then the tool only when the stamp changed
@@ -70,6 +70,13 @@ $(B)/$(LEVEL).lef: $(B)/7_abstract.stamp
 	  STAGE_IN=$(B)/6_place.odb VIEW=$$corner $(OPENROAD) flow/abstract.tcl > $(B)/logs/7_abstract_$$corner.log 2>&1 \
 	    || { tail -20 $(B)/logs/7_abstract_$$corner.log; exit 1; }; \
 	done
+
+# views of the partition for the top
+PART_VIEWS := $(BUILD)/pea_part/pea_part.lef $(foreach corner, slow typ fast, $(BUILD)/pea_part/pea_part_$(corner).lib)
+ifeq ($(LEVEL),pea_top)
+$(PART_VIEWS): FORCE
+	$(MAKE) LEVEL=pea_part abstract
+endif
 
 # short run for continuous integration: the partition through placement
 ci-flow:

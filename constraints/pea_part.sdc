@@ -29,8 +29,9 @@ if {!$test_free} {
 }
 
 # Drivers and loads
-set inputs [all_inputs]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X $inputs
+if {![info exists ::env(PEA_IDEAL_DRIVERS)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]
 
@@ -75,9 +76,10 @@ if {$test_free} {
 }
 
 # Reset
-# rst_n is asynchronous to clk and enters through the two-stage synchronizer,
-# or in test mode straight to the reset pins. Bound its wire delay and drop
-# the hold check, which a signal from outside the clock domain cannot meet.
 set_input_delay {*}$outside 0.0 [get_ports rst_n]
+# rst_n is asynchronous to clk and enters through the two-stage synchronizer,
+# or in test mode straight to the reset pins. Its wire is bounded to half the
+# period.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $half
+# Drop the hold check, which a signal from outside the clock domain cannot meet.
 set_false_path -hold -from [get_ports rst_n]

@@ -67,9 +67,16 @@ foreach inst $macros {
 }
 set core_width [snap_up $strip_width $site_width]
 
-if {[info exists ::env(CORE_HEIGHT)]} {
-  # Fixed height
-  set core_height [snap_up $::env(CORE_HEIGHT) $row_height]
+if {$::env(CORRIDOR) ne ""} {
+  # Height from the north row, the corridor and the south row
+  set south_height 0.0
+  foreach inst $macros {
+    set master [$inst getMaster]
+    if {[$master getName] in $::env(SOUTH_MACROS)} {
+      set south_height [expr {max($south_height, [ord::dbu_to_microns [$master getHeight]])}]
+    }
+  }
+  set core_height [snap_up [expr {$strip_height + $::env(CORRIDOR) + $south_height}] $row_height]
 } else {
   # Height from the cell area and the row with its halo
   set strip_height [expr {$strip_height + $::env(MACRO_HALO)}]

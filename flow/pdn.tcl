@@ -36,10 +36,38 @@ if {[llength $srams]} {
 set blocks [lsearch -all -inline -glob -not $::env(MACRO_NAMES) RM_IHPSG13_*]
 if {[llength $blocks]} {
   define_pdn_grid -name blocks -macro -cells $blocks -halo $::env(MACRO_HALO)
+  foreach {layer width pitch offset} $::env(BLOCK_STRAPS) {
+    add_pdn_stripe -grid blocks -layer $layer -width $width -pitch $pitch -offset $offset
+  }
   add_pdn_connect -grid blocks -layers {TopMetal1 TopMetal2}
 }
 
 pdngen
+
+# Record the supply taps on the top straps along the north and south edges
+if {$::env(SUPPLY_TAPS) ne ""} {
+  set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
+  set lines {}
+  foreach {net edge fraction} $::env(SUPPLY_TAPS) {
+    set x [expr "$die_width * $fraction"]
+    set best {}
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $::env(SUPPLY_PIN_LAYER)} continue
+        set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        if {[ord::dbu_to_microns [$box xMin]] > $x || [ord::dbu_to_microns [$box xMax]] < $x} continue
+        if {$best eq "" || ($edge eq "north" ? $y > $best : $y < $best)} { set best $y }
+      }
+    }
+    if {$best eq ""} { error "pdn: no $net strap on $::env(SUPPLY_PIN_LAYER) at the $edge edge" }
+    dict lappend lines $net [format {["%s", %.3f, %.3f]} $::env(SUPPLY_PIN_LAYER) $x $best]
+  }
+  set handle [open $build/supply_taps.toml w]
+  puts $handle "\[power\]"
+  dict for {net points} $lines { puts $handle "sources.$net = \[[join $points {, }]\]" }
+  close $handle
+  puts "pdn: supply taps in supply_taps.toml"
+}
 
 # Check that every supply pin is on its net and every net is whole
 set supply_floorplan 1

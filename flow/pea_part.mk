@@ -4,6 +4,7 @@
 export RTL_FILES = $(addprefix $(RTL_DIR)/, pea_pkg.sv pea_cg.sv pea_rst_sync.sv pea_sram_2p.sv \
   pea_mbist.sv pea_lane.sv pea_pair_mem.sv pea_part.sv)
 export SYNTH_BLACKBOXES =
+export BLACKBOX_RTL_FILES =
 export MACRO_NAMES = RM_IHPSG13_2P_512x32_c2_bm_bist
 export ABC_PERIOD_PS = 8510
 
@@ -13,6 +14,7 @@ export CORE_MARGIN = 5.04
 export NORTH_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist
 export NORTH_GAP = 10.0
 export MACRO_HALO = 10.0
+export CORRIDOR =
 
 # macro placement
 export SOUTH_MACROS =
@@ -28,11 +30,14 @@ export SUPPLY_PIN_LAYER = TopMetal1
 export RAIL_WIDTH = 0.44
 export CORE_STRAPS = TopMetal1 2.2 75.6 13.6
 export CORE_CONNECTS = Metal1 TopMetal1
+export BLOCK_STRAPS =
 export SRAM_GRID_TOP = TopMetal1
 export M5_MACRO_WIDTH = 2.0
 export M5_MACRO_PITCH = 20.0
-export BAND_HEIGHT = 120.0
-export BAND_PITCH = 37.8
+export SUPPLY_TAPS =
+
+# routing
+export WRAP_LAYER =
 
 # placement
 export PLACE_DENSITY = 0.60

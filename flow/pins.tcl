@@ -13,7 +13,7 @@ set layer_v $::env(PIN_LAYER_VERTICAL)
 # Shift ports across the channels
 # Each she_out bit faces the shw_in bit of the same index, and each she_in
 # bit the shw_out bit, so neighbours join by straight wires.
-set shift_bits [llength [get_ports -quiet {shw_in[*]}]]
+set shift_bits [llength [get_ports -quiet shw_in*]]
 if {$shift_bits} {
   set pitch $::env(SHIFT_PIN_PITCH)
   set start [expr {$core_lly + $::env(SHIFT_PIN_START) * $core_height}]

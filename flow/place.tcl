@@ -22,7 +22,8 @@ estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout, then setup
 repair_design
-repair_timing -setup -skip_pin_swap -setup_margin 0.0
+# Repair setup by sizing only: new buffers came as long rebuffer chains on side paths
+repair_timing -setup -skip_pin_swap -skip_buffering -setup_margin 0.0
 
 # Legalise
 detailed_placement
@@ -62,7 +63,9 @@ set report $reports/6_place_timing.txt
 report_checks -path_delay max -group_path_count 10 -fields {fanout} -digits 3 > $report
 report_checks -path_delay min -digits 3 >> $report
 report_design_area >> $report
-set summary [format "place: %s slow corner WNS %.3f ns TNS %.3f ns" $level $wns $tns]
+set verdict [expr {$wns >= $::env(SETUP_GOAL_NS) ? "meets" : "misses"}]
+set summary [format "place: %s slow corner WNS %.3f ns TNS %.3f ns, %s the goal of %.2f ns" \
+  $level $wns $tns $verdict $::env(SETUP_GOAL_NS)]
 puts $summary
 set handle [open $reports/6_place_summary.txt w]
 puts $handle $summary

@@ -8,16 +8,23 @@ foreach cell $::env(DONT_USE_CELLS) { lappend dont_use -dont_use $cell }
 
 # Read cells and macros as black boxes
 yosys read_liberty -lib -ignore_miss_func $slow_lib
-foreach lib $::env(MACRO_LIBS_SLOW) { yosys read_liberty -lib $lib }
+foreach lib $::env(SRAM_LIBS_SLOW) { yosys read_liberty -lib $lib }
+
+# Read hardened levels as black boxes with their ports
+foreach block $::env(SYNTH_BLACKBOXES) {
+  puts "synth: $block is kept as its own level"
+  yosys read_slang --top $block {*}$::env(BLACKBOX_RTL_FILES)
+  yosys blackbox $block
+}
 
 # Elaborate the level
 puts "synth: reading [llength $::env(RTL_FILES)] RTL files for $level"
 yosys read_slang --top $level {*}$::env(RTL_FILES)
-foreach block $::env(SYNTH_BLACKBOXES) {
-  puts "synth: $block is kept as its own level"
-  yosys blackbox $block
-}
 yosys hierarchy -check -top $level
+
+# Drop the RTL assertions, which the testbench runs
+yosys chformal -remove
+yosys delete t:\$check
 
 # Map the generic netlist
 yosys synth -top $level -flatten -booth -run :fine
@@ -42,8 +49,7 @@ yosys setundef -zero
 yosys hilomap -singleton -hicell {*}$::env(TIEHI_CELL) -locell {*}$::env(TIELO_CELL)
 yosys insbuf -buf {*}$::env(MIN_BUFFER_PORTS)
 yosys opt_clean -purge
-yosys check -assert -noinit
-yosys check -mapped
+yosys check -assert -noinit -mapped
 
 # Report and write
 yosys tee -o $::env(STAGE_DIR)/synth_stat.txt stat -liberty $slow_lib

@@ -10,8 +10,10 @@ proc report_worst_paths {count file} {
       if {[get_property $pin direction] eq "output"} { incr drivers }
     }
     set slack [sta::time_sta_ui [$path_end slack]]
-    set start [get_full_name [lindex $pins 0]]
-    set end [get_full_name [lindex $pins end]]
+    set sources [lmap clock [all_clocks] { get_full_name [lindex [get_property $clock sources] 0] }]
+    set start [get_full_name [lindex $pins end]]
+    if {$start in $sources} { set start [get_full_name [lindex $pins end-1]] }
+    set end [get_full_name [lindex $pins 0]]
     puts $handle [format "%-8.3f %-6d %-60s %s" $slack [expr {max($drivers - 1, 0)}] $start $end]
   }
   close $handle

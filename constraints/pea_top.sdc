@@ -1,0 +1,116 @@
+# pea_top constraints
+
+if {![info exists ::env(PEA_MODE)]} { set ::env(PEA_MODE) func }
+set mode $::env(PEA_MODE)
+set test_free [expr {[info exists ::env(PEA_TEST_FREE)] && $::env(PEA_TEST_FREE)}]
+
+# clk and lite_clk
+# lite_clk is clk divided by two outside the block, with its rising edges on
+# every second rising edge of clk, so the two are declared with aligned
+# waveforms and timed as related clocks.
+set period [dict get {func 8.51 shift 50.0} $mode]
+set lite_period [dict get {func 17.02 shift 50.0} $mode]
+create_clock -name clk -period $period [get_ports clk]
+create_clock -name lite_clk -period $lite_period -waveform [list 0 [expr {$lite_period / 2}]] [get_ports lite_clk]
+set_clock_uncertainty -setup 0.255 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# OCV
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# Mode pins
+# Hold the test pins at their mode's values. The implementation flow leaves
+# them free instead, so that one run closes both modes.
+if {!$test_free} {
+  set test_value [dict get {func 0 shift 1} $mode]
+  set_case_analysis $test_value [get_ports test_mode]
+  set_case_analysis $test_value [get_ports scan_en]
+}
+
+# Drivers and loads
+if {![info exists ::env(PEA_IDEAL_DRIVERS)]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+set_load 0.020 [all_outputs]
+set_max_fanout 8 [current_design]
+
+# Budgets against the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set lite [at_mean_arrival lite_clk]
+set stream_in [get_ports {s_axis_pix_tdata[*] s_axis_pix_tvalid s_axis_pix_tlast m_axis_res_tready}]
+set stream_out [get_ports {s_axis_pix_tready m_axis_res_tdata[*] m_axis_res_tvalid m_axis_res_tlast}]
+set lite_in [get_ports {s_axil_awaddr[*] s_axil_awprot[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*]
+  s_axil_wvalid s_axil_bready s_axil_araddr[*] s_axil_arprot[*] s_axil_arvalid s_axil_rready}]
+set lite_out [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready
+  s_axil_rvalid s_axil_rresp[*] s_axil_rdata[*]}]
+set core_scan_in [get_ports [lmap chain [lsearch -all -exact [lrepeat 19 x] x] { format {scan_in[%d]} $chain }]]
+set core_scan_out [get_ports [lmap chain [lsearch -all -exact [lrepeat 19 x] x] { format {scan_out[%d]} $chain }]]
+
+if {$mode eq "func"} {
+  # Pixel and result streams
+  set_input_delay {*}$core -max 3.8 $stream_in
+  set_input_delay {*}$core -min 0.0 $stream_in
+  set_output_delay {*}$core -max 3.8 $stream_out
+  set_output_delay {*}$core -min 0.0 $stream_out
+
+  # Control port
+  set_input_delay {*}$lite -max 6.8 $lite_in
+  set_input_delay {*}$lite -min 0.0 $lite_in
+  set_output_delay {*}$lite -max 6.8 $lite_out
+  set_output_delay {*}$lite -min 0.0 $lite_out
+
+  # Interrupt
+  set_output_delay {*}$core -max 4.3 [get_ports irq]
+  set_output_delay {*}$core -min 0.0 [get_ports irq]
+
+  # Scan ports, functional paths only
+  set scan_budget [expr {0.5 * $period}]
+  set lite_scan_budget [expr {0.5 * $lite_period}]
+} else {
+  # Every port: 10 ns of the shift period outside
+  set_input_delay {*}$core -max 10.0 $stream_in
+  set_input_delay {*}$core -min 0.0 $stream_in
+  set_output_delay {*}$core -max 10.0 $stream_out
+  set_output_delay {*}$core -min 0.0 $stream_out
+  set_output_delay {*}$core -max 10.0 [get_ports irq]
+  set_output_delay {*}$core -min 0.0 [get_ports irq]
+  set_input_delay {*}$lite -max 10.0 $lite_in
+  set_input_delay {*}$lite -min 0.0 $lite_in
+  set_output_delay {*}$lite -max 10.0 $lite_out
+  set_output_delay {*}$lite -min 0.0 $lite_out
+  set scan_budget 10.0
+  set lite_scan_budget 10.0
+}
+
+# Scan chains, the last one on lite_clk
+set_input_delay {*}$core -max $scan_budget $core_scan_in
+set_input_delay {*}$core -min 0.0 $core_scan_in
+set_output_delay {*}$core -max $scan_budget $core_scan_out
+set_output_delay {*}$core -min 0.0 $core_scan_out
+set_input_delay {*}$lite -max $lite_scan_budget [get_ports {scan_in[19]}]
+set_input_delay {*}$lite -min 0.0 [get_ports {scan_in[19]}]
+set_output_delay {*}$lite -max $lite_scan_budget [get_ports {scan_out[19]}]
+set_output_delay {*}$lite -min 0.0 [get_ports {scan_out[19]}]
+
+# Test pins while the flow leaves them free
+if {$test_free} {
+  set_input_delay {*}$core -max [expr {0.5 * $period}] [get_ports {test_mode scan_en}]
+  set_input_delay {*}$core -min 0.0 [get_ports {test_mode scan_en}]
+}
+
+# Resets
+set_input_delay {*}$core 0.0 [get_ports rst_n]
+set_input_delay {*}$lite 0.0 [get_ports lite_rst_n]
+# rst_n and lite_rst_n are asynchronous to both clocks and enter through
+# two-stage synchronizers, or in test mode straight to the reset pins. Their
+# wires are bounded to half the core period.
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n lite_rst_n}] [expr {0.5 * $period}]
+# Drop the hold check, which a signal from outside the clock domains cannot meet.
+set_false_path -hold -from [get_ports {rst_n lite_rst_n}]

@@ -1,0 +1,20 @@
+# Abstract of a placed level
+
+set view $::env(VIEW)
+if {$view ne "lef"} { set corner $view }
+source [file dirname [info script]]/open.tcl
+
+if {$view eq "lef"} {
+  # Write the outline, pins and obstructions
+  write_abstract_lef -bloat_occupied_layers $build/$level.lef
+  puts "abstract: wrote $level.lef"
+} else {
+  # Write one corner's timing, with ideal drivers at the ports
+  # A driving cell would be counted into every arc of the view and again at
+  # the level above, so the view is written without one.
+  set ::env(PEA_IDEAL_DRIVERS) 1
+  read_constraints
+  estimate_parasitics -placement
+  write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib
+  puts "abstract: wrote ${level}_$corner.lib"
+}

@@ -1,0 +1,53 @@
+# pea_top settings
+
+# synthesis
+export RTL_FILES = $(addprefix $(RTL_DIR)/, pea_pkg.sv pea_cg.sv pea_rst_sync.sv pea_sram_1p.sv pea_sram_2p.sv \
+  pea_mbist.sv pea_seq.sv pea_mover.sv pea_ctrl.sv pea_bcast.sv pea_top.sv)
+export SYNTH_BLACKBOXES = pea_part
+export BLACKBOX_RTL_FILES = $(addprefix $(RTL_DIR)/, pea_pkg.sv pea_cg.sv pea_rst_sync.sv pea_sram_2p.sv \
+  pea_mbist.sv pea_lane.sv pea_pair_mem.sv pea_part.sv)
+export MACRO_NAMES = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+export ABC_PERIOD_PS = 8510
+
+# partition views
+PART_DIR = $(abspath $(BUILD))/pea_part
+MACRO_LEFS += $(PART_DIR)/pea_part.lef
+MACRO_LIBS_SLOW += $(PART_DIR)/pea_part_slow.lib
+MACRO_LIBS_FAST += $(PART_DIR)/pea_part_fast.lib
+MACRO_LIBS_TYP += $(PART_DIR)/pea_part_typ.lib
+
+# floorplan
+export CORE_UTIL = 52
+export CORE_MARGIN = 10.0
+export NORTH_MACROS = pea_part
+export NORTH_GAP = 30.0
+export CORRIDOR = 100.0
+export MACRO_HALO = 10.0
+
+# macro placement
+export SOUTH_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+export SOUTH_GAP = 20.0
+
+# pins
+export SOUTH_PIN_REGIONS = \
+  0.02 0.36 {clk rst_n test_mode scan_en s_axis_pix_* scan_in[*]} \
+  0.64 0.98 {lite_clk lite_rst_n s_axil_* m_axis_res_* irq scan_out[*]}
+
+# power grid
+export SUPPLY_PIN_LAYER = TopMetal2
+export RAIL_WIDTH = 0.44
+export CORE_STRAPS = TopMetal1 2.2 75.6 13.6 TopMetal2 4.0 60.0 20.0
+export CORE_CONNECTS = Metal1 TopMetal1 TopMetal1 TopMetal2
+export BLOCK_STRAPS = TopMetal2 4.0 60.0 20.0
+export SRAM_GRID_TOP = TopMetal1
+export M5_MACRO_WIDTH = 2.0
+export M5_MACRO_PITCH = 20.0
+export SUPPLY_TAPS = VDD north 1/6 VSS north 1/3 VDD north 1/2 VSS north 2/3 VDD north 5/6 \
+  VSS south 1/6 VDD south 1/3 VSS south 1/2 VDD south 2/3 VSS south 5/6
+
+# routing
+export WRAP_LAYER = Metal5
+
+# placement
+export PLACE_DENSITY = 0.55
+export SETUP_GOAL_NS = -0.43
