@@ -7,6 +7,10 @@ export SYNTH_BLACKBOXES =
 export BLACKBOX_RTL_FILES =
 export MACRO_NAMES = RM_IHPSG13_2P_512x32_c2_bm_bist
 export ABC_PERIOD_PS = 8510
+export SYNTH_KEEP_MODULES = pea_lane_mul pea_lane_alu
+# Map for the shortest delay, then recover area off the critical paths. The
+# stock script with a delay target of the period gave ripple adders.
+export ABC_SCRIPT = strash; dch; map -B 0.9; topo; stime -c; upsize -c; dnsize -c
 
 # floorplan
 export CORE_UTIL = 52

@@ -22,73 +22,115 @@ module pea_lane
   logic [3:0]       shift;
   logic [7:0][15:0] regs;
   logic [1:0]       mop;
-  logic [3:0]       ma;
-  logic             mbs;
-  logic [2:0]       mb;
   logic [15:0]      imm;
-  logic [1:0]       aop;
-  logic [3:0]       aa;
-  logic [2:0]       ab;
-  logic             wb;
-  logic [2:0]       rd;
+  logic [8:0]       mul_a_select;
+  logic [8:0]       mul_b_select;
+  logic [9:0]       alu_local_select;
+  logic [3:0]       alu_near_select;
+  logic [7:0]       alu_b_select;
+  logic             alu_invert;
+  logic             res_write;
+  logic [7:0]       reg_write;
+  logic [8:0]       mul_a_select_next;
+  logic [8:0]       mul_b_select_next;
+  logic [9:0]       alu_local_select_next;
+  logic [3:0]       alu_near_select_next;
+  logic [7:0]       alu_b_select_next;
+  logic [7:0]       reg_write_next;
   logic [15:0]      mul_a;
   logic [15:0]      mul_b;
+  logic [31:0]      mul_product;
   logic [31:0]      product;
   logic [1:0]       mop_next;
   logic [31:0]      acc;
   logic [15:0]      alu_local;
-  logic [15:0]      alu_a;
   logic [15:0]      alu_b;
-  logic             alu_carry;
-  logic [16:0]      alu_sum;
   logic [15:0]      alu_result;
-  logic             alu_write;
+  logic [7:0]       load_hit;
   logic [31:0]      acc_shifted;
+
+  // decode the operand selects one cycle early
+  always_comb begin
+    mul_a_select_next = '0;
+    mul_b_select_next = '0;
+    alu_local_select_next = '0;
+    alu_b_select_next = '0;
+    reg_write_next = '0;
+    for (int i = 0; i < 8; i++) begin
+      mul_a_select_next[i] = op_in[L_MA_HI:L_MA_LO] == i[3:0];
+      mul_b_select_next[i] = op_in[L_MBS] && op_in[L_MB_HI:L_MB_LO] == i[2:0];
+      alu_local_select_next[i] = op_in[L_AA_HI:L_AA_LO] == i[3:0];
+      alu_b_select_next[i] = op_in[L_AOP_HI] && op_in[L_AB_HI:L_AB_LO] == i[2:0];
+      reg_write_next[i] = op_in[L_AOP_HI:L_AOP_LO] != AOP_NONE && op_in[L_WB] && op_in[L_RD_HI:L_RD_LO] == i[2:0];
+    end
+    mul_a_select_next[8] = op_in[L_MA_HI:L_MA_LO] == SRC_RES;
+    mul_b_select_next[8] = !op_in[L_MBS];
+    alu_local_select_next[8] = op_in[L_AA_HI:L_AA_LO] == SRC_RES;
+    alu_local_select_next[9] = op_in[L_AA_HI:L_AA_LO] == SRC_IMM;
+    alu_near_select_next[0] = op_in[L_AA_HI:L_AA_LO] == SRC_W1;
+    alu_near_select_next[1] = op_in[L_AA_HI:L_AA_LO] == SRC_W2;
+    alu_near_select_next[2] = op_in[L_AA_HI:L_AA_LO] == SRC_E1;
+    alu_near_select_next[3] = op_in[L_AA_HI:L_AA_LO] == SRC_E2;
+  end
 
   // Load the op register (cycle E). Keep attribute: every lane holds its own
   // copy to split the broadcast fanout, so synthesis must not merge them.
+  // The one-hot selects beside it spare the datapaths a decode and the op
+  // fields their fanout. Their reset values decode an all-zero op word.
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       op <= '0;
       shift <= '0;
+      mul_a_select <= 9'h001;
+      mul_b_select <= 9'h100;
+      alu_local_select <= 10'h001;
+      alu_near_select <= '0;
+      alu_b_select <= '0;
+      alu_invert <= 1'b0;
+      res_write <= 1'b0;
+      reg_write <= '0;
     end else begin
       op <= op_in;
       shift <= shift_in;
+      mul_a_select <= mul_a_select_next;
+      mul_b_select <= mul_b_select_next;
+      alu_local_select <= alu_local_select_next;
+      alu_near_select <= alu_near_select_next;
+      alu_b_select <= alu_b_select_next;
+      alu_invert <= op_in[L_AOP_HI:L_AOP_LO] == AOP_SUB;
+      res_write <= op_in[L_AOP_HI:L_AOP_LO] != AOP_NONE;
+      reg_write <= reg_write_next;
     end
   end
 
   // split the operation word
   assign mop = op[L_MOP_HI:L_MOP_LO];
-  assign ma = op[L_MA_HI:L_MA_LO];
-  assign mbs = op[L_MBS];
-  assign mb = op[L_MB_HI:L_MB_LO];
   assign imm = op[L_IMM_HI:L_IMM_LO];
-  assign aop = op[L_AOP_HI:L_AOP_LO];
-  assign aa = op[L_AA_HI:L_AA_LO];
-  assign ab = op[L_AB_HI:L_AB_LO];
-  assign wb = op[L_WB];
-  assign rd = op[L_RD_HI:L_RD_LO];
 
   // select multiplier operands
   always_comb begin
-    mul_a = '0;
-    if (!ma[3]) begin
-      mul_a = regs[ma[2:0]];
-    end else if (ma == SRC_RES) begin
-      mul_a = res;
+    mul_a = mul_a_select[8] ? res : '0;
+    mul_b = mul_b_select[8] ? imm : '0;
+    for (int i = 0; i < 8; i++) begin
+      mul_a = mul_a | (mul_a_select[i] ? regs[i] : '0);
+      mul_b = mul_b | (mul_b_select[i] ? regs[i] : '0);
     end
   end
 
-  assign mul_b = mbs ? regs[mb] : imm;
-
   // multiply
+  pea_lane_mul u_mul (
+    .a       (mul_a),
+    .b       (mul_b),
+    .product (mul_product)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product <= '0;
       mop_next <= MOP_NONE;
     end else begin
-      product <= $signed(mul_a) * $signed(mul_b);
+      product <= mul_product;
       mop_next <= mop;
     end
   end
@@ -106,58 +148,47 @@ module pea_lane
 
   // select local ALU operand A
   always_comb begin
-    alu_local = '0;
-    if (!aa[3]) begin
-      alu_local = regs[aa[2:0]];
-    end else if (aa == SRC_RES) begin
-      alu_local = res;
-    end else if (aa == SRC_IMM) begin
-      alu_local = imm;
+    alu_local = alu_local_select[8] ? res : '0;
+    alu_local = alu_local | (alu_local_select[9] ? imm : '0);
+    for (int i = 0; i < 8; i++) begin
+      alu_local = alu_local | (alu_local_select[i] ? regs[i] : '0);
     end
   end
 
-  // Neighbor values arrive late from the next lane or partition, so they join
-  // in the last select level ahead of the adder.
-  always_comb begin
-    case (aa)
-      SRC_W1: alu_a = west1;
-      SRC_W2: alu_a = west2;
-      SRC_E1: alu_a = east1;
-      SRC_E2: alu_a = east2;
-      default: alu_a = alu_local;
-    endcase
-  end
-
-  // prepare operand B and carry, zero for mov
+  // select ALU operand B, zero for mov
   always_comb begin
     alu_b = '0;
-    alu_carry = 1'b0;
-    if (aop == AOP_ADD) begin
-      alu_b = regs[ab];
-    end else if (aop == AOP_SUB) begin
-      alu_b = ~regs[ab];
-      alu_carry = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      alu_b = alu_b | (alu_b_select[i] ? regs[i] : '0);
     end
   end
 
   // add and saturate
-  assign alu_sum = {alu_a[15], alu_a} + {alu_b[15], alu_b} + {16'd0, alu_carry};
-
-  always_comb begin
-    alu_result = alu_sum[15:0];
-    if (alu_sum[16] != alu_sum[15]) begin
-      alu_result = alu_sum[16] ? 16'h8000 : 16'h7fff;
-    end
-  end
-
-  assign alu_write = aop != AOP_NONE;
+  pea_lane_alu u_alu (
+    .local_a     (alu_local),
+    .west1       (west1),
+    .west2       (west2),
+    .east1       (east1),
+    .east2       (east2),
+    .near_select (alu_near_select),
+    .operand_b   (alu_b),
+    .invert      (alu_invert),
+    .result      (alu_result)
+  );
 
   // update the result register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       res <= '0;
-    end else if (alu_write) begin
+    end else if (res_write) begin
       res <= alu_result;
+    end
+  end
+
+  // decode the load target
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      load_hit[i] = load_en && load_reg == i[2:0];
     end
   end
 
@@ -168,9 +199,9 @@ module pea_lane
       regs <= '0;
     end else begin
       for (int i = 0; i < 8; i++) begin
-        if (load_en && load_reg == i[2:0]) begin
+        if (load_hit[i]) begin
           regs[i] <= load_data;
-        end else if (alu_write && wb && rd == i[2:0]) begin
+        end else if (reg_write[i]) begin
           regs[i] <= alu_result;
         end
       end
@@ -187,6 +218,72 @@ module pea_lane
       wr_data <= acc_shifted[15:0];
     end else begin
       wr_data <= acc_shifted[31] ? 16'h8000 : 16'h7fff;
+    end
+  end
+
+endmodule
+
+// Lane multiplier
+
+// Kept apart through logic mapping, so that the mapper sizes it for its own
+// depth and not for that of the lane around it.
+module pea_lane_mul (
+  input  logic [15:0] a,
+  input  logic [15:0] b,
+  output logic [31:0] product
+);
+
+  assign product = $signed(a) * $signed(b);
+
+endmodule
+
+// Lane adder
+
+// Kept apart through logic mapping like the multiplier. Its neighbor inputs
+// arrive late from the next lane or partition.
+module pea_lane_alu (
+  input  logic [15:0] local_a,
+  input  logic [15:0] west1,
+  input  logic [15:0] west2,
+  input  logic [15:0] east1,
+  input  logic [15:0] east2,
+  input  logic [3:0]  near_select,
+  input  logic [15:0] operand_b,
+  input  logic        invert,
+  output logic [15:0] result
+);
+
+  logic [15:0] a;
+  logic [15:0] b;
+  logic [15:0] low_sum;
+  logic [15:0] low;
+  logic        carry15;
+  logic        overflow;
+
+  // join the neighbor values in the last select level
+  always_comb begin
+    a = local_a;
+    a = a | (near_select[0] ? west1 : '0);
+    a = a | (near_select[1] ? west2 : '0);
+    a = a | (near_select[2] ? east1 : '0);
+    a = a | (near_select[3] ? east2 : '0);
+  end
+
+  // invert operand B for sub
+  assign b = operand_b ^ {16{invert}};
+
+  // Add and saturate. The low 15 bits give the carry into the sign bit, and
+  // the overflow follows from it and the operand signs alone, so the clamp
+  // select does not wait for the full sum.
+  assign low_sum = {1'b0, a[14:0]} + {1'b0, b[14:0]} + {15'd0, invert};
+  assign carry15 = low_sum[15];
+  assign low = {a[15] ^ b[15] ^ carry15, low_sum[14:0]};
+  assign overflow = a[15] == b[15] && carry15 != a[15];
+
+  always_comb begin
+    result = low;
+    if (overflow) begin
+      result = a[15] ? 16'h8000 : 16'h7fff;
     end
   end
 

@@ -937,9 +937,7 @@ module pea_tb;
         check_reg(A_START_PC, 32'h0C3);
       end
       else if (round >= 3 && round <= 4) begin
-        // stop the case, then cut a pending microcode read with the reset
-        #(SKEW);
-        source_on = 0;
+        // halt the program, then cut a pending microcode read with the reset
         write_reg(A_CTRL, C_HALT);
         wait_clk(40);
         write_reg(A_UCODE_ADDR, 32'h3);
@@ -1121,7 +1119,6 @@ module pea_tb;
   endtask
 
   task automatic test_events();
-    logic [31:0] words [16];
     logic [31:0] low;
     logic [31:0] high;
     logic [63:0] word [16];
