@@ -84,3 +84,5 @@ ci-flow:
 
 clean:
 	rm -rf $(B)
+
+include flow/ci.mk

@@ -44,7 +44,9 @@ if {$mode eq "func"} {
   # Shift ports: 0.8 ns inside the sender, 1.8 ns across the channel
   set_input_delay {*}$outside -max 2.6 [get_ports {shw_in[*] she_in[*]}]
   set_input_delay {*}$outside -min 0.0 [get_ports {shw_in[*] she_in[*]}]
-  set_output_delay {*}$outside -max [expr {$period - 0.8}] [get_ports {shw_out[*] she_out[*]}]
+  # The sender's 0.8 ns excludes the clock uncertainty, which the split counts
+  # on its own, so the output delay leaves 0.8 ns after the uncertainty.
+  set_output_delay {*}$outside -max [expr {$period - 0.8 - 0.255}] [get_ports {shw_out[*] she_out[*]}]
   set_output_delay {*}$outside -min 0.0 [get_ports {shw_out[*] she_out[*]}]
 
   # Broadcast, mover and control ports, registered at both ends

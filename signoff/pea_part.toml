@@ -11,12 +11,53 @@ gds = "build/pea_part/final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# the top's microcode memory, which the bench builds around the partition
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pea_part.sdc"]
-vars = { MODE = "func" }
+vars = { PEA_MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/pea_part.sdc"]
-vars = { MODE = "shift" }
+vars = { PEA_MODE = "shift" }
+
+# Port budgets of the partition, from the plan's split of the shift path
+# (0.8 ns in the sender, 1.8 ns across the channel, 4.0 ns in the receiver)
+# and from the registered broadcast, fill and drain ports, which keep at least
+# half the period for the wire between the levels.
+[[timing.port]]
+name = ["shw_in*", "she_in*"]
+modes = ["func"]
+input_ns = [0.0, 2.6]
+
+[[timing.port]]
+name = ["shw_out*", "she_out*"]
+modes = ["func"]
+output_ns = [0.0, 7.455]
+
+[[timing.port]]
+name = ["cg_en", "bc_*", "fill_*", "drain_en*", "drain_sel*", "drain_addr*", "bist_start", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 4.255]
+
+[[timing.port]]
+name = ["drain_data*", "bist_done", "bist_fail", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 4.255]
+
+# scan shift: 20% of the 50 ns shift period on each side
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# every port, every mode
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20

@@ -16,16 +16,16 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "pea_part"
-lef = "build/pea_part/views/pea_part.lef"
+lef = "build/pea_part/pea_part.lef"
 gds = "build/pea_part/final.gds"
-lib = { slow = "build/pea_part/views/pea_part_slow.lib", typical = "build/pea_part/views/pea_part_typ.lib", fast = "build/pea_part/views/pea_part_fast.lib" }
+lib = { slow = "build/pea_part/pea_part_slow.lib", typical = "build/pea_part/pea_part_typ.lib", fast = "build/pea_part/pea_part_fast.lib" }
 
 [[mode]]
 name = "func"
 sdc = ["constraints/pea_top.sdc"]
-vars = { MODE = "func" }
+vars = { PEA_MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/pea_top.sdc"]
-vars = { MODE = "shift" }
+vars = { PEA_MODE = "shift" }
