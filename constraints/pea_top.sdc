@@ -99,10 +99,35 @@ set_input_delay {*}$lite -min 0.0 [get_ports {scan_in[19]}]
 set_output_delay {*}$lite -max $lite_scan_budget [get_ports {scan_out[19]}]
 set_output_delay {*}$lite -min 0.0 [get_ports {scan_out[19]}]
 
+# Partition scan outputs
+# A partition whose chains are not stitched yet ties scan_out low, and its
+# view then has no arc to those pins. Hold such pins at 0, so that the top's
+# scan outputs that they drive are not left unconstrained. A view with
+# stitched chains has the arcs, and nothing is held.
+foreach cell [get_lib_cells -quiet */pea_part] {
+  set timed_outputs {}
+  foreach arc_set [$cell timing_arc_sets] { lappend timed_outputs [get_name [$arc_set to]] }
+  foreach pin [get_pins -quiet -filter "direction == output" -of_objects [get_cells -filter "ref_name == pea_part" *]] {
+    set port [lindex [split [get_full_name $pin] /] end]
+    if {![string match scan_out* $port] || $port in $timed_outputs} continue
+    # Hold the untimed scan output at its tied value
+    set_case_analysis 0 $pin
+  }
+}
+
 # Test pins while the flow leaves them free
+# They are held low in functional use and switch only under the 50 ns scan
+# clock. Five core periods less the half-period input delay stay below what
+# that clock allows, and hold stays at the launch edge so that shift paths
+# still get hold repair.
 if {$test_free} {
-  set_input_delay {*}$core -max [expr {0.5 * $period}] [get_ports {test_mode scan_en}]
-  set_input_delay {*}$core -min 0.0 [get_ports {test_mode scan_en}]
+  set test_pins [get_ports {test_mode scan_en}]
+  set_input_delay {*}$core -max [expr {0.5 * $period}] $test_pins
+  set_input_delay {*}$core -min 0.0 $test_pins
+  # Allow five core periods for the test pins
+  set_multicycle_path -setup 5 -from $test_pins
+  # Keep their hold check at the launch edge
+  set_multicycle_path -hold 4 -from $test_pins
 }
 
 # Resets
@@ -112,5 +137,6 @@ set_input_delay {*}$lite 0.0 [get_ports lite_rst_n]
 # two-stage synchronizers, or in test mode straight to the reset pins. Their
 # wires are bounded to half the core period.
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n lite_rst_n}] [expr {0.5 * $period}]
+
 # Drop the hold check, which a signal from outside the clock domains cannot meet.
 set_false_path -hold -from [get_ports {rst_n lite_rst_n}]

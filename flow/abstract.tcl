@@ -14,6 +14,12 @@ if {$view eq "lef"} {
   # the level above, so the view is written without one.
   set ::env(PEA_IDEAL_DRIVERS) 1
   read_constraints
+
+  # Hold test_mode low while the view is written. Otherwise the reset
+  # synchronizer's test bypass becomes an arc from rst_n to every reset pin,
+  # which the functional mode never sees. scan_en stays free, so the scan
+  # ports keep their arcs for the shift mode.
+  set_case_analysis 0 [get_ports test_mode]
   estimate_parasitics -placement
   write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib
   puts "abstract: wrote ${level}_$corner.lib"

@@ -40,7 +40,16 @@ foreach inst $north { set height [expr {max($height, [ord::dbu_to_microns [[$ins
 place_row $north $core_llx [expr {$core_ury - $height}] $::env(NORTH_GAP) R0
 
 # South row, centred on the core edge, pins facing north
+# The centre macro sits in the middle of the row, the others half on each side.
 set south [macros_of $::env(SOUTH_MACROS)]
+set centre_master [expr {[info exists ::env(SOUTH_CENTRE)] ? $::env(SOUTH_CENTRE) : ""}]
+if {$centre_master ne ""} {
+  set centre [macros_of $centre_master]
+  if {[llength $centre] != 1} { error "macros: [llength $centre] instances of $centre_master for the centre of the south row" }
+  set sides [lsearch -all -inline -exact -not $south [lindex $centre 0]]
+  set half [expr {[llength $sides] / 2}]
+  set south [concat [lrange $sides 0 [expr {$half - 1}]] $centre [lrange $sides $half end]]
+}
 if {[llength $south]} {
   set width [expr {$::env(SOUTH_GAP) * ([llength $south] - 1)}]
   foreach inst $south { set width [expr {$width + [ord::dbu_to_microns [[$inst getMaster] getWidth]]}] }
@@ -53,7 +62,10 @@ foreach inst [$block getInsts] {
 }
 
 # Cut the rows under the macros and their halos
+# Rows are also kept out of the channels in the north row: their rails could
+# reach no strap there, since the blocks' halos keep the core straps out.
 set halo $::env(MACRO_HALO)
-cut_rows -halo_width_x $halo -halo_width_y $halo
+set halo_x [expr {max($halo, $::env(NORTH_GAP) / 2.0)}]
+cut_rows -halo_width_x $halo_x -halo_width_y $halo
 
 save_stage

@@ -12,6 +12,23 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Sort the macro masters into SRAMs and hardened blocks
+set srams {}
+set blocks {}
+set block_insts {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  if {[string match RM_IHPSG13_* [$master getName]]} {
+    lappend srams [$master getName]
+  } else {
+    lappend blocks [$master getName]
+    lappend block_insts $inst
+  }
+}
+set srams [lsort -unique $srams]
+set blocks [lsort -unique $blocks]
+
 # Rails and top straps of the core
 set top_layer $::env(SUPPLY_PIN_LAYER)
 define_pdn_grid -name core -voltage_domains CORE -pins $top_layer
@@ -19,12 +36,34 @@ add_pdn_stripe -grid core -layer Metal1 -width $::env(RAIL_WIDTH) -followpins
 foreach {layer width pitch offset} $::env(CORE_STRAPS) {
   add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset -extend_to_core_ring
 }
+
+# Straps in the channels between hardened blocks
+# The straps that cross the blocks meet the rest of the grid only in the
+# channels, because the blocks' halos keep the core straps off the blocks.
+if {[info exists ::env(CHANNEL_STRAPS)] && $::env(CHANNEL_STRAPS) ne "" && [llength $block_insts] > 1} {
+  lassign $::env(CHANNEL_STRAPS) layer width spacing
+  set spans [lsort -integer -index 0 [lmap inst $block_insts { list [[$inst getBBox] xMin] [[$inst getBBox] xMax] }]]
+  set centres {}
+  foreach west [lrange $spans 0 end-1] east [lrange $spans 1 end] {
+    lappend centres [ord::dbu_to_microns [expr {([lindex $west 1] + [lindex $east 0]) / 2}]]
+  }
+  set core_llx [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+  set pitch [expr {[llength $centres] > 1 ? [lindex $centres 1] - [lindex $centres 0] : 0.0}]
+  foreach previous [lrange $centres 0 end-1] next [lrange $centres 1 end] {
+    if {abs($next - $previous - $pitch) > 0.01} { error "pdn: the channels between blocks are not evenly spaced" }
+  }
+  set offset [expr {[lindex $centres 0] - $core_llx - ($width + $spacing) / 2}]
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset \
+    -number_of_straps [llength $centres] -extend_to_core_ring
+  puts [format "pdn: %s straps in %d channels between blocks" $layer [llength $centres]]
+}
+
+# Vias between the core layers
 foreach {lower upper} $::env(CORE_CONNECTS) {
   add_pdn_connect -grid core -layers [list $lower $upper]
 }
 
 # Metal5 straps across the SRAMs' Metal4 supply pins
-set srams [lsearch -all -inline -glob $::env(MACRO_NAMES) RM_IHPSG13_*]
 if {[llength $srams]} {
   define_pdn_grid -name sram -macro -cells $srams -grid_over_boundary -halo $::env(MACRO_HALO)
   add_pdn_stripe -grid sram -layer Metal5 -width $::env(M5_MACRO_WIDTH) -pitch $::env(M5_MACRO_PITCH) -offset [expr {$::env(M5_MACRO_PITCH) / 2}]
@@ -33,12 +72,11 @@ if {[llength $srams]} {
 }
 
 # Join hardened blocks at their supply pins
-set blocks [lsearch -all -inline -glob -not $::env(MACRO_NAMES) RM_IHPSG13_*]
+# The core's own straps cross the blocks, so the block grid only adds vias.
+# Its halo is kept small so that the core straps still feed the last rails
+# under the blocks and pass through the channels.
 if {[llength $blocks]} {
-  define_pdn_grid -name blocks -macro -cells $blocks -halo $::env(MACRO_HALO)
-  foreach {layer width pitch offset} $::env(BLOCK_STRAPS) {
-    add_pdn_stripe -grid blocks -layer $layer -width $width -pitch $pitch -offset $offset
-  }
+  define_pdn_grid -name blocks -macro -cells $blocks -halo $::env(BLOCK_HALO)
   add_pdn_connect -grid blocks -layers {TopMetal1 TopMetal2}
 }
 

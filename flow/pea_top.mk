@@ -26,19 +26,23 @@ export MACRO_HALO = 10.0
 
 # macro placement
 export SOUTH_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+export SOUTH_CENTRE = RM_IHPSG13_1P_512x64_c2_bm_bist
 export SOUTH_GAP = 20.0
 
 # pins
 export SOUTH_PIN_REGIONS = \
-  0.02 0.36 {clk rst_n test_mode scan_en s_axis_pix_* scan_in[*]} \
-  0.64 0.98 {lite_clk lite_rst_n s_axil_* m_axis_res_* irq scan_out[*]}
+  0.34 0.36 {clk rst_n test_mode scan_en} \
+  0.64 0.66 {lite_clk lite_rst_n} \
+  0.10 0.34 {s_axis_pix_* scan_in[*]} \
+  0.66 0.90 {s_axil_* m_axis_res_* irq scan_out[*]}
 
 # power grid
 export SUPPLY_PIN_LAYER = TopMetal2
 export RAIL_WIDTH = 0.44
-export CORE_STRAPS = TopMetal1 2.2 75.6 13.6 TopMetal2 4.0 60.0 20.0
+export CORE_STRAPS = TopMetal1 2.2 75.6 13.6 TopMetal2 4.0 60.0 15.0
+export CHANNEL_STRAPS = TopMetal1 3.0 2.0
 export CORE_CONNECTS = Metal1 TopMetal1 TopMetal1 TopMetal2
-export BLOCK_STRAPS = TopMetal2 4.0 60.0 20.0
+export BLOCK_HALO = 2.0
 export SRAM_GRID_TOP = TopMetal1
 export M5_MACRO_WIDTH = 2.0
 export M5_MACRO_PITCH = 20.0

@@ -29,3 +29,15 @@ vars = { PEA_MODE = "func" }
 name = "shift"
 sdc = ["constraints/pea_top.sdc"]
 vars = { PEA_MODE = "shift" }
+
+# Scan ports in the functional mode, where the limits give no budget: they
+# carry no function there, and get the registered ports' half period.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 4.255]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 4.255]

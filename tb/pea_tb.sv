@@ -261,7 +261,17 @@ module pea_tb;
   int case_frames;
   int case_result_frames;
 
+  bit source_on = 0;
+
   task automatic load_case(input string name);
+    // Stop the source first, or it would go on with the new list from the
+    // index where the last case ended.
+    if (source_on) begin
+      if (s_axis_pix_tvalid) fail("load_case: the source still offers a beat");
+      source_on = 0;
+      @(posedge clk);
+      #(SKEW);
+    end
     case_name = name;
     load_list({"tests/cases/", name, ".ucode.hex"}, L_UCODE);
     load_list({"tests/cases/", name, ".in.hex"}, L_IN);
@@ -278,7 +288,6 @@ module pea_tb;
 
   // pixel source
 
-  bit source_on = 0;
   int source_mode = FULL_RATE;
   int source_percent = 100;
   int in_index = 0;
