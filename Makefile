@@ -15,7 +15,7 @@ export SDC_FILE := constraints/$(LEVEL).sdc
 FLOW_SCRIPTS := flow/common.mk flow/$(LEVEL).mk flow/open.tcl flow/supply_check.tcl flow/worst_paths.tcl
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all synth floorplan macros pins pdn place abstract clean ci-flow FORCE
+.PHONY: all synth floorplan macros pins pdn place abstract picture clean ci-flow FORCE
 all: place
 
 # level and stage targets, such as pea_part-place or pea_top-floorplan
@@ -72,11 +72,20 @@ $(B)/$(LEVEL).lef: $(B)/7_abstract.stamp
 	done
 
 # views of the partition for the top
-PART_VIEWS := $(BUILD)/pea_part/pea_part.lef $(foreach corner, slow typ fast, $(BUILD)/pea_part/pea_part_$(corner).lib)
+PART_VIEWS := $(abspath $(BUILD))/pea_part/pea_part.lef $(foreach corner, slow typ fast, $(abspath $(BUILD))/pea_part/pea_part_$(corner).lib)
 ifeq ($(LEVEL),pea_top)
+# The top's own settings are exported, so drop those that the partition
+# does not set before its flow runs.
 $(PART_VIEWS): FORCE
-	$(MAKE) LEVEL=pea_part abstract
+	env -u SOUTH_CENTRE -u CHANNEL_STRAPS -u BLOCK_HALO $(MAKE) LEVEL=pea_part abstract
 endif
+
+# layout picture of the placed level, for the documents
+PICTURE_LEFS = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+picture: $(B)/6_place.odb
+	STAGE_IN=$(B)/6_place.odb STAGE_OUT=$(B)/6_place.def $(OPENROAD) flow/write_def.tcl
+	HIDDEN_LAYERS="TopMetal1 TopMetal2 Metal5 Metal1 Via" LAYER_PROPERTIES=$(PLATFORM_DIR)/sg13g2.lyp \
+	  $${PYTHON_EXE:-python3} scripts/layout_picture.py $(B)/6_place.def doc/img/$(LEVEL)_placed.png 1600 $(PICTURE_LEFS)
 
 # short run for continuous integration: the partition through placement
 ci-flow:

@@ -80,7 +80,7 @@ if {$::env(CORRIDOR) ne ""} {
 } else {
   # Height from the cell area and the row with its halo
   set strip_height [expr {$strip_height + $::env(MACRO_HALO)}]
-  set cell_height [expr {$cell_area / $util / $core_width}]
+  set cell_height [expr {$cell_area * $::env(AREA_GROWTH) / $util / $core_width}]
   set core_height [snap_up [expr {$cell_height + $strip_height}] $row_height]
   puts [format "floorplan: north row %.2f x %.2f um with its halo, cells need %.2f um at %.0f%%" \
     $core_width $strip_height $cell_height [expr {$util * 100}]]

@@ -14,6 +14,9 @@ export ABC_SCRIPT = strash; dch; map -B 0.9; topo; stime -c; upsize -c; dnsize -
 
 # floorplan
 export CORE_UTIL = 52
+# Standard-cell area at the end of the flow over the area at the floorplan
+# (timing repair, clock tree, hold buffers), from the last placed run.
+export AREA_GROWTH = 1.10
 export CORE_MARGIN = 5.04
 export NORTH_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist
 export NORTH_GAP = 10.0
