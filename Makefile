@@ -15,7 +15,7 @@ export SDC_FILE := constraints/$(LEVEL).sdc
 FLOW_SCRIPTS := flow/common.mk flow/$(LEVEL).mk flow/open.tcl flow/supply_check.tcl flow/worst_paths.tcl
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all synth floorplan macros pins pdn place abstract picture clean ci-flow FORCE
+.PHONY: all synth floorplan macros pins pdn place scan cts grt route finish abstract picture clean ci-flow FORCE
 all: place
 
 # level and stage targets, such as pea_part-place or pea_top-floorplan
@@ -28,6 +28,11 @@ macros: $(B)/3_macros.odb
 pins: $(B)/4_pins.odb
 pdn: $(B)/5_pdn.odb
 place: $(B)/6_place.odb
+scan: $(B)/7_scan.odb
+cts: $(B)/8_cts.odb
+grt: $(B)/9_grt.odb
+route: $(B)/10_route.odb
+finish: $(B)/11_finish.odb
 abstract: $(B)/$(LEVEL).lef
 
 # stage inputs
@@ -61,14 +66,20 @@ $(eval $(call openroad_stage,3_macros,$(B)/2_floorplan.odb,macros,))
 $(eval $(call openroad_stage,4_pins,$(B)/3_macros.odb,pins,))
 $(eval $(call openroad_stage,5_pdn,$(B)/4_pins.odb,pdn,))
 $(eval $(call openroad_stage,6_place,$(B)/5_pdn.odb,place,))
+$(eval $(call openroad_stage,7_scan,$(B)/6_place.odb,scan,))
+$(eval $(call openroad_stage,8_cts,$(B)/7_scan.odb,cts,))
+$(eval $(call openroad_stage,9_grt,$(B)/8_cts.odb,grt,))
+$(eval $(call openroad_stage,10_route,$(B)/9_grt.odb,route,))
+$(eval $(call openroad_stage,11_finish,$(B)/10_route.odb,finish,))
 
-# abstract of a placed level: LEF, then each corner's Liberty in a session of its own
-$(B)/7_abstract.stamp: $(B)/6_place.odb flow/abstract.tcl $(STAGE_INPUTS)
-$(B)/$(LEVEL).lef: $(B)/7_abstract.stamp
+# abstract of a level: LEF, then each corner's Liberty in a session of its own
+ABSTRACT_STAGE ?= 6_place
+$(B)/abstract.stamp: $(B)/$(ABSTRACT_STAGE).odb flow/abstract.tcl $(STAGE_INPUTS)
+$(B)/$(LEVEL).lef: $(B)/abstract.stamp
 	@echo "flow: $(LEVEL) abstract"
 	for corner in lef slow typ fast; do \
-	  STAGE_IN=$(B)/6_place.odb VIEW=$$corner $(OPENROAD) flow/abstract.tcl > $(B)/logs/7_abstract_$$corner.log 2>&1 \
-	    || { tail -20 $(B)/logs/7_abstract_$$corner.log; exit 1; }; \
+	  STAGE_IN=$(B)/$(ABSTRACT_STAGE).odb VIEW=$$corner $(OPENROAD) flow/abstract.tcl > $(B)/logs/abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(B)/logs/abstract_$$corner.log; exit 1; }; \
 	done
 
 # views of the partition for the top

@@ -737,6 +737,92 @@ in which its W1C command arrives stays set. ``irq`` is a ``clk`` register.
 STATUS and EVENTS are read directly from their ``clk`` registers, which is safe
 because the two clocks are related.
 
+Floorplan
+---------
+
+The top is a wide rectangle. The four partitions stand in a row along its
+north edge, all in orientation R0, with 30 um channels between them, so the
+shift pins of neighbours face each other at equal heights across a channel.
+The microcode SRAM sits at the centre of the south edge with a staging SRAM
+on each side, all mirrored (MX) so that their pins face north, and every top
+port enters on the south edge beside them. A corridor of 100 um between the
+partition row and the south strip carries the broadcast stages, the fill and
+drain buses and the wrap.
+
+Inside a partition the three pair memories form one strip along the north
+edge in R0, flush with the core edge, with their pins facing the lanes. Lanes
+stand in columns under their pair memory, lane 0 at the west. Broadcast,
+mover, BIST, test, clock and reset pins are on the south edge. Shift pins are
+on the east and west edges in the southern half, and each ``she_out`` bit is
+level with the matching ``shw_in`` bit.
+
+The sizes follow from the SRAMs and the cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - partition core width
+     - three 685.49 um SRAMs side by side, snapped to the 0.48 um site
+     - 2076.48 um
+   * - partition core height
+     - SRAM height 219.77 um plus a 10 um halo, plus cell area x 1.10
+       (growth to the end of the flow) / 0.52 / core width
+     - 612.36 um (at 371,956 um2 of cells)
+   * - partition die
+     - core plus 5 um margins, snapped to the rows
+     - 2087.04 x 627.48 um
+   * - top core width
+     - four partitions and three 30 um channels
+     - 8438.40 um
+   * - top core height
+     - partition, 100 um corridor and the 219.77 um staging SRAMs
+     - 948.78 um
+   * - top die
+     - core plus 10 um margins
+     - 8458.56 x 971.46 um
+
+Partition utilization is the standard-cell area (fill excluded) over the core
+area less the SRAM footprints and their halos. The target is 52% on the final
+database. The factor 1.10 is the growth measured from the floorplan to the
+placed database (1.08) plus an allowance for the clock tree and hold buffers,
+and it is corrected from each finished run.
+
+The corridor has about 238 tracks on each of Metal3 and Metal5 at the 0.42 um
+pitch. The busiest cut carries the four copies of the broadcast, fill and
+drain buses towards the east and west partitions and the 32-bit wrap, about
+270 signals, so the two layers together leave room for the power straps that
+cross them.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+The neighbour shift between partitions is split as 0.8 ns from the lane's
+clock to the partition pin, 1.8 ns for the wire across the channel, and
+4.0 ns from the receiving pin through operand select and the saturating add.
+With the capture setup (0.37 ns), the 5% data derate (0.33 ns), clock-path
+variation on the unshared branches (0.27 ns) and 0.255 ns of uncertainty the
+path takes 7.83 ns of the 8.51 ns period. The partition's shift inputs
+therefore carry an input delay of 2.6 ns, and its shift outputs an output
+delay of 8.51 - 0.8 - 0.255 = 7.455 ns. The wrap runs about 8.4 mm through
+the top, on Metal5 with double spacing and sg13g2_buf_16 repeaters about every
+1.5 mm, which gives about 1.6 ns at slow.
+
+Broadcast, fill, drain, BIST and clock-enable ports are registered at both
+ends, and each side keeps at least half the period (4.255 ns) for the wire
+between the levels. Each partition's clock tree has an insertion delay of
+1.2 +/- 0.1 ns at slow, and the top's tree reaches each partition's clock pin
+that much earlier than its own registers.
+
+The supply taps are fixed by the chip grid: five VDD and five VSS taps on
+TopMetal2, VDD on the north edge at 1/6, 1/2 and 5/6 of the width and on the
+south edge at 1/3 and 2/3, VSS at the other positions. The static drop limit
+of 2% per rail at 1.25 times the power-virus power is 1.6% at the workload's
+power, shared as 0.8% inside a partition (fed at its TopMetal1 pins) and 0.8%
+in the top (from the taps to the partition pins and the top's own cells).
+
 Idle and clock gating
 ---------------------
 
