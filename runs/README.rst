@@ -1,0 +1,87 @@
+Runs
+====
+
+One row per run that decided something. WNS and TNS are at the slow corner
+with 5% derates and the clock uncertainty; placed figures use estimated
+wires and ideal clocks. Each record names its own figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 1
+     - e2f00d0
+     - both
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 294,943 / 224,173
+     - 001-first-synthesis
+   * - 2.0
+     - 0dbddaa
+     - pea_part
+     - placement
+     - -1.762
+     - -456.5
+     - not repaired
+     -
+     -
+     - 320,443 at floorplan
+     - 002-part-placed-timing
+   * - 2.2
+     - f00b1ee
+     - pea_part
+     - placement
+     - -0.123
+     - -1.13
+     - -0.53 (SRAM pins)
+     -
+     -
+     - 371,956 at floorplan
+     - 002-part-placed-timing
+   * - 3a
+     - 9b6c103
+     - pea_top
+     - placement
+     - -1.008
+     - -3.93
+     - not repaired
+     -
+     -
+     - 229,449 at floorplan
+     - 003-top-placed
+   * - 3b
+     - 0a363eb
+     - pea_part
+     - placement
+     - -0.073
+     - -0.60
+     - not repaired
+     -
+     -
+     - 403,541 placed (50.8%)
+     - 003-top-placed
+   * - 3b
+     - 0a363eb
+     - pea_top
+     - placement
+     - -0.071
+     - -1.03
+     - not repaired
+     -
+     -
+     - 229,449 at floorplan
+     - 003-top-placed
