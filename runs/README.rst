@@ -29,7 +29,7 @@ wires and ideal clocks. Each record names its own figures.
      -
      -
      - 294,943 / 224,173
-     - 001-first-synthesis
+     - First synthesis and the choice of LANES
    * - 2.0
      - 0dbddaa
      - pea_part
@@ -40,7 +40,7 @@ wires and ideal clocks. Each record names its own figures.
      -
      -
      - 320,443 at floorplan
-     - 002-part-placed-timing
+     - Partition placed timing
    * - 2.2
      - f00b1ee
      - pea_part
@@ -51,7 +51,7 @@ wires and ideal clocks. Each record names its own figures.
      -
      -
      - 371,956 at floorplan
-     - 002-part-placed-timing
+     - Partition placed timing
    * - 3a
      - 9b6c103
      - pea_top
@@ -62,7 +62,7 @@ wires and ideal clocks. Each record names its own figures.
      -
      -
      - 229,449 at floorplan
-     - 003-top-placed
+     - Top placement
    * - 3b
      - 0a363eb
      - pea_part
@@ -73,7 +73,7 @@ wires and ideal clocks. Each record names its own figures.
      -
      -
      - 403,541 placed (50.8%)
-     - 003-top-placed
+     - Top placement
    * - 3b
      - 0a363eb
      - pea_top
@@ -84,4 +84,4 @@ wires and ideal clocks. Each record names its own figures.
      -
      -
      - 229,449 at floorplan
-     - 003-top-placed
+     - Top placement

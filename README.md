@@ -29,7 +29,7 @@ from the commit named in the last column.
 | Idle power over virus standard-cell power | at most 15% | pending | |
 | Timing closed in both modes after every IR fix | met at sign-off | pending (placed only) | |
 | SRAMs | 15 | 15 | RTL |
-| Cells as placed | about 81,000 | 130,891 (4 x 29,264 + 13,835) | commit 0a363eb; see runs/001 and runs/002 |
+| Cells as placed | about 81,000 | 130,891 (4 x 29,264 + 13,835) | commit 0a363eb; run records "First synthesis and the choice of LANES" and "Partition placed timing" |
 
 The cell count is over the plan because the adders and multipliers are mapped
 without ABC's generic pass to meet the clock, which gives many small gates;
@@ -70,4 +70,4 @@ Python module, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `python3 model/gen_cases.py` | regenerates tests/cases/ |
 
 `build/` is where every stage writes its database; it is not committed.
-Run records are in runs/.
+The run table and a record of each run that decided something are in runs/.
