@@ -67,13 +67,13 @@ $(eval $(call openroad_stage,4_pins,$(B)/3_macros.odb,pins,))
 $(eval $(call openroad_stage,5_pdn,$(B)/4_pins.odb,pdn,))
 $(eval $(call openroad_stage,6_place,$(B)/5_pdn.odb,place,))
 $(eval $(call openroad_stage,7_scan,$(B)/6_place.odb,scan,))
-$(eval $(call openroad_stage,8_cts,$(B)/7_scan.odb,cts,))
+$(eval $(call openroad_stage,8_cts,$(B)/7_scan.odb,cts,flow/corners.tcl))
 $(eval $(call openroad_stage,9_grt,$(B)/8_cts.odb,grt,))
 $(eval $(call openroad_stage,10_route,$(B)/9_grt.odb,route,))
 $(eval $(call openroad_stage,11_finish,$(B)/10_route.odb,finish,))
 
 # abstract of a level: LEF, then each corner's Liberty in a session of its own
-ABSTRACT_STAGE ?= 6_place
+ABSTRACT_STAGE ?= 7_scan
 $(B)/abstract.stamp: $(B)/$(ABSTRACT_STAGE).odb flow/abstract.tcl $(STAGE_INPUTS)
 $(B)/$(LEVEL).lef: $(B)/abstract.stamp
 	@echo "flow: $(LEVEL) abstract"
@@ -102,7 +102,29 @@ picture: $(B)/6_place.odb
 ci-flow:
 	$(MAKE) LEVEL=pea_part place
 
+# scan shift simulation of a level's stitched database, outside CI
+.PHONY: scan-sim scan-sim-bad
+SCAN_SIM := $${PYTHON_EXE:-python3} scripts/scan_sim.py
+scan-sim: $(B)/7_scan.odb
+	THREADS=$(THREADS) $(SCAN_SIM) $(LEVEL) --build $(BUILD)
+ifeq ($(LEVEL),pea_top)
+scan-sim: $(BUILD)/pea_part/7_scan.odb
+$(BUILD)/pea_part/7_scan.odb: FORCE
+	env -u SOUTH_CENTRE -u CHANNEL_STRAPS -u BLOCK_HALO $(MAKE) LEVEL=pea_part scan
+endif
+
+# Break two chains in a copy of the stitched partition, which the simulation must then fail
+SCAN_BAD := tests/cases/scan_bad
+SCAN_BAD_DIR := $(BUILD)/pea_part/scan_bad
+scan-sim-bad: $(BUILD)/pea_part/7_scan.odb
+	@rm -rf $(SCAN_BAD_DIR) && mkdir -p $(SCAN_BAD_DIR)
+	@scripts/ci_step.sh $(SCAN_BAD_DIR) scan_bad --fails $(SCAN_BAD)/expected -- sh -c '\
+	  openroad -python -no_splash $(SCAN_BAD)/damage.py $< $(SCAN_BAD_DIR)/7_scan_bad.odb && \
+	  THREADS=$(THREADS) $(SCAN_SIM) pea_part --build $(BUILD) --odb $(SCAN_BAD_DIR)/7_scan_bad.odb --work $(SCAN_BAD_DIR)/sim'
+	@scripts/ci_step.sh $(SCAN_BAD_DIR) --summary
+
 clean:
 	rm -rf $(B)
 
+include flow/checks.mk
 include flow/ci.mk

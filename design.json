@@ -7,6 +7,8 @@
     "rtl/pea_sram_1p.sv",
     "rtl/pea_sram_2p.sv",
     "rtl/pea_mbist.sv",
+    "rtl/pea_lane_mul.sv",
+    "rtl/pea_lane_alu.sv",
     "rtl/pea_lane.sv",
     "rtl/pea_pair_mem.sv",
     "rtl/pea_part.sv",

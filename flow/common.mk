@@ -24,6 +24,9 @@ export MIN_BUFFER_PORTS = sg13g2_buf_1 A X
 export ABC_DRIVER_CELL = sg13g2_buf_4
 export ABC_LOAD_FF = 6.0
 export ABC_ARGS =
+# stock ABC script for a delay target, less its buffering
+export ABC_PERIOD_SCRIPT = strash; &get -n; &fraig -x; &put; scorr; dc2; dretime; strash; &get -n; &dch -f; \
+  &nf {D}; &put; upsize {D}; dnsize {D}; stime -p
 
 # floorplan
 export SITE = CoreSite

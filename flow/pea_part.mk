@@ -2,7 +2,7 @@
 
 # synthesis
 export RTL_FILES = $(addprefix $(RTL_DIR)/, pea_pkg.sv pea_cg.sv pea_rst_sync.sv pea_sram_2p.sv \
-  pea_mbist.sv pea_lane.sv pea_pair_mem.sv pea_part.sv)
+  pea_mbist.sv pea_lane_mul.sv pea_lane_alu.sv pea_lane.sv pea_pair_mem.sv pea_part.sv)
 export SYNTH_BLACKBOXES =
 export BLACKBOX_RTL_FILES =
 export MACRO_NAMES = RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -10,7 +10,11 @@ export ABC_PERIOD_PS = 8510
 export SYNTH_KEEP_MODULES = pea_lane_mul pea_lane_alu
 # Map for the shortest delay, then recover area off the critical paths. The
 # stock script with a delay target of the period gave ripple adders.
-export ABC_SCRIPT = strash; dch; map -B 0.9; topo; stime -c; upsize -c; dnsize -c
+export ABC_SCRIPT = strash; dch; map -B 0.9 {D}; topo; stime -c; upsize -c; dnsize -c
+# Adders of 32 bits and more (the accumulators) are mapped like the kept
+# modules. The targets are in the mapper's own estimate (synthesis script).
+export SYNTH_KEEP_ADDERS = 32
+export ABC_TARGETS = pea_lane_mul 9500 pea_part_adders 7000
 
 # floorplan
 export CORE_UTIL = 52
@@ -42,6 +46,23 @@ export SRAM_GRID_TOP = TopMetal1
 export M5_MACRO_WIDTH = 2.0
 export M5_MACRO_PITCH = 20.0
 export SUPPLY_TAPS =
+
+
+# clock tree
+export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_ROOT_BUFFER = sg13g2_buf_16
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export CLOCK_GATE = u_cg_root.u_gate sg13g2_buf_16
+export CLOCK_INSERTION_NS = 1.2
+export CLOCK_EARLY_PINS =
+export CLOCK_EARLY_NS =
+export CLOCK_MATCHED =
+export CLOCK_DELAY_CELL = sg13g2_dlygate4sd3_1
+export CLOCK_DELAY_STEP_NS = 0.3
+export CLOCK_DELAY_LIMIT = 12
+export HOLD_MARGIN_NS = 0.05
 
 # routing
 export WRAP_LAYER =

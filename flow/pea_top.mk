@@ -5,9 +5,15 @@ export RTL_FILES = $(addprefix $(RTL_DIR)/, pea_pkg.sv pea_cg.sv pea_rst_sync.sv
   pea_mbist.sv pea_seq.sv pea_mover.sv pea_ctrl.sv pea_bcast.sv pea_top.sv)
 export SYNTH_BLACKBOXES = pea_part
 export BLACKBOX_RTL_FILES = $(addprefix $(RTL_DIR)/, pea_pkg.sv pea_cg.sv pea_rst_sync.sv pea_sram_2p.sv \
-  pea_mbist.sv pea_lane.sv pea_pair_mem.sv pea_part.sv)
+  pea_mbist.sv pea_lane_mul.sv pea_lane_alu.sv pea_lane.sv pea_pair_mem.sv pea_part.sv)
 export MACRO_NAMES = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 export ABC_PERIOD_PS = 8510
+# Clear the partition's mapping settings, which a run from the partition's
+# make would pass on through the environment.
+export SYNTH_KEEP_MODULES =
+export SYNTH_KEEP_ADDERS =
+export ABC_SCRIPT =
+export ABC_TARGETS =
 
 # partition views
 PART_DIR = $(abspath $(BUILD))/pea_part
@@ -48,6 +54,24 @@ export M5_MACRO_WIDTH = 2.0
 export M5_MACRO_PITCH = 20.0
 export SUPPLY_TAPS = VDD north 1/6 VSS north 1/3 VDD north 1/2 VSS north 2/3 VDD north 5/6 \
   VSS south 1/6 VDD south 1/3 VSS south 1/2 VDD south 2/3 VSS south 5/6
+
+
+# clock tree
+export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_ROOT_BUFFER = sg13g2_buf_16
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export CLOCK_GATE = u_cg_core.u_gate sg13g2_buf_16
+export CLOCK_INSERTION_NS =
+# The partitions' pins lead the top's registers by the partition's insertion delay.
+export CLOCK_EARLY_PINS = clk u_part*/clk
+export CLOCK_EARLY_NS = 1.2
+export CLOCK_MATCHED = lite_clk
+export CLOCK_DELAY_CELL = sg13g2_dlygate4sd3_1
+export CLOCK_DELAY_STEP_NS = 0.3
+export CLOCK_DELAY_LIMIT = 12
+export HOLD_MARGIN_NS = 0.05
 
 # routing
 export WRAP_LAYER = Metal5

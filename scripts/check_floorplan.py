@@ -18,6 +18,7 @@ SIGNAL_TOP_LAYER = "Metal5"
 SUPPLY_TOP_LAYER = {"pea_part": "TopMetal1", "pea_top": "TopMetal2"}
 WRAP_LAYER = "Metal5"
 SCAN_WIDTH = {"pea_part": 4, "pea_top": 20}
+SCAN_STAGE = 7
 PARTITION_MASTER = "pea_part"
 PARTITION_COUNT = 4
 CHANNEL_MAX_UM = 40.0
@@ -264,7 +265,7 @@ def check_macros(level, block, srams, partitions):
            f"channels {' '.join(f'{width:.2f}' for width in channels) or '(none)'} um, plan at most {CHANNEL_MAX_UM:.0f}")
 
 
-def check_scan(level, block, cells):
+def check_scan(level, block, cells, stitched):
     width = SCAN_WIDTH[level]
     for port in ("scan_in", "scan_out"):
         bits = sorted(int(m.group(1)) for bterm in block.getBTerms()
@@ -276,6 +277,81 @@ def check_scan(level, block, cells):
     report("scan_flops", bool(flops) and not plain,
            f"{len(flops) - len(plain)} of {len(flops)} flip-flops are sg13g2_sdfrbp"
            + (f" (first miss {plain[0].getName()} {plain[0].getMaster().getName()})" if plain else ""))
+
+    # scan enable of every scan flop
+    scan_flops = [inst for inst in flops if inst not in plain]
+    wrong = [inst.getName() for inst in scan_flops if net_source(inst.findITerm("SCE").getNet()) != ("port", "scan_en")]
+    report("scan_enable", bool(scan_flops) and not wrong,
+           f"{len(scan_flops) - len(wrong)} of {len(scan_flops)} scan flops take scan_en"
+           + (f" (first miss {wrong[0]})" if wrong else ""))
+
+    if not stitched:
+        print("note scan_chains: chains are stitched from 7_scan on, so they are not counted here", flush=True)
+        return
+
+    # Walk each chain from its input port to its output port
+    on_chain = {}
+    own = []
+    through = []
+    broken = []
+    for chain in range(width):
+        entry = block.findBTerm(f"scan_in[{chain}]")
+        net = entry.getNet() if entry else None
+        walked = []
+        while net is not None:
+            loads = [iterm for iterm in net.getITerms() if not iterm.isOutputSignal()]
+            scan_inputs = [iterm for iterm in loads if iterm.getMTerm().getName() == "SCD"]
+            ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
+            if ports and not scan_inputs:
+                if ports == [f"scan_out[{chain}]"] and walked:
+                    own.append(chain)
+                else:
+                    broken.append(f"{chain} ends on {' '.join(ports)}")
+                break
+            if not walked and len(loads) == 1 and loads[0].getInst().getMaster().isBlock():
+                # a partition's chain, which must come back on the same output bit
+                source = net_source(block.findBTerm(f"scan_out[{chain}]").getNet())
+                if source == ("pin", loads[0].getInst().getName()):
+                    through.append(chain)
+                else:
+                    broken.append(f"{chain} at partition {loads[0].getInst().getName()}")
+                break
+            if not walked and len(loads) == 1 and loads[0].getInst().getMaster().getName().startswith("sg13g2_buf"):
+                net = loads[0].getInst().findITerm("X").getNet()
+                continue
+            if len(scan_inputs) != 1 or scan_inputs[0].getInst().getName() in on_chain:
+                broken.append(f"{chain} at net {net.getName()}")
+                break
+            flop = scan_inputs[0].getInst()
+            on_chain[flop.getName()] = chain
+            walked.append(flop)
+            net = flop.findITerm("Q").getNet()
+        else:
+            broken.append(f"{chain} ends on an unconnected pin")
+    report("scan_chains", not broken and len(own) + len(through) == width,
+           f"{len(own)} chains of the level's own flops and {len(through)} through partitions, plan {width}"
+           + (f" (first break: chain {broken[0]})" if broken else ""))
+
+    off = [inst.getName() for inst in scan_flops if inst.getName() not in on_chain]
+    report("scan_coverage", bool(scan_flops) and not off,
+           f"{len(scan_flops) - len(off)} of {len(scan_flops)} scan flops on a chain"
+           + (f" (first miss {off[0]})" if off else ""))
+
+
+# Follow a net back through buffers to a port or a driving cell
+def net_source(net):
+    while net is not None:
+        ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        if ports:
+            return ("port", ports[0])
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            break
+        inst = drivers[0].getInst()
+        if not inst.getMaster().getName().startswith("sg13g2_buf"):
+            return ("pin", inst.getName())
+        net = inst.findITerm("A").getNet()
+    return ("none", "")
 
 
 def main():
@@ -322,7 +398,10 @@ def main():
     check_keepouts(block, srams, halo, placed)
     check_macros(args.level, block, srams, partitions)
     check_pins(args.level, block)
-    check_scan(args.level, block, cells)
+    # Chains exist from the scan stage on
+    stage = re.match(r"(\d+)_", os.path.basename(args.odb))
+    stitched = bool(stage and int(stage.group(1)) >= SCAN_STAGE) or "final" in os.path.basename(args.odb)
+    check_scan(args.level, block, cells, stitched)
     finish()
 
 

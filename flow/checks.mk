@@ -1,0 +1,68 @@
+# Project checks beside sign-off
+
+.PHONY: flat-timing flat-estimates flat-timing-bad
+
+# flat timing inputs
+FLAT_TOP ?= $(BUILD)/signoff/pea_top
+FLAT_PART ?= $(BUILD)/signoff/pea_part
+FLAT_DIR = $(BUILD)/flat_timing
+FLAT_MODES = func shift
+FLAT_CORNERS = slow fast
+FLAT_STA = FLAT_SDC=constraints/pea_top.sdc sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+# Placement estimates, for a run before the sign-off outputs exist. The
+# netlists and estimated parasitics of both placed levels stand in for them.
+ifeq ($(FLAT_ESTIMATES),placement)
+FLAT_TOP = $(FLAT_DIR)/estimates/pea_top
+FLAT_PART = $(FLAT_DIR)/estimates/pea_part
+flat-timing flat-timing-bad: flat-estimates
+endif
+FLAT_SRAM_LIB = $(KIT_DIR)/sg13g2_sram/lib/RM_IHPSG13_$(1)_$(2).lib
+FLAT_LIBS_slow = $(LIB_SLOW) $(foreach sram, 1P_512x64_c2_bm_bist 2P_512x32_c2_bm_bist, $(call FLAT_SRAM_LIB,$(sram),slow_1p08V_125C))
+FLAT_LIBS_fast = $(LIB_FAST) $(foreach sram, 1P_512x64_c2_bm_bist 2P_512x32_c2_bm_bist, $(call FLAT_SRAM_LIB,$(sram),fast_1p32V_m55C))
+
+flat-estimates:
+	@mkdir -p $(FLAT_DIR)
+	@for corner in $(FLAT_CORNERS); do \
+	  for level in pea_top pea_part; do \
+	    echo "flat: estimates of $$level at $$corner"; \
+	    libs="$(FLAT_LIBS_slow)"; [ $$corner = fast ] && libs="$(FLAT_LIBS_fast)"; \
+	    FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_ODB=$(BUILD)/$$level/6_place.odb FLAT_OUT=$(FLAT_DIR)/estimates/$$level \
+	      openroad -no_init -no_splash -threads 4 -exit scripts/flat_timing_estimate.tcl > $(FLAT_DIR)/estimate_$${level}_$$corner.log 2>&1 \
+	      || { tail -20 $(FLAT_DIR)/estimate_$${level}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+
+# Every mode and corner in a session of its own
+flat-timing:
+	@mkdir -p $(FLAT_DIR); status=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    PEA_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_DIR=$(FLAT_TOP) FLAT_PART_DIR=$(FLAT_PART) FLAT_ESTIMATES=$(FLAT_ESTIMATES) \
+	      $(FLAT_STA) 2>&1 | tee $(FLAT_DIR)/$${mode}_$$corner.log; \
+	    [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	  done; \
+	done; \
+	grep -h '^FAIL ' $(FLAT_DIR)/*_*.log | sed 's/^/flat: /' | sort -u > $(FLAT_DIR)/failed; \
+	echo "flat: $$(wc -l < $(FLAT_DIR)/failed) items failed"; \
+	exit $$status
+
+# A damaged copy of the inputs, which the run must fail on every listed item
+FLAT_BAD = tests/cases/flat_timing_bad
+flat-timing-bad:
+	@rm -rf $(FLAT_DIR)/bad && mkdir -p $(FLAT_DIR)/bad
+	@sh $(FLAT_BAD)/damage.sh $(FLAT_TOP) $(FLAT_PART) $(FLAT_DIR)/bad
+	@PEA_MODE=func FLAT_CORNER=slow FLAT_TOP_DIR=$(FLAT_DIR)/bad/pea_top FLAT_PART_DIR=$(FLAT_DIR)/bad/pea_part \
+	  $(FLAT_STA) > $(FLAT_DIR)/bad.log 2>&1; status=$$?; \
+	grep '^FAIL ' $(FLAT_DIR)/bad.log; \
+	$(call expect_failures,$(FLAT_DIR)/bad.log,$(FLAT_BAD)/expected)
+
+# Fail unless the run failed, and on every item of the list
+define expect_failures
+	if [ $$status -eq 0 ]; then echo "check: $(1) passed, but must fail"; exit 1; fi; \
+	missing=0; \
+	while read -r item; do \
+	  grep -q "^FAIL $$item:" $(1) || { echo "check: no failure of $$item in $(1)"; missing=1; }; \
+	done < $(2); \
+	[ $$missing -eq 0 ] && echo "check: $(1) failed as expected"
+endef
