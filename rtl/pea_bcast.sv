@@ -63,6 +63,9 @@ module pea_bcast
     assign drain_high[pair] = drain_hit[pair] && HIGH;
   end
 
+  // Keep each partition's copy, which is placed at that partition's south
+  // pins. Without the attribute synthesis merges the four stages into one.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bc_lane <= '0;
