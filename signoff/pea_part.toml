@@ -61,3 +61,24 @@ output_ns = [0.0, 10.0]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# Scan chains are stitched after placement, so the RTL ties scan_out low.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after placement"
+
+# The reset port enters a two-stage synchronizer of the domain.
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous and enters pea_rst_sync, whose assertion and release are both registered"
+
+# In test mode the synchronizer passes the port straight to the reset pins.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the synchronizer and the tester holds rst_n high while shifting"

@@ -3,6 +3,10 @@
 include = "signoff/pea_top.limits.toml"
 design = "design.json"
 
+# lite_clk is clk divided by two outside the block, with its rising edges on
+# every second rising edge of clk.
+related_clocks = [["clk", "lite_clk"]]
+
 [files]
 synth = "build/pea_top/1_synth.v"
 odb = "build/pea_top/final.odb"
@@ -41,3 +45,25 @@ input_ns = [0.0, 4.255]
 name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 4.255]
+
+
+# Scan chains are stitched after placement, so the RTL ties scan_out low.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after placement"
+
+# Each reset port enters a two-stage synchronizer of its own domain.
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "lite_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous and enter pea_rst_sync, whose assertion and release are both registered"
+
+# In test mode the synchronizers pass the ports straight to the reset pins.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "lite_rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the synchronizers and the tester holds both resets high while shifting"
