@@ -85,3 +85,25 @@ wires and ideal clocks. Each record names its own figures.
      -
      - 229,449 at floorplan
      - Top placement
+   * - 5
+     - 54b79d3
+     - pea_part
+     - scan
+     - +0.103
+     - 0
+     - not repaired
+     -
+     -
+     - 372,565 placed (50.9%)
+     - Fewer cells at the same timing
+   * - 5
+     - 288da5a
+     - pea_top
+     - scan
+     - -0.382
+     - -51.1
+     - not repaired
+     -
+     -
+     - 253,693 at floorplan
+     - Fewer cells at the same timing

@@ -21,20 +21,20 @@ from the commit named in the last column.
 | --- | --- | --- | --- |
 | Throughput, 3x3 filter | at least 2.666 pixels per cycle | 2.66667 | bench run `workload`, commit 9b6c103 |
 | Cycles per output row | at most 9.0 | 9 | bench run `workload`, commit 9b6c103 |
-| Placed WNS at slow, pea_part | no worse than -0.43 ns (trial) | -0.073 ns (TNS -0.60 ns) | `make pea_part-place`, commit 0a363eb |
-| Placed WNS at slow, pea_top | no worse than -0.43 ns (trial) | -0.071 ns (TNS -1.03 ns) | `make pea_top-place`, commit 0a363eb |
-| Partition utilization | 52% on the final database | 50.8% at placement | `scripts/check_floorplan.py`, commit 0a363eb |
-| Channels between partitions | at most 40 um | 30 um | `scripts/check_floorplan.py`, commit 0a363eb |
+| Placed WNS at slow, pea_part | no worse than -0.43 ns (trial) | +0.103 ns | `make pea_part-place`, commit 54b79d3 |
+| Placed WNS at slow, pea_top | no worse than -0.43 ns (trial) | -0.382 ns (TNS -51 ns, all on the reset test bypass that sign-off modes hold off; other paths +0.097 ns) | `make pea_top-place`, commit 288da5a |
+| Partition utilization | 52% on the final database | 50.9% at placement | `scripts/check_floorplan.py`, commit 54b79d3 |
+| Channels between partitions | at most 40 um | 30 um | `scripts/check_floorplan.py`, commit 288da5a |
 | Static IR drop per rail at 1.25 x virus power | at most 2% | pending (no routed database) | |
 | Idle power over virus standard-cell power | at most 15% | pending | |
 | Timing closed in both modes after every IR fix | met at sign-off | pending (placed only) | |
 | SRAMs | 15 | 15 | RTL |
-| Cells as placed | about 81,000 | 130,891 (4 x 29,264 + 13,835) | commit 0a363eb; run records "First synthesis and the choice of LANES" and "Partition placed timing" |
+| Cells as placed | about 81,000 | 105,614 (4 x 23,320 + 12,334) | commit 288da5a, run record "Fewer cells at the same timing" |
 
-The cell count is over the plan because the adders and multipliers are mapped
-without ABC's generic pass to meet the clock, which gives many small gates;
-the area is 50.8% of the partition's free core. Reducing the count without
-losing the timing is open.
+The cell count is over the plan. Placement adds about 3,500 buffers per
+partition for the library's fanout limit of 8, and the lanes' arithmetic is
+mapped for delay to meet the clock. Reaching 81,000 would take RTL or
+floorplan choices and is open.
 
 ## Status
 
@@ -46,14 +46,19 @@ Closed:
 - the RTL of both levels and a self-checking testbench of eleven runs, which
   pass under the sign-off command at both levels;
 - constraints for the modes `func` and `shift`, and the flow from synthesis
-  through placement at both levels, within 5% of the period.
+  through placement and scan stitching at both levels, within 5% of the
+  period;
+- the scan shift simulation (`make scan-sim`), which passes all 20 chains,
+  and the four-state simulation of the synthesized netlists
+  (`make fourstate`), which finds no unknown control output after reset.
 
 Open (listed in signoff/pending once the full runs exist):
 
-- scan stitching, clock trees, routing, GDS and the partition's routed views;
-- the full sign-off runs at both levels, flat timing across the levels, the
-  scan shift simulation, the four-state simulation, IR drop per partition
-  instance and idle power;
+- clock trees, routing, GDS and the partition's routed views;
+- the full sign-off runs at both levels, flat timing across the levels on
+  the routed levels (`make flat-timing`), the four-state and scan
+  simulations on the final netlists, IR drop per partition instance and idle
+  power;
 - coverage, and the mutant score in CI.
 
 ## Using it
