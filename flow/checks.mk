@@ -1,6 +1,6 @@
 # Project checks beside sign-off
 
-.PHONY: flat-timing flat-estimates flat-timing-bad
+.PHONY: flat-timing flat-estimates flat-timing-bad fourstate fourstate-bad
 
 # flat timing inputs
 FLAT_TOP ?= $(BUILD)/signoff/pea_top
@@ -56,6 +56,24 @@ flat-timing-bad:
 	  $(FLAT_STA) > $(FLAT_DIR)/bad.log 2>&1; status=$$?; \
 	grep '^FAIL ' $(FLAT_DIR)/bad.log; \
 	$(call expect_failures,$(FLAT_DIR)/bad.log,$(FLAT_BAD)/expected)
+
+# Four-state simulation of the top's netlist, the synthesized one until the
+# sign-off netlists exist
+FOURSTATE_TOP ?= $(BUILD)/pea_top/1_synth.v
+FOURSTATE_PART ?= $(BUILD)/pea_part/1_synth.v
+FOURSTATE_DIR = $(BUILD)/fourstate
+FOURSTATE = $${PYTHON_EXE:-python3} scripts/fourstate.py --part $(FOURSTATE_PART)
+fourstate:
+	@$(FOURSTATE) --top $(FOURSTATE_TOP) --work $(FOURSTATE_DIR)
+
+# A copy of the top's netlist with a reset pin cut, which the run must fail
+FOURSTATE_BAD = tests/cases/fourstate_bad
+fourstate-bad:
+	@rm -rf $(FOURSTATE_DIR)/bad && mkdir -p $(FOURSTATE_DIR)/bad
+	@$${PYTHON_EXE:-python3} $(FOURSTATE_BAD)/damage.py $(FOURSTATE_TOP) $(FOURSTATE_DIR)/bad/pea_top.v
+	@$(FOURSTATE) --top $(FOURSTATE_DIR)/bad/pea_top.v --work $(FOURSTATE_DIR)/bad > $(FOURSTATE_DIR)/bad.log 2>&1; status=$$?; \
+	grep '^FAIL ' $(FOURSTATE_DIR)/bad.log; \
+	$(call expect_failures,$(FOURSTATE_DIR)/bad.log,$(FOURSTATE_BAD)/expected)
 
 # Fail unless the run failed, and on every item of the list
 define expect_failures

@@ -1,0 +1,220 @@
+# Flat timing of pea_top
+
+set mode [expr {[info exists ::env(PEA_MODE)] ? $::env(PEA_MODE) : "func"}]
+set corner $::env(FLAT_CORNER)
+set top_dir $::env(FLAT_TOP_DIR)
+set part_dir $::env(FLAT_PART_DIR)
+set estimates [expr {[info exists ::env(FLAT_ESTIMATES)] && $::env(FLAT_ESTIMATES) eq "placement"}]
+set unannotated_limit [expr {[info exists ::env(FLAT_UNANNOTATED)] ? $::env(FLAT_UNANNOTATED) : 0.001}]
+set parts {u_part0 u_part1 u_part2 u_part3}
+set tag $mode/$corner
+set failed 0
+set items 0
+
+proc judge {item ok text} {
+  incr ::items
+  if {!$ok} { set ::failed 1 }
+  puts "[expr {$ok ? "PASS" : "FAIL"}] $item/$::tag: $text"
+}
+
+proc finish {} {
+  puts "flat: $::tag: $::items items, [expr {$::failed ? "some failed" : "all passed"}]"
+  exit $::failed
+}
+
+proc ns {seconds} { format %.3f [sta::time_sta_ui $seconds] }
+
+# Check the inputs
+puts "flat: $tag from $top_dir and $part_dir"
+if {$estimates} { puts "flat: parasitics are placement estimates, clocks are ideal" }
+set netlists [list pea_top $top_dir/layout/final.v pea_part $part_dir/layout/final.v]
+set spefs [list pea_top $top_dir/parasitics/$corner.spef pea_part $part_dir/parasitics/$corner.spef]
+dict for {level file} $netlists {
+  judge input/netlist/$level [expr {[file isfile $file] && [file size $file] > 0}] $file
+}
+if {$failed} finish
+dict for {level file} $spefs {
+  judge input/spef/$level [expr {[file isfile $file] && [file size $file] > 0}] $file
+}
+
+# Read the views of the corner
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+  read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
+}
+
+# Link the top with the partition's netlist
+read_verilog [dict get $netlists pea_part]
+read_verilog [dict get $netlists pea_top]
+link_design pea_top
+foreach part $parts {
+  set cell [get_cells -quiet $part]
+  set linked [expr {[llength $cell] == 1 && [get_property $cell is_hierarchical]}]
+  judge link/$part $linked [expr {$linked ? "pea_part netlist" : "not linked to the partition's netlist"}]
+}
+set black_boxes {}
+foreach cell [get_cells -hierarchical *] {
+  if {![get_property $cell is_hierarchical] && [[$cell cell] liberty_cell] eq "NULL"} { lappend black_boxes [get_full_name $cell] }
+}
+judge link/cells [expr {![llength $black_boxes]}] \
+  "[llength $black_boxes] instances without a timing view [lrange $black_boxes 0 4]"
+if {$failed} finish
+
+# Read the constraints
+set ::env(PEA_MODE) $mode
+set ::clock_tree_built [expr {!$estimates}]
+read_sdc $::env(FLAT_SDC)
+
+# Read the parasitics, the partition's once for each copy
+if {[catch {
+  read_spef [dict get $spefs pea_top]
+  foreach part $parts { read_spef -path $part [dict get $spefs pea_part] }
+} message]} {
+  judge input/spef_read 0 $message
+  finish
+}
+
+# Count the drivers of loaded nets that have no parasitics
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set lines [split [sta::redirect_string_end] \n]
+set missing {}
+set partial 0
+foreach line $lines {
+  if {[regexp {^Found \d+ partially} $line]} { set partial 1; continue }
+  if {![regexp {^ (\S.*)$} $line -> name]} continue
+  set pin [sta::find_pin [string map {\\ {}} $name]]
+  if {$pin eq "NULL"} { judge annotation/read 0 "unknown pin $name in the annotation report"; continue }
+  set net [$pin net]
+  if {$net eq "NULL" && [$pin term] ne "NULL"} { set net [[$pin term] net] }
+  if {$partial || ($net ne "NULL" && [llength [sta::net_load_pins $net]])} { lappend missing $name }
+}
+set drivers 0
+foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+  if {![get_property $pin is_hierarchical]} { incr drivers }
+}
+set share [expr {$drivers ? double([llength $missing]) / $drivers : 1.0}]
+judge annotation [expr {$share <= $unannotated_limit}] \
+  [format "%d of %d drivers of loaded nets unannotated (%.4f%%, limit %.4f%%) %s" \
+    [llength $missing] $drivers [expr {100 * $share}] [expr {100 * $unannotated_limit}] [lrange $missing 0 2]]
+
+# Find the worst path of a set, as {slack skew text}
+# The next search frees the path ends, so the figures are copied at once.
+proc worst {side args} {
+  set ends [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack {*}$args]
+  if {![llength $ends]} { return {} }
+  set end [lindex $ends 0]
+  foreach other $ends { if {[$other slack] < [$end slack]} { set end $other } }
+  set start [get_full_name [get_property $end startpoint]]
+  set text "[ns [$end slack]] ns from $start to [get_full_name [get_property $end endpoint]]"
+  return [list [$end slack] [expr {[$end target_clk_delay] - [$end source_clk_latency]}] $text]
+}
+
+# Judge the worst path of a set
+proc judge_paths {item side args} {
+  set path [worst $side {*}$args]
+  if {![llength $path]} {
+    judge $item 0 "no timed path"
+    return
+  }
+  judge $item [expr {[lindex $path 0] >= 0}] [lindex $path 2]
+}
+
+# Judge the whole design
+puts "flat: $tag: worst paths"
+judge_paths setup max
+judge_paths hold min
+
+# Judge the wrap and the shift between neighbours
+# Each receiving pin has exactly one sender, so one -through names the path.
+# Two -through points on one wire, as between abutting partition pins, match
+# no path in OpenSTA.
+puts "flat: $tag: wrap and neighbour shift"
+foreach side {max min} check {setup hold} {
+  judge_paths wrap/u_part3_to_u_part0/$check $side -through [get_pins u_part0/shw_in*]
+  judge_paths wrap/u_part0_to_u_part3/$check $side -through [get_pins u_part3/she_in*]
+}
+foreach west [lrange $parts 0 end-1] east [lrange $parts 1 end] {
+  foreach side {max min} check {setup hold} {
+    judge_paths shift/${west}_to_$east/$check $side -through [get_pins $east/shw_in*]
+    judge_paths shift/${east}_to_$west/$check $side -through [get_pins $west/she_in*]
+  }
+}
+
+# Judge hold across each boundary of every partition
+puts "flat: $tag: hold at the partition boundaries"
+set boundaries {
+  broadcast {bc_*}
+  fill {fill_*}
+  drain {drain_en* drain_sel* drain_addr* drain_data*}
+  shift {shw_in* she_in*}
+  control {cg_en bist_start bist_done bist_fail rst_n}
+}
+foreach part $parts {
+  dict for {boundary ports} $boundaries {
+    set pins [get_pins [lmap port $ports { string cat $part/ $port }]]
+    judge_paths hold/$boundary/$part min -through $pins
+  }
+}
+
+# Measure the skew at the crossings in pea_ctrl
+puts "flat: $tag: clocks"
+foreach from {clk lite_clk} to {lite_clk clk} {
+  set item clock/crossing/${from}_to_$to
+  set setup [worst max -from [get_clocks $from] -to [get_clocks $to]]
+  set hold [worst min -from [get_clocks $from] -to [get_clocks $to]]
+  if {![llength $setup] || ![llength $hold]} {
+    judge $item 0 "no timed crossing"
+    continue
+  }
+  set skew [expr {max(abs([lindex $setup 1]), abs([lindex $hold 1]))}]
+  set ok [expr {!$estimates && [lindex $setup 0] >= 0 && [lindex $hold 0] >= 0}]
+  set note [expr {$estimates ? "ideal clocks, " : ""}]
+  judge $item $ok "${note}skew [ns $skew] ns, setup [lindex $setup 2], hold [lindex $hold 2]"
+}
+
+# Compare the clock arrival at each partition with the top's registers
+# The top's tree reaches each partition's clock pin 1.2 +/- 0.1 ns ahead of
+# its own registers at the slow corner, matching the partition's insertion
+# delay, so the registers of both levels are clocked within 0.2 ns.
+if {$estimates} {
+  foreach part $parts { judge clock/arrival/$part 0 "ideal clocks: no tree to measure" }
+  finish
+}
+set latencies [dict get [::clock_arrival::latencies] clk]
+proc mean {values} { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }
+proc latency {pin} { lindex [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk] 1 }
+set top_times {}
+set part_times [dict create]
+dict for {pin corners} $latencies {
+  set name [get_full_name $pin]
+  set part [lindex [split $name /] 0]
+  if {$part in $parts} { dict lappend part_times $part [lindex $corners 1] } else { lappend top_times [lindex $corners 1] }
+}
+set top_mean [mean $top_times]
+foreach part $parts {
+  set entry {}
+  foreach pin [get_pins -of_objects [get_nets $part/clk]] {
+    if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "input"} continue
+    lappend entry [latency $pin]
+  }
+  if {![llength $entry] || ![dict exists $part_times $part]} {
+    judge clock/arrival/$part 0 "no clock arrival at the partition"
+    continue
+  }
+  set entry [tcl::mathfunc::min {*}$entry]
+  set part_mean [mean [dict get $part_times $part]]
+  set lead [expr {$top_mean - $entry}]
+  set insertion [expr {$part_mean - $entry}]
+  set offset [expr {$part_mean - $top_mean}]
+  set ok [expr {abs($offset) <= 0.2e-9}]
+  if {$corner eq "slow"} {
+    set ok [expr {$ok && abs($lead - 1.2e-9) <= 0.1e-9 && abs($insertion - 1.2e-9) <= 0.1e-9}]
+  }
+  judge clock/arrival/$part $ok \
+    "pin [ns $entry] ns, top registers [ns $top_mean] ns (lead [ns $lead]), partition registers [ns $part_mean] ns (insertion [ns $insertion], offset [ns $offset])"
+}
+finish
