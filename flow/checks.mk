@@ -1,6 +1,7 @@
 # Project checks beside sign-off
 
 .PHONY: flat-timing flat-estimates flat-timing-bad fourstate fourstate-bad
+.PHONY: ir-by-instance ir-bad idle-power idle-bad
 
 # flat timing inputs
 FLAT_TOP ?= $(BUILD)/signoff/pea_top
@@ -84,3 +85,42 @@ define expect_failures
 	done < $(2); \
 	[ $$missing -eq 0 ] && echo "check: $(1) failed as expected"
 endef
+
+# IR drop of each partition instance, top and partition added, from the
+# sign-off runs of both levels
+IR_TOP ?= $(BUILD)/signoff/pea_top/ir
+IR_PART ?= $(BUILD)/signoff/pea_part/ir
+IR_POWER ?= $(BUILD)/signoff/pea_top/power/instances.tsv
+IR_DIR = $(BUILD)/ir_by_instance
+IR_BY_INSTANCE = $${PYTHON_EXE:-python3} scripts/ir_by_instance.py --lef $(BUILD)/pea_part/pea_part.lef --top-power $(IR_POWER)
+ir-by-instance:
+	@$(IR_BY_INSTANCE) --top-ir $(IR_TOP) --part-ir $(IR_PART) --images doc/img
+
+# A copy of the voltage files with an unreadable row, which the run must fail
+IR_BAD = tests/cases/ir_bad
+ir-bad:
+	@rm -rf $(IR_DIR)/bad && mkdir -p $(IR_DIR)/bad
+	@sh $(IR_BAD)/damage.sh $(IR_TOP) $(IR_PART) $(IR_DIR)/bad
+	@$(IR_BY_INSTANCE) --top-ir $(IR_DIR)/bad/top --part-ir $(IR_DIR)/bad/part --no-images > $(IR_DIR)/bad.log 2>&1; status=$$?; \
+	grep '^FAIL ' $(IR_DIR)/bad.log; \
+	$(call expect_failures,$(IR_DIR)/bad.log,$(IR_BAD)/expected)
+
+# Idle power over the standard-cell power of the power virus. The
+# synthesized netlists stand in for the final ones, without parasitics, until
+# the sign-off netlists exist, so the figures are marked as estimates.
+IDLE_NETLISTS ?= $(BUILD)/pea_part/1_synth.v $(BUILD)/pea_top/1_synth.v
+IDLE_SPEF ?=
+IDLE_ESTIMATE ?= --estimate
+IDLE_DIR = $(BUILD)/idle_power
+IDLE_POWER = $${PYTHON_EXE:-python3} scripts/idle_power.py --netlists $(IDLE_NETLISTS) --threads 4 \
+  $(if $(IDLE_SPEF),--spef $(IDLE_SPEF)) $(IDLE_ESTIMATE)
+idle-power:
+	@$(IDLE_POWER) --work $(IDLE_DIR)
+
+# The idle window with the root clock gates held open, which the run must fail
+IDLE_BAD = tests/cases/idle_bad
+idle-bad:
+	@mkdir -p $(IDLE_DIR)/bad
+	@$(IDLE_POWER) --work $(IDLE_DIR)/bad $$(cat $(IDLE_BAD)/options) > $(IDLE_DIR)/bad.log 2>&1; status=$$?; \
+	grep '^FAIL ' $(IDLE_DIR)/bad.log; \
+	$(call expect_failures,$(IDLE_DIR)/bad.log,$(IDLE_BAD)/expected)
