@@ -52,15 +52,18 @@ Serious findings are R1 to R13 and C1 to C6, minor ones M1 to M12.
      - Split 0.8 + 1.8 + 4.0 ns with the shift operands entering the last
        select level ahead of the adder, 7.83 ns in total with setup, derates
        and uncertainty. The partition's shift-port delays follow this split.
-     - placed timing of ``pea_part`` at slow with its shift-port budgets,
-       flat timing script (pending)
+     - placed timing of ``pea_part`` at slow with its shift-port budgets
+       (shift outputs are its worst paths, +0.103 ns), flat timing script on
+       the routed levels (pending)
    * - R5
      - 1.8 ns for the 9 mm wrap holds only on Metal5 with large repeaters.
        Metal3 gives about 3.6 ns and the placer's average wire about 4.0 ns.
      - serious
      - The wrap is routed on Metal5 with double spacing and sg13g2_buf_16
        repeaters about every 1.5 mm.
-     - flat timing script (pending), floorplan check in CI (pending)
+     - floorplan check in CI (wrap layer setting), flat timing script on the
+       routed top (pending; on placement estimates the unbuffered wrap
+       misses by 8.8 ns)
    * - R6
      - A 60 um corridor gives about 192 usable horizontal tracks against at
        least 270 signals at the busiest cut.
@@ -87,8 +90,8 @@ Serious findings are R1 to R13 and C1 to C6, minor ones M1 to M12.
        with settings alone. The size target is the count as placed against
        about 81,000, set through ``LANES``, with the outline at 52%
        utilization.
-     - cell counts at first synthesis and as placed in the run table
-       (pending)
+     - cell counts at first synthesis and as placed, in the run table and
+       the run records
    * - R9
      - A lite reset alone clears core controls that have no synchronizer,
        changing the sequencer and mover in mid-window and possibly glitching
@@ -124,7 +127,8 @@ Serious findings are R1 to R13 and C1 to C6, minor ones M1 to M12.
      - serious
      - In test mode each synchronizer passes its reset port straight
        through.
-     - scan shift simulation through every chain (pending)
+     - scan shift simulation through every chain, which passes all 20 chains
+       with the bypass and fails the partition's chains without it
    * - R13
      - 2.667 pixels per cycle exceeds 24/9 = 2.6667, and any cycle spent per
        window lowers the figure (one cycle gives 2.6655).
@@ -168,7 +172,9 @@ Serious findings are R1 to R13 and C1 to C6, minor ones M1 to M12.
      - Assertion and release of each reset are registered on the domain's
        clock. Paths from reset-driven registers into the other domain are
        timed.
-     - sign-off timing and crossings (pending)
+     - recovery, removal and data paths from the core reset into
+       ``lite_clk`` timed at placement (``scripts/reset_crossing.tcl``,
+       +1.18 ns worst), sign-off timing and crossings (pending)
    * - C6
      - Register writes accepted during a core reset are then lost.
      - serious
@@ -239,14 +245,15 @@ Serious findings are R1 to R13 and C1 to C6, minor ones M1 to M12.
      - minor
      - None at six lanes. Another ``LANES`` value must re-derive the
        floorplan and the mover's slot budget.
-     - cell counts at first synthesis (pending)
+     - cell counts at first synthesis (run records)
    * - M11
      - In shift mode both clock ports carry the tester clock on separate
        pins.
      - minor
      - Chains stay within one clock (chain 19 for ``lite_clk``), and the
        shift constraints state the skew they assume.
-     - scan shift simulation (pending), timing in ``shift`` (pending)
+     - scan shift simulation of every chain, timing in ``shift`` at
+       sign-off (pending)
    * - M12
      - A drain read could overwrite the pair's read-capture register between
        a lane read and its use.
