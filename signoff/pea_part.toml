@@ -3,10 +3,14 @@
 include = "signoff/pea_part.limits.toml"
 design = "designs/pea_part.json"
 
+[vars]
+# the flow's build folder
+build = "build"
+
 [files]
-synth = "build/pea_part/1_synth.v"
-odb = "build/pea_part/final.odb"
-gds = "build/pea_part/final.gds"
+synth = "$build/pea_part/1_synth.v"
+odb = "$build/pea_part/final.odb"
+gds = "$build/pea_part/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

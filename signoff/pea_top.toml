@@ -7,10 +7,14 @@ design = "design.json"
 # every second rising edge of clk.
 related_clocks = [["clk", "lite_clk"]]
 
+[vars]
+# the flow's build folder
+build = "build"
+
 [files]
-synth = "build/pea_top/1_synth.v"
-odb = "build/pea_top/final.odb"
-gds = "build/pea_top/final.gds"
+synth = "$build/pea_top/1_synth.v"
+odb = "$build/pea_top/final.odb"
+gds = "$build/pea_top/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -20,9 +24,9 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "pea_part"
-lef = "build/pea_part/pea_part.lef"
-gds = "build/pea_part/final.gds"
-lib = { slow = "build/pea_part/pea_part_slow.lib", typical = "build/pea_part/pea_part_typ.lib", fast = "build/pea_part/pea_part_fast.lib" }
+lef = "$build/pea_part/pea_part.lef"
+gds = "$build/pea_part/final.gds"
+lib = { slow = "$build/pea_part/pea_part_slow.lib", typical = "$build/pea_part/pea_part_typ.lib", fast = "$build/pea_part/pea_part_fast.lib" }
 
 [[mode]]
 name = "func"
