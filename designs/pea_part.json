@@ -43,7 +43,8 @@
       "+test=reset_both +seed=13",
       "+test=events",
       "+test=bist",
-      "+test=regs"
+      "+test=regs",
+      "+test=lanes +seed=17"
     ]
   },
   "spec": "doc/spec.rst",

@@ -133,7 +133,8 @@ command handshake between the clocks.
      - Cleared
      - Not changed
    * - ``rst_n``
-     - sequencer (halted), loops, address generators, half state, mover
+     - sequencer (halted), loops, address generators, half state, lane
+       registers, ``res``, products and accumulators, mover
        and both queues, events, interrupt, core control registers
        (``IRQ_EN``, ``START_PC``), microcode-valid flag, every command toggle
        and its payload on both sides, BIST engines
@@ -486,7 +487,10 @@ holds it (cycle E). Everything else counts from there.
      - a read executed in E+2 or later
 
 A load and an ALU write-back to the same register in the same cycle leave the
-loaded word. A read of a word executed in the cycle after its write-back is not
+loaded word. ``wb`` writes nothing when ``aop`` is 0, and ``ld_en`` without
+``rd_en`` loads nothing. The core reset clears every lane's registers,
+``res``, product and accumulator to 0, so a program started after a reset may
+read them before it writes them. A read of a word executed in the cycle after its write-back is not
 allowed, because both would reach the SRAM on the same edge.
 
 Lanes never stall. When the sequencer waits (at ``sync``) or is halted, it

@@ -71,3 +71,19 @@ scheme = "other"
 from = ["rst_n", "lite_rst_n"]
 modes = ["shift"]
 reason = "test mode bypasses the synchronizers and the tester holds both resets high while shifting"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "pea_ctrl"
+text = ["default: begin"]
+reason = "no input leads to an unused port or core state code"
+
+[[coverage.exclude]]
+module = "pea_mbist"
+text = ["default: begin"]
+reason = "no input leads to an unused state code"
+
+[[coverage.exclude]]
+module = "pea_mbist"
+text = ["if (!start) begin", "state == RUN && !start"]
+reason = "bist_start falls only after every engine has reported done, and every engine runs the same 512-word March, so start never falls while an engine runs; a core reset clears the engines as well"

@@ -405,7 +405,8 @@ module pea_tb;
   end
 
   // Stream ports must be quiet from the third clk edge of a core reset (two synchronizer
-  // flops) until four cycles after the synchronizer releases.
+  // flops) until four cycles after the synchronizer releases. In test mode the synchronizer
+  // passes the port straight through, so the four cycles count from the port.
   int core_low_edges = 0;
   int core_high_edges = 100;
 
@@ -418,7 +419,7 @@ module pea_tb;
       core_low_edges = 0;
       if (core_high_edges < 100) core_high_edges++;
     end
-    if (monitor_on && ((!rst_n && core_low_edges >= 3) || (rst_n && core_high_edges <= 6))) begin
+    if (monitor_on && ((!rst_n && core_low_edges >= 3) || (rst_n && core_high_edges <= (test_mode ? 4 : 6)))) begin
       if (s_axis_pix_tready) fail("s_axis_pix_tready is high during or just after a core reset");
       if (m_axis_res_tvalid) fail("m_axis_res_tvalid is high during or just after a core reset");
     end
@@ -901,6 +902,7 @@ module pea_tb;
     longint released;
     int phase;
 
+    check_lane_clear("reset_core");
     load_case("small");
     for (int round = 0; round < 6; round++) begin
       phase = round % 2;
@@ -978,7 +980,95 @@ module pea_tb;
       check_reg(A_EVENTS, 0);
     end
 
+    // read the lanes after a reset in mid-traffic, then after one with every lane set
+    check_lane_clear("reset_core");
+    core_reset_pulse(1, 8);
+    wait_clk(8);
+    check_lane_clear("reset_core");
+
+    // Sweep the core reset across the start of a core access. Either the access waits for the
+    // core and is served after the release, or it is cut and answered with SLVERR.
+    for (int offset = -4; offset <= 6; offset++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        longint dropped;
+        longint answered_at;
+        longint released_at;
+        check_reg(A_STATUS, STATUS_RESET, 32'h1 << S_CORE_RESET);
+        write_reg(A_UCODE_ADDR, 32'h40);
+        wait_phase(1);
+        fork
+          begin
+            if (offset < 0) wait_clk(-offset);
+            if (kind == 0) axil_write(A_START_PC, 32'h0E1, 4'hF, response, answered);
+            else axil_read(A_UCODE_LO, data, response, answered);
+            answered_at = cycle;
+          end
+          begin
+            if (offset > 0) wait_clk(offset);
+            #(SKEW);
+            rst_n = 0;
+            dropped = cycle;
+            wait_clk(10);
+            #(SKEW);
+            rst_n = 1;
+            released_at = cycle;
+          end
+        join
+        if (!answered || (response !== OKAY && response !== SLVERR))
+          fail($sformatf("reset_core: access %0d at offset %0d answered %0d", kind, offset, response));
+        else if (response === OKAY && answered_at > dropped + 4 && answered_at <= released_at)
+          fail($sformatf("reset_core: access %0d at offset %0d answered OKAY inside the reset", kind, offset));
+        wait_clk(4);
+        if (kind == 0)
+          check_reg(A_START_PC, response === OKAY && answered_at > released_at ? 32'h0E1 : 32'h0);
+        check_reg(A_UCODE_ADDR, 32'h40);
+        $display("reset_core: access %0d with the reset at offset %0d answered %0d, %0d cycles after the release",
+                 kind, offset, response, answered_at - released_at);
+      end
+    end
+
+    // In test mode the reset reaches the core registers without a clock edge.
+    write_reg(A_IRQ_EN, E_REFUSED);
+    write_reg(A_CTRL, C_START);
+    wait_clk(2);
+    if (!irq) fail("reset_core: irq low with REFUSED enabled");
+    test_mode = 1;
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 0;
+    #(period_ns / 8.0);
+    if (irq !== 1'b0) fail("reset_core: irq not cleared at once by a reset in test mode");
+    wait_clk(10);
+    #(SKEW);
+    rst_n = 1;
+    wait_clk(4);
+    #(SKEW);
+    test_mode = 0;
+    wait_clk(4);
+    check_reg(A_STATUS, STATUS_RESET);
+    check_reg(A_EVENTS, 0);
+
+    // A core reset in the middle of BIST stops it without BIST_DONE and leaves no microcode.
+    load_probe();
+    write_reg(A_EVENTS, 32'hF);
+    write_reg(A_CTRL, C_BIST);
+    check_reg(A_STATUS, 32'h1 << S_BIST_BUSY, 32'h1 << S_BIST_BUSY);
+    wait_clk(300);
+    core_reset_pulse(1, 8);
+    wait_clk(4);
+    check_reg(A_STATUS, STATUS_RESET);
+    wait_clk(400);
+    check_reg(A_EVENTS, 0);
+    write_reg(A_CTRL, C_START);
+    check_reg(A_EVENTS, E_REFUSED);
+    write_reg(A_EVENTS, E_REFUSED);
+    write_reg(A_CTRL, C_BIST);
+    wait_events(E_BIST_DONE, 20000, "reset_core: BIST after a cut run");
+    check_reg(A_STATUS, STATUS_RESET);
+    write_reg(A_EVENTS, 32'hF);
+
     $display("reset_core: clean small case after the resets");
+    load_case("small");
     run_case(FULL_RATE, FULL_RATE, 16, 20000);
   endtask
 
@@ -1058,6 +1148,8 @@ module pea_tb;
 
   task automatic test_reset_both();
     logic [31:0] data;
+
+    check_lane_clear("reset_both");
     for (int round = 0; round < 4; round++) begin
       int phase = round % 2;
       load_case("small");
@@ -1088,6 +1180,13 @@ module pea_tb;
       check_reg(A_STATUS, STATUS_RESET);
       if (irq) fail("reset_both: irq high after the reset");
     end
+
+    // read the lanes after the last reset, then after a core reset with every lane set
+    check_lane_clear("reset_both");
+    core_reset_pulse(0, 8);
+    wait_clk(8);
+    check_lane_clear("reset_both");
+
     load_case("small");
     run_case(FULL_RATE, FULL_RATE, 16, 20000);
     load_case("tiny");
@@ -1434,6 +1533,595 @@ module pea_tb;
     if (first_set < 0 || last_clear < 0) fail("regs: the halt never crossed the clear of HALTED");
     else if (last_clear > first_set) fail("regs: HALTED after the clear is not monotonic in the halt time");
     write_reg(A_EVENTS, 32'hF);
+
+    // Hold each response with bready or rready low. It must not change, and an access offered
+    // meanwhile on the other channel must wait until the response has transferred.
+    write_reg(A_UCODE_ADDR, 32'h51);
+    for (int i = 0; i < 4; i++) begin
+      logic [11:0] address = i == 0 ? A_IRQ_EN : i == 1 ? A_UCODE_ADDR : i == 2 ? A_ID : A_UCODE_LO;
+      bit is_write = i < 2;
+      bit other_answered;
+      logic [1:0] other_response;
+      logic [31:0] other_data;
+      logic [1:0] held_response;
+      logic [31:0] held_data;
+
+      @(posedge lite_clk);
+      #(SKEW);
+      s_axil_bready = 0;
+      s_axil_rready = 0;
+      fork
+        begin
+          if (is_write) axil_write(address, 32'h3, 4'hF, response, answered, 1);
+          else axil_read(address, read_data, read_response, read_answered, 1);
+        end
+        begin
+          do @(posedge lite_clk); while (!(is_write ? s_axil_bvalid : s_axil_rvalid));
+          held_response = is_write ? s_axil_bresp : s_axil_rresp;
+          held_data = s_axil_rdata;
+          fork
+            if (is_write) axil_read(A_ID, other_data, other_response, other_answered);
+            else axil_write(A_IRQ_EN, 32'h5, 4'hF, other_response, other_answered);
+          join_none
+          for (int k = 0; k < 6; k++) begin
+            @(posedge lite_clk);
+            if (is_write ? (!s_axil_bvalid || s_axil_bresp !== held_response)
+                         : (!s_axil_rvalid || s_axil_rresp !== held_response || s_axil_rdata !== held_data))
+              fail($sformatf("regs: response to 0x%03h changed while it was held", address));
+            if ((s_axil_arvalid && s_axil_arready) || (s_axil_awvalid && s_axil_awready))
+              fail($sformatf("regs: access accepted while the response to 0x%03h was held", address));
+          end
+          #(SKEW);
+          s_axil_bready = 1;
+          s_axil_rready = 1;
+          wait fork;
+          if (!other_answered || other_response !== OKAY)
+            fail($sformatf("regs: access after the held response to 0x%03h not answered OKAY", address));
+          else if (is_write) expect_value("regs: ID after a held write response", other_data, ID_VALUE);
+        end
+      join
+      if (is_write ? (!answered || response !== OKAY) : (!read_answered || read_response !== OKAY))
+        fail($sformatf("regs: held access to 0x%03h not answered OKAY", address));
+    end
+    check_reg(A_IRQ_EN, 32'h5);
+    check_reg(A_UCODE_ADDR, 32'h3);
+    write_reg(A_IRQ_EN, 0);
+  endtask
+
+  // lane programs
+
+  localparam int ROW_LANES = 24;
+  localparam int HALF_ROWS = 256;
+  localparam int LANE_RESULT_ROWS = HALF_ROWS - 2;
+
+  // Lane, generator and memory state of the read and write half, advanced one issue cycle at a time
+  logic [15:0] lane_reg [ROW_LANES][8];
+  logic [15:0] lane_res [ROW_LANES];
+  logic [31:0] lane_acc [ROW_LANES];
+  logic [15:0] lane_mem [ROW_LANES][HALF_ROWS];
+
+  logic [7:0] agu_base [4];
+  logic [7:0] agu_x [4];
+  logic [7:0] agu_stride_x [4];
+  logic [7:0] agu_stride_y [4];
+  int agu_count [4];
+  int agu_used [4];
+
+  // Work still in flight: the product of the last cycle, the write of the last cycle, the reads of the last two
+  logic [1:0] pend_mop;
+  logic [31:0] pend_product [ROW_LANES];
+  bit pend_write;
+  logic [7:0] pend_write_addr;
+  logic [15:0] pend_write_data [ROW_LANES];
+  bit pend_load [2];
+  logic [2:0] pend_load_reg [2];
+  logic [15:0] pend_load_data [2][ROW_LANES];
+
+  int lane_words;
+  int lane_saturations;
+  int lane_writes;
+  int lane_reads;
+
+  function automatic logic [15:0] saturate(input longint value);
+    if (value > 32767) return 16'h7FFF;
+    if (value < -32768) return 16'h8000;
+    return value[15:0];
+  endfunction
+
+  function automatic void agu_advance(input int index);
+    agu_used[index]++;
+    if (agu_used[index] == agu_count[index]) begin
+      agu_base[index] += agu_stride_y[index];
+      agu_x[index] = agu_base[index];
+      agu_used[index] = 0;
+    end
+    else agu_x[index] += agu_stride_x[index];
+  endfunction
+
+  function automatic void agu_setup(input logic [63:0] word);
+    int index = word[59:58];
+    agu_base[index] = word[57:50];
+    agu_x[index] = word[57:50];
+    agu_stride_x[index] = word[49:42];
+    agu_count[index] = word[41:34] == 0 ? 256 : int'(word[41:34]);
+    agu_stride_y[index] = word[33:26];
+    agu_used[index] = 0;
+  endfunction
+
+  function automatic logic [15:0] operand_a(input int lane, input logic [3:0] code, input logic [15:0] imm,
+                                            input logic [15:0] res_before [ROW_LANES]);
+    case (code)
+      8: return res_before[lane];
+      9: return res_before[(lane + ROW_LANES - 1) % ROW_LANES];
+      10: return res_before[(lane + ROW_LANES - 2) % ROW_LANES];
+      11: return res_before[(lane + 1) % ROW_LANES];
+      12: return res_before[(lane + 2) % ROW_LANES];
+      13: return imm;
+      14, 15: return 16'h0;
+      default: return lane_reg[lane][code[2:0]];
+    endcase
+  endfunction
+
+  // Run one instruction on the model for one issue cycle. A set-up instruction issues a no-op.
+  function automatic void lane_execute(input logic [63:0] word);
+    logic [63:0] op = word[63] ? 64'h0 : word;
+    logic [1:0] mop = op[58:57];
+    logic [3:0] ma = op[56:53];
+    logic [15:0] imm = op[48:33];
+    logic [1:0] aop = op[32:31];
+    logic [3:0] aa = op[30:27];
+    bit rd_en = op[19];
+    bit ld_en = op[16];
+    bit wr_en = op[12];
+    int rd_agu = op[18:17];
+    int wr_agu = op[11:10];
+    logic [7:0] rd_addr;
+    logic [7:0] wr_addr;
+    logic [15:0] res_before [ROW_LANES];
+    logic [15:0] alu_value [ROW_LANES];
+    logic [31:0] product [ROW_LANES];
+    logic [15:0] write_value [ROW_LANES];
+    logic [15:0] read_value [ROW_LANES];
+    logic [15:0] a;
+    logic [15:0] b;
+    logic [31:0] shifted;
+
+    // addresses, with one use for a read and write through one generator
+    rd_addr = agu_x[rd_agu];
+    wr_addr = agu_x[wr_agu];
+    if (rd_en) agu_advance(rd_agu);
+    if (wr_en && !(rd_en && rd_agu == wr_agu)) agu_advance(wr_agu);
+
+    // values of the issue cycle
+    res_before = lane_res;
+    for (int lane = 0; lane < ROW_LANES; lane++) begin
+      a = operand_a(lane, aa, imm, res_before);
+      b = lane_reg[lane][op[26:24]];
+      case (aop)
+        2: alu_value[lane] = saturate(longint'($signed(a)) + longint'($signed(b)));
+        3: alu_value[lane] = saturate(longint'($signed(a)) - longint'($signed(b)));
+        default: alu_value[lane] = a;
+      endcase
+      if (aop >= 2 && alu_value[lane] != 16'(longint'($signed(a)) + (aop == 2 ? 1 : -1) * longint'($signed(b))))
+        lane_saturations++;
+      a = ma == 8 ? res_before[lane] : ma < 8 ? lane_reg[lane][ma[2:0]] : 16'h0;
+      b = op[52] ? lane_reg[lane][op[51:49]] : imm;
+      product[lane] = 32'($signed(a) * $signed(b));
+      shifted = $signed(lane_acc[lane]) >>> op[9:6];
+      write_value[lane] = saturate(longint'($signed(shifted)));
+      read_value[lane] = lane_mem[lane][rd_addr];
+    end
+
+    // end of the cycle: memory, accumulator, result, register file
+    for (int lane = 0; lane < ROW_LANES; lane++) begin
+      if (pend_write) lane_mem[lane][pend_write_addr] = pend_write_data[lane];
+      if (pend_mop == 1) lane_acc[lane] = pend_product[lane];
+      else if (pend_mop == 2) lane_acc[lane] = lane_acc[lane] + pend_product[lane];
+      if (aop != 0) lane_res[lane] = alu_value[lane];
+      if (aop != 0 && op[23]) lane_reg[lane][op[22:20]] = alu_value[lane];
+      if (pend_load[1]) lane_reg[lane][pend_load_reg[1]] = pend_load_data[1][lane];
+    end
+
+    // move the work in flight on by one cycle
+    pend_mop = mop;
+    pend_product = product;
+    pend_write = wr_en;
+    pend_write_addr = wr_addr;
+    pend_write_data = write_value;
+    pend_load[1] = pend_load[0];
+    pend_load_reg[1] = pend_load_reg[0];
+    pend_load_data[1] = pend_load_data[0];
+    pend_load[0] = rd_en && ld_en;
+    pend_load_reg[0] = op[15:13];
+    pend_load_data[0] = read_value;
+    lane_reads += int'(rd_en);
+    lane_writes += int'(wr_en);
+
+    if (word[63] && word[62:60] == 3'd1) agu_setup(word);
+  endfunction
+
+  function automatic logic [63:0] lane_generator_word(input int index);
+    logic [63:0] word = '0;
+    word[63] = 1;
+    word[62:60] = 3'd1;
+    word[59:58] = 2'(index);
+    word[57:50] = 8'($urandom);
+    word[49:42] = $urandom_range(3) == 0 ? 8'($urandom) : 8'($urandom_range(3));
+    word[41:34] = $urandom_range(3) == 0 ? 8'd0 : 8'($urandom_range(12));
+    word[33:26] = 8'($urandom);
+    return word;
+  endfunction
+
+  // A random work instruction. A read may not follow a write of its word by one cycle, so the
+  // caller allows a read only where the word issued before has no write.
+  function automatic logic [63:0] lane_random_word(input bit read_allowed);
+    logic [63:0] word = '0;
+    int pick;
+
+    word[58:57] = 2'($urandom);
+    word[56:53] = $urandom_range(9) == 0 ? 4'($urandom_range(15, 9)) : 4'($urandom_range(8));
+    word[52] = 1'($urandom);
+    word[51:49] = 3'($urandom);
+    pick = $urandom_range(3);
+    word[48:33] = pick == 0 ? 16'($urandom_range(8)) : pick == 1 ? 16'h8000 | 16'($urandom_range(3)) : 16'($urandom);
+    word[32:31] = 2'($urandom);
+    word[30:27] = $urandom_range(15) == 0 ? 4'($urandom_range(15, 14)) : 4'($urandom_range(13));
+    word[26:24] = 3'($urandom);
+    word[23] = word[32:31] != 0 && $urandom_range(2) == 0;
+    word[22:20] = 3'($urandom);
+    if (read_allowed && $urandom_range(99) < 35) begin
+      word[19] = 1;
+      word[18:17] = 2'($urandom);
+      word[16] = $urandom_range(4) != 0;
+      word[15:13] = 3'($urandom);
+    end
+    else if ($urandom_range(9) == 0) begin
+      // a load with no read loads nothing
+      word[16] = 1;
+      word[15:13] = 3'($urandom);
+    end
+    if ($urandom_range(99) < 30) begin
+      word[12] = 1;
+      word[11:10] = 2'($urandom);
+      word[9:6] = $urandom_range(1) ? 4'($urandom_range(15, 12)) : 4'($urandom);
+    end
+    if ($urandom_range(19) == 0) word[61] = 1;
+    pick = $urandom_range(39);
+    if (pick == 0) word[60:59] = 2'd2;
+    else if (pick == 1) word[60:59] = 2'd3;
+    return word;
+  endfunction
+
+  // Build a one-frame case: a random lane program between the first and the final sync.
+  task automatic make_lane_case(input int number);
+    int address = 0;
+    logic [63:0] word;
+    logic [63:0] body [16];
+    int body_length;
+    int body_count;
+    int outer_count;
+    logic [63:0] around [16];
+    int loop_start;
+    bit last_write = 0;
+    int trace [1024];
+    int trace_length = 0;
+    int around_base;
+    logic [63:0] beat;
+    int changed;
+
+    case_name = $sformatf("lanes %0d", number);
+    lane_saturations = 0;
+    lane_reads = 0;
+    lane_writes = 0;
+
+    // input frame of one full window, which is also the model's memory
+    for (int row = 0; row < HALF_ROWS; row++) begin
+      for (int lane = 0; lane < ROW_LANES; lane++) lane_mem[lane][row] = 16'($urandom);
+      for (int b = 0; b < ROW_BEATS; b++) begin
+        for (int q = 0; q < 4; q++) beat[16 * q +: 16] = lane_mem[4 * b + q][row];
+        list[L_IN][row * ROW_BEATS + b] = {row == HALF_ROWS - 1 && b == ROW_BEATS - 1, beat};
+      end
+    end
+    list_count[L_IN] = HALF_ROWS * ROW_BEATS;
+
+    // arm every generator, then take the window
+    for (int i = 0; i < 4; i++) begin
+      word = lane_generator_word(i);
+      list[L_UCODE][address++] = {1'b0, word};
+      trace[trace_length++] = address - 1;
+    end
+    word = '0;
+    word[62] = 1;
+    word[61] = 1;
+    list[L_UCODE][address++] = {1'b0, word};
+    trace[trace_length++] = address - 1;
+
+    // set every register, res and the accumulator
+    for (int i = 0; i < 8; i++) begin
+      word = '0;
+      word[48:33] = 16'($urandom);
+      word[32:31] = 2'd1;
+      word[30:27] = 4'd13;
+      word[23] = 1;
+      word[22:20] = 3'(i);
+      list[L_UCODE][address++] = {1'b0, word};
+      trace[trace_length++] = address - 1;
+    end
+    word = '0;
+    word[58:57] = 2'd1;
+    word[56:53] = 4'd8;
+    word[48:33] = 16'($urandom);
+    list[L_UCODE][address++] = {1'b0, word};
+    trace[trace_length++] = address - 1;
+    list[L_UCODE][address++] = {1'b0, 64'h0};
+    trace[trace_length++] = address - 1;
+
+    // straight code with set-up instructions among it
+    for (int i = 0; i < 300; i++) begin
+      if ($urandom_range(15) == 0) begin
+        word = $urandom_range(2) == 0 ? {1'b1, 3'($urandom_range(7, 3)), 60'($urandom)} : lane_generator_word($urandom_range(3));
+        last_write = 0;
+      end
+      else begin
+        word = lane_random_word(!last_write);
+        last_write = word[12];
+      end
+      list[L_UCODE][address++] = {1'b0, word};
+      trace[trace_length++] = address - 1;
+    end
+
+    // An inner loop inside an outer one, armed from two set-ups. The inner counter must reload
+    // on each outer pass. Loop words read only where the word before did not write, because the
+    // addresses move on each pass, and the words around the inner body neither read nor write.
+    body_length = $urandom_range(10, 4);
+    body_count = $urandom_range(4, 2);
+    outer_count = $urandom_range(3, 2);
+    for (int i = 0; i < body_length; i++) begin
+      body[i] = lane_random_word(i == 0 ? 0 : !body[i - 1][12]);
+    end
+    if (body[body_length - 1][12]) begin
+      body[0][19] = 0;
+      body[0][16] = 0;
+    end
+    loop_start = address + 4;
+    word = '0;
+    word[63] = 1;
+    word[59:58] = 2'(number % 3);
+    word[57:49] = 9'(loop_start);
+    word[48:40] = 9'(loop_start + body_length - 1);
+    word[39:28] = 12'(body_count);
+    list[L_UCODE][address++] = {1'b0, word};
+    trace[trace_length++] = address - 1;
+    word[59:58] = 2'((number + 1) % 3);
+    word[57:49] = 9'(loop_start - 1);
+    word[48:40] = 9'(loop_start + body_length);
+    word[39:28] = 12'(outer_count);
+    list[L_UCODE][address++] = {1'b0, word};
+    trace[trace_length++] = address - 1;
+    around_base = address;
+    for (int i = 0; i < 4 + body_length; i++) begin
+      word = lane_random_word(0);
+      word[12] = 0;
+      if (i >= 2 && i < 2 + body_length) word = body[i - 2];
+      around[i] = word;
+      list[L_UCODE][address++] = {1'b0, word};
+    end
+    trace[trace_length++] = around_base + 0;
+    for (int pass = 0; pass < outer_count; pass++) begin
+      trace[trace_length++] = around_base + 1;
+      for (int count = 0; count < body_count; count++)
+        for (int i = 0; i < body_length; i++) trace[trace_length++] = around_base + 2 + i;
+      trace[trace_length++] = around_base + body_length + 2;
+    end
+    trace[trace_length++] = around_base + body_length + 3;
+
+    // a jump over two words, with its two delay slots
+    word = '0;
+    word[63] = 1;
+    word[62:60] = 3'd2;
+    word[57:49] = 9'(address + 5);
+    list[L_UCODE][address++] = {1'b0, word};
+    trace[trace_length++] = address - 1;
+    for (int i = 0; i < 2; i++) begin
+      word = lane_random_word(0);
+      word[12] = 0;
+      list[L_UCODE][address++] = {1'b0, word};
+      trace[trace_length++] = address - 1;
+    end
+    for (int i = 0; i < 2; i++) begin
+      word = '0;
+      word[58:57] = 2'd1;
+      word[56:53] = 4'd13;
+      word[32:31] = 2'd1;
+      word[30:27] = 4'd13;
+      word[48:33] = 16'h5A5A;
+      word[12] = 1;
+      word[60:59] = 2'd1;
+      list[L_UCODE][address++] = {1'b0, word};
+    end
+
+    // let the writes land, then the final sync, one with no effect, a last write and the wsw
+    for (int i = 0; i < 4; i++) begin
+      list[L_UCODE][address++] = {1'b0, 64'h0};
+      trace[trace_length++] = address - 1;
+    end
+    word = '0;
+    word[62] = 1;
+    list[L_UCODE][address++] = {1'b0, word};
+    trace[trace_length++] = address - 1;
+    list[L_UCODE][address++] = {1'b0, word};
+    trace[trace_length++] = address - 1;
+    word = lane_random_word(0);
+    word[60:59] = 0;
+    word[61] = 0;
+    word[12] = 1;
+    list[L_UCODE][address++] = {1'b0, word};
+    trace[trace_length++] = address - 1;
+    for (int i = 0; i < 3; i++) begin
+      list[L_UCODE][address++] = {1'b0, 64'h0};
+      trace[trace_length++] = address - 1;
+    end
+    word = '0;
+    word[61] = 1;
+    word[60:59] = 2'($urandom_range(2, 1));
+    list[L_UCODE][address++] = {1'b0, word};
+    trace[trace_length++] = address - 1;
+    for (int i = 0; i < 2; i++) list[L_UCODE][address++] = {1'b0, 64'h0};
+    list_count[L_UCODE] = address;
+    if (address > 512) fail($sformatf("lanes: program of %0d words", address));
+
+    // run the words in the order of issue
+    for (int i = 0; i < trace_length; i++) lane_execute(list[L_UCODE][trace[i]][63:0]);
+
+    // the drain returns result rows 0 to 253 of the half as the model left them
+    changed = 0;
+    for (int row = 0; row < LANE_RESULT_ROWS; row++) begin
+      for (int b = 0; b < ROW_BEATS; b++) begin
+        for (int q = 0; q < 4; q++) beat[16 * q +: 16] = lane_mem[4 * b + q][row];
+        changed += int'(beat != list[L_IN][row * ROW_BEATS + b][63:0]);
+        list[L_OUT][row * ROW_BEATS + b] = {row == LANE_RESULT_ROWS - 1 && b == ROW_BEATS - 1, beat};
+      end
+    end
+    list_count[L_OUT] = LANE_RESULT_ROWS * ROW_BEATS;
+    case_frames = 1;
+    case_result_frames = 1;
+    $display("case %s: %0d microcode words, %0d reads, %0d writes, %0d saturating ALU results, %0d result beats written",
+             case_name, address, lane_reads, lane_writes, lane_saturations, changed);
+  endtask
+
+  task automatic test_lanes();
+    check_lane_clear("lanes");
+    for (int number = 0; number < 4; number++) begin
+      if (source_on) begin
+        source_on = 0;
+        @(posedge clk);
+        #(SKEW);
+      end
+      make_lane_case(number);
+      sink_percent = 60;
+      run_case(FULL_RATE, number % 2 ? RANDOM_RATE : FULL_RATE, 32, 40000);
+    end
+  endtask
+
+  // lane state after a core reset
+
+  localparam int CLEAR_ROWS = 12;
+  localparam int CLEAR_RESULT_ROWS = CLEAR_ROWS - 2;
+
+  // Build a one-window case that reads the accumulator, r0 to r7 and res of every lane before
+  // anything writes them, and writes each through the multiplier into rows 0 to 9 of the half.
+  // It ends by setting them all to values that are never 0, so a lost reset shows on the next run.
+  task automatic make_clear_case();
+    int address = 0;
+    logic [63:0] word;
+    logic [63:0] beat;
+    int nonzero = 0;
+
+    if (source_on) begin
+      source_on = 0;
+      @(posedge clk);
+      #(SKEW);
+    end
+    case_name = "clear";
+
+    // input window of 12 rows
+    for (int row = 0; row < CLEAR_ROWS; row++) begin
+      for (int lane = 0; lane < ROW_LANES; lane++) lane_mem[lane][row] = 16'($urandom) | 16'h0100;
+      for (int b = 0; b < ROW_BEATS; b++) begin
+        for (int q = 0; q < 4; q++) beat[16 * q +: 16] = lane_mem[4 * b + q][row];
+        list[L_IN][row * ROW_BEATS + b] = {row == CLEAR_ROWS - 1 && b == ROW_BEATS - 1, beat};
+      end
+    end
+    list_count[L_IN] = CLEAR_ROWS * ROW_BEATS;
+
+    // generator 0 walks rows 0 up, then take the window
+    word = '0;
+    word[63] = 1;
+    word[62:60] = 3'd1;
+    word[49:42] = 8'd1;
+    list[L_UCODE][address++] = {1'b0, word};
+    word = '0;
+    word[62] = 1;
+    word[61] = 1;
+    list[L_UCODE][address++] = {1'b0, word};
+
+    // Multiply r0 to r7 and res by 1, and write each product back two words later. The first
+    // word writes the accumulator as the reset left it.
+    for (int i = 0; i < 11; i++) begin
+      word = '0;
+      if (i < 9) begin
+        word[58:57] = 2'd1;
+        word[56:53] = 4'(i);
+        word[48:33] = 16'd1;
+      end
+      if (i != 1) begin
+        word[12] = 1;
+        word[11:10] = 2'd0;
+      end
+      list[L_UCODE][address++] = {1'b0, word};
+    end
+
+    // leave every register, res and the accumulator set
+    for (int i = 0; i < 9; i++) begin
+      word = '0;
+      word[48:33] = 16'($urandom) | 16'h0001;
+      word[32:31] = 2'd1;
+      word[30:27] = 4'd13;
+      word[23] = i < 8;
+      word[22:20] = 3'(i);
+      list[L_UCODE][address++] = {1'b0, word};
+    end
+    word = '0;
+    word[58:57] = 2'd1;
+    word[56:53] = 4'd0;
+    word[48:33] = 16'($urandom) | 16'h0001;
+    list[L_UCODE][address++] = {1'b0, word};
+
+    // let the writes land, then the final sync and the wsw that halts
+    for (int i = 0; i < 4; i++) list[L_UCODE][address++] = {1'b0, 64'h0};
+    word = '0;
+    word[62] = 1;
+    list[L_UCODE][address++] = {1'b0, word};
+    for (int i = 0; i < 3; i++) list[L_UCODE][address++] = {1'b0, 64'h0};
+    word = '0;
+    word[61] = 1;
+    word[60:59] = 2'd2;
+    list[L_UCODE][address++] = {1'b0, word};
+    list_count[L_UCODE] = address;
+    for (int i = 0; i < 2; i++) list[L_UCODE][address++] = {1'b0, 64'h0};
+
+    // run the model from the reset state
+    for (int lane = 0; lane < ROW_LANES; lane++) begin
+      for (int i = 0; i < 8; i++) lane_reg[lane][i] = '0;
+      lane_res[lane] = '0;
+      lane_acc[lane] = '0;
+      pend_product[lane] = '0;
+    end
+    pend_mop = 0;
+    pend_write = 0;
+    pend_load = '{0, 0};
+    for (int i = 0; i < list_count[L_UCODE]; i++) lane_execute(list[L_UCODE][i][63:0]);
+    list_count[L_UCODE] = address;
+
+    // expect rows 0 to 9 all zero
+    for (int row = 0; row < CLEAR_RESULT_ROWS; row++) begin
+      for (int b = 0; b < ROW_BEATS; b++) begin
+        for (int q = 0; q < 4; q++) beat[16 * q +: 16] = lane_mem[4 * b + q][row];
+        nonzero += int'(beat != 0);
+        list[L_OUT][row * ROW_BEATS + b] = {row == CLEAR_RESULT_ROWS - 1 && b == ROW_BEATS - 1, beat};
+      end
+    end
+    list_count[L_OUT] = CLEAR_RESULT_ROWS * ROW_BEATS;
+    if (nonzero != 0) fail($sformatf("clear case: the model expects %0d result beats that are not 0", nonzero));
+    case_frames = 1;
+    case_result_frames = 1;
+  endtask
+
+  // Read back every lane's registers, res and accumulator, which a core reset must have cleared.
+  task automatic check_lane_clear(input string where);
+    $display("%s: reading the lane state left by the reset at cycle %0d", where, cycle);
+    make_clear_case();
+    run_case(FULL_RATE, FULL_RATE, 16, 8000);
   endtask
 
   // main
@@ -1487,6 +2175,7 @@ module pea_tb;
       "events": test_events();
       "bist": test_bist();
       "regs": test_regs();
+      "lanes": test_lanes();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
