@@ -15,7 +15,7 @@ export SDC_FILE := constraints/$(LEVEL).sdc
 FLOW_SCRIPTS := flow/common.mk flow/$(LEVEL).mk flow/open.tcl flow/supply_check.tcl flow/worst_paths.tcl
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all synth floorplan macros pins pdn place scan cts grt route finish abstract picture clean ci-flow FORCE
+.PHONY: all synth floorplan macros pins pdn place scan cts grt route finish gds abstract picture clean ci-flow FORCE
 all: place
 
 # level and stage targets, such as pea_part-place or pea_top-floorplan
@@ -33,6 +33,7 @@ cts: $(B)/8_cts.odb
 grt: $(B)/9_grt.odb
 route: $(B)/10_route.odb
 finish: $(B)/11_finish.odb
+gds: $(B)/final.gds
 abstract: $(B)/$(LEVEL).lef
 
 # stage inputs
@@ -68,12 +69,22 @@ $(eval $(call openroad_stage,5_pdn,$(B)/4_pins.odb,pdn,))
 $(eval $(call openroad_stage,6_place,$(B)/5_pdn.odb,place,))
 $(eval $(call openroad_stage,7_scan,$(B)/6_place.odb,scan,))
 $(eval $(call openroad_stage,8_cts,$(B)/7_scan.odb,cts,flow/corners.tcl))
-$(eval $(call openroad_stage,9_grt,$(B)/8_cts.odb,grt,))
-$(eval $(call openroad_stage,10_route,$(B)/9_grt.odb,route,))
-$(eval $(call openroad_stage,11_finish,$(B)/10_route.odb,finish,))
+$(eval $(call openroad_stage,9_grt,$(B)/8_cts.odb,grt,flow/corners.tcl))
+$(eval $(call openroad_stage,10_route,$(B)/9_grt.odb,route,flow/corners.tcl))
+$(eval $(call openroad_stage,11_finish,$(B)/10_route.odb,finish,flow/corners.tcl))
+
+# GDS of the finished level, with the kit's cells, the SRAMs and the hardened blocks
+GDS_FILES = $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach name, $(MACRO_NAMES), $(KIT_DIR)/sg13g2_sram/gds/$(name).gds) $(BLOCK_GDS)
+$(B)/gds.stamp: $(B)/11_finish.odb flow/gds.py $(GDS_FILES) $(MACRO_LEFS)
+$(B)/final.gds: $(B)/gds.stamp
+	@echo "flow: $(LEVEL) gds"
+	GDS_DEF=$(B)/final.def GDS_OUT=$@.tmp GDS_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" GDS_FILES="$(GDS_FILES)" \
+	  klayout -b -r flow/gds.py 2>&1 | tee $(B)/logs/12_gds.log; test $${PIPESTATUS[0]} -eq 0
+	@mv $@.tmp $@
 
 # abstract of a level: LEF, then each corner's Liberty in a session of its own
-ABSTRACT_STAGE ?= 7_scan
+ABSTRACT_STAGE ?= 11_finish
 $(B)/abstract.stamp: $(B)/$(ABSTRACT_STAGE).odb flow/abstract.tcl $(STAGE_INPUTS)
 $(B)/$(LEVEL).lef: $(B)/abstract.stamp
 	@echo "flow: $(LEVEL) abstract"
@@ -89,6 +100,8 @@ ifeq ($(LEVEL),pea_top)
 # does not set before its flow runs.
 $(PART_VIEWS): FORCE
 	env -u SOUTH_CENTRE -u CHANNEL_STRAPS -u BLOCK_HALO $(MAKE) LEVEL=pea_part abstract
+$(abspath $(BUILD))/pea_part/final.gds: FORCE
+	env -u SOUTH_CENTRE -u CHANNEL_STRAPS -u BLOCK_HALO $(MAKE) LEVEL=pea_part gds
 endif
 
 # layout picture of the placed level, for the documents

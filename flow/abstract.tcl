@@ -13,6 +13,8 @@ if {$view eq "lef"} {
   # A driving cell would be counted into every arc of the view and again at
   # the level above, so the view is written without one.
   set ::env(PEA_IDEAL_DRIVERS) 1
+  # Propagate the clock of a level whose tree is built, so that the arcs carry its insertion delay
+  if {[regexp {^(8|9|10|11)_} [file tail $::env(STAGE_IN)]]} { set ::clock_tree_built 1 }
   read_constraints
 
   # Hold test_mode low while the view is written. Otherwise the reset

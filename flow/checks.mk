@@ -124,3 +124,30 @@ idle-bad:
 	@$(IDLE_POWER) --work $(IDLE_DIR)/bad $$(cat $(IDLE_BAD)/options) > $(IDLE_DIR)/bad.log 2>&1; status=$$?; \
 	grep '^FAIL ' $(IDLE_DIR)/bad.log; \
 	$(call expect_failures,$(IDLE_DIR)/bad.log,$(IDLE_BAD)/expected)
+
+# IR drop estimate on the placed databases of both levels, for a grid change
+# before the sign-off runs exist. Cell power comes from the typical corner
+# with a default input activity in place of the workload, so every figure is
+# an estimate. The files have sign-off's format, so that ir-by-instance reads
+# them.
+IR_EST_DIR = $(BUILD)/ir_estimate
+IR_EST_ACTIVITY ?= 0.5
+IR_EST_LIBS = $(LIB_TYP) $(foreach name, RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist, \
+  $(KIT_DIR)/sg13g2_sram/lib/$(name)_typ_1p20V_25C.lib)
+IR_ESTIMATE = IR_ACTIVITY=$(IR_EST_ACTIVITY) IR_SOURCE_SIZE=1.0 openroad -no_init -no_splash -threads $(THREADS) -exit scripts/ir_estimate.tcl
+.PHONY: ir-estimate
+ir-estimate:
+	@mkdir -p $(IR_EST_DIR)
+	@echo "ir-estimate: pea_part from its TopMetal1 pins"
+	@IR_LEVEL=pea_part IR_ODB=$(BUILD)/pea_part/6_place.odb IR_OUT=$(IR_EST_DIR)/pea_part IR_LIBS="$(IR_EST_LIBS)" \
+	  IR_SDC=constraints/pea_part.sdc IR_TAPS= IR_BLOCK_WATTS=0 \
+	  $(IR_ESTIMATE) > $(IR_EST_DIR)/pea_part.log 2>&1 || { tail -20 $(IR_EST_DIR)/pea_part.log; exit 1; }
+	@grep '^ir_estimate:' $(IR_EST_DIR)/pea_part.log
+	@echo "ir-estimate: pea_top from the supply taps"
+	@IR_LEVEL=pea_top IR_ODB=$(BUILD)/pea_top/6_place.odb IR_OUT=$(IR_EST_DIR)/pea_top \
+	  IR_LIBS="$(IR_EST_LIBS) $(BUILD)/pea_part/pea_part_typ.lib" IR_SDC=constraints/pea_top.sdc \
+	  IR_TAPS=$(BUILD)/pea_top/supply_taps.toml IR_BLOCK_WATTS=$$(cat $(IR_EST_DIR)/pea_part/power_w) \
+	  $(IR_ESTIMATE) > $(IR_EST_DIR)/pea_top.log 2>&1 || { tail -20 $(IR_EST_DIR)/pea_top.log; exit 1; }
+	@grep '^ir_estimate:' $(IR_EST_DIR)/pea_top.log
+	@$(IR_BY_INSTANCE:$(IR_POWER)=$(IR_EST_DIR)/pea_top/instances.tsv) --top-ir $(IR_EST_DIR)/pea_top \
+	  --part-ir $(IR_EST_DIR)/pea_part --images $(IR_EST_DIR)

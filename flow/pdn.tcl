@@ -52,6 +52,8 @@ if {[info exists ::env(CHANNEL_STRAPS)] && $::env(CHANNEL_STRAPS) ne "" && [llen
   foreach previous [lrange $centres 0 end-1] next [lrange $centres 1 end] {
     if {abs($next - $previous - $pitch) > 0.01} { error "pdn: the channels between blocks are not evenly spaced" }
   }
+  # Centre the pair on the channel
+  # pdngen's offset is the centre of the first strap, not its edge.
   set offset [expr {[lindex $centres 0] - $core_llx - ($width + $spacing) / 2}]
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset \
     -number_of_straps [llength $centres] -extend_to_core_ring
@@ -59,8 +61,12 @@ if {[info exists ::env(CHANNEL_STRAPS)] && $::env(CHANNEL_STRAPS) ne "" && [llen
 }
 
 # Vias between the core layers
+# The stacks down to the rails stand over the logic, where Metal2 to Metal5
+# carry signals, so their width is capped however wide the strap above is.
 foreach {lower upper} $::env(CORE_CONNECTS) {
-  add_pdn_connect -grid core -layers [list $lower $upper]
+  set limit {}
+  if {$lower eq "Metal1" && $::env(RAIL_VIA_COLUMNS) ne ""} { set limit [list -max_columns $::env(RAIL_VIA_COLUMNS)] }
+  add_pdn_connect -grid core -layers [list $lower $upper] {*}$limit
 }
 
 # Metal5 straps across the SRAMs' Metal4 supply pins
@@ -82,23 +88,51 @@ if {[llength $blocks]} {
 
 pdngen
 
+# Check that both nets run through every channel
+# A net that loses its channel strap can stay whole through the partitions'
+# pins, so the supply check below would not see it.
+if {[info exists centres]} {
+  set tall [[[lindex $block_insts 0] getBBox] getDY]
+  foreach centre $centres {
+    foreach net {VDD VSS} {
+      set found 0
+      foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+          set middle [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+          if {abs($middle - $centre) < $width + $spacing && [$box getDY] >= $tall} { set found 1 }
+        }
+      }
+      if {!$found} { error "pdn: no $net strap on $layer through the channel at [format %.2f $centre]" }
+    }
+  }
+}
+
 # Record the supply taps on the top straps along the north and south edges
+# A tap is the chip grid's TopMetal2 connection, SUPPLY_TAP_WIDTH wide and
+# centred on its position. It lands on the outermost strap of its net, and
+# sign-off gets it as source points across that width.
 if {$::env(SUPPLY_TAPS) ne ""} {
   set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
+  set half [expr {$::env(SUPPLY_TAP_WIDTH) / 2.0}]
+  set steps [expr {int(round($::env(SUPPLY_TAP_WIDTH) / $::env(SUPPLY_TAP_STEP)))}]
   set lines {}
   foreach {net edge fraction} $::env(SUPPLY_TAPS) {
-    set x [expr "$die_width * $fraction"]
+    set centre [expr "$die_width * $fraction"]
     set best {}
     foreach swire [[$block findNet $net] getSWires] {
       foreach box [$swire getWires] {
         if {[$box isVia] || [[$box getTechLayer] getName] ne $::env(SUPPLY_PIN_LAYER)} continue
+        if {[ord::dbu_to_microns [$box xMin]] > $centre - $half || [ord::dbu_to_microns [$box xMax]] < $centre + $half} continue
         set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-        if {[ord::dbu_to_microns [$box xMin]] > $x || [ord::dbu_to_microns [$box xMax]] < $x} continue
         if {$best eq "" || ($edge eq "north" ? $y > $best : $y < $best)} { set best $y }
       }
     }
-    if {$best eq ""} { error "pdn: no $net strap on $::env(SUPPLY_PIN_LAYER) at the $edge edge" }
-    dict lappend lines $net [format {["%s", %.3f, %.3f]} $::env(SUPPLY_PIN_LAYER) $x $best]
+    if {$best eq ""} { error "pdn: no $net strap on $::env(SUPPLY_PIN_LAYER) under the $edge tap at [format %.2f $centre]" }
+    for {set step 0} {$step <= $steps} {incr step} {
+      set x [expr {$centre - $half + $step * $::env(SUPPLY_TAP_STEP)}]
+      dict lappend lines $net [format {["%s", %.3f, %.3f]} $::env(SUPPLY_PIN_LAYER) $x $best]
+    }
   }
   set handle [open $build/supply_taps.toml w]
   puts $handle "\[power\]"

@@ -39,34 +39,58 @@ export SOUTH_PIN_REGIONS = 0.0 1.0 *
 # power grid
 export SUPPLY_PIN_LAYER = TopMetal1
 export RAIL_WIDTH = 0.44
-export CORE_STRAPS = TopMetal1 2.2 75.6 13.6
+# TopMetal1 carries no signal, so its straps are wide. The pitch keeps the
+# Metal1 rails short under the multiplier rows. The stacks down to the rails
+# are capped at six cut columns to leave Metal2 to Metal5 for routing, and
+# four columns took the partition's VSS drop past 0.8%.
+export CORE_STRAPS = TopMetal1 10.0 37.8 4.0
 export CORE_CONNECTS = Metal1 TopMetal1
+export RAIL_VIA_COLUMNS = 6
 export BLOCK_STRAPS =
 export SRAM_GRID_TOP = TopMetal1
 export M5_MACRO_WIDTH = 2.0
 export M5_MACRO_PITCH = 20.0
 export SUPPLY_TAPS =
 
+# placement
+export PLACE_DENSITY = 0.60
+export SETUP_GOAL_NS = -0.43
 
 # clock tree
+export PORT_BUFFER = sg13g2_buf_4
 export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUFFER = sg13g2_buf_16
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 800
+# Only the gated net gets a tree; the two reset synchronizer flops on the port
+# are brought to the mean arrival by delay cells.
+export CTS_ROOTS = gate
 export CLOCK_GATE = u_cg_root.u_gate sg13g2_buf_16
 export CLOCK_INSERTION_NS = 1.2
 export CLOCK_EARLY_PINS =
 export CLOCK_EARLY_NS =
+export CLOCK_EARLY_OFFSET_UM = 20
 export CLOCK_MATCHED =
 export CLOCK_DELAY_CELL = sg13g2_dlygate4sd3_1
 export CLOCK_DELAY_STEP_NS = 0.3
 export CLOCK_DELAY_LIMIT = 12
-export HOLD_MARGIN_NS = 0.05
+export HOLD_MARGIN_NS = 0.3
 
 # routing
+export GRT_REPAIR = 1
+export GRT_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export ANTENNA_CELL = sg13g2_antennanp
+export ANTENNA_ROUNDS = 2
+export ROUTE_ITERATIONS = 64
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export WRAP_LAYER =
+export WRAP_PINS =
+export WRAP_REPEATER = sg13g2_buf_16
+export WRAP_REPEATER_UM = 1500
+export WRAP_OFFSET_UM = 50
 
-# placement
-export PLACE_DENSITY = 0.60
-export SETUP_GOAL_NS = -0.43
+# GDS
+# The SRAMs' layouts leave these bit-cell kit cells empty.
+export GDS_ALLOW_EMPTY = ^RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$$
+BLOCK_GDS =

@@ -45,28 +45,47 @@ export SOUTH_PIN_REGIONS = \
 # power grid
 export SUPPLY_PIN_LAYER = TopMetal2
 export RAIL_WIDTH = 0.44
-export CORE_STRAPS = TopMetal1 2.2 75.6 13.6 TopMetal2 4.0 60.0 15.0
-export CHANNEL_STRAPS = TopMetal1 3.0 2.0
+# TopMetal2 carries no signal, and 18 um straps at a 60 um pitch cover 60%
+# of it, under the kit's 70% density limit and narrow enough to need no slits.
+# Its offset puts a VSS strap across the partitions' south edge, where it
+# meets both the south strip's TopMetal1 straps and the partitions' pins, so
+# that the south VSS taps under partitions 0 and 3 reach them directly.
+# The TopMetal1 pitch is a 14th of the partitions' pitch, and its offset
+# leaves about 22 um between each channel pair and the nearest core strap.
+# pdngen dropped a channel strap that a core strap overlapped, and the south
+# part of one that a core strap passed 3 um away.
+export CORE_STRAPS = TopMetal1 10.0 151.22 98.375 TopMetal2 18.0 60.0 24.39
+export CHANNEL_STRAPS = TopMetal1 10.0 2.0
 export CORE_CONNECTS = Metal1 TopMetal1 TopMetal1 TopMetal2
+export RAIL_VIA_COLUMNS = 6
 export BLOCK_HALO = 2.0
 export SRAM_GRID_TOP = TopMetal1
 export M5_MACRO_WIDTH = 2.0
 export M5_MACRO_PITCH = 20.0
+export SUPPLY_TAP_WIDTH = 20.0
+export SUPPLY_TAP_STEP = 5.0
 export SUPPLY_TAPS = VDD north 1/6 VSS north 1/3 VDD north 1/2 VSS north 2/3 VDD north 5/6 \
   VSS south 1/6 VDD south 1/3 VSS south 1/2 VDD south 2/3 VSS south 5/6
 
+# placement
+export PLACE_DENSITY = 0.55
+export SETUP_GOAL_NS = -0.43
 
 # clock tree
+export PORT_BUFFER = sg13g2_buf_4
 export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUFFER = sg13g2_buf_16
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 800
+export CTS_ROOTS = gate clk lite_clk
 export CLOCK_GATE = u_cg_core.u_gate sg13g2_buf_16
 export CLOCK_INSERTION_NS =
-# The partitions' pins lead the top's registers by the partition's insertion delay.
+# The partitions' pins lead the top's registers by the partition's insertion
+# delay, as measured on its routed tree (the plan asks for 1.2 ns).
 export CLOCK_EARLY_PINS = clk u_part*/clk
-export CLOCK_EARLY_NS = 1.2
+export CLOCK_EARLY_NS = 1.5
+export CLOCK_EARLY_OFFSET_UM = 20
 export CLOCK_MATCHED = lite_clk
 export CLOCK_DELAY_CELL = sg13g2_dlygate4sd3_1
 export CLOCK_DELAY_STEP_NS = 0.3
@@ -74,8 +93,20 @@ export CLOCK_DELAY_LIMIT = 12
 export HOLD_MARGIN_NS = 0.05
 
 # routing
+export GRT_REPAIR = 1
+export GRT_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export ANTENNA_CELL = sg13g2_antennanp
+export ANTENNA_ROUNDS = 2
+export ROUTE_ITERATIONS = 64
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# The wrap: partition 3 east to partition 0 west, and back
 export WRAP_LAYER = Metal5
+export WRAP_PINS = u_part3/she_out[*] u_part0/shw_in[*] u_part0/shw_out[*] u_part3/she_in[*]
+export WRAP_REPEATER = sg13g2_buf_16
+export WRAP_REPEATER_UM = 1500
+export WRAP_OFFSET_UM = 50
 
-# placement
-export PLACE_DENSITY = 0.55
-export SETUP_GOAL_NS = -0.43
+# GDS
+# The SRAMs' layouts leave these bit-cell kit cells empty.
+export GDS_ALLOW_EMPTY = ^RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$$
+BLOCK_GDS = $(PART_DIR)/final.gds

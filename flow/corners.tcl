@@ -1,0 +1,28 @@
+# Session with the slow and fast corners
+
+# Read both corners' views, each for its own scene
+# The session setup reads one corner's views without naming a scene, which a
+# session with two scenes refuses, so its read_liberty is skipped while it runs.
+define_corners slow fast
+foreach corner_name {slow fast} {
+  set corner_key [string toupper $corner_name]
+  read_liberty -corner $corner_name $::env(LIB_$corner_key)
+  foreach lib $::env(MACRO_LIBS_$corner_key) { read_liberty -corner $corner_name $lib }
+}
+rename read_liberty read_liberty_of_scene
+proc read_liberty {args} {}
+source [file dirname [info script]]/open.tcl
+rename read_liberty {}
+rename read_liberty_of_scene read_liberty
+
+# Report the worst slack of both corners
+proc report_slack {stage} {
+  set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+  set summary [format "%s: %s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" \
+    $stage $::level $setup_wns $setup_tns $hold_wns $hold_tns]
+  puts $summary
+  return $summary
+}

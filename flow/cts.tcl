@@ -1,0 +1,264 @@
+# Clock tree
+
+source [file dirname [info script]]/corners.tcl
+set block [ord::get_db_block]
+read_constraints
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+
+# Name a port's net
+proc port_net {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL"} { error "cts: no port $port" }
+  return [$bterm getNet]
+}
+
+# Buffer the ports and split the tie cells
+# Every port needs a buffer between it and the logic, and a single tie cell had
+# driven all the constant SRAM pins with a slew of several ns.
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+repair_tie_fanout -separation 5 [join $::env(TIEHI_CELL) /]
+repair_tie_fanout -separation 5 [join $::env(TIELO_CELL) /]
+detailed_placement
+
+# Take the pins that the tree must reach early off the clock net
+# The tree builder would balance them with the registers. They are joined
+# again on a branch of their own once the tree is built.
+set early_branches {}
+foreach {port pattern} $::env(CLOCK_EARLY_PINS) {
+  set early_pins {}
+  foreach iterm [[port_net $port] getITerms] {
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {![string match $pattern $pin_name]} continue
+    lappend early_pins $pin_name
+    $iterm disconnect
+  }
+  if {![llength $early_pins]} { error "cts: no pin of $port matches $pattern" }
+  lappend early_branches [list $port $early_pins]
+}
+
+# Build the tree from the chosen roots
+# The gated net is renamed, because the tree builder finds nets by a name
+# without escapes. With the gate alone as a root, the few registers on the
+# port itself get no buffers in front of the gate.
+lassign $::env(CLOCK_GATE) gate_name gate_buffer
+set gate [$block findInst $gate_name]
+if {$gate eq "NULL"} { error "cts: no clock gate $gate_name" }
+[[$gate findITerm GCLK] getNet] rename clock_gated
+set roots [lmap root $::env(CTS_ROOTS) { expr {$root eq "gate" ? "clock_gated" : [[port_net $root] getName]} }]
+# Liberty's fanout limit of 8 binds the tree, so clusters hold 8 sinks at most
+# and the root is buffered at a fixed distance.
+clock_tree_synthesis -clk_nets $roots -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER)
+
+# Put a buffer beside the root clock gate
+# The gate drives only about 0.3 pF, so a strong buffer next to it drives the
+# root of the gated tree.
+set gate_box [$gate getBBox]
+insert_buffer -net [[[$gate findITerm GCLK] getNet] getName] -buffer_cell $gate_buffer \
+  -buffer_name clock_gate_buffer -net_name clock_gate_net \
+  -location [list [ord::dbu_to_microns [$gate_box xMax]] [ord::dbu_to_microns [$gate_box yMin]]]
+puts "cts: $gate_buffer beside $gate_name"
+
+# Balance a set of pins by a binary tree of buffers
+# Pins are split west and east, and each pair of subtrees gets a buffer at the
+# centroid of its pins. The input pin at the root of the tree is returned.
+proc balanced_branch {pins offset} {
+  if {[llength $pins] == 1} { return [lindex $pins 0] }
+  set block [ord::get_db_block]
+  set placed {}
+  foreach pin $pins {
+    lassign [split $pin /] inst_name mterm_name
+    lassign [[[$block findInst $inst_name] findITerm $mterm_name] getAvgXY] found x y
+    lappend placed [list $pin $x $y]
+  }
+  set placed [lsort -integer -index 1 $placed]
+  set half [expr {[llength $placed] / 2}]
+  set west [balanced_branch [lmap item [lrange $placed 0 [expr {$half - 1}]] { lindex $item 0 }] $offset]
+  set east [balanced_branch [lmap item [lrange $placed $half end] { lindex $item 0 }] $offset]
+  set x [expr {[tcl::mathop::+ {*}[lmap item $placed { lindex $item 1 }]] / [llength $placed]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap item $placed { lindex $item 2 }]] / [llength $placed]}]
+  insert_buffer -load_pins [get_pins [list $west $east]] -buffer_cell $::env(CTS_ROOT_BUFFER) \
+    -buffer_name clock_early_buffer -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - $offset}]]
+  lassign [split $west /] inst_name mterm_name
+  set buffer [[[[[$block findInst $inst_name] findITerm $mterm_name] getNet] getFirstOutput] getInst]
+  return [$buffer getName]/A
+}
+
+# Join the early pins on a branch of their own from the port
+set joined {}
+foreach branch $early_branches {
+  lassign $branch port early_pins
+  set net [port_net $port]
+  foreach pin_name $early_pins {
+    lassign [split $pin_name /] inst_name mterm_name
+    [[$block findInst $inst_name] findITerm $mterm_name] connect $net
+  }
+  set root [balanced_branch $early_pins $::env(CLOCK_EARLY_OFFSET_UM)]
+  set early_buffer [lindex [split $root /] 0]
+  lappend joined [list $port $early_pins $early_buffer]
+  puts "cts: [llength $early_pins] pins of $port on a balanced branch from $early_buffer"
+}
+set early_branches $joined
+
+# Time with the built tree
+# The port budgets follow the tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints
+detailed_placement
+estimate_parasitics -placement
+
+# Mean slow-corner arrival at a set of clock pins
+proc mean_pin_arrival {clock pins} {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach pin $pins {
+    # Take a pin by name or as an object
+    if {[string match */* $pin]} { set pin [get_pins $pin] }
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {[dict exists $arrivals $clock slow]} { lappend times [dict get $arrivals $clock slow] }
+  }
+  if {![llength $times]} { error "cts: $clock reaches none of [llength $pins] pins" }
+  return [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+}
+
+# Lengthen a branch by delay cells at its root
+# Cells go in one at a time, in front of a pin or of a port's loads other than
+# some instances, until the measured gap reaches the goal.
+proc lengthen_branch {root goal measure {others {}}} {
+  set block [ord::get_db_block]
+  set added 0
+  while {[set gap [uplevel #0 $measure]] < $goal - 0.02} {
+    if {$added == $::env(CLOCK_DELAY_LIMIT)} { error "cts: [format %.3f $gap] ns after $added delay cells at $root, goal $goal" }
+    set cell [expr {$goal - $gap > $::env(CLOCK_DELAY_STEP_NS) ? $::env(CLOCK_DELAY_CELL) : $::env(CTS_ROOT_BUFFER)}]
+    if {[string match */* $root]} {
+      set loads [list $root]
+      set box [[$block findInst [lindex [split $root /] 0]] getBBox]
+    } else {
+      set loads {}
+      foreach iterm [[port_net $root] getITerms] {
+        if {[[$iterm getInst] getName] in $others} continue
+        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      set box [[lindex [[$block findBTerm $root] getBPins] 0] getBBox]
+    }
+    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [expr {[$box yMax] + 5000}]]]
+    insert_buffer -load_pins [get_pins $loads] -buffer_cell $cell -buffer_name clock_delay_[incr ::clock_delays] \
+      -location $location
+    incr added
+    estimate_parasitics -placement
+  }
+  puts [format "cts: %d delay cells at %s, %.3f ns against a goal of %.3f" $added $root $gap $goal]
+}
+set ::clock_delays 0
+
+# Main clock and its port
+set main_clock clk
+set main_port [get_name [lindex [get_property [get_clocks $main_clock] sources] 0]]
+
+# Set the registers' insertion delay
+# The tree builder has no latency goal, so a short tree is lengthened at the port.
+set insertion_goal $::env(CLOCK_INSERTION_NS)
+if {$insertion_goal ne ""} {
+  lengthen_branch $main_port $insertion_goal [list mean_clock_arrival $main_clock slow]
+}
+
+# Bring registers on a port net without a tree to the mean arrival
+foreach clock_name [concat $main_clock $::env(CLOCK_MATCHED)] {
+  set port [get_name [lindex [get_property [get_clocks $clock_name] sources] 0]]
+  set flops {}
+  set others {}
+  foreach iterm [[port_net $port] getITerms] {
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[[$iterm getInst] getName] ne $gate_name && [get_property [get_pins $pin_name] is_register_clock]} {
+      lappend flops [get_pins $pin_name]
+    } else {
+      lappend others [[$iterm getInst] getName]
+    }
+  }
+  if {![llength $flops]} continue
+  lengthen_branch $port 0.0 \
+    [list expr "\[mean_pin_arrival $clock_name {$flops}\] - \[mean_clock_arrival $main_clock slow\]"] $others
+}
+
+# Set each early branch ahead of the registers
+set early_goal $::env(CLOCK_EARLY_NS)
+foreach branch $early_branches {
+  lassign $branch port pins early_buffer
+  set lead [list expr "\[mean_clock_arrival $main_clock slow\] - \[mean_pin_arrival $main_clock {$pins}\]"]
+  set lag [list expr "\[mean_pin_arrival $main_clock {$pins}\] - \[mean_clock_arrival $main_clock slow\]"]
+  if {[uplevel #0 $lead] > $early_goal} {
+    lengthen_branch $early_buffer/A [expr {-$early_goal}] $lag
+  } else {
+    lengthen_branch $port $early_goal $lead [list $early_buffer]
+  }
+}
+
+# Match the other clocks to the main clock's registers
+foreach clock_name $::env(CLOCK_MATCHED) {
+  set port [get_name [lindex [get_property [get_clocks $clock_name] sources] 0]]
+  lengthen_branch $port 0.0 \
+    [list expr "\[mean_clock_arrival $clock_name slow\] - \[mean_clock_arrival $main_clock slow\]"]
+}
+
+# Report the tree
+proc clock_spread {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set times {}
+  dict for {pin corners} $pins { lappend times [sta::time_sta_ui [dict get $corners slow]] }
+  return [list [tcl::mathfunc::min {*}$times] [sta::time_sta_ui [dict get $means slow]] [tcl::mathfunc::max {*}$times] [llength $times]]
+}
+detailed_placement
+estimate_parasitics -placement
+set tree_lines {}
+foreach clock [get_clocks *] {
+  set clock_name [get_name $clock]
+  lassign [clock_spread $clock_name] early mean late count
+  lappend tree_lines [format "cts: %s slow insertion %.3f ns mean, %.3f to %.3f over %d registers, skew %.3f ns" \
+    $clock_name $mean $early $late $count [expr {$late - $early}]]
+}
+foreach branch $early_branches {
+  foreach pin [lindex $branch 1] {
+    lappend tree_lines [format "cts: %s slow arrival %.3f ns" $pin [mean_pin_arrival $main_clock [list $pin]]]
+  }
+}
+set macro_pins [::loose_get_pins -quiet -of_objects [::loose_get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *] -filter "name =~ *_CLK"]
+if {[llength $macro_pins]} {
+  lappend tree_lines [format "cts: SRAM clock pins slow arrival %.3f ns mean" [mean_pin_arrival $main_clock $macro_pins]]
+}
+set clock_buffers 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(clkbuf|clkload|delaybuf|clock_)} [$inst getName]]} { incr clock_buffers }
+}
+lappend tree_lines "cts: $clock_buffers clock buffers and delay cells"
+foreach line $tree_lines { puts $line }
+lappend tree_lines [report_slack "cts: before repair"]
+
+# Repair setup, then hold at both corners
+# Setup is repaired by sizing only: with buffering it strung dozens of
+# rebuffers on side paths, which legalisation then spread apart.
+repair_design
+repair_timing -setup -skip_pin_swap -skip_buffering -setup_margin 0.0
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 30
+
+# Legalise
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# Report timing
+estimate_parasitics -placement
+lappend tree_lines [report_slack "cts: after repair"]
+set handle [open $reports/8_cts_summary.txt w]
+puts $handle [join $tree_lines \n]
+close $handle
+set report $reports/8_cts_timing.txt
+report_checks -path_delay max -group_path_count 10 -digits 3 > $report
+report_checks -path_delay min -group_path_count 10 -digits 3 >> $report
+report_design_area >> $report
+
+save_stage

@@ -1,0 +1,153 @@
+# Global route
+
+source [file dirname [info script]]/corners.tcl
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Set the routing layers and their adjustments
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Rebuild the wrap with strong repeaters at a fixed pitch
+# The wrap runs the length of the top between partitions 3 and 0, so its
+# placement buffers are replaced by sg13g2_buf_16 repeaters evenly spaced
+# between the partition pins, and it gets double spacing on its layer.
+if {$::env(WRAP_LAYER) ne ""} {
+  set spacing [ord::dbu_to_microns [expr {2 * [[[ord::get_db_tech] findLayer $::env(WRAP_LAYER)] getSpacing]}]]
+  create_ndr -name wrap -spacing $spacing
+  set wrap_nets 0
+  set repeaters 0
+  foreach {driver_pattern load_pattern} $::env(WRAP_PINS) {
+    foreach load [get_pins $load_pattern] {
+      # Remove the buffers between the partition pins
+      lassign [split [get_full_name $load] /] load_inst load_mterm
+      set load_iterm [[$block findInst $load_inst] findITerm $load_mterm]
+      while {1} {
+        set net [$load_iterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { error "grt: [$net getName] on the wrap has no driver" }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isBlock]} break
+        set input_net [[$inst findITerm A] getNet]
+        foreach iterm [$net getITerms] {
+          if {$iterm eq $driver} continue
+          $iterm disconnect
+          $iterm connect $input_net
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+      }
+      set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+      if {![string match [string map {[ \\[ ] \\]} $driver_pattern] $driver_name]} {
+        error "grt: [get_full_name $load] is driven from $driver_name"
+      }
+
+      # Insert repeaters from the load back to the driver
+      lassign [$driver getAvgXY] found x0 y0
+      lassign [$load_iterm getAvgXY] found x1 y1
+      set x0 [ord::dbu_to_microns $x0]
+      set x1 [ord::dbu_to_microns $x1]
+      set y [expr {[ord::dbu_to_microns [[[$driver getInst] getBBox] yMin]] - $::env(WRAP_OFFSET_UM)}]
+      set count [expr {int(ceil(abs($x1 - $x0) / $::env(WRAP_REPEATER_UM))) - 1}]
+      set target $load_iterm
+      for {set step $count} {$step >= 1} {incr step -1} {
+        set x [expr {$x0 + ($x1 - $x0) * $step / ($count + 1)}]
+        set target_name "[[$target getInst] getName]/[[$target getMTerm] getName]"
+        insert_buffer -load_pins [get_pins $target_name] -buffer_cell $::env(WRAP_REPEATER) \
+          -buffer_name wrap_repeater -location [list $x $y]
+        set repeater [[[$target getNet] getFirstOutput] getInst]
+        set target [$repeater findITerm A]
+        incr repeaters
+      }
+      incr wrap_nets
+    }
+  }
+  detailed_placement
+  puts "grt: $wrap_nets wrap nets with $repeaters repeaters and [format %.2f $spacing] um spacing"
+}
+
+# Put antenna cells beside the inputs of hardened blocks
+# The blocks' abstracts carry no antenna values, so each of their inputs, and
+# each gate that they drive, gets a diode before routing.
+set diodes 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set targets {}
+    if {[$iterm isInputSignal]} {
+      lappend targets $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {$load ne $iterm && [$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} { lappend targets $load }
+      }
+    }
+    foreach target $targets {
+      lassign [$target getAvgXY] found x y
+      if {!$found} { lassign [[$target getInst] getLocation] x y }
+      set diode [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ANTENNA_CELL)] antenna_[incr diodes]]
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+    }
+  }
+}
+if {$diodes} {
+  global_connect
+  detailed_placement
+  puts "grt: $diodes antenna cells beside hardened blocks"
+}
+
+# Give every net of the wrap its rule, and keep repair off the wrap
+if {$::env(WRAP_LAYER) ne ""} {
+  set rule [$block findNonDefaultRule wrap]
+  foreach inst [$block getInsts] {
+    if {![string match wrap_repeater* [$inst getName]]} continue
+    set_dont_touch [get_cells [$inst getName]]
+    foreach mterm {A X} {
+      [[$inst findITerm $mterm] getNet] setNonDefaultRule $rule
+      set_dont_touch [get_nets -of_objects [get_pins [$inst getName]/$mterm]]
+    }
+  }
+}
+
+# Route globally
+set congestion_report $reports/9_grt_congestion.rpt
+global_route -congestion_report_file $congestion_report -allow_congestion -verbose
+estimate_parasitics -global_routing
+set lines [list [report_slack "grt: routed"]]
+
+# Repair at global route
+if {$::env(GRT_REPAIR)} {
+  repair_design
+  repair_timing -setup -skip_pin_swap -skip_buffering -setup_margin 0.0
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 30
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
+}
+
+# Repair antennas
+repair_antennas $::env(ANTENNA_CELL) -iterations 3 -ratio_margin 10
+check_placement -verbose
+global_connect
+
+# Report congestion and timing
+estimate_parasitics -global_routing
+lappend lines [report_slack "grt: repaired"]
+set overflow [expr {[file exists $congestion_report] ? [llength [regexp -all -inline {violation type} [read [open $congestion_report]]]] : 0}]
+lappend lines "grt: $overflow congested tiles in [file tail $congestion_report]"
+foreach line $lines { puts $line }
+set handle [open $reports/9_grt_summary.txt w]
+puts $handle [join $lines \n]
+close $handle
+report_checks -path_delay max -group_path_count 10 -digits 3 > $reports/9_grt_timing.txt
+report_checks -path_delay min -group_path_count 10 -digits 3 >> $reports/9_grt_timing.txt
+
+save_stage
