@@ -78,7 +78,7 @@ if {$test_free} {
 }
 
 # Reset
-set_input_delay {*}$outside 0.0 [get_ports rst_n]
+set_input_delay -clock clk 0.0 [get_ports rst_n]
 # rst_n is asynchronous to clk and enters through the two-stage synchronizer,
 # or in test mode straight to the reset pins. Its wire is bounded to half the
 # period.

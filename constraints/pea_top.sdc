@@ -122,17 +122,17 @@ foreach cell [get_lib_cells -quiet */pea_part] {
 # still get hold repair.
 if {$test_free} {
   set test_pins [get_ports {test_mode scan_en}]
-  set_input_delay {*}$core -max [expr {0.5 * $period}] $test_pins
-  set_input_delay {*}$core -min 0.0 $test_pins
-  # Allow five core periods for the test pins
-  set_multicycle_path -setup 5 -from $test_pins
-  # Keep their hold check at the launch edge
-  set_multicycle_path -hold 4 -from $test_pins
+  set_input_delay -clock clk 0.0 $test_pins
+  # Bound the test pins' wires to half the scan period, which is when they
+  # may change.
+  set_max_delay -ignore_clock_latency -from $test_pins 25.0
+  # Drop their hold check, since they are static within any functional run.
+  set_false_path -hold -from $test_pins
 }
 
 # Resets
-set_input_delay {*}$core 0.0 [get_ports rst_n]
-set_input_delay {*}$lite 0.0 [get_ports lite_rst_n]
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock lite_clk 0.0 [get_ports lite_rst_n]
 # rst_n and lite_rst_n are asynchronous to both clocks and enter through
 # two-stage synchronizers, or in test mode straight to the reset pins. Their
 # wires are bounded to half the core period.
