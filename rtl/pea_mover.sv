@@ -521,6 +521,15 @@ module pea_mover
 
 `ifndef SYNTHESIS
 
+  // Check only after the reset has acted once, since the registers that
+  // the checks read start in any state.
+  logic reset_seen = 1'b0;
+
+  always @(negedge rst_n) begin
+    reset_seen <= 1'b1;
+  end
+
+
   // Check the issued fills and drains against a map of result words that
   // still wait for their drain read, built from the issue registers alone.
   logic        result_pending [2][256][8];
@@ -541,7 +550,7 @@ module pea_mover
         end
       end
     end else begin
-      if (fill_valid) begin
+      if (fill_valid && reset_seen) begin
         assert (!result_pending[fill_addr[8]][fill_addr[7:0]][fill_beat])
           else $error("pea_mover: fill of half %0d row %0d beat %0d before its drain read", fill_addr[8], fill_addr[7:0], fill_beat);
         assert (fill_addr[8] != rd_half && fill_addr[8] != wr_half)
@@ -550,7 +559,7 @@ module pea_mover
           seen_rows[fill_addr[8]] <= {1'b0, fill_addr[7:0]} + 9'd1;
         end
       end
-      if (drain_valid) begin
+      if (drain_valid && reset_seen) begin
         assert (drain_addr[8] != rd_half && drain_addr[8] != wr_half)
           else $error("pea_mover: drain from a half of the lanes");
         result_pending[drain_addr[8]][drain_addr[7:0]][drain_beat] <= 1'b0;
@@ -568,19 +577,19 @@ module pea_mover
 
   // the lanes' new read half is never touched by the mover in the sync cycle
   always_ff @(posedge clk) begin
-    if (rst_n && sync_do) begin
+    if (reset_seen && rst_n && sync_do) begin
       assert (!fill_grant && !drain_grant)
         else $error("pea_mover: fill or drain in the cycle of a sync");
     end
-    if (rst_n && sync_final) begin
+    if (reset_seen && rst_n && sync_final) begin
       assert (!undrained[idle])
         else $error("pea_mover: final sync with undrained results");
     end
-    if (rst_n && beat_valid && stage_read) begin
+    if (reset_seen && rst_n && beat_valid && stage_read) begin
       assert (stage_wr_ptr != stage_rd_ptr)
         else $error("pea_mover: staging write meets a read of the same word");
     end
-    if (rst_n && out_push) begin
+    if (reset_seen && rst_n && out_push) begin
       assert (out_count != 4'd8 || out_pop)
         else $error("pea_mover: output queue overflow");
     end

@@ -246,6 +246,15 @@ module pea_part
 
   // Check that the lane op register holds the broadcast word of two edges
   // earlier. The history registers serve only this check.
+`ifndef SYNTHESIS
+  // Check only after the reset has acted once, since the registers that
+  // the checks read start in any state.
+  logic reset_seen = 1'b0;
+
+  always @(negedge rst_sync_n) begin
+    reset_seen <= 1'b1;
+  end
+
   logic [LANE_W-1:0] bc_lane_past1;
   logic [LANE_W-1:0] bc_lane_past2;
   logic [1:0]        past_valid;
@@ -259,11 +268,13 @@ module pea_part
       bc_lane_past1 <= bc_lane;
       bc_lane_past2 <= bc_lane_past1;
       past_valid <= {past_valid[0], 1'b1};
-      if (past_valid[1]) begin
+      if (past_valid[1] && reset_seen) begin
         assert (lane_op[0] == bc_lane_past2)
         else $error("lane 0 op register differs from bc_lane two edges earlier");
       end
     end
   end
+
+`endif
 
 endmodule

@@ -433,6 +433,15 @@ module pea_seq
   logic [63:0]         shadow_word;
   logic [LANE_W-1:0]   expected_lane;
 
+  // Check only after the reset has acted once. The tracking registers start
+  // in any state, and before the synchronizer asserts its reset they are not
+  // cleared yet.
+  logic                reset_seen = 1'b0;
+
+  always @(negedge rst_n) begin
+    reset_seen <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (bist_en && bist_men && bist_we) begin
       shadow[bist_addr] <= bist_wdata;
@@ -461,11 +470,11 @@ module pea_seq
   assign expected_lane = shadow_word[I_FORMAT] ? '0 : shadow_word[I_LANE_HI:I_LANE_LO];
 
   always_ff @(posedge clk) begin
-    if (rst_n && track[2]) begin
+    if (reset_seen && rst_n && track[2]) begin
       assert (iss_lane == expected_lane)
         else $error("pea_seq: issue lane %h, word at %0d has lane %h", iss_lane, pc_history[2], expected_lane);
     end
-    if (rst_n && uc_req) begin
+    if (reset_seen && rst_n && uc_req) begin
       assert (!running)
         else $error("pea_seq: microcode access while running");
     end

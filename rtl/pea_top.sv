@@ -658,6 +658,14 @@ module pea_top
   // The check stays out of synthesis, where its history register would
   // merge with the broadcast register and leave an empty check cell.
 `ifndef SYNTHESIS
+  // Check only after the reset has acted once, since the registers that
+  // the checks read start in any state.
+  logic reset_seen = 1'b0;
+
+  always @(negedge core_rst_n) begin
+    reset_seen <= 1'b1;
+  end
+
   logic [LANE_W-1:0] iss_lane_past;
   logic              past_valid;
 
@@ -668,7 +676,7 @@ module pea_top
     end else begin
       iss_lane_past <= iss_lane;
       past_valid <= 1'b1;
-      if (past_valid) begin
+      if (past_valid && reset_seen) begin
         assert (part_lane[0] == iss_lane_past)
         else $error("partition 0 bc_lane differs from the issue lane word one edge earlier");
       end

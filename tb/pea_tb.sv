@@ -149,6 +149,8 @@ module pea_tb;
 
   // run state
   string test_name = "workload";
+  bit run_go = 0;
+  bit run_done = 0;
   int seed = 1;
   int errors = 0;
   longint cycle = 0;
@@ -2154,36 +2156,129 @@ module pea_tb;
     list_count = '{0, 0, 0};
     $display("run %s, seed %0d, clk period %.4g ns", test_name, seed, period_ns);
 
-    // reset both domains from the random start state
-    wait_clk(3);
+    // reset both domains from the random start state; the monitors start once
+    // both synchronizers have asserted their resets (two lite_clk edges)
+    wait_clk(6);
     monitor_on = 1;
-    wait_clk(13);
+    wait_clk(10);
     #(SKEW);
     rst_n = 1;
     lite_rst_n = 1;
     wait_clk(12);
 
-    case (test_name)
-      "workload": test_workload();
-      "idle": test_idle();
-      "backpressure": test_backpressure();
-      "frames": test_frames();
-      "slow": test_slow();
-      "reset_core": test_reset_core();
-      "reset_lite": test_reset_lite();
-      "reset_both": test_reset_both();
-      "events": test_events();
-      "bist": test_bist();
-      "regs": test_regs();
-      "lanes": test_lanes();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // Start the selected run, which has a process of its own
+    if (!(test_name inside {"workload", "idle", "backpressure", "frames", "slow", "reset_core", "reset_lite", "reset_both", "events", "bist", "regs", "lanes"})) begin
+      fail($sformatf("unknown test %s", test_name));
+    end
+    else begin
+      run_go = 1;
+      wait (run_done);
+    end
 
     wait_clk(20);
     $display("run %s ended at cycle %0d with %0d errors", test_name, cycle, errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
+  end
+
+  // One process per run. Verilator inlines a run's tasks into the process
+  // that calls them, and a single process holding every run took over
+  // twenty minutes to compile.
+  initial begin
+    wait (run_go);
+    if (test_name == "workload") begin
+      test_workload();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "idle") begin
+      test_idle();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "frames") begin
+      test_frames();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "slow") begin
+      test_slow();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "reset_lite") begin
+      test_reset_lite();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "reset_both") begin
+      test_reset_both();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "events") begin
+      test_events();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "bist") begin
+      test_bist();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "regs") begin
+      test_regs();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "lanes") begin
+      test_lanes();
+      run_done = 1;
+    end
   end
 
 endmodule
