@@ -529,7 +529,8 @@ asserted and released in any order.
      - 8 ``clk`` cycles
      - 4 ``lite_clk`` cycles
    * - Cleared
-     - sequencer (halted), loops, address generators, half state, mover
+     - sequencer (halted), loops, address generators, half state, lane
+       registers, ``res``, products and accumulators, mover
        and both queues, ``STATUS``, ``EVENTS``, ``IRQ_EN``, ``START_PC``,
        UCODE_VALID, ``irq``, BIST, every pending command
      - AXI4-Lite slave, ``UCODE_ADDR``, ``UCODE_LO`` holding register,

@@ -538,7 +538,9 @@ module pea_mover
 
   assign seen_results = seen_rows[wr_half] >= 9'd3 ? seen_rows[wr_half] - 9'd2 : 9'd0;
 
-  always_ff @(posedge clk) begin
+  // Clear the map on the reset pin like the registers that it follows,
+  // because the gated clock is off during a core reset.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n || bist_clear) begin
       seen_rows[0] <= '0;
       seen_rows[1] <= '0;

@@ -2129,8 +2129,8 @@ module pea_tb;
   // main
 
   initial begin
-    rst_n = 0;
-    lite_rst_n = 0;
+    rst_n = 1;
+    lite_rst_n = 1;
     s_axis_pix_tvalid = 0;
     s_axis_pix_tdata = '0;
     s_axis_pix_tlast = 0;
@@ -2156,8 +2156,16 @@ module pea_tb;
     list_count = '{0, 0, 0};
     $display("run %s, seed %0d, clk period %.4g ns", test_name, seed, period_ns);
 
-    // reset both domains from the random start state; the monitors start once
-    // both synchronizers have asserted their resets (two lite_clk edges)
+    // Assert both resets only after the synchronizers have passed a high
+    // level (two lite_clk edges). A reset port that starts low gives a
+    // synchronizer that starts at 0 no falling edge, and the simulator then
+    // never resets the registers behind a clock gate that is off.
+    wait_clk(6);
+    #(SKEW);
+    rst_n = 0;
+    lite_rst_n = 0;
+
+    // start the monitors once both synchronizers have asserted their resets
     wait_clk(6);
     monitor_on = 1;
     wait_clk(10);
