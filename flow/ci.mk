@@ -1,6 +1,6 @@
 # Continuous integration
 
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 CI_DIR := $(BUILD)/ci
 CI_STEP := scripts/ci_step.sh $(CI_DIR)
 CHECK_FLOORPLAN := openroad -python -no_splash scripts/check_floorplan.py
