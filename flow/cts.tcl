@@ -108,6 +108,7 @@ set early_branches $joined
 # The port budgets follow the tree, so the constraints are read again.
 set ::clock_tree_built 1
 read_constraints
+sram_hold_margin
 detailed_placement
 estimate_parasitics -placement
 
@@ -240,8 +241,10 @@ lappend tree_lines [report_slack "cts: before repair"]
 # Repair setup, then hold at both corners
 # Setup is repaired by sizing only: with buffering it strung dozens of
 # rebuffers on side paths, which legalisation then spread apart.
-repair_design
-repair_timing -setup -skip_pin_swap -skip_buffering -setup_margin 0.0
+# Slew and capacitance keep 15% in hand for sign-off's extraction corner,
+# which adds 12% of wire capacitance.
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -setup -skip_pin_swap -skip_buffering -setup_margin $::env(SETUP_MARGIN_NS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 30
 
 # Legalise

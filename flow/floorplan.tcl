@@ -53,6 +53,9 @@ proc snap_up {value pitch} { expr {ceil($value / $pitch - 1e-6) * $pitch} }
 set site_width 0.48
 set row_height 3.78
 set margin_x [snap_up $::env(CORE_MARGIN) $site_width]
+if {[info exists ::env(CORE_MARGIN_X)] && $::env(CORE_MARGIN_X) ne ""} {
+  set margin_x [snap_up $::env(CORE_MARGIN_X) $site_width]
+}
 set margin_y [snap_up $::env(CORE_MARGIN) $row_height]
 set util [expr {$::env(CORE_UTIL) / 100.0}]
 

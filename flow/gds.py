@@ -61,5 +61,8 @@ for cell in result.each_cell():
 if errors:
     sys.exit(1)
 
-result.write(out_file)
+# Name the format, since the output's temporary name has no GDS suffix
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+result.write(out_file, save_options)
 print(f"gds: wrote {os.path.basename(out_file)}", flush=True)

@@ -4,6 +4,7 @@ source [file dirname [info script]]/corners.tcl
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints
+sram_hold_margin
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Set the routing layers and their adjustments
@@ -104,17 +105,30 @@ if {$diodes} {
   puts "grt: $diodes antenna cells beside hardened blocks"
 }
 
-# Give every net of the wrap its rule, and keep repair off the wrap
+# Give the wrap's nets between repeaters their rule, and keep repair off the wrap
+# The nets at the partitions' pins keep the default rule. The gcells along a
+# partition's edge have almost no free tracks, and double spacing there
+# stopped global routing (GRT-0229).
 if {$::env(WRAP_LAYER) ne ""} {
   set rule [$block findNonDefaultRule wrap]
+  set ruled 0
   foreach inst [$block getInsts] {
     if {![string match wrap_repeater* [$inst getName]]} continue
     set_dont_touch [get_cells [$inst getName]]
     foreach mterm {A X} {
-      [[$inst findITerm $mterm] getNet] setNonDefaultRule $rule
+      set net [[$inst findITerm $mterm] getNet]
       set_dont_touch [get_nets -of_objects [get_pins [$inst getName]/$mterm]]
+      if {[$net getNonDefaultRule] ne "NULL"} continue
+      set at_block 0
+      foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} { set at_block 1 }
+      }
+      if {$at_block} continue
+      $net setNonDefaultRule $rule
+      incr ruled
     }
   }
+  puts "grt: $ruled wrap nets between repeaters with the rule wrap"
 }
 
 # Route globally
@@ -125,8 +139,8 @@ set lines [list [report_slack "grt: routed"]]
 
 # Repair at global route
 if {$::env(GRT_REPAIR)} {
-  repair_design
-  repair_timing -setup -skip_pin_swap -skip_buffering -setup_margin 0.0
+  repair_design -slew_margin 15 -cap_margin 15
+  repair_timing -setup -skip_pin_swap -skip_buffering -setup_margin $::env(SETUP_MARGIN_NS)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 30
   global_route -start_incremental
   detailed_placement

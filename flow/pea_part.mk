@@ -22,6 +22,7 @@ export CORE_UTIL = 52
 # (timing repair, clock tree, hold buffers), from the last placed run.
 export AREA_GROWTH = 1.10
 export CORE_MARGIN = 5.04
+export CORE_MARGIN_X =
 export NORTH_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist
 export NORTH_GAP = 10.0
 export MACRO_HALO = 10.0
@@ -75,7 +76,13 @@ export CLOCK_MATCHED =
 export CLOCK_DELAY_CELL = sg13g2_dlygate4sd3_1
 export CLOCK_DELAY_STEP_NS = 0.3
 export CLOCK_DELAY_LIMIT = 12
-export HOLD_MARGIN_NS = 0.3
+export HOLD_MARGIN_NS = 0.05
+# The SRAMs' address, data and mask pins are their tightest hold checks, so
+# only the SRAMs' clock pins get a larger hold uncertainty.
+export SRAM_HOLD_NS = 0.3
+# Repair aims past zero, because sign-off's extraction corner adds 12% of
+# wire capacitance.
+export SETUP_MARGIN_NS = 0.1
 
 # routing
 export GRT_REPAIR = 1

@@ -25,6 +25,9 @@ MACRO_LIBS_TYP += $(PART_DIR)/pea_part_typ.lib
 # floorplan
 export CORE_UTIL = 52
 export CORE_MARGIN = 10.0
+# West and east margins leave room for the wrap's pins on partitions 0 and 3
+# to turn south into the corridor.
+export CORE_MARGIN_X = 60.0
 export NORTH_MACROS = pea_part
 export NORTH_GAP = 30.0
 export CORRIDOR = 100.0
@@ -84,17 +87,25 @@ export CLOCK_INSERTION_NS =
 # The partitions' pins lead the top's registers by the partition's insertion
 # delay, as measured on its routed tree (the plan asks for 1.2 ns).
 export CLOCK_EARLY_PINS = clk u_part*/clk
-export CLOCK_EARLY_NS = 1.5
+export CLOCK_EARLY_NS = 1.4
 export CLOCK_EARLY_OFFSET_UM = 20
 export CLOCK_MATCHED = lite_clk
 export CLOCK_DELAY_CELL = sg13g2_dlygate4sd3_1
 export CLOCK_DELAY_STEP_NS = 0.3
 export CLOCK_DELAY_LIMIT = 12
 export HOLD_MARGIN_NS = 0.05
+# The SRAMs' address, data and mask pins are their tightest hold checks, so
+# only the SRAMs' clock pins get a larger hold uncertainty.
+export SRAM_HOLD_NS = 0.3
+# Repair aims past zero, because sign-off's extraction corner adds 12% of
+# wire capacitance.
+export SETUP_MARGIN_NS = 0.05
 
 # routing
 export GRT_REPAIR = 1
-export GRT_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+# The top's logic is sparse, so its layers keep more of their tracks than
+# the partition's.
+export GRT_ADJUSTMENTS = Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.1
 export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_ROUNDS = 2
 export ROUTE_ITERATIONS = 64
