@@ -69,7 +69,9 @@ Serious findings are R1 to R13 and C1 to C6, minor ones M1 to M12.
        least 270 signals at the busiest cut.
      - serious
      - The corridor is about 100 um and the top about 0.9 mm tall.
-     - global route of ``pea_top`` without overflow (pending)
+     - global route of ``pea_top``: it overflows (129,628 at best) in the
+       100 um corridor, so the finding still holds; a trial at 200 um gave
+       35. Open, with the corridor to be re-derived and reviewed
    * - R7
      - With no insertion-delay budget the broadcast registers launch about
        1.2 ns before the ingress registers capture, a hold miss of about

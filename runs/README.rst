@@ -107,3 +107,47 @@ wires and ideal clocks. Each record names its own figures.
      -
      - 253,693 at floorplan
      - Fewer cells at the same timing
+   * - 6a
+     - 84fef98
+     - pea_part
+     - GDS, full sign-off
+     - +0.111 (sign-off)
+     -
+     - -0.017 (sign-off)
+     - 0
+     - 0
+     - 421,420 (sign-off)
+     - Partition routed and its first full sign-off run
+   * - 6b
+     - a5d4487
+     - pea_part
+     - GDS
+     - -0.040 (own extraction)
+     - -0.13
+     - +0.005
+     - 0
+     - 0
+     -
+     - Partition routed and its first full sign-off run
+   * - 7
+     - a5d4487
+     - pea_top
+     - global route (stopped)
+     - -2.11 after the tree
+     -
+     - +0.016 after the tree
+     - 129,628
+     -
+     -
+     - Top global route
+   * - 8
+     - 84fef98
+     - both
+     - placement (IR estimate)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Power grids and the IR estimate

@@ -13,21 +13,22 @@ IR drop under a power-virus load with timing closed in both modes.
 
 ## Targets and results
 
-The design is **not signed off**. Both levels are placed; clock trees,
-routing, GDS and the sign-off runs are the next stage of work. Figures come
-from the commit named in the last column.
+The design is **not signed off**. The partition is routed and streamed to
+GDS; the top is placed and its clock tree built, but its global route still
+overflows in the routing corridor. Figures come from the commit named in the
+last column; estimates are marked.
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
-| Throughput, 3x3 filter | at least 2.666 pixels per cycle | 2.66667 | bench run `workload`, commit 9b6c103 |
-| Cycles per output row | at most 9.0 | 9 | bench run `workload`, commit 9b6c103 |
-| Placed WNS at slow, pea_part | no worse than -0.43 ns (trial) | +0.103 ns | `make pea_part-place`, commit 54b79d3 |
-| Placed WNS at slow, pea_top | no worse than -0.43 ns (trial) | -0.382 ns (TNS -51 ns, all on the reset test bypass that sign-off modes hold off; other paths +0.097 ns) | `make pea_top-place`, commit 288da5a |
+| Throughput, 3x3 filter | at least 2.666 pixels per cycle | 2.66667 | bench run `workload`, commit 7a692eb |
+| Cycles per output row | at most 9.0 | 9 | bench run `workload`, commit 7a692eb |
+| Static IR drop per rail at 1.25 x virus power, each partition instance | at most 2% | 1.44% worst (u_part0 VSS), **estimate** on placed databases with a default activity | `make ir-estimate`, commit 84fef98 |
+| IR drop inside the partition at the workload's power | at most 0.8% | passes sign-off's `ir` check on the first grid; 0.56% / 0.59% estimated on the new grid | full sign-off run, run record "Partition routed and its first full sign-off run" |
+| Idle power over virus standard-cell power | at most 15% | not measured yet | |
+| Timing, pea_part, routed | closed in both modes | setup -0.068 ns on 7 shift outputs, all else met; hold +0.031 ns | sign-off timing, commit a5d4487 |
+| Timing, pea_top | closed in both modes | placed WNS -0.382 ns; not routed | commit 288da5a |
 | Partition utilization | 52% on the final database | 50.9% at placement | `scripts/check_floorplan.py`, commit 54b79d3 |
 | Channels between partitions | at most 40 um | 30 um | `scripts/check_floorplan.py`, commit 288da5a |
-| Static IR drop per rail at 1.25 x virus power | at most 2% | pending (no routed database) | |
-| Idle power over virus standard-cell power | at most 15% | pending | |
-| Timing closed in both modes after every IR fix | met at sign-off | pending (placed only) | |
 | SRAMs | 15 | 15 | RTL |
 | Cells as placed | about 81,000 | 105,614 (4 x 23,320 + 12,334) | commit 288da5a, run record "Fewer cells at the same timing" |
 
@@ -43,23 +44,27 @@ Closed:
 - the specification, interface guide, integration notes and design review
   (doc/), and a Python reference model with an assembler and the 9-cycle 3x3
   program (model/);
-- the RTL of both levels and a self-checking testbench of eleven runs, which
-  pass under the sign-off command at both levels;
+- the RTL of both levels and a self-checking testbench of twelve runs, which
+  pass under the sign-off command at both levels, with 99.0% line and 98.8%
+  branch coverage at the top and the mutant bars met at both levels;
 - constraints for the modes `func` and `shift`, and the flow from synthesis
-  through placement and scan stitching at both levels, within 5% of the
-  period;
+  through placement and scan stitching at both levels;
+- the partition through clock tree, routing and GDS; its first full sign-off
+  run passed 25 checks, among them equivalence, the RTL comparison,
+  crossings, DRC, LVS, power and IR drop;
 - the scan shift simulation (`make scan-sim`), which passes all 20 chains,
-  and the four-state simulation of the synthesized netlists
-  (`make fourstate`), which finds no unknown control output after reset.
+  and the four-state simulation (`make fourstate`), which finds no unknown
+  control output after reset.
 
-Open (listed in signoff/pending once the full runs exist):
+Open (each listed with its figure in signoff/pending):
 
-- clock trees, routing, GDS and the partition's routed views;
-- the full sign-off runs at both levels, flat timing across the levels on
-  the routed levels (`make flat-timing`), the four-state and scan
-  simulations on the final netlists, IR drop per partition instance and idle
-  power;
-- coverage, and the mutant score in CI.
+- the top's routing: its global route overflows in the 100 um corridor, and
+  a wider corridor changes the plan's floorplan;
+- the partition's shift outputs (0.068 ns short) and its clock insertion
+  delay (1.33 ns against 1.2 +/- 0.1 ns);
+- gate-level simulation after the fixes to the mover's check and the bench,
+  flat timing across the routed levels, IR drop per instance at sign-off,
+  idle power, and the cell count.
 
 ## Using it
 
@@ -72,6 +77,8 @@ Python module, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make ci` | the test command: generated cases, sign-off lock/design/bench at both levels, partition flow through placement, early constraint runs, floorplan and scan check |
 | `make pea_part-place`, `make pea_top-place` | the flow of one level through placement (the top builds the partition's views first) |
 | `make pea_top-picture` | the layout picture above |
+| `make ir-estimate`, `make ir-by-instance` | the IR estimate on the placed levels, and the drop per partition instance |
+| `make scan-sim`, `make fourstate`, `make flat-timing` | the project's own checks beside the sign-off command |
 | `python3 model/gen_cases.py` | regenerates tests/cases/ |
 
 `build/` is where every stage writes its database; it is not committed.
