@@ -40,3 +40,17 @@ which leaves no room in the sender's 0.8 ns; a separate output register for
 the shift ports is the likely fix and changes the RTL. The insertion delay
 (1.33 ns) is over the plan's 1.2 +/- 0.1 ns: the root gate, its buffer and
 three tree levels already take about 1.4 ns before extraction.
+
+A sign-off run of that database with ``--record`` (timing, layout, decks,
+size, equivalence, structure and crossings; the functional checks run in CI)
+gave 21 passes and the one known miss::
+
+  SIGNOFF FAIL pea_part (not signed off): 21 passed; failed: slack
+  fail output_setup/func/slow_1p08V_125C: -0.068206 ns ... res[15]_reg/Q to she_out[15]; 7 of 134 endpoints miss
+
+DRC and LVS pass on the new grid. On the workload's activity the partition
+draws 32.8 mW (11.5 mW of it in the clock tree) and its static drop is
+0.61 mV, 0.05% of 1.2 V, against its 0.8% share. Clock latency reads
+1.36 ns at slow with 0.24 ns of skew, hold +0.031 ns, and 25,126 cells are
+placed. The figures are in runs/signoff.csv. Gate-level simulation, the RTL
+comparison and the functional checks were left out of this run.

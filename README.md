@@ -23,9 +23,9 @@ last column; estimates are marked.
 | Throughput, 3x3 filter | at least 2.666 pixels per cycle | 2.66667 | bench run `workload`, commit 7a692eb |
 | Cycles per output row | at most 9.0 | 9 | bench run `workload`, commit 7a692eb |
 | Static IR drop per rail at 1.25 x virus power, each partition instance | at most 2% | 1.44% worst (u_part0 VSS), **estimate** on placed databases with a default activity | `make ir-estimate`, commit 84fef98 |
-| IR drop inside the partition at the workload's power | at most 0.8% | passes sign-off's `ir` check on the first grid; 0.56% / 0.59% estimated on the new grid | full sign-off run, run record "Partition routed and its first full sign-off run" |
+| IR drop inside the partition at the workload's power | at most 0.8% | 0.05% (0.61 mV at 32.8 mW), sign-off `ir` | sign-off run with `--record`, commit a5d4487 |
 | Idle power over virus standard-cell power | at most 15% | not measured yet | |
-| Timing, pea_part, routed | closed in both modes | setup -0.068 ns on 7 shift outputs, all else met; hold +0.031 ns | sign-off timing, commit a5d4487 |
+| Timing, pea_part, routed | closed in both modes | setup -0.068 ns on 7 shift outputs, all else met; hold +0.031 ns; DRC and LVS clean | sign-off run with `--record`, commit a5d4487 |
 | Timing, pea_top | closed in both modes | placed WNS -0.382 ns; not routed | commit 288da5a |
 | Partition utilization | 52% on the final database | 50.9% at placement | `scripts/check_floorplan.py`, commit 54b79d3 |
 | Channels between partitions | at most 40 um | 30 um | `scripts/check_floorplan.py`, commit 288da5a |
@@ -51,7 +51,8 @@ Closed:
   through placement and scan stitching at both levels;
 - the partition through clock tree, routing and GDS; its first full sign-off
   run passed 25 checks, among them equivalence, the RTL comparison,
-  crossings, DRC, LVS, power and IR drop;
+  crossings, DRC, LVS, power and IR drop, and the run on the final grid
+  passes every layout, deck and timing check but the shift outputs;
 - the scan shift simulation (`make scan-sim`), which passes all 20 chains,
   and the four-state simulation (`make fourstate`), which finds no unknown
   control output after reset.
