@@ -54,3 +54,7 @@ draws 32.8 mW (11.5 mW of it in the clock tree) and its static drop is
 1.36 ns at slow with 0.24 ns of skew, hold +0.031 ns, and 25,126 cells are
 placed. The figures are in runs/signoff.csv. Gate-level simulation, the RTL
 comparison and the functional checks were left out of this run.
+
+After the fixes to the mover's check and the bench, ``--only gatesim`` on the
+same database passed all twelve runs on the synthesized and the final
+netlists, from three random starts and from all ones (24 items).

@@ -52,7 +52,9 @@ Closed:
 - the partition through clock tree, routing and GDS; its first full sign-off
   run passed 25 checks, among them equivalence, the RTL comparison,
   crossings, DRC, LVS, power and IR drop, and the run on the final grid
-  passes every layout, deck and timing check but the shift outputs;
+  passes every layout, deck and timing check but the shift outputs, and
+  gate-level simulation of all twelve runs on its synthesized and final
+  netlists from three random starts and from all ones;
 - the scan shift simulation (`make scan-sim`), which passes all 20 chains,
   and the four-state simulation (`make fourstate`), which finds no unknown
   control output after reset.
@@ -63,8 +65,7 @@ Open (each listed with its figure in signoff/pending):
   a wider corridor changes the plan's floorplan;
 - the partition's shift outputs (0.068 ns short) and its clock insertion
   delay (1.33 ns against 1.2 +/- 0.1 ns);
-- gate-level simulation after the fixes to the mover's check and the bench,
-  flat timing across the routed levels, IR drop per instance at sign-off,
+- flat timing across the routed levels, IR drop per instance at sign-off,
   idle power, and the cell count.
 
 ## Using it
