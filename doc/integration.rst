@@ -24,28 +24,28 @@ are not built yet.
    * - GDS
      - ``pea_part``, ``pea_top``
      -
-     - pending (after routing)
+     - ``pea_part`` (``make pea_part-gds``), ``pea_top`` pending (not routed)
    * - LEF abstract
      - ``pea_part``, ``pea_top``
      -
-     - ``pea_part`` from placement (``make pea_part-abstract``), ``pea_top``
-       pending
+     - ``pea_part`` from the finished database (``make pea_part-abstract``),
+       ``pea_top`` pending
    * - Liberty timing model
      - ``pea_part``, ``pea_top``
      - slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C
-     - ``pea_part`` from placement, ``pea_top`` pending
+     - ``pea_part`` from the finished database, ``pea_top`` pending
    * - Verilog netlist with scan
      - ``pea_part``, ``pea_top``
      -
-     - pending (after routing)
+     - ``pea_part`` (``final.v``), ``pea_top`` pending
    * - SPEF
      - ``pea_part``, ``pea_top``
      - one per corner
-     - pending (after routing)
+     - ``pea_part`` (the finish stage's extraction), ``pea_top`` pending
    * - SDC
-     - ``pea_top``
+     - ``pea_part``, ``pea_top``
      - ``func``, ``shift``
-     - pending
+     - constraints/, one file per level with the mode in ``PEA_MODE``
    * - Power-virus activity
      - ``pea_top``
      - ``func``
@@ -171,9 +171,9 @@ never pulses a domain reset.
 Floorplan and pins
 ------------------
 
-The top is a wide rectangle of about 8.5 x 0.9 mm. The exact outline follows
-from the partition size at 52% utilization and is pending. The four partitions
-(about 2,080 x 520 um each) sit in a row along the north edge, all in
+The top is a wide rectangle of about 8.5 x 0.9 mm (8458.56 x 941.22 um at
+the last placement, before the 60 um west and east margins that routing
+needs). The four partitions (2087.04 x 597.24 um each at the last placement) sit in a row along the north edge, all in
 orientation R0, partition 0 at the west, with 30 um channels between them.
 The common logic and its three SRAMs lie along the south edge, and a routing
 corridor of about 100 um separates them from the partition row.
@@ -227,13 +227,13 @@ workload's power. It is split equally between the levels, whose drops add:
      - Measured
    * - inside each partition, from its TopMetal1 pins
      - 0.8%
-     - pending
+     - 0.05% at sign-off (0.61 mV at 32.8 mW)
    * - in the top, from the taps to the partition pins and the top's cells
      - 0.8%
-     - pending
+     - 0.48% VDD, 0.57% VSS, estimate on the placed top
    * - total per partition instance, at 1.25 times power
      - 2.0%
-     - pending
+     - 1.44% worst, estimate
 
 The drop in the chip grid up to the taps is outside this budget.
 
@@ -256,27 +256,27 @@ each stays within one clock.
    * - 0 to 3
      - partition 0
      - ``clk``
-     - pending
+     - 656, 655, 656, 656
    * - 4 to 7
      - partition 1
      - ``clk``
-     - pending
+     - 656, 655, 656, 656
    * - 8 to 11
      - partition 2
      - ``clk``
-     - pending
+     - 656, 655, 656, 656
    * - 12 to 15
      - partition 3
      - ``clk``
-     - pending
+     - 656, 655, 656, 656
    * - 16 to 18
      - top
      - ``clk``
-     - pending
+     - 902, 901, 902
    * - 19
      - top
      - ``lite_clk``
-     - pending
+     - 255
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Every SRAM is tested by
 memory BIST, which software starts through ``CTRL`` and reads through
