@@ -58,3 +58,9 @@ comparison and the functional checks were left out of this run.
 After the fixes to the mover's check and the bench, ``--only gatesim`` on the
 same database passed all twelve runs on the synthesized and the final
 netlists, from three random starts and from all ones (24 items).
+
+A first attempt at the shift outputs gave the edge lanes a copy of ``res``
+that drives only the ports. On its own routed database (not adopted) the
+miss grew to -0.160 ns on 19 endpoints (``res_copy[4]_reg`` to
+``shw_out[20]``); why the copy is slower than the register it relieves has
+not been read from the paths yet, so the item stays open.
