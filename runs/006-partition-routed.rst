@@ -62,5 +62,11 @@ netlists, from three random starts and from all ones (24 items).
 A first attempt at the shift outputs gave the edge lanes a copy of ``res``
 that drives only the ports. On its own routed database (not adopted) the
 miss grew to -0.160 ns on 19 endpoints (``res_copy[4]_reg`` to
-``shw_out[20]``); why the copy is slower than the register it relieves has
-not been read from the paths yet, so the item stays open.
+``shw_out[20]``): synthesis had merged ``res`` into the copy, so the copy
+drove the multiplier, adder and port as before. With the keep attribute on
+both registers the miss fell to -0.031 ns on 1 of 134 endpoints
+(``res_copy[8]_reg`` to ``she_out[8]``: 0.50 ns clock to output into 53 fF,
+then two buffers), but a new slew miss appeared at an SRAM address pin
+(0.713 ns against 0.595 ns at ``g_pair[2]`` ``B_ADDR[4]``). That change is not
+adopted yet; the merge also calls for a check of the other kept registers in
+``pea_bcast`` and ``pea_pair_mem``.
