@@ -301,10 +301,16 @@ the control port polled, and idle power of the whole block must be at most
      - Measured
    * - standard-cell power, bench run ``workload``
      -
-     - pending
+     - 138.3 mW (estimate, see below)
    * - power of the whole block, bench run ``idle``
      - at most 15% of the line above
-     - pending
+     - 2.43 mW, 1.75% (estimate, see below)
    * - result pixels per cycle, bench run ``workload``
      - at least 2.666
      - pending
+
+Both power figures are estimates from ``make idle-power`` at the typical
+corner. The partitions are the routed netlist with its extracted parasitics,
+while the top is still its synthesized netlist without parasitics or clock
+tree, so the top's clock power is low in both runs. The activity covers every
+pin in both runs.

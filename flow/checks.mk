@@ -105,15 +105,17 @@ ir-bad:
 	grep '^FAIL ' $(IR_DIR)/bad.log; \
 	$(call expect_failures,$(IR_DIR)/bad.log,$(IR_BAD)/expected)
 
-# Idle power over the standard-cell power of the power virus. The
-# synthesized netlists stand in for the final ones, without parasitics, until
-# the sign-off netlists exist, so the figures are marked as estimates.
-IDLE_NETLISTS ?= $(BUILD)/pea_part/1_synth.v $(BUILD)/pea_top/1_synth.v
-IDLE_SPEF ?=
+# Idle power over the standard-cell power of the power virus, on the
+# partition's final netlist and parasitics. The top's synthesized netlist
+# stands in for its final one, without parasitics, until the top is routed,
+# so the figures are marked as estimates. The sign-off run passes the final
+# netlists and both SPEF files.
+IDLE_NETLISTS ?= $(BUILD)/pea_part/final.v $(BUILD)/pea_top/1_synth.v
+IDLE_SPEF ?= $(BUILD)/pea_part/final.spef
 IDLE_ESTIMATE ?= --estimate
 IDLE_DIR = $(BUILD)/idle_power
 IDLE_POWER = $${PYTHON_EXE:-python3} scripts/idle_power.py --netlists $(IDLE_NETLISTS) --threads 4 \
-  $(if $(IDLE_SPEF),--spef $(IDLE_SPEF)) $(IDLE_ESTIMATE)
+  $(if $(strip $(IDLE_SPEF)),--spef $(IDLE_SPEF)) $(IDLE_ESTIMATE)
 idle-power:
 	@$(IDLE_POWER) --work $(IDLE_DIR)
 

@@ -7,13 +7,21 @@ link_design $::env(POWER_TOP)
 set ::env(PEA_MODE) func
 read_sdc $::env(POWER_SDC)
 
-# read parasitics, one file per level ("." for the top)
-foreach {instance spef} $::env(POWER_SPEF) {
-  if {$instance eq "."} {
+# read parasitics onto every instance of their design
+foreach {design spef} $::env(POWER_SPEF) {
+  if {$design eq $::env(POWER_TOP)} {
     read_spef $spef
+    puts "idle_power: spef $design on 1 instance"
   } else {
-    read_spef -path $instance $spef
+    set instances [get_cells -hierarchical -filter "ref_name == $design" *]
+    foreach instance $instances {
+      read_spef -path [get_full_name $instance] $spef
+    }
+    puts "idle_power: spef $design on [llength $instances] instances"
   }
+}
+if {[llength $::env(POWER_SPEF)] > 0} {
+  report_parasitic_annotation
 }
 
 read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
