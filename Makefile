@@ -12,7 +12,7 @@ include flow/$(LEVEL).mk
 B := $(BUILD)/$(LEVEL)
 export BUILD_DIR := $(abspath $(B))
 export SDC_FILE := constraints/$(LEVEL).sdc
-FLOW_SCRIPTS := flow/common.mk flow/$(LEVEL).mk flow/open.tcl flow/supply_check.tcl flow/worst_paths.tcl
+FLOW_SCRIPTS := flow/common.mk flow/$(LEVEL).mk flow/open.tcl flow/supply_check.tcl flow/worst_paths.tcl flow/wrap.tcl
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: all synth floorplan macros pins pdn place scan cts grt route finish gds abstract picture clean ci-flow FORCE
@@ -141,3 +141,4 @@ clean:
 
 include flow/checks.mk
 include flow/ci.mk
+include flow/signoff.mk

@@ -5,7 +5,8 @@ The plan was reviewed before design work by working concrete cases through
 it, and the window, reset and crossing rules were reviewed again after they
 changed. Every finding is listed below with the fix that the plan of record
 now contains, or the reason for none, and the test or run that covers it.
-Serious findings are R1 to R13 and C1 to C6, minor ones M1 to M12.
+The corridor change was reviewed in the same way (F1 to F4). Serious findings
+are R1 to R13, C1 to C6, F1 and F2, minor ones M1 to M12, F3 and F4.
 
 .. list-table::
    :header-rows: 1
@@ -68,10 +69,10 @@ Serious findings are R1 to R13 and C1 to C6, minor ones M1 to M12.
      - A 60 um corridor gives about 192 usable horizontal tracks against at
        least 270 signals at the busiest cut.
      - serious
-     - The corridor is about 100 um and the top about 0.9 mm tall.
-     - global route of ``pea_top``: it overflows (129,628 at best) in the
-       100 um corridor, so the finding still holds; a trial at 200 um gave
-       35. Open, with the corridor to be re-derived and reviewed
+     - The corridor is about 100 um and the top about 0.9 mm tall. This
+       fix failed (129,628 overflow at 100 um) and was replaced by a 200 um
+       corridor, see F1.
+     - global route of ``pea_top`` with no overflow (open, see F1)
    * - R7
      - With no insertion-delay budget the broadcast registers launch about
        1.2 ns before the ingress registers capture, a hold miss of about
@@ -183,6 +184,46 @@ Serious findings are R1 to R13 and C1 to C6, minor ones M1 to M12.
      - Core writes are held off (``awready`` and ``wready`` low) until the
        core has left reset.
      - run ``reset_core``
+   * - F1
+     - The busiest corridor cut carries 379 signals (issue bus 157, two
+       ``drain_data`` buses 128, control 30, the wrap 64), not 270. At 100 um
+       about 420 tracks are usable, 292 after the wrap's double spacing, and
+       global route overflowed (129,628 at best).
+     - serious
+     - The corridor is 200 um (about 846 usable tracks), every top macro
+       keeps a 20 um halo, and each broadcast copy stays at its partition's
+       pins. The top grows to 8558.40 x 1043.28 um.
+     - global route of ``pea_top`` with no overflow (open: 9 after three
+       iterations beside the south centre, on the first 200 um runs)
+   * - F2
+     - The TopMetal2 offset was a fixed number chosen to put a VSS strap
+       across the partitions' south edge. With the partitions 102.06 um
+       higher the strap lands 21 um inside them and the top's VSS drop
+       estimate rises from 0.58% to 0.78% against its 0.8% share.
+     - serious
+     - The offset is worked out from the partitions' placed south edge
+       (a VSS strap 3.09 um above it), 6.45 um for this outline, which gives
+       a VSS estimate of 0.68%.
+     - IR estimate on the placed top, the top's sign-off IR check and the
+       IR-per-instance script (open until the top is routed)
+   * - F3
+     - The wrap runs on whichever horizontal layer global routing picks. On
+       Metal3 its six 1.4 mm runs take about 3.6 ns against 1.8 ns, and the
+       top's global route showed -2.9 ns on the wrap.
+     - minor
+     - An 80 um band along the repeater row is kept free of cells except at
+       the repeater columns, and Metal3 is blocked in it at global routing.
+     - flat timing script on the routed top, both directions (open)
+   * - F4
+     - The top's tree reached the four partition clock pins through a
+       buffered binary branch with millimetre edges and no repeaters: at
+       global route partition 3's pin was 0.87 ns after partition 0's and
+       the broadcast hold checks missed by up to 1.95 ns at slow.
+     - minor
+     - Edges of the branch longer than 600 um get evenly spaced repeaters.
+       The lead over the top's registers is the partition's measured
+       insertion delay, 1.33 ns.
+     - flat timing script on the routed top (hold at each boundary, open)
    * - M1
      - The lane op register is loaded six edges after the program counter,
        exactly the six cycles allowed.

@@ -749,9 +749,9 @@ north edge, all in orientation R0, with 30 um channels between them, so the
 shift pins of neighbours face each other at equal heights across a channel.
 The microcode SRAM sits at the centre of the south edge with a staging SRAM
 on each side, all mirrored (MX) so that their pins face north, and every top
-port enters on the south edge beside them. A corridor of 100 um between the
+port enters on the south edge beside them. A corridor of 200 um between the
 partition row and the south strip carries the broadcast stages, the fill and
-drain buses and the wrap.
+drain buses and the wrap. Every macro at the top keeps a 20 um halo.
 
 Inside a partition the three pair memories form one strip along the north
 edge in R0, flush with the core edge, with their pins facing the lanes. Lanes
@@ -782,11 +782,13 @@ The sizes follow from the SRAMs and the cell area.
      - four partitions and three 30 um channels
      - 8438.40 um
    * - top core height
-     - partition, 100 um corridor and the 219.77 um staging SRAMs
-     - 948.78 um
+     - partition, 200 um corridor and the 219.77 um staging SRAMs, snapped
+       to the 3.78 um row
+     - 1020.60 um
    * - top die
-     - core plus 10 um margins
-     - 8458.56 x 971.46 um
+     - core plus 60 um margins east and west (room for the wrap's pins to
+       turn south) and 10 um north and south
+     - 8558.40 x 1043.28 um
 
 Partition utilization is the standard-cell area (fill excluded) over the core
 area less the SRAM footprints and their halos. The target is 52% on the final
@@ -794,11 +796,21 @@ database. The factor 1.10 is the growth measured from the floorplan to the
 placed database (1.08) plus an allowance for the clock tree and hold buffers,
 and it is corrected from each finished run.
 
-The corridor has about 238 tracks on each of Metal3 and Metal5 at the 0.42 um
-pitch. The busiest cut carries the four copies of the broadcast, fill and
-drain buses towards the east and west partitions and the 32-bit wrap, about
-270 signals, so the two layers together leave room for the power straps that
-cross them.
+The corridor has about 484 tracks on each of Metal3 and Metal5 at the
+0.42 um pitch, about 846 on the two together after the routing adjustments.
+The busiest cut, beside the south centre, carries the shared issue bus (157
+signals), the ``drain_data`` of two partitions (128), control (30) and the
+wrap in both directions (64), which is 379 signals. A corridor of 100 um,
+with about 420 usable tracks of which the wrap's double spacing takes 128,
+overflowed in global routing (129,628 at best), so the corridor is 200 um.
+Each broadcast copy stays at its own partition's pins, because copies pulled
+to the centre would raise the cut to 544.
+
+The wrap's repeaters stand in five columns on a row 100 um below the
+partitions. An 80 um band along that row is kept free of cells except at the
+columns, and Metal3 is blocked in it at global routing, so that the wrap's
+1.4 mm runs between repeaters take Metal5. On Metal3 each run takes about
+twice its delay on Metal5.
 
 Timing budgets
 ~~~~~~~~~~~~~~

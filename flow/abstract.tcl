@@ -22,7 +22,14 @@ if {$view eq "lef"} {
   # which the functional mode never sees. scan_en stays free, so the scan
   # ports keep their arcs for the shift mode.
   set_case_analysis 0 [get_ports test_mode]
-  estimate_parasitics -placement
+
+  # Read the extracted wires of a finished level, estimate them before
+  if {[file tail $::env(STAGE_IN)] eq "11_finish.odb"} {
+    if {![file exists $build/final.spef]} { error "abstract: no final.spef beside the finished database" }
+    read_spef $build/final.spef
+  } else {
+    estimate_parasitics -placement
+  }
   write_timing_model -library_name ${level}_$corner -cell_name $level $build/${level}_$corner.lib
   puts "abstract: wrote ${level}_$corner.lib"
 }

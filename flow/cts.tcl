@@ -81,11 +81,39 @@ proc balanced_branch {pins offset} {
   set east [balanced_branch [lmap item [lrange $placed $half end] { lindex $item 0 }] $offset]
   set x [expr {[tcl::mathop::+ {*}[lmap item $placed { lindex $item 1 }]] / [llength $placed]}]
   set y [expr {[tcl::mathop::+ {*}[lmap item $placed { lindex $item 2 }]] / [llength $placed]}]
+  set node_x [ord::dbu_to_microns $x]
+  set node_y [expr {[ord::dbu_to_microns $y] - $offset}]
   insert_buffer -load_pins [get_pins [list $west $east]] -buffer_cell $::env(CTS_ROOT_BUFFER) \
-    -buffer_name clock_early_buffer -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - $offset}]]
+    -buffer_name clock_early_buffer -location [list $node_x $node_y]
   lassign [split $west /] inst_name mterm_name
   set buffer [[[[[$block findInst $inst_name] findITerm $mterm_name] getNet] getFirstOutput] getInst]
+
+  # Repeat the long edges of the branch
+  # Unbuffered, the millimetres between partitions gave 1.3 ns of wire
+  # delay at slow on one edge.
+  foreach child [list $west $east] { repeat_edge $child $node_x $node_y }
   return [$buffer getName]/A
+}
+
+# Put repeaters on the edge from a node at x, y to a pin, evenly spaced
+proc repeat_edge {pin x y} {
+  set block [ord::get_db_block]
+  lassign [split $pin /] inst_name mterm_name
+  set target [[$block findInst $inst_name] findITerm $mterm_name]
+  lassign [$target getAvgXY] found pin_x pin_y
+  set pin_x [ord::dbu_to_microns $pin_x]
+  set pin_y [ord::dbu_to_microns $pin_y]
+  if {[[[$target getInst] getMaster] isBlock]} { set pin_y [expr {$pin_y - $::env(CLOCK_EARLY_OFFSET_UM)}] }
+  set length [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+  set count [expr {int(ceil($length / $::env(CLOCK_EARLY_REPEATER_UM))) - 1}]
+  for {set step 1} {$step <= $count} {incr step} {
+    set fraction [expr {double($step) / ($count + 1)}]
+    set target_name "[[$target getInst] getName]/[[$target getMTerm] getName]"
+    insert_buffer -load_pins [get_pins $target_name] -buffer_cell $::env(CTS_ROOT_BUFFER) \
+      -buffer_name clock_early_repeater \
+      -location [list [expr {$pin_x + ($x - $pin_x) * $fraction}] [expr {$pin_y + ($y - $pin_y) * $fraction}]]
+    set target [[[[$target getNet] getFirstOutput] getInst] findITerm A]
+  }
 }
 
 # Join the early pins on a branch of their own from the port

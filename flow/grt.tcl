@@ -70,6 +70,43 @@ if {$::env(WRAP_LAYER) ne ""} {
   }
   detailed_placement
   puts "grt: $wrap_nets wrap nets with $repeaters repeaters and [format %.2f $spacing] um spacing"
+
+  # Block the lower horizontal layer in the band along the repeater row
+  # Global routing put the wrap on Metal3, where a 1.4 mm segment takes about
+  # twice its delay on Metal5. Outside the gaps round the repeater columns
+  # the band leaves the wrap only Metal5 for its runs.
+  source [file dirname [info script]]/wrap.tcl
+  lassign [wrap_row] row_y columns
+  set low_y [expr {$row_y - $::env(WRAP_BAND_UM) / 2.0}]
+  set high_y [expr {$row_y + $::env(WRAP_BAND_UM) / 2.0}]
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {![string match wrap_repeater* [$inst getName]]} continue
+    set box [$inst getBBox]
+    lappend spans [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+  }
+  set gaps {}
+  foreach span [lsort -real -index 0 $spans] {
+    lassign $span west east
+    set west [expr {$west - $::env(WRAP_BAND_GAP_UM)}]
+    set east [expr {$east + $::env(WRAP_BAND_GAP_UM)}]
+    if {[llength $gaps] && $west <= [lindex $gaps end 1]} {
+      lset gaps end 1 [expr {max($east, [lindex $gaps end 1])}]
+    } else {
+      lappend gaps [list $west $east]
+    }
+  }
+  set blocks 0
+  foreach span [spans_between $gaps] {
+    lassign $span west east
+    foreach layer $::env(WRAP_BAND_LAYERS) {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        [ord::microns_to_dbu $west] [ord::microns_to_dbu $low_y] [ord::microns_to_dbu $east] [ord::microns_to_dbu $high_y]
+      incr blocks
+    }
+  }
+  puts [format "grt: %d blockages on %s from %.1f to %.1f um, %d gaps at the repeaters" \
+    $blocks $::env(WRAP_BAND_LAYERS) $low_y $high_y [llength $gaps]]
 }
 
 # Put antenna cells beside the inputs of hardened blocks

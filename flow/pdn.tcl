@@ -34,6 +34,15 @@ set top_layer $::env(SUPPLY_PIN_LAYER)
 define_pdn_grid -name core -voltage_domains CORE -pins $top_layer
 add_pdn_stripe -grid core -layer Metal1 -width $::env(RAIL_WIDTH) -followpins
 foreach {layer width pitch offset} $::env(CORE_STRAPS) {
+  # Place a strap a set distance above the blocks' south edge
+  if {[string match edge+* $offset]} {
+    if {![llength $block_insts]} { error "pdn: $layer straps follow the blocks' edge, but there is no block" }
+    set edge [tcl::mathfunc::min {*}[lmap inst $block_insts { [$inst getBBox] yMin }]]
+    set above [string range $offset 5 end]
+    set core_lly [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+    set offset [expr {fmod([ord::dbu_to_microns $edge] - $core_lly + $above, $pitch)}]
+    puts [format "pdn: %s straps at an offset of %.2f um, one %.2f um above the blocks' south edge" $layer $offset $above]
+  }
   add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset -extend_to_core_ring
 }
 

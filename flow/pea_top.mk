@@ -30,8 +30,8 @@ export CORE_MARGIN = 10.0
 export CORE_MARGIN_X = 60.0
 export NORTH_MACROS = pea_part
 export NORTH_GAP = 30.0
-export CORRIDOR = 100.0
-export MACRO_HALO = 10.0
+export CORRIDOR = 200.0
+export MACRO_HALO = 20.0
 
 # macro placement
 export SOUTH_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -50,14 +50,15 @@ export SUPPLY_PIN_LAYER = TopMetal2
 export RAIL_WIDTH = 0.44
 # TopMetal2 carries no signal, and 18 um straps at a 60 um pitch cover 60%
 # of it, under the kit's 70% density limit and narrow enough to need no slits.
-# Its offset puts a VSS strap across the partitions' south edge, where it
+# A VSS strap crosses the partitions' south edge, 3.09 um above it, where it
 # meets both the south strip's TopMetal1 straps and the partitions' pins, so
-# that the south VSS taps under partitions 0 and 3 reach them directly.
+# that the south VSS taps under partitions 0 and 3 reach them directly. The
+# offset follows the edge, which moves with the corridor.
 # The TopMetal1 pitch is a 14th of the partitions' pitch, and its offset
 # leaves about 22 um between each channel pair and the nearest core strap.
 # pdngen dropped a channel strap that a core strap overlapped, and the south
 # part of one that a core strap passed 3 um away.
-export CORE_STRAPS = TopMetal1 10.0 151.22 98.375 TopMetal2 18.0 60.0 24.39
+export CORE_STRAPS = TopMetal1 10.0 151.22 98.375 TopMetal2 18.0 60.0 edge+3.09
 export CHANNEL_STRAPS = TopMetal1 10.0 2.0
 export CORE_CONNECTS = Metal1 TopMetal1 TopMetal1 TopMetal2
 export RAIL_VIA_COLUMNS = 6
@@ -87,8 +88,9 @@ export CLOCK_INSERTION_NS =
 # The partitions' pins lead the top's registers by the partition's insertion
 # delay, as measured on its routed tree (the plan asks for 1.2 ns).
 export CLOCK_EARLY_PINS = clk u_part*/clk
-export CLOCK_EARLY_NS = 1.4
+export CLOCK_EARLY_NS = 1.33
 export CLOCK_EARLY_OFFSET_UM = 20
+export CLOCK_EARLY_REPEATER_UM = 600
 export CLOCK_MATCHED = lite_clk
 export CLOCK_DELAY_CELL = sg13g2_dlygate4sd3_1
 export CLOCK_DELAY_STEP_NS = 0.3
@@ -115,7 +117,11 @@ export WRAP_LAYER = Metal5
 export WRAP_PINS = u_part3/she_out[*] u_part0/shw_in[*] u_part0/shw_out[*] u_part3/she_in[*]
 export WRAP_REPEATER = sg13g2_buf_16
 export WRAP_REPEATER_UM = 1500
-export WRAP_OFFSET_UM = 50
+export WRAP_OFFSET_UM = 100
+export WRAP_BAND_UM = 80
+export WRAP_BAND_GAP_UM = 15
+export WRAP_COLUMN_UM = 80
+export WRAP_BAND_LAYERS = Metal3
 
 # GDS
 # The SRAMs' layouts leave these bit-cell kit cells empty.

@@ -16,6 +16,23 @@ if {$setup_report ne ""} {
 }
 puts "place: constraints are complete"
 
+# Keep cells out of the wrap's band, except where its repeaters go
+# Metal3 is blocked there at global route, so cells in the band could reach
+# their neighbours only over Metal2 and Metal5.
+if {$::env(WRAP_LAYER) ne ""} {
+  source [file dirname [info script]]/wrap.tcl
+  lassign [wrap_row] row_y columns
+  set low_y [expr {$row_y - $::env(WRAP_BAND_UM) / 2.0}]
+  set high_y [expr {$row_y + $::env(WRAP_BAND_UM) / 2.0}]
+  set gaps [lmap x $columns { list [expr {$x - $::env(WRAP_COLUMN_UM) / 2.0}] [expr {$x + $::env(WRAP_COLUMN_UM) / 2.0}] }]
+  foreach span [spans_between $gaps] {
+    lassign $span west east
+    odb::dbBlockage_create $block [ord::microns_to_dbu $west] [ord::microns_to_dbu $low_y] \
+      [ord::microns_to_dbu $east] [ord::microns_to_dbu $high_y]
+  }
+  puts [format "place: wrap band from %.1f to %.1f um with %d repeater columns" $low_y $high_y [llength $columns]]
+}
+
 # Place globally at the slow corner
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
