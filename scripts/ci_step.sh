@@ -24,10 +24,12 @@ fi
 name=$1
 shift
 verdict=0
+pass_only=0
 fails=
 while [ "$1" != "--" ]; do
   case $1 in
     --verdict) verdict=1 ;;
+    --pass) verdict=1; pass_only=1 ;;
     --fails) fails=$2; shift ;;
     *) echo "ci: unknown option $1" >&2; exit 2 ;;
   esac
@@ -68,6 +70,8 @@ elif [ "$verdict" -eq 1 ]; then
   last=$(grep -v '^[[:space:]]*$' "$log" | tail -n 1)
   if ! [[ $last =~ ^SIGNOFF\ (PASS|PARTIAL|OPEN)(\ |$) ]]; then
     result=FAIL; reason="verdict '${last:0:60}'"
+  elif [ "$pass_only" -eq 1 ] && ! [[ $last =~ ^SIGNOFF\ PASS(\ |$) ]]; then
+    result=FAIL; reason="verdict '${last:0:60}', not SIGNOFF PASS"
   fi
 fi
 

@@ -1,6 +1,7 @@
 # pea_top sign-off configuration
 
-include = "signoff/pea_top.limits.toml"
+# The supply taps come from the top's power grid, written by make taps.
+include = ["signoff/pea_top.limits.toml", "signoff/pea_top.taps.toml"]
 design = "design.json"
 
 # lite_clk is clk divided by two outside the block, with its rising edges on
