@@ -151,3 +151,14 @@ wires and ideal clocks. Each record names its own figures.
      -
      -
      - Power grids and the IR estimate
+   * - 9
+     - 53a1687
+     - pea_top
+     - global route (overflow)
+     - -2.09 after the tree, wrap not yet rebuilt
+     - -235.3
+     - +0.012 after the tree
+     - about 55 in 50 tiles
+     -
+     - 253,477 at floorplan
+     - Top at a 200 um corridor

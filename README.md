@@ -14,8 +14,8 @@ IR drop under a power-virus load with timing closed in both modes.
 ## Targets and results
 
 The design is **not signed off**. The partition is routed and streamed to
-GDS; the top is placed and its clock tree built, but its global route still
-overflows in the routing corridor. Figures come from the commit named in the
+GDS; the top is placed on a 200 um corridor and its clock tree built, but
+its global route still overflows over the south centre. Figures come from the commit named in the
 last column; estimates are marked.
 
 | Target | Required | Measured | Source |
@@ -24,7 +24,7 @@ last column; estimates are marked.
 | Cycles per output row | at most 9.0 | 9 | bench run `workload`, commit 7a692eb |
 | Static IR drop per rail at 1.25 x virus power, each partition instance | at most 2% | 1.44% worst (u_part0 VSS), **estimate** on placed databases with a default activity | `make ir-estimate`, commit 84fef98 |
 | IR drop inside the partition at the workload's power | at most 0.8% | 0.05% (0.61 mV at 32.8 mW), sign-off `ir` | sign-off run with `--record`, commit a5d4487 |
-| Idle power over virus standard-cell power | at most 15% | not measured yet | |
+| Idle power over virus standard-cell power | at most 15% | 1.75% (2.43 mW against 138.3 mW), **estimate**: routed partitions, synthesized top | `make idle-power`, commit 7f00f04 |
 | Timing, pea_part, routed | closed in both modes | setup -0.068 ns on 7 shift outputs, all else met; hold +0.031 ns; DRC and LVS clean | sign-off run with `--record`, commit a5d4487 |
 | Timing, pea_top | closed in both modes | placed WNS -0.382 ns; not routed | commit 288da5a |
 | Partition utilization | 52% on the final database | 50.9% at placement | `scripts/check_floorplan.py`, commit 54b79d3 |
@@ -61,12 +61,14 @@ Closed:
 
 Open (each listed with its figure in signoff/pending):
 
-- the top's routing: its global route overflows in the 100 um corridor, and
-  a wider corridor changes the plan's floorplan;
+- the top's routing: at the 200 um corridor (design review F1 to F4) its
+  global route overflows in about 50 tiles over the south centre (run record
+  "Top at a 200 um corridor"), so the top has no detailed route, GDS or
+  sign-off run yet;
 - the partition's shift outputs (0.068 ns short) and its clock insertion
   delay (1.33 ns against 1.2 +/- 0.1 ns);
 - flat timing across the routed levels, IR drop per instance at sign-off,
-  idle power, and the cell count.
+  idle power on the routed top, and the cell count.
 
 ## Using it
 
@@ -81,6 +83,10 @@ Python module, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make pea_top-picture` | the layout picture above |
 | `make ir-estimate`, `make ir-by-instance` | the IR estimate on the placed levels, and the drop per partition instance |
 | `make scan-sim`, `make fourstate`, `make flat-timing` | the project's own checks beside the sign-off command |
+| `make idle-power` | idle power over the workload's standard-cell power |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each level, then the project's own checks; it fails unless every level gives SIGNOFF PASS and every check passes |
+| `make views` | the hand-off views of both levels in build/views: GDS, LEF, Liberty by corner, netlist, SPEF and SDC |
+| `make taps` | copies the supply taps of the top's grid into signoff/pea_top.taps.toml for the sign-off IR run |
 | `python3 model/gen_cases.py` | regenerates tests/cases/ |
 
 `build/` is where every stage writes its database; it is not committed.
