@@ -12,10 +12,12 @@ include flow/$(LEVEL).mk
 B := $(BUILD)/$(LEVEL)
 export BUILD_DIR := $(abspath $(B))
 export SDC_FILE := constraints/$(LEVEL).sdc
-FLOW_SCRIPTS := flow/common.mk flow/$(LEVEL).mk flow/open.tcl flow/supply_check.tcl flow/worst_paths.tcl flow/wrap.tcl
+FLOW_SCRIPTS := flow/common.mk flow/$(LEVEL).mk flow/open.tcl flow/supply_check.tcl flow/worst_paths.tcl
+# The wrap's row is a stage input only where a level has a wrap.
+FLOW_SCRIPTS += $(if $(WRAP_LAYER),flow/wrap.tcl)
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all synth floorplan macros pins pdn place scan cts grt route finish gds abstract picture clean ci-flow FORCE
+.PHONY: all synth floorplan macros pins pdn place scan cts grt route eco finish gds abstract picture clean ci-flow FORCE
 all: place
 
 # level and stage targets, such as pea_part-place or pea_top-floorplan

@@ -5,8 +5,9 @@ The plan was reviewed before design work by working concrete cases through
 it, and the window, reset and crossing rules were reviewed again after they
 changed. Every finding is listed below with the fix that the plan of record
 now contains, or the reason for none, and the test or run that covers it.
-The corridor change was reviewed in the same way (F1 to F4). Serious findings
-are R1 to R13, C1 to C6, F1 and F2, minor ones M1 to M12, F3 and F4.
+The corridor change and the move of the wrap into the south strip were
+reviewed in the same way (F1 to F7). Serious findings are R1 to R13, C1 to
+C6, F1, F2 and F5, minor ones M1 to M12, F3, F4, F6 and F7.
 
 .. list-table::
    :header-rows: 1
@@ -190,11 +191,13 @@ are R1 to R13, C1 to C6, F1 and F2, minor ones M1 to M12, F3 and F4.
        about 420 tracks are usable, 292 after the wrap's double spacing, and
        global route overflowed (129,628 at best).
      - serious
-     - The corridor is 200 um (about 846 usable tracks), every top macro
-       keeps a 20 um halo, and each broadcast copy stays at its partition's
-       pins. The top grows to 8558.40 x 1043.28 um.
-     - global route of ``pea_top`` with no overflow (open: 9 after three
-       iterations beside the south centre, on the first 200 um runs)
+     - The corridor is 240 um, the wrap runs through the south strip (F5),
+       every top macro keeps a 20 um halo, each broadcast copy stays at its
+       partition's pins, and the top's placement density is 0.40. At 200 um
+       the top's own logic round the south centre still filled one column
+       of tiles. The top grows to 8558.40 x 1081.08 um.
+     - global route of ``pea_top`` with no overflow (run record "Top routed
+       on a 240 um corridor")
    * - F2
      - The TopMetal2 offset was a fixed number chosen to put a VSS strap
        across the partitions' south edge. With the partitions 102.06 um
@@ -224,6 +227,32 @@ are R1 to R13, C1 to C6, F1 and F2, minor ones M1 to M12, F3 and F4.
        The lead over the top's registers is the partition's measured
        insertion delay, 1.33 ns.
      - flat timing script on the routed top (hold at each boundary, open)
+   * - F5
+     - With the wrap's row moved into the south strip, the end runs from
+       the partition pins are about 1.0 mm across plus a 423 to 528 um
+       vertical run in the core margins, about 1.5 mm in all, and the first
+       split of the row counted only the horizontal distance: 1.83 ns on
+       the wrap with the vertical runs on Metal2, against 1.8 ns.
+     - serious
+     - The end runs count their vertical run when the row is split, so no
+       run but the SRAM crossing exceeds 1.5 mm.
+     - flat timing script on the routed top, both directions
+   * - F6
+     - The wrap crosses the three south SRAMs in one unbuffered run of
+       2.3 mm (about 0.30 ns, 0.36 ns with 1.4 times the wire capacitance)
+       against the plan's repeater every 1.5 mm. Slew and load stay far
+       inside the library limits.
+     - minor
+     - None needed. The longest run is stated as about 0.3 ns in the timing
+       budgets.
+     - flat timing script; sign-off slew and capacitance checks
+   * - F7
+     - The plan's text still put the wrap in the corridor with five columns
+       and 1.4 mm runs, and sized the corridor with the wrap in it.
+     - minor
+     - The floorplan and timing budget sections were rewritten with the new
+       row, its columns and the 9.4 mm length.
+     - none needed
    * - M1
      - The lane op register is loaded six edges after the program counter,
        exactly the six cycles allowed.

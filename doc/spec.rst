@@ -749,9 +749,10 @@ north edge, all in orientation R0, with 30 um channels between them, so the
 shift pins of neighbours face each other at equal heights across a channel.
 The microcode SRAM sits at the centre of the south edge with a staging SRAM
 on each side, all mirrored (MX) so that their pins face north, and every top
-port enters on the south edge beside them. A corridor of 200 um between the
-partition row and the south strip carries the broadcast stages, the fill and
-drain buses and the wrap. Every macro at the top keeps a 20 um halo.
+port enters on the south edge beside them. A corridor of 240 um between the
+partition row and the south strip carries the broadcast stages and the fill
+and drain buses. The wrap runs through the south strip, across the south
+SRAMs. Every macro at the top keeps a 20 um halo.
 
 Inside a partition the three pair memories form one strip along the north
 edge in R0, flush with the core edge, with their pins facing the lanes. Lanes
@@ -782,13 +783,13 @@ The sizes follow from the SRAMs and the cell area.
      - four partitions and three 30 um channels
      - 8438.40 um
    * - top core height
-     - partition, 200 um corridor and the 219.77 um staging SRAMs, snapped
+     - partition, 240 um corridor and the 219.77 um staging SRAMs, snapped
        to the 3.78 um row
-     - 1020.60 um
+     - 1058.40 um
    * - top die
      - core plus 60 um margins east and west (room for the wrap's pins to
-       turn south) and 10 um north and south
-     - 8558.40 x 1043.28 um
+       run south to the wrap's row) and 10 um north and south
+     - 8558.40 x 1081.08 um
 
 Partition utilization is the standard-cell area (fill excluded) over the core
 area less the SRAM footprints and their halos. The target is 52% on the final
@@ -796,21 +797,41 @@ database. The factor 1.10 is the growth measured from the floorplan to the
 placed database (1.08) plus an allowance for the clock tree and hold buffers,
 and it is corrected from each finished run.
 
-The corridor has about 484 tracks on each of Metal3 and Metal5 at the
-0.42 um pitch, about 846 on the two together after the routing adjustments.
-The busiest cut, beside the south centre, carries the shared issue bus (157
-signals), the ``drain_data`` of two partitions (128), control (30) and the
-wrap in both directions (64), which is 379 signals. A corridor of 100 um,
-with about 420 usable tracks of which the wrap's double spacing takes 128,
-overflowed in global routing (129,628 at best), so the corridor is 200 um.
-Each broadcast copy stays at its own partition's pins, because copies pulled
-to the centre would raise the cut to 544.
+The busiest corridor cut, beside the south centre, carries the shared issue
+bus (157 signals), the ``drain_data`` of two partitions (128) and control
+(30), which is 315 signals, and the top's own logic round the microcode SRAM
+and the mover adds its local nets to that cut. Each broadcast copy stays at
+its own partition's pins, because copies pulled to the centre would raise
+the cut by 165. Global routing decided the corridor's height:
 
-The wrap's repeaters stand in five columns on a row 100 um below the
-partitions. An 80 um band along that row is kept free of cells except at the
-columns, and Metal3 is blocked in it at global routing, so that the wrap's
-1.4 mm runs between repeaters take Metal5. On Metal3 each run takes about
-twice its delay on Metal5.
+.. list-table::
+   :header-rows: 1
+
+   * - Corridor
+     - Top placement density
+     - Overflow after global route
+   * - 100 um, wrap in the corridor
+     - 0.55
+     - 129,628
+   * - 200 um, wrap in the corridor
+     - 0.55
+     - about 55, over the south centre
+   * - 200 um, wrap in the south strip
+     - 0.40
+     - 9 (after three iterations), in one column of tiles at x 4690 um
+   * - 240 um, wrap in the south strip
+     - 0.40
+     - 0
+
+The wrap's repeaters stand on a row through the middle of the south SRAMs
+(y 107 um), because over the SRAMs only Metal5 is left for signals and no
+other net needs it there. The row's repeater columns never fall on a macro or
+its halo, so the wrap crosses the three SRAMs in one run of about 2.3 mm
+between columns at their halos. The runs on either side are split evenly,
+each end run counting its vertical run from the partition pins to the row,
+so that no other run is longer than 1.5 mm. An 80 um band along the row is
+kept free of cells except at the columns, and Metal3 is blocked in it at
+global routing.
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -822,9 +843,10 @@ With the capture setup (0.37 ns), the 5% data derate (0.33 ns), clock-path
 variation on the unshared branches (0.27 ns) and 0.255 ns of uncertainty the
 path takes 7.83 ns of the 8.51 ns period. The partition's shift inputs
 therefore carry an input delay of 2.6 ns, and its shift outputs an output
-delay of 8.51 - 0.8 - 0.255 = 7.455 ns. The wrap runs about 8.4 mm through
-the top, on Metal5 with double spacing and sg13g2_buf_16 repeaters about every
-1.5 mm, which gives about 1.6 ns at slow.
+delay of 8.51 - 0.8 - 0.255 = 7.455 ns. The wrap runs about 9.4 mm through
+the top, including the vertical runs at both ends, on Metal5 with double
+spacing and sg13g2_buf_16 repeaters, which gives about 1.5 ns at slow. The
+run across the south SRAMs is the longest and takes about 0.3 ns.
 
 Broadcast, fill, drain, BIST and clock-enable ports are registered at both
 ends, and each side keeps at least half the period (4.255 ns) for the wire

@@ -16,11 +16,14 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
 
 # Rebuild the wrap with strong repeaters at a fixed pitch
 # The wrap runs the length of the top between partitions 3 and 0, so its
-# placement buffers are replaced by sg13g2_buf_16 repeaters evenly spaced
-# between the partition pins, and it gets double spacing on its layer.
+# placement buffers are replaced by sg13g2_buf_16 repeaters at the columns of
+# its row through the south strip, and it gets double spacing on its layer.
 if {$::env(WRAP_LAYER) ne ""} {
   set spacing [ord::dbu_to_microns [expr {2 * [[[ord::get_db_tech] findLayer $::env(WRAP_LAYER)] getSpacing]}]]
   create_ndr -name wrap -spacing $spacing
+  source [file dirname [info script]]/wrap.tcl
+  lassign [wrap_row] row_y columns
+  proc nearer {x a b} { expr {abs($a - $x) < abs($b - $x) ? -1 : 1} }
   set wrap_nets 0
   set repeaters 0
   foreach {driver_pattern load_pattern} $::env(WRAP_PINS) {
@@ -49,18 +52,13 @@ if {$::env(WRAP_LAYER) ne ""} {
       }
 
       # Insert repeaters from the load back to the driver
-      lassign [$driver getAvgXY] found x0 y0
       lassign [$load_iterm getAvgXY] found x1 y1
-      set x0 [ord::dbu_to_microns $x0]
       set x1 [ord::dbu_to_microns $x1]
-      set y [expr {[ord::dbu_to_microns [[[$driver getInst] getBBox] yMin]] - $::env(WRAP_OFFSET_UM)}]
-      set count [expr {int(ceil(abs($x1 - $x0) / $::env(WRAP_REPEATER_UM))) - 1}]
       set target $load_iterm
-      for {set step $count} {$step >= 1} {incr step -1} {
-        set x [expr {$x0 + ($x1 - $x0) * $step / ($count + 1)}]
+      foreach x [lsort -command [list nearer $x1] $columns] {
         set target_name "[[$target getInst] getName]/[[$target getMTerm] getName]"
         insert_buffer -load_pins [get_pins $target_name] -buffer_cell $::env(WRAP_REPEATER) \
-          -buffer_name wrap_repeater -location [list $x $y]
+          -buffer_name wrap_repeater -location [list $x $row_y]
         set repeater [[[$target getNet] getFirstOutput] getInst]
         set target [$repeater findITerm A]
         incr repeaters
@@ -75,8 +73,6 @@ if {$::env(WRAP_LAYER) ne ""} {
   # Global routing put the wrap on Metal3, where a 1.4 mm segment takes about
   # twice its delay on Metal5. Outside the gaps round the repeater columns
   # the band leaves the wrap only Metal5 for its runs.
-  source [file dirname [info script]]/wrap.tcl
-  lassign [wrap_row] row_y columns
   set low_y [expr {$row_y - $::env(WRAP_BAND_UM) / 2.0}]
   set high_y [expr {$row_y + $::env(WRAP_BAND_UM) / 2.0}]
   set spans {}
@@ -169,7 +165,10 @@ if {$::env(WRAP_LAYER) ne ""} {
 }
 
 # Route globally
+# The router writes its congestion report only when a tile overflows, so an
+# old report must not stand for this run.
 set congestion_report $reports/9_grt_congestion.rpt
+file delete -force $congestion_report
 global_route -congestion_report_file $congestion_report -allow_congestion -verbose
 estimate_parasitics -global_routing
 set lines [list [report_slack "grt: routed"]]

@@ -95,7 +95,7 @@ export WRAP_LAYER =
 export WRAP_PINS =
 export WRAP_REPEATER = sg13g2_buf_16
 export WRAP_REPEATER_UM = 1500
-export WRAP_OFFSET_UM = 50
+export WRAP_ROW_MACROS =
 
 # GDS
 # The SRAMs' layouts leave these bit-cell kit cells empty.

@@ -26,11 +26,12 @@ MACRO_LIBS_TYP += $(PART_DIR)/pea_part_typ.lib
 export CORE_UTIL = 52
 export CORE_MARGIN = 10.0
 # West and east margins leave room for the wrap's pins on partitions 0 and 3
-# to turn south into the corridor.
+# to run south to the wrap's row.
 export CORE_MARGIN_X = 60.0
 export NORTH_MACROS = pea_part
 export NORTH_GAP = 30.0
-export CORRIDOR = 200.0
+# The corridor's busiest cut at the south centre overflowed at 200 um.
+export CORRIDOR = 240.0
 export MACRO_HALO = 20.0
 
 # macro placement
@@ -72,7 +73,9 @@ export SUPPLY_TAPS = VDD north 1/6 VSS north 1/3 VDD north 1/2 VSS north 2/3 VDD
   VSS south 1/6 VDD south 1/3 VSS south 1/2 VDD south 2/3 VSS south 5/6
 
 # placement
-export PLACE_DENSITY = 0.55
+# The top's logic gathers round the microcode SRAM and the mover, and at 0.55
+# its local nets filled the corridor's busiest cut.
+export PLACE_DENSITY = 0.40
 export SETUP_GOAL_NS = -0.43
 
 # clock tree
@@ -117,7 +120,9 @@ export WRAP_LAYER = Metal5
 export WRAP_PINS = u_part3/she_out[*] u_part0/shw_in[*] u_part0/shw_out[*] u_part3/she_in[*]
 export WRAP_REPEATER = sg13g2_buf_16
 export WRAP_REPEATER_UM = 1500
-export WRAP_OFFSET_UM = 100
+# The wrap's row runs through the middle of the south SRAMs, over which only
+# Metal5 is left for signals, so it stays out of the corridor.
+export WRAP_ROW_MACROS = $(SOUTH_MACROS)
 export WRAP_BAND_UM = 80
 export WRAP_BAND_GAP_UM = 15
 export WRAP_COLUMN_UM = 80
