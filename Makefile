@@ -34,6 +34,7 @@ scan: $(B)/7_scan.odb
 cts: $(B)/8_cts.odb
 grt: $(B)/9_grt.odb
 route: $(B)/10_route.odb
+eco: $(B)/10_eco.odb
 finish: $(B)/11_finish.odb
 gds: $(B)/final.gds
 abstract: $(B)/$(LEVEL).lef
@@ -73,7 +74,26 @@ $(eval $(call openroad_stage,7_scan,$(B)/6_place.odb,scan,))
 $(eval $(call openroad_stage,8_cts,$(B)/7_scan.odb,cts,flow/corners.tcl))
 $(eval $(call openroad_stage,9_grt,$(B)/8_cts.odb,grt,flow/corners.tcl))
 $(eval $(call openroad_stage,10_route,$(B)/9_grt.odb,route,flow/corners.tcl))
-$(eval $(call openroad_stage,11_finish,$(B)/10_route.odb,finish,flow/corners.tcl))
+$(eval $(call openroad_stage,10_eco,$(B)/10_route.odb,eco,flow/corners.tcl $(B)/eco_spef.sha))
+$(eval $(call openroad_stage,11_finish,$(B)/10_eco.odb,finish,flow/corners.tcl))
+
+# Sign-off parasitics of the routed level for the ECO stage
+# Sign-off reads each level's final.odb under its build folder, so a folder of
+# links puts 10_route.odb in that place. Its verdict is ignored here, because
+# the ECO exists to mend what fails, and the SPEF files are checked instead.
+ECO_IN := $(B)/eco_in
+ECO_SIGNOFF := $(B)/eco_signoff
+export ECO_SPEF_DIR := $(abspath $(ECO_SIGNOFF))/parasitics
+$(B)/eco_spef.sha: $(B)/10_route.odb $(SDC_FILE) signoff/$(LEVEL).toml
+	@echo "flow: $(LEVEL) sign-off parasitics of 10_route"
+	@rm -rf $(ECO_IN) && mkdir -p $(ECO_IN)/$(LEVEL)
+	@for level in pea_part pea_top; do \
+	  test $$level = $(LEVEL) || ln -s $(abspath $(BUILD))/$$level $(ECO_IN)/$$level; \
+	done
+	ln -s $(abspath $(B))/10_route.odb $(ECO_IN)/$(LEVEL)/final.odb
+	-signoff run signoff/$(LEVEL).toml --only timing -j $(THREADS) -D build=$(abspath $(ECO_IN)) --out $(ECO_SIGNOFF) \
+	  > $(B)/logs/10_eco_signoff.log 2>&1
+	sha256sum $(ECO_SPEF_DIR)/slow*.spef $(ECO_SPEF_DIR)/fast*.spef > $@
 
 # GDS of the finished level, with the kit's cells, the SRAMs and the hardened blocks
 GDS_FILES = $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \

@@ -1,6 +1,7 @@
 # Continuous integration
 
-CI_CHECKS ?= lock,design,bench,mutants
+# Coverage joins the checks from RTL freeze on.
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_DIR := $(BUILD)/ci
 CI_STEP := scripts/ci_step.sh $(CI_DIR)
 CHECK_FLOORPLAN := openroad -python -no_splash scripts/check_floorplan.py

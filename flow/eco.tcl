@@ -1,0 +1,211 @@
+# Timing ECO on the routed level
+
+source [file dirname [info script]]/corners.tcl
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+set stage $::env(STAGE)
+
+# Read sign-off's parasitics of each corner
+# Extraction in this session would rewrite every routed wire (the router's
+# patches are dropped and the paths reordered), and detailed_route then stops
+# on DRT-1010. The parasitics therefore come from a sign-off run on the same
+# layout, read before the constraints and again after them as sign-off does.
+if {![info exists ::env(ECO_SPEF_DIR)] || $::env(ECO_SPEF_DIR) eq ""} {
+  error "eco: ECO_SPEF_DIR must name a folder with sign-off's slow and fast SPEF"
+}
+proc read_signoff_parasitics {} {
+  foreach corner_name {slow fast} {
+    set files [glob -nocomplain -directory $::env(ECO_SPEF_DIR) ${corner_name}*.spef]
+    if {[llength $files] != 1} {
+      error "eco: expected one ${corner_name}*.spef in $::env(ECO_SPEF_DIR), found [llength $files]"
+    }
+    read_spef -corner $corner_name [lindex $files 0]
+  }
+}
+read_signoff_parasitics
+read_constraints
+sram_hold_margin
+set_dont_use $::env(DONT_USE_CELLS)
+read_signoff_parasitics
+
+# Report each corner's worst slack and the violating endpoints
+proc report_corners {label file} {
+  set lines {}
+  set violators 0
+  set handle [open $file w]
+  foreach corner_name {slow fast} {
+    set scene [sta::find_scene $corner_name]
+    set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+    lappend lines [format "%s: %s %s setup WNS %.3f ns, hold WNS %.3f ns" $label $::level $corner_name $setup $hold]
+    foreach {check side} {setup max hold min} {
+      foreach path [find_timing_paths -path_delay $side -corner $corner_name -slack_max -1e-12 \
+          -group_path_count 100000 -endpoint_path_count 1] {
+        set slack [sta::time_sta_ui [$path slack]]
+        set end [get_full_name [$path pin]]
+        puts $handle [format "%s %s %.3f %s" $corner_name $check $slack $end]
+        if {[incr violators] <= 20} { lappend lines [format "%s:   %s %s %.3f ns at %s" $label $corner_name $check $slack $end] }
+      }
+    }
+  }
+  close $handle
+  lappend lines "$label: $violators violating endpoints in [file tail $file]"
+  foreach line $lines { puts $line }
+  return [list $violators $lines]
+}
+lassign [report_corners "eco: before" $reports/${stage}_before.txt] violators lines
+lappend lines [report_slack "eco: before"]
+
+# Write the input unchanged when nothing violates
+if {!$violators} {
+  lappend lines "eco: nothing to repair"
+  puts [lindex $lines end]
+  set handle [open $reports/${stage}_summary.txt w]
+  puts $handle [join $lines \n]
+  close $handle
+  save_stage
+  exit
+}
+
+# Record every cell and the pins of every net
+set fill_masters $::env(FILL_CELLS)
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set terms {}
+    foreach iterm [$net getITerms] {
+      lappend terms [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] {*}[cell_state [$iterm getInst]]]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+set cells_before {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill_masters} continue
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set pins_before [net_pins $block]
+
+# Route globally again and open an incremental session
+# The guides in the routed database miss pins of some nets, which stops the
+# repair (RSZ-0074), so the global route is rebuilt first. Unchanged nets keep
+# sign-off's parasitics, and changed ones get global-route estimates.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set congestion_report $reports/${stage}_congestion.rpt
+global_route -congestion_report_file $congestion_report -allow_congestion
+global_route -start_incremental
+estimate_parasitics -global_routing
+read_signoff_parasitics
+
+# Repair setup, then hold
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 30
+lassign [report_corners "eco: repaired" $reports/${stage}_repaired.txt] violators repaired_lines
+lappend lines {*}$repaired_lines
+
+# Legalise the new and resized cells with the others locked
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+  if {[dict get $cells_before $name] ne [cell_state $inst]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} { incr changed_cells }
+}
+set removed_cells 0
+dict for {name state} $cells_before {
+  if {[$block findInst $name] eq "NULL"} { incr removed_cells }
+}
+lappend lines "eco: $changed_cells cells added, resized or moved, $removed_cells removed, [llength $locked] locked"
+puts [lindex $lines end]
+
+# Destroy the wires of each net whose pins changed or moved
+set pins_after [net_pins $block]
+set rewired 0
+dict for {name terms} $pins_after {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} continue
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr rewired
+}
+lappend lines "eco: $rewired nets to route again"
+puts [lindex $lines end]
+
+# Route the changed nets
+global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set drc_report $reports/${stage}_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+
+# Repair antennas and route the repairs
+for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
+  if {![check_antennas]} break
+  remove_fillers
+  repair_antennas $::env(ANTENNA_CELL) -iterations 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+}
+set antenna_nets [check_antennas -report_file $reports/${stage}_antennas.txt]
+set markers [expr {[file exists $drc_report] ? [llength [regexp -all -inline {violation type} [read [open $drc_report]]]] : 0}]
+lappend lines "eco: $level $markers routing markers, $antenna_nets antenna nets"
+puts [lindex $lines end]
+check_placement -verbose
+if {![design_is_routed]} { error "eco: some nets are not routed" }
+
+# Write the stage ahead of extraction
+save_stage
+
+# Extract the new layout as sign-off does and report timing
+# The database holds the estimates' via resistance, so the cuts get the
+# technology LEF's values first. Each corner scales the nominal capacitance
+# (slow 1.12, fast 0.88).
+set handle [open $::env(TECH_LEF)]
+set layer_name ""
+foreach line [split [read $handle] \n] {
+  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line found layer_name]} { set type ""; continue }
+  regexp {^\s*TYPE\s+(\w+)} $line found type
+  if {$layer_name ne "" && $type eq "CUT" && [regexp {^\s*RESISTANCE\s+([\d.eE+-]+)\s*;} $line found ohms]} {
+    [[ord::get_db_tech] findLayer $layer_name] setResistance $ohms
+  }
+  if {[regexp {^\s*END\s+(\S+)} $line found ended] && $ended eq $layer_name} { set layer_name "" }
+}
+close $handle
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/$stage.spef
+set handle [open $build/$stage.spef]
+set text [read $handle]
+close $handle
+foreach {corner_name scale} {slow 1.12 fast 0.88} {
+  set handle [open $build/${stage}_$corner_name.spef w]
+  puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+  close $handle
+  read_spef -corner $corner_name $build/${stage}_$corner_name.spef
+}
+lassign [report_corners "eco: after" $reports/${stage}_after.txt] violators after_lines
+lappend lines {*}$after_lines [report_slack "eco: after"]
+foreach line $lines { puts $line }
+set handle [open $reports/${stage}_summary.txt w]
+puts $handle [join $lines \n]
+close $handle

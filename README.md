@@ -78,7 +78,7 @@ Python module, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | Does |
 | --- | --- |
-| `make ci` | the test command: generated cases, sign-off lock/design/bench at both levels, partition flow through placement, early constraint runs, floorplan and scan check |
+| `make ci` | the test command: generated cases, sign-off lock, design, bench, mutants and coverage at both levels, partition flow through placement, early constraint runs, floorplan and scan check |
 | `make pea_part-place`, `make pea_top-place` | the flow of one level through placement (the top builds the partition's views first) |
 | `make pea_top-picture` | the layout picture above |
 | `make ir-estimate`, `make ir-by-instance` | the IR estimate on the placed levels, and the drop per partition instance |
