@@ -157,6 +157,16 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set drc_report $reports/${stage}_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
+# Let antenna repair reach the wrap
+# The wrap's nets are dont_touch against timing repair, and a diode on one of
+# them stops repair_antennas (ODB-0373), so the flag is lifted meanwhile.
+set held_nets {}
+foreach net [$block getNets] {
+  if {![$net isDoNotTouch]} continue
+  $net setDoNotTouch 0
+  lappend held_nets $net
+}
+
 # Repair antennas and route the repairs
 for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
   if {![check_antennas]} break
@@ -166,6 +176,7 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
   global_connect
   detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 }
+foreach net $held_nets { $net setDoNotTouch 1 }
 set antenna_nets [check_antennas -report_file $reports/${stage}_antennas.txt]
 set markers [expr {[file exists $drc_report] ? [llength [regexp -all -inline {violation type} [read [open $drc_report]]]] : 0}]
 lappend lines "eco: $level $markers routing markers, $antenna_nets antenna nets"

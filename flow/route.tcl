@@ -23,6 +23,16 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set drc_report $reports/10_route_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
+# Let antenna repair reach the wrap
+# The wrap's nets are dont_touch against timing repair, and a diode on one of
+# them stops repair_antennas (ODB-0373), so the flag is lifted meanwhile.
+set held_nets {}
+foreach net [$block getNets] {
+  if {![$net isDoNotTouch]} continue
+  $net setDoNotTouch 0
+  lappend held_nets $net
+}
+
 # Repair antennas and route the repairs
 # The fill comes out first, so that the diodes find room beside their pins.
 for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
@@ -33,6 +43,7 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
   global_connect
   detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 }
+foreach net $held_nets { $net setDoNotTouch 1 }
 set antenna_nets [check_antennas -report_file $reports/10_route_antennas.txt]
 
 # Report
