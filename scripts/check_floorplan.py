@@ -299,26 +299,23 @@ def check_scan(level, block, cells, stitched):
         net = entry.getNet() if entry else None
         walked = []
         while net is not None:
-            loads = [iterm for iterm in net.getITerms() if not iterm.isOutputSignal()]
-            scan_inputs = [iterm for iterm in loads if iterm.getMTerm().getName() == "SCD"]
-            ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
+            scan_inputs, partition_pins, ports, others = net_loads(net)
             if ports and not scan_inputs:
-                if ports == [f"scan_out[{chain}]"] and walked:
+                scan_ports = [name for name in ports if name.startswith("scan_out[")]
+                if scan_ports == [f"scan_out[{chain}]"] and walked:
                     own.append(chain)
                 else:
                     broken.append(f"{chain} ends on {' '.join(ports)}")
                 break
-            if not walked and len(loads) == 1 and loads[0].getInst().getMaster().isBlock():
+            if not walked and len(partition_pins) == 1 and not scan_inputs and not others:
                 # a partition's chain, which must come back on the same output bit
+                partition = partition_pins[0].getInst().getName()
                 source = net_source(block.findBTerm(f"scan_out[{chain}]").getNet())
-                if source == ("pin", loads[0].getInst().getName()):
+                if source == ("pin", partition):
                     through.append(chain)
                 else:
-                    broken.append(f"{chain} at partition {loads[0].getInst().getName()}")
+                    broken.append(f"{chain} at partition {partition}")
                 break
-            if not walked and len(loads) == 1 and loads[0].getInst().getMaster().getName().startswith("sg13g2_buf"):
-                net = loads[0].getInst().findITerm("X").getNet()
-                continue
             if len(scan_inputs) != 1 or scan_inputs[0].getInst().getName() in on_chain:
                 broken.append(f"{chain} at net {net.getName()}")
                 break
@@ -338,9 +335,56 @@ def check_scan(level, block, cells, stitched):
            + (f" (first miss {off[0]})" if off else ""))
 
 
-# Follow a net back through buffers to a port or a driving cell
+# Buffers and delay cells
+# Repeaters are known by name family. In the SG13G2 Liberty these are exactly the cells with one
+# input and the function A, and any other cell, an inverter included, ends the walk as a break.
+REPEATER = re.compile(r"sg13g2_(buf_\d+|dlygate4sd\d_\d+)")
+
+
+def is_repeater(inst):
+    return REPEATER.fullmatch(inst.getMaster().getName()) is not None
+
+
+def is_diode(iterm):
+    return iterm.getInst().getMaster().getType() == "CORE_ANTENNACELL"
+
+
+# Collect the loads of a net and of the repeaters behind it
+def net_loads(net):
+    scan_inputs = []
+    partition_pins = []
+    ports = []
+    others = []
+    pending = [net]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        ports += [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal() or is_diode(iterm):
+                continue
+            inst = iterm.getInst()
+            if is_repeater(inst):
+                output = inst.findITerm("X").getNet()
+                if output is not None:
+                    pending.append(output)
+            elif inst.getMaster().isBlock():
+                partition_pins.append(iterm)
+            elif iterm.getMTerm().getName() == "SCD":
+                scan_inputs.append(iterm)
+            else:
+                others.append(iterm)
+    return scan_inputs, partition_pins, sorted(ports), others
+
+
+# Follow a net back through repeaters to a port or a driving cell
 def net_source(net):
-    while net is not None:
+    seen = set()
+    while net is not None and net.getId() not in seen:
+        seen.add(net.getId())
         ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
         if ports:
             return ("port", ports[0])
@@ -348,7 +392,7 @@ def net_source(net):
         if len(drivers) != 1:
             break
         inst = drivers[0].getInst()
-        if not inst.getMaster().getName().startswith("sg13g2_buf"):
+        if not is_repeater(inst):
             return ("pin", inst.getName())
         net = inst.findITerm("A").getNet()
     return ("none", "")
@@ -399,8 +443,12 @@ def main():
     check_macros(args.level, block, srams, partitions)
     check_pins(args.level, block)
     # Chains exist from the scan stage on
+    # A database of any name counts as stitched once a scan input port reaches a scan flop, so that
+    # a damaged copy has its chains walked too.
     stage = re.match(r"(\d+)_", os.path.basename(args.odb))
     stitched = bool(stage and int(stage.group(1)) >= SCAN_STAGE) or "final" in os.path.basename(args.odb)
+    stitched = stitched or any(net_loads(bterm.getNet())[0] for bterm in block.getBTerms()
+                               if bterm.getName().startswith("scan_in[") and bterm.getNet() is not None)
     check_scan(args.level, block, cells, stitched)
     finish()
 

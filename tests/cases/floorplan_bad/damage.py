@@ -66,5 +66,57 @@ for index in range(count):
     inst.setPlacementStatus("PLACED")
 print(f"damage: added {count} sg13g2_buf_16")
 
+
+# Put a cell ahead of a load pin
+def insert_ahead(load, master, name):
+    inst = odb.dbInst.create(block, db.findMaster(master), name)
+    inst.setLocation(*load.getInst().getLocation())
+    inst.setPlacementStatus("PLACED")
+    output = odb.dbNet.create(block, f"{name}_out")
+    for iterm in inst.getITerms():
+        if iterm.isOutputSignal():
+            iterm.connect(output)
+        elif iterm.isInputSignal():
+            iterm.connect(load.getNet())
+    load.disconnect()
+    load.connect(output)
+    return inst
+
+
+# Stitch four chains in name order
+scan_flops = [inst for inst in cells if inst.getMaster().getName().startswith("sg13g2_sdfrbp")]
+chains = [scan_flops[chain::4] for chain in range(4)]
+for chain, flops in enumerate(chains):
+    net = block.findBTerm(f"scan_in[{chain}]").getNet()
+    for flop in flops:
+        flop.findITerm("SCD").disconnect()
+        flop.findITerm("SCD").connect(net)
+        net = flop.findITerm("Q").getNet()
+    port = block.findBTerm(f"scan_out[{chain}]")
+    port.disconnect()
+    port.connect(net)
+print(f"damage: stitched {len(scan_flops)} scan flops into 4 chains")
+
+# Pass a hop of chain 0 through a delay cell, a buffer and a diode, which the check must follow
+load = chains[0][1].findITerm("SCD")
+insert_ahead(load, "sg13g2_dlygate4sd3_1", "damage_delay")
+insert_ahead(load, "sg13g2_buf_2", "damage_hop_buffer")
+diode = odb.dbInst.create(block, db.findMaster("sg13g2_antennanp"), "damage_diode")
+diode.setLocation(*load.getInst().getLocation())
+diode.setPlacementStatus("PLACED")
+diode.findITerm("A").connect(load.getNet())
+print(f"damage: delay cell, buffer and diode ahead of {load.getInst().getName()}/SCD")
+
+# Put an inverter and a buffer into a hop of chain 1
+load = chains[1][len(chains[1]) // 2].findITerm("SCD")
+insert_ahead(load, "sg13g2_inv_1", "damage_chain_inverter")
+insert_ahead(load, "sg13g2_buf_1", "damage_inverter_buffer")
+print(f"damage: inverter ahead of {load.getInst().getName()}/SCD")
+
+# Feed one scan enable through an inverter
+load = scan_flops[0].findITerm("SCE")
+insert_ahead(load, "sg13g2_inv_1", "damage_enable_inverter")
+print(f"damage: inverter ahead of {load.getInst().getName()}/SCE")
+
 odb.write_db(db, target)
 print(f"damage: wrote {target}")
