@@ -171,12 +171,13 @@ never pulses a domain reset.
 Floorplan and pins
 ------------------
 
-The top is a wide rectangle of about 8.5 x 0.9 mm (8458.56 x 941.22 um at
-the last placement, before the 60 um west and east margins that routing
-needs). The four partitions (2087.04 x 597.24 um each at the last placement) sit in a row along the north edge, all in
-orientation R0, partition 0 at the west, with 30 um channels between them.
-The common logic and its three SRAMs lie along the south edge, and a routing
-corridor of about 100 um separates them from the partition row.
+The top is a wide rectangle of 8558.40 x 1081.08 um, which includes 60 um
+margins west and east where the wrap's nets run between the partition pins
+and the south strip. The four partitions (2087.04 x 597.24 um each) sit in a
+row along the north edge, all in orientation R0, partition 0 at the west,
+with 30 um channels between them. The common logic and its three SRAMs lie
+along the south edge, and a routing corridor of 240 um separates them from
+the partition row.
 
 Every port of ``pea_top`` is on the south edge, beside the SRAMs. The block
 uses signal layers Metal1 to Metal5 and supply layers TopMetal1 (inside the

@@ -775,10 +775,10 @@ The sizes follow from the SRAMs and the cell area.
    * - partition core height
      - SRAM height 219.77 um plus a 10 um halo, plus cell area x 1.10
        (growth to the end of the flow) / 0.52 / core width
-     - 612.36 um (at 371,956 um2 of cells)
+     - 582.12 um (at 345,291 um2 of cells)
    * - partition die
      - core plus 5 um margins, snapped to the rows
-     - 2087.04 x 627.48 um
+     - 2087.04 x 597.24 um
    * - top core width
      - four partitions and three 30 um channels
      - 8438.40 um
@@ -793,9 +793,12 @@ The sizes follow from the SRAMs and the cell area.
 
 Partition utilization is the standard-cell area (fill excluded) over the core
 area less the SRAM footprints and their halos. The target is 52% on the final
-database. The factor 1.10 is the growth measured from the floorplan to the
-placed database (1.08) plus an allowance for the clock tree and hold buffers,
-and it is corrected from each finished run.
+database. The factor 1.10 was the growth from the floorplan to the placed
+database (1.08) plus an allowance for the clock tree and hold buffers. The
+finished partition holds 416,953 um2 of cells against 345,291 um2 at the
+floorplan, a growth of 1.21, which puts it at 57.0%. A core height of
+619.92 um (die 2087.04 x 635.04 um), from a factor of 1.21, gave 51.4%, and
+that is the outline that 52% utilization calls for.
 
 The busiest corridor cut, beside the south centre, carries the shared issue
 bus (157 signals), the ``drain_data`` of two partitions (128) and control

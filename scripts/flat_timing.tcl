@@ -28,7 +28,13 @@ proc ns {seconds} { format %.3f [sta::time_sta_ui $seconds] }
 puts "flat: $tag from $top_dir and $part_dir"
 if {$estimates} { puts "flat: parasitics are placement estimates, clocks are ideal" }
 set netlists [list pea_top $top_dir/layout/final.v pea_part $part_dir/layout/final.v]
-set spefs [list pea_top $top_dir/parasitics/$corner.spef pea_part $part_dir/parasitics/$corner.spef]
+# Sign-off names its SPEF by corner and conditions (slow_1p08V_125C.spef)
+proc corner_spef {dir} {
+  set files [glob -nocomplain -directory $dir/parasitics $::corner*.spef]
+  if {[llength $files] == 1} { return [lindex $files 0] }
+  return "$dir/parasitics/$::corner*.spef ([llength $files] files)"
+}
+set spefs [list pea_top [corner_spef $top_dir] pea_part [corner_spef $part_dir]]
 dict for {level file} $netlists {
   judge input/netlist/$level [expr {[file isfile $file] && [file size $file] > 0}] $file
 }

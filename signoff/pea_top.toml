@@ -59,6 +59,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after placement"
 
+# The partitions synchronize rst_n themselves, and their own sign-off checks
+# that crossing.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_part*"]
+modes = ["func"]
+reason = "rst_n enters each partition's own pea_rst_sync, which the partition's crossings check covers"
+
 # Each reset port enters a two-stage synchronizer of its own domain.
 [[crossing]]
 scheme = "synchroniser"
@@ -72,6 +81,17 @@ scheme = "other"
 from = ["rst_n", "lite_rst_n"]
 modes = ["shift"]
 reason = "test mode bypasses the synchronizers and the tester holds both resets high while shifting"
+
+# Control port inputs and outputs without a function
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot[*]", "s_axil_arprot[*]"]
+reason = "registers are whole 32-bit words, so address bits 1:0 are not decoded, and every protection level is served alike"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the port answers OKAY (00) or SLVERR (10) only, so bit 0 of each response is always 0"
 
 # Coverage exclusions
 [[coverage.exclude]]

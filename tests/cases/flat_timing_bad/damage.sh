@@ -15,5 +15,5 @@ sed -i '0,/^ *sg13g2_nand2_1 /s//  sg13g2_nand2_unknown /' "$out/pea_part/layout
 echo "damage: one sg13g2_nand2_1 of pea_part renamed to sg13g2_nand2_unknown"
 
 # Drop the partition's slow parasitics
-rm "$out/pea_part/parasitics/slow.spef"
-echo "damage: pea_part/parasitics/slow.spef removed"
+rm "$out"/pea_part/parasitics/slow*.spef
+echo "damage: pea_part/parasitics/slow*.spef removed"
