@@ -17,7 +17,7 @@ FLOW_SCRIPTS := flow/common.mk flow/$(LEVEL).mk flow/open.tcl flow/supply_check.
 FLOW_SCRIPTS += $(if $(WRAP_LAYER),flow/wrap.tcl)
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all synth floorplan macros pins pdn place scan cts grt route eco finish gds abstract picture clean ci-flow FORCE
+.PHONY: all synth floorplan macros pins pdn place scan cts grt route eco finish gds abstract picture routed-picture clean ci-flow FORCE
 all: place
 
 # level and stage targets, such as pea_part-place or pea_top-floorplan
@@ -132,6 +132,11 @@ picture: $(B)/6_place.odb
 	STAGE_IN=$(B)/6_place.odb STAGE_OUT=$(B)/6_place.def $(OPENROAD) flow/write_def.tcl
 	HIDDEN_LAYERS="TopMetal1 TopMetal2 Metal5 Metal1 Via" LAYER_PROPERTIES=$(PLATFORM_DIR)/sg13g2.lyp \
 	  $${PYTHON_EXE:-python3} scripts/layout_picture.py $(B)/6_place.def doc/img/$(LEVEL)_placed.png 1600 $(PICTURE_LEFS)
+
+# layout picture of the finished level, signal layers only
+routed-picture: $(B)/11_finish.odb
+	HIDDEN_LAYERS="TopMetal1 TopMetal2 Via" LAYER_PROPERTIES=$(PLATFORM_DIR)/sg13g2.lyp \
+	  $${PYTHON_EXE:-python3} scripts/layout_picture.py $(B)/final.def doc/img/$(LEVEL)_routed.png 1600 $(PICTURE_LEFS)
 
 # short run for continuous integration: the partition through placement
 ci-flow:

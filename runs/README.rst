@@ -162,3 +162,25 @@ wires and ideal clocks. Each record names its own figures.
      -
      - 253,477 at floorplan
      - Top at a 200 um corridor
+   * - 10
+     - 9ef65dd
+     - pea_part
+     - GDS, full sign-off
+     - -0.024 (sign-off)
+     - -0.070
+     - +0.089 (sign-off)
+     - 0
+     - 0
+     - 416,953 (sign-off)
+     - Top routed on a 240 um corridor
+   * - 11
+     - cc8834f
+     - pea_top
+     - GDS, full sign-off
+     - -0.503 (sign-off)
+     - -19.16
+     - met (sign-off)
+     - 0
+     - 0
+     - 12,797 cells placed
+     - Top routed on a 240 um corridor

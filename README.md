@@ -9,33 +9,46 @@ port loads microcode and runs the block. It holds 15 SRAMs and runs a 3x3
 filter at 24 output pixels every 9 cycles. The block's sign-off goal is static
 IR drop under a power-virus load with timing closed in both modes.
 
-![Placed top level: four partitions along the north edge, the microcode and staging SRAMs at the south centre](doc/img/pea_top_placed.png)
+![Routed top level: four partitions along the north edge, the corridor's wiring, and the wrap's row through the south strip across the microcode and staging SRAMs](doc/img/pea_top_routed.png)
 
 ## Targets and results
 
-The design is **not signed off**. The partition is routed and streamed to
-GDS; the top is placed on a 200 um corridor and its clock tree built, but
-its global route still overflows over the south centre. Figures come from the commit named in the
-last column; estimates are marked.
+The design is **not signed off**. Both levels are routed, streamed to GDS and
+run through the sign-off command; the partition's run is SIGNOFF OPEN on its
+shift outputs alone, and the top's run misses on timing, slew, one antenna
+and its partition's open run. The partition's figures come from its database
+built by the scripts of commit 9ef65dd, the top's from commit cc8834f (later
+commits change only checks, settings of the sign-off command and documents);
+estimates are marked.
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
-| Throughput, 3x3 filter | at least 2.666 pixels per cycle | 2.66667 | bench run `workload`, commit 7a692eb |
-| Cycles per output row | at most 9.0 | 9 | bench run `workload`, commit 7a692eb |
-| Static IR drop per rail at 1.25 x virus power, each partition instance | at most 2% | 1.44% worst (u_part0 VSS), **estimate** on placed databases with a default activity | `make ir-estimate`, commit 84fef98 |
-| IR drop inside the partition at the workload's power | at most 0.8% | 0.05% (0.61 mV at 32.8 mW), sign-off `ir` | sign-off run with `--record`, commit a5d4487 |
-| Idle power over virus standard-cell power | at most 15% | 1.75% (2.43 mW against 138.3 mW), **estimate**: routed partitions, synthesized top | `make idle-power`, commit 7f00f04 |
-| Timing, pea_part, routed | closed in both modes | setup -0.068 ns on 7 shift outputs, all else met; hold +0.031 ns; DRC and LVS clean | sign-off run with `--record`, commit a5d4487 |
-| Timing, pea_top | closed in both modes | placed WNS -0.382 ns; not routed | commit 288da5a |
-| Partition utilization | 52% on the final database | 50.9% at placement | `scripts/check_floorplan.py`, commit 54b79d3 |
-| Channels between partitions | at most 40 um | 30 um | `scripts/check_floorplan.py`, commit 288da5a |
+| Throughput, 3x3 filter | at least 2.666 pixels per cycle | 2.66667 | bench run `workload` in both sign-off runs |
+| Cycles per output row | at most 9.0 | 9 | bench run `workload` in both sign-off runs |
+| Static IR drop per rail at 1.25 x virus power, each partition instance | at most 2% | 0.102% worst (u_part3 VSS), top and partition drops added | `make ir-by-instance` on the sign-off runs of both levels |
+| IR drop inside the partition at the workload's power | at most 0.8% | 0.05% (0.61 mV at 32.9 mW) | partition sign-off `ir` |
+| Idle power over virus standard-cell power | at most 15% | 3.40% (5.80 mW against 170.46 mW) on both final netlists with their SPEF; **estimate** for 738 drivers without parasitics | `make idle-power` |
+| Timing, pea_part | closed in both modes | setup -0.024 ns on 3 of 134 shift outputs, all else met; hold +0.089 ns; DRC, LVS, equivalence and crossings clean | partition sign-off run, runs/signoff.csv |
+| Timing, pea_top | closed in both modes | setup -0.503 ns on 130 endpoints, output setup -0.083 ns on 3; flat across both levels -0.670 ns, the wrap -0.469 ns; hold met | top sign-off run and `make flat-timing` |
+| Partition utilization | 52% on the final database | 57.0% | `scripts/check_floorplan.py` on final.odb |
+| Channels between partitions | at most 40 um | 30 um | `scripts/check_floorplan.py` |
+| Wrap on Metal5 | Metal5, double spacing, sg13g2_buf_16 repeaters | repeaters and rule in place; about 300 of 520 mm on Metal3 in global route | run record "Top routed on a 240 um corridor" |
 | SRAMs | 15 | 15 | RTL |
-| Cells as placed | about 81,000 | 105,614 (4 x 23,320 + 12,334) | commit 288da5a, run record "Fewer cells at the same timing" |
+| Cells as placed | about 81,000 | 105,393 (4 x 23,149 + 12,797) | placed databases of this record |
 
 The cell count is over the plan. Placement adds about 3,500 buffers per
 partition for the library's fanout limit of 8, and the lanes' arithmetic is
-mapped for delay to meet the clock. Reaching 81,000 would take RTL or
-floorplan choices and is open.
+mapped for delay to meet the clock.
+
+## RTL freeze
+
+The RTL is frozen at commit 7a692eb, the last commit that changed rtl/. The
+cells as placed are 23,149 per partition and 12,797 at the top. The
+partition outline that 52% utilization gives is 2087.04 x 635.04 um (core
+height 619.92 um, measured at 51.4% in a trial run); the databases of this
+record still use 2087.04 x 597.24 um, because the trial's clock tree had a
+root buffer with 16 sinks. Later RTL changes need a reason from a report, a
+review or a failing test.
 
 ## Status
 
@@ -45,30 +58,27 @@ Closed:
   (doc/), and a Python reference model with an assembler and the 9-cycle 3x3
   program (model/);
 - the RTL of both levels and a self-checking testbench of twelve runs, which
-  pass under the sign-off command at both levels, with 99.0% line and 98.8%
-  branch coverage at the top and the mutant bars met at both levels;
-- constraints for the modes `func` and `shift`, and the flow from synthesis
-  through placement and scan stitching at both levels;
-- the partition through clock tree, routing and GDS; its first full sign-off
-  run passed 25 checks, among them equivalence, the RTL comparison,
-  crossings, DRC, LVS, power and IR drop, and the run on the final grid
-  passes every layout, deck and timing check but the shift outputs, and
-  gate-level simulation of all twelve runs on its synthesized and final
-  netlists from three random starts and from all ones;
-- the scan shift simulation (`make scan-sim`), which passes all 20 chains,
-  and the four-state simulation (`make fourstate`), which finds no unknown
-  control output after reset.
+  pass under the sign-off command at both levels, with coverage and mutant
+  bars met at both levels (coverage runs in CI);
+- constraints for the modes `func` and `shift`, and the flow at both levels
+  from synthesis through scan, clock tree, global and detailed routing, an
+  ECO stage on the routed database, extraction and GDS;
+- the partition's full sign-off run (27 checks pass, output setup open) and
+  the top's full sign-off run, with figures in runs/signoff.csv;
+- the project's own checks on the final netlists: scan shift through all 20
+  chains, four-state simulation (no control output unknown after reset),
+  flat timing across both levels, IR drop per partition instance with IR
+  maps per rail (doc/img/ir_vdd.png, doc/img/ir_vss.png), and idle power.
 
 Open (each listed with its figure in signoff/pending):
 
-- the top's routing: at the 200 um corridor (design review F1 to F4) its
-  global route overflows in about 50 tiles over the south centre (run record
-  "Top at a 200 um corridor"), so the top has no detailed route, GDS or
-  sign-off run yet;
-- the partition's shift outputs (0.068 ns short) and its clock insertion
-  delay (1.33 ns against 1.2 +/- 0.1 ns);
-- flat timing across the routed levels, IR drop per instance at sign-off,
-  idle power on the routed top, and the cell count.
+- timing at the top: the top's own registers spread over 1.3 ns of
+  insertion, the partition pins lead them by 0.71 ns instead of 1.27 ns, and
+  hold repair put delay cells on reset recovery paths;
+- slew and load at a few top pins, one antenna net at the top;
+- the partition's last three shift outputs (0.024 ns), its insertion delay
+  (1.33 ns against 1.2 +/- 0.1 ns) and utilization (57.0%);
+- the wrap's layer, and the cell count.
 
 ## Using it
 
@@ -79,8 +89,8 @@ Python module, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 | Command | Does |
 | --- | --- |
 | `make ci` | the test command: generated cases, sign-off lock, design, bench, mutants and coverage at both levels, partition flow through placement, early constraint runs, floorplan and scan check |
-| `make pea_part-place`, `make pea_top-place` | the flow of one level through placement (the top builds the partition's views first) |
-| `make pea_top-picture` | the layout picture above |
+| `make pea_part-gds`, `make pea_top-gds` | the flow of one level to GDS (the top builds the partition's views first); stage targets such as `pea_top-place` stop earlier |
+| `make pea_top-picture`, `make pea_top-routed-picture` | the placed and the routed layout pictures |
 | `make ir-estimate`, `make ir-by-instance` | the IR estimate on the placed levels, and the drop per partition instance |
 | `make scan-sim`, `make fourstate`, `make flat-timing` | the project's own checks beside the sign-off command |
 | `make idle-power` | idle power over the workload's standard-cell power |
