@@ -81,6 +81,8 @@ $(eval $(call openroad_stage,11_finish,$(B)/10_eco.odb,finish,flow/corners.tcl))
 # Sign-off reads each level's final.odb under its build folder, so a folder of
 # links puts 10_route.odb in that place. Its verdict is ignored here, because
 # the ECO exists to mend what fails, and the SPEF files are checked instead.
+# Their date line is left out of the hash, so that a new run of the same
+# layout does not redo the ECO.
 ECO_IN := $(B)/eco_in
 ECO_SIGNOFF := $(B)/eco_signoff
 export ECO_SPEF_DIR := $(abspath $(ECO_SIGNOFF))/parasitics
@@ -93,7 +95,8 @@ $(B)/eco_spef.sha: $(B)/10_route.odb $(SDC_FILE) signoff/$(LEVEL).toml
 	ln -s $(abspath $(B))/10_route.odb $(ECO_IN)/$(LEVEL)/final.odb
 	-signoff run signoff/$(LEVEL).toml --only timing -j $(THREADS) -D build=$(abspath $(ECO_IN)) --out $(ECO_SIGNOFF) \
 	  > $(B)/logs/10_eco_signoff.log 2>&1
-	sha256sum $(ECO_SPEF_DIR)/slow*.spef $(ECO_SPEF_DIR)/fast*.spef > $@
+	@files="$$(ls $(ECO_SPEF_DIR)/slow*.spef $(ECO_SPEF_DIR)/fast*.spef)" || exit 1; \
+	  grep -hv '^\*DATE' $$files | sha256sum > $@
 
 # GDS of the finished level, with the kit's cells, the SRAMs and the hardened blocks
 GDS_FILES = $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
