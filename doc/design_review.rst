@@ -216,7 +216,10 @@ C6, F1, F2 and F5, minor ones M1 to M12, F3, F4, F6 and F7.
      - minor
      - An 80 um band along the repeater row is kept free of cells except at
        the repeater columns, and Metal3 is blocked in it at global routing.
-     - flat timing script on the routed top, both directions (open)
+       Global routing still leaves the band and puts about 300 of the
+       wrap's 520 mm on Metal3 (open).
+     - flat timing script on the routed top: -0.469 ns from ``u_part3`` to
+       ``u_part0``, -0.040 ns back (open)
    * - F4
      - The top's tree reached the four partition clock pins through a
        buffered binary branch with millimetre edges and no repeaters: at
@@ -226,7 +229,9 @@ C6, F1, F2 and F5, minor ones M1 to M12, F3, F4, F6 and F7.
      - Edges of the branch longer than 600 um get evenly spaced repeaters.
        The lead over the top's registers is the partition's measured
        insertion delay, 1.33 ns.
-     - flat timing script on the routed top (hold at each boundary, open)
+     - flat timing script on the routed top: hold met at every boundary,
+       but the pins lead the top's registers by 0.71 to 0.74 ns against
+       1.27 ns (open)
    * - F5
      - With the wrap's row moved into the south strip, the end runs from
        the partition pins are about 1.0 mm across plus a 423 to 528 um
