@@ -95,15 +95,23 @@ of both levels (database scripts of commits 9ef65dd and cc8834f) give:
      - clean
      - one net at 237 against 200; slew at 6 SRAM pins, load at 5 drivers
 
-The worst top path is a reset-recovery path (u_rst_core.stage2_reg to
-u_mover.out_data[149]_reg) whose data path holds four hold-repair delay cells
-of about 0.6 ns each, and the worst setup path runs from the lite_clk-domain
-clear u_ctrl.bist_clear_reg to the mover's head registers. Both come from
-the top's tree: its registers spread over 1.3 ns of insertion (4.33 to
-5.66 ns at the tree), so hold repair pads paths that then miss setup. The
-flat timing script reads a lead of 0.71 to 0.74 ns of the partition pins
-over the top's registers against the partition's 1.27 ns insertion, and the
-wrap at -0.469 ns from u_part3 to u_part0. The top's tree is the next work.
+The worst top path starts at ``u_ctrl.bist_clear_reg`` on the ungated
+branch of clk and ends at the mover's head registers on the gated branch::
+
+  4.7510 ^ u_ctrl.bist_clear_reg/CLK
+  8.1474 v hold13101/X (sg13g2_dlygate4sd3_1)   four hold delay cells, 3.0 ns
+ 11.7352 v u_mover.head_data[212]_reg/D
+ 11.8352 ^ u_mover.head_data[212]_reg/CLK       (3.325 ns in the next cycle)
+ -0.5025   slack (VIOLATED)
+
+The launching register's clock is 1.4 ns later than the capturing one's, as
+the ungated branch (``clkbuf_0_clk_regs``) and the gated branch
+(``clkbuf_0_clock_gated_regs``) are not balanced: the top's registers spread
+over 1.3 ns of insertion (4.33 to 5.66 ns at the tree). Hold repair pads
+such paths, which then miss setup. The flat timing script reads a lead of
+0.71 to 0.74 ns of the partition pins over the top's registers against the
+partition's 1.27 ns insertion, and the wrap at -0.469 ns from u_part3 to
+u_part0. The top's tree is the next work.
 
 A trial of the partition at a core height of 619.92 um (growth factor 1.21,
 measured on this run: 416,953 um2 of cells over 345,291 um2 at the

@@ -72,9 +72,9 @@ Closed:
 
 Open (each listed with its figure in signoff/pending):
 
-- timing at the top: the top's own registers spread over 1.3 ns of
-  insertion, the partition pins lead them by 0.71 ns instead of 1.27 ns, and
-  hold repair put delay cells on reset recovery paths;
+- timing at the top: the ungated and gated branches of the top's clk tree
+  differ by up to 1.4 ns, so hold repair padded paths between them, and the
+  partition pins lead the top's registers by 0.71 ns instead of 1.27 ns;
 - slew and load at a few top pins, one antenna net at the top;
 - the partition's last three shift outputs (0.024 ns), its insertion delay
   (1.33 ns against 1.2 +/- 0.1 ns) and utilization (57.0%);
