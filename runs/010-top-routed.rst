@@ -78,7 +78,7 @@ of both levels (database scripts of commits 9ef65dd and cc8834f) give:
      - pea_top
    * - Verdict
      - SIGNOFF OPEN, 27 checks passed
-     - see signoff/pending
+     - no verdict: DRC unfinished, misses listed in signoff/pending
    * - Setup at slow, func
      - -0.024 ns, 3 of 134 shift outputs
      - -0.503 ns on 130 endpoints, output setup -0.083 ns on 3
@@ -124,7 +124,8 @@ RTL freeze is declared with this record. rtl/ last changed in commit
 (105,393 in all), and the outline that 52% utilization gives is
 2087.04 x 635.04 um.
 
-Not run in this record: the top's sign-off DRC result is given in
-signoff/pending as it stood when the record was written, `make signoff` has
+Not run in this record: the top's sign-off DRC had not finished after three
+hours (two decks still running, none of the finished decks with a marker),
+so the top's run wrote no figures to runs/signoff.csv, `make signoff` has
 not been run end to end from a clean checkout, and the hand-off views were
 not written by `make views`.
