@@ -78,7 +78,7 @@ of both levels (database scripts of commits 9ef65dd and cc8834f) give:
      - pea_top
    * - Verdict
      - SIGNOFF OPEN, 27 checks passed
-     - no verdict: DRC unfinished, misses listed in signoff/pending
+     - SIGNOFF FAIL: 9 checks passed, 13 failed only on rows of the earlier pending list under which nothing fails (since removed), the misses are in signoff/pending
    * - Setup at slow, func
      - -0.024 ns, 3 of 134 shift outputs
      - -0.503 ns on 130 endpoints, output setup -0.083 ns on 3
@@ -124,8 +124,10 @@ RTL freeze is declared with this record. rtl/ last changed in commit
 (105,393 in all), and the outline that 52% utilization gives is
 2087.04 x 635.04 um.
 
-Not run in this record: the top's sign-off DRC had not finished after three
-hours (two decks still running, none of the finished decks with a marker),
-so the top's run wrote no figures to runs/signoff.csv, `make signoff` has
+Not judged in this record: the top's sign-off DRC, whose deck extra0 had
+not finished after 180 minutes (the seven decks that finished found no
+marker); the top's run gave SIGNOFF FAIL with its figures in
+runs/signoff.csv (46.1 mW of top power, setup -0.503 ns, hold +0.084 ns).
+Also not run: `make signoff` has
 not been run end to end from a clean checkout, and the hand-off views were
 not written by `make views`.

@@ -181,6 +181,6 @@ wires and ideal clocks. Each record names its own figures.
      - -19.16
      - met (sign-off)
      - 0
-     - 0 router markers, sign-off DRC unfinished
+     - 0 router markers, sign-off DRC timed out
      - 12,797 cells placed
      - Top routed on a 240 um corridor

@@ -16,7 +16,7 @@ IR drop under a power-virus load with timing closed in both modes.
 The design is **not signed off**. Both levels are routed, streamed to GDS and
 run through the sign-off command; the partition's run is SIGNOFF OPEN on its
 shift outputs alone, and the top's run misses on timing, slew, one antenna
-and its partition's open run, and its DRC has not finished. The partition's figures come from its database
+and its partition's open run, and its DRC timed out on one deck. The partition's figures come from its database
 built by the scripts of commit 9ef65dd, the top's from commit cc8834f (later
 commits change only checks, settings of the sign-off command and documents);
 estimates are marked.
@@ -64,9 +64,8 @@ Closed:
   from synthesis through scan, clock tree, global and detailed routing, an
   ECO stage on the routed database, extraction and GDS;
 - the partition's full sign-off run (27 checks pass, output setup open),
-  with figures in runs/signoff.csv, and the top's full sign-off run through
-  every check but DRC, which had not finished after three hours, so that its
-  figures are not recorded;
+  and the top's full sign-off run, whose DRC timed out after 180 minutes on
+  one deck; both runs' figures are in runs/signoff.csv;
 - the project's own checks on the final netlists: scan shift through all 20
   chains, four-state simulation (no control output unknown after reset),
   flat timing across both levels, IR drop per partition instance with IR
