@@ -313,8 +313,9 @@ C6, F1, F2 and F5, minor ones M1 to M12, F3, F4, F6 and F7.
    * - M9
      - sg13g2_slgcp_1 drives only about 0.3 pF.
      - minor
-     - One buffer beside each root gate, and the tree spreads the buffers
-       below it.
+     - Each root gate stands beside its register tree's root buffer and
+       drives it directly, and a buffer beside the gate drives the SRAMs'
+       tree. The tree spreads the buffers below them.
      - clock slew check at every corner (pending)
    * - M10
      - The SRAM strip fixes the partition width. At eight lanes per

@@ -41,10 +41,25 @@ foreach {port pattern} $::env(CLOCK_EARLY_PINS) {
 # The gated net is renamed, because the tree builder finds nets by a name
 # without escapes. With the gate alone as a root, the few registers on the
 # port itself get no buffers in front of the gate.
-lassign $::env(CLOCK_GATE) gate_name gate_buffer
+set gate_name $::env(CLOCK_GATE)
 set gate [$block findInst $gate_name]
 if {$gate eq "NULL"} { error "cts: no clock gate $gate_name" }
 [[$gate findITerm GCLK] getNet] rename clock_gated
+
+# Place the root gate in the middle of its registers
+# The tree builder builds the tree above the gate to the gate's place and then
+# moves the gate to the root of the tree below it. At the top that left 3 mm
+# of wire and 2.1 ns between the clock port and the gate.
+set xs {}
+set ys {}
+foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  lassign [$iterm getAvgXY] found x y
+  lappend xs $x
+  lappend ys $y
+}
+$gate setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+  [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
 set roots [lmap root $::env(CTS_ROOTS) { expr {$root eq "gate" ? "clock_gated" : [[port_net $root] getName]} }]
 # Liberty's fanout limit of 8 binds the tree, so clusters hold 8 sinks at most
 # and the root is buffered at a fixed distance.
@@ -54,14 +69,77 @@ clock_tree_synthesis -clk_nets $roots -sink_clustering_enable -repair_clock_nets
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER)
 
-# Put a buffer beside the root clock gate
-# The gate drives only about 0.3 pF, so a strong buffer next to it drives the
-# root of the gated tree.
-set gate_box [$gate getBBox]
-insert_buffer -net [[[$gate findITerm GCLK] getNet] getName] -buffer_cell $gate_buffer \
-  -buffer_name clock_gate_buffer -net_name clock_gate_net \
-  -location [list [ord::dbu_to_microns [$gate_box xMax]] [ord::dbu_to_microns [$gate_box yMin]]]
-puts "cts: $gate_buffer beside $gate_name"
+# Split clock nets over the fanout limit
+# In a taller partition the tree builder's root buffer drove 16 branches. Its
+# loads are shared by location among new buffers of the same kind, so that
+# every path through it gains the same one stage.
+set fanout_limit $::env(CTS_CLUSTER_SIZE)
+foreach cell [::loose_get_cells -quiet clkbuf_*] {
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  set loads [::loose_get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+  if {[llength $loads] <= $fanout_limit} continue
+  set placed {}
+  foreach pin $loads {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend placed [list $pin $x $y]
+  }
+  set placed [lsort -integer -index 1 $placed]
+  set groups [expr {([llength $placed] + $fanout_limit - 1) / $fanout_limit}]
+  set size [expr {([llength $placed] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $placed]} {incr first $size} {
+    set group [lrange $placed $first [expr {$first + $size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / [llength $group]}]
+    insert_buffer -load_pins [lmap item $group { lindex $item 0 }] -buffer_cell [get_property $cell ref_name] \
+      -buffer_name clock_split -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  puts "cts: [get_full_name $cell] drove [llength $loads] loads, now $groups buffers"
+}
+
+# Take out the tree builder's delay buffers and its split buffers
+# Balancing across the clock gate put 33 delay buffers (3.3 ns) in front of
+# the top's ungated registers, which after extraction were clocked 1.4 ns
+# after the gated ones. The branches are balanced below on measured arrivals.
+# The buffer that splits the register tree from the macro tree adds 0.1 ns of
+# insertion delay, and the driver in front of it takes both trees.
+set delay_buffers [lsearch -all -inline -regexp [lmap inst [$block getInsts] { $inst getName }] {^(delaybuf|clkbuf_regs)_}]
+foreach name $delay_buffers {
+  set inst [$block findInst $name]
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm X] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+puts "cts: took out [llength $delay_buffers] delay and split buffers of the tree builder"
+
+# Put the root clock gate beside the root of its register tree
+# The gate drives only about 0.3 pF. It drives the register tree's root
+# buffer beside it directly, and a strong buffer beside it drives the rest.
+set gate_net [[$gate findITerm GCLK] getNet]
+set register_root ""
+set other_loads {}
+foreach iterm [$gate_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set name [[$iterm getInst] getName]
+  if {$register_root eq "" && [string match *_regs $name]} {
+    set register_root $name
+  } else {
+    lappend other_loads "$name/[[$iterm getMTerm] getName]"
+  }
+}
+if {$register_root eq ""} { error "cts: no register tree below $gate_name" }
+set root_box [[$block findInst $register_root] getBBox]
+$gate setLocation [expr {[$root_box xMin] - [[$gate getMaster] getWidth]}] [$root_box yMin]
+if {[llength $other_loads]} {
+  insert_buffer -load_pins [get_pins $other_loads] -buffer_cell $::env(CLOCK_GATE_BUFFER) \
+    -buffer_name clock_gate_buffer -location [list [ord::dbu_to_microns [$root_box xMin]] [ord::dbu_to_microns [$root_box yMax]]]
+}
+puts "cts: $gate_name beside $register_root, [llength $other_loads] other loads behind $::env(CLOCK_GATE_BUFFER)"
 
 # Balance a set of pins by a binary tree of buffers
 # Pins are split west and east, and each pair of subtrees gets a buffer at the
@@ -140,20 +218,6 @@ sram_hold_margin
 detailed_placement
 estimate_parasitics -placement
 
-# Mean slow-corner arrival at a set of clock pins
-proc mean_pin_arrival {clock pins} {
-  sta::worst_slack_cmd max
-  set times {}
-  foreach pin $pins {
-    # Take a pin by name or as an object
-    if {[string match */* $pin]} { set pin [get_pins $pin] }
-    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    if {[dict exists $arrivals $clock slow]} { lappend times [dict get $arrivals $clock slow] }
-  }
-  if {![llength $times]} { error "cts: $clock reaches none of [llength $pins] pins" }
-  return [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
-}
-
 # Lengthen a branch by delay cells at its root
 # Cells go in one at a time, in front of a pin or of a port's loads other than
 # some instances, until the measured gap reaches the goal.
@@ -187,6 +251,60 @@ set ::clock_delays 0
 # Main clock and its port
 set main_clock clk
 set main_port [get_name [lindex [get_property [get_clocks $main_clock] sources] 0]]
+
+# Find the pin on one of some nets from which the tree reaches a clock pin
+# The walk goes up through buffers, delay cells and the clock gate. Pins with
+# no path to the nets give an empty result.
+proc branch_root {iterm stop_nets} {
+  while {[set net [$iterm getNet]] ni $stop_nets} {
+    if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} { set iterm [$inst findITerm CLK] }
+    if {$iterm eq "NULL"} { return "" }
+  }
+  return $iterm
+}
+
+# Balance the branches that end on registers against the gated one
+# Branches are grouped by the pin where they leave the path from the port to
+# the clock gate. The branch with the most registers stays, and each other one
+# is lengthened at its root to the same mean arrival, or the main branch where
+# the other is later. Registers right on the port's net are left to the next
+# step.
+set port_net [port_net $main_port]
+set gate_path [list $port_net]
+set iterm [$gate findITerm CLK]
+while {[set net [$iterm getNet]] ne $port_net} {
+  lappend gate_path $net
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [set iterm [[$driver getInst] findITerm A]] eq "NULL"} { error "cts: $gate_name has no path from $main_port" }
+}
+set branch_pins {}
+foreach pin [all_registers -clock $main_clock -clock_pins] {
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+  set root [branch_root [sta::sta_to_db_pin $pin] $gate_path]
+  if {$root eq "" || [[$root getInst] getName] eq [[[sta::sta_to_db_pin $pin] getInst] getName]} continue
+  dict lappend branch_pins "[[$root getInst] getName]/[[$root getMTerm] getName]" $pin
+}
+set main_root ""
+dict for {root pins} $branch_pins {
+  if {$main_root eq "" || [llength $pins] > [llength [dict get $branch_pins $main_root]]} { set main_root $root }
+}
+if {$main_root ne ""} { set ::main_branch_pins [dict get $branch_pins $main_root] }
+dict for {root pins} $branch_pins {
+  if {$root eq $main_root} continue
+  set ::other_branch_pins $pins
+  set gap [list expr "\[mean_pin_arrival $main_clock \$::other_branch_pins\] - \[mean_pin_arrival $main_clock \$::main_branch_pins\]"]
+  set lag [list expr "\[mean_pin_arrival $main_clock \$::main_branch_pins\] - \[mean_pin_arrival $main_clock \$::other_branch_pins\]"]
+  puts [format "cts: branch at %s, %d registers, %.3f ns from the %d registers at %s" \
+    $root [llength $pins] [uplevel #0 $gap] [llength $::main_branch_pins] $main_root]
+  if {[uplevel #0 $gap] < 0.0} {
+    lengthen_branch $root 0.0 $gap
+  } else {
+    lengthen_branch $main_root 0.0 $lag
+  }
+}
 
 # Set the registers' insertion delay
 # The tree builder has no latency goal, so a short tree is lengthened at the port.
@@ -231,6 +349,76 @@ foreach clock_name $::env(CLOCK_MATCHED) {
   set port [get_name [lindex [get_property [get_clocks $clock_name] sources] 0]]
   lengthen_branch $port 0.0 \
     [list expr "\[mean_clock_arrival $clock_name slow\] - \[mean_clock_arrival $main_clock slow\]"]
+}
+
+# Give the registers behind some outputs a shorter branch of their own
+# Their outputs have a fixed delay after the mean clock arrival, and those on
+# the tree's late leaves missed it by up to 0.2 ns after extraction. The
+# branch starts beside the root gate and has three levels to the tree's four:
+# leaves of up to eight registers, one buffer for each half of the leaves,
+# and a root buffer beside the gate.
+if {$::env(CLOCK_EARLY_OUTPUTS) ne ""} {
+  set fanout_limit $::env(CTS_CLUSTER_SIZE)
+  set registers {}
+  foreach port [get_ports $::env(CLOCK_EARLY_OUTPUTS)] {
+    # Walk back through buffers to the register
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+      set inst [$driver getInst]
+      if {[$inst findITerm CLK] ne "NULL" || [set input [$inst findITerm A]] eq "NULL"} break
+      set net [$input getNet]
+    }
+    if {$driver ne "NULL" && [$inst findITerm CLK] ne "NULL" && $inst ni $registers} { lappend registers $inst }
+  }
+
+  # Hang the registers on the gate's buffer, which drives only the SRAMs' tree
+  # The gate itself slowed the whole tree by 0.1 ns with the branch's load.
+  set gate_net [[$gate findITerm GCLK] getNet]
+  foreach iterm [$gate_net getITerms] {
+    if {[string match clock_gate_buffer* [[$iterm getInst] getName]]} { set gate_net [[[$iterm getInst] findITerm X] getNet] }
+  }
+  set placed {}
+  foreach inst $registers {
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $gate_net
+    lassign [$clock_pin getAvgXY] found x y
+    lappend placed [list "[$inst getName]/CLK" $x $y]
+  }
+  estimate_parasitics -placement
+
+  # Buffer them in leaves of nearby registers, then halves, then the root
+  proc centroid {items} {
+    set x [expr {[tcl::mathop::+ {*}[lmap item $items { lindex $item 1 }]] / [llength $items]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $items { lindex $item 2 }]] / [llength $items]}]
+    return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  proc buffer_group {items name} {
+    set block [ord::get_db_block]
+    lassign [centroid $items] x y
+    insert_buffer -load_pins [lmap item $items { get_pins [lindex $item 0] }] -buffer_cell $::env(CTS_ROOT_BUFFER) \
+      -buffer_name $name -location [list $x $y]
+    lassign [split [lindex $items 0 0] /] inst_name mterm_name
+    set buffer [[[[$block findInst $inst_name] findITerm $mterm_name] getNet] getFirstOutput]
+    lassign [$buffer getAvgXY] found bx by
+    return [list "[[$buffer getInst] getName]/A" $bx $by]
+  }
+  set placed [lsort -integer -index 1 $placed]
+  set count [expr {([llength $placed] + $fanout_limit - 1) / $fanout_limit}]
+  set size [expr {([llength $placed] + $count - 1) / $count}]
+  set leaves {}
+  for {set first 0} {$first < [llength $placed]} {incr first $size} {
+    lappend leaves [buffer_group [lrange $placed $first [expr {$first + $size - 1}]] clock_early_leaf]
+  }
+  set half [expr {([llength $leaves] + 1) / 2}]
+  set sides [list [buffer_group [lrange $leaves 0 [expr {$half - 1}]] clock_early_side]]
+  if {$half < [llength $leaves]} { lappend sides [buffer_group [lrange $leaves $half end] clock_early_side] }
+  set gate_box [$gate getBBox]
+  insert_buffer -load_pins [lmap item $sides { get_pins [lindex $item 0] }] -buffer_cell $::env(CTS_ROOT_BUFFER) \
+    -buffer_name clock_early_root -location [list [ord::dbu_to_microns [$gate_box xMax]] [ord::dbu_to_microns [$gate_box yMin]]]
+  estimate_parasitics -placement
+  puts [format "cts: %d registers behind %s on a branch of %d leaves, mean arrival %.3f ns" [llength $registers] \
+    $::env(CLOCK_EARLY_OUTPUTS) [llength $leaves] [mean_pin_arrival $main_clock [lmap item $placed { lindex $item 0 }]]]
 }
 
 # Report the tree

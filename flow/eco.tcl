@@ -106,7 +106,31 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 read_signoff_parasitics
 
-# Repair setup, then hold
+# Bring the hardened blocks' clock pins to the latest of them
+# Their branches are built on estimated wires. After extraction the wrap
+# between the end partitions took the whole difference between their pins.
+foreach {port pattern} $::env(CLOCK_EARLY_PINS) {
+  set block_pins [get_pins $pattern]
+  set latest [tcl::mathfunc::max {*}[lmap pin $block_pins { mean_pin_arrival clk [list $pin] }]]
+  foreach pin $block_pins {
+    set added 0
+    while {[set arrival [mean_pin_arrival clk [list $pin]]] < $latest - 0.03} {
+      if {$added == $::env(CLOCK_DELAY_LIMIT)} { error "eco: [get_full_name $pin] still [format %.3f $arrival] ns" }
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      insert_buffer -load_pins $pin -buffer_cell $::env(CTS_ROOT_BUFFER) -buffer_name clock_match \
+        -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - $::env(CLOCK_EARLY_OFFSET_UM)}]]
+      incr added
+    }
+    lappend lines [format "eco: %s at %.3f ns after %d buffers, latest %.3f ns" [get_full_name $pin] $arrival $added $latest]
+    puts [lindex $lines end]
+  }
+}
+
+# Repair slew, load and fanout, then setup, then hold
+# Sign-off's slow corner found slews and loads over the limits on long nets
+# that the global-route estimate had passed, so the repair reads its
+# parasitics and keeps 10% in hand.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 30
 lassign [report_corners "eco: repaired" $reports/${stage}_repaired.txt] violators repaired_lines

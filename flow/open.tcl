@@ -31,6 +31,12 @@ proc read_constraints {} {
   strict_queries
   read_sdc $::env(SDC_FILE)
   source $::env(RC_TCL)
+
+  # Estimate clock wires as Metal4
+  # The platform's clock wire has about four times Metal4's resistance. On the
+  # routed top, Metal4's values gave the gated registers' mean arrival within
+  # 0.05 ns of the extracted one, and the platform's 1.3 ns later.
+  set_wire_rc -clock -layer Metal4
 }
 
 # Open the previous stage

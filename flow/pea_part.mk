@@ -19,8 +19,11 @@ export ABC_TARGETS = pea_lane_mul 9500 pea_part_adders 7000
 # floorplan
 export CORE_UTIL = 52
 # Standard-cell area at the end of the flow over the area at the floorplan
-# (timing repair, clock tree, hold buffers), from the last placed run.
-export AREA_GROWTH = 1.10
+# (timing repair, clock tree, hold buffers), from the last routed run.
+export AREA_GROWTH = 1.20
+# Standard-cell area at the end over the area as placed, from the last routed
+# run, with which the floorplan check judges a placed database.
+export PLACED_GROWTH = 1.12
 export CORE_MARGIN = 5.04
 export CORE_MARGIN_X =
 export NORTH_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -67,10 +70,14 @@ export CTS_BUF_DISTANCE = 800
 # Only the gated net gets a tree; the two reset synchronizer flops on the port
 # are brought to the mean arrival by delay cells.
 export CTS_ROOTS = gate
-export CLOCK_GATE = u_cg_root.u_gate sg13g2_buf_16
+export CLOCK_GATE = u_cg_root.u_gate
+export CLOCK_GATE_BUFFER = sg13g2_buf_16
 export CLOCK_INSERTION_NS = 1.2
 export CLOCK_EARLY_PINS =
 export CLOCK_EARLY_NS =
+# Shift outputs have 0.8 ns after the mean clock arrival, so their registers
+# get a shorter branch of the tree.
+export CLOCK_EARLY_OUTPUTS = she_out* shw_out*
 export CLOCK_EARLY_OFFSET_UM = 20
 export CLOCK_MATCHED =
 export CLOCK_DELAY_CELL = sg13g2_dlygate4sd3_1

@@ -86,18 +86,23 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 800
 export CTS_ROOTS = gate clk lite_clk
-export CLOCK_GATE = u_cg_core.u_gate sg13g2_buf_16
+export CLOCK_GATE = u_cg_core.u_gate
+export CLOCK_GATE_BUFFER = sg13g2_buf_16
 export CLOCK_INSERTION_NS =
 # The partitions' pins lead the top's registers by the partition's insertion
 # delay, as measured on its routed tree (the plan asks for 1.2 ns).
 export CLOCK_EARLY_PINS = clk u_part*/clk
-export CLOCK_EARLY_NS = 1.33
+export CLOCK_EARLY_NS = 1.34
+export CLOCK_EARLY_OUTPUTS =
 export CLOCK_EARLY_OFFSET_UM = 20
 export CLOCK_EARLY_REPEATER_UM = 600
 export CLOCK_MATCHED = lite_clk
-export CLOCK_DELAY_CELL = sg13g2_dlygate4sd3_1
+# Branches are lengthened by buffers alone. Delay cells scale unlike the
+# tree's buffers across corners, so fast-corner hold repair padded the paths
+# from the other branches, and the output paths timed against them.
+export CLOCK_DELAY_CELL = sg13g2_buf_16
 export CLOCK_DELAY_STEP_NS = 0.3
-export CLOCK_DELAY_LIMIT = 12
+export CLOCK_DELAY_LIMIT = 30
 export HOLD_MARGIN_NS = 0.05
 # The SRAMs' address, data and mask pins are their tightest hold checks, so
 # only the SRAMs' clock pins get a larger hold uncertainty.

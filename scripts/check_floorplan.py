@@ -26,6 +26,8 @@ LAYER_ORDER = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "T
 
 SETTING_NAMES = ["MACRO_NAMES", "MACRO_HALO", "MAX_ROUTING_LAYER", "SUPPLY_PIN_LAYER",
                  "CORE_STRAPS", "WRAP_LAYER"]
+OPTIONAL_SETTINGS = ["PLACED_GROWTH"]
+TREE_STAGE = 8
 
 failures = 0
 
@@ -55,7 +57,7 @@ def read_settings(settings_file):
     if not settings_file.is_file():
         give_up(f"no settings file {settings_file}")
     lines = ["include flow/common.mk", f"include {settings_file}"]
-    for name in SETTING_NAMES:
+    for name in SETTING_NAMES + OPTIONAL_SETTINGS:
         lines.append(f"$(info setting|{name}|$(origin {name})|$({name}))")
     lines.append("all: ;")
     result = subprocess.run(["make", "-s", "--no-print-directory", "-C", str(REPO), "-f", "-", "all"],
@@ -122,7 +124,7 @@ def is_physical_only(master):
     return master.getType() in ("CORE_SPACER", "CORE_WELLTAP") or re.search(r"fill|decap|tap", master.getName())
 
 
-def check_utilization(block, srams, halo, std_cells):
+def check_utilization(block, srams, halo, std_cells, growth):
     core = block.getCoreArea()
     cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
                     for inst in std_cells if not is_physical_only(inst.getMaster()))
@@ -136,8 +138,13 @@ def check_utilization(block, srams, halo, std_cells):
         report("utilization", False, "no core area outside the SRAM keep-outs")
         return
     util = 100.0 * cell_area / free_area
+    text = f"{util:.1f}% ({cell_area / 1e6:.0f} of {free_area / 1e6:.0f} um2)"
+    # Before the tree, the end figure is the placed one times the growth of the last routed run
+    if growth is not None:
+        util *= growth
+        text += f" as placed, {util:.1f}% at the end with a growth of {growth:.2f}"
     report("utilization", abs(util - UTIL_TARGET) <= UTIL_TOLERANCE,
-           f"{util:.1f}% ({cell_area / 1e6:.0f} of {free_area / 1e6:.0f} um2), plan {UTIL_TARGET:.0f} +- {UTIL_TOLERANCE:.0f}")
+           f"{text}, plan {UTIL_TARGET:.0f} +- {UTIL_TOLERANCE:.0f}")
 
 
 def check_keepouts(block, srams, halo, std_cells):
@@ -437,15 +444,21 @@ def main():
     report("cells_placed", bool(cells) and len(placed) == len(cells),
            f"{len(placed)} of {len(cells)} standard cells placed")
 
+    stage = re.match(r"(\d+)_", os.path.basename(args.odb))
     if args.level == "pea_part":
-        check_utilization(block, srams, halo, placed)
+        growth = None
+        if stage and int(stage.group(1)) < TREE_STAGE:
+            try:
+                growth = float(settings["PLACED_GROWTH"])
+            except (KeyError, ValueError):
+                give_up(f"PLACED_GROWTH is needed for a database before the tree, found {settings.get('PLACED_GROWTH')!r}")
+        check_utilization(block, srams, halo, placed, growth)
     check_keepouts(block, srams, halo, placed)
     check_macros(args.level, block, srams, partitions)
     check_pins(args.level, block)
     # Chains exist from the scan stage on
     # A database of any name counts as stitched once a scan input port reaches a scan flop, so that
     # a damaged copy has its chains walked too.
-    stage = re.match(r"(\d+)_", os.path.basename(args.odb))
     stitched = bool(stage and int(stage.group(1)) >= SCAN_STAGE) or "final" in os.path.basename(args.odb)
     stitched = stitched or any(net_loads(bterm.getNet())[0] for bterm in block.getBTerms()
                                if bterm.getName().startswith("scan_in[") and bterm.getNet() is not None)

@@ -8,6 +8,15 @@ design = "design.json"
 # every second rising edge of clk.
 related_clocks = [["clk", "lite_clk"]]
 
+# The top's decks read an 8.8 mm wide die, several times the partition's time.
+patience = 2
+
+# The kit's extra rules ran past three hours on one deck of the top; as at a
+# release of over 10,000 cells, the top's DRC runs the kit's main rules. The
+# partition's own run keeps the extra rules.
+[decks]
+extra_rules = false
+
 [vars]
 # the flow's build folder
 build = "build"
