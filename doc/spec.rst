@@ -857,6 +857,20 @@ between the levels. Each partition's clock tree has an insertion delay of
 1.2 +/- 0.1 ns at slow, and the top's tree reaches each partition's clock pin
 that much earlier than its own registers.
 
+The clock trees are built by OpenROAD's tree builder with wires estimated as
+Metal4, which matched the extracted arrivals of the routed top within 0.12 ns.
+The builder's own delay buffers are taken out, and its branches are balanced
+on measured arrivals with sg13g2_buf_16 buffers at their roots. At the top,
+the ungated registers' branch is lengthened to the gated registers' mean
+arrival, and lite_clk's port to clk's registers. The partition pins hang on a
+branch of their own from the clk port, a binary tree with repeaters every
+600 um, lengthened at the port so that the pins lead the top's registers by
+the partition's insertion delay (1.34 ns). The ECO stage brings the four
+partition pins to the latest of them on sign-off parasitics. In the
+partition, the 64 registers behind the shift outputs hang on a branch of three
+levels that starts beside the root gate, so that they are clocked about
+0.18 ns ahead of the mean arrival that the 0.8 ns output budget counts from.
+
 The supply taps are fixed by the chip grid: five VDD and five VSS taps on
 TopMetal2, VDD on the north edge at 1/6, 1/2 and 5/6 of the width and on the
 south edge at 1/3 and 2/3, VSS at the other positions. The static drop limit

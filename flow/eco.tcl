@@ -56,8 +56,28 @@ proc report_corners {label file} {
 lassign [report_corners "eco: before" $reports/${stage}_before.txt] violators lines
 lappend lines [report_slack "eco: before"]
 
+# Find the macros' output pins over their load limit
+# repair_design leaves the SRAMs' own pins alone, and one read-data pin drove
+# 68 fF against its 64 fF limit after extraction.
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set over_names {}
+foreach line [split [sta::redirect_string_end] \n] {
+  if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line found pin_name]} { lappend over_names $pin_name }
+}
+set over_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {"[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]" in $over_names} { lappend over_pins $iterm }
+  }
+}
+lappend lines "eco: [llength $over_pins] macro output pins over their load limit"
+puts [lindex $lines end]
+
 # Write the input unchanged when nothing violates
-if {!$violators} {
+if {!$violators && ![llength $over_pins]} {
   lappend lines "eco: nothing to repair"
   puts [lindex $lines end]
   set handle [open $reports/${stage}_summary.txt w]
@@ -135,6 +155,31 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 30
 lassign [report_corners "eco: repaired" $reports/${stage}_repaired.txt] violators repaired_lines
 lappend lines {*}$repaired_lines
+
+# Buffer those pins below the macro's halo
+# The buffer is made in the database after the repairs, because insert_buffer
+# stops in the legaliser (signal 8 in pointOffMacro) before this session has
+# placed cells, and the repairs then fail on its unrouted net (RSZ-0074).
+set buffer_master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
+set added 0
+foreach iterm $over_pins {
+  lassign [$iterm getAvgXY] found x y
+  set macro_box [[$iterm getInst] getBBox]
+  set y [expr {[$macro_box yMin] - [ord::microns_to_dbu [expr {$::env(MACRO_HALO) + 2.0}]]}]
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block $buffer_master macro_output_[incr added]]
+  set output_net [odb::dbNet_create $block macro_output_net_$added]
+  foreach load [$net getITerms] {
+    if {$load eq $iterm} continue
+    $load disconnect
+    $load connect $output_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+if {$added} { global_connect }
 
 # Legalise the new and resized cells with the others locked
 remove_fillers
