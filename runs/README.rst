@@ -184,3 +184,25 @@ wires and ideal clocks. Each record names its own figures.
      - 0 router markers, sign-off DRC timed out
      - 12,797 cells placed
      - Top routed on a 240 um corridor
+   * - 12
+     - 735b96a
+     - pea_part
+     - GDS, full sign-off
+     - +0.122 (sign-off)
+     - 0
+     - +0.082 (sign-off)
+     - 0
+     - 0
+     - 415,055 (51.7%)
+     - Clock trees balanced on extracted arrivals
+   * - 13
+     - 735b96a
+     - pea_top
+     - GDS, full sign-off
+     - +0.063 (sign-off)
+     - 0
+     - +0.094 (sign-off)
+     - 0
+     - 0 (main rules)
+     - 12,815 cells placed
+     - Clock trees balanced on extracted arrivals

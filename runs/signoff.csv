@@ -20,16 +20,16 @@ pea_top,bench_cycles_per_row,9
 pea_top,bench_idle_end_ns,43031.8
 pea_top,bench_idle_start_ns,15798.8
 pea_top,bench_pixels_per_cycle,2.66667
-pea_top,cell_area_um2,383611
-pea_top,core_area_um2,8.9312e+06
-pea_top,die_area_um2,9.25232e+06
-pea_top,excepted_endpoints,6398
+pea_top,cell_area_um2,369020
+pea_top,core_area_um2,9.21828e+06
+pea_top,die_area_um2,9.54347e+06
+pea_top,excepted_endpoints,6408
 pea_top,exceptions,4
-pea_top,hold_slack_ns,0.084219
+pea_top,hold_slack_ns,0.093877
 pea_top,max_delays_ns,29.255
 pea_top,period_ns,8.51
-pea_top,power_mw,46.1362
-pea_top,setup_slack_ns,-0.502502
+pea_top,power_mw,178.147
+pea_top,setup_slack_ns,0.062642
 pea_top,synth_cells,8831
-pea_top,timed_endpoints,20586
-pea_top,wire_length_um,3.79651e+06
+pea_top,timed_endpoints,20591
+pea_top,wire_length_um,3.80026e+06

@@ -13,42 +13,45 @@ IR drop under a power-virus load with timing closed in both modes.
 
 ## Targets and results
 
-The design is **not signed off**. Both levels are routed, streamed to GDS and
-run through the sign-off command; the partition's run is SIGNOFF OPEN on its
-shift outputs alone, and the top's run misses on timing, slew, one antenna
-and its partition's open run, and its DRC timed out on one deck. The partition's figures come from its database
-built by the scripts of commit 9ef65dd, the top's from commit cc8834f (later
-commits change only checks, settings of the sign-off command and documents);
-estimates are marked.
+The design is **not signed off**. Both levels are routed, streamed to GDS
+and run through the sign-off command. The partition's run gives SIGNOFF PASS
+(28 checks). The top's run gives SIGNOFF OPEN: 29 checks pass, timing among
+them, and its electrical check still finds slew at six pins of the staging
+SRAMs and load at five drivers. Flat timing across both levels misses the
+wrap. All figures below come from the databases built by the scripts of
+commits 5c2148c and 735b96a (run record "Clock trees balanced on extracted
+arrivals"); estimates are marked.
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
 | Throughput, 3x3 filter | at least 2.666 pixels per cycle | 2.66667 | bench run `workload` in both sign-off runs |
 | Cycles per output row | at most 9.0 | 9 | bench run `workload` in both sign-off runs |
-| Static IR drop per rail at 1.25 x virus power, each partition instance | at most 2% | 0.102% worst (u_part3 VSS), top and partition drops added | `make ir-by-instance` on the sign-off runs of both levels |
-| IR drop inside the partition at the workload's power | at most 0.8% | 0.05% (0.61 mV at 32.9 mW) | partition sign-off `ir` |
-| Idle power over virus standard-cell power | at most 15% | 3.40% (5.80 mW against 170.46 mW) on both final netlists with their SPEF; **estimate** for 738 drivers without parasitics | `make idle-power` |
-| Timing, pea_part | closed in both modes | setup -0.024 ns on 3 of 134 shift outputs, all else met; hold +0.089 ns; DRC, LVS, equivalence and crossings clean | partition sign-off run, runs/signoff.csv |
-| Timing, pea_top | closed in both modes | setup -0.503 ns on 130 endpoints, output setup -0.083 ns on 3; flat across both levels -0.670 ns, the wrap -0.469 ns; hold met | top sign-off run and `make flat-timing` |
-| Partition utilization | 52% on the final database | 57.0% | `scripts/check_floorplan.py` on final.odb |
+| Static IR drop per rail at 1.25 x virus power, each partition instance | at most 2% | 0.314% worst (u_part3 VSS), top and partition drops added | `make ir-by-instance` on the sign-off runs of both levels |
+| IR drop inside the partition at the workload's power | at most 0.8% | 0.045% (0.54 mV at 32.9 mW) | partition sign-off `ir` |
+| IR drop in the top at the workload's power | at most 0.8% | 0.441% (5.3 mV at 178.1 mW) | top sign-off `ir` |
+| Idle power over virus standard-cell power | at most 15% | 3.18% (5.42 mW against 170.69 mW) on both final netlists with their SPEF; **estimate** for 777 drivers without parasitics | `make idle-power` |
+| Timing, pea_part | closed in both modes | setup +0.122 ns, hold +0.082 ns, all checks pass | partition sign-off run, runs/signoff.csv |
+| Timing, pea_top | closed in both modes | setup +0.063 ns, hold +0.094 ns in the top's run; flat across both levels the wrap misses by 0.256 ns and one input hold by 0.043 ns | top sign-off run and `make flat-timing` |
+| Partition utilization | 52% on the final database | 51.7% | `scripts/check_floorplan.py` on final.odb |
 | Channels between partitions | at most 40 um | 30 um | `scripts/check_floorplan.py` |
-| Wrap on Metal5 | Metal5, double spacing, sg13g2_buf_16 repeaters | repeaters and rule in place; about 300 of 520 mm on Metal3 in global route | run record "Top routed on a 240 um corridor" |
+| Partition insertion delay | 1.2 +/- 0.1 ns at slow | 1.354 ns | partition sign-off `clocks` |
+| Wrap on Metal5 | Metal5, double spacing, sg13g2_buf_16 repeaters | repeaters and rule in place; 373 of 502 mm between repeaters on Metal3 | run record "Clock trees balanced on extracted arrivals" |
 | SRAMs | 15 | 15 | RTL |
-| Cells as placed | about 81,000 | 105,393 (4 x 23,149 + 12,797) | placed databases of this record |
+| Cells as placed | about 81,000 | 105,175 (4 x 23,090 + 12,815) | placed databases of this record |
 
 The cell count is over the plan. Placement adds about 3,500 buffers per
 partition for the library's fanout limit of 8, and the lanes' arithmetic is
-mapped for delay to meet the clock.
+mapped for delay to meet the clock. The top's DRC runs the kit's main rules;
+its extra rules are left out as the command does at a release of over 10,000
+cells, after one of their decks ran past three hours on the top.
 
 ## RTL freeze
 
 The RTL is frozen at commit 7a692eb, the last commit that changed rtl/. The
-cells as placed are 23,149 per partition and 12,797 at the top. The
-partition outline that 52% utilization gives is 2087.04 x 635.04 um (core
-height 619.92 um, measured at 51.4% in a trial run); the databases of this
-record still use 2087.04 x 597.24 um, because the trial's clock tree had a
-root buffer with 16 sinks. Later RTL changes need a reason from a report, a
-review or a failing test.
+cells as placed are 23,090 per partition and 12,815 at the top. The
+partition outline that 52% utilization gives is 2087.04 x 631.26 um, sized
+by the floorplan stage with an area growth of 1.20. Later RTL changes need a
+reason from a report, a review or a failing test.
 
 ## Status
 
@@ -63,23 +66,22 @@ Closed:
 - constraints for the modes `func` and `shift`, and the flow at both levels
   from synthesis through scan, clock tree, global and detailed routing, an
   ECO stage on the routed database, extraction and GDS;
-- the partition's full sign-off run (27 checks pass, output setup open),
-  and the top's full sign-off run, whose DRC timed out after 180 minutes on
-  one deck; both runs' figures are in runs/signoff.csv;
-- the project's own checks on the final netlists: scan shift through all 20
-  chains, four-state simulation (no control output unknown after reset),
-  flat timing across both levels, IR drop per partition instance with IR
-  maps per rail (doc/img/ir_vdd.png, doc/img/ir_vss.png), and idle power.
+- the partition's sign-off (SIGNOFF PASS) and every check of the top's run
+  but electrical, with both runs' figures in runs/signoff.csv;
+- the project's own checks on the final netlists: scan shift through the
+  partition's 4 chains and the top's 20, four-state simulation (no control
+  output unknown after reset), IR drop per partition instance with IR maps
+  per rail (doc/img/ir_vdd.png, doc/img/ir_vss.png), and idle power.
 
 Open (each listed with its figure in signoff/pending):
 
-- timing at the top: the ungated and gated branches of the top's clk tree
-  differ by up to 1.4 ns, so hold repair padded paths between them, and the
-  partition pins lead the top's registers by 0.71 ns instead of 1.27 ns;
-- slew and load at a few top pins, one antenna net at the top;
-- the partition's last three shift outputs (0.024 ns), its insertion delay
-  (1.33 ns against 1.2 +/- 0.1 ns) and utilization (57.0%);
-- the wrap's layer, and the cell count.
+- slew at six staging-SRAM pins and load at five drivers at the top;
+- the wrap across both levels in flat timing, and the wrap's layer;
+- the partition's insertion delay (1.354 ns against 1.2 +/- 0.1 ns), and
+  lite_clk's insertion, 0.41 ns later than clk's at the top's registers;
+- the cell count;
+- `make signoff` has not been run end to end from a clean checkout, and the
+  hand-off views were not written by `make views`.
 
 ## Using it
 
