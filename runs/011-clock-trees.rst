@@ -161,6 +161,12 @@ The top's electrical check still finds slew over 0.595 ns at six input pins
 of the staging SRAMs (worst 0.720 ns) and loads over 300 fF at five drivers
 (worst 374 fF, a buffer that the ECO's repair_design added against its
 global-route estimate). The top's DRC took 9 minutes with the main rules.
+A trial ECO of the same routed top with 25% in hand on slew and load, in
+place of 10%, left the SRAM pins' slew as it was (0.719 ns), kept one load
+over (347 fF), and brought a setup miss of 0.100 ns and an antenna net at a
+ratio of 298, so it was not adopted. The SRAM pins' slew comes from nets that
+repair_design did not change in either run; their drivers are the next
+thing to look at.
 
 The project's own checks on these databases: flat timing across both levels
 misses the wrap at slow (-0.256 ns from u_part0 to u_part3, -0.223 ns back,
