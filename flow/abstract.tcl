@@ -24,9 +24,20 @@ if {$view eq "lef"} {
   set_case_analysis 0 [get_ports test_mode]
 
   # Read the extracted wires of a finished level, estimate them before
+  # The finish stage extracts at nominal capacitance, and sign-off scales it
+  # by corner (slow 1.12, typ 1, fast 0.88). A view written from the nominal
+  # file put the partition's shift inputs' setup 0.18 ns short at slow.
   if {[file tail $::env(STAGE_IN)] eq "11_finish.odb"} {
     if {![file exists $build/final.spef]} { error "abstract: no final.spef beside the finished database" }
-    read_spef $build/final.spef
+    set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+    set handle [open $build/final.spef]
+    set text [read $handle]
+    close $handle
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text]} { error "abstract: no nominal C_UNIT in final.spef" }
+    set handle [open $build/final_$corner.spef w]
+    puts -nonewline $handle $text
+    close $handle
+    read_spef $build/final_$corner.spef
   } else {
     estimate_parasitics -placement
   }

@@ -40,6 +40,7 @@ flat-timing:
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
 	    PEA_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP_DIR=$(FLAT_TOP) FLAT_PART_DIR=$(FLAT_PART) FLAT_ESTIMATES=$(FLAT_ESTIMATES) \
+	      FLAT_PATHS=$(FLAT_DIR)/$${mode}_$${corner}_wrap.rpt \
 	      $(FLAT_STA) 2>&1 | tee $(FLAT_DIR)/$${mode}_$$corner.log; \
 	    [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	  done; \

@@ -26,6 +26,17 @@ read_signoff_parasitics
 read_constraints
 sram_hold_margin
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Estimate Metal5 at the capacitance that sign-off extracts
+# Fitted by least squares over the routed nets of both final levels against
+# sign-off's slow SPEF: Metal2 to Metal4 came within 10% of the platform's
+# values, and Metal5 at 0.21 to 0.22 fF/um against the platform's 0.086. The
+# repairs estimate the nets that they visit, and a buffer on 1 mm of Metal5
+# read 0.15 pF where extraction gave 0.36 pF, so it was left over its limit.
+# The nominal 0.192 fF/um is scaled as the corners scale extraction.
+foreach {corner_name scale} {slow 1.12 fast 0.88} {
+  set_layer_rc -corner $corner_name -layer Metal5 -capacitance [expr {1.92e-4 * $scale}]
+}
 read_signoff_parasitics
 
 # Report each corner's worst slack and the violating endpoints
@@ -79,6 +90,7 @@ puts [lindex $lines end]
 # Write the input unchanged when nothing violates
 if {!$violators && ![llength $over_pins]} {
   lappend lines "eco: nothing to repair"
+  close [open $build/${stage}_mend.txt w]
   puts [lindex $lines end]
   set handle [open $reports/${stage}_summary.txt w]
   puts $handle [join $lines \n]
@@ -110,6 +122,45 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [cell_state $inst]
 }
 set pins_before [net_pins $block]
+
+# Bring each matched clock's registers to the main clock's mean arrival
+# The tree stage lengthened their branch with a chain of buffers at the port,
+# measured on estimated wires; after extraction lite_clk reached its registers
+# 0.41 ns after clk reached the top's. Buffers of the chain are taken out one
+# at a time, the first one after the port staying, until the gap is at most
+# 0.05 ns. Each link is a buffer whose output drives only the next one, so its
+# loads move to its input's net and the cell and its output net go. This runs
+# ahead of the new global route, so that the joined nets get guides.
+foreach clock_name $::env(CLOCK_MATCHED) {
+  set port [get_name [lindex [get_property [get_clocks $clock_name] sources] 0]]
+  set removed 0
+  while {[set gap [expr {[mean_clock_arrival $clock_name slow] - [mean_clock_arrival clk slow]}]] > 0.05} {
+    set loads [[[$block findBTerm $port] getNet] getITerms]
+    if {[llength $loads] != 1 || ![string match clock_delay_* [[set first [[lindex $loads 0] getInst]] getName]]} {
+      error "eco: $port does not drive one delay buffer"
+    }
+    set chain_net [[$first findITerm X] getNet]
+    set loads [$chain_net getITerms]
+    set next ""
+    foreach iterm $loads {
+      if {[$iterm isInputSignal]} { set next [$iterm getInst] }
+    }
+    if {[llength $loads] != 2 || ![string match clock_delay_* [$next getName]]} {
+      error "eco: [format %.3f $gap] ns after $removed buffers out of the chain at $port, and no further link"
+    }
+    set next_net [[$next findITerm X] getNet]
+    foreach iterm [$next_net getITerms] {
+      if {[$iterm getInst] eq $next} continue
+      $iterm disconnect
+      $iterm connect $chain_net
+    }
+    odb::dbInst_destroy $next
+    odb::dbNet_destroy $next_net
+    incr removed
+  }
+  lappend lines [format "eco: %s %.3f ns after clk at the registers after %d buffers out of its chain" $clock_name $gap $removed]
+  puts [lindex $lines end]
+}
 
 # Route globally again and open an incremental session
 # The guides in the routed database miss pins of some nets, which stops the
@@ -151,7 +202,9 @@ foreach {port pattern} $::env(CLOCK_EARLY_PINS) {
 # that the global-route estimate had passed, so the repair reads its
 # parasitics and keeps 10% in hand.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS)
+# Buffer removal joined a net that the new global route did not hold and
+# stopped the session (GRT-0013), so buffers stay.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 30
 lassign [report_corners "eco: repaired" $reports/${stage}_repaired.txt] violators repaired_lines
 lappend lines {*}$repaired_lines
@@ -284,6 +337,38 @@ foreach {corner_name scale} {slow 1.12 fast 0.88} {
   read_spef -corner $corner_name $build/${stage}_$corner_name.spef
 }
 lassign [report_corners "eco: after" $reports/${stage}_after.txt] violators after_lines
+
+# List the drivers of nets over a slew or load limit after extraction
+# The repairs see estimates for the nets that they change, and extraction
+# still found a few nets over a limit. The finish stage gives each listed
+# driver a stronger size and routes its nets again.
+set names {}
+foreach inst [$block getInsts] { dict set names [string map {\\ {}} [$inst getName]] $inst }
+set mend {}
+set unmended {}
+foreach corner_name {slow fast} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -corner $corner_name
+  foreach line [split [sta::redirect_string_end] \n] {
+    if {![string match *(VIOLATED)* $line]} continue
+    if {![regexp {^(\S+)/(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line found inst_name mterm_name]} {
+      lappend unmended [lindex $line 0]
+      continue
+    }
+    if {![dict exists $names $inst_name]} { error "eco: no instance $inst_name of a violating pin" }
+    set iterm [[dict get $names $inst_name] findITerm $mterm_name]
+    set driver [expr {[$iterm isOutputSignal] ? $iterm : [[$iterm getNet] getFirstOutput]}]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+      lappend unmended "$inst_name/$mterm_name"
+    } elseif {[[$driver getInst] getName] ni $mend} {
+      lappend mend [[$driver getInst] getName]
+    }
+  }
+}
+set handle [open $build/${stage}_mend.txt w]
+foreach name $mend { puts $handle $name }
+close $handle
+lappend after_lines "eco: after: [llength $mend] drivers over a slew or load limit for the finish stage, [llength $unmended] pins without a cell driver [lrange $unmended 0 3]"
 lappend lines {*}$after_lines [report_slack "eco: after"]
 foreach line $lines { puts $line }
 set handle [open $reports/${stage}_summary.txt w]

@@ -5,6 +5,89 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints
 
+# Give the drivers that the ECO stage listed a stronger size
+# Its extraction found their nets over a slew or load limit. Each gets the
+# next size of its cell that the library has and the flow allows, the other
+# cells stay where they are, and the nets of the resized cells are routed
+# again. Antenna nets that the ECO stage left get further rounds of repair.
+set mend_file $build/10_eco_mend.txt
+if {![file exists $mend_file]} { error "finish: no list of drivers from the ECO stage ($mend_file)" }
+set handle [open $mend_file]
+set mend [lsearch -all -inline -not [split [read $handle] \n] {}]
+close $handle
+set resized {}
+foreach name $mend {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "finish: no instance $name" }
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_(\d+)$} $master found stem size]} { error "finish: no size in $master" }
+  set stronger ""
+  foreach candidate {2 4 8 16} {
+    if {$candidate <= $size || [lsearch -exact $::env(DONT_USE_CELLS) ${stem}_$candidate] >= 0} continue
+    set stronger [[ord::get_db] findMaster ${stem}_$candidate]
+    if {$stronger ne "NULL"} break
+    set stronger ""
+  }
+  if {$stronger eq ""} { error "finish: $name ($master) has no stronger size" }
+  $inst swapMaster $stronger
+  lappend resized $inst
+  puts "finish: $name from $master to [$stronger getName]"
+}
+set antenna_nets [check_antennas]
+if {[llength $resized] || $antenna_nets} {
+  remove_fillers
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || $inst in $resized} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -allow_congestion
+  global_route -start_incremental
+  set rewired 0
+  foreach inst $resized {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      incr rewired
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  set drc_report $reports/11_finish_drc.rpt
+  detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+
+  # Repair antennas as the ECO stage does, with the wrap's flag lifted
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {![$net isDoNotTouch]} continue
+    $net setDoNotTouch 0
+    lappend held_nets $net
+  }
+  for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
+    if {![check_antennas]} break
+    remove_fillers
+    repair_antennas $::env(ANTENNA_CELL) -iterations 1
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  }
+  foreach net $held_nets { $net setDoNotTouch 1 }
+  set left [check_antennas -report_file $reports/11_finish_antennas.txt]
+  set markers [expr {[file exists $drc_report] ? [llength [regexp -all -inline {violation type} [read [open $drc_report]]]] : 0}]
+  puts "finish: [llength $resized] drivers resized, $rewired nets routed again, $antenna_nets antenna nets before and $left after, $markers routing markers"
+}
+
 # Check supplies and the routing
 global_connect
 source [file dirname [info script]]/supply_check.tcl

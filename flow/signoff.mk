@@ -31,13 +31,15 @@ signoff:
 	@$(SIGNOFF_STEP) --summary
 
 # Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist,
-# extracted parasitics and the constraints
+# extracted parasitics by corner (as the Liberty views read them) and the
+# constraints
 VIEWS_DIR := $(BUILD)/views
 views:
 	@for level in pea_part pea_top; do \
 	  mkdir -p $(VIEWS_DIR)/$$level; \
 	  env -u SOUTH_CENTRE -u CHANNEL_STRAPS -u BLOCK_HALO $(MAKE) --no-print-directory LEVEL=$$level gds abstract || exit 1; \
-	  for file in final.gds final.v final.spef $$level.lef $${level}_slow.lib $${level}_typ.lib $${level}_fast.lib; do \
+	  for file in final.gds final.v final_slow.spef final_typ.spef final_fast.spef $$level.lef \
+	      $${level}_slow.lib $${level}_typ.lib $${level}_fast.lib; do \
 	    cp $(BUILD)/$$level/$$file $(VIEWS_DIR)/$$level/ || exit 1; \
 	  done; \
 	  cp constraints/$$level.sdc $(VIEWS_DIR)/$$level/; \

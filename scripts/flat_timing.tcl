@@ -143,6 +143,17 @@ foreach side {max min} check {setup hold} {
   judge_paths wrap/u_part3_to_u_part0/$check $side -through [get_pins u_part0/shw_in*]
   judge_paths wrap/u_part0_to_u_part3/$check $side -through [get_pins u_part3/she_in*]
 }
+# Write the wrap's worst paths in full where a report file is named
+if {[info exists ::env(FLAT_PATHS)] && $::env(FLAT_PATHS) ne ""} {
+  set handle [open $::env(FLAT_PATHS) w]
+  foreach side {max min} {
+    foreach pins [list [get_pins u_part0/shw_in*] [get_pins u_part3/she_in*]] {
+      puts $handle [sta::with_output_to_variable report_checks -path_delay $side -through $pins \
+        -format full_clock_expanded -fields {slew cap fanout} -digits 3]
+    }
+  }
+  close $handle
+}
 foreach west [lrange $parts 0 end-1] east [lrange $parts 1 end] {
   foreach side {max min} check {setup hold} {
     judge_paths shift/${west}_to_$east/$check $side -through [get_pins $east/shw_in*]
