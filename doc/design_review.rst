@@ -7,7 +7,7 @@ changed. Every finding is listed below with the fix that the plan of record
 now contains, or the reason for none, and the test or run that covers it.
 The corridor change and the move of the wrap into the south strip were
 reviewed in the same way (F1 to F7). Serious findings are R1 to R13, C1 to
-C6, F1, F2 and F5, minor ones M1 to M12, F3, F4, F6 and F7.
+C6, F1, F2, F5 and F6, minor ones M1 to M12, F3, F4 and F7.
 
 .. list-table::
    :header-rows: 1
@@ -244,13 +244,14 @@ C6, F1, F2 and F5, minor ones M1 to M12, F3, F4, F6 and F7.
      - flat timing script on the routed top, both directions
    * - F6
      - The wrap crosses the three south SRAMs in one unbuffered run of
-       2.3 mm (about 0.30 ns, 0.36 ns with 1.4 times the wire capacitance)
-       against the plan's repeater every 1.5 mm. Slew and load stay far
-       inside the library limits.
-     - minor
-     - None needed. The longest run is stated as about 0.3 ns in the timing
-       budgets.
-     - flat timing script; sign-off slew and capacitance checks
+       2.3 mm against the plan's repeater every 1.5 mm. It was first judged
+       minor at about 0.30 ns on Metal5, but on the routed top (database of
+       commit 735b96a) the run went round the SRAMs on Metal3 and Metal2 for
+       3.1 mm and took 0.88 ns, and flat timing missed the wrap by 0.256 ns.
+     - serious
+     - A macro run longer than 1.5 mm gets repeater columns north of the
+       macros' halos, one at the middle of the south SRAMs' run.
+     - flat timing script, both directions of the wrap
    * - F7
      - The plan's text still put the wrap in the corridor with five columns
        and 1.4 mm runs, and sized the corridor with the wrap in it.

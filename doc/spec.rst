@@ -829,12 +829,15 @@ the cut by 165. Global routing decided the corridor's height:
 The wrap's repeaters stand on a row through the middle of the south SRAMs
 (y 107 um), because over the SRAMs only Metal5 is left for signals and no
 other net needs it there. The row's repeater columns never fall on a macro or
-its halo, so the wrap crosses the three SRAMs in one run of about 2.3 mm
-between columns at their halos. The runs on either side are split evenly,
-each end run counting its vertical run from the partition pins to the row,
-so that no other run is longer than 1.5 mm. An 80 um band along the row is
-kept free of cells except at the columns, and Metal3 is blocked in it at
-global routing.
+its halo, so the wrap's run across the three SRAMs, about 2.3 mm, starts and
+ends at columns at their halos. A macro run longer than 1.5 mm gets columns
+of its own north of the macros' halos, in the corridor: the south SRAMs' run
+has one at its middle (x 4247 um, y 291 um), since routed without it the run
+went round the SRAMs on Metal3 and Metal2 for 3.1 mm and took 0.88 ns. The
+runs on either side are split evenly, each end run counting its vertical run
+from the partition pins to the row, so that no other run is longer than
+1.5 mm. An 80 um band along the row is kept free of cells except at the
+columns, and Metal3 is blocked in it at global routing.
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -849,7 +852,8 @@ therefore carry an input delay of 2.6 ns, and its shift outputs an output
 delay of 8.51 - 0.8 - 0.255 = 7.455 ns. The wrap runs about 9.4 mm through
 the top, including the vertical runs at both ends, on Metal5 with double
 spacing and sg13g2_buf_16 repeaters, which gives about 1.5 ns at slow. The
-run across the south SRAMs is the longest and takes about 0.3 ns.
+run across the south SRAMs is split by a column in the corridor, so that no
+run is longer than about 1.5 mm.
 
 Broadcast, fill, drain, BIST and clock-enable ports are registered at both
 ends, and each side keeps at least half the period (4.255 ns) for the wire

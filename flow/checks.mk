@@ -154,3 +154,13 @@ ir-estimate:
 	@grep '^ir_estimate:' $(IR_EST_DIR)/pea_top.log
 	@$(IR_BY_INSTANCE:$(IR_POWER)=$(IR_EST_DIR)/pea_top/instances.tsv) --top-ir $(IR_EST_DIR)/pea_top \
 	  --part-ir $(IR_EST_DIR)/pea_part --images $(IR_EST_DIR)
+
+# Wire capacitance per layer fitted to each level's sign-off SPEF at slow,
+# the source of the ECO stage's Metal5 estimate
+.PHONY: rc-fit
+rc-fit:
+	@for level in pea_part pea_top; do \
+	  echo "rc_fit: $$level"; \
+	  openroad -python -no_splash -exit scripts/rc_fit.py $(BUILD)/$$level/final.odb \
+	    $$(ls $(BUILD)/signoff/$$level/parasitics/slow*.spef) || exit 1; \
+	done

@@ -29,7 +29,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Estimate Metal5 at the capacitance that sign-off extracts
 # Fitted by least squares over the routed nets of both final levels against
-# sign-off's slow SPEF: Metal2 to Metal4 came within 10% of the platform's
+# sign-off's slow SPEF (scripts/rc_fit.py, 'make rc-fit'): Metal2 to Metal4 came within 10% of the platform's
 # values, and Metal5 at 0.21 to 0.22 fF/um against the platform's 0.086. The
 # repairs estimate the nets that they visit, and a buffer on 1 mm of Metal5
 # read 0.15 pF where extraction gave 0.36 pF, so it was left over its limit.

@@ -22,7 +22,7 @@ if {$::env(WRAP_LAYER) ne ""} {
   set spacing [ord::dbu_to_microns [expr {2 * [[[ord::get_db_tech] findLayer $::env(WRAP_LAYER)] getSpacing]}]]
   create_ndr -name wrap -spacing $spacing
   source [file dirname [info script]]/wrap.tcl
-  lassign [wrap_row] row_y columns
+  lassign [wrap_row] row_y columns raised
   proc nearer {x a b} { expr {abs($a - $x) < abs($b - $x) ? -1 : 1} }
   set wrap_nets 0
   set repeaters 0
@@ -58,7 +58,7 @@ if {$::env(WRAP_LAYER) ne ""} {
       foreach x [lsort -command [list nearer $x1] $columns] {
         set target_name "[[$target getInst] getName]/[[$target getMTerm] getName]"
         insert_buffer -load_pins [get_pins $target_name] -buffer_cell $::env(WRAP_REPEATER) \
-          -buffer_name wrap_repeater -location [list $x $row_y]
+          -buffer_name wrap_repeater -location [list $x [expr {[dict exists $raised $x] ? [dict get $raised $x] : $row_y}]]
         set repeater [[[$target getNet] getFirstOutput] getInst]
         set target [$repeater findITerm A]
         incr repeaters
@@ -67,7 +67,7 @@ if {$::env(WRAP_LAYER) ne ""} {
     }
   }
   detailed_placement
-  puts "grt: $wrap_nets wrap nets with $repeaters repeaters and [format %.2f $spacing] um spacing"
+  puts "grt: $wrap_nets wrap nets with $repeaters repeaters and [format %.2f $spacing] um spacing, [dict size $raised] columns north of the macros"
 
   # Block the lower horizontal layer in the band along the repeater row
   # Global routing put the wrap on Metal3, where a 1.4 mm segment takes about

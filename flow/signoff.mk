@@ -4,7 +4,8 @@
 
 # Every level from its sources to GDS, the sign-off command on each level,
 # then the project's own checks. Each step runs even when an earlier one
-# failed, and the summary fails if any did.
+# failed, and the summary fails if any did. Both sign-off runs write their
+# figures to runs/signoff.csv.
 SIGNOFF_DIR := $(BUILD)/signoff_run
 SIGNOFF_STEP := scripts/ci_step.sh $(SIGNOFF_DIR)
 FINAL_NETLISTS := $(BUILD)/pea_part/final.v $(BUILD)/pea_top/final.v
@@ -15,10 +16,11 @@ signoff:
 	@$(SIGNOFF_STEP) taps -- $(MAKE) --no-print-directory taps-check
 	@$(SIGNOFF_STEP) views -- $(MAKE) --no-print-directory views
 	@$(SIGNOFF_STEP) signoff_pea_part --pass -- \
-	  signoff run signoff/pea_part.toml -D build=$(BUILD) --out $(BUILD)/signoff/pea_part
+	  signoff run signoff/pea_part.toml --record -D build=$(BUILD) --out $(BUILD)/signoff/pea_part
 	@$(SIGNOFF_STEP) signoff_pea_top --pass -- \
-	  signoff run signoff/pea_top.toml -D build=$(BUILD) --out $(BUILD)/signoff/pea_top
+	  signoff run signoff/pea_top.toml --record -D build=$(BUILD) --out $(BUILD)/signoff/pea_top
 	@$(SIGNOFF_STEP) flat_timing -- $(MAKE) --no-print-directory flat-timing
+	@$(SIGNOFF_STEP) rc_fit -- $(MAKE) --no-print-directory rc-fit
 	@$(SIGNOFF_STEP) ir_by_instance -- $(MAKE) --no-print-directory ir-by-instance
 	@$(SIGNOFF_STEP) idle_power -- $(MAKE) --no-print-directory idle-power \
 	  IDLE_NETLISTS="$(FINAL_NETLISTS)" IDLE_SPEF="$(BUILD)/pea_part/final.spef $(BUILD)/pea_top/final.spef" IDLE_ESTIMATE=

@@ -1,11 +1,15 @@
 # Wrap repeater row
 
 # Find the row of the wrap's repeaters and their columns
-# Returns the row's y and the x of each repeater column. The row runs through
-# the middle of the south macros, where the SRAMs leave Metal5 free and block
-# the layers below for every other net anyway. A column never falls on a
-# macro or its halo, so each macro run that the wrap crosses starts and ends
-# at a column, and the free runs between are split evenly.
+# Returns the row's y, the x of each repeater column, and a dict of the
+# columns that stand off the row, from their x to their y. The row runs
+# through the middle of the south macros, where the SRAMs leave Metal5 free
+# and block the layers below for every other net anyway. A column never falls
+# on a macro or its halo, so each macro run that the wrap crosses starts and
+# ends at a column, and the free runs between are split evenly. A macro run
+# longer than WRAP_REPEATER_UM gets columns of its own north of its macros'
+# halos: the south centre's 2.3 mm run had none, and its routed wire took
+# 3.1 mm round the macros and 0.88 ns.
 proc wrap_row {} {
   set block [ord::get_db_block]
   set pins {}
@@ -40,13 +44,14 @@ proc wrap_row {} {
     set box [$inst getBBox]
     if {[ord::dbu_to_microns [$box yMin]] > $row_y || [ord::dbu_to_microns [$box yMax]] < $row_y} continue
     lappend blocked [list [expr {[ord::dbu_to_microns [$box xMin]] - $margin}] \
-      [expr {[ord::dbu_to_microns [$box xMax]] + $margin}]]
+      [expr {[ord::dbu_to_microns [$box xMax]] + $margin}] [ord::dbu_to_microns [$box yMax]]]
   }
   set merged {}
   foreach span [lsort -real -index 0 $blocked] {
-    lassign $span from to
+    lassign $span from to top
     if {[llength $merged] && $from <= [lindex $merged end 1]} {
       lset merged end 1 [expr {max($to, [lindex $merged end 1])}]
+      lset merged end 2 [expr {max($top, [lindex $merged end 2])}]
     } else {
       lappend merged $span
     }
@@ -69,13 +74,19 @@ proc wrap_row {} {
   # The end runs count their vertical run as well, so that no run between
   # two drivers is longer than WRAP_REPEATER_UM.
   set points [list $west]
+  set raised {}
   foreach span $merged {
-    lassign $span from to
+    lassign $span from to top
     if {$to <= $west || $from >= $east} continue
     lappend points $from $to
+    set count [expr {int(ceil(($to - $from) / $::env(WRAP_REPEATER_UM)))}]
+    for {set step 1} {$step < $count} {incr step} {
+      dict set raised [expr {$from + ($to - $from) * $step / $count}] \
+        [expr {$top + $::env(MACRO_HALO) + $::env(WRAP_COLUMN_UM) / 2.0}]
+    }
   }
   lappend points $east
-  set columns {}
+  set columns [dict keys $raised]
   foreach {from to} $points {
     set start_drop [expr {$from == $west ? $west_drop : 0.0}]
     set end_drop [expr {$to == $east ? $east_drop : 0.0}]
@@ -87,7 +98,7 @@ proc wrap_row {} {
     }
     if {$to < $east} { lappend columns $to }
   }
-  return [list $row_y $columns]
+  return [list $row_y [lsort -real $columns] $raised]
 }
 
 # Split the core's width into spans that leave out some gaps
