@@ -87,8 +87,41 @@ foreach inst [$block getInsts] {
 lappend lines "eco: [llength $over_pins] macro output pins over their load limit"
 puts [lindex $lines end]
 
+# Find the register clock pins over the clock slew limit
+# The tree's clustering joined two registers to a leaf 1.3 mm away, and after
+# extraction they sat on the wire between two of its buffers at up to 0.24 ns
+# of slew at slow, against sign-off's 0.15 ns at typical. Each gets a buffer
+# beside it; the slow corner is read, for margin. Both this scan and the lead
+# below read timing here, ahead of the new global route: a slew query between
+# that route and the repairs changed what the repairs found, and the
+# partition's hold repair then missed its SRAM inputs.
+set clock_slew_limit 0.15
+set slow_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock} continue
+  if {[get_property $pin slew_max] > $clock_slew_limit} { lappend slow_clock_pins $pin }
+}
+lappend lines "eco: [llength $slow_clock_pins] register clock pins over [format %.3f $clock_slew_limit] ns of slew"
+puts [lindex $lines end]
+
+# Find the hardened blocks' clock pins behind the planned lead
+# The tree stage aimed at a lead of CLOCK_EARLY_NS on estimated wires. After
+# extraction the pins led the top's registers by 1.47 to 1.50 ns, and flat
+# timing put the partition's registers 1.23 ns after its pin when the top's
+# tree drives it, so they ran 0.24 to 0.28 ns ahead of the top's registers.
+set block_lead 1.25
+set late_blocks 0
+if {[llength $::env(CLOCK_EARLY_PINS)]} {
+  set block_target [expr {[mean_clock_arrival clk slow] - $block_lead}]
+  foreach {port pattern} $::env(CLOCK_EARLY_PINS) {
+    foreach pin [get_pins $pattern] {
+      if {[mean_pin_arrival clk [list $pin]] < $block_target - 0.03} { incr late_blocks }
+    }
+  }
+}
+
 # Write the input unchanged when nothing violates
-if {!$violators && ![llength $over_pins]} {
+if {!$violators && ![llength $over_pins] && ![llength $slow_clock_pins] && !$late_blocks} {
   lappend lines "eco: nothing to repair"
   close [open $build/${stage}_mend.txt w]
   puts [lindex $lines end]
@@ -198,16 +231,10 @@ foreach {port pattern} $::env(CLOCK_EARLY_PINS) {
 }
 
 # Delay the hardened blocks' clock pins to the planned lead
-# The tree stage aimed at a lead of CLOCK_EARLY_NS on estimated wires. After
-# extraction the pins led the top's registers by 1.47 to 1.50 ns, and flat
-# timing put the partition's registers 1.23 ns after its pin when the top's
-# tree drives it, so they ran 0.24 to 0.28 ns ahead of the top's registers.
-set block_lead 1.25
 foreach {port pattern} $::env(CLOCK_EARLY_PINS) {
-  set target [expr {[mean_clock_arrival clk slow] - $block_lead}]
   foreach pin [get_pins $pattern] {
     set added 0
-    while {[set arrival [mean_pin_arrival clk [list $pin]]] < $target - 0.03} {
+    while {[set arrival [mean_pin_arrival clk [list $pin]]] < $block_target - 0.03} {
       if {$added == $::env(CLOCK_DELAY_LIMIT)} { error "eco: [get_full_name $pin] still [format %.3f $arrival] ns" }
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
       insert_buffer -load_pins $pin -buffer_cell $::env(CTS_ROOT_BUFFER) -buffer_name clock_lead \
@@ -215,28 +242,17 @@ foreach {port pattern} $::env(CLOCK_EARLY_PINS) {
       incr added
     }
     lappend lines [format "eco: %s at %.3f ns after %d buffers, %.3f ns ahead of the registers" [get_full_name $pin] \
-      $arrival $added [expr {$target + $block_lead - $arrival}]]
+      $arrival $added [expr {$block_target + $block_lead - $arrival}]]
     puts [lindex $lines end]
   }
 }
 
-# Buffer register clock pins over the clock slew limit
-# The tree's clustering joined two registers to a leaf 1.3 mm away, and after
-# extraction they sat on the wire between two of its buffers at up to 0.24 ns
-# of slew at slow, against sign-off's 0.15 ns at typical. A buffer beside each
-# gives it a clean edge; the slow corner is read, for margin.
-set clock_slew_limit 0.15
-set slew_buffers 0
-foreach pin [all_registers -clock_pins] {
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  if {[[$inst getMaster] isBlock] || [get_property $pin slew_max] <= $clock_slew_limit} continue
+# Buffer the register clock pins over the slew limit
+foreach pin $slow_clock_pins {
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
   insert_buffer -load_pins $pin -buffer_cell [lindex $::env(CTS_BUFFERS) 0] -buffer_name clock_slew \
     -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 4.0}]]
-  incr slew_buffers
 }
-lappend lines "eco: $slew_buffers register clock pins over [format %.3f $clock_slew_limit] ns of slew buffered"
-puts [lindex $lines end]
 
 # Repair slew, load and fanout, then setup, then hold
 # Sign-off's slow corner found slews and loads over the limits on long nets
