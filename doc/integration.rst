@@ -10,50 +10,48 @@ and the cycle-level rules in the Luoyang-PEA specification.
 Hand-off views
 --------------
 
-The Makefile builds the views from a clean checkout and the installed tools,
-those of the partition first because the top reads them. Views marked pending
-are not built yet.
+``make views`` builds the views of both levels from a clean checkout and the
+installed tools, the partition's first because the top reads them, and
+collects them in ``build/views/pea_part`` and ``build/views/pea_top``.
+``make signoff`` builds them as one of its steps.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Levels
+     - File
      - Corners or modes
-     - State
    * - GDS
-     - ``pea_part``, ``pea_top``
+     - ``final.gds``
      -
-     - ``pea_part`` (``make pea_part-gds``), ``pea_top`` pending (not routed)
    * - LEF abstract
-     - ``pea_part``, ``pea_top``
+     - ``pea_part.lef``, ``pea_top.lef``
      -
-     - ``pea_part`` from the finished database (``make pea_part-abstract``),
-       ``pea_top`` pending
    * - Liberty timing model
-     - ``pea_part``, ``pea_top``
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C
-     - ``pea_part`` from the finished database, ``pea_top`` pending
    * - Verilog netlist with scan
-     - ``pea_part``, ``pea_top``
+     - ``final.v``
      -
-     - ``pea_part`` (``final.v``), ``pea_top`` pending
    * - SPEF
-     - ``pea_part``, ``pea_top``
-     - one per corner
-     - ``pea_part`` (the finish stage's extraction), ``pea_top`` pending
+     - ``final_slow.spef``, ``final_typ.spef``, ``final_fast.spef``
+     - wire capacitance scaled by 1.12, 1 and 0.88
    * - SDC
-     - ``pea_part``, ``pea_top``
-     - ``func``, ``shift``
-     - constraints/, one file per level with the mode in ``PEA_MODE``
-   * - Power-virus activity
-     - ``pea_top``
-     - ``func``
-     - pending (bench run ``workload`` on the final netlists)
+     - ``pea_part.sdc``, ``pea_top.sdc``
+     - ``func`` and ``shift``, chosen by ``PEA_MODE``
 
-The target that collects the views of both levels in one place is pending.
 Each Liberty view is written in an OpenROAD session that holds only its own
-corner, so every view carries its own clock-to-output figures.
+corner, from the SPEF of that corner, so every view carries its own
+clock-to-output figures. The views are written without a driving cell at the
+ports, so that the driver is counted once, at the level above. Note that the
+views' setup and hold arcs carry no on-chip variation derate, because the
+model writer does not apply one. The block's own sign-off derates its delay
+arcs by 5%, and its flat timing across both levels times the partitions'
+registers directly. Time the views with the same margin.
+
+The power-virus activity is the sign-off bench run ``workload`` on the final
+netlist, and the IR maps per rail are written by ``make ir-by-instance``
+(doc/img/ir_vdd.png, doc/img/ir_vss.png).
 
 Clocks
 ------

@@ -98,7 +98,7 @@ puts [lindex $lines end]
 set clock_slew_limit 0.15
 set slow_clock_pins {}
 foreach pin [all_registers -clock_pins] {
-  if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock} continue
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
   if {[get_property $pin slew_max] > $clock_slew_limit} { lappend slow_clock_pins $pin }
 }
 lappend lines "eco: [llength $slow_clock_pins] register clock pins over [format %.3f $clock_slew_limit] ns of slew"
