@@ -230,15 +230,35 @@ foreach {port pattern} $::env(CLOCK_EARLY_PINS) {
   }
 }
 
+# Put a clock buffer in the database ahead of one load
+# insert_buffer stops in the legaliser (signal 8 in pointOffMacro) before
+# this session has placed cells, so the buffer is made in the database and
+# placed where asked; the legalisation below moves it.
+proc clock_buffer {iterm master name x y} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output_net [odb::dbNet_create $block ${name}_net]
+  $output_net setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $output_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output_net
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+}
+
 # Delay the hardened blocks' clock pins to the planned lead
+set clock_buffers 0
 foreach {port pattern} $::env(CLOCK_EARLY_PINS) {
   foreach pin [get_pins $pattern] {
     set added 0
     while {[set arrival [mean_pin_arrival clk [list $pin]]] < $block_target - 0.03} {
       if {$added == $::env(CLOCK_DELAY_LIMIT)} { error "eco: [get_full_name $pin] still [format %.3f $arrival] ns" }
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-      insert_buffer -load_pins $pin -buffer_cell $::env(CTS_ROOT_BUFFER) -buffer_name clock_lead \
-        -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - $::env(CLOCK_EARLY_OFFSET_UM)}]]
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [$iterm getAvgXY] found x y
+      clock_buffer $iterm $::env(CTS_ROOT_BUFFER) clock_lead_[incr clock_buffers] \
+        [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - $::env(CLOCK_EARLY_OFFSET_UM)}]
       incr added
     }
     lappend lines [format "eco: %s at %.3f ns after %d buffers, %.3f ns ahead of the registers" [get_full_name $pin] \
@@ -249,10 +269,12 @@ foreach {port pattern} $::env(CLOCK_EARLY_PINS) {
 
 # Buffer the register clock pins over the slew limit
 foreach pin $slow_clock_pins {
-  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-  insert_buffer -load_pins $pin -buffer_cell [lindex $::env(CTS_BUFFERS) 0] -buffer_name clock_slew \
-    -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 4.0}]]
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  clock_buffer $iterm [lindex $::env(CTS_BUFFERS) 0] clock_slew_[incr clock_buffers] \
+    [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 4.0}]
 }
+if {$clock_buffers} { global_connect }
 
 # Repair slew, load and fanout, then setup, then hold
 # Sign-off's slow corner found slews and loads over the limits on long nets
