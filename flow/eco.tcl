@@ -195,41 +195,6 @@ foreach clock_name $::env(CLOCK_MATCHED) {
   puts [lindex $lines end]
 }
 
-# Route globally again and open an incremental session
-# The guides in the routed database miss pins of some nets, which stops the
-# repair (RSZ-0074), so the global route is rebuilt first. Unchanged nets keep
-# sign-off's parasitics, and changed ones get global-route estimates.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set congestion_report $reports/${stage}_congestion.rpt
-global_route -congestion_report_file $congestion_report -allow_congestion
-global_route -start_incremental
-estimate_parasitics -global_routing
-read_signoff_parasitics
-
-# Bring the hardened blocks' clock pins to the latest of them
-# Their branches are built on estimated wires. After extraction the wrap
-# between the end partitions took the whole difference between their pins.
-foreach {port pattern} $::env(CLOCK_EARLY_PINS) {
-  set block_pins [get_pins $pattern]
-  set latest [tcl::mathfunc::max {*}[lmap pin $block_pins { mean_pin_arrival clk [list $pin] }]]
-  foreach pin $block_pins {
-    set added 0
-    while {[set arrival [mean_pin_arrival clk [list $pin]]] < $latest - 0.03} {
-      if {$added == $::env(CLOCK_DELAY_LIMIT)} { error "eco: [get_full_name $pin] still [format %.3f $arrival] ns" }
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-      insert_buffer -load_pins $pin -buffer_cell $::env(CTS_ROOT_BUFFER) -buffer_name clock_match \
-        -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - $::env(CLOCK_EARLY_OFFSET_UM)}]]
-      incr added
-    }
-    lappend lines [format "eco: %s at %.3f ns after %d buffers, latest %.3f ns" [get_full_name $pin] $arrival $added $latest]
-    puts [lindex $lines end]
-  }
-}
-
 # Put a clock buffer in the database ahead of one load
 # insert_buffer stops in the legaliser (signal 8 in pointOffMacro) before
 # this session has placed cells, so the buffer is made in the database and
@@ -248,8 +213,30 @@ proc clock_buffer {iterm master name x y} {
   $buffer setPlacementStatus PLACED
 }
 
-# Delay the hardened blocks' clock pins to the planned lead
 set clock_buffers 0
+
+# Bring the hardened blocks' clock pins to the latest of them
+# Their branches are built on estimated wires. After extraction the wrap
+# between the end partitions took the whole difference between their pins.
+foreach {port pattern} $::env(CLOCK_EARLY_PINS) {
+  set block_pins [get_pins $pattern]
+  set latest [tcl::mathfunc::max {*}[lmap pin $block_pins { mean_pin_arrival clk [list $pin] }]]
+  foreach pin $block_pins {
+    set added 0
+    while {[set arrival [mean_pin_arrival clk [list $pin]]] < $latest - 0.03} {
+      if {$added == $::env(CLOCK_DELAY_LIMIT)} { error "eco: [get_full_name $pin] still [format %.3f $arrival] ns" }
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [$iterm getAvgXY] found x y
+      clock_buffer $iterm $::env(CTS_ROOT_BUFFER) clock_match_[incr clock_buffers] \
+        [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - $::env(CLOCK_EARLY_OFFSET_UM)}]
+      incr added
+    }
+    lappend lines [format "eco: %s at %.3f ns after %d buffers, latest %.3f ns" [get_full_name $pin] $arrival $added $latest]
+    puts [lindex $lines end]
+  }
+}
+
+# Delay the hardened blocks' clock pins to the planned lead
 foreach {port pattern} $::env(CLOCK_EARLY_PINS) {
   foreach pin [get_pins $pattern] {
     set added 0
@@ -275,6 +262,21 @@ foreach pin $slow_clock_pins {
     [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 4.0}]
 }
 if {$clock_buffers} { global_connect }
+
+# Route globally again and open an incremental session
+# The guides in the routed database miss pins of some nets, which stops the
+# repair (RSZ-0074), so the global route is rebuilt first. Unchanged nets keep
+# sign-off's parasitics, and changed ones get global-route estimates.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set congestion_report $reports/${stage}_congestion.rpt
+global_route -congestion_report_file $congestion_report -allow_congestion
+global_route -start_incremental
+estimate_parasitics -global_routing
+read_signoff_parasitics
 
 # Repair slew, load and fanout, then setup, then hold
 # Sign-off's slow corner found slews and loads over the limits on long nets
