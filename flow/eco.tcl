@@ -211,7 +211,9 @@ proc clock_buffer {iterm master name x y} {
   [$buffer findITerm X] connect $output_net
   $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $buffer setPlacementStatus PLACED
+  lappend ::clock_buffer_insts $buffer
 }
+set ::clock_buffer_insts {}
 
 set clock_buffers 0
 
@@ -261,7 +263,22 @@ foreach pin $slow_clock_pins {
   clock_buffer $iterm [lindex $::env(CTS_BUFFERS) 0] clock_slew_[incr clock_buffers] \
     [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 4.0}]
 }
-if {$clock_buffers} { global_connect }
+
+# Legalise the clock buffers with every other cell locked
+# Stacked where they were made, they left the pins of a net beside them in one
+# global-route cell, and the repairs stopped on it (RSZ-0074).
+if {$clock_buffers} {
+  remove_fillers
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || $inst in $::clock_buffer_insts} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  global_connect
+}
 
 # Route globally again and open an incremental session
 # The guides in the routed database miss pins of some nets, which stops the
