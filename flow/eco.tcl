@@ -87,41 +87,8 @@ foreach inst [$block getInsts] {
 lappend lines "eco: [llength $over_pins] macro output pins over their load limit"
 puts [lindex $lines end]
 
-# Find the register clock pins over the clock slew limit
-# The tree's clustering joined two registers to a leaf 1.3 mm away, and after
-# extraction they sat on the wire between two of its buffers at up to 0.24 ns
-# of slew at slow, against sign-off's 0.15 ns at typical. Each gets a buffer
-# beside it; the slow corner is read, for margin. Both this scan and the lead
-# below read timing here, ahead of the new global route: a slew query between
-# that route and the repairs changed what the repairs found, and the
-# partition's hold repair then missed its SRAM inputs.
-set clock_slew_limit 0.15
-set slow_clock_pins {}
-foreach pin [all_registers -clock_pins] {
-  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
-  if {[get_property $pin slew_max] > $clock_slew_limit} { lappend slow_clock_pins $pin }
-}
-lappend lines "eco: [llength $slow_clock_pins] register clock pins over [format %.3f $clock_slew_limit] ns of slew"
-puts [lindex $lines end]
-
-# Find the hardened blocks' clock pins behind the planned lead
-# The tree stage aimed at a lead of CLOCK_EARLY_NS on estimated wires. After
-# extraction the pins led the top's registers by 1.47 to 1.50 ns, and flat
-# timing put the partition's registers 1.23 ns after its pin when the top's
-# tree drives it, so they ran 0.24 to 0.28 ns ahead of the top's registers.
-set block_lead 1.25
-set late_blocks 0
-if {[llength $::env(CLOCK_EARLY_PINS)]} {
-  set block_target [expr {[mean_clock_arrival clk slow] - $block_lead}]
-  foreach {port pattern} $::env(CLOCK_EARLY_PINS) {
-    foreach pin [get_pins $pattern] {
-      if {[mean_pin_arrival clk [list $pin]] < $block_target - 0.03} { incr late_blocks }
-    }
-  }
-}
-
 # Write the input unchanged when nothing violates
-if {!$violators && ![llength $over_pins] && ![llength $slow_clock_pins] && !$late_blocks} {
+if {!$violators && ![llength $over_pins]} {
   lappend lines "eco: nothing to repair"
   close [open $build/${stage}_mend.txt w]
   puts [lindex $lines end]
@@ -195,91 +162,6 @@ foreach clock_name $::env(CLOCK_MATCHED) {
   puts [lindex $lines end]
 }
 
-# Put a clock buffer in the database ahead of one load
-# insert_buffer stops in the legaliser (signal 8 in pointOffMacro) before
-# this session has placed cells, so the buffer is made in the database and
-# placed where asked; the legalisation below moves it.
-proc clock_buffer {iterm master name x y} {
-  set block [ord::get_db_block]
-  set net [$iterm getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output_net [odb::dbNet_create $block ${name}_net]
-  $output_net setSigType CLOCK
-  $iterm disconnect
-  $iterm connect $output_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $output_net
-  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $buffer setPlacementStatus PLACED
-  lappend ::clock_buffer_insts $buffer
-}
-set ::clock_buffer_insts {}
-
-set clock_buffers 0
-
-# Bring the hardened blocks' clock pins to the latest of them
-# Their branches are built on estimated wires. After extraction the wrap
-# between the end partitions took the whole difference between their pins.
-foreach {port pattern} $::env(CLOCK_EARLY_PINS) {
-  set block_pins [get_pins $pattern]
-  set latest [tcl::mathfunc::max {*}[lmap pin $block_pins { mean_pin_arrival clk [list $pin] }]]
-  foreach pin $block_pins {
-    set added 0
-    while {[set arrival [mean_pin_arrival clk [list $pin]]] < $latest - 0.03} {
-      if {$added == $::env(CLOCK_DELAY_LIMIT)} { error "eco: [get_full_name $pin] still [format %.3f $arrival] ns" }
-      set iterm [sta::sta_to_db_pin $pin]
-      lassign [$iterm getAvgXY] found x y
-      clock_buffer $iterm $::env(CTS_ROOT_BUFFER) clock_match_[incr clock_buffers] \
-        [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - $::env(CLOCK_EARLY_OFFSET_UM)}]
-      incr added
-    }
-    lappend lines [format "eco: %s at %.3f ns after %d buffers, latest %.3f ns" [get_full_name $pin] $arrival $added $latest]
-    puts [lindex $lines end]
-  }
-}
-
-# Delay the hardened blocks' clock pins to the planned lead
-foreach {port pattern} $::env(CLOCK_EARLY_PINS) {
-  foreach pin [get_pins $pattern] {
-    set added 0
-    while {[set arrival [mean_pin_arrival clk [list $pin]]] < $block_target - 0.03} {
-      if {$added == $::env(CLOCK_DELAY_LIMIT)} { error "eco: [get_full_name $pin] still [format %.3f $arrival] ns" }
-      set iterm [sta::sta_to_db_pin $pin]
-      lassign [$iterm getAvgXY] found x y
-      clock_buffer $iterm $::env(CTS_ROOT_BUFFER) clock_lead_[incr clock_buffers] \
-        [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - $::env(CLOCK_EARLY_OFFSET_UM)}]
-      incr added
-    }
-    lappend lines [format "eco: %s at %.3f ns after %d buffers, %.3f ns ahead of the registers" [get_full_name $pin] \
-      $arrival $added [expr {$block_target + $block_lead - $arrival}]]
-    puts [lindex $lines end]
-  }
-}
-
-# Buffer the register clock pins over the slew limit
-foreach pin $slow_clock_pins {
-  set iterm [sta::sta_to_db_pin $pin]
-  lassign [$iterm getAvgXY] found x y
-  clock_buffer $iterm [lindex $::env(CTS_BUFFERS) 0] clock_slew_[incr clock_buffers] \
-    [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 4.0}]
-}
-
-# Legalise the clock buffers with every other cell locked
-# Stacked where they were made, they left the pins of a net beside them in one
-# global-route cell, and the repairs stopped on it (RSZ-0074).
-if {$clock_buffers} {
-  remove_fillers
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || $inst in $::clock_buffer_insts} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-  global_connect
-}
-
 # Route globally again and open an incremental session
 # The guides in the routed database miss pins of some nets, which stops the
 # repair (RSZ-0074), so the global route is rebuilt first. Unchanged nets keep
@@ -294,6 +176,26 @@ global_route -congestion_report_file $congestion_report -allow_congestion
 global_route -start_incremental
 estimate_parasitics -global_routing
 read_signoff_parasitics
+
+# Bring the hardened blocks' clock pins to the latest of them
+# Their branches are built on estimated wires. After extraction the wrap
+# between the end partitions took the whole difference between their pins.
+foreach {port pattern} $::env(CLOCK_EARLY_PINS) {
+  set block_pins [get_pins $pattern]
+  set latest [tcl::mathfunc::max {*}[lmap pin $block_pins { mean_pin_arrival clk [list $pin] }]]
+  foreach pin $block_pins {
+    set added 0
+    while {[set arrival [mean_pin_arrival clk [list $pin]]] < $latest - 0.03} {
+      if {$added == $::env(CLOCK_DELAY_LIMIT)} { error "eco: [get_full_name $pin] still [format %.3f $arrival] ns" }
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      insert_buffer -load_pins $pin -buffer_cell $::env(CTS_ROOT_BUFFER) -buffer_name clock_match \
+        -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - $::env(CLOCK_EARLY_OFFSET_UM)}]]
+      incr added
+    }
+    lappend lines [format "eco: %s at %.3f ns after %d buffers, latest %.3f ns" [get_full_name $pin] $arrival $added $latest]
+    puts [lindex $lines end]
+  }
+}
 
 # Repair slew, load and fanout, then setup, then hold
 # Sign-off's slow corner found slews and loads over the limits on long nets

@@ -33,6 +33,36 @@ foreach name $mend {
   lappend resized $inst
   puts "finish: $name from $master to [$stronger getName]"
 }
+
+# Buffer the register clock pins over the clock slew limit
+# The tree's clustering joined two registers to a leaf 1.3 mm away, and after
+# extraction they sat on the wire between two of its buffers at up to 0.24 ns
+# of slew at slow, against sign-off's 0.15 ns at typical. Each gets a buffer
+# beside it, made in the database and legalised and routed with the resized
+# cells. The ECO stage's extraction is read at slow, for margin. Made in the
+# ECO stage, the buffers changed its new global route, and repair_design
+# stopped on a net that it left with one pin (RSZ-0074).
+read_spef -corner slow $build/10_eco_slow.spef
+set clock_slew_limit 0.15
+set slew_buffers 0
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock] || [get_property $pin slew_max] <= $clock_slew_limit} continue
+  set net [$iterm getNet]
+  set name clock_slew_[incr slew_buffers]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]] $name]
+  set output_net [odb::dbNet_create $block ${name}_net]
+  $output_net setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $output_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output_net
+  lassign [$iterm getAvgXY] found x y
+  $buffer setLocation $x [expr {$y + [ord::microns_to_dbu 4.0]}]
+  $buffer setPlacementStatus PLACED
+  lappend resized $buffer
+  puts [format "finish: %s over %.3f ns of slew, buffered by %s" [get_full_name $pin] $clock_slew_limit $name]
+}
 set antenna_nets [check_antennas]
 if {[llength $resized] || $antenna_nets} {
   remove_fillers
