@@ -86,7 +86,7 @@ insertion delay that ``clk`` has at the top's registers. Each partition's
 clock tree has an insertion delay of 1.2 +/- 0.1 ns at slow, and the top's
 tree reaches the partition's clock pin that much earlier than the top's own
 registers. The insertion delays measured by the sign-off runs of the
-databases of commit 735b96a are:
+databases of commit fe1f463 are:
 
 .. list-table::
    :header-rows: 1
@@ -96,20 +96,22 @@ databases of commit 735b96a are:
      - Typical
      - Fast
    * - ``clk`` at the partition's registers (its own run)
-     - 1.354 ns
-     - 0.876 ns
-     - 0.593 ns
+     - 1.350 ns
+     - 0.870 ns
+     - 0.586 ns
    * - ``clk`` at the top's registers
-     - 3.128 ns
-     - 2.023 ns
-     - 1.390 ns
+     - 3.089 ns
+     - 1.990 ns
+     - 1.363 ns
    * - ``lite_clk`` at the top's registers
-     - 3.542 ns
-     - 2.314 ns
-     - 1.654 ns
+     - 3.135 ns
+     - 2.019 ns
+     - 1.420 ns
 
-``lite_clk`` reaches its registers 0.41 ns after ``clk`` at slow, against the
-plan's equal insertion, and the crossings are timed with that skew.
+``lite_clk`` reaches its registers 0.046 ns after ``clk`` at slow. The
+partitions' clock pins lead the top's registers by 1.47 to 1.51 ns at slow
+in flat timing, and the partitions' registers then run 0.24 to 0.28 ns
+ahead of the top's.
 
 Keep both clocks running whenever the block is powered. The block gates its
 own core clock when idle, and it needs its clocks to apply a reset.

@@ -206,3 +206,47 @@ wires and ideal clocks. Each record names its own figures.
      - 0 (main rules)
      - 12,815 cells placed
      - Clock trees balanced on extracted arrivals
+   * - 14a
+     - eff6813
+     - pea_part
+     - GDS, full sign-off (PASS)
+     - +0.116 (sign-off)
+     - 0
+     - +0.077 (sign-off)
+     - 0
+     - 0
+     - 415,068
+     - ECO on fitted Metal5 estimates, and a full rebuild
+   * - 14b
+     - eff6813
+     - pea_top
+     - GDS, full sign-off (FAIL: clock slew)
+     - +0.004 (sign-off)
+     - 0
+     - +0.091 (sign-off)
+     - 0
+     - 0 (main rules)
+     - 377,620
+     - ECO on fitted Metal5 estimates, and a full rebuild
+   * - 15a
+     - fe1f463
+     - pea_part
+     - GDS, full sign-off (PASS)
+     - +0.116 (sign-off)
+     - 0
+     - +0.077 (sign-off)
+     - 0
+     - 0
+     - 415,068
+     - ECO on fitted Metal5 estimates, and a full rebuild
+   * - 15b
+     - fe1f463
+     - pea_top
+     - GDS, full sign-off (PASS)
+     - +0.004 (sign-off)
+     - 0
+     - +0.091 (sign-off)
+     - 0
+     - 0 (main rules)
+     - 377,649
+     - ECO on fitted Metal5 estimates, and a full rebuild

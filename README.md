@@ -13,31 +13,32 @@ IR drop under a power-virus load with timing closed in both modes.
 
 ## Targets and results
 
-The design is **not signed off**. Both levels are routed, streamed to GDS
-and run through the sign-off command. The partition's run gives SIGNOFF PASS
-(28 checks). The top's run gives SIGNOFF OPEN: 29 checks pass, timing among
-them, and its electrical check still finds slew at six pins of the staging
-SRAMs and load at five drivers. Flat timing across both levels misses the
-wrap. All figures below come from the databases built by the scripts of
-commits 5c2148c and 735b96a (run record "Clock trees balanced on extracted
-arrivals"); estimates are marked.
+The design is **not signed off**, because the project's flat timing across
+both levels still fails. Both levels are routed, streamed to GDS and run
+through the sign-off command, and both runs give SIGNOFF PASS: the
+partition's with 27 checks and the top's with 29, timing in both modes among
+them. Flat timing, on the PDK's slightly slower cell libraries, misses the
+wrap, one output path and one input hold, and the partitions' clock pins
+lead the top's registers by more than planned. All figures below come from
+`make signoff` on commit fe1f463 (run record "ECO on fitted Metal5
+estimates, and a full rebuild"); estimates are marked.
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
 | Throughput, 3x3 filter | at least 2.666 pixels per cycle | 2.66667 | bench run `workload` in both sign-off runs |
 | Cycles per output row | at most 9.0 | 9 | bench run `workload` in both sign-off runs |
-| Static IR drop per rail at 1.25 x virus power, each partition instance | at most 2% | 0.314% worst (u_part3 VSS), top and partition drops added | `make ir-by-instance` on the sign-off runs of both levels |
-| IR drop inside the partition at the workload's power | at most 0.8% | 0.045% (0.54 mV at 32.9 mW) | partition sign-off `ir` |
-| IR drop in the top at the workload's power | at most 0.8% | 0.441% (5.3 mV at 178.1 mW) | top sign-off `ir` |
+| Static IR drop per rail at 1.25 x virus power, each partition instance | at most 2% | 0.339% worst (u_part3 VSS), top and partition drops added | `make ir-by-instance` on the sign-off runs of both levels |
+| IR drop inside the partition at the workload's power | at most 0.8% | 0.045% (0.53 mV at 32.9 mW) | partition sign-off `ir` |
+| IR drop in the top at the workload's power | at most 0.8% | 0.392% (4.70 mV at 178.2 mW), fed at the ten supply taps | top sign-off `ir` |
 | Idle power over virus standard-cell power | at most 15% | 3.18% (5.42 mW against 170.69 mW) on both final netlists with their SPEF; **estimate** for 777 drivers without parasitics | `make idle-power` |
-| Timing, pea_part | closed in both modes | setup +0.122 ns, hold +0.082 ns, all checks pass | partition sign-off run, runs/signoff.csv |
-| Timing, pea_top | closed in both modes | setup +0.063 ns, hold +0.094 ns in the top's run; flat across both levels the wrap misses by 0.256 ns and one input hold by 0.043 ns | top sign-off run and `make flat-timing` |
+| Timing, pea_part | closed in both modes | setup +0.116 ns, hold +0.077 ns, all checks pass | partition sign-off run, runs/signoff.csv |
+| Timing, pea_top | closed in both modes | setup +0.004 ns, hold +0.091 ns in the top's run, all checks pass; flat across both levels the wrap misses by 0.144 ns, the output `m_axis_res_tdata[39]` by 0.272 ns and one input hold by 0.037 ns | top sign-off run and `make flat-timing` |
 | Partition utilization | 52% on the final database | 51.7% | `scripts/check_floorplan.py` on final.odb |
 | Channels between partitions | at most 40 um | 30 um | `scripts/check_floorplan.py` |
-| Partition insertion delay | 1.2 +/- 0.1 ns at slow | 1.354 ns | partition sign-off `clocks` |
-| Wrap on Metal5 | Metal5, double spacing, sg13g2_buf_16 repeaters | repeaters and rule in place; 373 of 502 mm between repeaters on Metal3 | run record "Clock trees balanced on extracted arrivals" |
+| Partition insertion delay | 1.2 +/- 0.1 ns at slow | 1.350 ns in its own run, 1.22 ns from the top's tree | partition sign-off `clocks`, `make flat-timing` |
+| Wrap on Metal5 | Metal5, double spacing, sg13g2_buf_16 repeaters | repeaters and rule in place; 373 of 502 mm between repeaters on Metal3 at commit 735b96a | run record "Clock trees balanced on extracted arrivals" |
 | SRAMs | 15 | 15 | RTL |
-| Cells as placed | about 81,000 | 105,175 (4 x 23,090 + 12,815) | placed databases of this record |
+| Cells as placed | about 81,000 | 105,175 (4 x 23,090 + 12,815) | placed databases at RTL freeze |
 
 The cell count is over the plan. Placement adds about 3,500 buffers per
 partition for the library's fanout limit of 8, and the lanes' arithmetic is
@@ -66,8 +67,9 @@ Closed:
 - constraints for the modes `func` and `shift`, and the flow at both levels
   from synthesis through scan, clock tree, global and detailed routing, an
   ECO stage on the routed database, extraction and GDS;
-- the partition's sign-off (SIGNOFF PASS) and every check of the top's run
-  but electrical, with both runs' figures in runs/signoff.csv;
+- SIGNOFF PASS at both levels from `make signoff` on a clean checkout, with
+  both runs' figures in runs/signoff.csv, and the hand-off views of both
+  levels written by `make views`;
 - the project's own checks on the final netlists: scan shift through the
   partition's 4 chains and the top's 20, four-state simulation (no control
   output unknown after reset), IR drop per partition instance with IR maps
@@ -75,13 +77,16 @@ Closed:
 
 Open (each listed with its figure in signoff/pending):
 
-- slew at six staging-SRAM pins and load at five drivers at the top;
-- the wrap across both levels in flat timing, and the wrap's layer;
-- the partition's insertion delay (1.354 ns against 1.2 +/- 0.1 ns), and
-  lite_clk's insertion, 0.41 ns later than clk's at the top's registers;
-- the cell count;
-- `make signoff` has not been run end to end from a clean checkout, and the
-  hand-off views were not written by `make views`.
+- flat timing across both levels: the wrap (-0.130 and -0.144 ns), the
+  output `m_axis_res_tdata[39]` (-0.272 ns) and input hold at
+  `s_axis_pix_tdata[10]` (-0.037 ns), on the PDK's cell libraries, which
+  are about 2% slower at slow than the platform's copies that the sign-off
+  command reads; and the partitions' clock pins, which lead the top's
+  registers by 1.47 to 1.51 ns, so that the partitions' registers run 0.24
+  to 0.28 ns early;
+- the wrap's layer (mostly Metal3);
+- the partition's insertion delay (1.350 ns against 1.2 +/- 0.1 ns);
+- the cell count.
 
 ## Using it
 
