@@ -30,7 +30,7 @@ estimates, and a full rebuild"); estimates are marked.
 | Static IR drop per rail at 1.25 x virus power, each partition instance | at most 2% | 0.339% worst (u_part3 VSS), top and partition drops added | `make ir-by-instance` on the sign-off runs of both levels |
 | IR drop inside the partition at the workload's power | at most 0.8% | 0.045% (0.53 mV at 32.9 mW) | partition sign-off `ir` |
 | IR drop in the top at the workload's power | at most 0.8% | 0.392% (4.70 mV at 178.2 mW), fed at the ten supply taps | top sign-off `ir` |
-| Idle power over virus standard-cell power | at most 15% | 3.18% (5.42 mW against 170.69 mW) on both final netlists with their SPEF; **estimate** for 777 drivers without parasitics | `make idle-power` |
+| Idle power over virus standard-cell power | at most 15% | 3.16% (5.39 mW against 170.74 mW) on both final netlists with their SPEF; **estimate** for 773 drivers without parasitics | `make idle-power` |
 | Timing, pea_part | closed in both modes | setup +0.116 ns, hold +0.077 ns, all checks pass | partition sign-off run, runs/signoff.csv |
 | Timing, pea_top | closed in both modes | setup +0.004 ns, hold +0.091 ns in the top's run, all checks pass; flat across both levels the wrap misses by 0.144 ns, the output `m_axis_res_tdata[39]` by 0.272 ns and one input hold by 0.037 ns | top sign-off run and `make flat-timing` |
 | Partition utilization | 52% on the final database | 51.7% | `scripts/check_floorplan.py` on final.odb |
