@@ -248,6 +248,14 @@ The rc-fit step of this run, per layer at slow:
      - 0.212 fF/um over 392 mm
      - 0.221 fF/um over 1,180 mm
 
+The run's summary gave 14 steps passed and one failed, flat timing, so
+``make signoff`` ended with an error. The other own checks passed: scan
+shift through every chain of both levels, the four-state simulation, IR
+drop per partition instance, idle power (3.157%, 5.390 mW against
+170.745 mW, an estimate for 773 drivers without parasitics), the floorplan
+checks and the committed supply taps against the built grid. The steps
+after the flow took 45 minutes.
+
 Not done: the partitions' clock lead stays at 1.47 to 1.51 ns, the wrap and
 the output path above miss in flat timing, and the wrap still runs mostly
 on Metal3. Each is listed in signoff/pending.
