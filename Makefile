@@ -68,7 +68,7 @@ SHELL := /bin/bash
 $(eval $(call openroad_stage,2_floorplan,$(B)/1_synth.v,floorplan,))
 $(eval $(call openroad_stage,3_macros,$(B)/2_floorplan.odb,macros,))
 $(eval $(call openroad_stage,4_pins,$(B)/3_macros.odb,pins,))
-$(eval $(call openroad_stage,5_pdn,$(B)/4_pins.odb,pdn,))
+$(eval $(call openroad_stage,5_pdn,$(B)/4_pins.odb,pdn,$(if $(TAPS_FILE),$(TAPS_FILE) flow/taps_check.tcl)))
 $(eval $(call openroad_stage,6_place,$(B)/5_pdn.odb,place,))
 $(eval $(call openroad_stage,7_scan,$(B)/6_place.odb,scan,))
 $(eval $(call openroad_stage,8_cts,$(B)/7_scan.odb,cts,flow/corners.tcl))

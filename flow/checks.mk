@@ -149,7 +149,7 @@ ir-estimate:
 	@echo "ir-estimate: pea_top from the supply taps"
 	@IR_LEVEL=pea_top IR_ODB=$(BUILD)/pea_top/6_place.odb IR_OUT=$(IR_EST_DIR)/pea_top \
 	  IR_LIBS="$(IR_EST_LIBS) $(BUILD)/pea_part/pea_part_typ.lib" IR_SDC=constraints/pea_top.sdc \
-	  IR_TAPS=$(BUILD)/pea_top/supply_taps.toml IR_BLOCK_WATTS=$$(cat $(IR_EST_DIR)/pea_part/power_w) \
+	  IR_TAPS=signoff/pea_top.limits.toml IR_BLOCK_WATTS=$$(cat $(IR_EST_DIR)/pea_part/power_w) \
 	  $(IR_ESTIMATE) > $(IR_EST_DIR)/pea_top.log 2>&1 || { tail -20 $(IR_EST_DIR)/pea_top.log; exit 1; }
 	@grep '^ir_estimate:' $(IR_EST_DIR)/pea_top.log
 	@$(IR_BY_INSTANCE:$(IR_POWER)=$(IR_EST_DIR)/pea_top/instances.tsv) --top-ir $(IR_EST_DIR)/pea_top \

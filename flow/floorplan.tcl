@@ -88,6 +88,20 @@ if {$::env(CORRIDOR) ne ""} {
   puts [format "floorplan: north row %.2f x %.2f um with its halo, cells need %.2f um at %.0f%%" \
     $core_width $strip_height $cell_height [expr {$util * 100}]]
 }
+
+# Take a fixed core where the outline is locked
+# The core must still hold the north row, and the height that the cells
+# would need is only reported.
+if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
+  lassign $::env(CORE_SIZE) fixed_width fixed_height
+  if {$fixed_width < $core_width - 1e-6} {
+    error [format "floorplan: fixed core width %.2f um is narrower than the north row's %.2f um" $fixed_width $core_width]
+  }
+  puts [format "floorplan: fixed core %.2f x %.2f um, computed %.2f x %.2f um" \
+    $fixed_width $fixed_height $core_width $core_height]
+  set core_width $fixed_width
+  set core_height $fixed_height
+}
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]

@@ -117,37 +117,11 @@ if {[info exists centres]} {
   }
 }
 
-# Record the supply taps on the top straps along the north and south edges
-# A tap is the chip grid's TopMetal2 connection, SUPPLY_TAP_WIDTH wide and
-# centred on its position. It lands on the outermost strap of its net, and
-# sign-off gets it as source points across that width.
-if {$::env(SUPPLY_TAPS) ne ""} {
-  set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
-  set half [expr {$::env(SUPPLY_TAP_WIDTH) / 2.0}]
-  set steps [expr {int(round($::env(SUPPLY_TAP_WIDTH) / $::env(SUPPLY_TAP_STEP)))}]
-  set lines {}
-  foreach {net edge fraction} $::env(SUPPLY_TAPS) {
-    set centre [expr "$die_width * $fraction"]
-    set best {}
-    foreach swire [[$block findNet $net] getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box isVia] || [[$box getTechLayer] getName] ne $::env(SUPPLY_PIN_LAYER)} continue
-        if {[ord::dbu_to_microns [$box xMin]] > $centre - $half || [ord::dbu_to_microns [$box xMax]] < $centre + $half} continue
-        set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-        if {$best eq "" || ($edge eq "north" ? $y > $best : $y < $best)} { set best $y }
-      }
-    }
-    if {$best eq ""} { error "pdn: no $net strap on $::env(SUPPLY_PIN_LAYER) under the $edge tap at [format %.2f $centre]" }
-    for {set step 0} {$step <= $steps} {incr step} {
-      set x [expr {$centre - $half + $step * $::env(SUPPLY_TAP_STEP)}]
-      dict lappend lines $net [format {["%s", %.3f, %.3f]} $::env(SUPPLY_PIN_LAYER) $x $best]
-    }
-  }
-  set handle [open $build/supply_taps.toml w]
-  puts $handle "\[power\]"
-  dict for {net points} $lines { puts $handle "sources.$net = \[[join $points {, }]\]" }
-  close $handle
-  puts "pdn: supply taps in supply_taps.toml"
+# Check the locked supply taps against the top straps
+# The taps are fixed by the chip grid, so each of their points must land on
+# a wire of its own net.
+if {[info exists ::env(TAPS_FILE)] && $::env(TAPS_FILE) ne ""} {
+  source [file dirname [info script]]/taps_check.tcl
 }
 
 # Check that every supply pin is on its net and every net is whole

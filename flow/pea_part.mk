@@ -17,6 +17,10 @@ export SYNTH_KEEP_ADDERS = 32
 export ABC_TARGETS = pea_lane_mul 9500 pea_part_adders 7000
 
 # floorplan
+# The outline is locked at 2087.04 x 631.26 um, which 52% utilization gave at
+# RTL freeze: a core of 2076.48 x 616.14 um (the north row of three SRAMs and
+# 163 rows) inside margins of 5.28 and 7.56 um.
+export CORE_SIZE = 2076.48 616.14
 export CORE_UTIL = 52
 # Standard-cell area at the end of the flow over the area at the floorplan
 # (timing repair, clock tree, hold buffers), from the last routed run.
@@ -54,7 +58,7 @@ export BLOCK_STRAPS =
 export SRAM_GRID_TOP = TopMetal1
 export M5_MACRO_WIDTH = 2.0
 export M5_MACRO_PITCH = 20.0
-export SUPPLY_TAPS =
+export TAPS_FILE =
 
 # placement
 export PLACE_DENSITY = 0.60
@@ -83,6 +87,9 @@ export CLOCK_MATCHED =
 export CLOCK_DELAY_CELL = sg13g2_dlygate4sd3_1
 export CLOCK_DELAY_STEP_NS = 0.3
 export CLOCK_DELAY_LIMIT = 12
+export CLOCK_PIN_DRIVER =
+export CLOCK_TRIM_REACH_NS = 0
+export CLOCK_TRIM_CELLS =
 export HOLD_MARGIN_NS = 0.05
 # The SRAMs' address, data and mask pins are their tightest hold checks, so
 # only the SRAMs' clock pins get a larger hold uncertainty.

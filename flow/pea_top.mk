@@ -67,10 +67,8 @@ export BLOCK_HALO = 2.0
 export SRAM_GRID_TOP = TopMetal1
 export M5_MACRO_WIDTH = 2.0
 export M5_MACRO_PITCH = 20.0
-export SUPPLY_TAP_WIDTH = 20.0
-export SUPPLY_TAP_STEP = 5.0
-export SUPPLY_TAPS = VDD north 1/6 VSS north 1/3 VDD north 1/2 VSS north 2/3 VDD north 5/6 \
-  VSS south 1/6 VDD south 1/3 VSS south 1/2 VDD south 2/3 VSS south 5/6
+# The supply taps are fixed by the chip grid and given in the top's limits.
+export TAPS_FILE = signoff/pea_top.limits.toml
 
 # placement
 # The top's logic gathers round the microcode SRAM and the mover, and at 0.55
@@ -90,9 +88,15 @@ export CLOCK_GATE = u_cg_core.u_gate
 export CLOCK_GATE_BUFFER = sg13g2_buf_16
 export CLOCK_INSERTION_NS =
 # The partitions' pins lead the top's registers by the partition's insertion
-# delay, as measured on its routed tree (the plan asks for 1.2 ns).
+# delay in place, 1.23 ns at slow from its clock pin to its registers. The
+# lead grows by 0.12 ns from placement estimates to extraction (run record
+# "Partition clock arrival, output registers and the flat timing model"), so
+# the tree is built to 1.11 ns.
 export CLOCK_EARLY_PINS = clk u_part*/clk
-export CLOCK_EARLY_NS = 1.34
+export CLOCK_EARLY_NS = 1.11
+# Each partition clock pin is driven by the cell that the partition's
+# constraints name as its clock port's driver.
+export CLOCK_PIN_DRIVER = sg13g2_buf_4
 export CLOCK_EARLY_OUTPUTS =
 export CLOCK_EARLY_OFFSET_UM = 20
 export CLOCK_EARLY_REPEATER_UM = 600
@@ -103,6 +107,8 @@ export CLOCK_MATCHED = lite_clk
 export CLOCK_DELAY_CELL = sg13g2_buf_16
 export CLOCK_DELAY_STEP_NS = 0.3
 export CLOCK_DELAY_LIMIT = 30
+export CLOCK_TRIM_REACH_NS = 0.25
+export CLOCK_TRIM_CELLS = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
 export HOLD_MARGIN_NS = 0.05
 # The SRAMs' address, data and mask pins are their tightest hold checks, so
 # only the SRAMs' clock pins get a larger hold uncertainty.

@@ -63,11 +63,15 @@ close $instances
 set sources {}
 if {$::env(IR_TAPS) ne ""} {
   set taps [open $::env(IR_TAPS)]
-  while {[gets $taps line] >= 0} {
+  set text [read $taps]
+  close $taps
+  # Join arrays that span lines
+  regsub -all {([\[,])\s*\n\s*} $text {\1 } text
+  regsub -all {,?\s*\n\s*\]} $text { ]} text
+  foreach line [split $text \n] {
     if {![regexp {^sources\.(\S+)\s*=\s*\[(.*)\]\s*$} $line -> net points]} continue
     dict set sources $net [regexp -all -inline {[-\d.]+,\s*[-\d.]+(?=\])} $points]
   }
-  close $taps
 }
 
 # Solve each rail

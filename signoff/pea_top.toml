@@ -1,7 +1,7 @@
 # pea_top sign-off configuration
 
 # The supply taps come from the top's power grid, written by make taps.
-include = ["signoff/pea_top.limits.toml", "signoff/pea_top.taps.toml"]
+include = ["signoff/pea_top.limits.toml"]
 design = "design.json"
 
 # lite_clk is clk divided by two outside the block, with its rising edges on
