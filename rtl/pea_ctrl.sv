@@ -53,6 +53,7 @@ module pea_ctrl
   input  logic                frame_out_pulse,
   input  logic                input_pending,
   output logic                cg_en,
+  output logic                cg_en_next,
 
   // memory BIST
   output logic                bist_run,
@@ -630,13 +631,15 @@ module pea_ctrl
   // cycles, so the gated logic sees its first edge before the command.
   assign activity = running || mover_busy || input_pending || bist_run || bist_clear || core_state != CORE_IDLE;
 
+  assign cg_en_next = activity || cg_count != 5'd0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cg_en <= 1'b0;
       cg_en_last <= 1'b0;
       cg_count <= '0;
     end else begin
-      cg_en <= activity || cg_count != 5'd0;
+      cg_en <= cg_en_next;
       cg_en_last <= cg_en;
       if (activity) begin
         cg_count <= 5'(CG_HOLD);

@@ -5,7 +5,7 @@ module pea_mover
 (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               clk_on,
+  input  logic               clk_on_next,
 
   // pixel stream
   input  logic [63:0]        s_axis_pix_tdata,
@@ -60,7 +60,7 @@ module pea_mover
   localparam int LAST_BEAT = BEATS_PER_ROW - 1;
 
   // input register
-  logic        ready;
+  logic        ready_next;
   logic [2:0]  hold_count;
   logic        accept;
   logic        beat_valid;
@@ -134,24 +134,29 @@ module pea_mover
   logic [3:0]  credit_used;
   logic        out_push;
   logic        out_pop;
+  logic        res_taken;
 
   // stream input
-  assign s_axis_pix_tready = ready && clk_on;
   assign accept = s_axis_pix_tvalid && s_axis_pix_tready;
   assign last_count = last_stored + {2'd0, beat_valid && beat_last};
 
   // Hold tready low for 4 cycles after reset. Ready is taken from the count
   // before this cycle's accept, so it keeps one word spare and at most 511
   // words are stored, and a write never meets a read of the same word.
+  assign ready_next = hold_count >= 3'd3 && stage_count < 10'd510 && last_count < 3'd3;
+
+  // tready is a register at the pin, loaded with the next cycle's core clock
+  // enable, so it is high only in cycles that end on an edge of the gated
+  // clock. After the clock was off it rises one cycle later than the enable.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_count <= '0;
-      ready <= 1'b0;
+      s_axis_pix_tready <= 1'b0;
     end else begin
       if (hold_count != 3'd4) begin
         hold_count <= hold_count + 1'b1;
       end
-      ready <= hold_count >= 3'd3 && stage_count < 10'd510 && last_count < 3'd3;
+      s_axis_pix_tready <= ready_next && clk_on_next;
     end
   end
 
@@ -476,11 +481,11 @@ module pea_mover
   end
 
   // output queue
+  // The queue's head moves into the result register at the pins whenever the
+  // register is empty or its beat is taken in this cycle.
   assign out_push = drain_pipe_valid[5];
-  assign out_pop = m_axis_res_tvalid && m_axis_res_tready;
-  assign m_axis_res_tvalid = out_count != 4'd0;
-  assign m_axis_res_tdata = out_data[out_rd_ptr];
-  assign m_axis_res_tlast = out_last[out_rd_ptr];
+  assign res_taken = m_axis_res_tvalid && m_axis_res_tready;
+  assign out_pop = out_count != 4'd0 && (!m_axis_res_tvalid || m_axis_res_tready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -490,6 +495,9 @@ module pea_mover
       credit_used <= '0;
       out_last <= '0;
       frame_out_pulse <= 1'b0;
+      m_axis_res_tvalid <= 1'b0;
+      m_axis_res_tdata <= '0;
+      m_axis_res_tlast <= 1'b0;
       for (int i = 0; i < 8; i++) begin
         out_data[i] <= '0;
       end
@@ -500,10 +508,12 @@ module pea_mover
       credit_used <= '0;
       out_last <= '0;
       frame_out_pulse <= 1'b0;
+      m_axis_res_tvalid <= 1'b0;
+      m_axis_res_tlast <= 1'b0;
     end else begin
       out_count <= out_count + {3'd0, out_push} - {3'd0, out_pop};
       credit_used <= credit_used + {3'd0, drain_grant} - {3'd0, out_pop};
-      frame_out_pulse <= out_pop && m_axis_res_tlast;
+      frame_out_pulse <= res_taken && m_axis_res_tlast;
       if (out_push) begin
         out_data[out_wr_ptr] <= drain_rdata;
         out_last[out_wr_ptr] <= drain_pipe_last[5];
@@ -511,12 +521,19 @@ module pea_mover
       end
       if (out_pop) begin
         out_rd_ptr <= out_rd_ptr + 1'b1;
+        m_axis_res_tdata <= out_data[out_rd_ptr];
+        m_axis_res_tlast <= out_last[out_rd_ptr];
+      end
+      if (out_pop) begin
+        m_axis_res_tvalid <= 1'b1;
+      end else if (res_taken) begin
+        m_axis_res_tvalid <= 1'b0;
       end
     end
   end
 
   // status
-  assign busy = stage_count != 10'd0 || head_reserved != 3'd0 || fill_valid || fill_end || credit_used != 4'd0 || undrained != 2'd0 || (idle_exists && idle_rows != 9'd0);
+  assign busy = stage_count != 10'd0 || head_reserved != 3'd0 || fill_valid || fill_end || credit_used != 4'd0 || m_axis_res_tvalid || undrained != 2'd0 || (idle_exists && idle_rows != 9'd0);
   assign input_pending = s_axis_pix_tvalid || stage_count != 10'd0 || head_reserved != 3'd0;
 
 `ifndef SYNTHESIS

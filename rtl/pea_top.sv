@@ -54,6 +54,7 @@ module pea_top
   logic lite_rst_sync_n;
   logic core_gclk;
   logic cg_en;
+  logic cg_en_next;
 
   // resets and the core clock gate
   pea_rst_sync u_rst_core (
@@ -188,6 +189,7 @@ module pea_top
     .frame_out_pulse (frame_out_pulse),
     .input_pending   (input_pending),
     .cg_en           (cg_en),
+    .cg_en_next      (cg_en_next),
     .bist_run        (bist_run),
     .bist_inject     (bist_inject),
     .bist_done_all   (bist_done_all),
@@ -241,7 +243,7 @@ module pea_top
   pea_mover u_mover (
     .clk               (core_gclk),
     .rst_n             (core_rst_n),
-    .clk_on            (cg_en),
+    .clk_on_next       (cg_en_next),
     .s_axis_pix_tdata  (s_axis_pix_tdata),
     .s_axis_pix_tvalid (s_axis_pix_tvalid),
     .s_axis_pix_tlast  (s_axis_pix_tlast),
