@@ -29,6 +29,9 @@ if {!$test_free} {
 }
 
 # Drivers and loads
+# The top drives each partition's clock pin from a sg13g2_buf_4 placed beside
+# it, the cell given here to every input, so the insertion delay of this
+# tree holds in place. Timing views are written without drivers.
 if {![info exists ::env(PEA_IDEAL_DRIVERS)]} {
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }

@@ -203,7 +203,23 @@ foreach branch $early_branches {
     lassign [split $pin_name /] inst_name mterm_name
     [[$block findInst $inst_name] findITerm $mterm_name] connect $net
   }
-  set root [balanced_branch $early_pins $::env(CLOCK_EARLY_OFFSET_UM)]
+  # Drive each partition's clock pin from the cell that its own constraints
+  # name as the clock port's driver, so that its insertion delay and its
+  # timing views hold in place.
+  set branch_pins {}
+  foreach pin_name $early_pins {
+    lassign [split $pin_name /] inst_name mterm_name
+    set iterm [[$block findInst $inst_name] findITerm $mterm_name]
+    if {$::env(CLOCK_PIN_DRIVER) eq "" || ![[[$iterm getInst] getMaster] isBlock]} {
+      lappend branch_pins $pin_name
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    insert_buffer -load_pins [get_pins $pin_name] -buffer_cell $::env(CLOCK_PIN_DRIVER) -buffer_name clock_pin_driver \
+      -location [list [ord::dbu_to_microns $pin_x] [expr {[ord::dbu_to_microns $pin_y] - $::env(CLOCK_EARLY_OFFSET_UM)}]]
+    lappend branch_pins "[[[[$iterm getNet] getFirstOutput] getInst] getName]/A"
+  }
+  set root [balanced_branch $branch_pins $::env(CLOCK_EARLY_OFFSET_UM)]
   set early_buffer [lindex [split $root /] 0]
   lappend joined [list $port $early_pins $early_buffer]
   puts "cts: [llength $early_pins] pins of $port on a balanced branch from $early_buffer"
@@ -220,7 +236,10 @@ estimate_parasitics -placement
 
 # Lengthen a branch by delay cells at its root
 # Cells go in one at a time, in front of a pin or of a port's loads other than
-# some instances, until the measured gap reaches the goal.
+# some instances, until the measured gap reaches the goal. One buffer moves
+# the gap by about 0.1 ns, so the last cell, within CLOCK_TRIM_REACH_NS of the
+# goal, takes the drive strength whose gap comes nearest the goal, or is taken
+# out again where none comes nearer than the gap without it.
 proc lengthen_branch {root goal measure {others {}}} {
   set block [ord::get_db_block]
   set added 0
@@ -243,8 +262,41 @@ proc lengthen_branch {root goal measure {others {}}} {
       -location $location
     incr added
     estimate_parasitics -placement
+    if {$goal - $gap < $::env(CLOCK_TRIM_REACH_NS)} {
+      set load [sta::sta_to_db_pin [get_pins [lindex $loads 0]]]
+      set inserted [[[$load getNet] getFirstOutput] getInst]
+      set gap [trim_cell $inserted $goal $gap $measure]
+      break
+    }
   }
   puts [format "cts: %d delay cells at %s, %.3f ns against a goal of %.3f" $added $root $gap $goal]
+}
+
+# Give a delay cell the drive whose gap is nearest the goal, or take it out
+proc trim_cell {inst goal gap_without measure} {
+  set best [list "" [expr {abs($goal - $gap_without)}] $gap_without]
+  foreach master_name $::env(CLOCK_TRIM_CELLS) {
+    $inst swapMaster [[ord::get_db] findMaster $master_name]
+    estimate_parasitics -placement
+    set gap [uplevel #0 $measure]
+    if {abs($goal - $gap) < [lindex $best 1]} { set best [list $master_name [expr {abs($goal - $gap)}] $gap] }
+  }
+  lassign $best master_name error gap
+  if {$master_name ne ""} {
+    $inst swapMaster [[ord::get_db] findMaster $master_name]
+  } else {
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+  }
+  estimate_parasitics -placement
+  return $gap
 }
 set ::clock_delays 0
 

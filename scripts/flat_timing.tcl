@@ -44,12 +44,20 @@ dict for {level file} $spefs {
 }
 
 # Read the views of the corner
+# The cells are timed from the same Liberty files that the sign-off command
+# reads (the flow platform's copies, revision 0.1.3). The PDK's own files
+# (revision 0.1.4) are about 2% slower at slow, and flat timing on them
+# differed from each level's sign-off by that much on paths that lie wholly
+# in one level.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+read_liberty $platform/sg13g2_stdcell_$cell_corner.lib
 foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
-  read_liberty $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib
+  set file $platform/${sram}_$sram_corner.lib
+  if {![file exists $file]} { set file $kit/sg13g2_sram/lib/${sram}_$sram_corner.lib }
+  read_liberty $file
 }
 
 # Link the top with the partition's netlist
@@ -148,8 +156,9 @@ if {[info exists ::env(FLAT_PATHS)] && $::env(FLAT_PATHS) ne ""} {
   set handle [open $::env(FLAT_PATHS) w]
   foreach side {max min} {
     foreach pins [list [get_pins u_part0/shw_in*] [get_pins u_part3/she_in*]] {
-      puts $handle [sta::with_output_to_variable report_checks -path_delay $side -through $pins \
-        -format full_clock_expanded -fields {slew cap fanout} -digits 3]
+      sta::redirect_string_begin
+      report_checks -path_delay $side -through $pins -format full_clock_expanded -fields {slew cap fanout} -digits 3
+      puts $handle [sta::redirect_string_end]
     }
   }
   close $handle
@@ -194,9 +203,11 @@ foreach from {clk lite_clk} to {lite_clk clk} {
 }
 
 # Compare the clock arrival at each partition with the top's registers
-# The top's tree reaches each partition's clock pin 1.2 +/- 0.1 ns ahead of
-# its own registers at the slow corner, matching the partition's insertion
-# delay, so the registers of both levels are clocked within 0.2 ns.
+# The partition's insertion delay in place, from its clock pin to the mean of
+# its registers, is 1.23 +/- 0.1 ns at slow. The top's tree reaches each
+# partition's clock pin ahead of its own registers by that insertion, within
+# 0.05 ns at every corner, so the registers of both levels are clocked
+# within 0.05 ns of each other.
 if {$estimates} {
   foreach part $parts { judge clock/arrival/$part 0 "ideal clocks: no tree to measure" }
   finish
@@ -227,9 +238,9 @@ foreach part $parts {
   set lead [expr {$top_mean - $entry}]
   set insertion [expr {$part_mean - $entry}]
   set offset [expr {$part_mean - $top_mean}]
-  set ok [expr {abs($offset) <= 0.2e-9}]
+  set ok [expr {abs($offset) <= 0.05e-9}]
   if {$corner eq "slow"} {
-    set ok [expr {$ok && abs($lead - 1.2e-9) <= 0.1e-9 && abs($insertion - 1.2e-9) <= 0.1e-9}]
+    set ok [expr {$ok && abs($insertion - 1.23e-9) <= 0.1e-9}]
   }
   judge clock/arrival/$part $ok \
     "pin [ns $entry] ns, top registers [ns $top_mean] ns (lead [ns $lead]), partition registers [ns $part_mean] ns (insertion [ns $insertion], offset [ns $offset])"

@@ -66,6 +66,12 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# The top drives each partition clock pin from a sg13g2_buf_4 placed beside
+# it, so the clock port's driver is the one that it has in place.
+[[timing.port]]
+name = ["clk"]
+driver = "sg13g2_buf_4"
+
 # Scan chains are stitched after placement, so the RTL ties scan_out low.
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
