@@ -180,15 +180,22 @@ read_signoff_parasitics
 # Bring the hardened blocks' clock pins to the latest of them
 # Their branches are built on estimated wires. After extraction the wrap
 # between the end partitions took the whole difference between their pins.
+# Buffers go in front of the pin's own driver, which stays the cell that the
+# block's constraints name.
 foreach {port pattern} $::env(CLOCK_EARLY_PINS) {
   set block_pins [get_pins $pattern]
   set latest [tcl::mathfunc::max {*}[lmap pin $block_pins { mean_pin_arrival clk [list $pin] }]]
   foreach pin $block_pins {
     set added 0
+    set load $pin
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match clock_pin_driver* [[$driver getInst] getName]]} {
+      set load [get_pins "[[$driver getInst] getName]/A"]
+    }
     while {[set arrival [mean_pin_arrival clk [list $pin]]] < $latest - 0.03} {
       if {$added == $::env(CLOCK_DELAY_LIMIT)} { error "eco: [get_full_name $pin] still [format %.3f $arrival] ns" }
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-      insert_buffer -load_pins $pin -buffer_cell $::env(CTS_ROOT_BUFFER) -buffer_name clock_match \
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+      insert_buffer -load_pins $load -buffer_cell $::env(CTS_ROOT_BUFFER) -buffer_name clock_match \
         -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - $::env(CLOCK_EARLY_OFFSET_UM)}]]
       incr added
     }
