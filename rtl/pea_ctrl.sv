@@ -57,6 +57,7 @@ module pea_ctrl
 
   // memory BIST
   output logic                bist_run,
+  output logic                bist_busy_next,
   output logic                bist_inject,
   input  logic                bist_done_all,
   input  logic                bist_fail_any,
@@ -459,11 +460,15 @@ module pea_ctrl
 
   // HALT takes priority over BIST, and BIST over START
   assign halt_accept = execute_ctrl && halt_bit && running;
-  assign bist_accept = execute_ctrl && bist_bit && !halt_bit && !running && !mover_busy && !bist_run;
+  assign bist_accept = execute_ctrl && bist_bit && !halt_bit && !running && !mover_busy && !input_pending && !bist_run;
   assign start_accept = execute_ctrl && start_bit && !halt_bit && !bist_bit && !running && ucode_valid && !bist_run;
   assign refuse = execute_ctrl && ((start_bit && !start_accept) || (bist_bit && !bist_accept));
 
   assign bist_end = bist_run && bist_armed && bist_done_all;
+
+  // BIST holds the memories from the cycle after its start to the cycle of
+  // its clear, so the stream input closes one cycle ahead.
+  assign bist_busy_next = bist_accept || bist_run;
   assign ucode_done = core_state == CORE_UCODE && uc_ack;
 
   assign acknowledge = take_register || (take_ucode && ucode_blocked) || (execute_ctrl && !start_accept && !halt_accept) || ucode_done || (core_state == CORE_START && (running || halted_pulse)) || (core_state == CORE_STOP && !running);

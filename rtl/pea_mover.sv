@@ -6,6 +6,7 @@ module pea_mover
   input  logic               clk,
   input  logic               rst_n,
   input  logic               clk_on_next,
+  input  logic               bist_busy_next,
 
   // pixel stream
   input  logic [63:0]        s_axis_pix_tdata,
@@ -146,8 +147,9 @@ module pea_mover
   assign ready_next = hold_count >= 3'd3 && stage_count < 10'd510 && last_count < 3'd3;
 
   // tready is a register at the pin, loaded with the next cycle's core clock
-  // enable, so it is high only in cycles that end on an edge of the gated
-  // clock. After the clock was off it rises one cycle later than the enable.
+  // enable and BIST state, so it is high only in cycles that end on an edge
+  // of the gated clock and never while BIST holds the staging SRAMs. After
+  // the clock was off it rises one cycle later than the enable.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_count <= '0;
@@ -156,7 +158,7 @@ module pea_mover
       if (hold_count != 3'd4) begin
         hold_count <= hold_count + 1'b1;
       end
-      s_axis_pix_tready <= ready_next && clk_on_next;
+      s_axis_pix_tready <= ready_next && clk_on_next && !bist_busy_next;
     end
   end
 

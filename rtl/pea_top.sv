@@ -55,6 +55,7 @@ module pea_top
   logic core_gclk;
   logic cg_en;
   logic cg_en_next;
+  logic bist_busy_next;
 
   // resets and the core clock gate
   pea_rst_sync u_rst_core (
@@ -190,6 +191,7 @@ module pea_top
     .input_pending   (input_pending),
     .cg_en           (cg_en),
     .cg_en_next      (cg_en_next),
+    .bist_busy_next  (bist_busy_next),
     .bist_run        (bist_run),
     .bist_inject     (bist_inject),
     .bist_done_all   (bist_done_all),
@@ -244,6 +246,7 @@ module pea_top
     .clk               (core_gclk),
     .rst_n             (core_rst_n),
     .clk_on_next       (cg_en_next),
+    .bist_busy_next    (bist_busy_next),
     .s_axis_pix_tdata  (s_axis_pix_tdata),
     .s_axis_pix_tvalid (s_axis_pix_tvalid),
     .s_axis_pix_tlast  (s_axis_pix_tlast),
