@@ -74,7 +74,7 @@ $(eval $(call openroad_stage,7_scan,$(B)/6_place.odb,scan,))
 $(eval $(call openroad_stage,8_cts,$(B)/7_scan.odb,cts,flow/corners.tcl))
 $(eval $(call openroad_stage,9_grt,$(B)/8_cts.odb,grt,flow/corners.tcl))
 $(eval $(call openroad_stage,10_route,$(B)/9_grt.odb,route,flow/corners.tcl))
-$(eval $(call openroad_stage,10_eco,$(B)/10_route.odb,eco,flow/corners.tcl $(B)/eco_spef.sha))
+$(eval $(call openroad_stage,10_eco,$(B)/10_route.odb,eco,flow/corners.tcl $(B)/eco_spef.sha $(CLOCK_INSERTION_FILE)))
 $(eval $(call openroad_stage,11_finish,$(B)/10_eco.odb,finish,flow/corners.tcl))
 
 # Sign-off parasitics of the routed level for the ECO stage
@@ -113,7 +113,7 @@ ABSTRACT_STAGE ?= 11_finish
 $(B)/abstract.stamp: $(B)/$(ABSTRACT_STAGE).odb flow/abstract.tcl $(STAGE_INPUTS)
 $(B)/$(LEVEL).lef: $(B)/abstract.stamp
 	@echo "flow: $(LEVEL) abstract"
-	for corner in lef slow typ fast; do \
+	for corner in lef slow typ fast $(if $(CLOCK_INSERTION_CLOCK),insertion); do \
 	  STAGE_IN=$(B)/$(ABSTRACT_STAGE).odb VIEW=$$corner $(OPENROAD) flow/abstract.tcl > $(B)/logs/abstract_$$corner.log 2>&1 \
 	    || { tail -20 $(B)/logs/abstract_$$corner.log; exit 1; }; \
 	done

@@ -215,9 +215,14 @@ foreach branch $early_branches {
       continue
     }
     lassign [$iterm getAvgXY] found pin_x pin_y
+    set driver_x [ord::dbu_to_microns $pin_x]
+    set driver_y [expr {[ord::dbu_to_microns $pin_y] - $::env(CLOCK_EARLY_OFFSET_UM)}]
     insert_buffer -load_pins [get_pins $pin_name] -buffer_cell $::env(CLOCK_PIN_DRIVER) -buffer_name clock_pin_driver \
-      -location [list [ord::dbu_to_microns $pin_x] [expr {[ord::dbu_to_microns $pin_y] - $::env(CLOCK_EARLY_OFFSET_UM)}]]
-    lappend branch_pins "[[[[$iterm getNet] getFirstOutput] getInst] getName]/A"
+      -location [list $driver_x $driver_y]
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    insert_buffer -load_pins [get_pins [$driver getName]/A] -buffer_cell $::env(CLOCK_PIN_TRIM) -buffer_name clock_pin_trim \
+      -location [list $driver_x [expr {$driver_y - 5.0}]]
+    lappend branch_pins "[[[[$driver findITerm A] getNet] getFirstOutput] getInst] getName]/A"
   }
   set root [balanced_branch $branch_pins $::env(CLOCK_EARLY_OFFSET_UM)]
   set early_buffer [lindex [split $root /] 0]

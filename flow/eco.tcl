@@ -87,18 +87,6 @@ foreach inst [$block getInsts] {
 lappend lines "eco: [llength $over_pins] macro output pins over their load limit"
 puts [lindex $lines end]
 
-# Write the input unchanged when nothing violates
-if {!$violators && ![llength $over_pins]} {
-  lappend lines "eco: nothing to repair"
-  close [open $build/${stage}_mend.txt w]
-  puts [lindex $lines end]
-  set handle [open $reports/${stage}_summary.txt w]
-  puts $handle [join $lines \n]
-  close $handle
-  save_stage
-  exit
-}
-
 # Record every cell and the pins of every net
 set fill_masters $::env(FILL_CELLS)
 proc cell_state {inst} {
@@ -131,6 +119,7 @@ set pins_before [net_pins $block]
 # 0.05 ns. Each link is a buffer whose output drives only the next one, so its
 # loads move to its input's net and the cell and its output net go. This runs
 # ahead of the new global route, so that the joined nets get guides.
+set lite_removed 0
 foreach clock_name $::env(CLOCK_MATCHED) {
   set port [get_name [lindex [get_property [get_clocks $clock_name] sources] 0]]
   set removed 0
@@ -158,8 +147,60 @@ foreach clock_name $::env(CLOCK_MATCHED) {
     odb::dbNet_destroy $next_net
     incr removed
   }
+  incr lite_removed $removed
   lappend lines [format "eco: %s %.3f ns after clk at the registers after %d buffers out of its chain" $clock_name $gap $removed]
   puts [lindex $lines end]
+}
+
+# Land each partition clock pin's lead on the partition's insertion delay
+# The tree stage builds the lead on estimated wires, and after extraction
+# it came out 0.10 to 0.14 ns longer. Each pin's trim buffer takes the drive
+# whose lead on sign-off's slow parasitics comes nearest the insertion delay
+# that the partition's abstract stage measured from its port. Only masters
+# change here, so the new global route and the repairs see the final tree.
+set trimmed 0
+if {$::env(CLOCK_PIN_TRIM) ne ""} {
+  set handle [open $::env(CLOCK_INSERTION_FILE)]
+  set insertion_line [gets $handle]
+  close $handle
+  if {![regexp {^(\S+) slow ([\d.]+)$} $insertion_line found clock_name goal]} {
+    error "eco: cannot read the insertion delay in $::env(CLOCK_INSERTION_FILE)"
+  }
+  foreach {port pattern} $::env(CLOCK_EARLY_PINS) {
+    foreach pin [get_pins $pattern] {
+      set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match clock_pin_driver* [[$driver getInst] getName]]} {
+        error "eco: [get_full_name $pin] is not driven by a clock_pin_driver"
+      }
+      set trim [[[[[$driver getInst] findITerm A] getNet] getFirstOutput] getInst]
+      if {![string match clock_pin_trim* [$trim getName]]} { error "eco: no trim buffer in front of [[$driver getInst] getName]" }
+      set before [[$trim getMaster] getName]
+      set best {}
+      foreach master_name $::env(CLOCK_TRIM_CELLS) {
+        $trim swapMaster [[ord::get_db] findMaster $master_name]
+        set lead [expr {[mean_clock_arrival $clock_name slow] - [mean_pin_arrival $clock_name [list $pin]]}]
+        if {$best eq "" || abs($lead - $goal) < abs([lindex $best 1] - $goal)} { set best [list $master_name $lead] }
+      }
+      lassign $best master_name lead
+      $trim swapMaster [[ord::get_db] findMaster $master_name]
+      if {$master_name ne $before} { incr trimmed }
+      lappend lines [format "eco: %s lead %.3f ns against %.3f ns with %s in %s" \
+        [get_full_name $pin] $lead $goal $master_name [$trim getName]]
+      puts [lindex $lines end]
+    }
+  }
+}
+
+# Write the input unchanged when nothing violates and the clocks stand
+if {!$violators && ![llength $over_pins] && !$trimmed && !$lite_removed} {
+  lappend lines "eco: nothing to repair"
+  close [open $build/${stage}_mend.txt w]
+  puts [lindex $lines end]
+  set handle [open $reports/${stage}_summary.txt w]
+  puts $handle [join $lines \n]
+  close $handle
+  save_stage
+  exit
 }
 
 # Route globally again and open an incremental session
@@ -176,33 +217,6 @@ global_route -congestion_report_file $congestion_report -allow_congestion
 global_route -start_incremental
 estimate_parasitics -global_routing
 read_signoff_parasitics
-
-# Bring the hardened blocks' clock pins to the latest of them
-# Their branches are built on estimated wires. After extraction the wrap
-# between the end partitions took the whole difference between their pins.
-# Buffers go in front of the pin's own driver, which stays the cell that the
-# block's constraints name.
-foreach {port pattern} $::env(CLOCK_EARLY_PINS) {
-  set block_pins [get_pins $pattern]
-  set latest [tcl::mathfunc::max {*}[lmap pin $block_pins { mean_pin_arrival clk [list $pin] }]]
-  foreach pin $block_pins {
-    set added 0
-    set load $pin
-    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-    if {$driver ne "NULL" && [string match clock_pin_driver* [[$driver getInst] getName]]} {
-      set load [get_pins "[[$driver getInst] getName]/A"]
-    }
-    while {[set arrival [mean_pin_arrival clk [list $pin]]] < $latest - 0.03} {
-      if {$added == $::env(CLOCK_DELAY_LIMIT)} { error "eco: [get_full_name $pin] still [format %.3f $arrival] ns" }
-      lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
-      insert_buffer -load_pins $load -buffer_cell $::env(CTS_ROOT_BUFFER) -buffer_name clock_match \
-        -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] - $::env(CLOCK_EARLY_OFFSET_UM)}]]
-      incr added
-    }
-    lappend lines [format "eco: %s at %.3f ns after %d buffers, latest %.3f ns" [get_full_name $pin] $arrival $added $latest]
-    puts [lindex $lines end]
-  }
-}
 
 # Repair slew, load and fanout, then setup, then hold
 # Sign-off's slow corner found slews and loads over the limits on long nets

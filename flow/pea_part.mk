@@ -88,6 +88,11 @@ export CLOCK_DELAY_CELL = sg13g2_dlygate4sd3_1
 export CLOCK_DELAY_STEP_NS = 0.3
 export CLOCK_DELAY_LIMIT = 12
 export CLOCK_PIN_DRIVER =
+export CLOCK_PIN_TRIM =
+export CLOCK_INSERTION_FILE =
+# The abstract stage records this clock's insertion delay from its port,
+# on which the top lands the lead of its tree at the partition clock pins.
+export CLOCK_INSERTION_CLOCK = clk
 export CLOCK_TRIM_REACH_NS = 0
 export CLOCK_TRIM_CELLS =
 export HOLD_MARGIN_NS = 0.05

@@ -95,8 +95,13 @@ export CLOCK_INSERTION_NS =
 export CLOCK_EARLY_PINS = clk u_part*/clk
 export CLOCK_EARLY_NS = 1.11
 # Each partition clock pin is driven by the cell that the partition's
-# constraints name as its clock port's driver.
+# constraints name as its clock port's driver. A trim buffer beside it takes,
+# in the ECO stage, the drive strength that lands the pin's lead on the
+# partition's insertion delay on sign-off's parasitics.
 export CLOCK_PIN_DRIVER = sg13g2_buf_4
+export CLOCK_PIN_TRIM = sg13g2_buf_4
+export CLOCK_INSERTION_CLOCK =
+export CLOCK_INSERTION_FILE = $(abspath $(BUILD))/pea_part/clock_insertion.txt
 export CLOCK_EARLY_OUTPUTS =
 export CLOCK_EARLY_OFFSET_UM = 20
 export CLOCK_EARLY_REPEATER_UM = 600
