@@ -170,6 +170,48 @@ foreach west [lrange $parts 0 end-1] east [lrange $parts 1 end] {
   }
 }
 
+# Report the worst path of each class of paths
+# These lines are figures only; the judged items above and below decide.
+puts "flat: $tag: worst path of each class"
+set srams [get_cells -quiet -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+set sram_inputs [get_pins -quiet -of_objects $srams -filter "direction == input"]
+set sram_outputs [get_pins -quiet -of_objects $srams -filter "direction == output"]
+set part_pins {}
+foreach part $parts {
+  lappend part_pins {*}[get_pins [lmap port {bc_* fill_* drain_* cg_en bist_*} { string cat $part/ $port }]]
+}
+set classes [list \
+  wrap [list -through [concat [get_pins u_part0/shw_in*] [get_pins u_part3/she_in*]]] \
+  partition_boundary [list -through $part_pins] \
+  stream_inputs [list -from [get_ports {s_axis_pix_* m_axis_res_tready}]] \
+  stream_outputs [list -to [get_ports {m_axis_res_tdata* m_axis_res_tvalid m_axis_res_tlast s_axis_pix_tready}]] \
+  control_inputs [list -from [get_ports {s_axil_*} -filter "direction == input"]] \
+  control_outputs [list -to [get_ports {s_axil_* irq} -filter "direction == output"]] \
+  sram_inputs [list -to $sram_inputs] \
+  sram_outputs [list -from $sram_outputs]]
+set class_paths {}
+foreach {class selection} $classes {
+  foreach side {max min} check {setup hold} {
+    set path [worst $side {*}$selection]
+    if {![llength $path]} {
+      puts "class $class/$check/$tag: no timed path"
+      continue
+    }
+    puts "class $class/$check/$tag: [lindex $path 2]"
+    lappend class_paths [list $side $selection]
+  }
+}
+if {[info exists ::env(FLAT_PATHS)] && $::env(FLAT_PATHS) ne ""} {
+  set handle [open [file rootname $::env(FLAT_PATHS)]_classes.rpt w]
+  foreach item $class_paths {
+    lassign $item side selection
+    sta::redirect_string_begin
+    report_checks -path_delay $side {*}$selection -format full_clock_expanded -fields {slew cap fanout} -digits 3
+    puts $handle [sta::redirect_string_end]
+  }
+  close $handle
+}
+
 # Judge hold across each boundary of every partition
 puts "flat: $tag: hold at the partition boundaries"
 set boundaries {
