@@ -23,6 +23,9 @@ MACRO_LIBS_FAST += $(PART_DIR)/pea_part_fast.lib
 MACRO_LIBS_TYP += $(PART_DIR)/pea_part_typ.lib
 
 # floorplan
+# The core follows from the partition row and the corridor; the partition's
+# fixed core is its own.
+export CORE_SIZE =
 export CORE_UTIL = 52
 export CORE_MARGIN = 10.0
 # West and east margins leave room for the wrap's pins on partitions 0 and 3
