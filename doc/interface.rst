@@ -91,6 +91,28 @@ Ports and clocks
      -
      - scan chains, unused in functional operation
 
+Every output of the block is driven straight from a register, through one
+port buffer, with no logic between the register and the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Register
+   * - ``s_axis_pix_tready``
+     - ``u_mover.s_axis_pix_tready``
+   * - ``m_axis_res_tdata``, ``m_axis_res_tvalid``, ``m_axis_res_tlast``
+     - the mover's result register (``u_mover.m_axis_res_*``)
+   * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``,
+       ``s_axil_bresp``, ``s_axil_arready``, ``s_axil_rvalid``,
+       ``s_axil_rresp``, ``s_axil_rdata``
+     - the control port's registers of the same names (``u_ctrl``)
+   * - ``irq``
+     - ``u_ctrl.irq``
+   * - ``scan_out``
+     - the last scan flop of each chain (tied low in the RTL, stitched after
+       placement)
+
 ``lite_clk`` is ``clk`` divided by two outside the block. Its rising edges
 coincide with every second rising edge of ``clk``. The two clocks are related,
 so control-port reads of core registers need no synchronization and a
@@ -206,8 +228,14 @@ rows (254 result rows of 9 cycles each). In that time 1,536 beats enter and
 1,524 beats leave, which is 24/9 result pixels per cycle. You can offer input
 every cycle. ``s_axis_pix_tready`` falls while the staging queue is full,
 while the core is in reset and for 4 cycles after, while BIST runs, and for a
-few cycles after input arrives at an idle block whose clocks are off. No accepted beat is
+few cycles after input arrives at an idle block whose clocks are off. It
+rises one cycle after the core clock has come back on. No accepted beat is
 ever lost except by a core reset.
+
+A result beat reaches ``m_axis_res_tdata`` from an output queue of 8 beats
+through a result register at the pins. The register takes the queue's next
+beat in every cycle in which it is empty or its beat is taken, so results
+leave back to back at full rate.
 
 The sink can hold ``m_axis_res_tready`` low for any time. Results are never
 lost or reordered by back-pressure. The lanes then wait at the next window
@@ -377,8 +405,9 @@ CORE_RESET).
      - the sequencer waits at a ``sync``
    * - 2
      - MOVER_BUSY
-     - the staging queue or the output queue holds a beat, a half holds
-       results not yet drained, or the idle half holds filled rows
+     - the staging queue, the output queue or the result register at the
+       pins holds a beat, a half holds results not yet drained, or the idle
+       half holds filled rows
    * - 3
      - IDLE
      - the sequencer is halted, the mover is not busy and no BIST runs
@@ -430,7 +459,8 @@ does nothing.
        HALTED. It has no effect while the sequencer is halted.
    * - 2
      - BIST
-     - the sequencer is halted, MOVER_BUSY is clear and no BIST runs
+     - the sequencer is halted, MOVER_BUSY is clear, ``s_axis_pix_tvalid``
+       is low and no BIST runs
      - runs memory BIST on every SRAM, then raises BIST_DONE
    * - 3
      - BIST_INJECT
@@ -450,8 +480,9 @@ at an instruction whose ``ctl`` field asks for it, and that raises HALTED as
 well.
 
 BIST tests the microcode memory, both staging memories and the 12 pair
-memories at once with March C-. While it runs, ``s_axis_pix_tready`` is low
-and START is refused. A BIST run leaves March data in every memory, so it
+memories at once with March C-. From the cycle after the command is accepted
+through the cycle in which BIST_DONE is raised, ``s_axis_pix_tready`` is low,
+and START is refused while it runs. A BIST run leaves March data in every memory, so it
 clears UCODE_VALID and the half state, and START is refused until you
 write microcode again. The run time is not part of the interface. Wait for
 BIST_DONE.
@@ -653,8 +684,9 @@ decides the result values, so they are listed too.
        after the final ``sync`` makes the old half idle, so two frames never
        share a window
    * - BIST and lane, mover or microcode traffic
-     - cannot meet. BIST is refused unless the sequencer is halted and the
-       mover is not busy, and while it runs the input stream is held off,
+     - cannot meet. BIST is refused unless the sequencer is halted, the
+       mover is not busy and no input is offered, and while it runs the
+       input stream is held off,
        START is refused and microcode accesses get SLVERR. Other register
        accesses are served.
    * - core reset and a control-port access, stream transfer or BIST

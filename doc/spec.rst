@@ -646,8 +646,14 @@ result ``tlast``. While BIST runs ``s_axis_pix_tready`` is low.
 The drain engine reads the idle half's result rows 0 to R-1 in the same beat
 order and returns each beat six cycles after it issues the read. An output
 queue of 8 beats absorbs the return, and a read is issued only when the queue
-has room for every beat in flight. ``m_axis_res_tlast`` is set on the last beat
-of a half whose result last flag is set.
+has room for every beat in flight. The queue's head moves into a result
+register that drives ``m_axis_res_tdata``, ``tvalid`` and ``tlast`` at the
+pins, whenever the register is empty or its beat is taken in that cycle.
+``m_axis_res_tlast`` is set on the last beat of a half whose result last flag
+is set. ``s_axis_pix_tready`` is a register too, loaded with the next cycle's
+queue room and core clock enable, so it is high only in cycles that end on an
+edge of the mover's gated clock. Every output of the top comes straight from
+a register, so that the output budgets hold in flat timing as at the top.
 
 The mover treats the first beat after a core reset as the start of a frame. It
 cannot tell a reset in mid-frame from power-up, so the source must restart at a
@@ -761,7 +767,10 @@ mover, BIST, test, clock and reset pins are on the south edge. Shift pins are
 on the east and west edges in the southern half, and each ``she_out`` bit is
 level with the matching ``shw_in`` bit.
 
-The sizes follow from the SRAMs and the cell area.
+The partition's outline is locked in the specification's limits at
+2087.04 x 631.26 um (1,317,457 um2 against a limit of 1,317,500 um2), and the
+floorplan stage takes it as fixed numbers. It is the outline that 52%
+utilization gave at RTL freeze, and the other sizes follow from the SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -770,15 +779,18 @@ The sizes follow from the SRAMs and the cell area.
      - Derivation
      - Value
    * - partition core width
-     - three 685.49 um SRAMs side by side, snapped to the 0.48 um site
+     - three 685.49 um SRAMs side by side with 10 um gaps, snapped to the
+       0.48 um site
      - 2076.48 um
    * - partition core height
-     - SRAM height 219.77 um plus a 10 um halo, plus cell area x 1.10
-       (growth to the end of the flow) / 0.52 / core width
-     - 582.12 um (at 345,291 um2 of cells)
+     - SRAM height 219.77 um plus a 10 um halo, plus 345,291 um2 of cells at
+       the floorplan x 1.20 (growth to the end of the flow) / 0.52 / core
+       width = 383.74 um, snapped up to 163 rows of 3.78 um
+     - 616.14 um
    * - partition die
-     - core plus 5 um margins, snapped to the rows
-     - 2087.04 x 597.24 um
+     - core plus margins of 5.28 um (east and west, on the site) and 7.56 um
+       (north and south, on the rows)
+     - 2087.04 x 631.26 um
    * - top core width
      - four partitions and three 30 um channels
      - 8438.40 um
@@ -793,12 +805,9 @@ The sizes follow from the SRAMs and the cell area.
 
 Partition utilization is the standard-cell area (fill excluded) over the core
 area less the SRAM footprints and their halos. The target is 52% on the final
-database. The factor 1.10 was the growth from the floorplan to the placed
-database (1.08) plus an allowance for the clock tree and hold buffers. The
-finished partition holds 416,953 um2 of cells against 345,291 um2 at the
-floorplan, a growth of 1.21, which puts it at 57.0%. A core height of
-619.92 um (die 2087.04 x 635.04 um), from a factor of 1.21, gave 51.4%, and
-that is the outline that 52% utilization calls for.
+database, and the floorplan check measures it there. The growth factor of
+1.20 is the ratio of the finished partition's cell area to its area at the
+floorplan in the run before RTL freeze.
 
 The busiest corridor cut, beside the south centre, carries the shared issue
 bus (157 signals), the ``drain_data`` of two partitions (128) and control
@@ -857,30 +866,51 @@ run is longer than about 1.5 mm.
 
 Broadcast, fill, drain, BIST and clock-enable ports are registered at both
 ends, and each side keeps at least half the period (4.255 ns) for the wire
-between the levels. Each partition's clock tree has an insertion delay of
-1.2 +/- 0.1 ns at slow, and the top's tree reaches each partition's clock pin
-that much earlier than its own registers.
+between the levels.
+
+Each partition's insertion delay in place, from its clock pin to the mean of
+its registers, is 1.23 +/- 0.1 ns at slow, and the top's tree reaches each
+partition's clock pin that much earlier than its own registers, within
+0.05 ns at slow and at fast. The top drives every partition clock pin from a
+sg13g2_buf_4 placed 20 um south of it, the driver that the partition's
+constraints give its clock port, so the partition's own run sees the pin as
+it is in place. Its sign-off reports an insertion delay of about 1.35 ns,
+because that figure counts from the driver's input and includes the
+sg13g2_buf_4 (about 0.12 ns). The partition's timing views are written
+without a driving cell, so their clock arcs start at the pin.
 
 The clock trees are built by OpenROAD's tree builder with wires estimated as
-Metal4, which matched the extracted arrivals of the routed top within 0.12 ns.
-The builder's own delay buffers are taken out, and its branches are balanced
-on measured arrivals with sg13g2_buf_16 buffers at their roots. At the top,
-the ungated registers' branch is lengthened to the gated registers' mean
-arrival, and lite_clk's port to clk's registers. The partition pins hang on a
-branch of their own from the clk port, a binary tree with repeaters every
-600 um, lengthened at the port so that the pins lead the top's registers by
-the partition's insertion delay (1.34 ns). The ECO stage brings the four
-partition pins to the latest of them on sign-off parasitics. In the
-partition, the 64 registers behind the shift outputs hang on a branch of three
-levels that starts beside the root gate, so that they are clocked about
-0.18 ns ahead of the mean arrival that the 0.8 ns output budget counts from.
+Metal4. The builder's own delay buffers are taken out, and its branches are
+balanced on measured arrivals with sg13g2_buf_16 buffers at their roots. The
+last buffer of a branch takes the drive strength (sg13g2_buf_1 to
+sg13g2_buf_16) whose arrival comes nearest the goal, because one
+sg13g2_buf_16 moves it by about 0.1 ns. At the top, the ungated registers'
+branch is lengthened to the gated registers' mean arrival, and lite_clk's
+port to clk's registers. The partition pins hang on a branch of their own
+from the clk port, a binary tree with repeaters every 600 um, lengthened at
+the port so that the pins lead the top's registers by 1.11 ns on estimated
+wires. On the routed top of commit fe1f463 the lead grew by 0.12 ns from the
+tree stage's estimate to sign-off's extraction, so 1.11 ns lands on the
+1.23 ns insertion. The ECO stage brings the four partition pins to the latest
+of them on sign-off parasitics, with buffers in front of their sg13g2_buf_4.
+In the partition, the 64 registers behind the shift outputs hang on a branch
+of three levels that starts beside the root gate, so that they are clocked
+about 0.18 ns ahead of the mean arrival that the 0.8 ns output budget counts
+from.
 
-The supply taps are fixed by the chip grid: five VDD and five VSS taps on
-TopMetal2, VDD on the north edge at 1/6, 1/2 and 5/6 of the width and on the
-south edge at 1/3 and 2/3, VSS at the other positions. The static drop limit
-of 2% per rail at 1.25 times the power-virus power is 1.6% at the workload's
-power, shared as 0.8% inside a partition (fed at its TopMetal1 pins) and 0.8%
-in the top (from the taps to the partition pins and the top's own cells).
+The supply taps are fixed by the chip grid and are given as points in the
+top's limits: five VDD and five VSS taps on TopMetal2, each 20 um wide (five
+points 5 um apart). VDD takes the north edge at 1/6, 1/2 and 5/6 of the
+8558.40 um width (x 1426.4, 4279.2 and 7132.0 um, y 1045.59 um) and the south
+edge at 1/3 and 2/3 (x 2852.8 and 5705.6 um, y 85.59 um). VSS takes the other
+positions, at y 1075.59 um on the north edge and 55.59 um on the south edge.
+The power-grid stage and ``make taps-check`` fail when a point has no
+TopMetal2 wire of its own net under it, so the top's outline and its outer
+north and south TopMetal2 straps must stay where these points need them.
+The static drop limit of 2% per rail at 1.25 times the power-virus power is
+1.6% at the workload's power, shared as 0.8% inside a partition (fed at its
+TopMetal1 pins) and 0.8% in the top (from the taps to the partition pins and
+the top's own cells).
 
 Idle and clock gating
 ---------------------
@@ -895,15 +925,19 @@ partition. The control port, the command receivers, events and the reset
 synchronizers run on ungated clocks.
 
 The block is idle when the sequencer is halted, the mover is not busy and no
-BIST runs. MOVER_BUSY is set while the staging queue or the output queue holds
-a beat, a half holds undrained results, or the idle half holds filled rows.
+BIST runs. MOVER_BUSY is set while the staging queue, the output queue or the
+result register holds a beat, a half holds undrained results, or the idle
+half holds filled rows.
 When idle, only the control port and the core's command receivers are clocked.
 
 Memory BIST
 -----------
 
-A BIST command is accepted only while the sequencer is halted and the mover is
-not busy; otherwise REFUSED is raised. The top engine tests the microcode
+A BIST command is accepted only while the sequencer is halted, the mover is
+not busy and no input is offered (``s_axis_pix_tvalid`` low), otherwise
+REFUSED is raised. ``s_axis_pix_tready`` is low from the cycle after the
+command is accepted through the cycle in which BIST_DONE is raised, so no
+beat enters while the staging memories are under test. The top engine tests the microcode
 memory and both staging memories, and each partition's engine tests its pair
 memories, all at once with March C- (up w0; up r0 w1; up r1 w0; down r0 w1;
 down r1 w0; down r0). BIST holds the root gates on, and keeps every memory

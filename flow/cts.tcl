@@ -222,7 +222,7 @@ foreach branch $early_branches {
     set driver [[[$iterm getNet] getFirstOutput] getInst]
     insert_buffer -load_pins [get_pins [$driver getName]/A] -buffer_cell $::env(CLOCK_PIN_TRIM) -buffer_name clock_pin_trim \
       -location [list $driver_x [expr {$driver_y - 5.0}]]
-    lappend branch_pins "[[[[$driver findITerm A] getNet] getFirstOutput] getInst] getName]/A"
+    lappend branch_pins "[[[[[$driver findITerm A] getNet] getFirstOutput] getInst] getName]/A"
   }
   set root [balanced_branch $branch_pins $::env(CLOCK_EARLY_OFFSET_UM)]
   set early_buffer [lindex [split $root /] 0]

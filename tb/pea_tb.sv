@@ -428,6 +428,28 @@ module pea_tb;
     if (monitor_on && !rst_n && core_low_edges >= 3 && irq) fail("irq is high during a core reset");
   end
 
+  // Input must be held off while BIST runs. The check is armed once the BIST write has been
+  // answered, and its last edge is the one before irq, enabled for BIST_DONE only, is first seen
+  // high. irq is a register behind EVENTS, so that edge ends the cycle after BIST_DONE.
+  bit bist_hold_check = 0;
+  int bist_hold_edges = 0;
+  int bist_offer_gaps = 0;
+  int bist_ready_edges = 0;
+  int bist_taken_beats = 0;
+
+  always @(posedge clk) begin
+    if (irq) bist_hold_check = 0;
+    if (bist_hold_check) begin
+      bist_hold_edges++;
+      if (bist_hold_edges > 1 && !s_axis_pix_tvalid && in_index < list_count[L_IN]) bist_offer_gaps++;
+      if (s_axis_pix_tready) begin
+        if (bist_ready_edges == 0) fail("s_axis_pix_tready is high while BIST runs");
+        bist_ready_edges++;
+        if (s_axis_pix_tvalid) bist_taken_beats++;
+      end
+    end
+  end
+
   // control-port master
 
   bit write_busy = 0;
@@ -1304,10 +1326,47 @@ module pea_tb;
     check_reg(A_STATUS, 0, 32'h1 << S_RUNNING);
   endtask
 
+  // Stop both stream ends and restart the sink, with no input offered yet.
+  task automatic restart_streams();
+    if (s_axis_pix_tvalid) fail("restart_streams: the source still offers a beat");
+    @(posedge clk);
+    #(SKEW);
+    source_on = 0;
+    sink_on = 0;
+    @(posedge clk);
+    #(SKEW);
+    source_mode = FULL_RATE;
+    sink_mode = FULL_RATE;
+    stall_left = 0;
+    sink_on = 1;
+  endtask
+
+  // Start the loaded program on input that is already offered, and wait for the given result count.
+  task automatic follow_case(input int results, input string what);
+    longint start;
+    write_reg(A_START_PC, 0);
+    write_reg(A_CTRL, C_START);
+    wait_events(E_HALTED, 20000, what);
+    start = cycle;
+    while (out_index < results) begin
+      if (cycle - start > 20000) begin
+        fail($sformatf("%s: %0d of %0d result beats", what, out_index, results));
+        break;
+      end
+      wait_clk(8);
+    end
+  endtask
+
   task automatic test_bist();
     logic [31:0] status;
     logic [31:0] events;
     bit saw_busy;
+    bit offer;
+    bit write_accepted;
+    bit offered_after_accept;
+    longint offer_cycle;
+    longint refused_cycle;
+    longint taken_cycle;
 
     // BIST refused during traffic, which must come through untouched
     load_case("small");
@@ -1325,10 +1384,98 @@ module pea_tb;
     while (out_index < list_count[L_OUT]) wait_clk(8);
     finish_case();
 
-    // BIST after the halt with the mover idle
-    for (int inject = 0; inject < 2; inject++) begin
+    // BIST refused when input arrives with the command
+    restart_streams();
+    write_reg(A_IRQ_EN, E_REFUSED);
+
+    // Let the root clock gate close, so that the first beat waits for the wake-up and the
+    // command meets an offered beat that has not yet entered the mover.
+    wait_clk(40);
+    write_accepted = 0;
+    offered_after_accept = 0;
+    offer_cycle = -1;
+    refused_cycle = -1;
+    taken_cycle = -1;
+    fork
+      write_reg(A_CTRL, C_BIST);
+
+      // Offer input from the edge after the write is accepted, the first edge at which the
+      // core can decide the command. An earlier offer can let the first beat enter before the
+      // decision, so that MOVER_BUSY refuses the command instead.
+      begin
+        wait (s_axil_awvalid && s_axil_awready);
+        @(posedge clk);
+        #(SKEW);
+        source_on = 1;
+        @(posedge lite_clk);
+        write_accepted = s_axil_awvalid && s_axil_awready;
+        @(posedge clk);
+        offered_after_accept = s_axis_pix_tvalid;
+        offer_cycle = cycle;
+      end
+
+      // record when REFUSED reaches irq and when the first beat enters
+      begin
+        for (int i = 0; i < 100; i++) begin
+          @(posedge clk);
+          if (irq && refused_cycle < 0) refused_cycle = cycle;
+          if (s_axis_pix_tvalid && s_axis_pix_tready && taken_cycle < 0) taken_cycle = cycle;
+        end
+      end
+    join
+    $display("bist: BIST written with input offered from cycle %0d, first beat taken at cycle %0d, REFUSED on irq at cycle %0d",
+             offer_cycle, taken_cycle, refused_cycle);
+    if (!write_accepted || !offered_after_accept)
+      fail("bist: input was not offered at the edge after the BIST write was accepted");
+    read_reg(A_EVENTS, events);
+    if (!(events & E_REFUSED)) fail("bist: BIST written with input offered not refused");
+    read_status(status);
+    if (status[S_BIST_BUSY]) fail("bist: BIST_BUSY after a BIST written with input offered");
+    if (!status[S_UCODE_VALID]) fail("bist: UCODE_VALID cleared by a refused BIST");
+    write_reg(A_IRQ_EN, 0);
+    write_reg(A_EVENTS, E_REFUSED);
+
+    // result beat held at the pins
+    hold_index = list_count[L_OUT] - 1;
+    follow_case(hold_index, "bist refused case");
+    wait_clk(40);
+    if (!m_axis_res_tvalid) fail("bist: the last result beat is not waiting at the pins");
+    for (int i = 0; i < 4; i++) begin
+      read_status(status);
+      if (!status[S_MOVER_BUSY]) fail($sformatf("bist: STATUS 0x%08h without MOVER_BUSY while a result beat waits", status));
+      if (status[S_IDLE]) fail($sformatf("bist: STATUS 0x%08h shows IDLE while a result beat waits", status));
+      wait_clk(20);
+    end
+    write_reg(A_CTRL, C_BIST);
+    read_reg(A_EVENTS, events);
+    if (!(events & E_REFUSED)) fail("bist: BIST with a result beat waiting not refused");
+    read_status(status);
+    if (status[S_BIST_BUSY] || !status[S_UCODE_VALID]) fail("bist: BIST started with a result beat waiting");
+    write_reg(A_EVENTS, E_REFUSED);
+    $display("bist: result beat held at the pins for %0d cycles", cycle - beat_cycle[hold_index - 1]);
+    hold_index = -1;
+    finish_case();
+
+    // BIST after the halt with the mover idle, the second run with input offered throughout
+    for (int inject = 1; inject >= 0; inject--) begin
+      offer = (inject == 0);
       saw_busy = 0;
+      if (offer) begin
+        restart_streams();
+        write_reg(A_IRQ_EN, E_BIST_DONE);
+      end
       write_reg(A_CTRL, inject ? (C_BIST | C_BIST_INJECT) : C_BIST);
+
+      // offer input from the write response, which follows the acceptance
+      if (offer) begin
+        bist_hold_edges = 0;
+        bist_offer_gaps = 0;
+        bist_ready_edges = 0;
+        bist_taken_beats = 0;
+        bist_hold_check = 1;
+        source_on = 1;
+      end
+
       for (int i = 0; i < 4000; i++) begin
         read_status(status);
         if (status[S_BIST_BUSY] && !saw_busy) begin
@@ -1348,7 +1495,20 @@ module pea_tb;
       $display("bist: run with inject %0d done at cycle %0d, STATUS 0x%08h", inject, cycle, status);
       if (status[S_BIST_FAIL] !== inject[0]) fail($sformatf("bist: BIST_FAIL %0d with inject %0d", status[S_BIST_FAIL], inject));
       if (status[S_UCODE_VALID]) fail("bist: UCODE_VALID set after BIST");
-      if (!status[S_IDLE]) fail("bist: not IDLE after BIST");
+      if (!offer && !status[S_IDLE]) fail("bist: not IDLE after BIST");
+
+      // close the hold-off check
+      if (offer) begin
+        if (bist_hold_check) fail("bist: irq did not follow BIST_DONE");
+        bist_hold_check = 0;
+        $display("bist: input offered over %0d cycles up to BIST_DONE, %0d of them without an offer, %0d beats taken since",
+                 bist_hold_edges, bist_offer_gaps, in_index - bist_taken_beats);
+        if (bist_ready_edges != 0)
+          fail($sformatf("bist: s_axis_pix_tready high in %0d cycles while BIST ran, %0d input beats taken",
+                         bist_ready_edges, bist_taken_beats));
+        if (bist_offer_gaps != 0) fail("bist: the source did not offer input throughout the BIST run");
+        write_reg(A_IRQ_EN, 0);
+      end
       write_reg(A_EVENTS, 32'hF);
     end
 
@@ -1360,8 +1520,11 @@ module pea_tb;
     if (status[S_RUNNING]) fail("bist: running without microcode");
     write_reg(A_EVENTS, 32'hF);
 
-    $display("bist: small case after the reload");
-    run_case(FULL_RATE, FULL_RATE, 16, 20000);
+    // small case on the input held off during BIST
+    $display("bist: small case after the reload, %0d input beats taken so far", in_index);
+    load_case_ucode();
+    follow_case(list_count[L_OUT], "bist case after the reload");
+    finish_case();
   endtask
 
   task automatic test_regs();
