@@ -10,48 +10,114 @@ and the cycle-level rules in the Luoyang-PEA specification.
 Hand-off views
 --------------
 
-``make views`` builds the views of both levels from a clean checkout and the
-installed tools, the partition's first because the top reads them, and
-collects them in ``build/views/pea_part`` and ``build/views/pea_top``.
-``make signoff`` builds them as one of its steps.
+``make views`` collects the views of both levels in ``build/views/pea_part``
+and ``build/views/pea_top``, and lists every file with its level, its corner
+or mode and its size in ``build/views/manifest.tsv``. It first brings each
+level's GDS and abstract up to date, the partition's first because the top
+reads them, and it fails when any view is missing or empty. The activity and
+the IR maps come from ``make idle-power`` and ``make ir-by-instance``, so run
+those first. ``make signoff`` runs all three. To collect the views of a
+finished build without running its flow stages, give ``VIEWS_FLOW=``.
+
+Each file below is named after its level (``LEVEL`` is ``pea_part`` or
+``pea_top``).
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - Corners or modes
+     - Corner or mode
+     - Made by
    * - GDS
-     - ``final.gds``
+     - ``LEVEL.gds``
      -
+     - the level's gds stage, from the finished database with the kit's
+       cells and SRAMs (and, for the top, the partition's GDS)
    * - LEF abstract
-     - ``pea_part.lef``, ``pea_top.lef``
+     - ``LEVEL.lef``
      -
+     - the level's abstract stage
    * - Liberty timing model
      - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
-     - slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C
+     - slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C, all in ``func``
+     - the level's abstract stage, one session per corner
    * - Verilog netlist with scan
-     - ``final.v``
+     - ``LEVEL.v``
      -
+     - the level's finish stage, after scan stitching, clock tree and ECO,
+       with fill and decap cells left out
    * - SPEF
-     - ``final_slow.spef``, ``final_typ.spef``, ``final_fast.spef``
+     - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
      - wire capacitance scaled by 1.12, 1 and 0.88
+     - extraction in the finish stage, scaled by corner in the abstract stage
    * - SDC
-     - ``pea_part.sdc``, ``pea_top.sdc``
-     - ``func`` and ``shift``, chosen by ``PEA_MODE``
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - ``func``, ``shift``
+     - ``make views``, written flat by OpenSTA from the level's constraints
+   * - Power-virus activity (SAIF)
+     - ``pea_top_virus.saif``, and ``pea_part_u_part0_virus.saif`` to
+       ``pea_part_u_part3_virus.saif`` in the partition's folder
+     - ``func``
+     - ``make idle-power``, from the bench run ``workload`` on the final
+       netlists of both levels
+   * - IR maps and data
+     - ``ir/ir_vdd.png``, ``ir/ir_vss.png`` and everything that
+       ``make ir-by-instance`` writes beside its figures (the voltage of every
+       node of both levels, one file per rail)
+     - typical corner, 1.25 times the workload's power
+     - ``make ir-by-instance``, from the sign-off IR runs of both levels
+
+The activity covers the virus window of the run ``workload``, from the first
+result beat to the last input beat. In that window every lane multiplies,
+accumulates and shifts in every cycle, the mover fills and drains at full
+rate, and the sequencer loops. The files have the scope
+``pea_tb/dut`` for the top and ``pea_tb/dut/u_partN`` for partition instance
+N, which you give to your power tool (for example ``read_saif -scope``). The
+four partition files differ in their data, so take the instance that you
+analyse. ``make activity-report`` gives the toggle rates of the window and
+fails where they fall short of the virus.
+
+Timing the views
+----------------
 
 Each Liberty view is written in an OpenROAD session that holds only its own
 corner, from the SPEF of that corner, so every view carries its own
-clock-to-output figures. The views are written without a driving cell at the
-ports, so that the driver is counted once, at the level above. Note that the
-views' setup and hold arcs carry no on-chip variation derate, because the
-model writer does not apply one. The block's own sign-off derates its delay
-arcs by 5%, and its flat timing across both levels times the partitions'
-registers directly. Time the views with the same margin.
+clock-to-output figures. Load each view only with the cell libraries of the
+same corner, and time the corners in separate sessions or scenes.
 
-The power-virus activity is the sign-off bench run ``workload`` on the final
-netlist, and the IR maps per rail are written by ``make ir-by-instance``
-(doc/img/ir_vdd.png, doc/img/ir_vss.png).
+Note that the views' setup and hold arcs carry no on-chip variation derate,
+because the model writer does not apply one. The block's own sign-off derates
+every delay by 5% (early 0.95, late 1.05), and its flat timing across both
+levels times the partitions' registers directly. When you time the top with
+the partition's Liberty views, add the same margin to the partition's check
+arcs, or time flat from the netlists and SPEF of both levels.
+
+The Liberty views are written with test_mode held at 0 and without a driving
+cell at any port, the clock port included, so that each driver is counted
+once, at the level above. In place, the top drives the ``clk`` port of each
+partition from a sg13g2_buf_4 placed beside the pin, and that buffer and its
+wire are in the top's netlist and SPEF. The partition's own constraints give
+every input the same sg13g2_buf_4, so the partition's clock tree was built
+and signed off with the driver it has in place.
+
+The SDC files are the level's constraints as the sign-off runs read them,
+written out flat for each mode after the final netlist and the SPEF of all
+three corners were read with propagated clocks. They need neither the
+project's scripts nor its environment. Their port budgets refer to the clock
+pin of the register nearest the mean clock arrival (``-reference_pin``), so
+read them with the level's netlist, not with its Liberty view.
+
+The partition's clock port needs the following in place.
+
+* A sg13g2_buf_4 drives ``clk`` from beside the pin, with nothing else on
+  the net.
+* The clock reaches the pin ahead of the top's registers by the partition's
+  insertion delay, 1.2 +/- 0.1 ns at slow, so that the broadcast, fill and
+  drain registers at both ends of the south pins see the same arrival. The
+  four partition pins are brought to the latest of them.
+* ``cg_en`` comes from a ``clk`` register and rises at least two cycles
+  before the first command reaches the partition.
 
 Clocks
 ------
@@ -194,13 +260,19 @@ never pulses a domain reset.
 Floorplan and pins
 ------------------
 
-The top is a wide rectangle of 8558.40 x 1081.08 um, which includes 60 um
+The top is a wide rectangle of 8558.40 x 1115.10 um, which includes 60 um
 margins west and east where the wrap's nets run between the partition pins
-and the south strip. The four partitions (2087.04 x 597.24 um each) sit in a
+and the south strip. The four partitions (2087.04 x 631.26 um each) sit in a
 row along the north edge, all in orientation R0, partition 0 at the west,
 with 30 um channels between them. The common logic and its three SRAMs lie
 along the south edge, and a routing corridor of 240 um separates them from
 the partition row.
+
+The partition's outline and the supply taps are locked limits of the
+Luoyang-PEA specification (section Floorplan), and the flow takes them as
+fixed numbers. The partition's outline is the one that 52% utilization gave
+at RTL freeze, and the top's width of 8558.40 um is four partitions, three
+channels and the two margins. The LEF views carry the same outlines.
 
 Every port of ``pea_top`` is on the south edge, beside the SRAMs. The block
 uses signal layers Metal1 to Metal5 and supply layers TopMetal1 (inside the
@@ -210,38 +282,59 @@ layer up to TopMetal2, so no chip signal may cross it.
 Supply
 ------
 
-Supply enters at five VDD and five VSS taps on TopMetal2, spread along the
-north and south edges. The positions are fractions of the block width,
-alternating between the nets along each edge.
+Supply enters at five VDD and five VSS taps on TopMetal2, along the north
+and south edges, where the chip grid reaches the block. Each tap is 20 um
+wide, centred at a fraction of the 8558.40 um width, and the nets alternate
+along each edge. The coordinates, in um from the lower left corner of the
+top's outline, are those of the tap centres.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - 1/6
-     - 1/3
-     - 1/2
-     - 2/3
-     - 5/6
-   * - North
+     - y
+     - 1/6 (x 1426.4)
+     - 1/3 (x 2852.8)
+     - 1/2 (x 4279.2)
+     - 2/3 (x 5705.6)
+     - 5/6 (x 7132.0)
+   * - North, VDD
+     - 1045.59
      - VDD
+     -
+     - VDD
+     -
+     - VDD
+   * - North, VSS
+     - 1075.59
+     -
      - VSS
-     - VDD
+     -
      - VSS
+     -
+   * - South, VDD
+     - 85.59
+     -
      - VDD
-   * - South
+     -
+     - VDD
+     -
+   * - South, VSS
+     - 55.59
      - VSS
-     - VDD
+     -
      - VSS
-     - VDD
+     -
      - VSS
 
-The chip grid must reach every tap. The tap coordinates join the locked
-limits with the outline and are pending.
+The chip grid must reach every tap. The top's power-grid stage fails when a
+tap has no TopMetal2 wire of its own net under it.
 
 The static IR drop limit is 2% per rail at 1.25 times the power-virus power.
 Static drop scales with current, so that is 2% / 1.25 = 1.6% at the
-workload's power. It is split equally between the levels, whose drops add:
+workload's power. It is split equally between the levels, whose drops add.
+The figures below are from ``make signoff`` on commit fe1f463, at the typical
+corner and 1.2 V.
 
 .. list-table::
    :header-rows: 1
@@ -251,15 +344,22 @@ workload's power. It is split equally between the levels, whose drops add:
      - Measured
    * - inside each partition, from its TopMetal1 pins
      - 0.8%
-     - 0.05% at sign-off (0.61 mV at 32.8 mW)
+     - 0.045% (0.53 mV VDD, 0.44 mV VSS at 32.9 mW)
    * - in the top, from the taps to the partition pins and the top's cells
      - 0.8%
-     - 0.48% VDD, 0.57% VSS, estimate on the placed top
+     - 0.35% VDD (4.14 mV), 0.39% VSS (4.70 mV), worst anywhere in the top
+   * - in the top, at the partition pins
+     - 0.8%
+     - 1.81 to 2.08 mV VDD, 2.30 to 2.81 mV VSS
    * - total per partition instance, at 1.25 times power
      - 2.0%
-     - 1.44% worst, estimate
+     - 0.339% worst (``u_part3``, VSS, 4.07 mV)
 
-The drop in the chip grid up to the taps is outside this budget.
+The sign-off IR runs take the workload's power over the whole run. On the
+same databases, the virus window of ``make idle-power`` draws 1.32 times that
+power (240.8 mW against 182.2 mW for the whole block), which scales the worst
+total to 0.45%, still well inside the limit. The drop in the chip grid up to
+the taps is outside this budget.
 
 Scan and BIST
 -------------
@@ -317,24 +417,34 @@ and for the idle limit. Idle means the sequencer halted, the mover idle and
 the control port polled, and idle power of the whole block must be at most
 15% of the standard-cell power under the virus.
 
+The figures below are from ``make signoff`` on commit fe1f463, at the typical
+corner with the extracted parasitics of both levels.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Target
      - Measured
-   * - standard-cell power, bench run ``workload``
+   * - power of one partition, sign-off run of ``pea_part``
      -
-     - 138.3 mW (estimate, see below)
-   * - power of the whole block, bench run ``idle``
+     - 32.90 mW (cells 32.21 mW, SRAMs 0.70 mW)
+   * - power of the whole block, sign-off run of ``pea_top``
+     -
+     - 178.21 mW
+   * - standard-cell power, bench run ``workload`` (``make idle-power``)
+     -
+     - 170.745 mW
+   * - power of the whole block, bench run ``idle`` (``make idle-power``)
      - at most 15% of the line above
-     - 2.43 mW, 1.75% (estimate, see below)
+     - 5.390 mW, 3.16%
    * - result pixels per cycle, bench run ``workload``
      - at least 2.666
-     - pending
+     - 2.66667 (9 cycles per row)
 
-Both power figures are estimates from ``make idle-power`` at the typical
-corner. The partitions are the routed netlist with its extracted parasitics,
-while the top is still its synthesized netlist without parasitics or clock
-tree, so the top's clock power is low in both runs. The activity covers every
-pin in both runs.
+The sign-off runs, and ``make idle-power`` on commit fe1f463, take their
+activity from the whole of the run ``workload``, the microcode load and the
+drain of the last window included. ``make idle-power`` now compares the run
+``idle`` with the window of the run ``workload`` in which the whole block
+works at full rate, the window that the hand-off activity covers, so its
+figures will rise with the next run.

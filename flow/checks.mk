@@ -88,14 +88,18 @@ define expect_failures
 endef
 
 # IR drop of each partition instance, top and partition added, from the
-# sign-off runs of both levels
+# sign-off runs of both levels. It draws a map of each rail and writes the
+# voltage of every node for the hand-off.
 IR_TOP ?= $(BUILD)/signoff/pea_top/ir
 IR_PART ?= $(BUILD)/signoff/pea_part/ir
 IR_POWER ?= $(BUILD)/signoff/pea_top/power/instances.tsv
-IR_DIR = $(BUILD)/ir_by_instance
-IR_BY_INSTANCE = $${PYTHON_EXE:-python3} scripts/ir_by_instance.py --lef $(BUILD)/pea_part/pea_part.lef --top-power $(IR_POWER)
+IR_DIR ?= $(BUILD)/ir_by_instance
+IR_MAPS ?= $(IR_DIR)/maps
+IR_IMAGES ?= doc/img
+IR_BY_INSTANCE = $${PYTHON_EXE:-python3} scripts/ir_by_instance.py --lef $(BUILD)/pea_part/pea_part.lef --top-power $(IR_POWER) \
+  --taps signoff/pea_top.limits.toml
 ir-by-instance:
-	@$(IR_BY_INSTANCE) --top-ir $(IR_TOP) --part-ir $(IR_PART) --images doc/img
+	@$(IR_BY_INSTANCE) --top-ir $(IR_TOP) --part-ir $(IR_PART) --images $(IR_IMAGES) --data $(IR_MAPS)
 
 # A copy of the voltage files with an unreadable row, which the run must fail
 IR_BAD = tests/cases/ir_bad
@@ -106,25 +110,51 @@ ir-bad:
 	grep '^FAIL ' $(IR_DIR)/bad.log; \
 	$(call expect_failures,$(IR_DIR)/bad.log,$(IR_BAD)/expected)
 
+# IR drop at the planned hot spots: the multiplier band, the clock buffers
+# behind each root clock gate, the top's south strip and the partition
+# instances farthest from the taps
+.PHONY: ir-hotspots ir-hotspots-bad
+IR_TOP_ODB ?= $(BUILD)/pea_top/final.odb
+IR_PART_ODB ?= $(BUILD)/pea_part/final.odb
+IR_HOTSPOTS = openroad -python -no_splash -threads 4 -exit scripts/ir_hotspots.py \
+  --top-odb $(IR_TOP_ODB) --part-odb $(IR_PART_ODB)
+ir-hotspots:
+	@$(IR_HOTSPOTS) --top-ir $(IR_TOP) --part-ir $(IR_PART) --out $(IR_DIR)/hotspots
+
+# A copy of the voltage files with two regions cut out, which the run must fail
+IR_HOTSPOTS_BAD = tests/cases/ir_hotspots_bad
+ir-hotspots-bad:
+	@rm -rf $(IR_DIR)/hotspots_bad && mkdir -p $(IR_DIR)/hotspots_bad
+	@sh $(IR_HOTSPOTS_BAD)/damage.sh $(IR_TOP) $(IR_PART) $(IR_DIR)/hotspots_bad
+	@$(IR_HOTSPOTS) --top-ir $(IR_DIR)/hotspots_bad/top --part-ir $(IR_DIR)/hotspots_bad/part \
+	  --out $(IR_DIR)/hotspots_bad > $(IR_DIR)/hotspots_bad.log 2>&1; status=$$?; \
+	grep '^FAIL ' $(IR_DIR)/hotspots_bad.log; \
+	$(call expect_failures,$(IR_DIR)/hotspots_bad.log,$(IR_HOTSPOTS_BAD)/expected)
+
 # Idle power over the standard-cell power of the power virus, on the
 # partition's final netlist and parasitics. The top's synthesized netlist
 # stands in for its final one, without parasitics, until the top is routed,
 # so the figures are marked as estimates. The sign-off run passes the final
-# netlists and both SPEF files.
+# netlists and both SPEF files. The run also writes the virus window's
+# activity of each level for the hand-off.
 IDLE_NETLISTS ?= $(BUILD)/pea_part/final.v $(BUILD)/pea_top/1_synth.v
 IDLE_SPEF ?= $(BUILD)/pea_part/final.spef
 IDLE_ESTIMATE ?= --estimate
 IDLE_DIR = $(BUILD)/idle_power
-IDLE_POWER = $${PYTHON_EXE:-python3} scripts/idle_power.py --netlists $(IDLE_NETLISTS) --threads 4 \
-  $(if $(strip $(IDLE_SPEF)),--spef $(IDLE_SPEF)) $(IDLE_ESTIMATE)
+IDLE_RUN = $${PYTHON_EXE:-python3} scripts/idle_power.py --netlists $(IDLE_NETLISTS) --threads 4 $(IDLE_ESTIMATE)
 idle-power:
-	@$(IDLE_POWER) --work $(IDLE_DIR)
+	@$(IDLE_RUN) $(if $(strip $(IDLE_SPEF)),--spef $(IDLE_SPEF)) --work $(IDLE_DIR)
 
-# The idle window with the root clock gates held open, which the run must fail
+# The idle window with the root clock gates held open, and parasitics without
+# their clock nets, which the run must fail on both counts. It takes the
+# netlist bench of the last idle-power run when that was built from the same
+# files.
 IDLE_BAD = tests/cases/idle_bad
 idle-bad:
-	@mkdir -p $(IDLE_DIR)/bad
-	@$(IDLE_POWER) --work $(IDLE_DIR)/bad $$(cat $(IDLE_BAD)/options) > $(IDLE_DIR)/bad.log 2>&1; status=$$?; \
+	@rm -rf $(IDLE_DIR)/bad && mkdir -p $(IDLE_DIR)/bad/spef
+	@$${PYTHON_EXE:-python3} $(IDLE_BAD)/damage.py $(IDLE_DIR)/bad/spef $(IDLE_SPEF)
+	@$(IDLE_RUN) --spef $(IDLE_DIR)/bad/spef/*.spef --work $(IDLE_DIR)/bad --bench-from $(IDLE_DIR) \
+	  $$(cat $(IDLE_BAD)/options) > $(IDLE_DIR)/bad.log 2>&1; status=$$?; \
 	grep '^FAIL ' $(IDLE_DIR)/bad.log; \
 	$(call expect_failures,$(IDLE_DIR)/bad.log,$(IDLE_BAD)/expected)
 
@@ -164,3 +194,32 @@ rc-fit:
 	  openroad -python -no_splash -exit scripts/rc_fit.py $(BUILD)/$$level/final.odb \
 	    $$(ls $(BUILD)/signoff/$$level/parasitics/slow*.spef) || exit 1; \
 	done
+
+# Cells of each level and of the whole block by class, from the final
+# databases
+.PHONY: cell-count
+CELL_COUNT_DIR ?= $(BUILD)/cell_count
+cell-count:
+	@openroad -python -no_splash -threads 4 -exit scripts/cell_count.py --part-odb $(BUILD)/pea_part/final.odb \
+	  --top-odb $(BUILD)/pea_top/final.odb --csv $(CELL_COUNT_DIR)/cell_count.csv
+
+# Toggle rates of the power-virus window against the specification's virus,
+# from the top's activity that idle-power writes for the hand-off
+.PHONY: activity-report activity-bad
+ACTIVITY_SAIF ?= $(IDLE_DIR)/activity/pea_top_virus.saif
+ACTIVITY_POWER_LOG ?= $(IDLE_DIR)/virus_power.log
+ACTIVITY_DIR = $(BUILD)/activity
+ACTIVITY_REPORT = $${PYTHON_EXE:-python3} scripts/activity_report.py --power-log $(ACTIVITY_POWER_LOG)
+activity-report:
+	@mkdir -p $(ACTIVITY_DIR)
+	@$(ACTIVITY_REPORT) --saif $(ACTIVITY_SAIF) 2>&1 | tee $(ACTIVITY_DIR)/activity.log; exit $${PIPESTATUS[0]}
+
+# A copy of the activity with one lane, one shift port and the input stream
+# cut, which the report must fail on each
+ACTIVITY_BAD = tests/cases/activity_bad
+activity-bad:
+	@rm -rf $(ACTIVITY_DIR)/bad && mkdir -p $(ACTIVITY_DIR)/bad
+	@$${PYTHON_EXE:-python3} $(ACTIVITY_BAD)/damage.py $(ACTIVITY_SAIF) $(ACTIVITY_DIR)/bad/pea_top_virus.saif
+	@$(ACTIVITY_REPORT) --saif $(ACTIVITY_DIR)/bad/pea_top_virus.saif > $(ACTIVITY_DIR)/bad.log 2>&1; status=$$?; \
+	grep '^FAIL ' $(ACTIVITY_DIR)/bad.log; \
+	$(call expect_failures,$(ACTIVITY_DIR)/bad.log,$(ACTIVITY_BAD)/expected)

@@ -2,6 +2,7 @@
 # Idle power against the power virus
 
 import argparse
+import hashlib
 import os
 import re
 import subprocess
@@ -14,6 +15,8 @@ SRAMS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"]
 SRAM_MODELS = [KIT / "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
                KIT / "sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 SCOPE = "idle_power_harness/tb/dut"
+PARTITIONS = ["u_part0", "u_part1", "u_part2", "u_part3"]
+
 
 
 class CheckError(Exception):
@@ -32,19 +35,31 @@ def figures(text):
 
 
 def bench_passed(text):
-    # Verilator adds its own report after $finish, in lines that begin with "- ".
-    lines = [line.strip() for line in text.splitlines() if line.strip() and not line.startswith("- ")]
+    # Verilator adds its own report after $finish, in lines that begin with "- ",
+    # and the harness its beat counts.
+    lines = [line.strip() for line in text.splitlines()
+             if line.strip() and not line.startswith("- ") and not line.startswith("harness: ")]
     return bool(lines) and "BENCH FAIL" not in text and lines[-1] == "BENCH PASS"
 
 
 def saif_window(first, last, window):
     # Subtract the dump that ends at the window start from the one that ends
     # at the window end. Both come from the same model, so their lines match
-    # one for one apart from the counts and the duration.
+    # one for one apart from the counts and the duration. The harness's own
+    # variables lie outside the block and differ between the runs, so their
+    # counts are only kept from going negative.
     print(f"idle_power: window activity {last.name} minus {first.name} > {window.name}", flush=True)
     count = 0
+    stack = []
     with open(first) as early, open(last) as late, open(window, "w") as out:
         for number, (before, after) in enumerate(zip(early, late, strict=True), 1):
+            text = after.strip()
+            if text == ")" and stack:
+                stack.pop()
+            elif text.startswith("(INSTANCE "):
+                stack.append(text.split()[1])
+            elif text == "(NET":
+                stack.append(None)
             if before == after:
                 out.write(after)
                 continue
@@ -62,8 +77,10 @@ def saif_window(first, last, window):
             if [key for key, _ in counts_before] != [key for key, _ in counts_after]:
                 raise CheckError(f"activity files {first.name} and {last.name} differ in structure at line {number}")
             counts = [(key, int(value) - int(old)) for (key, value), (_, old) in zip(counts_after, counts_before)]
-            if any(value < 0 for _, value in counts):
+            inside = "/".join(name for name in stack if name).startswith(SCOPE)
+            if inside and any(value < 0 for _, value in counts):
                 raise CheckError(f"activity at line {number} of {last.name} is below that of {first.name}")
+            counts = [(key, max(0, value)) for key, value in counts]
             out.write(head_after + " ".join(f"({key} {value})" for key, value in counts) + ")\n")
             count += 1
     if not count:
@@ -95,6 +112,19 @@ def build(options, work):
     missing = [str(path) for path in sources if not Path(path).is_file()]
     if missing:
         raise CheckError("missing " + ", ".join(missing))
+
+    # take the bench of an earlier run when it was built from the same files
+    digest = hashlib.sha256()
+    for path in [CELL_LIB, *sources[1:]]:
+        digest.update(Path(path).read_bytes())
+    stamp = digest.hexdigest() + "\n"
+    if options.bench_from:
+        earlier = options.bench_from.resolve()
+        if (earlier / "bench.sha").is_file() and (earlier / "bench.sha").read_text() == stamp and (earlier / "obj/sim").is_file():
+            print(f"idle_power: netlist bench of {earlier} built from the same files", flush=True)
+            return earlier / "obj/sim"
+        print(f"idle_power: the netlist bench of {earlier} differs or is missing, so it is built again", flush=True)
+    (work / "bench.sha").unlink(missing_ok=True)
     print(f"idle_power: building the netlist bench from {', '.join(str(path) for path in options.netlists)}", flush=True)
     # Split the generated functions, or one file of the netlist takes the compiler an hour.
     code, _ = run(["verilator", "--cc", "--exe", "--main", "--timing", "--trace-saif", "--trace-underscore", "-j", options.threads,
@@ -121,6 +151,7 @@ def build(options, work):
     code, _ = run(make + ["OPT_FAST=-O1", "OPT_SLOW=-O0", "OPT_GLOBAL=-O1", "sim"], work / "compile.log")
     if code:
         raise CheckError(f"the netlist bench did not compile; see {work / 'compile.log'}")
+    (work / "bench.sha").write_text(stamp)
     return work / "obj/sim"
 
 
@@ -129,6 +160,65 @@ def simulate(options, simulator, work, name, plusargs):
     if code:
         raise CheckError(f"run {name} stopped with code {code}; see {work / name}.log")
     return text
+
+
+def simulate_together(options, simulator, work, runs):
+    # Each run takes one thread, so up to the thread count run at once.
+    texts = {}
+    pending = list(runs.items())
+    while pending:
+        batch, pending = pending[:max(1, int(options.threads))], pending[max(1, int(options.threads)):]
+        started = []
+        for name, plusargs in batch:
+            print(f"idle_power: {simulator} {' '.join(plusargs[:2])} ... > {work / name}.log", flush=True)
+            stream = open(work / f"{name}.log", "w")
+            started.append((name, stream, subprocess.Popen([str(simulator), *plusargs], stdout=stream,
+                                                           stderr=subprocess.STDOUT, cwd=options.root)))
+        for name, stream, process in started:
+            code = process.wait()
+            stream.close()
+            if code:
+                raise CheckError(f"run {name} stopped with code {code}; see {work / name}.log")
+            texts[name] = (work / f"{name}.log").read_text(errors="replace")
+    return texts
+
+
+def saif_subtree(source, path, target):
+    # Copy one instance of the dump under a root named after the bench, so
+    # that the file reads with the scope pea_tb/dut or pea_tb/dut/u_partN.
+    print(f"idle_power: activity of {'/'.join(path[2:])} > {target}", flush=True)
+    depth = 0
+    copying = False
+    with open(source) as stream, open(target, "w") as out:
+        for line in stream:
+            if depth == 0 and not line.lstrip().startswith("(INSTANCE"):
+                out.write(line)
+                continue
+            indent = len(line) - len(line.lstrip(" "))
+            if not copying and line.strip() == f"(INSTANCE {path[depth]}" and indent == depth + 1:
+                depth += 1
+                if depth == len(path):
+                    copying = True
+                    out.write(" (INSTANCE pea_tb\n")
+                    for number, name in enumerate(path[2:-1], 2):
+                        out.write(" " * number + f"(INSTANCE {name}\n")
+                    out.write(line)
+                continue
+            if copying:
+                out.write(line)
+                if line.strip() == ")" and indent == depth:
+                    for number in range(len(path) - 2, 0, -1):
+                        out.write(" " * number + ")\n")
+                    out.write(")\n")
+                    return target
+    raise CheckError(f"no instance {'/'.join(path)} in {source}")
+
+
+def supply_voltage():
+    found = re.search(r"^\s*nom_voltage\s*:\s*([\d.]+)", CELL_LIB.read_text(errors="replace"), re.M)
+    if not found:
+        raise CheckError(f"no nom_voltage in {CELL_LIB}")
+    return float(found[1])
 
 
 def power(options, work, name, saif):
@@ -154,24 +244,49 @@ def power(options, work, name, saif):
     if share < options.annotation:
         raise CheckError(f"run {name}: the activity file annotates {share:.1f}% of the pins, below {options.annotation:g}%")
 
-    # check the wires with parasitics
-    wires = {}
-    for design in options.parasitics:
-        found = re.search(rf"^idle_power: spef {design} on (\d+) instances?\s*$", text, re.M)
-        if not found or int(found[1]) == 0:
-            raise CheckError(f"parasitics of {design} not read onto any instance; see {work / name}_power.log")
-    if options.parasitics:
-        found = re.search(r"^Found (\d+) unannotated drivers\.\s*$", text, re.M)
-        if not found:
-            raise CheckError(f"no parasitic annotation count in {work / name}_power.log")
-        wires["unannotated"] = int(found[1])
-
     rows = {group: [float(value) for value in values.split()]
             for group, values in re.findall(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+([-+\d.eE\s]+?)\s+[\d.]+%\s*$", text, re.M)}
     if "Total" not in rows or "Macro" not in rows or len(rows["Total"]) != 4:
         raise CheckError(f"no power table in {work / name}_power.log")
     total, macro, pad = rows["Total"][3], rows["Macro"][3], rows.get("Pad", [0, 0, 0, 0])[3]
-    return {"total": total, "cells": total - macro - pad, "macros": macro, "annotation": share, **wires}
+    result = {"total": total, "cells": total - macro - pad, "macros": macro, "annotation": share}
+    if options.parasitics:
+        result.update(wires(options, work, name, text, total))
+    return result
+
+
+def wires(options, work, name, text, total):
+    for design in options.parasitics:
+        found = re.search(rf"^idle_power: spef {design} on (\d+) instances?\s*$", text, re.M)
+        if not found or int(found[1]) == 0:
+            raise CheckError(f"parasitics of {design} not read onto any instance; see {work / name}_power.log")
+    counts = re.search(r"^idle_power: drivers without parasitics: (\d+) loaded, (\d+) unloaded\s*$", text, re.M)
+    partial = re.search(r"^Found (\d+) partially unannotated drivers\.\s*$", text, re.M)
+    if not counts or not partial:
+        raise CheckError(f"no parasitic annotation count in {work / name}_power.log")
+    if int(partial[1]):
+        raise CheckError(f"run {name}: {partial[1]} drivers have parasitics for part of their net; see {work / name}_power.log")
+
+    # Bound what the drivers without parasitics leave out by the switching
+    # power of their pin loads alone.
+    voltage = supply_voltage()
+    loaded = [(pin, int(loads), float(farads) * 1e-12, float(density)) for pin, loads, farads, density in
+              re.findall(r"^idle_power: loaded driver (\S+) loads (\d+) pin_pf (\S+) density (\S+)\s*$", text, re.M)]
+    if len(loaded) != int(counts[1]):
+        raise CheckError(f"run {name}: {counts[1]} loaded drivers without parasitics counted, {len(loaded)} listed")
+    bound = sum(0.5 * capacitance * voltage ** 2 * density for _, _, capacitance, density in loaded)
+    listing = work / f"{name}_unannotated.txt"
+    with open(listing, "w") as out:
+        for pin, loads, capacitance, density in sorted(loaded, key=lambda item: -item[2] * item[3]):
+            out.write(f"{pin}\t{loads} loads\t{1e15 * capacitance:.2f} fF\t{density:.4g} /s\n")
+    share = 100.0 * bound / total if total > 0 else 0.0
+    print(f"idle_power: run {name}: {counts[1]} drivers of loaded nets and {counts[2]} of unloaded nets lack parasitics, "
+          f"their pin loads draw {1e3 * bound:.4f} mW, {share:.3f}% of {1e3 * total:.4f} mW", flush=True)
+    for pin, loads, capacitance, density in loaded[:10]:
+        print(f"idle_power:   {pin} ({loads} loads, {1e15 * capacitance:.2f} fF)", flush=True)
+    if len(loaded) > 10:
+        print(f"idle_power:   and {len(loaded) - 10} more in {listing}", flush=True)
+    return {"loaded": len(loaded), "unloaded": int(counts[2]), "unannotated_pct": share}
 
 
 def main():
@@ -184,6 +299,9 @@ def main():
     parser.add_argument("--threads", default="4")
     parser.add_argument("--annotation", type=float, default=95.0, help="least share of pins with activity from the run, percent")
     parser.add_argument("--force-clock-gates", action="store_true", help="hold the root clock gates open over the idle window")
+    parser.add_argument("--bench-from", type=Path, help="work folder of an earlier run whose netlist bench may be reused")
+    parser.add_argument("--unannotated-limit", type=float, default=1.0,
+                        help="most power that drivers without parasitics may carry, by their pin loads, percent")
     parser.add_argument("--estimate", action="store_true", help="mark the figures as estimates")
     options = parser.parse_args()
     options.root = Path.cwd()
@@ -238,30 +356,73 @@ def main():
         text = simulate(options, simulator, work, "workload", ["+test=workload", f"+dump_file={work}/workload.saif"])
         if not bench_passed(text):
             raise CheckError(f"run workload did not pass on the netlist; see {work}/workload.log")
+        beats = re.search(r"^harness: (\d+) input beats and (\d+) result beats\s*$", text, re.M)
+        if not beats or int(beats[1]) == 0 or int(beats[2]) == 0:
+            raise CheckError(f"run workload counted no stream beats; see {work}/workload.log")
+
+        # The virus window runs from the first result beat to the last input
+        # beat. Every lane then multiplies, accumulates and shifts in every
+        # cycle, the mover fills and drains, and the sequencer loops.
+        stops = {"virus_to_start": "+dump_to_result_beat=1", "virus_to_end": f"+dump_to_input_beat={beats[1]}"}
+        runs = {name: ["+test=workload", stop, f"+dump_file={work}/{name}.saif"] for name, stop in stops.items()}
+        texts = simulate_together(options, simulator, work, runs)
+        ends = []
+        for name in stops:
+            found = re.search(r"^harness: dump ends at ([\d.]+) ns\s*$", texts[name], re.M)
+            if not found:
+                raise CheckError(f"run {name} did not reach its {stops[name][1:]}; see {work}/{name}.log")
+            ends.append(float(found[1]))
+        if ends[1] <= ends[0]:
+            raise CheckError(f"the last input beat at {ends[1]:.1f} ns comes before the first result beat at {ends[0]:.1f} ns")
+        print(f"idle_power: virus window {ends[0]:.1f} to {ends[1]:.1f} ns, from the first result beat "
+              f"to input beat {beats[1]}", flush=True)
+        saif_window(work / "virus_to_start.saif", work / "virus_to_end.saif", work / "virus.saif")
+
+        # activity of the virus for hand-off, by level
+        handoff = work / "activity"
+        handoff.mkdir(exist_ok=True)
+        saif_subtree(work / "virus.saif", SCOPE.split("/"), handoff / "pea_top_virus.saif")
+        for partition in PARTITIONS:
+            saif_subtree(work / "virus.saif", [*SCOPE.split("/"), partition], handoff / f"pea_part_{partition}_virus.saif")
 
         idle = power(options, work, "idle", work / "idle.saif")
-        virus = power(options, work, "workload", work / "workload.saif")
+        virus = power(options, work, "virus", work / "virus.saif")
+        whole = power(options, work, "workload", work / "workload.saif")
     except CheckError as error:
         print(f"FAIL input: {error}")
         return 2
 
-    for name, result in (("workload", virus), ("idle", idle)):
-        if result.get("unannotated"):
-            notes.append(f"{result['unannotated']} drivers without parasitics in run {name}")
+    results = (("virus", virus), ("workload", whole), ("idle", idle))
+    for name, result in results:
+        if result.get("loaded"):
+            notes.append(f"{result['loaded']} drivers of loaded nets without parasitics in run {name}")
     mark = " (estimate: " + ", ".join(notes) + ")" if notes else ""
     ratio = 100.0 * idle["total"] / virus["cells"]
-    for name, result in (("workload", virus), ("idle", idle)):
+    for name, result in results:
         print(f"idle_power: {name:<8} cells {1e3 * result['cells']:9.4f} mW  SRAMs {1e3 * result['macros']:9.4f} mW  "
-              f"total {1e3 * result['total']:9.4f} mW  annotation {result['annotation']:.1f}%")
+              f"total {1e3 * result['total']:9.4f} mW  activity annotation {result['annotation']:.1f}%")
     print(f"FIGURE idle_power_mw {1e3 * idle['total']:.6g}")
     print(f"FIGURE virus_cell_power_mw {1e3 * virus['cells']:.6g}")
+    print(f"FIGURE workload_cell_power_mw {1e3 * whole['cells']:.6g}")
     print(f"FIGURE idle_power_pct {ratio:.6g}")
+    failed = False
+
+    # parasitics
+    if options.parasitics:
+        share = max(result["unannotated_pct"] for _, result in results)
+        print(f"FIGURE unannotated_power_pct {share:.6g}")
+        if share > options.unannotated_limit:
+            print(f"FAIL parasitics: drivers without parasitics carry {share:.3f}% of the power, over {options.unannotated_limit:g}%")
+            failed = True
+
+    # idle against the virus
     verdict = "PASS" if ratio <= options.limit else "FAIL"
     print(f"idle_power: idle {1e3 * idle['total']:.4f} mW is {ratio:.3f}% of {1e3 * virus['cells']:.4f} mW, "
           f"limit {options.limit:g}%: {verdict}{mark}")
     if verdict != "PASS":
         print(f"FAIL idle_power: {ratio:.3f}% over {options.limit:g}%")
-    return 0 if verdict == "PASS" else 1
+        failed = True
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

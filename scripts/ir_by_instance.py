@@ -4,9 +4,8 @@
 import argparse
 import csv
 import re
-import struct
 import sys
-import zlib
+import tomllib
 from pathlib import Path
 
 
@@ -83,66 +82,125 @@ def read_partitions(path, master):
     return names
 
 
-# colour map: blue through green and yellow to red
-def colour(share):
-    share = min(1.0, max(0.0, share))
-    stops = [(0.0, (40, 60, 200)), (0.35, (40, 190, 90)), (0.7, (240, 220, 40)), (1.0, (220, 30, 30))]
-    for (low, first), (high, second) in zip(stops, stops[1:]):
-        if share <= high:
-            weight = (share - low) / (high - low)
-            return tuple(round(a + (b - a) * weight) for a, b in zip(first, second))
-    return stops[-1][1]
+def read_taps(path):
+    try:
+        with open(path, "rb") as stream:
+            sources = tomllib.load(stream)["power"]["sources"]
+    except (OSError, tomllib.TOMLDecodeError, KeyError) as error:
+        raise InputError(f"cannot read the supply taps from {path}: {error}")
 
-
-def write_png(path, width, height, pixels):
-    raw = b"".join(b"\x00" + bytes(channel for pixel in pixels[y * width:(y + 1) * width] for channel in pixel)
-                   for y in range(height))
-
-    def chunk(kind, data):
-        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
-
-    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
-    path.write_bytes(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
-
-
-def draw_map(path, points, boxes, limit_v, width=1600, tile=4):
-    right = max([x for x, _, _ in points] + [box[2] for box in boxes])
-    top = max([y for _, y, _ in points] + [box[3] for box in boxes])
-    scale = width / right
-    height = max(tile, round(top * scale / tile) * tile)
-    columns, rows = width // tile, height // tile
-    worst = {}
-    for x, y, drop in points:
-        key = (min(rows - 1, int((top - y) * scale / tile)), min(columns - 1, int(x * scale / tile)))
-        worst[key] = max(drop, worst.get(key, 0.0))
-
-    # Scale the colours to the limit, or to the worst drop where that is higher.
-    full_scale = max(limit_v, max(worst.values(), default=0.0))
-    pixels = [(30, 30, 30)] * (width * height)
-    for (row, column), drop in worst.items():
-        for y in range(row * tile, row * tile + tile):
-            pixels[y * width + column * tile:y * width + column * tile + tile] = [colour(drop / full_scale)] * tile
-
-    # outline each partition instance
-    for left, low, right_edge, high in boxes:
-        x0, x1 = int(left * scale), min(width - 1, int(right_edge * scale))
-        y0, y1 = max(0, int((top - high) * scale)), min(height - 1, int((top - low) * scale))
-        for x in range(x0, x1 + 1):
-            pixels[y0 * width + x] = pixels[y1 * width + x] = (200, 200, 200)
-        for y in range(y0, y1 + 1):
-            pixels[y * width + x0] = pixels[y * width + x1] = (200, 200, 200)
-
-    # colour bar from zero to full scale, with a tick every tenth and a white one at the limit
-    limit_x = round((width - 1) * limit_v / full_scale)
-    for y in range(24):
-        for x in range(width):
-            if y < 8 and abs(x - limit_x) <= 1:
-                pixels.append((255, 255, 255))
-            elif y < 6 and x % (width // 10) == 0:
-                pixels.append((0, 0, 0))
+    # Join the points of one tap, which stand a few um apart on one row.
+    taps = {}
+    for rail, points in sources.items():
+        groups = []
+        for _, x, y in sorted(points, key=lambda point: (point[2], point[1])):
+            if groups and groups[-1][-1][1] == y and x - groups[-1][-1][0] <= 30.0:
+                groups[-1].append((x, y))
             else:
-                pixels.append(colour(x / (width - 1)))
-    write_png(path, width, height + 24, pixels)
+                groups.append([(x, y)])
+        taps[rail] = [(sum(x for x, _ in group) / len(group), group[0][1]) for group in groups]
+    return taps
+
+
+def write_nodes(path, rows):
+    with open(path, "w", newline="") as stream:
+        writer = csv.writer(stream)
+        writer.writerow(["level", "instance", "cell", "layer", "x_um", "y_um", "volts", "drop_mv"])
+        for level, instance, cell, layer, x, y, volts, drop in rows:
+            writer.writerow([level, instance, cell, layer, f"{x:.3f}", f"{y:.3f}", f"{volts:.6f}", f"{1e3 * drop:.4f}"])
+
+
+def draw_map(path, rail, nodes, boxes, worst, taps, supply, scale, limit_pct):
+    try:
+        import matplotlib
+        matplotlib.use("Agg")
+        import matplotlib.pyplot as plt
+        from matplotlib.patches import Rectangle
+        import numpy as np
+    except ImportError as error:
+        raise InputError(f"the maps need matplotlib and numpy: {error}")
+
+    # Bin the nodes on a grid of about 6 um and keep the worst drop of each bin.
+    x = np.array([node[0] for node in nodes])
+    y = np.array([node[1] for node in nodes])
+    drop_mv = 1e3 * scale * np.array([node[2] for node in nodes])
+    width = max(x.max(), max(box[3] for box in boxes.values()))
+    height = max(y.max(), max(box[4] for box in boxes.values()),
+                 max(tap[1] for points in taps.values() for tap in points)) + 10.0
+    columns = 1500
+    rows = max(1, round(columns * height / width))
+    grid = np.full((rows, columns), np.nan)
+    column = np.minimum(columns - 1, (x / width * columns).astype(int))
+    row = np.minimum(rows - 1, (y / height * rows).astype(int))
+    np.fmax.at(grid, (row, column), drop_mv)
+
+    # Fill each empty bin from its neighbours, since the rows of cells are
+    # closer than a bin and alias into stripes. Macros stay empty.
+    padded = np.pad(grid, 1, constant_values=np.nan)
+    neighbours = np.stack([padded[1 + dy:1 + dy + rows, 1 + dx:1 + dx + columns]
+                           for dy in (-1, 0, 1) for dx in (-1, 0, 1)])
+    empty = np.isnan(grid) & ~np.all(np.isnan(neighbours), axis=0)
+    grid[empty] = np.nanmax(neighbours[:, empty], axis=0)
+
+    # Scale the colours to the worst drop, rounded up to 0.5 mV, so that a
+    # small drop still spreads over the colour bar.
+    limit_mv = limit_pct / 100.0 * supply * 1e3
+    full_scale = float(np.ceil(np.nanmax(grid) * 2.0) / 2.0)
+
+    map_width = 15.2
+    map_height = map_width * height / width
+    below, above = 1.45, 0.4
+    figure = plt.figure(figsize=(16.0, below + map_height + above), dpi=100)
+    inches = figure.get_figheight()
+    axes = figure.add_axes([0.03, below / inches, map_width / 16.0, map_height / inches])
+    axes.set_facecolor("#202020")
+    image = axes.imshow(grid, origin="lower", extent=(0.0, width, 0.0, height), cmap="turbo",
+                        vmin=0.0, vmax=full_scale, interpolation="nearest", aspect="equal")
+    axes.set_xlim(0.0, width)
+    axes.set_ylim(0.0, height)
+    axes.tick_params(labelsize=8)
+    axes.set_xlabel("x (um)", fontsize=8, labelpad=1)
+    axes.set_ylabel("y (um)", fontsize=8, labelpad=1)
+    axes.set_title(f"{rail} static drop at {scale:g} x the workload's power, top and partition added, "
+                   f"supply {supply:.2f} V", fontsize=10)
+
+    # outline and name each partition instance
+    for name, (_, left, low, right, high) in boxes.items():
+        axes.add_patch(Rectangle((left, low), right - left, high - low, fill=False, edgecolor="white", linewidth=1.0))
+        axes.text(left + 15.0, high - 20.0, name, color="white", fontsize=9, va="top", fontweight="bold")
+
+    # mark the worst point of each instance and of the top's own cells
+    for name, (point_x, point_y, drop, _) in worst.items():
+        value = 1e3 * scale * drop
+        axes.plot(point_x, point_y, marker="x", color="white", markersize=8, markeredgewidth=2.0)
+        axes.plot(point_x, point_y, marker="x", color="black", markersize=6, markeredgewidth=1.0)
+        axes.annotate(f"{name} worst {value:.2f} mV ({100.0 * value / (1e3 * supply):.3f}%)",
+                      (point_x, point_y), xytext=(6, -12), textcoords="offset points", fontsize=8,
+                      color="black", bbox={"boxstyle": "round,pad=0.2", "facecolor": "white", "alpha": 0.8})
+
+    # draw the supply taps of both rails, this rail's in white
+    for tap_rail, points in sorted(taps.items()):
+        own = tap_rail == rail
+        axes.plot([point[0] for point in points], [point[1] for point in points], linestyle="none",
+                  marker="v" if own else "^", markersize=9, markeredgewidth=1.2,
+                  markeredgecolor="black" if own else "white", markerfacecolor="white" if own else "black",
+                  label=f"{tap_rail} tap ({len(points)})")
+    axes.legend(loc="lower right", bbox_to_anchor=(1.0, -0.75 * below / map_height), ncol=2, fontsize=8,
+                frameon=False)
+
+    # colour bar in mV below, percent of the supply above
+    bar = figure.add_axes([0.03, 0.45 / inches, 0.55, 0.13 / inches])
+    colour_bar = figure.colorbar(image, cax=bar, orientation="horizontal")
+    colour_bar.ax.tick_params(labelsize=8)
+    colour_bar.set_label(f"drop (mV); the limit is {limit_pct:g}% = {limit_mv:.1f} mV", fontsize=8, labelpad=1)
+    if limit_mv <= full_scale:
+        bar.axvline(limit_mv, color="white", linewidth=2.0)
+    percent = bar.secondary_xaxis("top", functions=(lambda mv: mv / (10.0 * supply), lambda pct: pct * 10.0 * supply))
+    percent.tick_params(labelsize=8)
+    percent.set_xlabel("drop (% of the supply)", fontsize=8, labelpad=2)
+
+    figure.savefig(path, dpi=100)
+    plt.close(figure)
     return full_scale
 
 
@@ -152,22 +210,26 @@ def main():
     parser.add_argument("--part-ir", default="build/signoff/pea_part/ir", type=Path)
     parser.add_argument("--top-power", default="build/signoff/pea_top/power/instances.tsv", type=Path)
     parser.add_argument("--lef", default="build/pea_part/pea_part.lef", type=Path)
+    parser.add_argument("--taps", default="signoff/pea_top.limits.toml", type=Path, help="locked supply taps")
     parser.add_argument("--master", default="pea_part")
     parser.add_argument("--supply", default=1.20, type=float, help="supply of the power corner in V (typical: 1.20)")
     parser.add_argument("--scale", default=1.25, type=float, help="power factor over the workload")
     parser.add_argument("--limit", default=2.0, type=float, help="limit per rail, percent of the supply")
     parser.add_argument("--images", default="doc/img", type=Path)
     parser.add_argument("--no-images", action="store_true")
+    parser.add_argument("--data", type=Path, help="folder for the voltage of every node, one CSV file per rail")
     options = parser.parse_args()
 
     try:
         size, pins = read_lef(options.lef, options.master)
         instances = read_partitions(options.top_power, options.master)
+        taps = read_taps(options.taps) if not options.no_images else {}
         print(f"ir_by_instance: {len(instances)} instances of {options.master}, supply {options.supply:.3f} V, "
               f"figures at {options.scale:g} x the workload's power")
         results = []
         for rail, pin in sorted(pins.items()):
             rail_volts = options.supply if pin["use"] == "POWER" else 0.0
+            sign = -1.0 if pin["use"] == "POWER" else 1.0
             print(f"ir_by_instance: reading {rail} from {options.top_ir} and {options.part_ir}")
             top_rows = read_voltages(options.top_ir / f"{rail}.voltage.csv")
             part_rows = read_voltages(options.part_ir / f"{rail}.voltage.csv")
@@ -181,31 +243,52 @@ def main():
             shapes = pin["rects"]
             centre = ((min(r[1] for r in shapes) + max(r[3] for r in shapes)) / 2,
                       (min(r[2] for r in shapes) + max(r[4] for r in shapes)) / 2)
-            boxes, map_points = [], []
+            boxes, nodes, worst, data = {}, [], {}, []
             for name in instances:
                 found = [row for row in top_rows if row[0] == name and row[1] == rail]
                 if not found:
                     raise InputError(f"{options.top_ir / (rail + '.voltage.csv')} has no {rail} terminal of {name}")
                 top_drop = max(abs(row[5] - rail_volts) for row in found)
                 origin = (found[0][3] - centre[0], found[0][4] - centre[1])
-                boxes.append((origin[0], origin[1], origin[0] + size[0], origin[1] + size[1]))
+                boxes[name] = (top_drop, origin[0], origin[1], origin[0] + size[0], origin[1] + size[1])
                 total = options.scale * (top_drop + part_drop)
                 share = 100.0 * total / options.supply
                 verdict = "PASS" if share <= options.limit else "FAIL"
                 results.append((name, rail, top_drop, part_drop, total, share, verdict))
-                map_points += [(origin[0] + row[3], origin[1] + row[4], options.scale * (top_drop + abs(row[5] - rail_volts)))
-                               for row in part_rows]
+
+                # place the partition's nodes in the top, with the top's drop at the pins added
+                for cell, _, layer, x, y, volts in part_rows:
+                    drop = top_drop + abs(volts - rail_volts)
+                    nodes.append((origin[0] + x, origin[1] + y, drop))
+                    data.append(("pea_part", name, cell, layer, origin[0] + x, origin[1] + y,
+                                 rail_volts + sign * drop, drop))
+                worst[name] = (origin[0] + part_worst[3], origin[1] + part_worst[4], top_drop + part_drop, part_worst[0])
+
+            # the top's own cells
             partition_names = set(instances)
-            map_points += [(row[3], row[4], options.scale * abs(row[5] - rail_volts)) for row in top_rows
-                           if row[0] not in partition_names]
+            own = [row for row in top_rows if row[0] not in partition_names]
+            for cell, _, layer, x, y, volts in own:
+                nodes.append((x, y, abs(volts - rail_volts)))
+                data.append(("pea_top", "", cell, layer, x, y, volts, abs(volts - rail_volts)))
+            top_worst = max(own, key=lambda row: abs(row[5] - rail_volts))
+            worst["top cells"] = (top_worst[3], top_worst[4], abs(top_worst[5] - rail_volts), top_worst[0])
             print(f"ir_by_instance: {rail} partition worst {1e3 * part_drop:.2f} mV at {part_worst[0]} "
                   f"({part_worst[3]:g}, {part_worst[4]:g})")
+
+            if options.data:
+                options.data.mkdir(parents=True, exist_ok=True)
+                table = options.data / f"ir_{rail}.csv"
+                write_nodes(table, data)
+                print(f"ir_by_instance: wrote {table} ({len(data)} nodes at the workload's power)")
             if not options.no_images:
+                if rail not in taps:
+                    raise InputError(f"{options.taps} has no supply taps of {rail}")
                 options.images.mkdir(parents=True, exist_ok=True)
                 image = options.images / f"ir_{rail.lower()}.png"
-                full_scale = draw_map(image, map_points, boxes, options.limit / 100.0 * options.supply)
-                print(f"ir_by_instance: wrote {image} (colour bar 0 to {1e3 * full_scale:.1f} mV, "
-                      f"limit {options.limit:g}% marked in white)")
+                full_scale = draw_map(image, rail, nodes, boxes, worst, taps, options.supply, options.scale,
+                                      options.limit)
+                print(f"ir_by_instance: wrote {image} (colour bar 0 to {full_scale:.1f} mV, "
+                      f"{image.stat().st_size // 1024} kB)")
     except InputError as error:
         print(f"FAIL input: {error}")
         return 2
