@@ -223,3 +223,8 @@ activity-bad:
 	@$(ACTIVITY_REPORT) --saif $(ACTIVITY_DIR)/bad/pea_top_virus.saif > $(ACTIVITY_DIR)/bad.log 2>&1; status=$$?; \
 	grep '^FAIL ' $(ACTIVITY_DIR)/bad.log; \
 	$(call expect_failures,$(ACTIVITY_DIR)/bad.log,$(ACTIVITY_BAD)/expected)
+
+# Wire of the wrap's nets by layer on the routed top
+.PHONY: wrap-layers
+wrap-layers:
+	@python3 scripts/wrap_layers.py $(BUILD)/pea_top/final.def
