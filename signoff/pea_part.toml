@@ -103,3 +103,11 @@ reason = "no input leads to an unused state code"
 module = "pea_mbist"
 text = ["if (!start) begin", "state == RUN && !start"]
 reason = "bist_start falls only after every engine has reported done, and every engine runs the same 512-word March, so start never falls while an engine runs; a core reset clears the engines as well"
+
+# Power and IR over the power virus: the workload run from its first result
+# beat to its last input beat, while every lane computes, both streams run
+# and the sequencer loops. The whole run also holds the start-up and the
+# drain, and its mean power was 1.32 times lower.
+[power]
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"

@@ -843,6 +843,15 @@ module pea_tb;
     start_streams(source_mode_value, sink_mode_value);
   endtask
 
+  // power-virus window at the ports
+  real first_result_ns = -1.0;
+  real last_input_ns = -1.0;
+
+  always @(posedge clk) begin
+    if (m_axis_res_tvalid && m_axis_res_tready && first_result_ns < 0.0) first_result_ns = $realtime;
+    if (s_axis_pix_tvalid && s_axis_pix_tready) last_input_ns = $realtime;
+  end
+
   // runs
 
   task automatic test_workload();
@@ -872,6 +881,17 @@ module pea_tb;
     $display("FIGURE cycles_per_row %.6g", cycles_per_row);
     if (pixels_per_cycle < 2.666) fail($sformatf("pixels_per_cycle %.6g is below 2.666", pixels_per_cycle));
     if (cycles_per_row > 9.0) fail($sformatf("cycles_per_row %.6g is above 9", cycles_per_row));
+
+    // report the power-virus window
+    if (first_result_ns < 0.0) fail("workload: no result beat was taken");
+    else if (last_input_ns < 0.0) fail("workload: no input beat was taken");
+    else if (last_input_ns <= first_result_ns)
+      fail($sformatf("workload: last input beat at %.6g ns is not after the first result beat at %.6g ns",
+                     last_input_ns, first_result_ns));
+    else begin
+      $display("FIGURE virus_start_ns %.6g", first_result_ns);
+      $display("FIGURE virus_end_ns %.6g", last_input_ns);
+    end
   endtask
 
   task automatic test_idle();
