@@ -200,8 +200,11 @@ rc-fit:
 .PHONY: cell-count
 CELL_COUNT_DIR ?= $(BUILD)/cell_count
 cell-count:
-	@openroad -python -no_splash -threads 4 -exit scripts/cell_count.py --part-odb $(BUILD)/pea_part/final.odb \
-	  --top-odb $(BUILD)/pea_top/final.odb --csv $(CELL_COUNT_DIR)/cell_count.csv
+	@for stage in 6_place final; do \
+	  echo "cell_count: $$stage.odb of both levels"; \
+	  openroad -python -no_splash -threads 4 -exit scripts/cell_count.py --part-odb $(BUILD)/pea_part/$$stage.odb \
+	    --top-odb $(BUILD)/pea_top/$$stage.odb --csv $(CELL_COUNT_DIR)/cell_count_$$stage.csv || exit 1; \
+	done
 
 # Toggle rates of the power-virus window against the specification's virus,
 # from the top's activity that idle-power writes for the hand-off
