@@ -6,8 +6,10 @@ it, and the window, reset and crossing rules were reviewed again after they
 changed. Every finding is listed below with the fix that the plan of record
 now contains, or the reason for none, and the test or run that covers it.
 The corridor change and the move of the wrap into the south strip were
-reviewed in the same way (F1 to F7). Serious findings are R1 to R13, C1 to
-C6, F1, F2, F5 and F6, minor ones M1 to M12, F3, F4 and F7.
+reviewed in the same way (F1 to F7), and so were the changes that flat
+timing of the routed levels called for (P1 to P3). Serious findings are R1 to
+R13, C1 to C6, F1, F2, F5, F6 and P1 to P3, minor ones M1 to M12, F3, F4 and
+F7.
 
 .. list-table::
    :header-rows: 1
@@ -259,6 +261,53 @@ C6, F1, F2, F5 and F6, minor ones M1 to M12, F3, F4 and F7.
      - The floorplan and timing budget sections were rewritten with the new
        row, its columns and the 9.4 mm length.
      - none needed
+   * - P1
+     - Flat timing of the routed levels of commit fe1f463 found the
+       partitions' registers clocked 0.24 to 0.28 ns ahead of the top's at
+       slow. The top's tree led the partition pins by 1.47 to 1.51 ns, built
+       to the partition's own insertion delay of 1.35 ns, which counts the
+       sg13g2_buf_4 that its constraints put in front of the clock port,
+       while the partition's registers follow its pin by 1.23 ns. The lead
+       also grew by 0.12 ns from the tree stage's estimate to extraction.
+       Port budgets count from the mean arrival of every register, so the
+       early partitions moved the budgets of every top port.
+     - serious
+     - The insertion delay is the one in place, from the clock pin (1.23 ns
+       at slow). The top drives each partition clock pin from the
+       sg13g2_buf_4 that the partition's constraints name, the tree stage
+       builds the lead to 1.11 ns on estimated wires, and the last delay
+       cell of a branch takes the drive strength that lands nearest the
+       goal. The flat timing script holds the lead to the insertion within
+       0.05 ns at slow and fast.
+     - flat timing script, clock arrival items at slow and fast
+   * - P2
+     - ``m_axis_res_tdata[39]`` missed its 3.8 ns output budget by 0.272 ns
+       in flat timing (+0.004 ns at the top's sign-off). The result stream
+       was driven from the output queue through its read multiplexer, from
+       ``u_mover.out_rd_ptr``, so the path held eight levels of fanout
+       buffering, mux logic and hold padding, and moved with the reference
+       arrival of the port budgets.
+     - serious
+     - Every output of the top comes straight from a register: the result
+       stream from a result register loaded from the queue, and
+       ``s_axis_pix_tready`` from a register loaded with the next cycle's
+       clock enable.
+     - bench runs ``workload``, ``backpressure`` and ``slow`` at both
+       levels; flat timing script and the top's sign-off (stream outputs)
+   * - P3
+     - Flat timing missed the wrap by 0.130 ns and 0.144 ns at slow. Its
+       wire lies mostly on Metal3, not on Metal5 as planned, and the flat
+       timing script read the PDK's cell libraries (revision 0.1.4), about
+       2 to 3% slower at slow than the copies (revision 0.1.3) that the
+       sign-off command reads, so flat timing judged a different design
+       from each level's sign-off.
+     - serious
+     - The wrap's requirement is its timing in one cycle, not its layer.
+       The flat timing script reads the cell libraries that sign-off reads.
+       On the same routed levels the wrap then has +0.085 ns and +0.095 ns
+       at slow.
+     - flat timing script, both directions of the wrap at slow and fast in
+       both modes
    * - M1
      - The lane op register is loaded six edges after the program counter,
        exactly the six cycles allowed.

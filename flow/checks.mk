@@ -195,8 +195,8 @@ rc-fit:
 	    $$(ls $(BUILD)/signoff/$$level/parasitics/slow*.spef) || exit 1; \
 	done
 
-# Cells of each level and of the whole block by class, from the final
-# databases
+# Cells of each level and of the whole block by class, from the placed and
+# the final databases
 .PHONY: cell-count
 CELL_COUNT_DIR ?= $(BUILD)/cell_count
 cell-count:
