@@ -7,9 +7,9 @@ changed. Every finding is listed below with the fix that the plan of record
 now contains, or the reason for none, and the test or run that covers it.
 The corridor change and the move of the wrap into the south strip were
 reviewed in the same way (F1 to F7), and so were the changes that flat
-timing of the routed levels called for (P1 to P3). Serious findings are R1 to
-R13, C1 to C6, F1, F2, F5, F6 and P1 to P3, minor ones M1 to M12, F3, F4 and
-F7.
+timing of the routed levels called for, with what their review found (P1 to
+P6). Serious findings are R1 to R13, C1 to C6, F1, F2, F5, F6 and P1 to P5,
+minor ones M1 to M12, F3, F4, F7 and P6.
 
 .. list-table::
    :header-rows: 1
@@ -308,6 +308,42 @@ F7.
        at slow.
      - flat timing script, both directions of the wrap at slow and fast in
        both modes
+   * - P4
+     - With BIST started while the mover was idle and input then offered,
+       ``s_axis_pix_tready`` stayed high: 39 beats were taken into the
+       staging memories under test and lost at the BIST clear. A beat taken
+       in the cycle of the clear left the staging count one behind the
+       stored words, and the input stayed blocked until a core reset. Found
+       when P2's register for ``tready`` was reviewed; the fault was older.
+     - serious
+     - ``s_axis_pix_tready`` is loaded with the next cycle's BIST state, so
+       it is low from the cycle after BIST is accepted through the cycle in
+       which BIST_DONE is raised, and BIST is refused while input is offered.
+     - bench run ``bist`` (refusal with input offered, no beat taken while
+       BIST runs, every result after the reload)
+   * - P5
+     - P1's tree is built on estimated wires, and from the tree stage to
+       extraction the lead grew by 0.097 to 0.140 ns by pin, while the last
+       delay cell of a branch moves the lead in steps of 0.110 to 0.196 ns.
+       The ECO stage then matched the pins to the latest one by whole
+       sg13g2_buf_16 buffers (0.099 ns at slow), which would take the same
+       from the wrap's +0.085 ns. It also ran after its exit for a clean
+       level, so a top without violations kept the tree's spread.
+     - serious
+     - Each partition clock pin gets a trim buffer in front of its
+       sg13g2_buf_4. Before its exit the ECO stage gives each trim buffer
+       the drive (sg13g2_buf_1 to sg13g2_buf_16) whose lead on sign-off's
+       slow parasitics comes nearest the insertion delay that the
+       partition's abstract stage measures from its clock port.
+     - flat timing script, clock arrival items at slow and fast; the ECO
+       stage's summary lists each pin's lead
+   * - P6
+     - The interface listed MOVER_BUSY without the result register that P2
+       added, although the block stays busy, and BIST is refused, while a
+       result beat waits at the pins.
+     - minor
+     - MOVER_BUSY and the idle rule name the result register.
+     - bench run ``bist`` (MOVER_BUSY while a result beat waits)
    * - M1
      - The lane op register is loaded six edges after the program counter,
        exactly the six cycles allowed.
