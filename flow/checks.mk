@@ -231,3 +231,38 @@ activity-bad:
 .PHONY: wrap-layers
 wrap-layers:
 	@python3 scripts/wrap_layers.py $(BUILD)/pea_top/final.def
+
+# Pictures for the documents: the partition's cells by lane, and the top's
+# global-route demand by direction. The intermediate tables go to
+# PICTURE_DIR.
+.PHONY: part-picture congestion-picture congestion-picture-bad
+PICTURE_DIR ?= $(BUILD)/pictures
+PART_PICTURE ?= doc/img/pea_part_layout.png
+part-picture:
+	@mkdir -p $(PICTURE_DIR)
+	@openroad -python -no_splash -threads 4 -exit scripts/part_picture.py --odb $(BUILD)/pea_part/final.odb \
+	  --cells $(PICTURE_DIR)/pea_part_cells.tsv
+	@$${PYTHON_EXE:-python3} scripts/part_picture.py --cells $(PICTURE_DIR)/pea_part_cells.tsv --png $(PART_PICTURE)
+
+# The top's routing layers and adjustments come from its own settings.
+CONGESTION_ODB ?= $(BUILD)/pea_top/9_grt.odb
+CONGESTION_PICTURE ?= doc/img/pea_top_congestion.png
+CONGESTION_TILES = CONGESTION_OUT=$(PICTURE_DIR)/pea_top_tiles.txt openroad -no_init -no_splash -threads 4 -exit \
+  scripts/congestion_picture.tcl
+ifneq ($(LEVEL),pea_top)
+congestion-picture congestion-picture-bad:
+	@$(MAKE) --no-print-directory LEVEL=pea_top $@
+else
+congestion-picture:
+	@mkdir -p $(PICTURE_DIR)
+	@CONGESTION_ODB=$(CONGESTION_ODB) $(CONGESTION_TILES)
+	@$${PYTHON_EXE:-python3} scripts/congestion_picture.py $(PICTURE_DIR)/pea_top_tiles.txt $(CONGESTION_PICTURE)
+
+# The clock tree database, which has no global route, must fail.
+congestion-picture-bad:
+	@mkdir -p $(PICTURE_DIR)
+	@CONGESTION_ODB=$(BUILD)/pea_top/8_cts.odb $(CONGESTION_TILES) > $(PICTURE_DIR)/congestion_bad.log 2>&1; status=$$?; \
+	grep '^FAIL ' $(PICTURE_DIR)/congestion_bad.log; \
+	if [ $$status -eq 0 ]; then echo "check: the picture of 8_cts.odb was drawn, but must fail"; exit 1; fi; \
+	grep -q '^FAIL routing:' $(PICTURE_DIR)/congestion_bad.log && echo "check: $(PICTURE_DIR)/congestion_bad.log failed as expected"
+endif

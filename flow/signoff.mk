@@ -33,6 +33,7 @@ signoff:
 	@$(SIGNOFF_STEP) floorplan_pea_top -- $(CHECK_FLOORPLAN) pea_top --odb $(BUILD)/pea_top/final.odb
 	@$(SIGNOFF_STEP) cell_count -- $(MAKE) --no-print-directory cell-count
 	@$(SIGNOFF_STEP) wrap_layers -- $(MAKE) --no-print-directory wrap-layers
+	@$(SIGNOFF_STEP) pictures -- $(MAKE) --no-print-directory part-picture congestion-picture pea_top-routed-picture
 	@$(SIGNOFF_STEP) views -- $(MAKE) --no-print-directory views
 	@$(SIGNOFF_STEP) --summary
 
