@@ -91,12 +91,14 @@ export CLOCK_GATE = u_cg_core.u_gate
 export CLOCK_GATE_BUFFER = sg13g2_buf_16
 export CLOCK_INSERTION_NS =
 # The partitions' pins lead the top's registers by the partition's insertion
-# delay in place, 1.23 ns at slow from its clock pin to its registers. The
-# lead grows by 0.12 ns from placement estimates to extraction (run record
-# "Partition clock arrival, output registers and the flat timing model"), so
-# the tree is built to 1.11 ns.
+# delay in place, 1.24 ns at slow from its clock pin to its registers, which
+# the ECO stage lands on sign-off's parasitics by each pin's trim buffer. The
+# trim can make a pin later by up to 0.05 ns but earlier by only 0.03 ns, and
+# from the tree's estimate to extraction the lead grew by 0.06 to 0.11 ns by
+# pin (run record "Partition clock arrival, output registers and the flat
+# timing model"), so the tree is built to 1.18 ns.
 export CLOCK_EARLY_PINS = clk u_part*/clk
-export CLOCK_EARLY_NS = 1.11
+export CLOCK_EARLY_NS = 1.18
 # Each partition clock pin is driven by the cell that the partition's
 # constraints name as its clock port's driver. A trim buffer beside it takes,
 # in the ECO stage, the drive strength that lands the pin's lead on the
