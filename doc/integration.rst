@@ -113,9 +113,13 @@ The partition's clock port needs the following in place.
 * A sg13g2_buf_4 drives ``clk`` from beside the pin, with nothing else on
   the net.
 * The clock reaches the pin ahead of the top's registers by the partition's
-  insertion delay, 1.2 +/- 0.1 ns at slow, so that the broadcast, fill and
-  drain registers at both ends of the south pins see the same arrival. The
-  four partition pins are brought to the latest of them.
+  insertion delay in place, within 0.05 ns at slow and at fast, so that the
+  broadcast, fill and drain registers at both ends of the south pins see the
+  same arrival. The insertion delay is 1.23 +/- 0.1 ns at slow from the pin
+  to the mean of the partition's registers. The partition's abstract stage
+  writes it to ``clock_insertion.txt`` beside its views, and the top's ECO
+  stage lands each pin's lead on it with a trim buffer in front of the
+  pin's sg13g2_buf_4.
 * ``cg_en`` comes from a ``clk`` register and rises at least two cycles
   before the first command reaches the partition.
 
@@ -149,9 +153,11 @@ above. The crossings between the two clocks have no synchronizer and are timed
 as related single-cycle paths on ``clk``. A ``lite_clk`` that drifts against
 ``clk`` breaks the control port. The block's ``lite_clk`` tree is built to the
 insertion delay that ``clk`` has at the top's registers. Each partition's
-clock tree has an insertion delay of 1.2 +/- 0.1 ns at slow, and the top's
-tree reaches the partition's clock pin that much earlier than the top's own
-registers. The insertion delays measured by the sign-off runs of the
+clock tree has an insertion delay in place of 1.23 +/- 0.1 ns at slow, from
+its clock pin to the mean of its registers, and the top's tree reaches each
+partition's clock pin that much earlier than the top's own registers, within
+0.05 ns. The partition's own sign-off counts its insertion delay from the
+input of the sg13g2_buf_4 in front of its clock port, about 0.12 ns more. The insertion delays measured by the sign-off runs of the
 databases of commit fe1f463 are:
 
 .. list-table::
