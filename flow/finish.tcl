@@ -63,6 +63,54 @@ foreach pin [all_registers -clock_pins] {
   lappend resized $buffer
   puts [format "finish: %s over %.3f ns of slew, buffered by %s" [get_full_name $pin] $clock_slew_limit $name]
 }
+# Buffer the macro output pins over their load limit
+# The ECO stage buffers the pins that are over before its repairs, but its
+# repairs can load a read-data net further (67.5 fF against 64 fF at one
+# pin of the microcode SRAM), and a macro pin has no stronger size. Each
+# gets a buffer just outside the macro's halo on the side of its pins.
+set macro_buffers 0
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators -corner slow
+set over_names {}
+foreach line [split [sta::redirect_string_end] \n] {
+  if {[regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+[-\d.]+\s+\(VIOLATED\)} $line found pin_name limit load]} {
+    dict set over_names $pin_name [list $limit $load]
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin_name "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
+    if {![dict exists $over_names $pin_name]} continue
+    lassign [dict get $over_names $pin_name] limit load
+    set net [$iterm getNet]
+    set name macro_load_[incr macro_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_BUFFER)] $name]
+    set output_net [odb::dbNet_create $block ${name}_net]
+    foreach load_iterm [$net getITerms] {
+      if {$load_iterm eq $iterm} continue
+      $load_iterm disconnect
+      $load_iterm connect $output_net
+    }
+    foreach bterm [$net getBTerms] { $bterm disconnect; $bterm connect $output_net }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output_net
+    lassign [$iterm getAvgXY] found x y
+    set box [$inst getBBox]
+    set clearance [ord::microns_to_dbu [expr {$::env(MACRO_HALO) + 2.0}]]
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+      set y [expr {[$box yMin] - $clearance}]
+    } else {
+      set y [expr {[$box yMax] + $clearance}]
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend resized $buffer
+    puts "finish: $pin_name drives $load against its limit of $limit, buffered by $name"
+  }
+}
+
 set antenna_nets [check_antennas]
 if {[llength $resized] || $antenna_nets} {
   remove_fillers
