@@ -218,10 +218,11 @@ minor ones M1 to M12, F3, F4, F7 and P6.
      - minor
      - An 80 um band along the repeater row is kept free of cells except at
        the repeater columns, and Metal3 is blocked in it at global routing.
-       Global routing still leaves the band and puts about 300 of the
-       wrap's 520 mm on Metal3 (open).
-     - flat timing script on the routed top: -0.469 ns from ``u_part3`` to
-       ``u_part0``, -0.040 ns back (open)
+       Global routing still leaves the band and puts about three quarters
+       of the wrap's wire on Metal3. The wrap's layer is free and its
+       timing is what is required (P3).
+     - flat timing script on the routed top, both directions of the wrap
+       (open, see P3)
    * - F4
      - The top's tree reached the four partition clock pins through a
        buffered binary branch with millimetre edges and no repeaters: at
@@ -232,8 +233,7 @@ minor ones M1 to M12, F3, F4, F7 and P6.
        The lead over the top's registers is the partition's measured
        insertion delay, 1.33 ns.
      - flat timing script on the routed top: hold met at every boundary,
-       but the pins lead the top's registers by 0.71 to 0.74 ns against
-       1.27 ns (open)
+       and the lead replaced by the insertion delay in place (P1, P5)
    * - F5
      - With the wrap's row moved into the south strip, the end runs from
        the partition pins are about 1.0 mm across plus a 423 to 528 um
@@ -275,11 +275,12 @@ minor ones M1 to M12, F3, F4, F7 and P6.
      - The insertion delay is the one in place, from the clock pin (1.23 ns
        at slow). The top drives each partition clock pin from the
        sg13g2_buf_4 that the partition's constraints name, the tree stage
-       builds the lead to 1.11 ns on estimated wires, and the last delay
-       cell of a branch takes the drive strength that lands nearest the
-       goal. The flat timing script holds the lead to the insertion within
-       0.05 ns at slow and fast.
-     - flat timing script, clock arrival items at slow and fast
+       builds the lead on estimated wires, and the last delay cell of a
+       branch takes the drive strength that lands nearest the goal (see
+       P5 for the landing on extracted wires). The flat timing script holds
+       the lead to the insertion within 0.05 ns at slow and fast.
+     - flat timing script, clock arrival items at slow and fast: offsets
+       -0.011 to +0.018 ns in ``make signoff`` on commit e294796
    * - P2
      - ``m_axis_res_tdata[39]`` missed its 3.8 ns output budget by 0.272 ns
        in flat timing (+0.004 ns at the top's sign-off). The result stream
@@ -305,7 +306,11 @@ minor ones M1 to M12, F3, F4, F7 and P6.
      - The wrap's requirement is its timing in one cycle, not its layer.
        The flat timing script reads the cell libraries that sign-off reads.
        On the same routed levels the wrap then has +0.085 ns and +0.095 ns
-       at slow.
+       at slow. In make signoff on commit e294796 it misses by 0.082 ns
+       from u_part3 to u_part0, because the wire takes 2.02 ns and the
+       receiving partition 4.98 ns against 1.8 and 4.0 ns in the split
+       (open: the partition's shift inputs are to be budgeted from the
+       measured sender and wire).
      - flat timing script, both directions of the wrap at slow and fast in
        both modes
    * - P4

@@ -157,33 +157,31 @@ clock tree has an insertion delay in place of 1.23 +/- 0.1 ns at slow, from
 its clock pin to the mean of its registers, and the top's tree reaches each
 partition's clock pin that much earlier than the top's own registers, within
 0.05 ns. The partition's own sign-off counts its insertion delay from the
-input of the sg13g2_buf_4 in front of its clock port, about 0.12 ns more. The insertion delays measured by the sign-off runs of the
-databases of commit fe1f463 are:
+input of the sg13g2_buf_4 in front of its clock port, about 0.12 ns more.
+The figures below come from ``make signoff`` on commit e294796 (sign-off
+runs and flat timing).
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Slow
-     - Typical
      - Fast
-   * - ``clk`` at the partition's registers (its own run)
+   * - ``clk`` at the partition's registers from its clock pin, in place
+     - 1.245 ns
+     - 0.548 ns
+   * - ``clk`` at the partition's registers, its own sign-off run
      - 1.350 ns
-     - 0.870 ns
-     - 0.586 ns
-   * - ``clk`` at the top's registers
-     - 3.089 ns
-     - 1.990 ns
-     - 1.363 ns
-   * - ``lite_clk`` at the top's registers
-     - 3.135 ns
-     - 2.019 ns
-     - 1.420 ns
-
-``lite_clk`` reaches its registers 0.046 ns after ``clk`` at slow. The
-partitions' clock pins lead the top's registers by 1.47 to 1.51 ns at slow
-in flat timing, and the partitions' registers then run 0.24 to 0.28 ns
-ahead of the top's.
+     -
+   * - ``clk`` at the top's registers (flat timing)
+     - 3.193 ns
+     - 1.390 ns
+   * - lead of the top's tree at the partition pins
+     - 1.247 to 1.256 ns
+     - 0.532 to 0.552 ns
+   * - offset of the partitions' registers from the top's
+     - -0.011 to -0.001 ns
+     - -0.003 to +0.018 ns
 
 Keep both clocks running whenever the block is powered. The block gates its
 own core clock when idle, and it needs its clocks to apply a reset.
@@ -339,33 +337,29 @@ tap has no TopMetal2 wire of its own net under it.
 The static IR drop limit is 2% per rail at 1.25 times the power-virus power.
 Static drop scales with current, so that is 2% / 1.25 = 1.6% at the
 workload's power. It is split equally between the levels, whose drops add.
-The figures below are from ``make signoff`` on commit fe1f463, at the typical
-corner and 1.2 V.
+The figures below are from ``make signoff`` on commit e294796, at the typical
+corner and 1.2 V, over the power-virus window of the run ``workload``.
 
 .. list-table::
    :header-rows: 1
 
    * - Part of the path
-     - Budget at the workload's power
+     - Budget at the virus's power
      - Measured
    * - inside each partition, from its TopMetal1 pins
      - 0.8%
-     - 0.045% (0.53 mV VDD, 0.44 mV VSS at 32.9 mW)
+     - 0.050% (0.60 mV VDD, 0.53 mV VSS at 42.1 mW)
    * - in the top, from the taps to the partition pins and the top's cells
      - 0.8%
-     - 0.35% VDD (4.14 mV), 0.39% VSS (4.70 mV), worst anywhere in the top
+     - 0.48% VDD (5.73 mV), 0.57% VSS (6.83 mV), worst anywhere in the top
    * - in the top, at the partition pins
      - 0.8%
-     - 1.81 to 2.08 mV VDD, 2.30 to 2.81 mV VSS
+     - 2.35 to 2.70 mV VDD, 3.02 to 3.66 mV VSS
    * - total per partition instance, at 1.25 times power
      - 2.0%
-     - 0.339% worst (``u_part3``, VSS, 4.07 mV)
+     - 0.436% worst (``u_part3``, VSS, 5.23 mV)
 
-The sign-off IR runs take the workload's power over the whole run. On the
-same databases, the virus window of ``make idle-power`` draws 1.32 times that
-power (240.8 mW against 182.2 mW for the whole block), which scales the worst
-total to 0.45%, still well inside the limit. The drop in the chip grid up to
-the taps is outside this budget.
+The drop in the chip grid up to the taps is outside this budget.
 
 Scan and BIST
 -------------
@@ -423,8 +417,11 @@ and for the idle limit. Idle means the sequencer halted, the mover idle and
 the control port polled, and idle power of the whole block must be at most
 15% of the standard-cell power under the virus.
 
-The figures below are from ``make signoff`` on commit fe1f463, at the typical
-corner with the extracted parasitics of both levels.
+The figures below are from ``make signoff`` on commit e294796, at the typical
+corner with the extracted parasitics of both levels. The sign-off runs take
+the power over the virus window of the run ``workload``, from its first
+result beat to its last input beat, and ``make idle-power`` compares the
+run ``idle`` with the same window.
 
 .. list-table::
    :header-rows: 1
@@ -434,23 +431,16 @@ corner with the extracted parasitics of both levels.
      - Measured
    * - power of one partition, sign-off run of ``pea_part``
      -
-     - 32.90 mW (cells 32.21 mW, SRAMs 0.70 mW)
+     - 42.14 mW
    * - power of the whole block, sign-off run of ``pea_top``
      -
-     - 178.21 mW
-   * - standard-cell power, bench run ``workload`` (``make idle-power``)
+     - 236.54 mW
+   * - standard-cell power in the virus window (``make idle-power``)
      -
-     - 170.745 mW
+     - 215.805 mW
    * - power of the whole block, bench run ``idle`` (``make idle-power``)
      - at most 15% of the line above
-     - 5.390 mW, 3.16%
+     - 5.756 mW, 2.67%
    * - result pixels per cycle, bench run ``workload``
      - at least 2.666
      - 2.66667 (9 cycles per row)
-
-The sign-off runs, and ``make idle-power`` on commit fe1f463, take their
-activity from the whole of the run ``workload``, the microcode load and the
-drain of the last window included. ``make idle-power`` now compares the run
-``idle`` with the window of the run ``workload`` in which the whole block
-works at full rate, the window that the hand-off activity covers, so its
-figures will rise with the next run.

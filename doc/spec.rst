@@ -78,6 +78,53 @@ the microcode memory and the two staging memories.
 With six lanes per partition the block has 24 lanes, 12 pair memories and 15
 SRAMs. ``LANES`` may be 4, 6 or 8. Throughput scales with 4 x ``LANES``.
 
+Size
+~~~~
+
+The plan's figure of about 81,000 cells as placed (17,000 per partition and
+13,000 at the top) was an estimate made before the first synthesis. With
+``LANES`` = 6 the placed databases hold 105,116 cells: 23,090 in each
+partition and 12,756 at the top. ``make cell-count`` sorts the cells of both
+levels by class, from their masters and from the names that each tool of the
+flow gives the cells that it adds.
+
+.. list-table:: Cells as placed (6_place.odb)
+   :header-rows: 1
+
+   * - Class
+     - pea_part
+     - pea_top
+     - Block (4 x pea_part + pea_top)
+   * - scan flip-flops
+     - 2,623
+     - 3,026
+     - 13,518
+   * - logic from synthesis
+     - 17,097
+     - 5,793
+     - 74,181
+   * - buffers of fanout, slew and port repair
+     - 3,367
+     - 3,934
+     - 17,402
+   * - clock gates and tie cells
+     - 3
+     - 3
+     - 15
+   * - placed cells
+     - 23,090
+     - 12,756
+     - 105,116
+
+Synthesis alone gives 87,699 cells, 8% over the estimate, because the lanes'
+arithmetic is mapped for delay to meet the clock. Placement adds 17,402
+buffers, about 3,400 in each partition and 3,900 at the top, because the
+library's fanout limit of 8, which the sign-off command's electrical check
+applies, splits every wider net. The clock tree, hold repair, antenna
+diodes and the wrap's repeaters then add 12,662 cells, so the
+finished databases hold 117,778 cells (25,250 in each partition and 16,778 at the top, in ``make signoff`` on commit e294796). Neither
+the design nor the count is padded or cut to meet the estimate.
+
 Clocks, resets and modes
 ------------------------
 
@@ -846,7 +893,8 @@ went round the SRAMs on Metal3 and Metal2 for 3.1 mm and took 0.88 ns. The
 runs on either side are split evenly, each end run counting its vertical run
 from the partition pins to the row, so that no other run is longer than
 1.5 mm. An 80 um band along the row is kept free of cells except at the
-columns, and Metal3 is blocked in it at global routing.
+columns, and Metal3 is blocked in it at global routing. Global routing still
+leaves the band, so the wrap's layer follows the router.
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -859,17 +907,22 @@ variation on the unshared branches (0.27 ns) and 0.255 ns of uncertainty the
 path takes 7.83 ns of the 8.51 ns period. The partition's shift inputs
 therefore carry an input delay of 2.6 ns, and its shift outputs an output
 delay of 8.51 - 0.8 - 0.255 = 7.455 ns. The wrap runs about 9.4 mm through
-the top, including the vertical runs at both ends, on Metal5 with double
-spacing and sg13g2_buf_16 repeaters, which gives about 1.5 ns at slow. The
-run across the south SRAMs is split by a column in the corridor, so that no
-run is longer than about 1.5 mm.
+the top, including the vertical runs at both ends, with seven sg13g2_buf_16
+repeaters in each bit and a double-spacing rule on its nets between them.
+What the wrap requires is its timing in one cycle, in flat timing across both
+levels, and its layer is free. As built, global routing puts about three
+quarters of its wire on Metal3 and a tenth on Metal5, and the run from the
+sending partition's pin to the receiving one takes about 2.0 ns at slow, over
+the 1.8 ns of the split. The run across the south SRAMs is split by a column
+in the corridor, so that no run is longer than about 1.5 mm.
 
 Broadcast, fill, drain, BIST and clock-enable ports are registered at both
 ends, and each side keeps at least half the period (4.255 ns) for the wire
 between the levels.
 
 Each partition's insertion delay in place, from its clock pin to the mean of
-its registers, is 1.23 +/- 0.1 ns at slow, and the top's tree reaches each
+its registers, is 1.23 +/- 0.1 ns at slow (1.245 ns in flat timing of commit
+e294796), and the top's tree reaches each
 partition's clock pin that much earlier than its own registers, within
 0.05 ns at slow and at fast. The top drives every partition clock pin from a
 sg13g2_buf_4 placed 20 um south of it, the driver that the partition's
@@ -888,11 +941,15 @@ sg13g2_buf_16 moves it by about 0.1 ns. At the top, the ungated registers'
 branch is lengthened to the gated registers' mean arrival, and lite_clk's
 port to clk's registers. The partition pins hang on a branch of their own
 from the clk port, a binary tree with repeaters every 600 um, lengthened at
-the port so that the pins lead the top's registers by 1.11 ns on estimated
-wires. On the routed top of commit fe1f463 the lead grew by 0.12 ns from the
-tree stage's estimate to sign-off's extraction, so 1.11 ns lands on the
-1.23 ns insertion. The ECO stage brings the four partition pins to the latest
-of them on sign-off parasitics, with buffers in front of their sg13g2_buf_4.
+the port so that the pins lead the top's registers by 1.18 ns on estimated
+wires. Each pin's sg13g2_buf_4 has a trim buffer in front of it. The
+partition's abstract stage measures its insertion delay from its clock port
+on its extracted wires (1.241 ns with the flow's cell libraries), and the
+top's ECO stage gives each trim buffer the drive (sg13g2_buf_1 to
+sg13g2_buf_16) whose lead on sign-off's parasitics comes nearest that figure.
+From the tree's estimate to extraction the lead grew by 0.06 to 0.11 ns by
+pin, and the trim reaches only about 0.03 ns either way, so the tree's goal
+sits that much below the insertion delay.
 In the partition, the 64 registers behind the shift outputs hang on a branch
 of three levels that starts beside the root gate, so that they are clocked
 about 0.18 ns ahead of the mean arrival that the 0.8 ns output budget counts

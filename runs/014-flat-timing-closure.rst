@@ -88,4 +88,185 @@ Fixes
   slow and fast and its insertion to 1.23 +/- 0.1 ns at slow, and reports the
   worst path of each class.
 
-{{RESULTS}}
+Runs
+----
+
+Two rebuilds decided the figures. The first, of the flow as of commit
+c51231c with a tree goal of 1.11 ns, left the trim buffers at their
+strongest drive and the west partitions' registers 0.03 to 0.04 ns late,
+because the trim can make a pin earlier by only about 0.03 ns, and its
+detailed routing spent 25 minutes on one tile. Flat timing there passed the
+clock arrival items (offsets -0.005 to +0.037 ns at slow) and missed the
+wrap from u_part0 to u_part3 by 0.012 ns. The tree goal went to 1.18 ns so
+that every pin lands above its goal and the trim slows it. The second is
+``make signoff THREADS=8`` on a clean checkout of commit 7cbc2fe. Its top
+failed the electrical check on one SRAM pin (below), so the finish stage
+gained a buffer for such pins (commit e294796), and ``make signoff`` ran
+again in the same checkout: the partition's finish stage gave the same
+database and the stages before the top's finish were kept. That run, on
+commit e294796, is the one that the other documents quote::
+
+  SIGNOFF PASS pea_part: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS pea_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+Its ECO stage read these leads on sign-off's parasitics::
+
+  eco: u_part0/clk lead 1.245 ns against 1.241 ns with sg13g2_buf_4 in clock_pin_trim11840
+  eco: u_part3/clk lead 1.288 ns against 1.241 ns with sg13g2_buf_4 in clock_pin_trim11834
+
+and after its repairs and the finish stage, flat timing measured::
+
+  PASS clock/arrival/u_part0/func/slow: pin 1.938 ns, top registers 3.193 ns (lead 1.256), partition registers 3.182 ns (insertion 1.245, offset -0.011)
+  PASS clock/arrival/u_part3/func/slow: pin 1.942 ns, top registers 3.193 ns (lead 1.251), partition registers 3.187 ns (insertion 1.245, offset -0.006)
+  PASS clock/arrival/u_part2/func/fast: pin 0.858 ns, top registers 1.390 ns (lead 0.532), partition registers 1.407 ns (insertion 0.549, offset 0.018)
+
+The trim buffers chose sg13g2_buf_4 at every pin, because a weaker drive in
+front of the small input of the pin's sg13g2_buf_4 adds almost no delay, so
+the landing came from the tree stage and the ECO stage's own repairs. The
+partition's in-place insertion delay is 1.245 ns at slow and 0.548 ns at
+fast.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - fe1f463
+     - e294796
+   * - Partition clock offset, slow (fast)
+     - -0.243 to -0.282 ns (-0.087 to -0.115)
+     - -0.011 to -0.001 ns (-0.003 to +0.018)
+   * - Flat worst output, ``m_axis_res_*``
+     - -0.272 ns
+     - +2.262 ns (``m_axis_res_tvalid``)
+   * - Flat worst input hold, fast
+     - -0.037 ns (``s_axis_pix_tdata[10]``)
+     - +0.136 ns (``s_axis_pix_tdata[1]``)
+   * - Flat wrap, 0 to 3 and 3 to 0, slow
+     - -0.130, -0.144 ns
+     - +0.068, -0.082 ns
+   * - Top sign-off setup, hold
+     - +0.004, +0.091 ns
+     - +0.142, +0.086 ns
+   * - Partition sign-off setup, hold
+     - +0.116, +0.077 ns
+     - +0.116, +0.077 ns
+
+The stream output after the change, at slow (flat)::
+
+  Startpoint: u_mover.m_axis_res_tvalid_reg
+  Endpoint: m_axis_res_tvalid (output port clocked by clk)
+                                       5.564   data arrival time
+                             -3.800    7.826   output external delay
+                                       2.262   slack (MET)
+
+and the input hold at fast::
+
+  Startpoint: s_axis_pix_tdata[1] (input port clocked by clk)
+  Endpoint: u_mover.beat_data[1]_reg
+                              0.000    1.340 ^ input external delay
+                                       1.632   data arrival time
+                             -0.100    1.496   library hold time
+                                       0.136   slack (MET)
+
+Worst slack of each level's sign-off and of flat timing, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Analysis
+     - func slow setup
+     - func fast hold
+     - shift slow setup
+     - shift fast hold
+   * - pea_part sign-off
+     - +0.116
+     - +0.077
+     - +21.694
+     - +0.077
+   * - pea_top sign-off
+     - +0.142
+     - +0.086
+     - +20.833
+     - +0.086
+   * - flat timing
+     - -0.082 (wrap)
+     - +0.077
+     - +19.504
+     - +0.077
+
+Worst flat path of each class in ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Setup at slow
+     - Hold at fast
+   * - wrap
+     - -0.082, u_part3 to u_part0
+     - +1.428
+   * - partition boundary
+     - +1.181, ``drain_data`` into ``u_mover.out_data``
+     - +0.289, ``u_bc1.fill_data`` into ``u_part1``
+   * - stream inputs
+     - +0.155, ``s_axis_pix_tvalid`` into ``u_ctrl.cg_count``
+     - +0.136, ``s_axis_pix_tdata[1]``
+   * - stream outputs
+     - +2.262, ``m_axis_res_tvalid``
+     - +0.339, ``s_axis_pix_tready``
+   * - control port inputs
+     - +6.278
+     - +0.145, ``s_axil_awvalid``
+   * - control port outputs
+     - +2.159, ``irq``
+     - +0.228, ``s_axil_rdata[22]``
+   * - SRAM inputs
+     - +1.224, ``u_mover.u_stage_lo`` B_MEN
+     - +0.313, microcode SRAM A_DIN[61]
+   * - SRAM outputs
+     - +0.779, pair memory B_DOUT into ``u_bist``
+     - +1.617
+
+The new tightest stream input is the clock-enable path that the registered
+``s_axis_pix_tready`` added: ``s_axis_pix_tvalid`` into ``input_pending``,
+the core activity and ``cg_en_next``.
+
+What is open
+------------
+
+The wrap from u_part3 to u_part0 misses by 0.082 ns at slow, and the other
+direction has +0.068 ns. On this path the sending partition takes 0.94 ns
+from its clock to its pin (0.8 ns in the split), the wire through the top's
+seven repeaters 2.02 ns (1.8 ns), and the receiving partition 4.98 ns from
+its pin to the register (4.0 ns)::
+
+     2    0.206    0.337    0.375    4.096 ^ u_part3/output11374/X (sg13g2_buf_4)
+     2    0.285    0.108    0.236    6.117 ^ wrap_repeater12333/X (sg13g2_buf_16)
+     1    0.069    0.137    0.454    6.571 ^ u_part0/input11271/X (sg13g2_buf_4)
+                                      11.095   data arrival time
+                                      -0.082   slack (VIOLATED)
+
+The partition's shift inputs are constrained only to arrive at 2.6 ns
+(0.8 + 1.8), so its flow leaves the receiving path at 4.98 ns with slack in
+its own sign-off, where the split gives it 4.0 ns. The wrap's wire lies
+mostly on Metal3 (263 of 362 mm between its repeaters, ``make
+wrap-layers``), and which direction misses follows the routing: the build
+before this one missed by 0.012 ns the other way. The next step is to
+budget the partition's shift inputs from the measured sender and wire
+(0.94 + 2.02 ns, about 3.0 ns), so that the partition's flow repairs the
+receiving path to the split, and to rebuild both levels.
+
+On commit 7cbc2fe the top's sign-off failed its electrical check on one
+pin: ``u_seq.u_ucode.u_macro/A_DOUT[24]`` drove 67.5 fF against its 64 fF
+limit at slow. The ECO stage buffers macro pins over their limit before its
+repairs, and its repairs loaded this net further. The finish stage now
+buffers such a pin as well (``finish: u_seq.u_ucode.u_macro/A_DOUT[24]
+drives 0.07 against its limit of 0.06, buffered by macro_load_1``), and the
+check passes on commit e294796.
+
+Not checked: flat timing at the typical corner, and the partition's own
+shift input paths against the 4.0 ns of the split (only the port budgets of
+the specification's limits are judged).

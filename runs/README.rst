@@ -250,3 +250,58 @@ wires and ideal clocks. Each record names its own figures.
      - 0 (main rules)
      - 377,649
      - ECO on fitted Metal5 estimates, and a full rebuild
+   * - 16
+     - c51231c
+     - pea_top
+     - GDS, sign-off stopped before lvs and mutants (every check run passed)
+     - +0.059 (ECO)
+     - 0
+     - +0.053 (ECO)
+     - 0
+     - 0 (main rules)
+     - 16,918 cells placed
+     - Partition clock arrival, output registers and the flat timing model
+   * - 17a
+     - 7cbc2fe
+     - pea_part
+     - GDS, full sign-off (PASS)
+     - +0.116 (sign-off)
+     - 0
+     - +0.077 (sign-off)
+     - 0
+     - 0
+     - 415,068
+     - Partition clock arrival, output registers and the flat timing model
+   * - 17b
+     - 7cbc2fe
+     - pea_top
+     - GDS, full sign-off (FAIL: one SRAM pin over its load limit)
+     - +0.142 (sign-off)
+     - 0
+     - +0.086 (sign-off)
+     - 0
+     - 0 (main rules)
+     - 374,118
+     - Partition clock arrival, output registers and the flat timing model
+   * - 18a
+     - e294796
+     - pea_part
+     - GDS, full sign-off (PASS); stages kept from 17a
+     - +0.116 (sign-off)
+     - 0
+     - +0.077 (sign-off)
+     - 0
+     - 0
+     - 415,068
+     - Partition clock arrival, output registers and the flat timing model
+   * - 18b
+     - e294796
+     - pea_top
+     - GDS, full sign-off (PASS); finish stage again on 17b's ECO database
+     - +0.142 (sign-off)
+     - 0
+     - +0.086 (sign-off)
+     - 0
+     - 0 (main rules)
+     - 374,133
+     - Partition clock arrival, output registers and the flat timing model
