@@ -88,6 +88,17 @@ Fixes
   slow and fast and its insertion to 1.23 +/- 0.1 ns at slow, and reports the
   worst path of each class.
 
+The partition's Liberty views carry its insertion delay as clock-tree-path
+arcs on ``clk`` (max 1.261 ns rise and 1.291 ns fall at slow in the view of
+commit e294796), and OpenROAD's tree builder takes such arcs as a macro's
+insertion delay unless it is given ``-no_insertion_delay``. The builder
+could therefore balance the partition pins against the top's registers by
+itself. That was read, not tried: the flow keeps the pins on a branch of
+their own, because the builder puts the hardened blocks on one macro tree
+with the SRAMs and balances on estimated wires, which the lead leaves by
+0.06 to 0.11 ns at extraction. The landing on sign-off's parasitics in the
+ECO stage serves either way.
+
 Runs
 ----
 
@@ -233,6 +244,23 @@ Worst flat path of each class in ``func``:
 The new tightest stream input is the clock-enable path that the registered
 ``s_axis_pix_tready`` added: ``s_axis_pix_tvalid`` into ``input_pending``,
 the core activity and ``cg_en_next``.
+
+Release runs
+------------
+
+``signoff run --release`` on both levels of the e294796 build gave::
+
+  SIGNOFF PASS pea_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  SIGNOFF PASS pea_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The top's first release run was started while ``make signoff`` ran the
+partition's sign-off, which empties its folder first, and it stopped in
+lvs::
+
+  ERROR lvs          12 of 13 items passed, 543 s
+          error inside/pea_part: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+Run again after the partition's run had written its report, it passed.
 
 What is open
 ------------

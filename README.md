@@ -85,14 +85,19 @@ Open:
 Release 1.0 is commit e294796, with the documents and figures of the
 commit after it. It contains the RTL, the testbench and its cases, the
 constraints, the flow, signoff/ and doc/. `make signoff THREADS=8` on a clean
-checkout rebuilds every level to GDS in about three hours on 15 cores, runs the sign-off
-command on both levels and the project's checks, draws the pictures in
+checkout rebuilds every level to GDS in about three hours on 15 cores, runs
+the sign-off command on both levels and the project's checks, draws the pictures in
 doc/img, and writes the hand-off views to build/views: GDS, LEF, Liberty
 (slow, typical, fast), the netlist with scan, SPEF (slow, typical, fast), SDC
 for `func` and `shift`, the power-virus activity as SAIF, and the IR maps per
 rail with the voltage of every node (see the Integration notes).
 `signoff run signoff/LEVEL.toml --release` on both levels of that run gave
-{{RELEASE_VERDICTS}}
+SIGNOFF PASS (pea_part 29 checks, pea_top 30). The sign-off command does not
+judge flat timing across the levels, so the release stands with the wrap
+open, as signoff/pending lists it, and the design is not signed off. The
+top's first release run started while the partition's sign-off run was
+rewriting its report, and stopped in lvs on `inside/pea_part: nothing shows
+that this macro is clean`; run again after it, it passed.
 
 ## Using it
 
@@ -115,7 +120,7 @@ SG13G2 kit in `$PDK_ROOT`.
 | `make part-picture`, `make congestion-picture`, `make pea_top-routed-picture` | the pictures in doc/img |
 | `python3 model/gen_cases.py` | regenerates tests/cases/ |
 
-Each check that the project writes has a bad input in tests/cases/ and a
-target ending in `-bad` that must fail on it. `build/` is where every stage
+Each check that the project writes has a target ending in `-bad` that must
+fail on a damaged input, with its recipe in tests/cases/. `build/` is where every stage
 writes its database; it is not committed. The run table and a record of each
 run that decided something are in runs/.
