@@ -305,3 +305,25 @@ wires and ideal clocks. Each record names its own figures.
      - 0 (main rules)
      - 374,133
      - Partition clock arrival, output registers and the flat timing model
+   * - 19a
+     - d0adbbf
+     - pea_part
+     - GDS, full sign-off (PASS), clean checkout
+     - +0.117 (sign-off)
+     - 0
+     - +0.090 (sign-off)
+     - 0
+     - 0
+     - 414,924
+     - Release 1.0 from a clean checkout
+   * - 19b
+     - d0adbbf
+     - pea_top
+     - GDS, full sign-off (FAIL: setup), clean checkout
+     - -0.045 (sign-off)
+     -
+     - +0.028 (sign-off)
+     - 0
+     - 0 (main rules)
+     -
+     - Release 1.0 from a clean checkout

@@ -13,13 +13,14 @@ IR drop under a power-virus load with timing closed in both modes.
 
 ## Targets and results
 
-The design is **not signed off**. `make signoff THREADS=8`, run on a clean
-checkout of commit 7cbc2fe and again on commit e294796 in the same checkout
-with its unchanged stages kept, gives SIGNOFF PASS for the partition and for
-the top, and every project check passes except flat timing, where the wrap from `u_part3` to `u_part0` misses
-setup by 0.082 ns at slow. All figures below come from that run (run
-record "Partition clock arrival, output registers and the flat timing
-model").
+The design is **not signed off**. Release 1.0 as built from a clean
+checkout does not pass at the top: `make signoff THREADS=8` on a fresh clone
+of d0adbbf gives SIGNOFF PASS for the partition but SIGNOFF FAIL for the top
+(setup -0.045 ns at slow, `u_seq.rd_half_reg` to `u_seq.loop_left[34]_reg`),
+and flat timing fails on that path and on the wrap (-0.013 ns). The figures
+in the table below come from a build of 7cbc2fe and e294796 in one folder,
+with the unchanged stages kept, and a clean build gives others (run record
+"Release 1.0 from a clean checkout").
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
@@ -91,8 +92,9 @@ doc/img, and writes the hand-off views to build/views: GDS, LEF, Liberty
 (slow, typical, fast), the netlist with scan, SPEF (slow, typical, fast), SDC
 for `func` and `shift`, the power-virus activity as SAIF, and the IR maps per
 rail with the voltage of every node (see the Integration notes).
-`signoff run signoff/LEVEL.toml --release` on both levels of that run gave
-SIGNOFF PASS (pea_part 29 checks, pea_top 30). The sign-off command does not
+`signoff run signoff/LEVEL.toml --release` on both levels of the kept-stage
+build gave SIGNOFF PASS (pea_part 29 checks, pea_top 30), but a clean build
+of the same commit fails the top's sign-off, so release 1.0 does not repeat. The sign-off command does not
 judge flat timing across the levels, so the release stands with the wrap
 open, as signoff/pending lists it, and the design is not signed off. The
 top's first release run started while the partition's sign-off run was
