@@ -94,14 +94,14 @@ module pea_seq
   logic                sync_active;
   logic                sync_ready;
   logic                final_case;
-  logic                idle_filled;
-  logic                idle_undrained;
+  logic [1:0]          ready_by_half;
   logic                stall;
   logic                issue_work;
   logic                rd_use;
   logic                wr_use;
   logic                rd_effective;
   logic                wr_effective;
+  logic                program_halt;
   logic                halt_by_program;
   logic                jump_now;
   logic                loop_load;
@@ -112,6 +112,9 @@ module pea_seq
   logic [UCODE_AW-1:0] loop_end [3];
   logic [11:0]         loop_count [3];
   logic [11:0]         loop_left [3];
+  logic [11:0]         loop_left_next [3];
+  logic [2:0]          loop_last;
+  logic [2:0]          loop_counted;
   logic [2:0]          loop_armed;
   logic [2:0]          loop_hit;
   logic [2:0]          loop_repeat;
@@ -127,6 +130,7 @@ module pea_seq
   logic [7:0]          agu_stride_y [4];
   logic [7:0]          agu_left [4];
   logic [7:0]          agu_row_next [4];
+  logic [3:0]          agu_last;
   logic [3:0]          agu_step;
 
   // decode fields
@@ -138,14 +142,15 @@ module pea_seq
   assign wr_agu = instr[I_WR_AGU_HI:I_WR_AGU_LO];
 
   // sync condition on the idle half
-  assign halves_equal = rd_half == wr_half;
-  assign final_case = half_last[rd_half];
-  assign idle_filled = half_filled[!rd_half];
-  assign idle_undrained = half_undrained[!rd_half];
-
   // A normal sync also waits for the idle half to be drained. A short window
   // can fill before the results of the window it replaces have all left.
-  assign sync_ready = final_case ? !idle_undrained : idle_filled && !idle_undrained;
+  // Readiness is formed for both read halves from the flag registers, so the
+  // read half only selects the result.
+  assign halves_equal = rd_half == wr_half;
+  assign final_case = half_last[rd_half];
+  assign ready_by_half[0] = !half_undrained[1] && (half_last[0] || half_filled[1]);
+  assign ready_by_half[1] = !half_undrained[0] && (half_last[1] || half_filled[0]);
+  assign sync_ready = ready_by_half[rd_half];
   assign sync_active = instr_valid && !is_setup && instr[I_SYNC] && halves_equal;
   assign stall = sync_active && !sync_ready;
   assign sync_wait = stall;
@@ -165,7 +170,10 @@ module pea_seq
   assign wr_effective = wsw_do ? rd_effective : wr_half;
 
   // halt
-  assign halt_by_program = issue_work && (control == CTL_HALT || (control == CTL_HALT_DONE && (frame_done || sync_final)));
+  // A halting instruction that issues never stalls, and then a sync in it
+  // is ready, so the condition is formed without the stall, which joins last.
+  assign program_halt = instr_valid && !is_setup && (control == CTL_HALT || (control == CTL_HALT_DONE && (frame_done || (sync_active && final_case))));
+  assign halt_by_program = program_halt && !stall;
   assign halt_now = running && (halt_by_program || cmd_halt);
   assign start_now = cmd_start && !running;
 
@@ -178,7 +186,8 @@ module pea_seq
   always_comb begin
     for (int i = 0; i < 3; i++) begin
       loop_hit[i] = loop_armed[i] && pc == loop_end[i];
-      loop_repeat[i] = loop_count[i] == 12'd0 || loop_left[i] != 12'd1;
+      loop_repeat[i] = !loop_counted[i] || !loop_last[i];
+      loop_left_next[i] = loop_last[i] ? loop_count[i] : loop_left[i] - 1'b1;
     end
   end
 
@@ -197,7 +206,7 @@ module pea_seq
   end
 
   // PC and loop counters are frozen while decode waits
-  assign fetch_step = fetch_valid && !stall && !halt_now;
+  assign fetch_step = fetch_valid && !stall && !(running && (program_halt || cmd_halt));
 
   // program counter
   always_ff @(posedge clk or negedge rst_n) begin
@@ -318,9 +327,13 @@ module pea_seq
   end
 
   // hardware loops
+  // loop_last and loop_counted hold loop_left == 1 and loop_count != 0, so
+  // the loop end decision and the next count need no wide compare.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       loop_armed <= '0;
+      loop_last <= '0;
+      loop_counted <= '0;
       for (int i = 0; i < 3; i++) begin
         loop_start[i] <= '0;
         loop_end[i] <= '0;
@@ -333,12 +346,9 @@ module pea_seq
       for (int i = 0; i < 3; i++) begin
 
         // count the pass at the loop end, reload on fall-through
-        if (fetch_step && !jump_now && loop_hit[i] && loop_count[i] != 12'd0) begin
-          if (loop_left[i] == 12'd1) begin
-            loop_left[i] <= loop_count[i];
-          end else begin
-            loop_left[i] <= loop_left[i] - 1'b1;
-          end
+        if (fetch_step && !jump_now && loop_hit[i] && loop_counted[i]) begin
+          loop_left[i] <= loop_left_next[i];
+          loop_last[i] <= loop_last[i] ? loop_count[i] == 12'd1 : loop_left[i] == 12'd2;
         end
 
         // arm from a set-up instruction
@@ -348,6 +358,8 @@ module pea_seq
           loop_end[i] <= instr[S_LOOP_END_HI:S_LOOP_END_LO];
           loop_count[i] <= instr[S_LOOP_COUNT_HI:S_LOOP_COUNT_LO];
           loop_left[i] <= instr[S_LOOP_COUNT_HI:S_LOOP_COUNT_LO];
+          loop_last[i] <= instr[S_LOOP_COUNT_HI:S_LOOP_COUNT_LO] == 12'd1;
+          loop_counted[i] <= instr[S_LOOP_COUNT_HI:S_LOOP_COUNT_LO] != 12'd0;
         end
       end
     end
@@ -363,8 +375,10 @@ module pea_seq
   end
 
   // address generators
+  // agu_last holds agu_left == 1, so the row decision needs no wide compare.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      agu_last <= '0;
       for (int g = 0; g < 4; g++) begin
         agu_base[g] <= '0;
         agu_x[g] <= '0;
@@ -382,16 +396,19 @@ module pea_seq
           agu_count_x[g] <= instr[S_AGU_CX_HI:S_AGU_CX_LO];
           agu_stride_y[g] <= instr[S_AGU_SY_HI:S_AGU_SY_LO];
           agu_left[g] <= instr[S_AGU_CX_HI:S_AGU_CX_LO];
+          agu_last[g] <= instr[S_AGU_CX_HI:S_AGU_CX_LO] == 8'd1;
         end else if (agu_step[g]) begin
 
           // a count of 0 runs 256 uses before the row advances
-          if (agu_left[g] == 8'd1) begin
+          if (agu_last[g]) begin
             agu_base[g] <= agu_row_next[g];
             agu_x[g] <= agu_row_next[g];
             agu_left[g] <= agu_count_x[g];
+            agu_last[g] <= agu_count_x[g] == 8'd1;
           end else begin
             agu_x[g] <= agu_x[g] + agu_stride_x[g];
             agu_left[g] <= agu_left[g] - 1'b1;
+            agu_last[g] <= agu_left[g] == 8'd2;
           end
         end
       end
@@ -477,6 +494,18 @@ module pea_seq
     if (reset_seen && rst_n && uc_req) begin
       assert (!running)
         else $error("pea_seq: microcode access while running");
+    end
+    for (int i = 0; i < 3; i++) begin
+      if (reset_seen && rst_n) begin
+        assert (loop_last[i] == (loop_left[i] == 12'd1) && loop_counted[i] == (loop_count[i] != 12'd0))
+          else $error("pea_seq: loop %0d flags do not match its counters", i);
+      end
+    end
+    for (int g = 0; g < 4; g++) begin
+      if (reset_seen && rst_n) begin
+        assert (agu_last[g] == (agu_left[g] == 8'd1))
+          else $error("pea_seq: generator %0d flag does not match its count", g);
+      end
     end
   end
 
