@@ -36,6 +36,10 @@ if {![info exists ::env(PEA_IDEAL_DRIVERS)]} {
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }
 set_load 0.020 [all_outputs]
+# In place, the shift outputs of the row's end partitions drive the wire down
+# the partition's edge to the top's first wrap repeater just south of the
+# corner, up to about 215 um, and that repeater's input.
+set_load 0.060 [get_ports {shw_out[*] she_out[*]}]
 set_max_fanout 8 [current_design]
 
 # Budgets against the mean clock arrival at the registers
@@ -44,8 +48,14 @@ set outside [at_mean_arrival clk]
 set half [expr {0.5 * $period}]
 
 if {$mode eq "func"} {
-  # Shift ports: 0.8 ns inside the sender, 1.8 ns across the channel
-  set_input_delay {*}$outside -max 2.6 [get_ports {shw_in[*] she_in[*]}]
+  # Shift ports
+  # The receiver gets 4.0 ns of the shift split, so the input arrives at the
+  # period less the uncertainty, the capture setup (0.37 ns), the 5% derate
+  # on those 4.0 ns and the 4.0 ns themselves. Arriving any earlier would let
+  # the receiving path take the margin that the wire between the levels needs.
+  set receiver 4.0
+  set shift_in [expr {$period - 0.255 - 0.37 - 0.05 * $receiver - $receiver}]
+  set_input_delay {*}$outside -max $shift_in [get_ports {shw_in[*] she_in[*]}]
   set_input_delay {*}$outside -min 0.0 [get_ports {shw_in[*] she_in[*]}]
   # The sender's 0.8 ns excludes the clock uncertainty, which the split counts
   # on its own, so the output delay leaves 0.8 ns after the uncertainty.

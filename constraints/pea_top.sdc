@@ -24,6 +24,24 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
+# Partition check arcs
+# A partition's timing view gives each input's setup and hold as one figure,
+# without the 5% that flat timing puts on the paths inside the partition, so
+# the partitions' check arcs are derated here. Setup takes the late factor.
+# Hold takes the early factor, and the hold figures that bind (the
+# broadcast, mover and control inputs, whose first register is near the pin)
+# are positive, so that factor is above one too.
+# Flat timing links the partitions' netlists, and their cells keep their own
+# derates there, so only partitions seen through their views are derated.
+set partitions {}
+foreach cell [get_cells -quiet -filter "ref_name == pea_part" *] {
+  if {![get_property $cell is_hierarchical]} { lappend partitions $cell }
+}
+if {[llength $partitions]} {
+  set_timing_derate -late -cell_check 1.05 $partitions
+  set_timing_derate -early -cell_check 1.05 $partitions
+}
+
 # Mode pins
 # Hold the test pins at their mode's values. The implementation flow leaves
 # them free instead, so that one run closes both modes.
@@ -116,15 +134,12 @@ foreach cell [get_lib_cells -quiet */pea_part] {
 }
 
 # Test pins while the flow leaves them free
-# They are held low in functional use and switch only under the 50 ns scan
-# clock. Five core periods less the half-period input delay stay below what
-# that clock allows, and hold stays at the launch edge so that shift paths
-# still get hold repair.
+# They are held low in functional use and change only between scan shifts,
+# so their paths are bounded to half of the 50 ns scan period, 25 ns,
+# instead of one core period.
 if {$test_free} {
   set test_pins [get_ports {test_mode scan_en}]
   set_input_delay -clock clk 0.0 $test_pins
-  # Bound the test pins' wires to half the scan period, which is when they
-  # may change.
   set_max_delay -ignore_clock_latency -from $test_pins 25.0
   # Drop their hold check, since they are static within any functional run.
   set_false_path -hold -from $test_pins
@@ -135,8 +150,12 @@ set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_input_delay -clock lite_clk 0.0 [get_ports lite_rst_n]
 # rst_n and lite_rst_n are asynchronous to both clocks and enter through
 # two-stage synchronizers, or in test mode straight to the reset pins. Their
-# wires are bounded to half the core period.
-set_max_delay -ignore_clock_latency -from [get_ports {rst_n lite_rst_n}] [expr {0.5 * $period}]
+# wires are bounded to half the core period. While the flow leaves the test
+# pins free, the ports also reach every reset pin through the test bypass,
+# which is used only under the 50 ns scan clock, so the bound is then half
+# the scan period.
+set reset_bound [expr {$test_free ? 25.0 : 0.5 * $period}]
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n lite_rst_n}] $reset_bound
 
 # Drop the hold check, which a signal from outside the clock domains cannot meet.
 set_false_path -hold -from [get_ports {rst_n lite_rst_n}]

@@ -89,9 +89,14 @@ same corner, and time the corners in separate sessions or scenes.
 Note that the views' setup and hold arcs carry no on-chip variation derate,
 because the model writer does not apply one. The block's own sign-off derates
 every delay by 5% (early 0.95, late 1.05), and its flat timing across both
-levels times the partitions' registers directly. When you time the top with
-the partition's Liberty views, add the same margin to the partition's check
-arcs, or time flat from the netlists and SPEF of both levels.
+levels times the partitions' registers directly. The top's constraints
+therefore derate the check arcs of the partition instances by 5%
+(``set_timing_derate -cell_check``, late 1.05 for setup). OpenSTA applies
+the early factor to hold checks, and the hold figures that bind are positive
+(a broadcast, mover or control input reaches its first register near the
+pin, well inside the partition's 1.23 ns insertion delay), so the early
+factor is 1.05 as well. Keep these lines when you time the top with the
+partition's views, or time flat from the netlists and SPEF of both levels.
 
 The Liberty views are written with test_mode held at 0 and without a driving
 cell at any port, the clock port included, so that each driver is counted

@@ -904,11 +904,27 @@ clock to the partition pin, 1.8 ns for the wire across the channel, and
 4.0 ns from the receiving pin through operand select and the saturating add.
 With the capture setup (0.37 ns), the 5% data derate (0.33 ns), clock-path
 variation on the unshared branches (0.27 ns) and 0.255 ns of uncertainty the
-path takes 7.83 ns of the 8.51 ns period. The partition's shift inputs
-therefore carry an input delay of 2.6 ns, and its shift outputs an output
-delay of 8.51 - 0.8 - 0.255 = 7.455 ns. The wrap runs about 9.4 mm through
-the top, including the vertical runs at both ends, with seven sg13g2_buf_16
-repeaters in each bit and a double-spacing rule on its nets between them.
+path takes 7.83 ns of the 8.51 ns period.
+
+Each level is held to its own share. The partition's shift outputs carry an
+output delay of 8.51 - 0.8 - 0.255 = 7.455 ns, so the sender has 0.8 ns after
+the uncertainty. Its shift inputs carry the input delay that leaves the
+receiver exactly 4.0 ns, which is the period less the uncertainty, the
+capture setup, the 5% derate on the receiver's 4.0 ns and the 4.0 ns::
+
+  8.51 - 0.255 - 0.37 - 0.20 - 4.0 = 3.685 ns
+
+An earlier input would let the partition's flow spend on the receiving path
+the margin that the wire between the levels needs. The shift outputs of the
+row's end partitions drive the top's wire to the first wrap repeater, which
+stands just south of the partition's corner, up to about 215 um down the
+partition's edge. Their load is therefore 60 fF (the wire at about
+0.18 fF/um and the sg13g2_buf_16 input of 16 fF) instead of the 20 fF of
+the other ports. The wrap runs about 9.4 mm through the top, including the
+vertical runs at both ends, with eight sg13g2_buf_16 repeaters in each bit
+(seven on the row and one at the sending corner) and a double-spacing rule
+on its nets between them. The wrap is built right after placement, so that
+every later repair and report of the top times it as it will be routed.
 What the wrap requires is its timing in one cycle, in flat timing across both
 levels, and its layer is free. As built, global routing puts about three
 quarters of its wire on Metal3 and a tenth on Metal5, and the run from the

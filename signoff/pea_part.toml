@@ -29,14 +29,16 @@ name = "shift"
 sdc = ["constraints/pea_part.sdc"]
 vars = { PEA_MODE = "shift" }
 
-# Port budgets of the partition, from the plan's split of the shift path
-# (0.8 ns in the sender, 1.8 ns across the channel, 4.0 ns in the receiver)
-# and from the registered broadcast, fill and drain ports, which keep at least
-# half the period for the wire between the levels.
+# Port budgets of the partition, from the split of the shift path (0.8 ns
+# in the sender, 1.8 ns across the channel, 4.0 ns in the receiver) and from
+# the registered broadcast, fill and drain ports, which keep at least half the
+# period for the wire between the levels. A shift input arrives 3.685 ns
+# after the clock, which leaves the receiver exactly its 4.0 ns after the
+# uncertainty, the capture setup and the derate.
 [[timing.port]]
 name = ["shw_in*", "she_in*"]
 modes = ["func"]
-input_ns = [0.0, 2.6]
+input_ns = [0.0, 3.685]
 
 [[timing.port]]
 name = ["shw_out*", "she_out*"]
@@ -65,6 +67,12 @@ output_ns = [0.0, 10.0]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# The shift outputs at the row's ends drive the wire to the top's first wrap
+# repeater below the partition's corner.
+[[timing.port]]
+name = ["shw_out*", "she_out*"]
+load_ff = 60
 
 # The top drives each partition clock pin from a sg13g2_buf_4 placed beside
 # it, so the clock port's driver is the one that it has in place.
