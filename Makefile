@@ -124,9 +124,9 @@ ifeq ($(LEVEL),pea_top)
 # The top's own settings are exported, so drop those that the partition
 # does not set before its flow runs.
 $(PART_VIEWS): FORCE
-	env -u SOUTH_CENTRE -u CHANNEL_STRAPS -u BLOCK_HALO $(MAKE) LEVEL=pea_part abstract
+	env -u SOUTH_CENTRE -u CHANNEL_STRAPS -u BLOCK_HALO -u WIRE_LAYER_RC -u WIRE_SIGNAL_RC $(MAKE) LEVEL=pea_part abstract
 $(abspath $(BUILD))/pea_part/final.gds: FORCE
-	env -u SOUTH_CENTRE -u CHANNEL_STRAPS -u BLOCK_HALO $(MAKE) LEVEL=pea_part gds
+	env -u SOUTH_CENTRE -u CHANNEL_STRAPS -u BLOCK_HALO -u WIRE_LAYER_RC -u WIRE_SIGNAL_RC $(MAKE) LEVEL=pea_part gds
 endif
 
 # layout picture of the placed level, for the documents
@@ -153,7 +153,7 @@ scan-sim: $(B)/7_scan.odb
 ifeq ($(LEVEL),pea_top)
 scan-sim: $(BUILD)/pea_part/7_scan.odb
 $(BUILD)/pea_part/7_scan.odb: FORCE
-	env -u SOUTH_CENTRE -u CHANNEL_STRAPS -u BLOCK_HALO $(MAKE) LEVEL=pea_part scan
+	env -u SOUTH_CENTRE -u CHANNEL_STRAPS -u BLOCK_HALO -u WIRE_LAYER_RC -u WIRE_SIGNAL_RC $(MAKE) LEVEL=pea_part scan
 endif
 
 # Break two chains in a copy of the stitched partition, which the simulation must then fail

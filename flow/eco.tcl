@@ -66,6 +66,8 @@ proc report_corners {label file} {
 }
 lassign [report_corners "eco: before" $reports/${stage}_before.txt] violators lines
 lappend lines [report_slack "eco: before"]
+source [file dirname [info script]]/worst_paths.tcl
+report_classes eco $reports/${stage}_before_classes.txt
 
 # Find the macros' output pins over their load limit
 # repair_design leaves the SRAMs' own pins alone, and one read-data pin drove

@@ -186,6 +186,8 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/final.spef
 foreach corner_name {slow fast} { read_spef -corner $corner_name $build/final.spef }
 set lines [list [report_slack "finish: extracted"]]
+source [file dirname [info script]]/worst_paths.tcl
+report_classes finish $reports/11_finish_classes.txt
 foreach clock [get_clocks *] {
   lappend lines [format "finish: %s slow mean insertion %.3f ns" [get_name $clock] [mean_clock_arrival [get_name $clock] slow]]
 }

@@ -14,60 +14,11 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Rebuild the wrap with strong repeaters at a fixed pitch
-# The wrap runs the length of the top between partitions 3 and 0, so its
-# placement buffers are replaced by sg13g2_buf_16 repeaters at the columns of
-# its row through the south strip, and it gets double spacing on its layer.
+# Keep other nets out of the wrap's band
+# The placement stage built the wrap's repeaters.
 if {$::env(WRAP_LAYER) ne ""} {
-  set spacing [ord::dbu_to_microns [expr {2 * [[[ord::get_db_tech] findLayer $::env(WRAP_LAYER)] getSpacing]}]]
-  create_ndr -name wrap -spacing $spacing
   source [file dirname [info script]]/wrap.tcl
   lassign [wrap_row] row_y columns raised
-  proc nearer {x a b} { expr {abs($a - $x) < abs($b - $x) ? -1 : 1} }
-  set wrap_nets 0
-  set repeaters 0
-  foreach {driver_pattern load_pattern} $::env(WRAP_PINS) {
-    foreach load [get_pins $load_pattern] {
-      # Remove the buffers between the partition pins
-      lassign [split [get_full_name $load] /] load_inst load_mterm
-      set load_iterm [[$block findInst $load_inst] findITerm $load_mterm]
-      while {1} {
-        set net [$load_iterm getNet]
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} { error "grt: [$net getName] on the wrap has no driver" }
-        set inst [$driver getInst]
-        if {[[$inst getMaster] isBlock]} break
-        set input_net [[$inst findITerm A] getNet]
-        foreach iterm [$net getITerms] {
-          if {$iterm eq $driver} continue
-          $iterm disconnect
-          $iterm connect $input_net
-        }
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-      }
-      set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
-      if {![string match [string map {[ \\[ ] \\]} $driver_pattern] $driver_name]} {
-        error "grt: [get_full_name $load] is driven from $driver_name"
-      }
-
-      # Insert repeaters from the load back to the driver
-      lassign [$load_iterm getAvgXY] found x1 y1
-      set x1 [ord::dbu_to_microns $x1]
-      set target $load_iterm
-      foreach x [lsort -command [list nearer $x1] $columns] {
-        set target_name "[[$target getInst] getName]/[[$target getMTerm] getName]"
-        insert_buffer -load_pins [get_pins $target_name] -buffer_cell $::env(WRAP_REPEATER) \
-          -buffer_name wrap_repeater -location [list $x [expr {[dict exists $raised $x] ? [dict get $raised $x] : $row_y}]]
-        set repeater [[[$target getNet] getFirstOutput] getInst]
-        set target [$repeater findITerm A]
-        incr repeaters
-      }
-      incr wrap_nets
-    }
-  }
-  detailed_placement
-  puts "grt: $wrap_nets wrap nets with $repeaters repeaters and [format %.2f $spacing] um spacing, [dict size $raised] columns north of the macros"
 
   # Block the lower horizontal layer in the band along the repeater row
   # Global routing put the wrap on Metal3, where a 1.4 mm segment takes about
@@ -128,7 +79,12 @@ foreach inst [$block getInsts] {
       set diode [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ANTENNA_CELL)] antenna_[incr diodes]]
       $diode setLocation $x $y
       $diode setPlacementStatus PLACED
+      # The wrap's nets at the partitions' pins are kept from repair, and a
+      # diode is the one change that they take.
+      set kept [$net isDoNotTouch]
+      $net setDoNotTouch 0
       [$diode findITerm A] connect $net
+      $net setDoNotTouch $kept
     }
   }
 }
@@ -139,29 +95,8 @@ if {$diodes} {
 }
 
 # Give the wrap's nets between repeaters their rule, and keep repair off the wrap
-# The nets at the partitions' pins keep the default rule. The gcells along a
-# partition's edge have almost no free tracks, and double spacing there
-# stopped global routing (GRT-0229).
 if {$::env(WRAP_LAYER) ne ""} {
-  set rule [$block findNonDefaultRule wrap]
-  set ruled 0
-  foreach inst [$block getInsts] {
-    if {![string match wrap_repeater* [$inst getName]]} continue
-    set_dont_touch [get_cells [$inst getName]]
-    foreach mterm {A X} {
-      set net [[$inst findITerm $mterm] getNet]
-      set_dont_touch [get_nets -of_objects [get_pins [$inst getName]/$mterm]]
-      if {[$net getNonDefaultRule] ne "NULL"} continue
-      set at_block 0
-      foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} { set at_block 1 }
-      }
-      if {$at_block} continue
-      $net setNonDefaultRule $rule
-      incr ruled
-    }
-  }
-  puts "grt: $ruled wrap nets between repeaters with the rule wrap"
+  guard_wrap grt
 }
 
 # Route globally
@@ -191,6 +126,8 @@ global_connect
 # Report congestion and timing
 estimate_parasitics -global_routing
 lappend lines [report_slack "grt: repaired"]
+source [file dirname [info script]]/worst_paths.tcl
+report_classes grt $reports/9_grt_classes.txt
 set overflow [expr {[file exists $congestion_report] ? [llength [regexp -all -inline {violation type} [read [open $congestion_report]]]] : 0}]
 lappend lines "grt: $overflow congested tiles in [file tail $congestion_report]"
 foreach line $lines { puts $line }

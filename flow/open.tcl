@@ -32,6 +32,18 @@ proc read_constraints {} {
   read_sdc $::env(SDC_FILE)
   source $::env(RC_TCL)
 
+  # Take the level's fitted wire values where it gives them
+  # Units are ohm and fF per um.
+  if {[info exists ::env(WIRE_LAYER_RC)]} {
+    foreach {layer resistance capacitance} $::env(WIRE_LAYER_RC) {
+      set_layer_rc -layer $layer -resistance [expr {$resistance * 1e-3}] -capacitance [expr {$capacitance * 1e-3}]
+    }
+  }
+  if {[info exists ::env(WIRE_SIGNAL_RC)] && $::env(WIRE_SIGNAL_RC) ne ""} {
+    lassign $::env(WIRE_SIGNAL_RC) resistance capacitance
+    set_wire_rc -signal -resistance [expr {$resistance * 1e-3}] -capacitance [expr {$capacitance * 1e-3}]
+  }
+
   # Estimate clock wires as Metal4
   # The platform's clock wire has about four times Metal4's resistance. On the
   # routed top, Metal4's values gave the gated registers' mean arrival within

@@ -73,6 +73,18 @@ export M5_MACRO_PITCH = 20.0
 # The supply taps are fixed by the chip grid and given in the top's limits.
 export TAPS_FILE = signoff/pea_top.limits.toml
 
+# wire estimates
+# The platform's wire values give the wrap's 1 mm runs between repeaters
+# about 0.55 ns each at placement and global route, where extraction gives
+# 0.23 to 0.25 ns, because they take Metal3 at 1.54 ohm/um. scripts/rc_fit.py
+# on the routed top of commit e294796 against sign-off's slow SPEF (7,776
+# nets, 3,663 mm of wire) fitted the values below in ohm and fF per um,
+# vias spread over the wire. Metal4 keeps the platform's values, because the
+# clock tree is estimated on it and its lead was set on those. The signal
+# value is the fit weighted by each layer's wire length.
+export WIRE_LAYER_RC = Metal2 1.728 0.151 Metal3 0.592 0.193 Metal5 0.688 0.229
+export WIRE_SIGNAL_RC = 0.766 0.196
+
 # placement
 # The top's logic gathers round the microcode SRAM and the mover, and at 0.55
 # its local nets filled the corridor's busiest cut.
@@ -141,6 +153,11 @@ export WRAP_LAYER = Metal5
 export WRAP_PINS = u_part3/she_out[*] u_part0/shw_in[*] u_part0/shw_out[*] u_part3/she_in[*]
 export WRAP_REPEATER = sg13g2_buf_16
 export WRAP_REPEATER_UM = 1500
+export WRAP_PIN_OFFSET_UM = 5
+# Twice the layer's width halves the wrap's wire resistance. At global route
+# it took the wire from 2.64 to 2.13 ns on the fitted wire values, with no
+# congested tile.
+export WRAP_WIDTH_FACTOR = 2
 # The wrap's row runs through the middle of the south SRAMs, over which only
 # Metal5 is left for signals, so it stays out of the corridor.
 export WRAP_ROW_MACROS = $(SOUTH_MACROS)

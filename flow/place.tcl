@@ -39,6 +39,10 @@ estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout, then setup
 repair_design
+if {$::env(WRAP_LAYER) ne ""} {
+  build_wrap place
+  estimate_parasitics -placement
+}
 # Repair setup by sizing only: new buffers came as long rebuffer chains on side paths
 repair_timing -setup -skip_pin_swap -skip_buffering -setup_margin 0.0
 
@@ -91,5 +95,6 @@ close $handle
 # Report the worst paths with their logic depth
 source [file dirname [info script]]/worst_paths.tcl
 report_worst_paths 20 $reports/6_place_worst_paths.txt
+report_classes place $reports/6_place_classes.txt
 
 save_stage

@@ -113,3 +113,114 @@ proc spans_between {gaps} {
   }
   return $spans
 }
+
+# Build the wrap with strong repeaters at a fixed pitch
+# The wrap runs the length of the top between partitions 3 and 0, so its
+# placement buffers are replaced by WRAP_REPEATER cells at the columns of its
+# row through the south strip, and one more just south of the driving
+# partition's corner. That one bounds the load on the partition's shift
+# output to the wire down the partition's edge and one repeater, which the
+# partition's constraints give as the output load.
+# The wrap is built right after placement, so that every later repair and
+# report times the wrap as it will be routed.
+proc nearer {x a b} { expr {abs($a - $x) < abs($b - $x) ? -1 : 1} }
+
+proc build_wrap {stage} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $::env(WRAP_LAYER)]
+  set spacing [ord::dbu_to_microns [expr {2 * [$layer getSpacing]}]]
+  set width [ord::dbu_to_microns [expr {$::env(WRAP_WIDTH_FACTOR) * [$layer getWidth]}]]
+  create_ndr -name wrap -spacing $spacing -width $width
+  lassign [wrap_row] row_y columns raised
+  set wrap_nets 0
+  set repeaters 0
+  foreach {driver_pattern load_pattern} $::env(WRAP_PINS) {
+    foreach load [get_pins $load_pattern] {
+      # Remove the buffers between the partition pins
+      lassign [split [get_full_name $load] /] load_inst load_mterm
+      set load_iterm [[$block findInst $load_inst] findITerm $load_mterm]
+      while {1} {
+        set net [$load_iterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { error "$stage: [$net getName] on the wrap has no driver" }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isBlock]} break
+        set input_net [[$inst findITerm A] getNet]
+        foreach iterm [$net getITerms] {
+          if {$iterm eq $driver} continue
+          $iterm disconnect
+          $iterm connect $input_net
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+      }
+      set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+      if {![string match [string map {[ \\[ ] \\]} $driver_pattern] $driver_name]} {
+        error "$stage: [get_full_name $load] is driven from $driver_name"
+      }
+
+      # Insert repeaters from the load back to the driver
+      lassign [$load_iterm getAvgXY] found x1 y1
+      set x1 [ord::dbu_to_microns $x1]
+      set target $load_iterm
+      set places {}
+      foreach x [lsort -command [list nearer $x1] $columns] {
+        lappend places [list $x [expr {[dict exists $raised $x] ? [dict get $raised $x] : $row_y}]]
+      }
+
+      # Stand the last one below the driving partition's corner
+      # The partitions fill the core's width, so the nearest free place to a
+      # shift pin on their outer edges lies just south of the corner.
+      lassign [$driver getAvgXY] found x0 y0
+      set x0 [ord::dbu_to_microns $x0]
+      set driver_box [[$driver getInst] getBBox]
+      set east_edge [expr {abs($x0 - [ord::dbu_to_microns [$driver_box xMax]]) < abs($x0 - [ord::dbu_to_microns [$driver_box xMin]])}]
+      set inward [expr {$east_edge ? -$::env(WRAP_PIN_OFFSET_UM) : $::env(WRAP_PIN_OFFSET_UM)}]
+      lappend places [list [expr {$x0 + $inward}] [expr {[ord::dbu_to_microns [$driver_box yMin]] - $::env(WRAP_PIN_OFFSET_UM)}]]
+      foreach place $places {
+        set target_name "[[$target getInst] getName]/[[$target getMTerm] getName]"
+        insert_buffer -load_pins [get_pins $target_name] -buffer_cell $::env(WRAP_REPEATER) \
+          -buffer_name wrap_repeater -location $place
+        set repeater [[[$target getNet] getFirstOutput] getInst]
+        set target [$repeater findITerm A]
+        incr repeaters
+      }
+      incr wrap_nets
+    }
+  }
+  detailed_placement
+  global_connect
+  puts "$stage: $wrap_nets wrap nets with $repeaters repeaters, [format %.2f $width] um width and [format %.2f $spacing] um spacing, [dict size $raised] columns north of the macros"
+  guard_wrap $stage
+}
+
+# Give the wrap's nets between repeaters their rule, and keep repair off the wrap
+# The nets at the partitions' pins keep the default rule. The gcells along a
+# partition's edge have almost no free tracks, and double spacing there
+# stopped global routing (GRT-0229).
+proc guard_wrap {stage} {
+  set block [ord::get_db_block]
+  set rule [$block findNonDefaultRule wrap]
+  if {$rule eq "NULL"} { error "$stage: the wrap's rule is missing" }
+  set ruled 0
+  set guarded 0
+  foreach inst [$block getInsts] {
+    if {![string match wrap_repeater* [$inst getName]]} continue
+    set_dont_touch [get_cells [$inst getName]]
+    incr guarded
+    foreach mterm {A X} {
+      set net [[$inst findITerm $mterm] getNet]
+      set_dont_touch [get_nets -of_objects [get_pins [$inst getName]/$mterm]]
+      if {[$net getNonDefaultRule] ne "NULL"} continue
+      set at_block 0
+      foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} { set at_block 1 }
+      }
+      if {$at_block} continue
+      $net setNonDefaultRule $rule
+      incr ruled
+    }
+  }
+  if {!$guarded} { error "$stage: the wrap has no repeaters" }
+  puts "$stage: $ruled wrap nets between repeaters with the rule wrap, $guarded repeaters kept from repair"
+}

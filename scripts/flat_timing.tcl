@@ -151,6 +151,50 @@ foreach side {max min} check {setup hold} {
   judge_paths wrap/u_part3_to_u_part0/$check $side -through [get_pins u_part0/shw_in*]
   judge_paths wrap/u_part0_to_u_part3/$check $side -through [get_pins u_part3/she_in*]
 }
+# Split the wrap's worst setup paths into the shares of the shift split
+# The sender runs from the launching register's clock pin to the last pin
+# inside the sending partition, the wire from there to the first pin inside
+# the receiving one, and the receiver from there to the capture register's
+# data pin. The delays carry the 5% late derate, which the shares leave out,
+# so each is divided by 1.05 before it is held to its share.
+if {$corner eq "slow" && $mode eq "func"} {
+  package require json
+  puts "flat: $tag: wrap segments"
+  foreach sender {u_part3 u_part0} receiver {u_part0 u_part3} pins {u_part0/shw_in* u_part3/she_in*} {
+    sta::redirect_string_begin
+    report_checks -path_delay max -through [get_pins $pins] -format json -digits 6
+    set text [sta::redirect_string_end]
+    set item wrap_segments/${sender}_to_$receiver
+    if {[catch {set data [json::json2dict $text]} message] || ![dict exists $data checks]} {
+      judge $item 0 "the path report could not be read: [string range $message 0 80]"
+      continue
+    }
+    set steps [dict get [lindex [dict get $data checks] 0] source_path]
+    set launch [dict get [lindex $steps 0] arrival]
+    set last_sender {}
+    set first_receiver {}
+    foreach step $steps {
+      set pin [dict get $step pin]
+      if {[string match $sender/* $pin]} { set last_sender [dict get $step arrival] }
+      if {$first_receiver eq "" && [string match $receiver/* $pin]} { set first_receiver [dict get $step arrival] }
+    }
+    set capture [dict get [lindex $steps end] arrival]
+    if {$last_sender eq "" || $first_receiver eq ""} {
+      judge $item 0 "the path does not run from $sender to $receiver"
+      continue
+    }
+    set shares {}
+    set ok 1
+    foreach name {sender wire receiver} from [list $launch $last_sender $first_receiver] to [list $last_sender $first_receiver $capture] \
+      share {0.8 1.8 4.0} {
+      set delay [expr {($to - $from) * 1e9 / 1.05}]
+      if {$delay > $share} { set ok 0 }
+      lappend shares [format "%s %.3f ns (share %.1f)" $name $delay $share]
+    }
+    judge $item $ok [join $shares ", "]
+  }
+}
+
 # Write the wrap's worst paths in full where a report file is named
 if {[info exists ::env(FLAT_PATHS)] && $::env(FLAT_PATHS) ne ""} {
   set handle [open $::env(FLAT_PATHS) w]

@@ -1,13 +1,15 @@
-"""Fit wire capacitance per routing layer to an extracted SPEF.
+"""Fit wire capacitance and resistance per routing layer to an extracted SPEF.
 
 Usage: openroad -python scripts/rc_fit.py FINAL.odb CORNER.spef
 
 Reads the routed wires of every signal net of the database, and the total
-capacitance of each net from the SPEF (scaled by its C_UNIT), and fits one
-capacitance per unit length for each of Metal2 to Metal5 by least squares
-over the nets with at least 50 um of wire. The ECO stage's Metal5 estimate
-comes from this fit on both levels' sign-off SPEF at slow. Fails when the
-inputs do not give a fit.
+capacitance and the sum of the resistors of each net from the SPEF (scaled
+by its C_UNIT and R_UNIT), and fits one capacitance and one resistance per
+unit length for each of Metal2 to Metal5 by least squares over the nets
+with at least 50 um of wire. The resistors of a net also hold its vias, which
+the fit spreads over its wire. The flow's wire estimates come from this fit
+on both levels' sign-off SPEF at slow. Fails when the inputs do not give a
+fit.
 """
 import sys
 
@@ -17,28 +19,42 @@ import odb
 LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
 
 
-def spef_caps(path):
-    """Total capacitance of each net in pF, by unescaped name."""
-    names, caps, scale = {}, {}, None
+def spef_nets(path):
+    """Total capacitance in pF and resistor sum in ohm of each net, by unescaped name."""
+    names, caps, resistances = {}, {}, {}
+    cap_scale, res_scale = None, None
     with open(path) as handle:
-        in_map = False
+        in_map, in_res, key = False, False, None
         for line in handle:
             if line.startswith("*C_UNIT"):
                 value, unit = line.split()[1:3]
-                scale = float(value) * {"PF": 1.0, "FF": 1e-3}[unit]
+                cap_scale = float(value) * {"PF": 1.0, "FF": 1e-3}[unit]
+            elif line.startswith("*R_UNIT"):
+                value, unit = line.split()[1:3]
+                res_scale = float(value) * {"OHM": 1.0, "KOHM": 1e3}[unit]
             elif line.startswith("*NAME_MAP"):
                 in_map = True
             elif line.startswith("*D_NET"):
-                in_map = False
+                in_map, in_res = False, False
                 _, key, cap = line.split()[:3]
                 caps[key] = float(cap)
+                resistances[key] = 0.0
+            elif line.startswith("*RES"):
+                in_res = True
+            elif line.startswith("*END"):
+                in_res = False
+            elif in_res:
+                fields = line.split()
+                if len(fields) >= 4:
+                    resistances[key] += float(fields[3])
             elif in_map and line.startswith("*"):
                 fields = line.split()
                 if len(fields) == 2:
                     names[fields[0]] = fields[1]
-    if scale is None or not caps:
-        sys.exit(f"rc_fit: no C_UNIT or no nets in {path}")
-    return {names.get(key, key).replace("\\", ""): cap * scale for key, cap in caps.items()}
+    if cap_scale is None or res_scale is None or not caps:
+        sys.exit(f"rc_fit: no C_UNIT, no R_UNIT or no nets in {path}")
+    return {names.get(key, key).replace("\\", ""): (cap * cap_scale, resistances[key] * res_scale)
+            for key, cap in caps.items()}
 
 
 def wire_lengths(net):
@@ -70,23 +86,25 @@ def main():
     database = odb.dbDatabase.create()
     odb.read_db(database, sys.argv[1])
     block = database.getChip().getBlock()
-    caps = spef_caps(sys.argv[2])
-    rows, totals = [], []
+    nets = spef_nets(sys.argv[2])
+    rows, totals, sums = [], [], []
     for net in block.getNets():
         name = net.getName().replace("\\", "")
-        if net.getSigType() in ("POWER", "GROUND") or name not in caps or net.getWire() is None:
+        if net.getSigType() in ("POWER", "GROUND") or name not in nets or net.getWire() is None:
             continue
         lengths = wire_lengths(net)
         if sum(lengths.values()) < 50.0:
             continue
         rows.append([lengths[layer] for layer in LAYERS])
-        totals.append(caps[name])
+        totals.append(nets[name][0])
+        sums.append(nets[name][1])
     if len(rows) < 100:
         sys.exit(f"rc_fit: only {len(rows)} nets with wires matched the SPEF")
     fit, *_ = np.linalg.lstsq(np.array(rows), np.array(totals), rcond=None)
+    res_fit, *_ = np.linalg.lstsq(np.array(rows), np.array(sums), rcond=None)
     print(f"rc_fit: {len(rows)} nets")
-    for layer, value, length in zip(LAYERS, fit, np.array(rows).sum(axis=0)):
-        print(f"rc_fit: {layer} {value * 1e3:.4f} fF/um over {length / 1e3:.0f} mm")
+    for layer, value, res_value, length in zip(LAYERS, fit, res_fit, np.array(rows).sum(axis=0)):
+        print(f"rc_fit: {layer} {value * 1e3:.4f} fF/um {res_value:.4f} ohm/um over {length / 1e3:.0f} mm")
 
 
 main()
