@@ -72,6 +72,12 @@ if {[info exists ::env(SYNTH_KEEP_ADDERS)] && $::env(SYNTH_KEEP_ADDERS) ne ""} {
   set adders "$level/t:\$alu r:Y_WIDTH>=$::env(SYNTH_KEEP_ADDERS) %i"
   yosys select -assert-min 1 {*}$adders
   yosys setattr -set submod {"adders"} {*}$adders
+  # Name the adders' wires before they become ports
+  # submod numbers the ports of private wires in the order of the wires'
+  # memory addresses, which moved with the size of the environment, so two
+  # builds of one netlist named the adders' outputs differently and placed
+  # the partition differently from there on.
+  yosys autoname {*}$adders %x w:* %i
   yosys submod
   yosys setattr -mod -set keep_hierarchy 1 ${level}_adders
   lappend kept ${level}_adders
