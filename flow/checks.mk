@@ -227,6 +227,14 @@ activity-bad:
 	grep '^FAIL ' $(ACTIVITY_DIR)/bad.log; \
 	$(call expect_failures,$(ACTIVITY_DIR)/bad.log,$(ACTIVITY_BAD)/expected)
 
+# The top's worst path of each class on sign-off's layout and slow SPEF,
+# timed through the partition's views as the top's sign-off times it
+.PHONY: top-classes
+top-classes:
+	@mkdir -p $(BUILD)/top_classes
+	CLASSES_OUT=$(BUILD)/top_classes/func_slow.txt CLASSES_SIGNOFF=$(BUILD)/signoff/pea_top CLASSES_PART=$(BUILD)/pea_part \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/top_classes.tcl
+
 # Wire of the wrap's nets by layer on the routed top
 .PHONY: wrap-layers
 wrap-layers:
