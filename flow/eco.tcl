@@ -220,6 +220,11 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 read_signoff_parasitics
 
+# Take the fill out before the repairs
+# With the rows full, the hold repair's legaliser moved every cell of the top
+# and failed on 35 of them (DPL-0036) beside the wrap's repeaters.
+remove_fillers
+
 # Repair slew, load and fanout, then setup, then hold
 # Sign-off's slow corner found slews and loads over the limits on long nets
 # that the global-route estimate had passed, so the repair reads its
@@ -258,7 +263,6 @@ foreach iterm $over_pins {
 if {$added} { global_connect }
 
 # Legalise the new and resized cells with the others locked
-remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
