@@ -154,10 +154,12 @@ export WRAP_PINS = u_part3/she_out[*] u_part0/shw_in[*] u_part0/shw_out[*] u_par
 export WRAP_REPEATER = sg13g2_buf_16
 export WRAP_REPEATER_UM = 1500
 export WRAP_PIN_OFFSET_UM = 5
-# Twice the layer's width halves the wrap's wire resistance. At global route
-# it took the wire from 2.64 to 2.13 ns on the fitted wire values, with no
-# congested tile.
-export WRAP_WIDTH_FACTOR = 2
+# The wrap keeps the layer's width. Twice the width took the wire from 2.64
+# to 2.13 ns at global route, but to 2.55 ns on sign-off's parasitics, where
+# three runs across the south SRAMs took 0.39 to 0.58 ns each, and the finish
+# stage's reroute after antenna repair broke the wide wires' connectivity
+# (DRT-0206).
+export WRAP_WIDTH_FACTOR = 1
 # The wrap's row runs through the middle of the south SRAMs, over which only
 # Metal5 is left for signals, so it stays out of the corridor.
 export WRAP_ROW_MACROS = $(SOUTH_MACROS)
