@@ -205,6 +205,13 @@ if {!$violators && ![llength $over_pins] && !$trimmed && !$lite_removed} {
   exit
 }
 
+# Take the fill out before the repairs
+# With the rows full, the hold repair's legaliser moved every cell of the top
+# and failed on 35 of them (DPL-0036) beside the wrap's repeaters. It goes
+# before the parasitics are read, since removing cells afterwards leaves the
+# estimator's state behind (EST-0104).
+remove_fillers
+
 # Route globally again and open an incremental session
 # The guides in the routed database miss pins of some nets, which stops the
 # repair (RSZ-0074), so the global route is rebuilt first. Unchanged nets keep
@@ -219,11 +226,6 @@ global_route -congestion_report_file $congestion_report -allow_congestion
 global_route -start_incremental
 estimate_parasitics -global_routing
 read_signoff_parasitics
-
-# Take the fill out before the repairs
-# With the rows full, the hold repair's legaliser moved every cell of the top
-# and failed on 35 of them (DPL-0036) beside the wrap's repeaters.
-remove_fillers
 
 # Repair slew, load and fanout, then setup, then hold
 # Sign-off's slow corner found slews and loads over the limits on long nets
