@@ -8,8 +8,9 @@ now contains, or the reason for none, and the test or run that covers it.
 The corridor change and the move of the wrap into the south strip were
 reviewed in the same way (F1 to F7), and so were the changes that flat
 timing of the routed levels called for, with what their review found (P1 to
-P6). Serious findings are R1 to R13, C1 to C6, F1, F2, F5, F6 and P1 to P5,
-minor ones M1 to M12, F3, F4, F7 and P6.
+P6), and those that a clean build of release 1.0 called for (B1 to B5).
+Serious findings are R1 to R13, C1 to C6, F1, F2, F5, F6, P1 to P5 and B1
+to B5, minor ones M1 to M12, F3, F4, F7 and P6.
 
 .. list-table::
    :header-rows: 1
@@ -309,8 +310,7 @@ minor ones M1 to M12, F3, F4, F7 and P6.
        at slow. In make signoff on commit e294796 it misses by 0.082 ns
        from u_part3 to u_part0, because the wire takes 2.02 ns and the
        receiving partition 4.98 ns against 1.8 and 4.0 ns in the split
-       (open: the partition's shift inputs are to be budgeted from the
-       measured sender and wire).
+       (the receiver is held to its share by B4; the wire's share is open).
      - flat timing script, both directions of the wrap at slow and fast in
        both modes
    * - P4
@@ -349,6 +349,58 @@ minor ones M1 to M12, F3, F4, F7 and P6.
      - minor
      - MOVER_BUSY and the idle rule name the result register.
      - bench run ``bist`` (MOVER_BUSY while a result beat waits)
+   * - B1
+     - Release 1.0 built from a clean checkout gave SIGNOFF FAIL at the top
+       (setup -0.045 ns) where the build with kept stages gave +0.142 ns.
+       The partition's netlist named its six accumulator sums in the order
+       of the wires' memory addresses (Yosys ``submod``), which moved with
+       the size of the environment, and everything after synthesis followed
+       the names.
+     - serious
+     - The adder wires are named before ``submod``. Stage-by-stage
+       checksums of clean builds are identical for the partition, and the
+       top no longer rests on a post-route ECO (B2).
+     - run record "Repeatable builds, the top closed before routing, and
+       the wrap by its shares"
+   * - B2
+     - The top reached detailed routing at -1.9 ns and relied on one ECO on
+       sign-off's parasitics to recover 1.4 ns. The wrap was a placeholder
+       until global routing, the reset ports were bounded through the test
+       bypass in the flow, and the platform's Metal3 resistance is 2.6
+       times the extracted one.
+     - serious
+     - The wrap is built at placement, the reset ports take half the scan
+       period while the test pins are free, and the top estimates wires
+       with values fitted to sign-off's extraction.
+     - the top's class reports at placement, global route, the ECO and
+       finish; ``make top-classes``
+   * - B3
+     - The sequencer's loop and address-generator updates sat behind the
+       stall and 12-bit and 8-bit compares, 15 levels on the worst path.
+     - serious
+     - Readiness per read half from the flag registers, the stall out of the
+       halt term, and registered ``== 1`` and ``!= 0`` flags beside the
+       counters, with the same cycle behaviour.
+     - assertions in ``pea_seq``; bench, coverage and mutants at the top
+   * - B4
+     - The partition's shift inputs arrived at 2.6 ns, so its flow gave the
+       receiver 4.98 ns of the split's 4.0 ns, and its shift outputs were
+       loaded with 20 fF where they drive the top's wire.
+     - serious
+     - Shift inputs at 3.685 ns, shift outputs at 60 fF with the top's
+       first wrap repeater just south of the partition's corner; the flat
+       timing script holds each part of the wrap to its share.
+     - partition sign-off port budgets; flat timing items
+       ``wrap_segments``
+   * - B5
+     - The partition's Liberty views carry no derate on their check arcs,
+       so the top's sign-off passed the wrap at +0.142 ns where flat timing
+       missed it by 0.082 ns.
+     - serious
+     - The top's constraints derate the partitions' check arcs by 5%, late
+       for setup and early (above one, since the binding hold figures are
+       positive) for hold.
+     - the top's sign-off and ``make top-classes`` against flat timing
    * - M1
      - The lane op register is loaded six edges after the program counter,
        exactly the six cycles allowed.

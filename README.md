@@ -119,9 +119,13 @@ SG13G2 kit in `$PDK_ROOT`.
 | `make ir-by-instance`, `make ir-hotspots` | IR drop per partition instance with the maps per rail, and at the planned hot spots |
 | `make idle-power`, `make activity-report` | idle power over the virus's standard-cell power, and the virus's toggle rates |
 | `make taps-check`, `make cell-count`, `make wrap-layers` | the locked supply taps against the built grid, cells by class, the wrap's wire by layer |
+| `make top-classes` | the top's worst path of each class and the wrap's wire on sign-off's layout, through the partition's views |
 | `make part-picture`, `make congestion-picture`, `make pea_top-routed-picture` | the pictures in doc/img |
 | `python3 model/gen_cases.py` | regenerates tests/cases/ |
 
+The checks and reports after the first three rows read the databases and
+sign-off outputs that `make signoff` leaves in build/, so run that first; on
+a clean checkout each of them stops and names the file that it is missing.
 Each check that the project writes has a target ending in `-bad` that must
 fail on a damaged input, with its recipe in tests/cases/. `build/` is where every stage
 writes its database; it is not committed. The run table and a record of each
