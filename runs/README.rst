@@ -327,3 +327,36 @@ wires and ideal clocks. Each record names its own figures.
      - 0 (main rules)
      -
      - Release 1.0 from a clean checkout
+   * - 20a
+     - 1eeca49
+     - pea_part
+     - ECO, finish and GDS of ``make signoff`` (no sign-off: the run stopped in the top)
+     - +0.097 (ECO, flow)
+     - 0
+     - +0.041 (ECO, flow)
+     - 0
+     - 0
+     -
+     - Repeatable builds, the top closed before routing, and the wrap by its shares
+   * - 20b
+     - 1eeca49
+     - pea_top
+     - global route; detailed routing stopped in one tile
+     - +0.041 (global route)
+     - 0
+     - +0.050 (global route)
+     - 0
+     -
+     -
+     - Repeatable builds, the top closed before routing, and the wrap by its shares
+   * - 21
+     - cd263eb (trial, the layer's width)
+     - pea_top
+     - GDS, sign-off timing only (FAIL: one SRAM pin load)
+     - +0.304 (sign-off)
+     - 0
+     - +0.027 (sign-off)
+     - 0
+     - 0
+     -
+     - Repeatable builds, the top closed before routing, and the wrap by its shares

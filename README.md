@@ -13,34 +13,38 @@ IR drop under a power-virus load with timing closed in both modes.
 
 ## Targets and results
 
-The design is **not signed off**. Release 1.0 as built from a clean
-checkout does not pass at the top: `make signoff THREADS=8` on a fresh clone
-of d0adbbf gives SIGNOFF PASS for the partition but SIGNOFF FAIL for the top
-(setup -0.045 ns at slow, `u_seq.rd_half_reg` to `u_seq.loop_left[34]_reg`),
-and flat timing fails on that path and on the wrap (-0.013 ns). The figures
-in the table below come from a build of 7cbc2fe and e294796 in one folder,
-with the unchanged stages kept, and a clean build gives others (run record
-"Release 1.0 from a clean checkout").
+The design is **not signed off**, and release 1.1 has no sign-off verdict.
+`make signoff THREADS=8` on a clean checkout of commit 1eeca49 built the
+partition and the top through global routing, where the top met timing
+(+0.041 ns at slow), and then its detailed routing of the top worked on one
+tile for over an hour, at the same point in a second build of the same
+commit. Release 1.0 as built from a clean checkout fails the top's sign-off
+(run record "Release 1.0 from a clean checkout"). The table gives, for each
+target, the latest figure and the run that made it: the release run of
+1eeca49, the trial of the top with the flow of cd263eb (timing through the
+sign-off command's timing check), or release 1.0's build of e294796 where
+neither later run reached the check (run record "Repeatable builds, the top
+closed before routing, and the wrap by its shares").
 
-| Target | Required | Measured | Source |
+| Target | Required | Measured | Run and source |
 | --- | --- | --- | --- |
-| Throughput, 3x3 filter | at least 2.666 pixels per cycle | 2.66667 | bench run `workload` in both sign-off runs |
-| Cycles per output row | at most 9.0 | 9 | bench run `workload` in both sign-off runs |
-| Static IR drop per rail at 1.25 x virus power, each partition instance | at most 2% | 0.436% worst (u_part3 VSS, 5.23 mV), top and partition drops added | `make ir-by-instance` |
-| IR drop inside the partition at the virus's power | at most 0.8% | 0.050% (0.60 mV at 42.1 mW) | partition sign-off `ir` |
-| IR drop in the top at the virus's power | at most 0.8% | 0.569% (6.83 mV at 236.5 mW), fed at the ten supply taps of the limits | top sign-off `ir` |
-| IR drop at the planned hot spots | within each level's share | 12 of 12 places pass, largest 71% of the top's share in the south strip | `make ir-hotspots` (run record "IR drop at the planned hot spots") |
-| Idle power over virus standard-cell power | at most 15% | 2.67% (5.76 mW against 215.81 mW) | `make idle-power` on both final netlists with their SPEF, every loaded driver annotated |
-| Timing, pea_part | closed in both modes | setup +0.116 ns, hold +0.077 ns | partition sign-off |
-| Timing, pea_top | closed in both modes | setup +0.142 ns, hold +0.086 ns | top sign-off |
-| Timing across both levels | closed in both modes | fails on the wrap, 0.082 ns at slow in `func`; every other item of both modes and corners passes | `make flat-timing` |
-| Partition insertion delay in place | 1.23 +/- 0.1 ns at slow, top's lead within 0.05 ns | 1.245 ns; partition offsets -0.011 to -0.001 ns at slow, -0.003 to +0.018 ns at fast | `make flat-timing` |
-| Partition outline | at most 1,317,500 um2 | 1,317,465 um2 (2087.04 x 631.26 um) | partition sign-off `goals` |
-| Partition utilization | 52% on the final database | 51.7% | `scripts/check_floorplan.py` on final.odb |
-| Channels between partitions | at most 40 um | 30 um | `scripts/check_floorplan.py` |
-| Supply taps | the ten points of the limits on TopMetal2 | each on a strap of its net | `make taps-check` |
+| Throughput, 3x3 filter | at least 2.666 pixels per cycle | 2.6667 | bench run `workload`, sign-off bench at the top on b2fb6e5 |
+| Cycles per output row | at most 9.0 | 9 | as above |
+| Static IR drop per rail at 1.25 x virus power, each partition instance | at most 2% | 0.436% worst (u_part3 VSS) | release 1.0, `make ir-by-instance` |
+| IR drop inside the partition at the virus's power | at most 0.8% | 0.050% | release 1.0, partition sign-off `ir` |
+| IR drop in the top at the virus's power | at most 0.8% | 0.569% | release 1.0, top sign-off `ir` |
+| IR drop at the planned hot spots | within each level's share | 12 of 12 places pass | release 1.0, `make ir-hotspots` |
+| Idle power over virus standard-cell power | at most 15% | 2.67% | release 1.0, `make idle-power` |
+| Timing, pea_part | closed in both modes | setup +0.122 ns, hold +0.080 ns; the release build's ECO ends at +0.097 and +0.041 ns | trial partition, sign-off timing; release run, flow |
+| Timing, pea_top | closed in both modes | setup +0.304 ns, hold +0.027 ns, with the partitions' check arcs derated; electrical fails on one SRAM output at 64.62 fF of 64 fF | trial, sign-off `slack` and `electrical` |
+| Timing across both levels | closed in both modes | every path closes (setup +0.171 ns, hold +0.027 ns, wrap +0.922 and +1.137 ns at slow); the clock arrival items fail (partition registers 0.22 to 0.24 ns after the top's at slow) | trial, `make flat-timing` |
+| Wrap by its shares (0.8, 1.8, 4.0 ns) | each part within its share | sender 0.38 to 0.41 ns, wire 2.09 to 2.21 ns, receiver 3.34 to 3.46 ns | trial, `make flat-timing` |
+| Top before detailed routing | within 0.43 ns of closure at global route | +0.041 ns (release 1.0: -1.871 ns) | release run, global route stage |
+| Partition outline | at most 1,317,500 um2 | 1,317,465 um2 (2087.04 x 631.26 um) | locked outline, partition floorplan |
+| Channels between partitions | at most 40 um | 30 um | `scripts/check_floorplan.py` in CI |
+| Supply taps | the ten points of the limits on TopMetal2 | each on a strap of its net | release 1.0, `make taps-check` |
 | SRAMs | 15 | 15 | RTL |
-| Cells as placed | about 81,000 (estimate) | 105,116 (4 x 23,090 + 12,756); 117,778 finished | `make cell-count`; the specification's Size section explains the difference |
+| Cells as placed | about 81,000 (estimate) | 105,116 | release 1.0, `make cell-count`; the specification's Size section explains the difference |
 
 ## Status
 
@@ -56,50 +60,57 @@ Closed:
   from synthesis through scan, clock tree, global and detailed routing, an
   ECO stage on the routed database, extraction and GDS, on the locked
   partition outline and supply taps;
-- the partitions' clock arrival: the top drives each partition clock pin
-  from the partition's own port driver and lands its lead on the partition's
-  insertion delay, so the registers of both levels are clocked within
-  0.02 ns of each other at slow and fast;
+- repeatable builds: two clean builds of one commit give the same file at
+  every stage of the partition, and at every stage of the top that both
+  reached (the clock-tree database apart from six bytes of its name table);
+  the synthesis step whose names moved with the size of the environment was
+  fixed;
+- the top closed before detailed routing (+0.299, +0.130 and +0.041 ns at
+  placement, the clock tree and global route), with the wrap built at
+  placement and the top's wires estimated from values fitted to extraction;
+- the sequencer's loop and address-generator updates, shortened in the RTL
+  with the same cycle behaviour;
+- the wrap's sender and receiver held to their shares by the partition's
+  constraints, and the top's sign-off as strict as flat timing on paths into
+  a partition (within 0.05 ns on the wrap and the partition boundary, in the
+  trial);
 - the project's own checks: scan shift through the partition's 4 chains and
   the top's 20, four-state simulation, IR drop per partition instance and
   at the planned hot spots with maps per rail, idle power with every loaded
   driver annotated, the virus's toggle rates, the supply taps, and the
-  floorplan and scan targets;
-- the hand-off views of both levels (`make views`).
+  floorplan and scan targets (figures from release 1.0).
 
-Open:
+Open (signoff/pending):
 
-- flat timing (in signoff/pending): the wrap from `u_part3` to `u_part0` misses by 0.082 ns at
-  slow (the other direction has +0.068 ns). The wire through the top
-  takes 2.0 ns against 1.8 ns of the shift split, and the receiving partition
-  about 5.0 ns against 4.0 ns, because its shift inputs are budgeted only to
-  arrive at 2.6 ns. The next step is to budget them from the measured sender
-  and wire (about 3.0 ns) and rebuild both levels.
+- the release run: the top's detailed routing stops in one tile after the
+  antenna diodes, so release 1.1 has no sign-off, IR, idle-power or view
+  figures, and `signoff run --release` was not run;
+- flat timing: the partition pins' lead came out at 1.01 ns on sign-off's
+  parasitics in the trial, where the partitions need 1.24 ns, so the clock
+  arrival items fail; and the wrap's wire takes 2.1 to 2.2 ns against its
+  1.8 ns share (twice the width was tried and was worse);
+- the top's electrical check in the trial: one staging SRAM output at
+  64.62 fF against 64 fF;
+- the two halves of the sequencer's gated clock tree, 0.30 ns apart in
+  release 1.0, were not rebuilt;
 - the partition's placement differs from the plan in two places that no
   check judges: its multipliers sit 70 to 300 um south of the SRAM strip
   instead of beside it, and its root clock gate stands in the middle of the
-  partition instead of at its clock pin (doc/img/pea_part_layout.png). The
-  IR drop at both places is within its share.
+  partition instead of at its clock pin (doc/img/pea_part_layout.png);
+- no build has run on a second machine.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit e294796, with the documents and figures of the
-commit after it. It contains the RTL, the testbench and its cases, the
-constraints, the flow, signoff/ and doc/. `make signoff THREADS=8` on a clean
-checkout rebuilds every level to GDS in about three hours on 15 cores, runs
-the sign-off command on both levels and the project's checks, draws the pictures in
-doc/img, and writes the hand-off views to build/views: GDS, LEF, Liberty
-(slow, typical, fast), the netlist with scan, SPEF (slow, typical, fast), SDC
-for `func` and `shift`, the power-virus activity as SAIF, and the IR maps per
-rail with the voltage of every node (see the Integration notes).
-`signoff run signoff/LEVEL.toml --release` on both levels of the kept-stage
-build gave SIGNOFF PASS (pea_part 29 checks, pea_top 30), but a clean build
-of the same commit fails the top's sign-off, so release 1.0 does not repeat. The sign-off command does not
-judge flat timing across the levels, so the release stands with the wrap
-open, as signoff/pending lists it, and the design is not signed off. The
-top's first release run started while the partition's sign-off run was
-rewriting its report, and stopped in lvs on `inside/pea_part: nothing shows
-that this macro is clean`; run again after it, it passed.
+Release 1.1 is commit 1eeca49. Its `make signoff THREADS=8` on a clean
+checkout did not finish (above). Release 1.0 is commit e294796, whose
+kept-stage build gave SIGNOFF PASS at both levels and whose clean build
+fails the top's sign-off. `make signoff THREADS=8` rebuilds every level to
+GDS, runs the sign-off command on both levels and the project's checks,
+draws the pictures in doc/img, and writes the hand-off views to build/views:
+GDS, LEF, Liberty (slow, typical, fast), the netlist with scan, SPEF (slow,
+typical, fast), SDC for `func` and `shift`, the power-virus activity as SAIF,
+and the IR maps per rail with the voltage of every node (see the Integration
+notes). The pictures in doc/img are from release 1.0.
 
 ## Using it
 
