@@ -42,10 +42,11 @@ and the same six runs gave one netlist. The top's synthesis has no such
 step, and three runs with different environments gave one netlist.
 
 After the fix, the release build of 1eeca49 and a second clean build (another
-folder, an extra environment variable of 64 characters and a lower
-scheduling priority) gave identical files for every partition stage, the
-final database, the LEF and the three Liberty views, and so did two builds of
-cd263eb. The top's synthesis, floorplan, macro, pin, power-grid, placement,
+folder and a lower scheduling priority, its first stages run by ``make
+signoff`` and the rest by the stage targets) gave identical files for every
+partition stage, the final database, the LEF and the three Liberty views, and
+so did two builds of cd263eb, the second of them with an extra environment
+variable of 52 characters. The top's synthesis, floorplan, macro, pin, power-grid, placement,
 scan and global-route databases of both builds are identical. The clock-tree
 stage's database differs in six bytes beside the names of the tree's delay
 buffers in the database's name table, while the global-route database written
