@@ -42,3 +42,6 @@ export MAX_ROUTING_LAYER = Metal5
 
 # placement
 export TIMING_CORNER = slow
+# The ECO and finish stages buffer SRAM output pins loaded over this share
+# of their limit at slow, for the load that later reroutes add
+export MACRO_LOAD_FRACTION = 0.9

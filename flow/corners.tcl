@@ -53,3 +53,36 @@ proc mean_pin_arrival {clock pins} {
   if {![llength $times]} { error "flow: $clock reaches none of [llength $pins] pins" }
   return [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
 }
+
+# SRAM output pins loaded over a fraction of their limit at slow
+# report_check_types -max_capacitance in a session of two scenes left an SRAM
+# read-data pin out of its violators (64.79 fF against 64 fF), so the load of
+# each pin's net is read directly. The limit is the smallest max_capacitance
+# in the SRAMs' slow Liberty views; the hardened partitions are not SRAMs.
+# Returns a dict of pin name to its limit and load, both in pF.
+proc sram_pins_over_load {fraction} {
+  set limit ""
+  foreach lib $::env(SRAM_LIBS_SLOW) {
+    set handle [open $lib]
+    foreach {found value} [regexp -all -inline {max_capacitance\s*:\s*"?([\d.eE+-]+)"?} [read $handle]] {
+      if {$limit eq "" || $value < $limit} { set limit $value }
+    }
+    close $handle
+  }
+  if {$limit eq ""} { error "no max_capacitance in the SRAMs' slow views" }
+  set bound [expr {$limit * 1e-12 * $fraction}]
+  set scene [sta::find_scene slow]
+  set over {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(MACRO_NAMES)} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin_name "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
+      set pin [sta::find_pin $pin_name]
+      if {$pin eq "NULL" || $pin eq ""} { error "no timing pin $pin_name" }
+      set load [[$pin net] capacitance $scene max]
+      if {$load > $bound} { dict set over $pin_name [list $limit [format %.4f [expr {$load * 1e12}]]] }
+    }
+  }
+  return $over
+}

@@ -69,21 +69,18 @@ lappend lines [report_slack "eco: before"]
 source [file dirname [info script]]/worst_paths.tcl
 report_classes eco $reports/${stage}_before_classes.txt
 
-# Find the macros' output pins over their load limit
+# Find the SRAMs' output pins near their load limit
 # repair_design leaves the SRAMs' own pins alone, and one read-data pin drove
-# 68 fF against its 64 fF limit after extraction.
-sta::redirect_string_begin
-report_check_types -max_capacitance -violators
-set over_names {}
-foreach line [split [sta::redirect_string_end] \n] {
-  if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line found pin_name]} { lappend over_names $pin_name }
-}
+# 68 fF against its 64 fF limit after extraction. Pins over
+# MACRO_LOAD_FRACTION of the limit get a buffer, since the reroutes that
+# follow add a little load.
+set over_names [sram_pins_over_load $::env(MACRO_LOAD_FRACTION)]
 set over_pins {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+  if {[[$inst getMaster] getName] ni $::env(MACRO_NAMES)} continue
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    if {"[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]" in $over_names} { lappend over_pins $iterm }
+    if {[dict exists $over_names "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"]} { lappend over_pins $iterm }
   }
 }
 lappend lines "eco: [llength $over_pins] macro output pins over their load limit"

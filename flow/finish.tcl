@@ -63,20 +63,18 @@ foreach pin [all_registers -clock_pins] {
   lappend resized $buffer
   puts [format "finish: %s over %.3f ns of slew, buffered by %s" [get_full_name $pin] $clock_slew_limit $name]
 }
-# Buffer the macro output pins over their load limit
+# Buffer the macro output pins near their load limit
 # The ECO stage buffers the pins that are over before its repairs, but its
 # repairs can load a read-data net further (67.5 fF against 64 fF at one
-# pin of the microcode SRAM), and a macro pin has no stronger size. Each
-# gets a buffer just outside the macro's halo on the side of its pins.
+# pin of the microcode SRAM), and a macro pin has no stronger size. One
+# staging SRAM's read-data pin drove 64.79 fF on the ECO's slow extraction
+# and 64.62 fF in sign-off, but the violators report of this two-scene
+# session left it out, so it went unbuffered. Each pin whose load on the
+# ECO's slow extraction is over MACRO_LOAD_FRACTION of its limit gets a
+# buffer just outside the macro's halo on the side of its pins, since the
+# reroutes below add a little load.
+set over_names [sram_pins_over_load $::env(MACRO_LOAD_FRACTION)]
 set macro_buffers 0
-sta::redirect_string_begin
-report_check_types -max_capacitance -violators -corner slow
-set over_names {}
-foreach line [split [sta::redirect_string_end] \n] {
-  if {[regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+[-\d.]+\s+\(VIOLATED\)} $line found pin_name limit load]} {
-    dict set over_names $pin_name [list $limit $load]
-  }
-}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
@@ -107,7 +105,7 @@ foreach inst [$block getInsts] {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     lappend resized $buffer
-    puts "finish: $pin_name drives $load against its limit of $limit, buffered by $name"
+    puts "finish: $pin_name drives $load pF against its limit of $limit pF, buffered by $name"
   }
 }
 
