@@ -919,11 +919,15 @@ the margin that the wire between the levels needs. The shift outputs of the
 row's end partitions drive the top's wire to the first wrap repeater, which
 stands just south of the partition's corner, up to about 215 um down the
 partition's edge. Their load is therefore 60 fF (the wire at about
-0.18 fF/um and the sg13g2_buf_16 input of 16 fF) instead of the 20 fF of
-the other ports. The wrap runs about 9.4 mm through the top, including the
-vertical runs at both ends, with eight sg13g2_buf_16 repeaters in each bit
-(seven on the row and one at the sending corner) and a double-spacing rule
-on its nets between them. The wrap is built right after placement, so that
+0.18 fF/um and the corner repeater's input, 21 fF for sg13g2_inv_8)
+instead of the 20 fF of the other ports. The wrap runs about 9.4 mm through
+the top, including the vertical runs at both ends, with eight inverting
+repeaters in each bit (seven sg13g2_inv_16 on the row and one sg13g2_inv_8
+at the sending corner, an even count, so that the bit keeps its polarity)
+and a double-spacing rule on its nets between them. The repeaters were
+sg13g2_buf_16 buffers before: at slow such a buffer took 0.20 to 0.26 ns a
+stage even on a 245 um run, most of it in its own two internal stages, and
+an inverter does the same work in one. The wrap is built right after placement, so that
 every later repair and report of the top times it as it will be routed.
 What the wrap requires is its timing in one cycle, in flat timing across both
 levels, and its layer is free. As built, global routing puts about three

@@ -151,7 +151,13 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # The wrap: partition 3 east to partition 0 west, and back
 export WRAP_LAYER = Metal5
 export WRAP_PINS = u_part3/she_out[*] u_part0/shw_in[*] u_part0/shw_out[*] u_part3/she_in[*]
-export WRAP_REPEATER = sg13g2_buf_16
+# Inverting repeaters, an even number on each net (flow/wrap.tcl): the corner
+# one is smaller, so that the shift outputs' load stays near the 60 fF that
+# the partition's constraints give them (21 fF of input against the
+# sg13g2_buf_16's 16 fF).
+export WRAP_REPEATER = sg13g2_inv_16
+export WRAP_CORNER_REPEATER = sg13g2_inv_8
+export WRAP_CORNER_BUFFER = sg13g2_buf_16
 export WRAP_REPEATER_UM = 1500
 export WRAP_PIN_OFFSET_UM = 5
 # The wrap keeps the layer's width. Twice the width took the wire from 2.64

@@ -117,13 +117,53 @@ proc spans_between {gaps} {
 # Build the wrap with strong repeaters at a fixed pitch
 # The wrap runs the length of the top between partitions 3 and 0, so its
 # placement buffers are replaced by WRAP_REPEATER cells at the columns of its
-# row through the south strip, and one more just south of the driving
-# partition's corner. That one bounds the load on the partition's shift
-# output to the wire down the partition's edge and one repeater, which the
-# partition's constraints give as the output load.
+# row through the south strip, and one more (WRAP_CORNER_REPEATER) just south
+# of the driving partition's corner. That one bounds the load on the
+# partition's shift output to the wire down the partition's edge and one
+# repeater, which the partition's constraints give as the output load.
+# The repeaters are inverters: at slow an sg13g2_buf_16 took 0.20 to 0.26 ns
+# a stage even on a 245 um run, most of it in its own two stages, and eight
+# of them made the wire 2.09 to 2.21 ns against its 1.8 ns share. A chain
+# inverts an even number of times; where the columns and the corner make an
+# odd count, the corner takes WRAP_CORNER_BUFFER instead.
 # The wrap is built right after placement, so that every later repair and
 # report times the wrap as it will be routed.
 proc nearer {x a b} { expr {abs($a - $x) < abs($b - $x) ? -1 : 1} }
+
+# 1 for an inverting repeater cell, 0 for a buffer
+proc repeater_inverts {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} { error "wrap: no cell $master_name" }
+  set outputs [lsearch -all -inline -regexp [lmap mterm [$master getMTerms] {
+    expr {[$mterm getSigType] in {POWER GROUND} ? "" : "[$mterm getIoType] [$mterm getName]"} }] {^OUTPUT}]
+  if {[llength $outputs] != 1} { error "wrap: $master_name has [llength $outputs] outputs" }
+  switch -- [lindex $outputs 0 1] { X { return 0 } Y { return 1 } }
+  error "wrap: $master_name has no output X or Y"
+}
+
+# Drive one load pin through a new repeater at a place
+# Returns the repeater's input pin, the next load towards the driver.
+proc place_repeater {target master_name place} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set index [incr ::wrap_repeater_index]
+  while {[$block findInst wrap_repeater$index] ne "NULL" || [$block findNet wrap_net$index] ne "NULL"} {
+    set index [incr ::wrap_repeater_index]
+  }
+  set repeater [odb::dbInst_create $block $master wrap_repeater$index]
+  set net [$target getNet]
+  set output_net [odb::dbNet_create $block wrap_net$index]
+  $target disconnect
+  $target connect $output_net
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm [expr {[repeater_inverts $master_name] ? "Y" : "X"}]] connect $output_net
+  lassign $place x y
+  set width [$master getWidth]
+  set height [$master getHeight]
+  $repeater setLocation [expr {[ord::microns_to_dbu $x] - $width / 2}] [expr {[ord::microns_to_dbu $y] - $height / 2}]
+  $repeater setPlacementStatus PLACED
+  return [$repeater findITerm A]
+}
 
 proc build_wrap {stage} {
   set block [ord::get_db_block]
@@ -177,14 +217,17 @@ proc build_wrap {stage} {
       set east_edge [expr {abs($x0 - [ord::dbu_to_microns [$driver_box xMax]]) < abs($x0 - [ord::dbu_to_microns [$driver_box xMin]])}]
       set inward [expr {$east_edge ? -$::env(WRAP_PIN_OFFSET_UM) : $::env(WRAP_PIN_OFFSET_UM)}]
       lappend places [list [expr {$x0 + $inward}] [expr {[ord::dbu_to_microns [$driver_box yMin]] - $::env(WRAP_PIN_OFFSET_UM)}]]
-      foreach place $places {
-        set target_name "[[$target getInst] getName]/[[$target getMTerm] getName]"
-        insert_buffer -load_pins [get_pins $target_name] -buffer_cell $::env(WRAP_REPEATER) \
-          -buffer_name wrap_repeater -location $place
-        set repeater [[[$target getNet] getFirstOutput] getInst]
-        set target [$repeater findITerm A]
+      set masters [lrepeat [expr {[llength $places] - 1}] $::env(WRAP_REPEATER)]
+      set corner_master $::env(WRAP_CORNER_REPEATER)
+      if {[repeater_inverts $::env(WRAP_REPEATER)] && [llength $places] % 2} { set corner_master $::env(WRAP_CORNER_BUFFER) }
+      lappend masters $corner_master
+      set inversions 0
+      foreach place $places master_name $masters {
+        set target [place_repeater $target $master_name $place]
+        incr inversions [repeater_inverts $master_name]
         incr repeaters
       }
+      if {$inversions % 2} { error "$stage: the wrap to [get_full_name $load] inverts $inversions times" }
       incr wrap_nets
     }
   }
@@ -208,9 +251,10 @@ proc guard_wrap {stage} {
     if {![string match wrap_repeater* [$inst getName]]} continue
     set_dont_touch [get_cells [$inst getName]]
     incr guarded
-    foreach mterm {A X} {
-      set net [[$inst findITerm $mterm] getNet]
-      set_dont_touch [get_nets -of_objects [get_pins [$inst getName]/$mterm]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set_dont_touch [get_nets -of_objects [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
       if {[$net getNonDefaultRule] ne "NULL"} continue
       set at_block 0
       foreach iterm [$net getITerms] {
