@@ -8,9 +8,9 @@ now contains, or the reason for none, and the test or run that covers it.
 The corridor change and the move of the wrap into the south strip were
 reviewed in the same way (F1 to F7), and so were the changes that flat
 timing of the routed levels called for, with what their review found (P1 to
-P6), and those that a clean build of release 1.0 called for (B1 to B5).
-Serious findings are R1 to R13, C1 to C6, F1, F2, F5, F6, P1 to P5 and B1
-to B5, minor ones M1 to M12, F3, F4, F7 and P6.
+P6), and those that a clean build of release 1.0 and the builds of release
+1.1 called for (B1 to B9). Serious findings are R1 to R13, C1 to C6, F1, F2,
+F5, F6, P1 to P5 and B1 to B9, minor ones M1 to M12, F3, F4, F7 and P6.
 
 .. list-table::
    :header-rows: 1
@@ -401,6 +401,50 @@ to B5, minor ones M1 to M12, F3, F4, F7 and P6.
        for setup and early (above one, since the binding hold figures are
        positive) for hold.
      - the top's sign-off and ``make top-classes`` against flat timing
+   * - B6
+     - After the first detailed route of the top, 68 long nets broke the
+       antenna rule on Metal3 (ratios up to 971 against 200), and the route
+       around their 122 diodes left 100 markers in the channel south of the
+       partitions on the broadcast and issue nets. With 100 markers or
+       fewer left, the router worked each marked net over its whole guide,
+       and one such region ran 58 minutes on one thread with 10.6 GB, the
+       same in two builds.
+     - serious
+     - Open. A ratio margin of 30% in the global route's antenna repair
+       gave a database identical to the margin of 10%, and the router has
+       no setting for the switch. The trial and the release run of 41692f0
+       met no such region (the release run's route stage took 30 min).
+     - the route stage of each build (run record "Release 1.1: the wrap's
+       inverters, the top's clock leaves and the SRAM pins")
+   * - B7
+     - In a session with two scenes, ``report_check_types -max_capacitance
+       -violators`` left an SRAM read-data pin at 64.79 fF (limit 64 fF)
+       out of its list, so the finish stage did not buffer it and the top's
+       sign-off failed its electrical check at 64.62 fF.
+     - serious
+     - The ECO and finish stages read each SRAM output net's load directly
+       and buffer the pins over 90% of the limit.
+     - the top's and the partition's sign-off ``electrical``
+   * - B8
+     - The wrap's wire took 2.09 to 2.21 ns against its 1.8 ns share with
+       eight sg13g2_buf_16 stages of 0.20 to 0.26 ns each, most of it inside
+       the buffers.
+     - serious
+     - Inverting repeaters, an even count per bit, sg13g2_inv_8 at the
+       sending corner for the shift outputs' 60 fF load.
+     - ``make flat-timing`` (wrap segments)
+   * - B9
+     - The top's tree joins some of the control port's registers to leaves
+       up to 1.3 mm long (0.48 ns of slew at slow on the ECO's extraction).
+       The finish stage mends their slew with a buffer in series in front of
+       each register, which clocks ``u_ctrl.bist_armed_reg`` 0.54 ns after
+       the mean arrival of the port's registers against sign-off's 0.5 ns.
+     - serious
+     - Open. Moving those pins to a copy of the leaf's buffer fed from its
+       input clocked them later still (a long wire from the parent) and
+       broke hold by up to 0.24 ns in a trial; the cause is the tree's
+       clustering of sparse registers, which the tree stage has to mend.
+     - the top's sign-off ``clocks`` (port skew)
    * - M1
      - The lane op register is loaded six edges after the program counter,
        exactly the six cycles allowed.

@@ -163,8 +163,8 @@ its clock pin to the mean of its registers, and the top's tree reaches each
 partition's clock pin that much earlier than the top's own registers, within
 0.05 ns. The partition's own sign-off counts its insertion delay from the
 input of the sg13g2_buf_4 in front of its clock port, about 0.12 ns more.
-The figures below come from ``make signoff`` on commit e294796 (sign-off
-runs and flat timing).
+The figures below come from ``make signoff`` on commit 41692f0 (release
+1.1; sign-off runs and flat timing).
 
 .. list-table::
    :header-rows: 1
@@ -173,20 +173,20 @@ runs and flat timing).
      - Slow
      - Fast
    * - ``clk`` at the partition's registers from its clock pin, in place
-     - 1.245 ns
-     - 0.548 ns
+     - 1.231 to 1.232 ns
+     - 0.537 to 0.538 ns
    * - ``clk`` at the partition's registers, its own sign-off run
-     - 1.350 ns
-     -
+     - 1.328 ns
+     - 0.572 ns
    * - ``clk`` at the top's registers (flat timing)
-     - 3.193 ns
-     - 1.390 ns
+     - 3.091 ns
+     - 1.358 ns
    * - lead of the top's tree at the partition pins
-     - 1.247 to 1.256 ns
-     - 0.532 to 0.552 ns
+     - 1.208 to 1.213 ns
+     - 0.523 to 0.528 ns
    * - offset of the partitions' registers from the top's
-     - -0.011 to -0.001 ns
-     - -0.003 to +0.018 ns
+     - +0.019 to +0.023 ns
+     - +0.010 to +0.015 ns
 
 Keep both clocks running whenever the block is powered. The block gates its
 own core clock when idle, and it needs its clocks to apply a reset.
@@ -342,8 +342,9 @@ tap has no TopMetal2 wire of its own net under it.
 The static IR drop limit is 2% per rail at 1.25 times the power-virus power.
 Static drop scales with current, so that is 2% / 1.25 = 1.6% at the
 workload's power. It is split equally between the levels, whose drops add.
-The figures below are from ``make signoff`` on commit e294796, at the typical
-corner and 1.2 V, over the power-virus window of the run ``workload``.
+The figures below are from ``make signoff`` on commit 41692f0 (release 1.1),
+at the typical corner and 1.2 V, over the power-virus window of the run
+``workload``.
 
 .. list-table::
    :header-rows: 1
@@ -353,16 +354,16 @@ corner and 1.2 V, over the power-virus window of the run ``workload``.
      - Measured
    * - inside each partition, from its TopMetal1 pins
      - 0.8%
-     - 0.050% (0.60 mV VDD, 0.53 mV VSS at 42.1 mW)
+     - 0.046% (0.52 mV VDD, 0.55 mV VSS at 42.7 mW)
    * - in the top, from the taps to the partition pins and the top's cells
      - 0.8%
-     - 0.48% VDD (5.73 mV), 0.57% VSS (6.83 mV), worst anywhere in the top
+     - 0.51% VDD (6.12 mV), 0.51% VSS (6.16 mV), worst anywhere in the top
    * - in the top, at the partition pins
      - 0.8%
-     - 2.35 to 2.70 mV VDD, 3.02 to 3.66 mV VSS
+     - 2.36 to 2.72 mV VDD, 3.03 to 3.67 mV VSS
    * - total per partition instance, at 1.25 times power
      - 2.0%
-     - 0.436% worst (``u_part3``, VSS, 5.23 mV)
+     - 0.439% worst (``u_part3``, VSS, 5.27 mV)
 
 The drop in the chip grid up to the taps is outside this budget.
 
@@ -422,8 +423,8 @@ and for the idle limit. Idle means the sequencer halted, the mover idle and
 the control port polled, and idle power of the whole block must be at most
 15% of the standard-cell power under the virus.
 
-The figures below are from ``make signoff`` on commit e294796, at the typical
-corner with the extracted parasitics of both levels. The sign-off runs take
+The figures below are from ``make signoff`` on commit 41692f0 (release 1.1),
+at the typical corner with the extracted parasitics of both levels. The sign-off runs take
 the power over the virus window of the run ``workload``, from its first
 result beat to its last input beat, and ``make idle-power`` compares the
 run ``idle`` with the same window.
@@ -436,16 +437,16 @@ run ``idle`` with the same window.
      - Measured
    * - power of one partition, sign-off run of ``pea_part``
      -
-     - 42.14 mW
+     - 42.67 mW
    * - power of the whole block, sign-off run of ``pea_top``
      -
-     - 236.54 mW
+     - 236.36 mW
    * - standard-cell power in the virus window (``make idle-power``)
      -
-     - 215.805 mW
+     - 215.498 mW
    * - power of the whole block, bench run ``idle`` (``make idle-power``)
      - at most 15% of the line above
-     - 5.756 mW, 2.67%
+     - 5.477 mW, 2.54%
    * - result pixels per cycle, bench run ``workload``
      - at least 2.666
      - 2.66667 (9 cycles per row)

@@ -930,10 +930,11 @@ stage even on a 245 um run, most of it in its own two internal stages, and
 an inverter does the same work in one. The wrap is built right after placement, so that
 every later repair and report of the top times it as it will be routed.
 What the wrap requires is its timing in one cycle, in flat timing across both
-levels, and its layer is free. As built, global routing puts about three
-quarters of its wire on Metal3 and a tenth on Metal5, and the run from the
-sending partition's pin to the receiving one takes about 2.0 ns at slow, over
-the 1.8 ns of the split. The run across the south SRAMs is split by a column
+levels, and its layer is free. As built in release 1.1, about 71% of its
+wire lies on Metal3 and 12% on Metal5, and the run from the sending
+partition's pin to the receiving one takes 1.59 to 1.61 ns at slow without
+the derate, within the 1.8 ns of the split (with sg13g2_buf_16 repeaters it
+took 2.0 to 2.2 ns). The run across the south SRAMs is split by a column
 in the corridor, so that no run is longer than about 1.5 mm.
 
 Broadcast, fill, drain, BIST and clock-enable ports are registered at both

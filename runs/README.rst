@@ -360,3 +360,36 @@ wires and ideal clocks. Each record names its own figures.
      - 0
      -
      - Repeatable builds, the top closed before routing, and the wrap by its shares
+   * - 22
+     - 41692f0 flow (trial, seven threads)
+     - pea_top
+     - GDS, sign-off timing only (FAIL: port skew 0.539 ns)
+     - +0.396 (sign-off)
+     - 0
+     - +0.027 (sign-off)
+     - 0
+     - 0
+     -
+     - Release 1.1: the wrap's inverters, the top's clock leaves and the SRAM pins
+   * - 23a
+     - 41692f0 (release 1.1)
+     - pea_part
+     - sign-off, release (PASS)
+     - +0.123
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 419,620
+     - Release 1.1: the wrap's inverters, the top's clock leaves and the SRAM pins
+   * - 23b
+     - 41692f0 (release 1.1)
+     - pea_top
+     - sign-off, release (PASS)
+     - +0.352
+     - 0
+     - +0.017
+     - 0
+     - 0
+     - 355,080
+     - Release 1.1: the wrap's inverters, the top's clock leaves and the SRAM pins

@@ -9,42 +9,38 @@ port loads microcode and runs the block. It holds 15 SRAMs and runs a 3x3
 filter at 24 output pixels every 9 cycles. The block's sign-off goal is static
 IR drop under a power-virus load with timing closed in both modes.
 
-![Routed top level: four partitions along the north edge, the corridor's wiring, and the wrap's row through the south strip across the microcode and staging SRAMs](doc/img/pea_top_routed.png)
+![Routed top level of release 1.1: four partitions along the north edge, the corridor's wiring, and the wrap's row through the south strip across the microcode and staging SRAMs](doc/img/pea_top_routed.png)
 
 ## Targets and results
 
-The design is **not signed off**, and release 1.1 has no sign-off verdict.
-`make signoff THREADS=8` on a clean checkout of commit 1eeca49 built the
-partition and the top through global routing, where the top met timing
-(+0.041 ns at slow), and then its detailed routing of the top worked on one
-tile for over an hour, at the same point in a second build of the same
-commit. Release 1.0 as built from a clean checkout fails the top's sign-off
-(run record "Release 1.0 from a clean checkout"). The table gives, for each
-target, the latest figure and the run that made it: the release run of
-1eeca49, the trial of the top with the flow of cd263eb (timing through the
-sign-off command's timing check), or release 1.0's build of e294796 where
-neither later run reached the check (run record "Repeatable builds, the top
-closed before routing, and the wrap by its shares").
+Release 1.1 is **signed off**: `make signoff THREADS=8` on a clean checkout
+of commit 41692f0, with no stage kept from another build, passed all 20
+steps, and `signoff run signoff/pea_part.toml --release` and `signoff run
+signoff/pea_top.toml --release` then gave SIGNOFF PASS at both levels. Every
+figure below comes from that run (run record "Release 1.1: the wrap's
+inverters, the top's clock leaves and the SRAM pins"), except the
+throughput, which the sign-off bench measures at both levels.
 
-| Target | Required | Measured | Run and source |
+| Target | Required | Measured | Source in the release run |
 | --- | --- | --- | --- |
-| Throughput, 3x3 filter | at least 2.666 pixels per cycle | 2.6667 | bench run `workload`, sign-off bench at the top on b2fb6e5 |
+| Throughput, 3x3 filter | at least 2.666 pixels per cycle | 2.6667 | bench run `workload`, sign-off at both levels |
 | Cycles per output row | at most 9.0 | 9 | as above |
-| Static IR drop per rail at 1.25 x virus power, each partition instance | at most 2% | 0.436% worst (u_part3 VSS) | release 1.0, `make ir-by-instance` |
-| IR drop inside the partition at the virus's power | at most 0.8% | 0.050% | release 1.0, partition sign-off `ir` |
-| IR drop in the top at the virus's power | at most 0.8% | 0.569% | release 1.0, top sign-off `ir` |
-| IR drop at the planned hot spots | within each level's share | 12 of 12 places pass | release 1.0, `make ir-hotspots` |
-| Idle power over virus standard-cell power | at most 15% | 2.67% | release 1.0, `make idle-power` |
-| Timing, pea_part | closed in both modes | setup +0.122 ns, hold +0.080 ns; the release build's ECO ends at +0.097 and +0.041 ns | trial partition, sign-off timing; release run, flow |
-| Timing, pea_top | closed in both modes | setup +0.304 ns, hold +0.027 ns, with the partitions' check arcs derated; electrical fails on one SRAM output at 64.62 fF of 64 fF | trial, sign-off `slack` and `electrical` |
-| Timing across both levels | closed in both modes | every path closes (setup +0.171 ns, hold +0.027 ns, wrap +0.922 and +1.137 ns at slow); the clock arrival items fail (partition registers 0.22 to 0.24 ns after the top's at slow) | trial, `make flat-timing` |
-| Wrap by its shares (0.8, 1.8, 4.0 ns) | each part within its share | sender 0.38 to 0.41 ns, wire 2.09 to 2.21 ns, receiver 3.34 to 3.46 ns | trial, `make flat-timing` |
-| Top before detailed routing | within 0.43 ns of closure at global route | +0.041 ns (release 1.0: -1.871 ns) | release run, global route stage |
+| Static IR drop per rail at 1.25 x virus power, each partition instance | at most 2% | 0.439% worst (u_part3 VSS) | `make ir-by-instance` |
+| IR drop inside the partition at the virus's power | at most 0.8% | 0.046% | partition sign-off `ir` |
+| IR drop in the top at the virus's power | at most 0.8% | 0.513% | top sign-off `ir` |
+| IR drop at the planned hot spots | within each level's share | 12 of 12 places pass | `make ir-hotspots` |
+| Idle power over virus standard-cell power | at most 15% | 2.54% | `make idle-power` |
+| Timing, pea_part | closed in both modes | setup +0.123 ns, hold +0.076 ns | partition sign-off |
+| Timing, pea_top | closed in both modes | setup +0.352 ns, hold +0.017 ns, with the partitions' check arcs derated | top sign-off |
+| Timing across both levels | closed in both modes | 218 of 218 items pass; wrap +1.482 and +1.547 ns at slow, hold +1.462 ns at fast; smallest class margin +0.085 ns | `make flat-timing` |
+| Wrap by its shares (0.8, 1.8, 4.0 ns) | each part within its share | sender 0.371 to 0.374 ns, wire 1.590 to 1.607 ns, receiver 3.470 to 3.477 ns | `make flat-timing` |
+| Partition registers against the top's | clocked together | 0.019 to 0.023 ns later at slow | `make flat-timing` |
+| Top before detailed routing | within 0.43 ns of closure at global route | +0.236 ns | top global-route stage |
 | Partition outline | at most 1,317,500 um2 | 1,317,465 um2 (2087.04 x 631.26 um) | locked outline, partition floorplan |
-| Channels between partitions | at most 40 um | 30 um | `scripts/check_floorplan.py` in CI |
-| Supply taps | the ten points of the limits on TopMetal2 | each on a strap of its net | release 1.0, `make taps-check` |
+| Channels between partitions | at most 40 um | 30 um | `scripts/check_floorplan.py` |
+| Supply taps | the ten points of the limits on TopMetal2 | each on a strap of its net | `make taps-check` |
 | SRAMs | 15 | 15 | RTL |
-| Cells as placed | about 81,000 (estimate) | 105,116 | release 1.0, `make cell-count`; the specification's Size section explains the difference |
+| Cells as placed | about 81,000 (estimate) | 104,981 | `make cell-count`; the specification's Size section explains the difference |
 
 ## Status
 
@@ -60,57 +56,55 @@ Closed:
   from synthesis through scan, clock tree, global and detailed routing, an
   ECO stage on the routed database, extraction and GDS, on the locked
   partition outline and supply taps;
-- repeatable builds: two clean builds of one commit give the same file at
-  every stage of the partition, and at every stage of the top that both
-  reached (the clock-tree database apart from six bytes of its name table);
-  the synthesis step whose names moved with the size of the environment was
-  fixed;
-- the top closed before detailed routing (+0.299, +0.130 and +0.041 ns at
-  placement, the clock tree and global route), with the wrap built at
-  placement and the top's wires estimated from values fitted to extraction;
-- the sequencer's loop and address-generator updates, shortened in the RTL
-  with the same cycle behaviour;
-- the wrap's sender and receiver held to their shares by the partition's
-  constraints, and the top's sign-off as strict as flat timing on paths into
-  a partition (within 0.05 ns on the wrap and the partition boundary, in the
-  trial);
-- the project's own checks: scan shift through the partition's 4 chains and
-  the top's 20, four-state simulation, IR drop per partition instance and
-  at the planned hot spots with maps per rail, idle power with every loaded
-  driver annotated, the virus's toggle rates, the supply taps, and the
-  floorplan and scan targets (figures from release 1.0).
+- sign-off of both levels in the release run, with the release bars;
+- repeatable builds on this machine: two clean builds of commit 1eeca49
+  gave the same file at every stage of the partition and at every stage of
+  the top that both reached (run record "Repeatable builds, the top closed
+  before routing, and the wrap by its shares");
+- the top met before detailed routing (+0.330, +0.095 and +0.236 ns at
+  placement, the clock tree and global route), so its ECO mends hold and no
+  setup;
+- the wrap within its shares, its repeaters now inverters;
+- the project's own checks: flat timing, scan shift through the partition's
+  4 chains and the top's 20, four-state simulation, IR drop per partition
+  instance and at the planned hot spots with maps per rail, idle power with
+  every loaded driver annotated, the virus's toggle rates, the supply taps,
+  and the floorplan and scan targets.
 
-Open (signoff/pending):
+Open, with no failing check (signoff/pending is empty):
 
-- the release run: the top's detailed routing stops in one tile after the
-  antenna diodes, so release 1.1 has no sign-off, IR, idle-power or view
-  figures, and `signoff run --release` was not run;
-- flat timing: the partition pins' lead came out at 1.01 ns on sign-off's
-  parasitics in the trial, where the partitions need 1.24 ns, so the clock
-  arrival items fail; and the wrap's wire takes 2.1 to 2.2 ns against its
-  1.8 ns share (twice the width was tried and was worse);
-- the top's electrical check in the trial: one staging SRAM output at
-  64.62 fF against 64 fF;
+- the top's detailed routing spent an hour in one region of the router in
+  two builds of 1eeca49 (30 min in all in the release run); the router has
+  no setting for it;
+- the top's tree hangs some sparse registers up to 1.3 mm from their leaf
+  buffer, and the finish stage's series clock buffers leave the control
+  port's registers 0.423 ns from their mean arrival (limit 0.5 ns; a trial
+  gave 0.539 ns) and hold +0.017 ns at fast;
+- the partition pins' clock trim is at its strongest cell and 0.015 to
+  0.028 ns short of the partition's insertion delay;
+- the top's sign-off reads the wrap and the partition boundary 0.052 to
+  0.058 ns more optimistically than flat timing;
 - the two halves of the sequencer's gated clock tree, 0.30 ns apart in
   release 1.0, were not rebuilt;
 - the partition's placement differs from the plan in two places that no
-  check judges: its multipliers sit 70 to 300 um south of the SRAM strip
-  instead of beside it, and its root clock gate stands in the middle of the
-  partition instead of at its clock pin (doc/img/pea_part_layout.png);
-- no build has run on a second machine.
+  check judges: its multipliers sit south of the SRAM strip instead of
+  beside it, and its root clock gate stands in the middle of the partition
+  instead of at its clock pin (doc/img/pea_part_layout.png);
+- no build has run on a second machine, and release 1.1 was built once.
 
 ## Releases
 
-Release 1.1 is commit 1eeca49. Its `make signoff THREADS=8` on a clean
-checkout did not finish (above). Release 1.0 is commit e294796, whose
-kept-stage build gave SIGNOFF PASS at both levels and whose clean build
-fails the top's sign-off. `make signoff THREADS=8` rebuilds every level to
-GDS, runs the sign-off command on both levels and the project's checks,
-draws the pictures in doc/img, and writes the hand-off views to build/views:
-GDS, LEF, Liberty (slow, typical, fast), the netlist with scan, SPEF (slow,
-typical, fast), SDC for `func` and `shift`, the power-virus activity as SAIF,
-and the IR maps per rail with the voltage of every node (see the Integration
-notes). The pictures in doc/img are from release 1.0.
+Release 1.1 is commit 41692f0, built and signed off as above; the commits
+after it change only documents, figures and signoff/pending. Release 1.0 is
+commit e294796, whose clean build fails the top's sign-off (run record
+"Release 1.0 from a clean checkout"). `make signoff THREADS=8` rebuilds
+every level to GDS, runs the sign-off command on both levels and the
+project's checks, draws the pictures in doc/img, and writes the hand-off
+views to build/views: GDS, LEF, Liberty (slow, typical, fast), the netlist
+with scan, SPEF (slow, typical, fast), SDC for `func` and `shift`, the
+power-virus activity as SAIF, and the IR maps per rail with the voltage of
+every node (see the Integration notes). The pictures in doc/img are from
+the release run.
 
 ## Using it
 
