@@ -45,3 +45,7 @@ export TIMING_CORNER = slow
 # The ECO and finish stages buffer SRAM output pins loaded over this share
 # of their limit at slow, for the load that later reroutes add
 export MACRO_LOAD_FRACTION = 0.9
+# The tree stage splits leaves whose registers spread wider than this in x
+# (flow/cts.tcl); empty leaves the tree builder's leaves as they are. Set on
+# make's command line for a trial.
+export CTS_LEAF_REACH_UM ?=

@@ -96,6 +96,73 @@ foreach cell [::loose_get_cells -quiet clkbuf_*] {
   puts "cts: [get_full_name $cell] drove [llength $loads] loads, now $groups buffers"
 }
 
+# Split the leaves whose registers lie far apart
+# Where registers are sparse, the tree builder leaves its leaf buffers at the
+# points of its tree and hangs registers up to 1.3 mm away on them: at the
+# top, one leaf beside the control port's branch point drove six registers
+# from 240 um to 1.33 mm away, at 0.48 ns of slew at slow after extraction,
+# and the finish stage's buffers in front of them clocked one 0.54 ns after
+# the mean arrival of the port's registers. Each leaf's registers are grouped
+# by x into runs no wider than CTS_LEAF_REACH_UM; the run nearest the leaf
+# buffer stays on it, and each other run gets a copy of the leaf buffer at
+# its centroid, fed from the leaf buffer's input, so that its registers keep
+# their number of stages. The branches are balanced on measured arrivals
+# below.
+set leaf_copies 0
+foreach inst [expr {$::env(CTS_LEAF_REACH_UM) eq "" ? {} : [$block getInsts]}] {
+  set leaf_reach [ord::microns_to_dbu $::env(CTS_LEAF_REACH_UM)]
+  if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] ni $::env(CTS_BUFFERS)} continue
+  set output_net [[$inst findITerm X] getNet]
+  set input_net [[$inst findITerm A] getNet]
+  if {$output_net eq "NULL" || $input_net eq "NULL"} continue
+  lassign [[$inst findITerm X] getAvgXY] found driver_x driver_y
+  set sinks {}
+  set leaf 1
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] eq $inst || [string match clkload* [[$iterm getInst] getName]]} continue
+    if {[[$iterm getMTerm] getName] ne "CLK"} { set leaf 0; break }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+  if {!$leaf || [llength $sinks] < 2} continue
+  set runs {}
+  foreach sink [lsort -integer -index 1 $sinks] {
+    if {[llength $runs] && [lindex $sink 1] - [lindex $runs end 0 1] <= $leaf_reach} {
+      lset runs end [concat [lindex $runs end] [list $sink]]
+    } else {
+      lappend runs [list $sink]
+    }
+  }
+  if {[llength $runs] < 2} continue
+  # The run nearest the leaf buffer stays
+  set near ""
+  set near_distance ""
+  foreach run $runs {
+    set distance [tcl::mathfunc::min {*}[lmap sink $run { expr {abs([lindex $sink 1] - $driver_x) + abs([lindex $sink 2] - $driver_y)} }]]
+    if {$near eq "" || $distance < $near_distance} { set near $run; set near_distance $distance }
+  }
+  foreach run $runs {
+    if {$run eq $near} continue
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $run { lindex $sink 1 }]] / [llength $run]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $run { lindex $sink 2 }]] / [llength $run]}]
+    set copy [odb::dbInst_create $block [$inst getMaster] clock_leaf_copy_[incr leaf_copies]]
+    set copy_net [odb::dbNet_create $block clock_leaf_copy_net_$leaf_copies]
+    $copy_net setSigType CLOCK
+    foreach sink $run {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    [$copy findITerm A] connect $input_net
+    [$copy findITerm X] connect $copy_net
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    puts [format "cts: %d registers of %s moved to %s at %.0f %.0f um" [llength $run] [$output_net getName] \
+      [$copy getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+}
+puts "cts: $leaf_copies copies of leaf buffers for registers far apart"
+
 # Take out the tree builder's delay buffers and its split buffers
 # Balancing across the clock gate put 33 delay buffers (3.3 ns) in front of
 # the top's ungated registers, which after extraction were clocked 1.4 ns
