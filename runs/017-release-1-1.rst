@@ -8,7 +8,7 @@ its 1.8 ns share, the partition pins' clock lead, and one SRAM output pin
 over its load limit. This record follows the route stage, the changes that
 came of the three items, and the release build of release 1.1.
 
-Its figures come from four kinds of run, each named where it is used:
+Its figures come from these runs, each named where it is used:
 
 - the second build of 1eeca49 (record above), whose logs give the route
   stage's time;
@@ -20,7 +20,10 @@ Its figures come from four kinds of run, each named where it is used:
   partition of the release build of 1eeca49 (the trial);
 - ``make signoff THREADS=8`` on a clean checkout of commit 41692f0
   (the release run), and then ``signoff run signoff/LEVEL.toml --release``
-  on each level, one after the other.
+  on each level, one after the other;
+- a second clean build of 41692f0 to GDS, for the comparison of stages;
+- a trial of the top with the tree stage's leaf split, on the release run's
+  partition (the leaf trial).
 
 The top's detailed routing
 --------------------------
@@ -146,8 +149,42 @@ once the release run had passed the port's skew; it is not in the flow.
 In the release run the finish stage put series buffers on 10 clock pins,
 and the port's registers came within 0.423 ns of their mean (limit 0.5 ns),
 with hold +0.017 ns at fast into one of them
-(``part_bist_start[0]_reg/SCD``). The cause stays in the tree and is listed
-as open.
+(``part_bist_start[0]_reg/SCD``).
+
+A third attempt takes the cause in the tree stage. ``flow/cts.tcl`` can
+now split each leaf whose registers spread wider in x than
+``CTS_LEAF_REACH_UM``: the run of registers nearest the leaf buffer stays
+on it, and each other run gets a copy of the leaf buffer at its centroid,
+fed from the leaf buffer's input, before the branches are balanced on
+measured arrivals and before any repair. It is off unless the variable is
+set, so release 1.1 was built without it. A trial of the top at seven
+threads on the release run's partition (the leaf trial), ``make
+LEVEL=pea_top gds CTS_LEAF_REACH_UM=300`` with the flow of commit 4d287c6,
+made 27 copies; the finish
+stage then buffered 2 clock pins instead of 10, and the sign-off command's
+timing run read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release run
+     - Trial with the split
+   * - port registers from their mean arrival, slow
+     - 0.423 ns
+     - 0.387 ns
+   * - clock slew at typical, worst pin
+     - 97.8 ps
+     - 75.7 ps
+   * - hold WNS, fast
+     - +0.017 ns
+     - +0.050 ns
+   * - setup WNS, slow
+     - +0.352 ns
+     - +0.311 ns
+
+The split is to be switched on at the top for the next release, which
+needs its own ``make signoff``; until then the cause stays open.
 
 Estimate and extraction by class
 --------------------------------
@@ -338,9 +375,19 @@ output in four-state simulation, and 39 hand-off files in build/views. The
 wrap's wire lies 71% on Metal3, 12% on Metal5, 12% on Metal2 and 6% on
 Metal4 (576 nets, 354 mm).
 
-The build was not repeated, on this machine or another, so its spread
-between builds is not measured; the repeatability shown in the previous
-record was for commit 1eeca49.
+A second clean build of 41692f0 (``make pea_part-gds pea_part-abstract``
+then ``make pea_top-gds``, THREADS=8, in another folder, while the trial
+above ran beside it) gave the same file as the release run at every stage
+of the partition, its LEF and its three Liberty views, and the same
+extracted SPEF and GDS but for the date in the SPEF and the write times in
+the GDS records of the library and its cells (0x0102 and 0x0502, checked
+record by record). At the top it gave the same synthesis netlist, the same
+floorplan, placement, clock-tree, global-route, detailed-route and ECO
+databases, the same sign-off parasitics of the routed top, the same
+finished database, netlist and DEF, and the same SPEF and GDS but for their
+dates, as at the partition. Builds of this commit repeat on this machine.
+No build ran on a second machine, so the spread between machines is not
+measured.
 
 Open
 ----
@@ -353,7 +400,9 @@ Open
 - The tree builder's leaves at the top hang sparse registers up to 1.3 mm
   away, and the finish stage's series buffers on their clock pins put the
   port's registers 0.423 ns from their mean (limit 0.5 ns; 0.539 ns in the
-  trial). Hold into one of them is +0.017 ns at fast.
+  trial). Hold into one of them is +0.017 ns at fast. The leaf split gave
+  0.387 ns and +0.050 ns in the leaf trial and is to be switched on, with
+  a full build, for the next release.
 - The partition pins' clock trim used its strongest cell (sg13g2_buf_8) on
   all four pins and still fell 0.015 to 0.028 ns short of the partition's
   insertion delay.

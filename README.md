@@ -57,10 +57,9 @@ Closed:
   ECO stage on the routed database, extraction and GDS, on the locked
   partition outline and supply taps;
 - sign-off of both levels in the release run, with the release bars;
-- repeatable builds on this machine: two clean builds of commit 1eeca49
-  gave the same file at every stage of the partition and at every stage of
-  the top that both reached (run record "Repeatable builds, the top closed
-  before routing, and the wrap by its shares");
+- repeatable builds on this machine: a second clean build of 41692f0 gave
+  the same file as the release run at every stage of both levels, the GDS
+  and SPEF apart from their dates (and two builds of 1eeca49 before it);
 - the top met before detailed routing (+0.330, +0.095 and +0.236 ns at
   placement, the clock tree and global route), so its ECO mends hold and no
   setup;
@@ -79,7 +78,9 @@ Open, with no failing check (signoff/pending is empty):
 - the top's tree hangs some sparse registers up to 1.3 mm from their leaf
   buffer, and the finish stage's series clock buffers leave the control
   port's registers 0.423 ns from their mean arrival (limit 0.5 ns; a trial
-  gave 0.539 ns) and hold +0.017 ns at fast;
+  gave 0.539 ns) and hold +0.017 ns at fast; the tree stage's split of wide
+  leaves gave 0.387 ns and +0.050 ns in a trial and is to be switched on
+  for the next release;
 - the partition pins' clock trim is at its strongest cell and 0.015 to
   0.028 ns short of the partition's insertion delay;
 - the top's sign-off reads the wrap and the partition boundary 0.052 to
@@ -90,12 +91,15 @@ Open, with no failing check (signoff/pending is empty):
   check judges: its multipliers sit south of the SRAM strip instead of
   beside it, and its root clock gate stands in the middle of the partition
   instead of at its clock pin (doc/img/pea_part_layout.png);
-- no build has run on a second machine, and release 1.1 was built once.
+- no build has run on a second machine.
 
 ## Releases
 
-Release 1.1 is commit 41692f0, built and signed off as above; the commits
-after it change only documents, figures and signoff/pending. Release 1.0 is
+Release 1.1 is commit 41692f0, built and signed off as above. The commits
+after it change documents, figures and signoff/pending, and add to the tree
+stage a split of wide leaves that is off unless `CTS_LEAF_REACH_UM` is set
+(run record "Release 1.1: the wrap's inverters, the top's clock leaves and
+the SRAM pins"); no full build of a later commit has been run. Release 1.0 is
 commit e294796, whose clean build fails the top's sign-off (run record
 "Release 1.0 from a clean checkout"). `make signoff THREADS=8` rebuilds
 every level to GDS, runs the sign-off command on both levels and the
