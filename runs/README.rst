@@ -393,3 +393,14 @@ wires and ideal clocks. Each record names its own figures.
      - 0
      - 355,080
      - Release 1.1: the wrap's inverters, the top's clock leaves and the SRAM pins
+   * - 24
+     - 4d287c6 flow, CTS_LEAF_REACH_UM=300 (trial, seven threads)
+     - pea_top
+     - GDS, sign-off timing only (PASS)
+     - +0.311 (sign-off)
+     - 0
+     - +0.050 (sign-off)
+     - 0
+     - 0
+     -
+     - Release 1.1: the wrap's inverters, the top's clock leaves and the SRAM pins
