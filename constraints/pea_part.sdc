@@ -42,6 +42,18 @@ set_load 0.020 [all_outputs]
 set_load 0.060 [get_ports {shw_out[*] she_out[*]}]
 set_max_fanout 8 [current_design]
 
+# Transition limits
+# Clock-path and data-path limits for each corner, derived in the
+# specification (Timing budgets). Sign-off names its corner, and the flow,
+# which times both corners in one session, takes the slow limits, the corner
+# at which they bind. The timer does not apply the clock-path limit to the
+# tree's pins, so the value is also kept in ::clock_transition_limit for the
+# project's slew check (scripts/slew_check.tcl).
+set limit_corner [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "slow"}]
+set ::clock_transition_limit [dict get {slow 0.25 typical 0.20 fast 0.16} $limit_corner]
+set_max_transition -clock_path $::clock_transition_limit [all_clocks]
+set_max_transition 1.5 [current_design]
+
 # Budgets against the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

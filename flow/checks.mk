@@ -274,3 +274,52 @@ congestion-picture-bad:
 	if [ $$status -eq 0 ]; then echo "check: the picture of 8_cts.odb was drawn, but must fail"; exit 1; fi; \
 	grep -q '^FAIL routing:' $(PICTURE_DIR)/congestion_bad.log && echo "check: $(PICTURE_DIR)/congestion_bad.log failed as expected"
 endif
+
+# Slew at every pin of the clock trees against the constraints' clock-path
+# limit, and the worst share of its slew and load limit at any pin, on the
+# final netlists and parasitics of both levels, in every mode at every
+# corner. The functional runs also tabulate the clock trees as built.
+.PHONY: slew-check slew-bad
+SLEW_DIR = $(BUILD)/slew_check
+SLEW_MODES = func shift
+SLEW_CORNERS = slow typical fast
+SLEW_LIBS_slow = $(FLAT_LIBS_slow)
+SLEW_LIBS_fast = $(FLAT_LIBS_fast)
+SLEW_LIBS_typical = $(LIB_TYP) $(foreach sram, 1P_512x64_c2_bm_bist 2P_512x32_c2_bm_bist, $(call FLAT_SRAM_LIB,$(sram),typ_1p20V_25C))
+SLEW_FILE_slow = slow
+SLEW_FILE_typical = typ
+SLEW_FILE_fast = fast
+SLEW_RUN = SLEW_FRACTION=$(LIMIT_FRACTION) sta -no_init -no_splash -exit scripts/slew_check.tcl
+slew-check:
+	@rm -rf $(SLEW_DIR) && mkdir -p $(SLEW_DIR)
+	@for level in pea_part pea_top; do \
+	  for mode in $(SLEW_MODES); do \
+	    for corner in $(SLEW_CORNERS); do \
+	      case $$corner in slow) libs="$(SLEW_LIBS_slow)"; file=slow;; typical) libs="$(SLEW_LIBS_typical)"; file=typ;; \
+	        fast) libs="$(SLEW_LIBS_fast)"; file=fast;; esac; \
+	      [ $$level = pea_top ] && libs="$$libs $(BUILD)/pea_part/pea_part_$$file.lib"; \
+	      tree=; [ $$mode = func ] && tree=$(SLEW_DIR)/tree_$${level}_$$corner.tsv; \
+	      SLEW_LEVEL=$$level SLEW_CORNER=$$corner PEA_MODE=$$mode SLEW_LIBS="$$libs" SLEW_TREE=$$tree \
+	        SLEW_NETLIST=$(BUILD)/$$level/final.v SLEW_SPEF=$(BUILD)/$$level/final_$$file.spef \
+	        $(SLEW_RUN) > $(SLEW_DIR)/$${level}_$${mode}_$$corner.log 2>&1 & \
+	    done; \
+	  done; \
+	  wait; \
+	done; \
+	status=0; \
+	for log in $(SLEW_DIR)/*.log; do \
+	  grep -h '^slew:\|^tree:\|^FAIL' $$log | head -40; \
+	  tail -1 $$log | grep -q ': pass$$' || { echo "slew: $$log did not pass"; status=1; }; \
+	done; \
+	exit $$status
+
+# Every buffer of the partition's clock tree and repairs at the weakest
+# drive, which the run must fail on both counts
+SLEW_BAD = tests/cases/slew_bad
+slew-bad:
+	@mkdir -p $(SLEW_DIR)
+	@SLEW_LEVEL=pea_part SLEW_CORNER=slow PEA_MODE=func SLEW_LIBS="$(SLEW_LIBS_slow)" SLEW_DAMAGE=$(SLEW_BAD)/damage.tcl \
+	  SLEW_NETLIST=$(BUILD)/pea_part/final.v SLEW_SPEF=$(BUILD)/pea_part/final_slow.spef \
+	  $(SLEW_RUN) > $(SLEW_DIR)/bad.log 2>&1; status=$$?; \
+	grep '^FAIL ' $(SLEW_DIR)/bad.log | sort -u -t: -k1,1; \
+	$(call expect_failures,$(SLEW_DIR)/bad.log,$(SLEW_BAD)/expected)

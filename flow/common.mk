@@ -42,10 +42,11 @@ export MAX_ROUTING_LAYER = Metal5
 
 # placement
 export TIMING_CORNER = slow
-# The ECO and finish stages buffer SRAM output pins loaded over this share
-# of their limit at slow, for the load that later reroutes add
-export MACRO_LOAD_FRACTION = 0.9
-# The tree stage splits leaves whose registers spread wider than this in x
-# (flow/cts.tcl); empty leaves the tree builder's leaves as they are. Set on
-# make's command line for a trial.
+# The ECO and finish stages mend every pin over this share of its slew or
+# load limit at slow, and buffer SRAM output pins loaded over it, for the
+# load that later reroutes add
+export LIMIT_FRACTION = 0.9
+# The tree stage gives clock loads farther than this from their buffer a
+# buffer of their own (flow/cts.tcl); empty leaves the tree builder's nets as
+# they are
 export CTS_LEAF_REACH_UM ?=

@@ -73,95 +73,31 @@ clock_tree_synthesis -clk_nets $roots -sink_clustering_enable -repair_clock_nets
 # In a taller partition the tree builder's root buffer drove 16 branches. Its
 # loads are shared by location among new buffers of the same kind, so that
 # every path through it gains the same one stage.
-set fanout_limit $::env(CTS_CLUSTER_SIZE)
-foreach cell [::loose_get_cells -quiet clkbuf_*] {
-  set output [get_pins -of_objects $cell -filter "direction == output"]
-  set loads [::loose_get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
-  if {[llength $loads] <= $fanout_limit} continue
-  set placed {}
-  foreach pin $loads {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    lappend placed [list $pin $x $y]
-  }
-  set placed [lsort -integer -index 1 $placed]
-  set groups [expr {([llength $placed] + $fanout_limit - 1) / $fanout_limit}]
-  set size [expr {([llength $placed] + $groups - 1) / $groups}]
-  for {set first 0} {$first < [llength $placed]} {incr first $size} {
-    set group [lrange $placed $first [expr {$first + $size - 1}]]
-    set x [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / [llength $group]}]
-    insert_buffer -load_pins [lmap item $group { lindex $item 0 }] -buffer_cell [get_property $cell ref_name] \
-      -buffer_name clock_split -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  }
-  puts "cts: [get_full_name $cell] drove [llength $loads] loads, now $groups buffers"
-}
-
-# Split the leaves whose registers lie far apart
-# Where registers are sparse, the tree builder leaves its leaf buffers at the
-# points of its tree and hangs registers up to 1.3 mm away on them: at the
-# top, one leaf beside the control port's branch point drove six registers
-# from 240 um to 1.33 mm away, at 0.48 ns of slew at slow after extraction,
-# and the finish stage's buffers in front of them clocked one 0.54 ns after
-# the mean arrival of the port's registers. Each leaf's registers are grouped
-# by x into runs no wider than CTS_LEAF_REACH_UM; the run nearest the leaf
-# buffer stays on it, and each other run gets a copy of the leaf buffer at
-# its centroid, fed from the leaf buffer's input, so that its registers keep
-# their number of stages. The branches are balanced on measured arrivals
-# below.
-set leaf_copies 0
-foreach inst [expr {$::env(CTS_LEAF_REACH_UM) eq "" ? {} : [$block getInsts]}] {
-  set leaf_reach [ord::microns_to_dbu $::env(CTS_LEAF_REACH_UM)]
-  if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] ni $::env(CTS_BUFFERS)} continue
-  set output_net [[$inst findITerm X] getNet]
-  set input_net [[$inst findITerm A] getNet]
-  if {$output_net eq "NULL" || $input_net eq "NULL"} continue
-  lassign [[$inst findITerm X] getAvgXY] found driver_x driver_y
-  set sinks {}
-  set leaf 1
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm getInst] eq $inst || [string match clkload* [[$iterm getInst] getName]]} continue
-    if {[[$iterm getMTerm] getName] ne "CLK"} { set leaf 0; break }
-    lassign [$iterm getAvgXY] found x y
-    lappend sinks [list $iterm $x $y]
-  }
-  if {!$leaf || [llength $sinks] < 2} continue
-  set runs {}
-  foreach sink [lsort -integer -index 1 $sinks] {
-    if {[llength $runs] && [lindex $sink 1] - [lindex $runs end 0 1] <= $leaf_reach} {
-      lset runs end [concat [lindex $runs end] [list $sink]]
-    } else {
-      lappend runs [list $sink]
+proc split_fanout {} {
+  set fanout_limit $::env(CTS_CLUSTER_SIZE)
+  foreach cell [::loose_get_cells -quiet {clkbuf_* clock_wide_copy_*}] {
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set loads [::loose_get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    if {[llength $loads] <= $fanout_limit} continue
+    set placed {}
+    foreach pin $loads {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      lappend placed [list $pin $x $y]
     }
-  }
-  if {[llength $runs] < 2} continue
-  # The run nearest the leaf buffer stays
-  set near ""
-  set near_distance ""
-  foreach run $runs {
-    set distance [tcl::mathfunc::min {*}[lmap sink $run { expr {abs([lindex $sink 1] - $driver_x) + abs([lindex $sink 2] - $driver_y)} }]]
-    if {$near eq "" || $distance < $near_distance} { set near $run; set near_distance $distance }
-  }
-  foreach run $runs {
-    if {$run eq $near} continue
-    set x [expr {[tcl::mathop::+ {*}[lmap sink $run { lindex $sink 1 }]] / [llength $run]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap sink $run { lindex $sink 2 }]] / [llength $run]}]
-    set copy [odb::dbInst_create $block [$inst getMaster] clock_leaf_copy_[incr leaf_copies]]
-    set copy_net [odb::dbNet_create $block clock_leaf_copy_net_$leaf_copies]
-    $copy_net setSigType CLOCK
-    foreach sink $run {
-      set iterm [lindex $sink 0]
-      $iterm disconnect
-      $iterm connect $copy_net
+    set placed [lsort -integer -index 1 $placed]
+    set groups [expr {([llength $placed] + $fanout_limit - 1) / $fanout_limit}]
+    set size [expr {([llength $placed] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $placed]} {incr first $size} {
+      set group [lrange $placed $first [expr {$first + $size - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / [llength $group]}]
+      insert_buffer -load_pins [lmap item $group { lindex $item 0 }] -buffer_cell [get_property $cell ref_name] \
+        -buffer_name clock_split -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     }
-    [$copy findITerm A] connect $input_net
-    [$copy findITerm X] connect $copy_net
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    puts [format "cts: %d registers of %s moved to %s at %.0f %.0f um" [llength $run] [$output_net getName] \
-      [$copy getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    puts "cts: [get_full_name $cell] drove [llength $loads] loads, now $groups buffers"
   }
 }
-puts "cts: $leaf_copies copies of leaf buffers for registers far apart"
+split_fanout
 
 # Take out the tree builder's delay buffers and its split buffers
 # Balancing across the clock gate put 33 delay buffers (3.3 ns) in front of
@@ -183,6 +119,130 @@ foreach name $delay_buffers {
   odb::dbNet_destroy $output_net
 }
 puts "cts: took out [llength $delay_buffers] delay and split buffers of the tree builder"
+
+# Put repeaters on the edge from a node at x, y to a pin, evenly spaced
+proc repeat_edge {pin x y {spacing ""}} {
+  if {$spacing eq ""} { set spacing $::env(CLOCK_EARLY_REPEATER_UM) }
+  set block [ord::get_db_block]
+  lassign [split $pin /] inst_name mterm_name
+  set target [[$block findInst $inst_name] findITerm $mterm_name]
+  lassign [$target getAvgXY] found pin_x pin_y
+  set pin_x [ord::dbu_to_microns $pin_x]
+  set pin_y [ord::dbu_to_microns $pin_y]
+  if {[[[$target getInst] getMaster] isBlock]} { set pin_y [expr {$pin_y - $::env(CLOCK_EARLY_OFFSET_UM)}] }
+  set length [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+  set count [expr {int(ceil($length / $spacing)) - 1}]
+  for {set step 1} {$step <= $count} {incr step} {
+    set fraction [expr {double($step) / ($count + 1)}]
+    set target_name "[[$target getInst] getName]/[[$target getMTerm] getName]"
+    insert_buffer -load_pins [get_pins $target_name] -buffer_cell $::env(CTS_ROOT_BUFFER) \
+      -buffer_name clock_early_repeater \
+      -location [list [expr {$pin_x + ($x - $pin_x) * $fraction}] [expr {$pin_y + ($y - $pin_y) * $fraction}]]
+    set target [[[[$target getNet] getFirstOutput] getInst] findITerm A]
+  }
+}
+
+# Repeat the clock wires to loads far from their buffer
+# Where registers are sparse, the tree builder hangs leaves and registers up
+# to 1.4 mm from the buffer that drives them: at the top, one leaf beside the
+# control port's branch point drove six registers from 240 um to 1.33 mm
+# away at 0.48 ns of slew at slow after extraction, and branch buffers drove
+# leaves over 1 mm away at up to 0.38 ns, over the constraints' clock-path
+# limit. Copies of such buffers on their input nets only moved the long
+# wires a level up. Instead, the loads of each clock buffer that lie more
+# than CTS_LEAF_REACH_UM from it are grouped by x into runs no wider than
+# that, and each run gets a buffer at its centroid, fed from the buffer over
+# repeaters no more than CTS_LEAF_REACH_UM apart. The branches are balanced
+# on measured arrivals below.
+# The driver at the root of a clock buffer's tree and the buffer's depth in it
+proc tree_root {output} {
+  set depth 0
+  set inst [$output getInst]
+  while {[set input [$inst findITerm A]] ne "NULL" && [set net [$input getNet]] ne "NULL"
+         && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    incr depth
+  }
+  return [list [$inst getName] $depth]
+}
+
+# The output of the nearest clock buffer within a distance of x, y with the
+# same root and depth as a driver, and fewer loads than the fanout limit
+proc tree_source {output x y reach} {
+  set want [tree_root $output]
+  set best ""
+  set best_distance ""
+  foreach candidate $::tree_outputs {
+    if {$candidate eq $output} continue
+    lassign [$candidate getAvgXY] found cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$distance > $reach || ($best ne "" && $distance >= $best_distance)} continue
+    if {[llength [[$candidate getNet] getITerms]] > $::env(CTS_CLUSTER_SIZE)} continue
+    if {[tree_root $candidate] ne $want} continue
+    set best $candidate
+    set best_distance $distance
+  }
+  return $best
+}
+
+set far_runs 0
+set tapped_runs 0
+if {$::env(CTS_LEAF_REACH_UM) ne ""} {
+  set reach [ord::microns_to_dbu $::env(CTS_LEAF_REACH_UM)]
+  set drivers {}
+  foreach inst [$block getInsts] {
+    set output [expr {[$inst findITerm X] ne "NULL" ? [$inst findITerm X] : [$inst findITerm GCLK]}]
+    if {$output eq "NULL" || [set net [$output getNet]] eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    lappend drivers $output
+  }
+  set ::tree_outputs {}
+  foreach output $drivers {
+    if {[[$output getMTerm] getName] eq "X"} { lappend ::tree_outputs $output }
+  }
+  foreach output $drivers {
+    set net [$output getNet]
+    lassign [$output getAvgXY] found driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $output || [string match clkload* [[$iterm getInst] getName]]} continue
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} { lappend far [list $iterm $x $y] }
+    }
+    if {![llength $far]} continue
+    set runs {}
+    foreach sink [lsort -integer -index 1 $far] {
+      if {[llength $runs] && [lindex $sink 1] - [lindex $runs end 0 1] <= $reach} {
+        lset runs end [concat [lindex $runs end] [list $sink]]
+      } else {
+        lappend runs [list $sink]
+      }
+    }
+    foreach run $runs {
+      set x [expr {[tcl::mathop::+ {*}[lmap sink $run { lindex $sink 1 }]] / [llength $run]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap sink $run { lindex $sink 2 }]] / [llength $run]}]
+      set pins [lmap sink $run { set iterm [lindex $sink 0]; get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+      insert_buffer -load_pins $pins -buffer_cell $::env(CTS_ROOT_BUFFER) -buffer_name clock_far \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      set run_buffer [[[[lindex $run 0 0] getNet] getFirstOutput] getInst]
+      # Feed the run from the nearest buffer of the same tree and depth, where
+      # one stands nearer than its own, so that its loads gain fewer stages
+      set source [tree_source $output $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+      set feed_x $driver_x
+      set feed_y $driver_y
+      if {$source ne ""} {
+        set input [$run_buffer findITerm A]
+        $input disconnect
+        $input connect [$source getNet]
+        lassign [$source getAvgXY] found feed_x feed_y
+        incr tapped_runs
+      }
+      repeat_edge "[$run_buffer getName]/A" [ord::dbu_to_microns $feed_x] [ord::dbu_to_microns $feed_y] \
+        $::env(CTS_LEAF_REACH_UM)
+      incr far_runs
+    }
+  }
+}
+puts "cts: $far_runs runs of far clock loads buffered, $tapped_runs of them fed from a nearby buffer of their tree"
 
 # Put the root clock gate beside the root of its register tree
 # The gate drives only about 0.3 pF. It drives the register tree's root
@@ -240,27 +300,6 @@ proc balanced_branch {pins offset} {
   return [$buffer getName]/A
 }
 
-# Put repeaters on the edge from a node at x, y to a pin, evenly spaced
-proc repeat_edge {pin x y} {
-  set block [ord::get_db_block]
-  lassign [split $pin /] inst_name mterm_name
-  set target [[$block findInst $inst_name] findITerm $mterm_name]
-  lassign [$target getAvgXY] found pin_x pin_y
-  set pin_x [ord::dbu_to_microns $pin_x]
-  set pin_y [ord::dbu_to_microns $pin_y]
-  if {[[[$target getInst] getMaster] isBlock]} { set pin_y [expr {$pin_y - $::env(CLOCK_EARLY_OFFSET_UM)}] }
-  set length [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-  set count [expr {int(ceil($length / $::env(CLOCK_EARLY_REPEATER_UM))) - 1}]
-  for {set step 1} {$step <= $count} {incr step} {
-    set fraction [expr {double($step) / ($count + 1)}]
-    set target_name "[[$target getInst] getName]/[[$target getMTerm] getName]"
-    insert_buffer -load_pins [get_pins $target_name] -buffer_cell $::env(CTS_ROOT_BUFFER) \
-      -buffer_name clock_early_repeater \
-      -location [list [expr {$pin_x + ($x - $pin_x) * $fraction}] [expr {$pin_y + ($y - $pin_y) * $fraction}]]
-    set target [[[[$target getNet] getFirstOutput] getInst] findITerm A]
-  }
-}
-
 # Join the early pins on a branch of their own from the port
 set joined {}
 foreach branch $early_branches {
@@ -292,11 +331,55 @@ foreach branch $early_branches {
     lappend branch_pins "[[[[[$driver findITerm A] getNet] getFirstOutput] getInst] getName]/A"
   }
   set root [balanced_branch $branch_pins $::env(CLOCK_EARLY_OFFSET_UM)]
-  set early_buffer [lindex [split $root /] 0]
+
+  # Repeat the edge from the port to the branch's root
+  # The port's own driver reached the root 2 mm away at 0.55 ns of slew at
+  # slow, so a buffer stands at the port and repeaters along the edge.
+  set box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+  set port_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set port_y [ord::dbu_to_microns [expr {[$box yMax] + 5000}]]
+  insert_buffer -load_pins [get_pins $root] -buffer_cell $::env(CTS_ROOT_BUFFER) -buffer_name clock_early_port \
+    -location [list $port_x $port_y]
+  lassign [split $root /] inst_name mterm_name
+  set port_buffer [[[[$block findInst $inst_name] findITerm $mterm_name] getNet] getFirstOutput]
+  repeat_edge $root $port_x $port_y
+  set early_buffer [[$port_buffer getInst] getName]
   lappend joined [list $port $early_pins $early_buffer]
   puts "cts: [llength $early_pins] pins of $port on a balanced branch from $early_buffer"
 }
 set early_branches $joined
+
+# Repeat the edge from the main clock port to the roots of its trees
+# The delay cells that set the insertion delay stand at the port, and the
+# last one drove the gate and the ungated tree's root 1.5 mm away at 0.33 ns
+# of slew at slow. A buffer beside those roots, fed over repeaters from the
+# port, takes that wire; the delay cells go in at the port afterwards.
+if {$::env(CTS_LEAF_REACH_UM) ne "" && [llength $early_branches]} {
+  set main_port_name [get_name [lindex [get_property [get_clocks clk] sources] 0]]
+  set early_names [lmap branch $early_branches { lindex $branch 2 }]
+  set root_pins {}
+  set xs {}
+  set ys {}
+  foreach iterm [[port_net $main_port_name] getITerms] {
+    if {[[$iterm getInst] getName] in $early_names} continue
+    lappend root_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $root_pins]} {
+    set x [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
+    set y [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    insert_buffer -load_pins [get_pins $root_pins] -buffer_cell $::env(CTS_ROOT_BUFFER) -buffer_name clock_root_feed \
+      -location [list $x $y]
+    lassign [split [lindex $root_pins 0] /] inst_name mterm_name
+    set feed [[[[$block findInst $inst_name] findITerm $mterm_name] getNet] getFirstOutput]
+    set box [[lindex [[$block findBTerm $main_port_name] getBPins] 0] getBBox]
+    repeat_edge "[[$feed getInst] getName]/A" [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {[$box yMax] + 5000}]] $::env(CTS_LEAF_REACH_UM)
+    puts "cts: [llength $root_pins] roots of $main_port_name fed over repeaters from the port"
+  }
+}
 
 # Time with the built tree
 # The port budgets follow the tree, so the constraints are read again.
@@ -569,6 +652,16 @@ foreach branch $early_branches {
 set macro_pins [::loose_get_pins -quiet -of_objects [::loose_get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *] -filter "name =~ *_CLK"]
 if {[llength $macro_pins]} {
   lappend tree_lines [format "cts: SRAM clock pins slow arrival %.3f ns mean" [mean_pin_arrival $main_clock $macro_pins]]
+}
+set clock_slews {}
+foreach pin [get_pins -hierarchical *] {
+  if {![sta::is_clock $pin]} continue
+  set slew [get_property $pin slew_max]
+  if {$slew ne ""} { lappend clock_slews [list $slew [get_full_name $pin]] }
+}
+set clock_slews [lsort -real -decreasing -index 0 $clock_slews]
+foreach item [lrange $clock_slews 0 4] {
+  lappend tree_lines [format "cts: clock slew %.3f ns at %s" {*}$item]
 }
 set clock_buffers 0
 foreach inst [$block getInsts] {

@@ -72,9 +72,9 @@ report_classes eco $reports/${stage}_before_classes.txt
 # Find the SRAMs' output pins near their load limit
 # repair_design leaves the SRAMs' own pins alone, and one read-data pin drove
 # 68 fF against its 64 fF limit after extraction. Pins over
-# MACRO_LOAD_FRACTION of the limit get a buffer, since the reroutes that
+# LIMIT_FRACTION of the limit get a buffer, since the reroutes that
 # follow add a little load.
-set over_names [sram_pins_over_load $::env(MACRO_LOAD_FRACTION)]
+set over_names [sram_pins_over_load $::env(LIMIT_FRACTION)]
 set over_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $::env(MACRO_NAMES)} continue
@@ -364,37 +364,41 @@ foreach {corner_name scale} {slow 1.12 fast 0.88} {
 }
 lassign [report_corners "eco: after" $reports/${stage}_after.txt] violators after_lines
 
-# List the drivers of nets over a slew or load limit after extraction
-# The repairs see estimates for the nets that they change, and extraction
-# still found a few nets over a limit. The finish stage gives each listed
-# driver a stronger size and routes its nets again.
+# List the drivers of nets near a slew or load limit after extraction
+# The repairs see estimates for the nets that they change, and after the
+# finish stage's reroutes one of the top's drivers ended at 298.9 fF against
+# its 300 fF. Every pin over LIMIT_FRACTION of its slew or load limit
+# on this extraction has its driver listed, and the finish stage gives each
+# listed driver a stronger size and routes its nets again. The report lists
+# every checked pin with its limit, worst first.
 set names {}
 foreach inst [$block getInsts] { dict set names [string map {\\ {}} [$inst getName]] $inst }
+set fraction $::env(LIMIT_FRACTION)
 set mend {}
 set unmended {}
-foreach corner_name {slow fast} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators -corner $corner_name
-  foreach line [split [sta::redirect_string_end] \n] {
-    if {![string match *(VIOLATED)* $line]} continue
-    if {![regexp {^(\S+)/(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line found inst_name mterm_name]} {
-      lappend unmended [lindex $line 0]
-      continue
-    }
-    if {![dict exists $names $inst_name]} { error "eco: no instance $inst_name of a violating pin" }
-    set iterm [[dict get $names $inst_name] findITerm $mterm_name]
-    set driver [expr {[$iterm isOutputSignal] ? $iterm : [[$iterm getNet] getFirstOutput]}]
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
-      lappend unmended "$inst_name/$mterm_name"
-    } elseif {[[$driver getInst] getName] ni $mend} {
-      lappend mend [[$driver getInst] getName]
-    }
+set worst_ratio 0.0
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -max_count 1000000 -no_line_splits -digits 4
+foreach line [split [sta::redirect_string_end] \n] {
+  if {![regexp {^(\S+)/(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+[-\d.]+\s+\((MET|VIOLATED)\)} $line found inst_name mterm_name limit value]} continue
+  if {$limit <= 0} continue
+  set ratio [expr {$value / $limit}]
+  if {$ratio > $worst_ratio} { set worst_ratio $ratio }
+  if {$ratio <= $fraction} continue
+  if {![dict exists $names $inst_name]} { lappend unmended "$inst_name/$mterm_name"; continue }
+  set iterm [[dict get $names $inst_name] findITerm $mterm_name]
+  set driver [expr {[$iterm isOutputSignal] ? $iterm : [[$iterm getNet] getFirstOutput]}]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+    lappend unmended "$inst_name/$mterm_name"
+  } elseif {[[$driver getInst] getName] ni $mend} {
+    lappend mend [[$driver getInst] getName]
   }
 }
+lappend after_lines [format "eco: after: worst pin at %.3f of its slew or load limit" $worst_ratio]
 set handle [open $build/${stage}_mend.txt w]
 foreach name $mend { puts $handle $name }
 close $handle
-lappend after_lines "eco: after: [llength $mend] drivers over a slew or load limit for the finish stage, [llength $unmended] pins without a cell driver [lrange $unmended 0 3]"
+lappend after_lines "eco: after: [llength $mend] drivers over $fraction of a slew or load limit for the finish stage, [llength $unmended] pins without a cell driver [lrange $unmended 0 3]"
 lappend lines {*}$after_lines [report_slack "eco: after"]
 foreach line $lines { puts $line }
 set handle [open $reports/${stage}_summary.txt w]

@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 read_constraints
 
 # Give the drivers that the ECO stage listed a stronger size
-# Its extraction found their nets over a slew or load limit. Each gets the
+# Its extraction found their nets over LIMIT_FRACTION of a slew or load limit. Each gets the
 # next size of its cell that the library has and the flow allows, the other
 # cells stay where they are, and the nets of the resized cells are routed
 # again. Antenna nets that the ECO stage left get further rounds of repair.
@@ -28,22 +28,28 @@ foreach name $mend {
     if {$stronger ne "NULL"} break
     set stronger ""
   }
-  if {$stronger eq ""} { error "finish: $name ($master) has no stronger size" }
+  # A cell at its strongest size stays, for the project's slew check to judge
+  if {$stronger eq ""} {
+    puts "finish: $name ($master) has no stronger size and stays"
+    continue
+  }
   $inst swapMaster $stronger
   lappend resized $inst
   puts "finish: $name from $master to [$stronger getName]"
 }
 
-# Buffer the register clock pins over the clock slew limit
-# The tree's clustering joined two registers to a leaf 1.3 mm away, and after
-# extraction they sat on the wire between two of its buffers at up to 0.24 ns
-# of slew at slow, against sign-off's 0.15 ns at typical. Each gets a buffer
+# Buffer the register clock pins near the clock-path slew limit
+# The tree's clustering once joined two registers to a leaf 1.3 mm away, and
+# after extraction they sat on the wire between two of its buffers at up to
+# 0.24 ns of slew at slow. The tree stage now gives such loads buffers of
+# their own, and a pin over LIMIT_FRACTION of the constraints' 0.25 ns at
+# slow is a fault of the tree that this step only contains. Each gets a buffer
 # beside it, made in the database and legalised and routed with the resized
 # cells. The ECO stage's extraction is read at slow, for margin. Made in the
 # ECO stage, the buffers changed its new global route, and repair_design
 # stopped on a net that it left with one pin (RSZ-0074).
 read_spef -corner slow $build/10_eco_slow.spef
-set clock_slew_limit 0.15
+set clock_slew_limit [expr {0.25 * $::env(LIMIT_FRACTION)}]
 set slew_buffers 0
 foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
@@ -70,10 +76,10 @@ foreach pin [all_registers -clock_pins] {
 # staging SRAM's read-data pin drove 64.79 fF on the ECO's slow extraction
 # and 64.62 fF in sign-off, but the violators report of this two-scene
 # session left it out, so it went unbuffered. Each pin whose load on the
-# ECO's slow extraction is over MACRO_LOAD_FRACTION of its limit gets a
+# ECO's slow extraction is over LIMIT_FRACTION of its limit gets a
 # buffer just outside the macro's halo on the side of its pins, since the
 # reroutes below add a little load.
-set over_names [sram_pins_over_load $::env(MACRO_LOAD_FRACTION)]
+set over_names [sram_pins_over_load $::env(LIMIT_FRACTION)]
 set macro_buffers 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue

@@ -118,6 +118,61 @@ if {$::env(GRT_REPAIR)} {
   global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
 }
 
+# Put antenna cells beside the inputs of long nets
+# After the top's first detailed route, 68 to 79 broadcast and issue nets of
+# 290 to 2,155 um broke the antenna rule on Metal3, which this stage's own
+# check had not seen, and routing the diodes that repaired them cost one
+# region of the router up to an hour. Every cell input on a net whose pins
+# span more than ANTENNA_NET_UM gets a diode beside it before detailed
+# routing.
+if {$::env(ANTENNA_NET_UM) ne ""} {
+  set reach [ord::microns_to_dbu $::env(ANTENNA_NET_UM)]
+  set diode_master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
+  set long_nets 0
+  set long_diodes 0
+  global_route -start_incremental
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set xs {}
+    set ys {}
+    set targets {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} continue
+      lappend xs $x
+      lappend ys $y
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && ![$master isBlock] && [$master getName] ne $::env(ANTENNA_CELL)} {
+        lappend targets [list $iterm $x $y]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    if {[llength $xs] < 2 || ![llength $targets]} continue
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= $reach} continue
+    incr long_nets
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    foreach target $targets {
+      lassign $target iterm x y
+      set diode [odb::dbInst_create $block $diode_master antenna_long_[incr long_diodes]]
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+    }
+    $net setDoNotTouch $kept
+  }
+  global_connect
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
+  lappend lines "grt: $long_diodes antenna cells beside the inputs of $long_nets nets over $::env(ANTENNA_NET_UM) um"
+  puts [lindex $lines end]
+}
+
 # Repair antennas
 repair_antennas $::env(ANTENNA_CELL) -iterations 3 -ratio_margin 10
 check_placement -verbose

@@ -75,7 +75,11 @@ export CTS_BUF_DISTANCE = 800
 # are brought to the mean arrival by delay cells.
 export CTS_ROOTS = gate
 export CLOCK_GATE = u_cg_root.u_gate
-export CLOCK_GATE_BUFFER = sg13g2_buf_16
+# The root gate drives its register tree's root buffer and this buffer, which
+# feeds the SRAMs and the shift outputs' branch. With a second sg13g2_buf_16
+# there the gate's output reached 0.250 ns of slew at slow, on the clock-path
+# limit; an sg13g2_buf_8 takes it to 0.197 ns.
+export CLOCK_GATE_BUFFER = sg13g2_buf_8
 export CLOCK_INSERTION_NS = 1.2
 export CLOCK_EARLY_PINS =
 export CLOCK_EARLY_NS =
@@ -108,6 +112,9 @@ export GRT_REPAIR = 1
 export GRT_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_ROUNDS = 2
+# The partition's first detailed route left three antenna nets, so its long
+# nets get no diodes ahead of it
+export ANTENNA_NET_UM =
 export ROUTE_ITERATIONS = 64
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export WRAP_LAYER =

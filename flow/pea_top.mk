@@ -98,19 +98,27 @@ export CTS_ROOT_BUFFER = sg13g2_buf_16
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 800
+# The tree builder hung sparse registers and leaves up to 1.4 mm from their
+# buffer, at up to 0.58 ns of slew at slow after extraction. On Metal4 a
+# sg13g2_buf_16 reaches about 900 um at 0.22 ns (estimate, slow), inside the
+# clock-path limit of 0.25 ns.
+export CTS_LEAF_REACH_UM = 900
 export CTS_ROOTS = gate clk lite_clk
 export CLOCK_GATE = u_cg_core.u_gate
-export CLOCK_GATE_BUFFER = sg13g2_buf_16
+# The root gate drives the register tree's root buffer and this buffer; a
+# second sg13g2_buf_16 took the gate's output to 0.24 ns of slew at slow.
+export CLOCK_GATE_BUFFER = sg13g2_buf_8
 export CLOCK_INSERTION_NS =
 # The partitions' pins lead the top's registers by the partition's insertion
 # delay in place, 1.24 ns at slow from its clock pin to its registers, which
 # the ECO stage lands on sign-off's parasitics by each pin's trim buffer. The
-# trim can make a pin later by up to 0.05 ns but earlier by only 0.03 ns, and
-# from the tree's estimate to extraction the lead grew by 0.06 to 0.11 ns by
-# pin (run record "Partition clock arrival, output registers and the flat
-# timing model"), so the tree is built to 1.18 ns.
+# trim can make a pin later by up to 0.05 ns but earlier by only 0.03 ns.
+# Built to 1.18 ns, the lead came out 1.200 to 1.213 ns on sign-off's
+# parasitics of release 1.1 with the trim at its strongest cell, 0.015 to
+# 0.028 ns short of 1.228 ns, so the tree is built 0.04 ns longer and the
+# trim's middle cell lands near the goal.
 export CLOCK_EARLY_PINS = clk u_part*/clk
-export CLOCK_EARLY_NS = 1.18
+export CLOCK_EARLY_NS = 1.22
 # Each partition clock pin is driven by the cell that the partition's
 # constraints name as its clock port's driver. A trim buffer beside it takes,
 # in the ECO stage, the drive strength that lands the pin's lead on the
@@ -146,6 +154,9 @@ export GRT_REPAIR = 1
 export GRT_ADJUSTMENTS = Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.1
 export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_ROUNDS = 2
+# Inputs on nets whose pins span more than this get a diode at global route
+# (flow/grt.tcl)
+export ANTENNA_NET_UM = 300
 export ROUTE_ITERATIONS = 64
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # The wrap: partition 3 east to partition 0 west, and back

@@ -19,6 +19,7 @@ signoff:
 	@$(SIGNOFF_STEP) signoff_pea_top --pass -- \
 	  signoff run signoff/pea_top.toml --record -D build=$(BUILD) --out $(BUILD)/signoff/pea_top
 	@$(SIGNOFF_STEP) flat_timing -- $(MAKE) --no-print-directory flat-timing
+	@$(SIGNOFF_STEP) slew_check -- $(MAKE) --no-print-directory slew-check
 	@$(SIGNOFF_STEP) rc_fit -- $(MAKE) --no-print-directory rc-fit
 	@$(SIGNOFF_STEP) ir_by_instance -- $(MAKE) --no-print-directory ir-by-instance
 	@$(SIGNOFF_STEP) ir_hotspots -- $(MAKE) --no-print-directory ir-hotspots
