@@ -31,6 +31,15 @@ set_timing_derate -late -net_delay 1.05
 # Hold takes the early factor, and the hold figures that bind (the
 # broadcast, mover and control inputs, whose first register is near the pin)
 # are positive, so that factor is above one too.
+# Two more differences were measured against flat timing on release 1.1's
+# layout. The view's setup arc subtracts the receiving partition's clock
+# insertion at the late factor, where flat timing takes it at the early one,
+# 0.10 of the insertion to the receiving registers (0.9 to 1.05 ns) less 5%
+# of the setup time, so the partitions' clock pins carry 0.08 ns more setup
+# uncertainty. The views' output arcs see a lumped load, where flat timing
+# follows the slew of the partition's output buffer down the top's wire, and
+# one 2.65 ns arc into 1.1 mm of wire read 0.06 ns short, so the partitions'
+# arcs take a late factor of 1.07.
 # Flat timing links the partitions' netlists, and their cells keep their own
 # derates there, so only partitions seen through their views are derated.
 set partitions {}
@@ -40,6 +49,8 @@ foreach cell [get_cells -quiet -filter "ref_name == pea_part" *] {
 if {[llength $partitions]} {
   set_timing_derate -late -cell_check 1.05 $partitions
   set_timing_derate -early -cell_check 1.05 $partitions
+  set_timing_derate -late -cell_delay 1.07 $partitions
+  set_clock_uncertainty -setup 0.335 [get_pins -of_objects $partitions -filter "name == clk"]
 }
 
 # Mode pins

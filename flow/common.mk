@@ -50,3 +50,4 @@ export LIMIT_FRACTION = 0.9
 # buffer of their own (flow/cts.tcl); empty leaves the tree builder's nets as
 # they are
 export CTS_LEAF_REACH_UM ?=
+export CLOCK_STAGE_NS ?= 0.18

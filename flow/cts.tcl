@@ -151,9 +151,10 @@ proc repeat_edge {pin x y {spacing ""}} {
 # limit. Copies of such buffers on their input nets only moved the long
 # wires a level up. Instead, the loads of each clock buffer that lie more
 # than CTS_LEAF_REACH_UM from it are grouped by x into runs no wider than
-# that, and each run gets a buffer at its centroid, fed from the buffer over
-# repeaters no more than CTS_LEAF_REACH_UM apart. The branches are balanced
-# on measured arrivals below.
+# that, and each run gets a buffer at its centroid, fed over repeaters no
+# more than CTS_LEAF_REACH_UM apart from the buffer of the same tree whose
+# arrival, with those stages, comes nearest the run's own driver. The
+# branches are balanced on measured arrivals below.
 # The driver at the root of a clock buffer's tree and the buffer's depth in it
 proc tree_root {output} {
   set depth 0
@@ -166,21 +167,25 @@ proc tree_root {output} {
   return [list [$inst getName] $depth]
 }
 
-# The output of the nearest clock buffer within a distance of x, y with the
-# same root and depth as a driver, and fewer loads than the fanout limit
-proc tree_source {output x y reach} {
-  set want [tree_root $output]
+# The output of the clock buffer of a driver's tree from which a run at x, y
+# comes nearest the driver's own arrival. The run's buffer and the repeaters
+# to it count CLOCK_STAGE_NS each, and a source needs room for one more load.
+proc tree_source {output x y} {
+  set want [lindex [tree_root $output] 0]
+  set reach [ord::microns_to_dbu $::env(CTS_LEAF_REACH_UM)]
+  set goal [dict get $::tree_arrivals $output]
   set best ""
-  set best_distance ""
+  set best_error ""
   foreach candidate $::tree_outputs {
-    if {$candidate eq $output} continue
+    if {$candidate ne $output && [llength [[$candidate getNet] getITerms]] > $::env(CTS_CLUSTER_SIZE)} continue
+    if {[lindex [tree_root $candidate] 0] ne $want} continue
     lassign [$candidate getAvgXY] found cx cy
-    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-    if {$distance > $reach || ($best ne "" && $distance >= $best_distance)} continue
-    if {[llength [[$candidate getNet] getITerms]] > $::env(CTS_CLUSTER_SIZE)} continue
-    if {[tree_root $candidate] ne $want} continue
-    set best $candidate
-    set best_distance $distance
+    set stages [expr {max(1, int(ceil(double(abs($cx - $x) + abs($cy - $y)) / $reach)))}]
+    set error [expr {abs([dict get $::tree_arrivals $candidate] + $stages * $::env(CLOCK_STAGE_NS) - $goal)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $candidate
+      set best_error $error
+    }
   }
   return $best
 }
@@ -198,6 +203,20 @@ if {$::env(CTS_LEAF_REACH_UM) ne ""} {
   set ::tree_outputs {}
   foreach output $drivers {
     if {[[$output getMTerm] getName] eq "X"} { lappend ::tree_outputs $output }
+  }
+
+  # Arrival at slow of every buffer output of the trees as built
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set ::tree_arrivals {}
+  foreach output $drivers {
+    set pin [sta::find_pin "[string map {\\ {}} [[$output getInst] getName]]/[[$output getMTerm] getName]"]
+    set arrival 0.0
+    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+      if {[dict exists $corners slow]} { set arrival [sta::time_sta_ui [dict get $corners slow]] }
+    }
+    dict set ::tree_arrivals $output $arrival
   }
   foreach output $drivers {
     set net [$output getNet]
@@ -224,12 +243,12 @@ if {$::env(CTS_LEAF_REACH_UM) ne ""} {
       insert_buffer -load_pins $pins -buffer_cell $::env(CTS_ROOT_BUFFER) -buffer_name clock_far \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
       set run_buffer [[[[lindex $run 0 0] getNet] getFirstOutput] getInst]
-      # Feed the run from the nearest buffer of the same tree and depth, where
-      # one stands nearer than its own, so that its loads gain fewer stages
-      set source [tree_source $output $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+      # Feed the run from the buffer of its tree that brings it nearest its
+      # driver's arrival
+      set source [tree_source $output $x $y]
       set feed_x $driver_x
       set feed_y $driver_y
-      if {$source ne ""} {
+      if {$source ne "" && $source ne $output} {
         set input [$run_buffer findITerm A]
         $input disconnect
         $input connect [$source getNet]
@@ -242,7 +261,7 @@ if {$::env(CTS_LEAF_REACH_UM) ne ""} {
     }
   }
 }
-puts "cts: $far_runs runs of far clock loads buffered, $tapped_runs of them fed from a nearby buffer of their tree"
+puts "cts: $far_runs runs of far clock loads buffered, $tapped_runs of them fed from another buffer of their tree"
 
 # Put the root clock gate beside the root of its register tree
 # The gate drives only about 0.3 pF. It drives the register tree's root

@@ -103,6 +103,9 @@ export CTS_BUF_DISTANCE = 800
 # sg13g2_buf_16 reaches about 900 um at 0.22 ns (estimate, slow), inside the
 # clock-path limit of 0.25 ns.
 export CTS_LEAF_REACH_UM = 900
+# A far run's buffer and each repeater to it are counted at this delay when
+# its source in the tree is chosen (sg13g2_buf_16 over up to 900 um, slow)
+export CLOCK_STAGE_NS = 0.18
 export CTS_ROOTS = gate clk lite_clk
 export CLOCK_GATE = u_cg_core.u_gate
 # The root gate drives the register tree's root buffer and this buffer; a
