@@ -124,7 +124,9 @@ if {$::env(GRT_REPAIR)} {
 # check had not seen, and routing the diodes that repaired them cost one
 # region of the router up to an hour. Every cell input on a net whose pins
 # span more than ANTENNA_NET_UM gets a diode beside it before detailed
-# routing.
+# routing. The wrap's nets are left out: their repeaters stand in narrow
+# columns and their wires keep a double-spacing rule, and 448 diodes there
+# left nine markers that the router worked for over half an hour in vain.
 if {$::env(ANTENNA_NET_UM) ne ""} {
   set reach [ord::microns_to_dbu $::env(ANTENNA_NET_UM)]
   set diode_master [[ord::get_db] findMaster $::env(ANTENNA_CELL)]
@@ -132,7 +134,7 @@ if {$::env(ANTENNA_NET_UM) ne ""} {
   set long_diodes 0
   global_route -start_incremental
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} continue
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
     set xs {}
     set ys {}
     set targets {}
@@ -155,8 +157,6 @@ if {$::env(ANTENNA_NET_UM) ne ""} {
     set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     if {$span <= $reach} continue
     incr long_nets
-    set kept [$net isDoNotTouch]
-    $net setDoNotTouch 0
     foreach target $targets {
       lassign $target iterm x y
       set diode [odb::dbInst_create $block $diode_master antenna_long_[incr long_diodes]]
@@ -164,7 +164,6 @@ if {$::env(ANTENNA_NET_UM) ne ""} {
       $diode setPlacementStatus PLACED
       [$diode findITerm A] connect $net
     }
-    $net setDoNotTouch $kept
   }
   global_connect
   detailed_placement
