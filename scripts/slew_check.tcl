@@ -113,10 +113,10 @@ if {[info exists ::env(SLEW_TREE)] && $::env(SLEW_TREE) ne ""} {
   foreach clock [all_clocks] {
     set clock_name [get_name $clock]
     lassign [::clock_arrival::measure $clock_name] found pins means
-    dict for {pin_name corners} $pins {
+    dict for {pin corners} $pins {
       set arrival [sta::time_sta_ui [lindex [dict values $corners] 0]]
-      # Walk up through buffers to the gate or port at the branch's root
-      set pin [get_pins $pin_name]
+      set pin_name [get_full_name $pin]
+      set ref [get_property [get_cells -of_objects $pin] ref_name]
       set levels 0
       set branch ""
       while {$branch eq ""} {
@@ -129,8 +129,11 @@ if {[info exists ::env(SLEW_TREE)] && $::env(SLEW_TREE) ne ""} {
         incr levels
         set pin [get_pins -of_objects $cell -filter "direction == input"]
       }
+      # Group by unit, the SRAMs and partitions apart from the registers
       set unit [lindex [split $pin_name ./] 0]
       if {![string match u_* $unit] && ![string match g_* $unit]} { set unit top }
+      if {[string match RM_IHPSG13_* $ref]} { set unit sram }
+      if {$ref eq "pea_part"} { set unit partition_pin }
       dict lappend groups [list $clock_name $branch $unit] [list $arrival $levels]
     }
   }
@@ -144,7 +147,9 @@ if {[info exists ::env(SLEW_TREE)] && $::env(SLEW_TREE) ne ""} {
     set clock_name [get_name $clock]
     set times {}
     dict for {key items} $groups {
-      if {[lindex $key 0] eq $clock_name} { lappend times {*}[lmap item $items { lindex $item 0 }] }
+      if {[lindex $key 0] eq $clock_name && [lindex $key 2] ni {sram partition_pin}} {
+        lappend times {*}[lmap item $items { lindex $item 0 }]
+      }
     }
     if {![llength $times]} { fail tree "$label: $clock_name reaches no register"; continue }
     set earliest [tcl::mathfunc::min {*}$times]
