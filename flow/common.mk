@@ -42,6 +42,11 @@ export MAX_ROUTING_LAYER = Metal5
 
 # placement
 export TIMING_CORNER = slow
+# From the clock tree on, the buffers of the reset trees take this cell, and
+# the repairs use no sg13g2_buf_1, whose fanout chains on the core reset
+# broke its recovery check after routing (flow/cts.tcl)
+export RESET_BUFFER = sg13g2_buf_4
+export REPAIR_DONT_USE = sg13g2_buf_1
 # The ECO and finish stages mend every pin over this share of its slew or
 # load limit at slow, and buffer SRAM output pins loaded over it, for the
 # load that later reroutes add

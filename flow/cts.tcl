@@ -690,6 +690,36 @@ lappend tree_lines "cts: $clock_buffers clock buffers and delay cells"
 foreach line $tree_lines { puts $line }
 lappend tree_lines [report_slack "cts: before repair"]
 
+# Strengthen the reset trees
+# The placement stage's repairs fan the synchronized resets out through
+# chains of sg13g2_buf_1, and at the top one chain of 15 stages took the core
+# reset 7.5 ns to its farthest register after the ECO had added more such
+# cells, 0.32 ns over its recovery check. Every buffer on a path to a
+# register's reset pin takes RESET_BUFFER, and the repairs from here on use
+# no sg13g2_buf_1.
+set reset_buffers {}
+foreach inst [$block getInsts] {
+  set reset_pin [$inst findITerm RESET_B]
+  if {$reset_pin eq "NULL" || [set net [$reset_pin getNet]] eq "NULL"} continue
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set buffer [$driver getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]] || [dict exists $reset_buffers [$buffer getName]]} break
+    dict set reset_buffers [$buffer getName] [[$buffer getMaster] getName]
+    set net [[$buffer findITerm A] getNet]
+  }
+}
+set resized 0
+dict for {name master} $reset_buffers {
+  if {[regexp {_(\d+)$} $master found size] && $size < [regexp -inline {\d+$} $::env(RESET_BUFFER)]} {
+    replace_cell [get_cells [string map {\\ {}} $name]] $::env(RESET_BUFFER)
+    incr resized
+  }
+}
+lappend tree_lines "cts: $resized of [dict size $reset_buffers] buffers on the reset trees now $::env(RESET_BUFFER)"
+puts [lindex $tree_lines end]
+set_dont_use $::env(REPAIR_DONT_USE)
+estimate_parasitics -placement
+
 # Repair setup, then hold at both corners
 # Setup is repaired by sizing only: with buffering it strung dozens of
 # rebuffers on side paths, which legalisation then spread apart.

@@ -26,6 +26,7 @@ read_signoff_parasitics
 read_constraints
 sram_hold_margin
 set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use $::env(REPAIR_DONT_USE)
 
 # Estimate Metal5 at the capacitance that sign-off extracts
 # Fitted by least squares over the routed nets of both final levels against

@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 read_constraints
 sram_hold_margin
 set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use $::env(REPAIR_DONT_USE)
 
 # Set the routing layers and their adjustments
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \

@@ -113,15 +113,15 @@ export CLOCK_GATE = u_cg_core.u_gate
 export CLOCK_GATE_BUFFER = sg13g2_buf_8
 export CLOCK_INSERTION_NS =
 # The partitions' pins lead the top's registers by the partition's insertion
-# delay in place, 1.24 ns at slow from its clock pin to its registers, which
+# delay in place, 1.19 ns at slow from its clock pin to its registers, which
 # the ECO stage lands on sign-off's parasitics by each pin's trim buffer. The
-# trim can make a pin later by up to 0.05 ns but earlier by only 0.03 ns.
-# Built to 1.18 ns, the lead came out 1.200 to 1.213 ns on sign-off's
-# parasitics of release 1.1 with the trim at its strongest cell, 0.015 to
-# 0.028 ns short of 1.228 ns, so the tree is built 0.04 ns longer and the
-# trim's middle cell lands near the goal.
+# trim reaches only about 0.03 ns either way, and not in order of drive,
+# because a weak buffer into the pin's sg13g2_buf_4 is as fast as a strong
+# one. In the first build of release 1.2 the tree stage reached 1.19 ns on
+# estimated wires and extraction gave 1.243 to 1.259 ns with the trim's
+# sg13g2_buf_4, 0.055 to 0.07 ns more, so the tree is built to 1.15 ns.
 export CLOCK_EARLY_PINS = clk u_part*/clk
-export CLOCK_EARLY_NS = 1.22
+export CLOCK_EARLY_NS = 1.15
 # Each partition clock pin is driven by the cell that the partition's
 # constraints name as its clock port's driver. A trim buffer beside it takes,
 # in the ECO stage, the drive strength that lands the pin's lead on the
