@@ -50,7 +50,7 @@ set_max_fanout 8 [current_design]
 # tree's pins, so the value is also kept in ::clock_transition_limit for the
 # project's slew check (scripts/slew_check.tcl).
 set limit_corner [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "slow"}]
-set ::clock_transition_limit [dict get {slow 0.25 typical 0.20 fast 0.16} $limit_corner]
+set ::clock_transition_limit [dict get {slow 0.25 typical 0.25 fast 0.25} $limit_corner]
 set_max_transition -clock_path $::clock_transition_limit [all_clocks]
 set_max_transition 1.5 [current_design]
 

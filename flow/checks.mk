@@ -278,7 +278,8 @@ endif
 # Slew at every pin of the clock trees against the constraints' clock-path
 # limit, and the worst share of its slew and load limit at any pin, on the
 # final netlists and parasitics of both levels, in every mode at every
-# corner. The functional runs also tabulate the clock trees as built.
+# corner, from sign-off's netlists and parasitics. The functional runs also
+# tabulate the clock trees as built.
 .PHONY: slew-check slew-bad
 SLEW_DIR = $(BUILD)/slew_check
 SLEW_MODES = func shift
@@ -299,8 +300,9 @@ slew-check:
 	        fast) libs="$(SLEW_LIBS_fast)"; file=fast;; esac; \
 	      [ $$level = pea_top ] && libs="$$libs $(BUILD)/pea_part/pea_part_$$file.lib"; \
 	      tree=; [ $$mode = func ] && tree=$(SLEW_DIR)/tree_$${level}_$$corner.tsv; \
+	      spef=$$(ls $(BUILD)/signoff/$$level/parasitics/$${file}_*.spef 2>/dev/null | head -1); \
 	      SLEW_LEVEL=$$level SLEW_CORNER=$$corner PEA_MODE=$$mode SLEW_LIBS="$$libs" SLEW_TREE=$$tree \
-	        SLEW_NETLIST=$(BUILD)/$$level/final.v SLEW_SPEF=$(BUILD)/$$level/final_$$file.spef \
+	        SLEW_NETLIST=$(BUILD)/signoff/$$level/layout/final.v SLEW_SPEF=$${spef:-$(BUILD)/signoff/$$level/parasitics/$$file} \
 	        $(SLEW_RUN) > $(SLEW_DIR)/$${level}_$${mode}_$$corner.log 2>&1 & \
 	    done; \
 	  done; \

@@ -140,6 +140,7 @@ proc repeat_edge {pin x y {spacing ""}} {
       -location [list [expr {$pin_x + ($x - $pin_x) * $fraction}] [expr {$pin_y + ($y - $pin_y) * $fraction}]]
     set target [[[[$target getNet] getFirstOutput] getInst] findITerm A]
   }
+  return "[[$target getInst] getName]/[[$target getMTerm] getName]"
 }
 
 # Repeat the clock wires to loads far from their buffer
@@ -180,7 +181,7 @@ proc tree_source {output x y} {
     if {$candidate ne $output && [llength [[$candidate getNet] getITerms]] > $::env(CTS_CLUSTER_SIZE)} continue
     if {[lindex [tree_root $candidate] 0] ne $want} continue
     lassign [$candidate getAvgXY] found cx cy
-    set stages [expr {max(1, int(ceil(double(abs($cx - $x) + abs($cy - $y)) / $reach)))}]
+    set stages [expr {1 + max(1, int(ceil(double(abs($cx - $x) + abs($cy - $y)) / $reach)))}]
     set error [expr {abs([dict get $::tree_arrivals $candidate] + $stages * $::env(CLOCK_STAGE_NS) - $goal)}]
     if {$best eq "" || $error < $best_error} {
       set best $candidate
@@ -255,8 +256,13 @@ if {$::env(CTS_LEAF_REACH_UM) ne ""} {
         lassign [$source getAvgXY] found feed_x feed_y
         incr tapped_runs
       }
-      repeat_edge "[$run_buffer getName]/A" [ord::dbu_to_microns $feed_x] [ord::dbu_to_microns $feed_y] \
-        $::env(CTS_LEAF_REACH_UM)
+      set first [repeat_edge "[$run_buffer getName]/A" [ord::dbu_to_microns $feed_x] [ord::dbu_to_microns $feed_y] \
+        $::env(CTS_LEAF_REACH_UM)]
+      # Tap the chain right beside its source, so that the source's own net
+      # gains no long branch: two such branches took a branch buffer's other
+      # loads to 0.38 ns after extraction
+      insert_buffer -load_pins [get_pins $first] -buffer_cell $::env(CTS_ROOT_BUFFER) -buffer_name clock_far_tap \
+        -location [list [ord::dbu_to_microns $feed_x] [ord::dbu_to_microns $feed_y]]
       incr far_runs
     }
   }
