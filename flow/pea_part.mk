@@ -106,6 +106,7 @@ export SRAM_HOLD_NS = 0.3
 # Repair aims past zero, because sign-off's extraction corner adds 12% of
 # wire capacitance.
 export SETUP_MARGIN_NS = 0.1
+export ECO_SETUP_MARGIN_NS = 0.1
 
 # routing
 export GRT_REPAIR = 1

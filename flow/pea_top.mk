@@ -113,15 +113,16 @@ export CLOCK_GATE = u_cg_core.u_gate
 export CLOCK_GATE_BUFFER = sg13g2_buf_8
 export CLOCK_INSERTION_NS =
 # The partitions' pins lead the top's registers by the partition's insertion
-# delay in place, 1.19 ns at slow from its clock pin to its registers, which
+# delay in place, 1.20 ns at slow from its clock pin to its registers, which
 # the ECO stage lands on sign-off's parasitics by each pin's trim buffer. The
 # trim reaches only about 0.03 ns either way, and not in order of drive,
 # because a weak buffer into the pin's sg13g2_buf_4 is as fast as a strong
-# one. In the first build of release 1.2 the tree stage reached 1.19 ns on
-# estimated wires and extraction gave 1.243 to 1.259 ns with the trim's
-# sg13g2_buf_4, 0.055 to 0.07 ns more, so the tree is built to 1.15 ns.
+# one. In the builds of release 1.2 extraction added 0.055 to 0.09 ns to the
+# lead that the tree stage reached, the most at the eastern partitions
+# (1.159 ns gave 1.216 to 1.249 ns against 1.196 ns), so the tree is built to
+# 1.11 ns.
 export CLOCK_EARLY_PINS = clk u_part*/clk
-export CLOCK_EARLY_NS = 1.15
+export CLOCK_EARLY_NS = 1.11
 # Each partition clock pin is driven by the cell that the partition's
 # constraints name as its clock port's driver. A trim buffer beside it takes,
 # in the ECO stage, the drive strength that lands the pin's lead on the
@@ -149,6 +150,11 @@ export SRAM_HOLD_NS = 0.3
 # Repair aims past zero, because sign-off's extraction corner adds 12% of
 # wire capacitance.
 export SETUP_MARGIN_NS = 0.05
+# The ECO's reroute of about 1,200 nets took 0.2 ns off the mover's data
+# paths between its estimate and its extraction (+0.082 ns before it,
+# -0.113 ns after, release 1.2's second build), so its setup repair aims
+# that far past zero.
+export ECO_SETUP_MARGIN_NS = 0.25
 
 # routing
 export GRT_REPAIR = 1
