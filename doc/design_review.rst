@@ -8,9 +8,10 @@ now contains, or the reason for none, and the test or run that covers it.
 The corridor change and the move of the wrap into the south strip were
 reviewed in the same way (F1 to F7), and so were the changes that flat
 timing of the routed levels called for, with what their review found (P1 to
-P6), and those that a clean build of release 1.0 and the builds of release
-1.1 called for (B1 to B9). Serious findings are R1 to R13, C1 to C6, F1, F2,
-F5, F6, P1 to P5 and B1 to B9, minor ones M1 to M12, F3, F4, F7 and P6.
+P6), those that a clean build of release 1.0 and the builds of release
+1.1 called for (B1 to B9), and those of release 1.2 (D1 to D8). Serious
+findings are R1 to R13, C1 to C6, F1, F2, F5, F6, P1 to P5, B1 to B9, D1 to
+D3, D5 and D6, minor ones M1 to M12, F3, F4, F7, P6, D4, D7 and D8.
 
 .. list-table::
    :header-rows: 1
@@ -410,10 +411,10 @@ F5, F6, P1 to P5 and B1 to B9, minor ones M1 to M12, F3, F4, F7 and P6.
        and one such region ran 58 minutes on one thread with 10.6 GB, the
        same in two builds.
      - serious
-     - Open. A ratio margin of 30% in the global route's antenna repair
-       gave a database identical to the margin of 10%, and the router has
-       no setting for the switch. The trial and the release run of 41692f0
-       met no such region (the release run's route stage took 30 min).
+     - A ratio margin of 30% in the global route's antenna repair gave a
+       database identical to the margin of 10%, and the router has no
+       setting for the switch. Closed by D3: the long nets get their diodes
+       before detailed routing.
      - the route stage of each build (run record "Release 1.1: the wrap's
        inverters, the top's clock leaves and the SRAM pins")
    * - B7
@@ -440,11 +441,89 @@ F5, F6, P1 to P5 and B1 to B9, minor ones M1 to M12, F3, F4, F7 and P6.
        each register, which clocks ``u_ctrl.bist_armed_reg`` 0.54 ns after
        the mean arrival of the port's registers against sign-off's 0.5 ns.
      - serious
-     - Open. Moving those pins to a copy of the leaf's buffer fed from its
-       input clocked them later still (a long wire from the parent) and
-       broke hold by up to 0.24 ns in a trial; the cause is the tree's
-       clustering of sparse registers, which the tree stage has to mend.
+     - Moving those pins to a copy of the leaf's buffer fed from its input
+       clocked them later still (a long wire from the parent) and broke
+       hold by up to 0.24 ns in a trial. Closed by D2: the tree stage gives
+       far loads buffers of their own.
      - the top's sign-off ``clocks`` (port skew)
+   * - D1
+     - Neither level's constraints stated a transition limit. On release
+       1.1's layout the top's clock tree reached 0.25 to 0.58 ns of slew at
+       slow on 63 pins and its data pins 2.15 ns, and the timer does not
+       apply ``set_max_transition -clock_path`` at all.
+     - serious
+     - Clock-path limits of 0.25, 0.20 and 0.16 ns and a data limit of
+       1.5 ns by corner in both levels' constraints, derived in the
+       specification. ``make slew-check`` applies the clock-path limit at
+       every clock-tree pin, since sign-off cannot (pending row, tool).
+       Open at the top: 23 buffer inputs over at slow in release 1.2.
+     - ``make slew-check`` and ``make slew-bad``, sign-off ``electrical``
+   * - D2
+     - The top's tree builder hung sparse registers and leaves up to 1.4 mm
+       from their buffer, and the finish stage mended their slew with
+       series buffers that moved the control port's registers.
+     - serious
+     - The tree stage gives loads over 900 um from their buffer a buffer of
+       their own, fed from the tree buffer whose arrival suits them, and
+       repeats the clk port's edges. The finish stage's buffers are a guard
+       whose every use the run record lists (none in release 1.2; port
+       registers within 0.186 ns of their mean).
+     - the tree stage's summary, ``make slew-check``, sign-off ``clocks``
+   * - D3
+     - The top's first detailed route left 68 to 79 antenna nets on long
+       broadcast and issue nets, and the repair of them once cost one router
+       region an hour. Diodes on the wrap's nets ahead of routing held nine
+       markers that the router could not clear.
+     - serious
+     - A diode beside every input of a net over 300 um at global route,
+       the wrap's nets left out.
+     - the top's route stage (antenna nets after the first route, time)
+   * - D4
+     - The partition pins' clock trim sat at its strongest cell and fell
+       0.015 to 0.028 ns short of the partition's insertion delay. The trim
+       reaches only about 0.03 ns and not in order of drive, and the lead
+       scales to fast unlike the partition's insertion.
+     - minor
+     - The tree builds the lead to the partition's insertion less the
+       growth that extraction adds. Open: 0.019 to 0.094 ns ahead in
+       release 1.2.
+     - the top's ECO summary, ``make flat-timing`` (clock arrival items)
+   * - D5
+     - The ECO's fanout repair put sg13g2_buf_1 cells on the core reset,
+       and after routing one drove 290 fF of its 300 fF; a top driver ended
+       at 298.9 fF. Only drivers over their limit were mended.
+     - serious
+     - The ECO lists every driver of a pin over 90% of its slew or load
+       limit on its extraction, and the finish stage gives each a stronger
+       size. The reset trees take sg13g2_buf_4 at the tree stage, and the
+       repairs use no sg13g2_buf_1. One top data pin stays at 0.968 of its
+       limit in release 1.2.
+     - ``make slew-check`` (``load_margin``), the ECO's summary
+   * - D6
+     - The top's sign-off read the wrap and the partition boundary 0.052
+       to 0.058 ns more optimistically than flat timing: the views' output
+       arcs see a lumped load, and their setup arcs take the receiving
+       partition's insertion at the late factor.
+     - serious
+     - 0.08 ns more setup uncertainty at the partitions' clock pins and a
+       late factor of 1.07 on the partitions' arcs in the top's
+       constraints.
+     - ``make top-classes`` against ``make flat-timing``
+   * - D7
+     - The plan put the multipliers beside the SRAM strip and the root gate
+       at the partition's clock pin; the placer puts them 100 to 260 um
+       south of the strip and in the middle of the registers.
+     - minor
+     - The specification states where they stand and why, with the drop
+       and clock figures there.
+     - ``make ir-hotspots`` (multiplier band, partition clock root)
+   * - D8
+     - The README's table of targets left out the partition utilization,
+       a target of the requirements, and the clock trees as built.
+     - minor
+     - Rows for the utilization, the clock-path slew, the worst share of a
+       limit and the trees' figures.
+     - ``scripts/check_floorplan.py``, ``make slew-check``
    * - M1
      - The lane op register is loaded six edges after the program counter,
        exactly the six cycles allowed.

@@ -94,9 +94,21 @@ therefore derate the check arcs of the partition instances by 5%
 (``set_timing_derate -cell_check``, late 1.05 for setup). OpenSTA applies
 the early factor to hold checks, and the hold figures that bind are positive
 (a broadcast, mover or control input reaches its first register near the
-pin, well inside the partition's 1.23 ns insertion delay), so the early
-factor is 1.05 as well. Keep these lines when you time the top with the
-partition's views, or time flat from the netlists and SPEF of both levels.
+pin, well inside the partition's 1.2 ns insertion delay), so the early
+factor is 1.05 as well.
+
+Two more differences between the views and flat timing were measured on
+release 1.1's layout, where the top read the wrap and the partition
+boundary 0.052 to 0.058 ns more optimistically than flat timing. A view's
+setup arc subtracts the receiving partition's clock insertion at the late
+factor, where flat timing takes it at the early one (0.10 of 0.9 to 1.05 ns,
+less 5% of the setup time), and a view's output arc sees a lumped load,
+where flat timing follows the slew of the partition's output buffer down the
+top's wire (0.06 ns on a 2.65 ns arc into 1.1 mm of wire). The top's
+constraints therefore give the partitions' clock pins 0.08 ns more setup
+uncertainty (0.335 ns) and the partitions' arcs a late factor of 1.07.
+Keep these lines when you time the top with the partition's views, or time
+flat from the netlists and SPEF of both levels.
 
 The Liberty views are written with test_mode held at 0 and without a driving
 cell at any port, the clock port included, so that each driver is counted
@@ -120,7 +132,7 @@ The partition's clock port needs the following in place.
 * The clock reaches the pin ahead of the top's registers by the partition's
   insertion delay in place, within 0.05 ns at slow and at fast, so that the
   broadcast, fill and drain registers at both ends of the south pins see the
-  same arrival. The insertion delay is 1.23 +/- 0.1 ns at slow from the pin
+  same arrival. The insertion delay is 1.2 +/- 0.1 ns at slow from the pin
   to the mean of the partition's registers. The partition's abstract stage
   writes it to ``clock_insertion.txt`` beside its views, and the top's ECO
   stage lands each pin's lead on it with a trim buffer in front of the
@@ -158,13 +170,13 @@ above. The crossings between the two clocks have no synchronizer and are timed
 as related single-cycle paths on ``clk``. A ``lite_clk`` that drifts against
 ``clk`` breaks the control port. The block's ``lite_clk`` tree is built to the
 insertion delay that ``clk`` has at the top's registers. Each partition's
-clock tree has an insertion delay in place of 1.23 +/- 0.1 ns at slow, from
+clock tree has an insertion delay in place of 1.2 +/- 0.1 ns at slow, from
 its clock pin to the mean of its registers, and the top's tree reaches each
 partition's clock pin that much earlier than the top's own registers, within
 0.05 ns. The partition's own sign-off counts its insertion delay from the
-input of the sg13g2_buf_4 in front of its clock port, about 0.12 ns more.
-The figures below come from ``make signoff`` on commit 41692f0 (release
-1.1; sign-off runs and flat timing).
+input of the sg13g2_buf_4 in front of its clock port, about 0.1 ns more.
+The figures below come from ``make signoff`` on commit 1658aa7 (release
+1.2; sign-off runs, flat timing and the slew check's tree tables).
 
 .. list-table::
    :header-rows: 1
@@ -173,20 +185,84 @@ The figures below come from ``make signoff`` on commit 41692f0 (release
      - Slow
      - Fast
    * - ``clk`` at the partition's registers from its clock pin, in place
-     - 1.231 to 1.232 ns
-     - 0.537 to 0.538 ns
-   * - ``clk`` at the partition's registers, its own sign-off run
-     - 1.328 ns
-     - 0.572 ns
+     - 1.199 ns
+     - 0.528 ns
+   * - ``clk`` at the partition's registers, alone behind its port's
+       sg13g2_buf_4 (sign-off run at slow, slew check's table at fast)
+     - 1.295 ns
+     - 0.556 ns
    * - ``clk`` at the top's registers (flat timing)
-     - 3.091 ns
-     - 1.358 ns
+     - 3.231 ns
+     - 1.476 ns
    * - lead of the top's tree at the partition pins
-     - 1.208 to 1.213 ns
-     - 0.523 to 0.528 ns
+     - 1.218 to 1.264 ns
+     - 0.594 to 0.622 ns
    * - offset of the partitions' registers from the top's
-     - +0.019 to +0.023 ns
-     - +0.010 to +0.015 ns
+     - -0.019 to -0.065 ns
+     - -0.066 to -0.094 ns
+
+The offsets are over the 0.05 ns that the specification allows (open in
+the release). The trees as built, at slow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Registers
+     - Buffers from the root
+     - Insertion (ns)
+     - Skew (ns)
+   * - pea_part ``clk``, behind ``u_cg_root``
+     - 2,623
+     - 4
+     - 1.112 to 1.348, mean 1.294
+     - 0.236
+   * - pea_part SRAM clock pins
+     - 6
+     - 4
+     - 1.069 mean
+     -
+   * - pea_top ``clk``, behind ``u_cg_core``
+     - 2,584
+     - 7 to 9
+     - 3.066 to 3.519
+     - 0.453
+   * - pea_top ``clk``, ungated
+     - 197
+     - 25 to 29, most of them the balancing cells at the port
+     - 3.172 to 4.019
+     - 0.847
+   * - pea_top SRAM clock pins
+     - 5
+     - 3
+     - 2.294 mean
+     -
+   * - pea_top partition clock pins
+     - 4
+     - 12
+     - 1.977 to 2.023
+     -
+   * - pea_top ``lite_clk``
+     - 255
+     - 28
+     - 3.083 to 3.397, mean 3.263
+     - 0.314
+
+The partition's tree has 421 buffers on the paths to its registers and the
+top's 622. Of the top's 3.2 ns of insertion at slow, about 2.0 ns carries
+the clock from the ``clk`` port across the row to the partitions' pins, and
+the rest is the partitions' own insertion, which the top's registers must
+match so that the broadcast, fill and drain registers at both ends of the
+south pins see the same edge. Under the 5% derate a path between two
+branches that part at the port pays for all of it: on the wrap's worst path
+the late launch and the early capture differ by 0.359 ns, of which clock
+reconvergence returns 0.078 ns, so the derate costs that path 0.28 ns.
+
+Both levels' constraints limit the clock-path transition to 0.25 ns and the
+data-path transition to 1.5 ns at every corner (specification, Timing
+budgets). The timer does not apply the clock-path limit to the tree's pins,
+so time the clock trees' slew against it yourself, as ``make slew-check``
+does.
 
 Keep both clocks running whenever the block is powered. The block gates its
 own core clock when idle, and it needs its clocks to apply a reset.

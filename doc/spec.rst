@@ -814,6 +814,26 @@ mover, BIST, test, clock and reset pins are on the south edge. Shift pins are
 on the east and west edges in the southern half, and each ``she_out`` bit is
 level with the matching ``shw_in`` bit.
 
+The placer puts each lane's multiplier among its operand and accumulator
+logic, 100 to 260 um south of the SRAM strip (y 146 to 304 um, with the strip
+from y 404 um), and not in a band against the strip. The band between holds
+the read-capture registers and the write paths at the SRAMs' pins. The plan
+put the multipliers beside the strip because the cells there have only
+Metal5 and TopMetal1 above them for supply, but where they stand the drop
+inside the partition at the multipliers is 0.49 mV on VDD and 0.41 mV on VSS
+at the virus's power, 4 to 5% of the partition's share of 0.8%, so they are
+left where the placer puts them and the grid has no extra straps for them.
+
+The partition's root clock gate stands at the middle of its registers
+(x 1057 um, y 197 um), about 430 um from the clock pin on the south edge.
+From there the tree reaches every register through four buffers, at a mean
+insertion of 1.29 ns at slow with 0.24 ns of skew (counted from the input of
+the sg13g2_buf_4 that drives the pin). At the pin it would add that 430 um
+to every path of the tree. The drop inside the partition at the gate's
+486 clock buffers is 0.58 mV on VDD and 0.51 mV on VSS, 6% of the share.
+These figures are from the release 1.2 run (``make ir-hotspots`` and the
+slew check's tree table).
+
 The partition's outline is locked in the specification's limits at
 2087.04 x 631.26 um (1,317,457 um2 against a limit of 1,317,500 um2), and the
 floorplan stage takes it as fixed numbers. It is the outline that 52%
@@ -941,9 +961,53 @@ Broadcast, fill, drain, BIST and clock-enable ports are registered at both
 ends, and each side keeps at least half the period (4.255 ns) for the wire
 between the levels.
 
+Both levels' constraints limit transitions at each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock path
+     - Data path
+   * - slow (1.08 V, 125 C)
+     - 0.25 ns
+     - 1.5 ns
+   * - typical (1.2 V, 25 C)
+     - 0.25 ns
+     - 1.5 ns
+   * - fast (1.32 V, -40 C)
+     - 0.25 ns
+     - 1.5 ns
+
+The clock-path limit follows from the tree's design. Every tree buffer is an
+sg13g2_buf_16 (the root gates drive an sg13g2_buf_8 and the tree's root
+buffer), and such a buffer drives about 900 um of wire and eight loads at
+0.22 ns at slow on the tree stage's estimate, so no load of the tree may
+stand further than that from its buffer. At slow, 0.25 ns is 3% of the
+8.51 ns period. The limit is the same at every corner, because the tree's
+longest nets take their slew from their wires more than from their cells:
+on them the typical and fast slews came out 0.86 and 0.78 of the slow ones,
+so slow binds. Sign-off holds the registers' clock pins to 150 ps at
+typical as well.
+
+The data-path limit is the same at every corner, because the cells' tables
+reach 2.507 ns of input transition at every corner and 1.5 ns keeps each
+input well inside them (60% of the range). At slow it is 18% of the period.
+SRAM inputs keep their own tighter limits (0.595 ns on address, data and
+control).
+
+The timer does not apply the clock-path limit to the tree's pins, and holds
+them to the data limit instead, so sign-off's electrical check does not judge
+it. ``make slew-check`` reads the slew at every pin of the clock trees
+(buffers, gates, and register, SRAM and partition clock pins) on the final
+layout of each level, in both modes at every corner, against the limit of
+that corner, and fails where one is over. It also fails where a data pin's
+slew or any pin's load is over 90% of its limit (``LIMIT_FRACTION``), the
+margin that the flow's repairs keep for later reroutes.
+
 Each partition's insertion delay in place, from its clock pin to the mean of
-its registers, is 1.23 +/- 0.1 ns at slow (1.245 ns in flat timing of commit
-e294796), and the top's tree reaches each
+its registers, is 1.2 +/- 0.1 ns at slow (1.199 ns in flat timing of
+release 1.2), and the top's tree reaches each
 partition's clock pin that much earlier than its own registers, within
 0.05 ns at slow and at fast. The top drives every partition clock pin from a
 sg13g2_buf_4 placed 20 um south of it, the driver that the partition's
@@ -960,17 +1024,41 @@ last buffer of a branch takes the drive strength (sg13g2_buf_1 to
 sg13g2_buf_16) whose arrival comes nearest the goal, because one
 sg13g2_buf_16 moves it by about 0.1 ns. At the top, the ungated registers'
 branch is lengthened to the gated registers' mean arrival, and lite_clk's
-port to clk's registers. The partition pins hang on a branch of their own
-from the clk port, a binary tree with repeaters every 600 um, lengthened at
-the port so that the pins lead the top's registers by 1.18 ns on estimated
-wires. Each pin's sg13g2_buf_4 has a trim buffer in front of it. The
-partition's abstract stage measures its insertion delay from its clock port
-on its extracted wires (1.241 ns with the flow's cell libraries), and the
-top's ECO stage gives each trim buffer the drive (sg13g2_buf_1 to
+port to clk's registers.
+
+The top's registers are sparse outside the south centre, and the builder
+hung some of them, and some of its leaf buffers, up to 1.4 mm from the
+buffer that drives them, at up to 0.58 ns of slew at slow after extraction.
+The tree stage therefore gives every group of loads that lies more than
+900 um from its buffer (``CTS_LEAF_REACH_UM``) a buffer of its own at the
+group's centroid. That buffer is fed, over repeaters no more than 900 um
+apart, from the buffer of the same tree whose arrival plus those stages
+(0.18 ns each) comes nearest the arrival of the group's own driver, so that
+the group keeps its place in the tree's timing. The chain starts with a
+buffer beside its source, so that the source's own net gains no long
+branch. The clk port's wire to the
+tree roots and to the partition branch is repeated the same way, because the
+port's own driver reached them 2 mm away at 0.55 ns of slew. Each root gate
+drives its register tree's root buffer and one sg13g2_buf_8 for its other
+loads; a second sg13g2_buf_16 took the gate's output to 0.24 to 0.25 ns.
+The finish stage buffers a register clock pin whose slew on the ECO's
+extraction is over 90% of the slow limit. That step is a guard for a fault
+of the tree, and the run record lists every pin that it buffers.
+
+The partition pins hang on a branch of their own from the clk port, a binary
+tree with repeaters every 600 um, lengthened at the port so that the pins
+lead the top's registers by 1.15 ns on estimated wires. Each pin's
+sg13g2_buf_4 has a trim buffer in front of it. The partition's abstract stage
+measures its insertion delay from its clock port on its extracted wires, and
+the top's ECO stage gives each trim buffer the drive (sg13g2_buf_1 to
 sg13g2_buf_16) whose lead on sign-off's parasitics comes nearest that figure.
-From the tree's estimate to extraction the lead grew by 0.06 to 0.11 ns by
-pin, and the trim reaches only about 0.03 ns either way, so the tree's goal
-sits that much below the insertion delay.
+The trim reaches only about 0.03 ns either way from its
+sg13g2_buf_4, and not in order of drive, because a weak buffer into the
+pin's sg13g2_buf_4 is about as fast as a strong one. The tree's goal
+therefore carries the growth of the lead from its estimate to extraction.
+In the first build of release 1.2 the tree reached 1.19 ns and extraction
+gave 1.243 to 1.259 ns with the trim's sg13g2_buf_4, against the
+partition's 1.189 ns, so the goal is 1.15 ns.
 In the partition, the 64 registers behind the shift outputs hang on a branch
 of three levels that starts beside the root gate, so that they are clocked
 about 0.18 ns ahead of the mean arrival that the 0.8 ns output budget counts

@@ -386,8 +386,24 @@ floorplan, placement, clock-tree, global-route, detailed-route and ECO
 databases, the same sign-off parasitics of the routed top, the same
 finished database, netlist and DEF, and the same SPEF and GDS but for their
 dates, as at the partition. Builds of this commit repeat on this machine.
-No build ran on a second machine, so the spread between machines is not
-measured.
+
+A build on another machine of the same kind (15 cores) repeated release 1.1
+exactly. ``make signoff THREADS=8`` on a fresh clone of commit 2015b95 (the
+release's design with its documents and the leaf split off), after ``pip
+install matplotlib`` as the README says, passed all 20 steps in 4 h 17 min
+(the partition's flow 3,451 s, the top's 7,339 s with 68 min of detailed
+routing, idle power 1,627 s), so the run's time depends on the machine. Its
+``--record`` rewrote runs/signoff.csv with the same bytes as the committed
+file, the five pictures that it draws in doc/img came out byte-identical,
+and every stage summary of the top matched this record: placement +0.330,
+tree +0.095, global route +0.236 ns, +0.193 ns before the ECO with hold
+-0.054 ns, 79 antenna nets after the first detailed route. Flat timing
+passed 218 of 218 items with the wrap at +1.482 and +1.547 ns and the same
+segments, IR drop per instance 0.439% (u_part3 VSS), idle power 2.541%, and
+104,981 cells placed and 117,293 finished. ``signoff run
+signoff/LEVEL.toml --release`` on both levels, one after the other, printed
+``SIGNOFF PASS pea_part: 30 passed`` and ``SIGNOFF PASS pea_top: 31
+passed``, with the lock compared and passed at both.
 
 Open
 ----
@@ -408,6 +424,6 @@ Open
   insertion delay.
 - The top's sign-off reads the wrap and the partition boundary 0.052 to
   0.058 ns more optimistically than flat timing.
-- The two halves of the sequencer's gated tree, the partition's placement
-  against the plan (multipliers and root clock gate), and a build on a
-  second machine, as the previous record lists them.
+- The two halves of the sequencer's gated tree and the partition's
+  placement against the plan (multipliers and root clock gate), as the
+  previous record lists them.

@@ -404,3 +404,69 @@ wires and ideal clocks. Each record names its own figures.
      - 0
      -
      - Release 1.1: the wrap's inverters, the top's clock leaves and the SRAM pins
+   * - 25
+     - 12810f8 flow (trial on release 1.1's placement, six threads)
+     - pea_top
+     - detailed route, stopped (9 markers held for over 30 min; 448 diodes on the wrap's nets)
+     - +0.059 (global route)
+     - 0
+     - +0.050 (global route)
+     - 0
+     - 9
+     -
+     - Release 1.2: transition limits, the top's clock tree, the long nets' antennas and load margins
+   * - 26
+     - 620d8fe flow (trial on release 1.1's placement, seven threads)
+     - pea_top
+     - detailed route (4 antenna nets after the first route, none after one repair)
+     - +0.208 (placement wires)
+     - 0
+     - +0.048 (placement wires)
+     - 0
+     - 0
+     -
+     - Release 1.2: transition limits, the top's clock tree, the long nets' antennas and load margins
+   * - 27a
+     - 6762981 (first release 1.2 build)
+     - pea_part
+     - sign-off (PASS)
+     - +0.102
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 420,306
+     - Release 1.2: transition limits, the top's clock tree, the long nets' antennas and load margins
+   * - 27b
+     - 6762981 (first release 1.2 build)
+     - pea_top
+     - sign-off (FAIL: recovery -0.175 ns on the core reset)
+     - -0.175
+     -
+     - +0.074
+     - 0
+     - 0
+     - 391,903
+     - Release 1.2: transition limits, the top's clock tree, the long nets' antennas and load margins
+   * - 28a
+     - 1658aa7 (release 1.2)
+     - pea_part
+     - sign-off, release (release run in the record)
+     - +0.105
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 423,733
+     - Release 1.2: transition limits, the top's clock tree, the long nets' antennas and load margins
+   * - 28b
+     - 1658aa7 (release 1.2)
+     - pea_top
+     - sign-off, release (release run in the record); slew check and flat clock arrival fail
+     - +0.033
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 398,036
+     - Release 1.2: transition limits, the top's clock tree, the long nets' antennas and load margins

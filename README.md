@@ -9,16 +9,21 @@ port loads microcode and runs the block. It holds 15 SRAMs and runs a 3x3
 filter at 24 output pixels every 9 cycles. The block's sign-off goal is static
 IR drop under a power-virus load with timing closed in both modes.
 
-![Routed top level of release 1.1: four partitions along the north edge, the corridor's wiring, and the wrap's row through the south strip across the microcode and staging SRAMs](doc/img/pea_top_routed.png)
+![Routed top level of release 1.2: four partitions along the north edge, the corridor's wiring, and the wrap's row through the south strip across the microcode and staging SRAMs](doc/img/pea_top_routed.png)
 
 ## Targets and results
 
-Release 1.1 is **signed off**: `make signoff THREADS=8` on a clean checkout
-of commit 41692f0, with no stage kept from another build, passed all 20
-steps, and `signoff run signoff/pea_part.toml --release` and `signoff run
-signoff/pea_top.toml --release` then gave SIGNOFF PASS at both levels. Every
-figure below comes from that run (run record "Release 1.1: the wrap's
-inverters, the top's clock leaves and the SRAM pins"), except the
+Release 1.2 is commit 1658aa7. `make signoff THREADS=8` on a clean checkout
+of it, with no stage kept from another build, gave SIGNOFF PASS at both
+levels and passed 19 of its 21 steps; `signoff run signoff/LEVEL.toml
+--release` then gave results that the run record lists. Two of the project's own checks fail,
+so release 1.2 is **not signed off**: the slew check (23 clock-tree buffer
+inputs of the top over the clock-path limit at slow, and one data pin at
+0.968 of its limit) and flat timing's clock-arrival items (the partitions'
+registers up to 0.094 ns ahead of the top's, against 0.05 ns). Release 1.1
+(commit 41692f0) is the last signed-off release. Every figure below comes
+from the release 1.2 run (run record "Release 1.2: transition limits, the
+top's clock tree, the long nets' antennas and load margins"), except the
 throughput, which the sign-off bench measures at both levels.
 
 | Target | Required | Measured | Source in the release run |
@@ -26,21 +31,28 @@ throughput, which the sign-off bench measures at both levels.
 | Throughput, 3x3 filter | at least 2.666 pixels per cycle | 2.6667 | bench run `workload`, sign-off at both levels |
 | Cycles per output row | at most 9.0 | 9 | as above |
 | Static IR drop per rail at 1.25 x virus power, each partition instance | at most 2% | 0.439% worst (u_part3 VSS) | `make ir-by-instance` |
-| IR drop inside the partition at the virus's power | at most 0.8% | 0.046% | partition sign-off `ir` |
-| IR drop in the top at the virus's power | at most 0.8% | 0.513% | top sign-off `ir` |
+| IR drop inside the partition at the virus's power | at most 0.8% | 0.048% | partition sign-off `ir` |
+| IR drop in the top at the virus's power | at most 0.8% | 0.553% | top sign-off `ir` |
 | IR drop at the planned hot spots | within each level's share | 12 of 12 places pass | `make ir-hotspots` |
-| Idle power over virus standard-cell power | at most 15% | 2.54% | `make idle-power` |
-| Timing, pea_part | closed in both modes | setup +0.123 ns, hold +0.076 ns | partition sign-off |
-| Timing, pea_top | closed in both modes | setup +0.352 ns, hold +0.017 ns, with the partitions' check arcs derated | top sign-off |
-| Timing across both levels | closed in both modes | 218 of 218 items pass; wrap +1.482 and +1.547 ns at slow, hold +1.462 ns at fast; smallest class margin +0.085 ns | `make flat-timing` |
-| Wrap by its shares (0.8, 1.8, 4.0 ns) | each part within its share | sender 0.371 to 0.374 ns, wire 1.590 to 1.607 ns, receiver 3.470 to 3.477 ns | `make flat-timing` |
-| Partition registers against the top's | clocked together | 0.019 to 0.023 ns later at slow | `make flat-timing` |
-| Top before detailed routing | within 0.43 ns of closure at global route | +0.236 ns | top global-route stage |
+| Idle power over virus standard-cell power | at most 15% | 2.73% | `make idle-power` |
+| Timing, pea_part | closed in both modes | setup +0.105 ns, hold +0.092 ns | partition sign-off |
+| Timing, pea_top | closed in both modes | setup +0.033 ns, hold +0.064 ns, through the partitions' views with their derates | top sign-off |
+| Timing across both levels | closed in both modes | every path item passes; wrap +1.434 and +1.550 ns at slow, hold +1.393 ns at fast | `make flat-timing` |
+| Wrap by its shares (0.8, 1.8, 4.0 ns) | each part within its share | sender 0.375 to 0.402 ns, wire 1.596 to 1.683 ns, receiver 3.429 to 3.672 ns | `make flat-timing` |
+| Partition registers against the top's | within 0.05 ns at slow and fast | 0.019 to 0.065 ns ahead at slow, 0.066 to 0.094 ns at fast (**open**) | `make flat-timing` |
+| Clock-path slew, every clock-tree pin | at most 0.25 ns at every corner | partition 0.247 ns; top 0.314 ns at slow, 23 buffer inputs over (**open**) | `make slew-check` |
+| Register clock-pin slew at typical | at most 150 ps | 63 ps (partition), 111 ps (top) | sign-off `clocks` |
+| Worst share of a slew or load limit | at most 0.9 | partition 0.890; top 0.968 (slew at one data pin, **open**) | `make slew-check` |
+| Clock trees at slow | as built | partition 1.294 ns mean, skew 0.236 ns; top `clk` 3.231 ns, skew 0.954 ns; `lite_clk` 3.263 ns, skew 0.314 ns | `make slew-check` (tables) |
+| Port registers from their mean | at most 0.5 ns | 0.186 ns (top `clk`), 0.183 ns (partition) | sign-off `clocks` |
+| Top before detailed routing | within 0.43 ns of closure at global route | -0.078 ns | top global-route stage |
+| Antenna nets after the top's first detailed route | a handful | 3 | top route stage |
+| Partition utilization | 52% | 52.8% | `scripts/check_floorplan.py` |
 | Partition outline | at most 1,317,500 um2 | 1,317,465 um2 (2087.04 x 631.26 um) | locked outline, partition floorplan |
 | Channels between partitions | at most 40 um | 30 um | `scripts/check_floorplan.py` |
 | Supply taps | the ten points of the limits on TopMetal2 | each on a strap of its net | `make taps-check` |
 | SRAMs | 15 | 15 | RTL |
-| Cells as placed | about 81,000 (estimate) | 104,981 | `make cell-count`; the specification's Size section explains the difference |
+| Cells as placed | about 81,000 (estimate) | 105,659 | `make cell-count`; the specification's Size section explains the difference |
 
 ## Status
 
@@ -52,54 +64,49 @@ Closed:
 - the RTL of both levels, with every output of the top driven straight from
   a register, and a self-checking testbench of twelve runs, which pass under
   the sign-off command at both levels with coverage and mutant bars met;
-- constraints for the modes `func` and `shift`, and the flow at both levels
-  from synthesis through scan, clock tree, global and detailed routing, an
-  ECO stage on the routed database, extraction and GDS, on the locked
-  partition outline and supply taps;
-- sign-off of both levels in the release run, with the release bars;
-- repeatable builds on this machine: a second clean build of 41692f0 gave
-  the same file as the release run at every stage of both levels, the GDS
-  and SPEF apart from their dates (and two builds of 1eeca49 before it);
-- the top met before detailed routing (+0.330, +0.095 and +0.236 ns at
-  placement, the clock tree and global route), so its ECO mends hold and no
-  setup;
-- the wrap within its shares, its repeaters now inverters;
-- the project's own checks: flat timing, scan shift through the partition's
-  4 chains and the top's 20, four-state simulation, IR drop per partition
-  instance and at the planned hot spots with maps per rail, idle power with
-  every loaded driver annotated, the virus's toggle rates, the supply taps,
-  and the floorplan and scan targets.
+- constraints for the modes `func` and `shift` with transition limits by
+  corner, and the flow at both levels from synthesis through scan, clock
+  tree, global and detailed routing, an ECO stage on the routed database,
+  extraction and GDS, on the locked partition outline and supply taps;
+- sign-off of both levels in the release 1.2 run (SIGNOFF PASS at both);
+- the top's long nets get their antenna diodes before detailed routing (3
+  antenna nets after the first route, from 68 to 79);
+- the top's reset trees on sg13g2_buf_4 (recovery +1.496 ns at slow);
+- the top's sign-off no longer reads the partition boundary or the wrap
+  more optimistically than flat timing (2.060 against 2.071 ns, 1.333
+  against 1.434 ns);
+- the port registers within 0.186 ns of their mean, and no series clock
+  buffer at the finish stage;
+- the partition's multipliers and root clock gate stand where the
+  specification now places them, with the drop and clock figures there;
+- release 1.1 repeats exactly on a second machine of the same kind (4 h
+  17 min there, 2 h 2 min here; run record "Release 1.1: the wrap's
+  inverters, the top's clock leaves and the SRAM pins");
+- the project's own checks: flat timing, the slew check, scan shift
+  through the partition's 4 chains and the top's 20, four-state simulation,
+  IR drop per partition instance and at the planned hot spots with maps per
+  rail, idle power with every loaded driver annotated, the virus's toggle
+  rates, the supply taps, and the floorplan and scan targets.
 
-Open, with no failing check (signoff/pending is empty):
+Open (signoff/pending):
 
-- the top's detailed routing spent an hour in one region of the router in
-  two builds of 1eeca49 (30 min in all in the release run); the router has
-  no setting for it;
-- the top's tree hangs some sparse registers up to 1.3 mm from their leaf
-  buffer, and the finish stage's series clock buffers leave the control
-  port's registers 0.423 ns from their mean arrival (limit 0.5 ns; a trial
-  gave 0.539 ns) and hold +0.017 ns at fast; the tree stage's split of wide
-  leaves gave 0.387 ns and +0.050 ns in a trial and is to be switched on
-  for the next release;
-- the partition pins' clock trim is at its strongest cell and 0.015 to
-  0.028 ns short of the partition's insertion delay;
-- the top's sign-off reads the wrap and the partition boundary 0.052 to
-  0.058 ns more optimistically than flat timing;
-- the two halves of the sequencer's gated clock tree, 0.30 ns apart in
-  release 1.0, were not rebuilt;
-- the partition's placement differs from the plan in two places that no
-  check judges: its multipliers sit south of the SRAM strip instead of
-  beside it, and its root clock gate stands in the middle of the partition
-  instead of at its clock pin (doc/img/pea_part_layout.png);
-- no build has run on a second machine.
+- the top's clock trees exceed the 0.25 ns clock-path limit at 23 buffer
+  inputs at slow (worst 0.314 ns), because the tree stage's estimate reads
+  long clock nets 1.3 to 1.8 times faster than extraction; the register
+  clock pins are within it;
+- one data pin of the top ends at 0.968 of the data limit;
+- the partitions' registers are clocked up to 0.065 ns (slow) and 0.094 ns
+  (fast) ahead of the top's, against 0.05 ns;
+- the timer under the sign-off command does not apply the constraints'
+  clock-path limit, so the project's slew check stands in for it (tool);
+- `u_seq`'s registers spread over 0.32 ns, and the top met setup by
+  +0.033 ns after the ECO took 0.2 ns off the mover's data paths.
 
 ## Releases
 
-Release 1.1 is commit 41692f0, built and signed off as above. The commits
-after it change documents, figures and signoff/pending, and add to the tree
-stage a split of wide leaves that is off unless `CTS_LEAF_REACH_UM` is set
-(run record "Release 1.1: the wrap's inverters, the top's clock leaves and
-the SRAM pins"); no full build of a later commit has been run. Release 1.0 is
+Release 1.2 is commit 1658aa7, built as above and not signed off. Release
+1.1 is commit 41692f0, built and signed off (run record "Release 1.1: the
+wrap's inverters, the top's clock leaves and the SRAM pins"). Release 1.0 is
 commit e294796, whose clean build fails the top's sign-off (run record
 "Release 1.0 from a clean checkout"). `make signoff THREADS=8` rebuilds
 every level to GDS, runs the sign-off command on both levels and the
@@ -108,7 +115,7 @@ views to build/views: GDS, LEF, Liberty (slow, typical, fast), the netlist
 with scan, SPEF (slow, typical, fast), SDC for `func` and `shift`, the
 power-virus activity as SAIF, and the IR maps per rail with the voltage of
 every node (see the Integration notes). The pictures in doc/img are from
-the release run.
+the release 1.2 run. The time of a run depends on the machine.
 
 ## Using it
 
@@ -125,6 +132,7 @@ SG13G2 kit in `$PDK_ROOT`.
 | `make pea_part-gds`, `make pea_top-gds` | the flow of one level to GDS (the top builds the partition's views first); stage targets such as `pea_top-place` stop earlier |
 | `make views` | the hand-off views of both levels in build/views, listed in build/views/manifest.tsv |
 | `make flat-timing`, `make scan-sim`, `make fourstate` | flat timing across both levels, scan shift through every chain, four-state simulation |
+| `make slew-check` | the slew at every clock-tree pin against the constraints' clock-path limit, and the worst share of each slew and load limit, at both levels in both modes at every corner, with the clock trees as built |
 | `make ir-by-instance`, `make ir-hotspots` | IR drop per partition instance with the maps per rail, and at the planned hot spots |
 | `make idle-power`, `make activity-report` | idle power over the virus's standard-cell power, and the virus's toggle rates |
 | `make taps-check`, `make cell-count`, `make wrap-layers` | the locked supply taps against the built grid, cells by class, the wrap's wire by layer |
