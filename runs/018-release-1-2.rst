@@ -415,7 +415,13 @@ signoff/pea_top.toml --release``, in the same folder with their own
 
 .. code-block:: text
 
-   (see below)
+   SIGNOFF PASS pea_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS pea_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+(``lock`` is not applicable in a build folder outside the project's own
+place; ``signoff lock`` in the project passes.) Release 1.2 is therefore
+signed off by the sign-off command at both levels, and not by the project's
+rule, which also needs every check of ``make signoff`` to pass.
 
 Open
 ----

@@ -451,7 +451,7 @@ wires and ideal clocks. Each record names its own figures.
    * - 28a
      - 1658aa7 (release 1.2)
      - pea_part
-     - sign-off, release (release run in the record)
+     - sign-off, release (PASS)
      - +0.105
      - 0
      - +0.092
@@ -462,7 +462,7 @@ wires and ideal clocks. Each record names its own figures.
    * - 28b
      - 1658aa7 (release 1.2)
      - pea_top
-     - sign-off, release (release run in the record); slew check and flat clock arrival fail
+     - sign-off, release (PASS); slew check and flat clock arrival fail
      - +0.033
      - 0
      - +0.064

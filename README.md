@@ -15,9 +15,10 @@ IR drop under a power-virus load with timing closed in both modes.
 
 Release 1.2 is commit 1658aa7. `make signoff THREADS=8` on a clean checkout
 of it, with no stage kept from another build, gave SIGNOFF PASS at both
-levels and passed 19 of its 21 steps; `signoff run signoff/LEVEL.toml
---release` then gave results that the run record lists. Two of the project's own checks fail,
-so release 1.2 is **not signed off**: the slew check (23 clock-tree buffer
+levels and passed 19 of its 21 steps; `signoff run signoff/pea_part.toml
+--release` and `signoff run signoff/pea_top.toml --release` then gave
+SIGNOFF PASS at both levels (29 and 30 checks). Two of the project's own
+checks fail, so release 1.2 is **not signed off**: the slew check (23 clock-tree buffer
 inputs of the top over the clock-path limit at slow, and one data pin at
 0.968 of its limit) and flat timing's clock-arrival items (the partitions'
 registers up to 0.094 ns ahead of the top's, against 0.05 ns). Release 1.1
@@ -104,7 +105,10 @@ Open (signoff/pending):
 
 ## Releases
 
-Release 1.2 is commit 1658aa7, built as above and not signed off. Release
+Release 1.2 is commit 1658aa7, built as above and not signed off. Commit
+3bcae6e after it gives the top's ECO a setup margin of 0.25 ns and builds
+the partition pins' lead to 1.11 ns, against two of the open items; the
+commits after that change only documents. Release
 1.1 is commit 41692f0, built and signed off (run record "Release 1.1: the
 wrap's inverters, the top's clock leaves and the SRAM pins"). Release 1.0 is
 commit e294796, whose clean build fails the top's sign-off (run record
