@@ -123,7 +123,9 @@ repeaters from the port, removed that, and the partition branch's edge
 from the port is repeated the same way.
 
 The tree stage's estimate reads clock wires as Metal4 (0.166 fF/um), and
-extraction found the long clock nets 1.3 to 1.8 times slower. In the first
+extraction found the long clock nets 1.3 to 1.8 times slower
+(``clkbuf_3_4_0_clk_regs/A``: 0.229 ns on the estimate and 0.296 ns
+extracted in the release run; 1.8 times on the branch with stubs below). In the first
 build of release 1.2 (commit 6762981), two far runs hung on one branch
 buffer of the ungated tree over 800 um stubs, and its other loads read 0.38
 to 0.43 ns at slow; each run's chain now starts with a buffer beside its
