@@ -425,6 +425,27 @@ place; ``signoff lock`` in the project passes.) Release 1.2 is therefore
 signed off by the sign-off command at both levels, and not by the project's
 rule, which also needs every check of ``make signoff`` to pass.
 
+A build of commit 3bcae6e
+-------------------------
+
+Commit 3bcae6e, after the release, gives the top's ECO a setup margin of
+0.25 ns and builds the pins' lead to 1.11 ns. ``make signoff THREADS=8`` on
+a clean checkout of it ran beside the release's ``--release`` runs and the
+trials, and its sign-off runs gave SIGNOFF PASS at both levels; its own
+``--release`` runs were started after it and are not in this record. Its
+partition is the release's, file for file. At the top the ECO went from
+-0.104 ns before it to -0.026 ns on its extraction, the finish stage to
++0.167 ns, and sign-off read setup +0.200 ns, hold +0.070 ns and the port
+registers 0.203 ns from their mean. The ECO landed the pins at 1.180 to
+1.190 ns against 1.196 ns, and flat timing put the partitions' registers
+0.021 to 0.054 ns after the top's at slow and 0.017 to 0.050 ns ahead at
+fast, so only ``u_part0`` at slow (+0.054 ns, 2 items with shift) failed.
+The slew check failed 10 clock-tree pins of the top at slow (worst 0.263 ns
+at ``clkbuf_leaf_141_clock_gated_regs/A``) and none at typical or fast; the
+worst data slew was 0.900 of its limit and the worst load 0.889. The first
+detailed route left 3 antenna nets. The wrap read +1.566 and +1.528 ns.
+These figures are from that build, not from the release.
+
 Open
 ----
 
@@ -440,7 +461,8 @@ Open
   the finish stage resized six (one cell had no stronger size), but the
   pin that is over was not among them on the ECO's extraction.
 - The partitions' registers are clocked 0.019 to 0.065 ns ahead of the
-  top's at slow and 0.066 to 0.094 ns at fast, against 0.05 ns: the
+  top's at slow and 0.066 to 0.094 ns at fast in the release, against
+  0.05 ns (in the build of 3bcae6e only ``u_part0`` at slow, +0.054 ns): the
   tree's lead overshoots the partition's insertion by up to 0.05 ns at
   slow on the eastern partitions, and the lead and the insertion scale
   differently to fast (0.49 and 0.44 of slow).

@@ -470,3 +470,25 @@ wires and ideal clocks. Each record names its own figures.
      - 0
      - 398,036
      - Release 1.2: transition limits, the top's clock tree, the long nets' antennas and load margins
+   * - 29a
+     - 3bcae6e
+     - pea_part
+     - sign-off (PASS; the release's partition, file for file)
+     - +0.105
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 423,733
+     - Release 1.2: transition limits, the top's clock tree, the long nets' antennas and load margins
+   * - 29b
+     - 3bcae6e
+     - pea_top
+     - sign-off (PASS); slew check (10 pins) and flat clock arrival (u_part0 at slow) fail
+     - +0.200
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 396,668
+     - Release 1.2: transition limits, the top's clock tree, the long nets' antennas and load margins
