@@ -431,8 +431,10 @@ A build of commit 3bcae6e
 Commit 3bcae6e, after the release, gives the top's ECO a setup margin of
 0.25 ns and builds the pins' lead to 1.11 ns. ``make signoff THREADS=8`` on
 a clean checkout of it ran beside the release's ``--release`` runs and the
-trials, and its sign-off runs gave SIGNOFF PASS at both levels; its own
-``--release`` runs were started after it and are not in this record. Its
+trials, and its sign-off runs gave SIGNOFF PASS at both levels. Its own
+``--release`` runs, one after the other with their own ``--out``, printed
+``SIGNOFF PASS pea_part: 29 passed`` and ``SIGNOFF PASS pea_top: 30
+passed``. Its
 partition is the release's, file for file. At the top the ECO went from
 -0.104 ns before it to -0.026 ns on its extraction, the finish stage to
 +0.167 ns, and sign-off read setup +0.200 ns, hold +0.070 ns and the port

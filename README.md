@@ -109,7 +109,8 @@ Release 1.2 is commit 1658aa7, built as above and not signed off. Commit
 3bcae6e after it gives the top's ECO a setup margin of 0.25 ns and builds
 the partition pins' lead to 1.11 ns, against two of the open items; the
 commits after that change only documents. A clean build of 3bcae6e gave
-SIGNOFF PASS at both levels (top setup +0.200 ns, hold +0.070 ns), left one
+SIGNOFF PASS at both levels, in its `--release` runs too (top setup
++0.200 ns, hold +0.070 ns), left one
 partition's registers 0.054 ns after the top's at slow and 10 clock-tree
 pins of the top over 0.25 ns (worst 0.263 ns), and is not a release (run
 record "Release 1.2", section "A build of commit 3bcae6e"). Release
