@@ -113,7 +113,7 @@ ABSTRACT_STAGE ?= 11_finish
 $(B)/abstract.stamp: $(B)/$(ABSTRACT_STAGE).odb flow/abstract.tcl $(STAGE_INPUTS)
 $(B)/$(LEVEL).lef: $(B)/abstract.stamp
 	@echo "flow: $(LEVEL) abstract"
-	for corner in lef slow typ fast $(if $(CLOCK_INSERTION_CLOCK),insertion); do \
+	for corner in lef slow typ fast $(if $(CLOCK_INSERTION_CLOCK),insertion insertion_fast); do \
 	  STAGE_IN=$(B)/$(ABSTRACT_STAGE).odb VIEW=$$corner $(OPENROAD) flow/abstract.tcl > $(B)/logs/abstract_$$corner.log 2>&1 \
 	    || { tail -20 $(B)/logs/abstract_$$corner.log; exit 1; }; \
 	done

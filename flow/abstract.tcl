@@ -1,24 +1,25 @@
 # Abstract of a placed level
 
 set view $::env(VIEW)
-if {$view ni {lef insertion}} { set corner $view }
+if {$view ni {lef insertion insertion_fast}} { set corner $view }
 if {$view eq "insertion"} { set corner slow }
+if {$view eq "insertion_fast"} { set corner fast }
 source [file dirname [info script]]/open.tcl
 
 if {$view eq "lef"} {
   # Write the outline, pins and obstructions
   write_abstract_lef -bloat_occupied_layers $build/$level.lef
   puts "abstract: wrote $level.lef"
-} elseif {$view eq "insertion"} {
-  # Measure the insertion delay from the clock port at slow
+} elseif {$view in {insertion insertion_fast}} {
+  # Measure the insertion delay from the clock port at slow, then at fast
   # The port has the driver that the constraints give it, which the top
   # places at the pin, and the wires are the slow view's. The top lands the
   # lead of its tree at each partition clock pin on this figure.
   set ::clock_tree_built 1
   read_constraints
   set_case_analysis 0 [get_ports test_mode]
-  if {![file exists $build/final_slow.spef]} { error "abstract: no final_slow.spef; write the slow view first" }
-  read_spef $build/final_slow.spef
+  if {![file exists $build/final_$corner.spef]} { error "abstract: no final_$corner.spef; write the $corner view first" }
+  read_spef $build/final_$corner.spef
   # The insertion counts from the first cell pin on the port's net, as flat
   # timing counts it, so the driver and its wire stay outside it.
   set clock_name $::env(CLOCK_INSERTION_CLOCK)
@@ -35,10 +36,11 @@ if {$view eq "lef"} {
   }
   if {$entry eq ""} { error "abstract: $clock_name reaches no cell pin on its port's net" }
   set insertion [expr {[mean_clock_arrival $clock_name] - $entry}]
-  set handle [open $build/clock_insertion.txt w]
-  puts $handle [format "%s slow %.4f" $clock_name $insertion]
+  # The slow line starts the file and the fast one follows it
+  set handle [open $build/clock_insertion.txt [expr {$corner eq "slow" ? "w" : "a"}]]
+  puts $handle [format "%s %s %.4f" $clock_name $corner $insertion]
   close $handle
-  puts [format "abstract: %s insertion %.4f ns at slow, from %.4f ns at its port's first cell pin" $clock_name $insertion $entry]
+  puts [format "abstract: %s insertion %.4f ns at %s, from %.4f ns at its port's first cell pin" $clock_name $insertion $corner $entry]
 } else {
   # Write one corner's timing, with ideal drivers at the ports
   # A driving cell would be counted into every arc of the view and again at

@@ -193,7 +193,41 @@ rc-fit:
 	  echo "rc_fit: $$level"; \
 	  openroad -python -no_splash -exit scripts/rc_fit.py $(BUILD)/$$level/final.odb \
 	    $$(ls $(BUILD)/signoff/$$level/parasitics/slow*.spef) || exit 1; \
+	  echo "rc_fit: $$level, the clock rule's nets"; \
+	  openroad -python -no_splash -exit scripts/rc_fit.py $(BUILD)/$$level/final.odb \
+	    $$(ls $(BUILD)/signoff/$$level/parasitics/slow*.spef) --rule clock_wide || exit 1; \
 	done
+
+# The tree stage's estimate of the longest clock nets beside sign-off's slow
+# extraction of the final layout, for each level (scripts/clock_estimate.tcl),
+# and the fit of the clock wires' estimate (CLOCK_WIRE_RC): the capacitance of
+# Metal5 and Metal4 from scripts/rc_fit.py --rule clock_wide, and the
+# resistance from CLOCK_ESTIMATE_RESISTANCES that brings the estimate of the
+# CLOCK_ESTIMATE_FIT_NETS longest clock nets nearest extraction
+.PHONY: clock-estimate clock-estimate-level
+CLOCK_ESTIMATE_DIR = $(BUILD)/clock_estimate
+CLOCK_ESTIMATE_RESISTANCES = 0.4 0.6 0.8 0.9 1.0 1.1 1.2 1.4 1.6
+CLOCK_ESTIMATE_FIT_NETS = 10
+clock-estimate:
+	@mkdir -p $(CLOCK_ESTIMATE_DIR)
+	@for level in pea_part pea_top; do \
+	  $(MAKE) --no-print-directory LEVEL=$$level clock-estimate-level || exit 1; \
+	done
+clock-estimate-level:
+	@mkdir -p $(CLOCK_ESTIMATE_DIR)
+	@spef=$$(ls $(BUILD)/signoff/$(LEVEL)/parasitics/slow*.spef | head -1) || exit 1; \
+	  caps=$$(openroad -python -no_splash -exit scripts/rc_fit.py $(BUILD)/$(LEVEL)/final.odb $$spef --rule clock_wide \
+	    2>&1 | tee $(CLOCK_ESTIMATE_DIR)/$(LEVEL)_rc_fit.log | sed -n 's/^rc_fit: CLOCK_WIRE_RC = [^ ]* \([^ ]*\) [^ ]* \([^ ]*\)$$/\1 \2/p'); \
+	  test -n "$$caps" || { tail -5 $(CLOCK_ESTIMATE_DIR)/$(LEVEL)_rc_fit.log; exit 1; }; \
+	  STAGE_IN=$(BUILD)/$(LEVEL)/final.odb CLOCK_ESTIMATE_NETS=$(CLOCK_ESTIMATE_FIT_NETS) CLOCK_ESTIMATE_SPEF=$$spef \
+	    CLOCK_ESTIMATE_OUT=$(CLOCK_ESTIMATE_DIR)/$(LEVEL)_fit.tsv CLOCK_ESTIMATE_FIT="$$caps $(CLOCK_ESTIMATE_RESISTANCES)" \
+	    $(OPENROAD) scripts/clock_estimate.tcl > $(CLOCK_ESTIMATE_DIR)/$(LEVEL)_fit.log 2>&1 \
+	    || { tail -20 $(CLOCK_ESTIMATE_DIR)/$(LEVEL)_fit.log; exit 1; }; \
+	  STAGE_IN=$(BUILD)/$(LEVEL)/final.odb CLOCK_ESTIMATE_NETS=20 CLOCK_ESTIMATE_OUT=$(CLOCK_ESTIMATE_DIR)/$(LEVEL).tsv \
+	    CLOCK_ESTIMATE_SPEF=$$spef $(OPENROAD) scripts/clock_estimate.tcl > $(CLOCK_ESTIMATE_DIR)/$(LEVEL).log 2>&1 \
+	    || { tail -20 $(CLOCK_ESTIMATE_DIR)/$(LEVEL).log; exit 1; }
+	@grep '^rc_fit: CLOCK_WIRE_RC' $(CLOCK_ESTIMATE_DIR)/$(LEVEL)_rc_fit.log
+	@grep '^clock_estimate:' $(CLOCK_ESTIMATE_DIR)/$(LEVEL)_fit.log $(CLOCK_ESTIMATE_DIR)/$(LEVEL).log
 
 # Cells of each level and of the whole block by class, from the placed and
 # the final databases

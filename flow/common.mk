@@ -51,8 +51,29 @@ export REPAIR_DONT_USE = sg13g2_buf_1
 # load limit at slow, and buffer SRAM output pins loaded over it, for the
 # load that later reroutes add
 export LIMIT_FRACTION = 0.9
+# The repairs of the tree, global-route and ECO stages keep this share of
+# every slew and load limit in hand, so that the reroutes after them leave no
+# pin near LIMIT_FRACTION: with 15% at the tree and global route and 10% in
+# the ECO, release 1.2 ended with a data pin at 0.968 of its slew limit and a
+# build after it at 0.900.
+export REPAIR_MARGIN_PCT = 25
 # The tree stage gives clock loads farther than this from their buffer a
 # buffer of their own (flow/cts.tcl); empty leaves the tree builder's nets as
 # they are
 export CTS_LEAF_REACH_UM ?=
 export CLOCK_STAGE_NS ?= 0.18
+# The tree stage sizes the clock nets' drivers so that every clock-tree pin
+# stays under this slew at slow on its estimate (flow/cts.tcl), leaving room
+# under the constraints' clock-path limit of 0.25 ns for extraction
+export CLOCK_SLEW_GOAL_NS ?= 0.225
+# Clock nets that reach farther than this from their driver take the clock
+# rule, twice the width on CLOCK_RULE_LAYERS and twice the spacing on
+# CLOCK_RULE_SPACED_LAYERS (flow/cts.tcl); empty gives none.
+# CLOCK_ROUTING_LAYERS bounds the clock nets in global routing, and
+# CLOCK_WIRE_RC (horizontal, then vertical ohm and fF per um) is the clock
+# wires' estimate (flow/open.tcl); empty takes Metal4's values.
+export CLOCK_RULE_UM ?=
+export CLOCK_RULE_LAYERS ?= Metal4 Metal5
+export CLOCK_RULE_SPACED_LAYERS ?= Metal4
+export CLOCK_ROUTING_LAYERS ?=
+export CLOCK_WIRE_RC ?=

@@ -40,15 +40,15 @@ proc sram_hold_margin {} {
   puts "flow: hold uncertainty $::env(SRAM_HOLD_NS) ns at [llength $clock_pins] SRAM clock pins"
 }
 
-# Mean slow-corner arrival at a set of clock pins
-proc mean_pin_arrival {clock pins} {
+# Mean arrival at a set of clock pins, at slow unless a corner is named
+proc mean_pin_arrival {clock pins {corner slow}} {
   sta::worst_slack_cmd max
   set times {}
   foreach pin $pins {
     # Take a pin by name or as an object
     if {[string match */* $pin]} { set pin [get_pins $pin] }
     set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    if {[dict exists $arrivals $clock slow]} { lappend times [dict get $arrivals $clock slow] }
+    if {[dict exists $arrivals $clock $corner]} { lappend times [dict get $arrivals $clock $corner] }
   }
   if {![llength $times]} { error "flow: $clock reaches none of [llength $pins] pins" }
   return [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]

@@ -269,6 +269,7 @@ if {$::env(CTS_LEAF_REACH_UM) ne ""} {
 }
 puts "cts: $far_runs runs of far clock loads buffered, $tapped_runs of them fed from another buffer of their tree"
 
+
 # Put the root clock gate beside the root of its register tree
 # The gate drives only about 0.3 pF. It drives the register tree's root
 # buffer beside it directly, and a strong buffer beside it drives the rest.
@@ -292,6 +293,107 @@ if {[llength $other_loads]} {
     -buffer_name clock_gate_buffer -location [list [ord::dbu_to_microns [$root_box xMin]] [ord::dbu_to_microns [$root_box yMax]]]
 }
 puts "cts: $gate_name beside $register_root, [llength $other_loads] other loads behind $::env(CLOCK_GATE_BUFFER)"
+
+# Bring the clock nets under the tree's slew goal
+# Extraction came out slower than this stage's estimate at the clock-path
+# limit, so the tree is built to CLOCK_SLEW_GOAL_NS at slow. The driver of
+# each clock net with a load over it takes the next larger of CTS_BUFFERS.
+# One that is already the largest gets a copy beside the farther half of its
+# loads, on its own input net, so that those loads keep their number of
+# stages; the tree builder's root buffer of a tree (clkbuf_0_*) has its
+# loads shared between two new buffers of its kind instead, so that every
+# path through it gains the same one stage (the partition's root buffer
+# drove its eight branches over 760 um at 0.26 ns after extraction; a copy
+# would load its root gate, or make the ungated tree two branches to
+# balance). Up to four rounds; drivers that are not tree buffers
+# are listed.
+proc clock_slew_goal {goal} {
+  set block [ord::get_db_block]
+  set sizes $::env(CTS_BUFFERS)
+  set resized 0
+  set split 0
+  set copied 0
+  set over {}
+  for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set over {}
+    set changed 0
+    foreach net [sta::find_all_clk_nets] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      lassign [$driver getAvgXY] found driver_x driver_y
+      set worst 0.0
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {$iterm eq $driver} continue
+        set pin_name "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+        set pin [sta::find_pin $pin_name]
+        if {$pin eq "NULL" || $pin eq ""} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $pin_name]
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $worst} { set worst $slew }
+      }
+      if {$worst <= $goal} continue
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      set index [lsearch -exact $sizes $master]
+      if {$index < 0} {
+        lappend over [format "%s %.3f" [$inst getName] $worst]
+        continue
+      }
+      if {$index < [llength $sizes] - 1} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+        incr resized
+        incr changed
+        continue
+      }
+      if {[llength $loads] < 2} {
+        lappend over [format "%s %.3f" [$inst getName] $worst]
+        continue
+      }
+      set input_net [[$inst findITerm A] getNet]
+      if {[string match clkbuf_0_* [$inst getName]]} {
+        set loads [lsort -integer -index 1 $loads]
+        set half [expr {[llength $loads] / 2}]
+        foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+          set x [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group]}]
+          set y [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / [llength $group]}]
+          insert_buffer -load_pins [get_pins [lmap item $group { lindex $item 4 }]] -buffer_cell $master \
+            -buffer_name clock_slew_split -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        }
+        incr split
+      } else {
+        set loads [lsort -integer -index 3 $loads]
+        set far [lrange $loads [expr {[llength $loads] / 2}] end]
+        set x [expr {[tcl::mathop::+ {*}[lmap item $far { lindex $item 1 }]] / [llength $far]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap item $far { lindex $item 2 }]] / [llength $far]}]
+        set name clock_slew_copy_[incr ::clock_slew_copies]
+        set copy [odb::dbInst_create $block [$inst getMaster] $name]
+        set copy_net [odb::dbNet_create $block ${name}_net]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $input_net
+        [$copy findITerm X] connect $copy_net
+        foreach item $far {
+          set iterm [lindex $item 0]
+          $iterm disconnect
+          $iterm connect $copy_net
+        }
+        $copy setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+        $copy setPlacementStatus PLACED
+        incr copied
+      }
+      # The new nets need their parasitics before the next query
+      estimate_parasitics -placement
+      incr changed
+    }
+    if {!$changed} break
+  }
+  estimate_parasitics -placement
+  puts "cts: $resized clock drivers resized, $copied copied and $split split to bring their loads under $goal ns, [llength $over] not: [lrange $over 0 9]"
+}
+set ::clock_slew_copies 0
 
 # Balance a set of pins by a binary tree of buffers
 # Pins are split west and east, and each pair of subtrees gets a buffer at the
@@ -480,6 +582,10 @@ proc trim_cell {inst goal gap_without measure} {
 }
 set ::clock_delays 0
 
+
+# The tree as built, with the early branches joined, under the slew goal
+if {$::env(CLOCK_SLEW_GOAL_NS) ne ""} { clock_slew_goal $::env(CLOCK_SLEW_GOAL_NS) }
+
 # Main clock and its port
 set main_clock clk
 set main_port [get_name [lindex [get_property [get_clocks $main_clock] sources] 0]]
@@ -653,6 +759,42 @@ if {$::env(CLOCK_EARLY_OUTPUTS) ne ""} {
     $::env(CLOCK_EARLY_OUTPUTS) [llength $leaves] [mean_pin_arrival $main_clock [lmap item $placed { lindex $item 0 }]]]
 }
 
+# Give the long clock nets the clock rule
+# Clock nets whose farthest load lies more than CLOCK_RULE_UM from their
+# driver take twice the width on the layers that CLOCK_RULE_LAYERS names and
+# twice the spacing on those of CLOCK_RULE_SPACED_LAYERS, and the global
+# router keeps clock nets to CLOCK_ROUTING_LAYERS. Routed like signals, the top's long clock nets took
+# Metal2 and Metal3 in part, and extraction read them 1.3 to 1.8 times
+# slower than this stage's Metal4 estimate. The estimate of clock wires
+# (flow/open.tcl) is fitted to these nets as routed.
+set ruled_nets 0
+if {$::env(CLOCK_RULE_UM) ne ""} {
+  set widths {}
+  set spacings {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    set name [$layer getName]
+    if {$name in $::env(CLOCK_RULE_LAYERS)} { lappend widths $name *2 } else { lappend widths $name *1 }
+    if {$name in $::env(CLOCK_RULE_SPACED_LAYERS)} { lappend spacings $name *2 } else { lappend spacings $name *1 }
+  }
+  create_ndr -name clock_wide -width $widths -spacing $spacings
+  set reach [ord::microns_to_dbu $::env(CLOCK_RULE_UM)]
+  foreach net [sta::find_all_clk_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far 0
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+    if {$far <= $reach} continue
+    $net setNonDefaultRule [$block findNonDefaultRule clock_wide]
+    incr ruled_nets
+  }
+}
+puts "cts: $ruled_nets clock nets reach over $::env(CLOCK_RULE_UM) um and take the clock rule"
+
 # Report the tree
 proc clock_spread {clock} {
   lassign [::clock_arrival::measure $clock] name pins means
@@ -693,6 +835,7 @@ foreach inst [$block getInsts] {
   if {[regexp {^(clkbuf|clkload|delaybuf|clock_)} [$inst getName]]} { incr clock_buffers }
 }
 lappend tree_lines "cts: $clock_buffers clock buffers and delay cells"
+lappend tree_lines "cts: $ruled_nets clock nets take the clock rule (over $::env(CLOCK_RULE_UM) um)"
 foreach line $tree_lines { puts $line }
 lappend tree_lines [report_slack "cts: before repair"]
 
@@ -729,9 +872,8 @@ estimate_parasitics -placement
 # Repair setup, then hold at both corners
 # Setup is repaired by sizing only: with buffering it strung dozens of
 # rebuffers on side paths, which legalisation then spread apart.
-# Slew and capacitance keep 15% in hand for sign-off's extraction corner,
-# which adds 12% of wire capacitance.
-repair_design -slew_margin 15 -cap_margin 15
+# Slew and capacitance keep REPAIR_MARGIN_PCT in hand (flow/common.mk).
+repair_design -slew_margin $::env(REPAIR_MARGIN_PCT) -cap_margin $::env(REPAIR_MARGIN_PCT)
 repair_timing -setup -skip_pin_swap -skip_buffering -setup_margin $::env(SETUP_MARGIN_NS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 30
 

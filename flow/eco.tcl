@@ -153,18 +153,27 @@ foreach clock_name $::env(CLOCK_MATCHED) {
 }
 
 # Land each partition clock pin's lead on the partition's insertion delay
-# The tree stage builds the lead on estimated wires, and after extraction
-# it came out 0.10 to 0.14 ns longer. Each pin's trim buffer takes the drive
-# whose lead on sign-off's slow parasitics comes nearest the insertion delay
-# that the partition's abstract stage measured from its port. Only masters
+# The tree stage builds the lead on estimated wires. Each pin's trim buffer
+# takes the drive whose lead on sign-off's parasitics comes nearest the
+# insertion delay that the partition's abstract stage measured from its
+# port, at slow and at fast together: the drive with the smallest of the
+# larger errors of the two corners. The lead and the insertion do not scale
+# alike between the corners (in release 1.2, 0.49 and 0.44 of slow), so a
+# goal at slow alone left the fast corner up to 0.094 ns off. Only masters
 # change here, so the new global route and the repairs see the final tree.
 set trimmed 0
 if {$::env(CLOCK_PIN_TRIM) ne ""} {
   set handle [open $::env(CLOCK_INSERTION_FILE)]
-  set insertion_line [gets $handle]
+  set goals {}
+  foreach insertion_line [split [string trim [read $handle]] \n] {
+    if {![regexp {^(\S+) (slow|fast) ([\d.]+)$} $insertion_line found clock_name corner_name goal]} {
+      error "eco: cannot read the line '$insertion_line' of $::env(CLOCK_INSERTION_FILE)"
+    }
+    dict set goals $corner_name $goal
+  }
   close $handle
-  if {![regexp {^(\S+) slow ([\d.]+)$} $insertion_line found clock_name goal]} {
-    error "eco: cannot read the insertion delay in $::env(CLOCK_INSERTION_FILE)"
+  foreach corner_name {slow fast} {
+    if {![dict exists $goals $corner_name]} { error "eco: no $corner_name insertion delay in $::env(CLOCK_INSERTION_FILE)" }
   }
   foreach {port pattern} $::env(CLOCK_EARLY_PINS) {
     foreach pin [get_pins $pattern] {
@@ -178,14 +187,20 @@ if {$::env(CLOCK_PIN_TRIM) ne ""} {
       set best {}
       foreach master_name $::env(CLOCK_TRIM_CELLS) {
         $trim swapMaster [[ord::get_db] findMaster $master_name]
-        set lead [expr {[mean_clock_arrival $clock_name slow] - [mean_pin_arrival $clock_name [list $pin]]}]
-        if {$best eq "" || abs($lead - $goal) < abs([lindex $best 1] - $goal)} { set best [list $master_name $lead] }
+        set leads {}
+        set error 0.0
+        foreach corner_name {slow fast} {
+          set lead [expr {[mean_clock_arrival $clock_name $corner_name] - [mean_pin_arrival $clock_name [list $pin] $corner_name]}]
+          lappend leads $lead
+          set error [expr {max($error, abs($lead - [dict get $goals $corner_name]))}]
+        }
+        if {$best eq "" || $error < [lindex $best 1]} { set best [list $master_name $error $leads] }
       }
-      lassign $best master_name lead
+      lassign $best master_name error leads
       $trim swapMaster [[ord::get_db] findMaster $master_name]
       if {$master_name ne $before} { incr trimmed }
-      lappend lines [format "eco: %s lead %.3f ns against %.3f ns with %s in %s" \
-        [get_full_name $pin] $lead $goal $master_name [$trim getName]]
+      lappend lines [format "eco: %s lead %.3f ns at slow against %.3f ns, %.3f ns at fast against %.3f ns, with %s in %s" \
+        [get_full_name $pin] [lindex $leads 0] [dict get $goals slow] [lindex $leads 1] [dict get $goals fast] $master_name [$trim getName]]
       puts [lindex $lines end]
     }
   }
@@ -214,8 +229,7 @@ remove_fillers
 # The guides in the routed database miss pins of some nets, which stops the
 # repair (RSZ-0074), so the global route is rebuilt first. Unchanged nets keep
 # sign-off's parasitics, and changed ones get global-route estimates.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_flow_routing_layers
 foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -228,8 +242,8 @@ read_signoff_parasitics
 # Repair slew, load and fanout, then setup, then hold
 # Sign-off's slow corner found slews and loads over the limits on long nets
 # that the global-route estimate had passed, so the repair reads its
-# parasitics and keeps 10% in hand.
-repair_design -slew_margin 10 -cap_margin 10
+# parasitics and keeps REPAIR_MARGIN_PCT in hand (flow/common.mk).
+repair_design -slew_margin $::env(REPAIR_MARGIN_PCT) -cap_margin $::env(REPAIR_MARGIN_PCT)
 # Buffer removal joined a net that the new global route did not hold and
 # stopped the session (GRT-0013), so buffers stay.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -skip_buffer_removal

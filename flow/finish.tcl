@@ -126,8 +126,7 @@ if {[llength $resized] || $antenna_nets} {
   }
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_flow_routing_layers
   foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
   }

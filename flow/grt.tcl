@@ -9,8 +9,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use $::env(REPAIR_DONT_USE)
 
 # Set the routing layers and their adjustments
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_flow_routing_layers
 foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -111,7 +110,7 @@ set lines [list [report_slack "grt: routed"]]
 
 # Repair at global route
 if {$::env(GRT_REPAIR)} {
-  repair_design -slew_margin 15 -cap_margin 15
+  repair_design -slew_margin $::env(REPAIR_MARGIN_PCT) -cap_margin $::env(REPAIR_MARGIN_PCT)
   repair_timing -setup -skip_pin_swap -skip_buffering -setup_margin $::env(SETUP_MARGIN_NS)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 30
   global_route -start_incremental

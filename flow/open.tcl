@@ -44,11 +44,38 @@ proc read_constraints {} {
     set_wire_rc -signal -resistance [expr {$resistance * 1e-3}] -capacitance [expr {$capacitance * 1e-3}]
   }
 
-  # Estimate clock wires as Metal4
-  # The platform's clock wire has about four times Metal4's resistance. On the
-  # routed top, Metal4's values gave the gated registers' mean arrival within
-  # 0.05 ns of the extracted one, and the platform's 1.3 ns later.
-  set_wire_rc -clock -layer Metal4
+  # Estimate clock wires
+  # The platform's clock wire has about four times Metal4's resistance. A
+  # level whose long clock nets take the clock rule (flow/cts.tcl) gives
+  # their horizontal and vertical values, fitted to sign-off's slow
+  # extraction of those nets (scripts/rc_fit.py --rule); the fast corner
+  # scales the capacitance as extraction does (0.88 against 1.12). Without
+  # them clock wires are estimated as Metal4.
+  if {[info exists ::env(CLOCK_WIRE_RC)] && $::env(CLOCK_WIRE_RC) ne ""} {
+    lassign $::env(CLOCK_WIRE_RC) h_res h_cap v_res v_cap
+    set corners [list "" 1.0]
+    if {![catch {sta::find_scene fast} scene] && $scene ne "" && $scene ne "NULL"} {
+      set corners {slow 1.0 fast 0.7857}
+    }
+    foreach {corner_name scale} $corners {
+      set corner_args [expr {$corner_name eq "" ? {} : [list -corner $corner_name]}]
+      set_wire_rc -clock {*}$corner_args -h_resistance [expr {$h_res * 1e-3}] -v_resistance [expr {$v_res * 1e-3}] \
+        -h_capacitance [expr {$h_cap * $scale * 1e-3}] -v_capacitance [expr {$v_cap * $scale * 1e-3}]
+    }
+  } else {
+    set_wire_rc -clock -layer Metal4
+  }
+}
+
+# Set the routing layers of signal and clock nets
+# Clock nets that take the clock rule keep to CLOCK_ROUTING_LAYERS where a
+# level gives them.
+proc set_flow_routing_layers {} {
+  set clock_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  if {[info exists ::env(CLOCK_ROUTING_LAYERS)] && $::env(CLOCK_ROUTING_LAYERS) ne ""} {
+    set clock_layers $::env(CLOCK_ROUTING_LAYERS)
+  }
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $clock_layers
 }
 
 # Open the previous stage

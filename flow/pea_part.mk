@@ -60,6 +60,18 @@ export M5_MACRO_WIDTH = 2.0
 export M5_MACRO_PITCH = 20.0
 export TAPS_FILE =
 
+# The clock nets that reach over 100 um from their driver take the clock
+# rule, as at the top (flow/pea_top.mk). Bound to Metal4 and Metal5, or
+# with twice the spacing on Metal5 as well, they left one tile of the
+# lanes' rows over by one track after global routing. The clock wires'
+# estimate comes from 'make clock-estimate' on a trial route of the rule
+# (run record "Release 1.3"): 1.1 ohm/um both ways, 0.143 and 0.139 fF/um.
+export CLOCK_RULE_UM = 100
+export CLOCK_RULE_LAYERS = Metal3 Metal4 Metal5
+export CLOCK_RULE_SPACED_LAYERS = Metal4
+export CLOCK_ROUTING_LAYERS = Metal3-Metal5
+export CLOCK_WIRE_RC = 1.1 0.143 1.1 0.139
+
 # placement
 export PLACE_DENSITY = 0.60
 export SETUP_GOAL_NS = -0.43
@@ -106,7 +118,9 @@ export SRAM_HOLD_NS = 0.3
 # Repair aims past zero, because sign-off's extraction corner adds 12% of
 # wire capacitance.
 export SETUP_MARGIN_NS = 0.1
-export ECO_SETUP_MARGIN_NS = 0.1
+# The ECO's setup repair aims 0.15 ns past zero: release 1.2 met setup at
+# sign-off by +0.105 ns with 0.1, against the 0.1 ns that the release needs.
+export ECO_SETUP_MARGIN_NS = 0.15
 
 # routing
 export GRT_REPAIR = 1

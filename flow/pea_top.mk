@@ -85,6 +85,20 @@ export TAPS_FILE = signoff/pea_top.limits.toml
 export WIRE_LAYER_RC = Metal2 1.728 0.151 Metal3 0.592 0.193 Metal5 0.688 0.229
 export WIRE_SIGNAL_RC = 0.766 0.196
 
+# The clock nets that reach over 100 um from their driver (about 330 of the
+# top's 640, the longest 930 um) take the clock rule: twice the width on
+# Metal3 to Metal5 and twice the spacing on Metal4, and global routing keeps
+# clock nets to Metal3 to Metal5 (run record "Release 1.3"). The clock
+# wires' estimate (horizontal, then vertical ohm and fF per um) is fitted to
+# sign-off's slow extraction of those nets by 'make clock-estimate', here on
+# the partition's trial route of the rule (run record), whose wires are
+# those of the top's rule.
+export CLOCK_RULE_UM = 100
+export CLOCK_RULE_LAYERS = Metal3 Metal4 Metal5
+export CLOCK_RULE_SPACED_LAYERS = Metal4
+export CLOCK_ROUTING_LAYERS = Metal3-Metal5
+export CLOCK_WIRE_RC = 1.1 0.143 1.1 0.139
+
 # placement
 # The top's logic gathers round the microcode SRAM and the mover, and at 0.55
 # its local nets filled the corridor's busiest cut.
@@ -113,16 +127,17 @@ export CLOCK_GATE = u_cg_core.u_gate
 export CLOCK_GATE_BUFFER = sg13g2_buf_8
 export CLOCK_INSERTION_NS =
 # The partitions' pins lead the top's registers by the partition's insertion
-# delay in place, 1.20 ns at slow from its clock pin to its registers, which
-# the ECO stage lands on sign-off's parasitics by each pin's trim buffer. The
-# trim reaches only about 0.03 ns either way, and not in order of drive,
-# because a weak buffer into the pin's sg13g2_buf_4 is as fast as a strong
-# one. In the builds of release 1.2 extraction added 0.055 to 0.09 ns to the
-# lead that the tree stage reached, the most at the eastern partitions
-# (1.159 ns gave 1.216 to 1.249 ns against 1.196 ns), so the tree is built to
-# 1.11 ns.
+# delay in place, about 1.2 ns at slow and 0.53 ns at fast from its clock pin
+# to its registers, which the ECO stage lands on sign-off's parasitics at
+# both corners by each pin's trim buffer. The trim reaches only about
+# 0.03 ns either way, and not in order of drive, because a weak buffer into
+# the pin's sg13g2_buf_4 is as fast as a strong one. On the Metal4 estimate
+# extraction added 0.055 to 0.09 ns to the lead; on the clock rule's fitted
+# estimate the tree is built to the lead that balances the slow and fast
+# errors, where the lead scales 0.47 to 0.49 from slow to fast and the
+# insertion 0.44 (release 1.2).
 export CLOCK_EARLY_PINS = clk u_part*/clk
-export CLOCK_EARLY_NS = 1.11
+export CLOCK_EARLY_NS = 1.17
 # Each partition clock pin is driven by the cell that the partition's
 # constraints name as its clock port's driver. A trim buffer beside it takes,
 # in the ECO stage, the drive strength that lands the pin's lead on the
@@ -160,7 +175,10 @@ export ECO_SETUP_MARGIN_NS = 0.25
 export GRT_REPAIR = 1
 # The top's logic is sparse, so its layers keep more of their tracks than
 # the partition's.
-export GRT_ADJUSTMENTS = Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.1
+# With the clock rule, Metal3 at 0.15 and Metal4 and Metal5 at 0.1 left a
+# tile of the corridor over by one track after global routing; 0.1, 0.05
+# and 0.05 left none.
+export GRT_ADJUSTMENTS = Metal2 0.3 Metal3 0.10 Metal4 0.05 Metal5 0.05
 export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_ROUNDS = 2
 # Inputs on nets whose pins span more than this get a diode at global route

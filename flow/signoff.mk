@@ -21,6 +21,7 @@ signoff:
 	@$(SIGNOFF_STEP) flat_timing -- $(MAKE) --no-print-directory flat-timing
 	@$(SIGNOFF_STEP) slew_check -- $(MAKE) --no-print-directory slew-check
 	@$(SIGNOFF_STEP) rc_fit -- $(MAKE) --no-print-directory rc-fit
+	@$(SIGNOFF_STEP) clock_estimate -- $(MAKE) --no-print-directory clock-estimate
 	@$(SIGNOFF_STEP) ir_by_instance -- $(MAKE) --no-print-directory ir-by-instance
 	@$(SIGNOFF_STEP) ir_hotspots -- $(MAKE) --no-print-directory ir-hotspots
 	@$(SIGNOFF_STEP) idle_power -- $(MAKE) --no-print-directory idle-power \

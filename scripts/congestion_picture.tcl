@@ -67,8 +67,9 @@ puts "congestion: stored tiles of $odb_file, [llength [$grid getGridX]] x [lleng
 # in use, and the latter include the tracks that blockages and the layer
 # adjustments take. With every signal net removed, the tracks in use are the
 # blocked ones, and the wires' demand is the difference.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set clock_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+if {[info exists ::env(CLOCK_ROUTING_LAYERS)] && $::env(CLOCK_ROUTING_LAYERS) ne ""} { set clock_layers $::env(CLOCK_ROUTING_LAYERS) }
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $clock_layers
 foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
