@@ -1,5 +1,6 @@
 # Finish and final timing
 
+set ::flow_dir [file dirname [file normalize [info script]]]
 source [file dirname [info script]]/corners.tcl
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -115,8 +116,35 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Nets that extraction leaves open
+# The ECO's detailed route reroutes parts of neighbouring nets, and on nine
+# of the partition's clock-rule nets it left wire pieces that extraction did
+# not join to the driver (sign-off's parasitics check failed them). Such
+# nets, found in the ECO's own extraction by scripts/spef_opens.py, have
+# their wires taken out and are routed again below; each reroute is
+# extracted in a session of its own (flow/extract.tcl) and checked the same
+# way, for up to three rounds.
+proc open_nets {spef} {
+  set python [expr {[info exists ::env(PYTHON_EXE)] && $::env(PYTHON_EXE) ne "" ? $::env(PYTHON_EXE) : "python3"}]
+  set names [exec $python $::flow_dir/../scripts/spef_opens.py $spef 2>@ stderr]
+  set nets {}
+  foreach name [split $names \n] {
+    if {$name eq ""} continue
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} { error "finish: no net $name of the open nets in $spef" }
+    lappend nets $net
+  }
+  return $nets
+}
+# An ECO stage that had nothing to repair wrote its input unchanged and no
+# extraction, and rerouted nothing
+set open_list {}
+if {[file exists $build/10_eco.spef]} { set open_list [open_nets $build/10_eco.spef] }
+puts "finish: [llength $open_list] nets open in the ECO's extraction: [lmap net [lrange $open_list 0 9] { $net getName }]"
+set opened_total [llength $open_list]
+
 set antenna_nets [check_antennas]
-if {[llength $resized] || $antenna_nets} {
+if {[llength $resized] || $antenna_nets || [llength $open_list]} {
   remove_fillers
   set locked {}
   foreach inst [$block getInsts] {
@@ -142,6 +170,11 @@ if {[llength $resized] || $antenna_nets} {
       incr rewired
     }
   }
+  foreach net $open_list {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr rewired
+  }
   global_route -end_incremental -allow_congestion
   filler_placement $::env(FILL_CELLS)
   global_connect
@@ -164,9 +197,33 @@ if {[llength $resized] || $antenna_nets} {
     detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
   }
   foreach net $held_nets { $net setDoNotTouch 1 }
+
+  # Extract in a session of its own and route the open nets again
+  for {set round 1} {$round <= 3} {incr round} {
+    write_db $build/11_finish_check.odb
+    exec env STAGE_IN=$build/11_finish_check.odb STAGE_OUT=$build/11_finish_check.spef \
+      openroad -no_init -no_splash -threads $::env(THREADS) -exit $::flow_dir/extract.tcl \
+      > $build/logs/11_finish_check.log 2>@1
+    set open_list [open_nets $build/11_finish_check.spef]
+    puts "finish: check $round: [llength $open_list] nets open in extraction: [lmap net [lrange $open_list 0 9] { $net getName }]"
+    if {![llength $open_list]} break
+    incr opened_total [llength $open_list]
+    remove_fillers
+    global_route -start_incremental
+    foreach net $open_list {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental -allow_congestion
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  }
+  file delete -force $build/11_finish_check.odb $build/11_finish_check.spef
+  if {[llength $open_list]} { error "finish: [llength $open_list] nets still open in extraction after three rounds" }
   set left [check_antennas -report_file $reports/11_finish_antennas.txt]
   set markers [expr {[file exists $drc_report] ? [llength [regexp -all -inline {violation type} [read [open $drc_report]]]] : 0}]
-  puts "finish: [llength $resized] drivers resized, $rewired nets routed again, $antenna_nets antenna nets before and $left after, $markers routing markers"
+  puts "finish: [llength $resized] drivers resized, $rewired nets routed again, $opened_total open nets routed again, $antenna_nets antenna nets before and $left after, $markers routing markers"
 }
 
 # Check supplies and the routing
@@ -187,6 +244,8 @@ puts "finish: wrote final.odb, final.v and final.def"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/final.spef
+set final_open [open_nets $build/final.spef]
+if {[llength $final_open]} { error "finish: [llength $final_open] nets open in the final extraction: [lmap net [lrange $final_open 0 9] { $net getName }]" }
 foreach corner_name {slow fast} { read_spef -corner $corner_name $build/final.spef }
 set lines [list [report_slack "finish: extracted"]]
 source [file dirname [info script]]/worst_paths.tcl
