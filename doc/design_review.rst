@@ -9,9 +9,10 @@ The corridor change and the move of the wrap into the south strip were
 reviewed in the same way (F1 to F7), and so were the changes that flat
 timing of the routed levels called for, with what their review found (P1 to
 P6), those that a clean build of release 1.0 and the builds of release
-1.1 called for (B1 to B9), and those of release 1.2 (D1 to D8). Serious
-findings are R1 to R13, C1 to C6, F1, F2, F5, F6, P1 to P5, B1 to B9, D1 to
-D3, D5 and D6, minor ones M1 to M12, F3, F4, F7, P6, D4, D7 and D8.
+1.1 called for (B1 to B9), those of release 1.2 (D1 to D8) and those of
+release 1.3 (E1 to E7). Serious findings are R1 to R13, C1 to C6, F1, F2,
+F5, F6, P1 to P5, B1 to B9, D1 to D3, D5, D6, E1 to E3, E6 and E7, minor
+ones M1 to M12, F3, F4, F7, P6, D4, D7, D8, E4 and E5.
 
 .. list-table::
    :header-rows: 1
@@ -524,6 +525,82 @@ D3, D5 and D6, minor ones M1 to M12, F3, F4, F7, P6, D4, D7 and D8.
      - Rows for the utilization, the clock-path slew, the worst share of a
        limit and the trees' figures.
      - ``scripts/check_floorplan.py``, ``make slew-check``
+   * - E1
+     - The top's clock nets were routed like signals, partly on Metal2 and
+       Metal3, while the tree stage estimated every clock wire as Metal4:
+       extraction read the long clock nets 1.3 to 1.8 times slower, so the
+       tree met neither the slew limit nor the partition pins' lead.
+     - serious
+     - Clock nets reaching over 100 um take a rule of twice the width on
+       Metal3 to Metal5 and twice the spacing on Metal4, clock nets keep to
+       Metal3 to Metal5, at both levels, and the tree stage estimates clock
+       wires with values fitted to extraction of those nets. On the
+       release build: partition within 3.6% in arrival and 9.7% in delay;
+       top within 4.7% in arrival but 25.9% in delay (open).
+     - ``make clock-estimate`` (estimate against extraction of the 20
+       longest clock nets of each level), the global-route stage's
+       congestion report
+   * - E2
+     - Built to the 0.25 ns clock-path limit on its estimate, the tree left
+       10 to 23 of the top's clock pins over it after extraction.
+     - serious
+     - Every clock net is built to 0.225 ns at slow on the fitted estimate:
+       drivers sized up, sg13g2_buf_16 drivers copied beside the farther
+       half of their loads, the builder's root buffers split. Release
+       build: worst clock pin 0.191 ns (partition) and 0.203 ns (top,
+       before its ECO) at slow.
+     - ``make slew-check`` at every corner in both modes, the tree stage's
+       summary
+   * - E3
+     - The partition pins' lead was landed at slow only, and it scales to
+       fast unlike the partition's insertion, so the fast corner ended up
+       to 0.094 ns off.
+     - serious
+     - The abstract stage measures the insertion at slow and at fast, and
+       the ECO's trim takes the drive with the smallest of the larger
+       errors of the two corners; the lead is built on the fitted estimate.
+       Open: 0.076 to 0.120 ns late at slow on the release build's trim;
+       the lead scales 0.49, the insertion 0.43.
+     - ``make flat-timing`` (clock arrival items at both corners), the
+       top's ECO summary
+   * - E4
+     - The ECO listed drivers over 90% of a limit on its own extraction,
+       but the reroutes after it moved a data pin to 0.968 of its limit.
+     - minor
+     - The tree, global-route and ECO repairs keep 25% of every slew and
+       load limit in hand; the finish stage's resizing stays as the last
+       guard. Partition 0.816 on the release build; the top's final
+       layout was not reached.
+     - ``make slew-check`` (``load_margin``)
+   * - E5
+     - ``u_seq``'s registers spread over 0.28 to 0.32 ns on the gated tree,
+       from 0.18 ns in release 1.1: the builder hangs leaf buffers up to
+       about 880 um from their level-6 buffer, and those long nets make the
+       far leaves' registers late.
+     - minor
+     - Open: the spread per unit is in the integration notes (0.252 ns
+       for ``u_seq`` on the release build's routed top); a far-load reach
+       of 450 um spread the registers further. The top's ECO aims its
+       setup repair 0.25 ns past zero.
+     - ``make slew-check`` (tree table by unit), sign-off setup
+   * - E6
+     - A release needs every step of ``make signoff`` to pass, and release
+       1.2 failed two of the project's own checks.
+     - serious
+     - Release 1.3's clean build is in the run record. Open: its top's ECO
+       stage had not finished its detailed route, so it has no final top,
+       sign-off or ``--release`` run.
+     - ``make signoff``, ``signoff run ... --release``
+   * - E7
+     - The ECO's detailed route reroutes parts of neighbouring nets, and
+       left nine of the partition's clock-rule nets in pieces that
+       extraction did not join; sign-off's parasitics check failed them.
+     - serious
+     - The finish stage routes again every net that the ECO's extraction
+       leaves open, checks each reroute by an extraction in a session of
+       its own, and fails if the final extraction leaves any net open.
+     - ``scripts/spef_opens.py`` in the finish stage, sign-off
+       ``parasitics``
    * - M1
      - The lane op register is loaded six edges after the program counter,
        exactly the six cycles allowed.

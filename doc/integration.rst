@@ -134,9 +134,9 @@ The partition's clock port needs the following in place.
   broadcast, fill and drain registers at both ends of the south pins see the
   same arrival. The insertion delay is 1.2 +/- 0.1 ns at slow from the pin
   to the mean of the partition's registers. The partition's abstract stage
-  writes it to ``clock_insertion.txt`` beside its views, and the top's ECO
-  stage lands each pin's lead on it with a trim buffer in front of the
-  pin's sg13g2_buf_4.
+  writes it at slow and at fast to ``clock_insertion.txt`` beside its views,
+  and the top's ECO stage lands each pin's lead on both with a trim buffer
+  in front of the pin's sg13g2_buf_4.
 * ``cg_en`` comes from a ``clk`` register and rises at least two cycles
   before the first command reaches the partition.
 
@@ -263,6 +263,66 @@ data-path transition to 1.5 ns at every corner (specification, Timing
 budgets). The timer does not apply the clock-path limit to the tree's pins,
 so time the clock trees' slew against it yourself, as ``make slew-check``
 does.
+
+The clock nets of both levels that reach over 100 um from their driver are
+routed with a non-default rule, twice the width on Metal3 to Metal5 and
+twice the spacing on Metal4, and every clock net keeps to Metal3 to Metal5.
+The tree stage builds each clock net to 0.225 ns of slew at slow on an
+estimate fitted to extraction of those wires (1.1 ohm/um, 0.143 fF/um
+horizontal and 0.139 fF/um vertical; specification, Timing budgets). The
+partition's abstract does not show the rule: its LEF blocks the layers that
+it occupies, as for any routed wire.
+
+The lead of the top's tree at each partition pin is the difference of two
+paths from the ``clk`` port. To the top's registers: the port buffer, eight
+sg13g2_buf_16 at the port that lengthen everything but the pins' branch,
+the repeaters to the roots, the root gate and seven to nine levels of
+sg13g2_buf_16 on the clock rule's wires. To the pins: the port buffer, a
+sg13g2_buf_16 repeater every 600 um, a binary tree of sg13g2_buf_16, the
+pin's trim buffer and its sg13g2_buf_4. The lead is therefore about 1.24 ns
+of cells and 0.11 ns of wire at slow, and the partition's insertion almost
+all cells. On a trial route of the top (run record "Release 1.3"), the
+cells of the registers' path scaled 0.419 from slow to fast and those of the
+pins' path 0.397, because the repeaters' 600 um wires slow their inputs at
+slow, and the wires about 0.8; the lead scaled 0.495 and the partition's
+insertion 0.430. The ECO stage's trim takes the drive that balances the
+errors of the two corners. In the build of release 1.3 (commit 0da3cc3,
+not complete) the partition's insertion was 1.216 ns at slow and 0.523 ns
+at fast, and the trim left leads of 1.096 to 1.140 ns and 0.530 to
+0.559 ns: the partitions' registers 0.076 to 0.120 ns late at slow, over
+the 0.05 ns allowed (open).
+
+The registers of one unit do not yet share one arrival. On the routed top
+of the release 1.3 build, before its ECO (``make slew-check``'s tree table,
+slow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Arrival (ns)
+     - Spread (ns)
+   * - ``u_seq``
+     - 556
+     - 3.052 to 3.304, mean 3.224
+     - 0.252
+   * - ``u_mover``
+     - 1,188
+     - 2.919 to 3.304, mean 3.117
+     - 0.385
+   * - ``u_bc0`` to ``u_bc3``
+     - 157 each
+     - 3.019 to 3.299
+     - 0.174 to 0.221
+   * - ``u_ctrl``
+     - 187
+     - 3.146 to 3.208
+     - 0.062
+
+The latest registers of ``u_seq`` and ``u_mover`` hang on leaf buffers that
+the tree builder placed 700 to 830 um from their level-6 buffer; release
+1.1 spread ``u_seq`` over 0.18 ns and release 1.2 over 0.32 ns.
 
 Keep both clocks running whenever the block is powered. The block gates its
 own core clock when idle, and it needs its clocks to apply a reset.

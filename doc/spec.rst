@@ -981,14 +981,16 @@ Both levels' constraints limit transitions at each corner:
 
 The clock-path limit follows from the tree's design. Every tree buffer is an
 sg13g2_buf_16 (the root gates drive an sg13g2_buf_8 and the tree's root
-buffer), and such a buffer drives about 900 um of wire and eight loads at
-0.22 ns at slow on the tree stage's estimate, so no load of the tree may
-stand further than that from its buffer. At slow, 0.25 ns is 3% of the
-8.51 ns period. The limit is the same at every corner, because the tree's
-longest nets take their slew from their wires more than from their cells:
-on them the typical and fast slews came out 0.86 and 0.78 of the slow ones,
-so slow binds. Sign-off holds the registers' clock pins to 150 ps at
-typical as well.
+buffer), and the tree stage builds every clock net to 0.225 ns of slew at
+slow on its estimate (``CLOCK_SLEW_GOAL_NS``), so that extraction lands
+inside 0.25 ns with room (at slow on the build of release 1.3, 0.191 ns on
+the partition's final layout and 0.203 ns on the top's routed layout ahead
+of its ECO). At slow, 0.25 ns is 3%
+of the 8.51 ns period. The limit is the same at every corner, because the
+tree's longest nets take their slew from their wires more than from their
+cells: on them the typical and fast slews came out 0.86 and 0.78 of the
+slow ones, so slow binds. Sign-off holds the registers' clock pins to
+150 ps at typical as well.
 
 The data-path limit is the same at every corner, because the cells' tables
 reach 2.507 ns of input transition at every corner and 1.5 ns keeps each
@@ -1017,14 +1019,35 @@ because that figure counts from the driver's input and includes the
 sg13g2_buf_4 (about 0.12 ns). The partition's timing views are written
 without a driving cell, so their clock arcs start at the pin.
 
-The clock trees are built by OpenROAD's tree builder with wires estimated as
-Metal4. The builder's own delay buffers are taken out, and its branches are
-balanced on measured arrivals with sg13g2_buf_16 buffers at their roots. The
-last buffer of a branch takes the drive strength (sg13g2_buf_1 to
-sg13g2_buf_16) whose arrival comes nearest the goal, because one
-sg13g2_buf_16 moves it by about 0.1 ns. At the top, the ungated registers'
-branch is lengthened to the gated registers' mean arrival, and lite_clk's
-port to clk's registers.
+The clock trees are built by OpenROAD's tree builder. The builder's own
+delay buffers are taken out, and its branches are balanced on measured
+arrivals with sg13g2_buf_16 buffers at their roots. The last buffer of a
+branch takes the drive strength (sg13g2_buf_1 to sg13g2_buf_16) whose
+arrival comes nearest the goal, because one sg13g2_buf_16 moves it by about
+0.1 ns. At the top, the ungated registers' branch is lengthened to the gated
+registers' mean arrival, and lite_clk's port to clk's registers.
+
+Every clock net of either level whose farthest load lies more than 100 um
+from its driver (``CLOCK_RULE_UM``) takes the clock rule ``clock_wide``:
+twice the width on Metal3, Metal4 and Metal5 and twice the spacing on
+Metal4, and global routing keeps every clock net to Metal3 to Metal5. Metal4
+carries the rule's vertical runs and has the tracks for the wider spacing
+(the top uses about 3% of them); on Metal3 and Metal5 the wider spacing
+overflowed the corridor's and the lanes' busiest tiles. Metal5 stays the
+wrap's layer along its row, and the clock crosses and follows the wrap's
+raised run on Metal3 and Metal4: bound to Metal4 and Metal5, the clock nets
+beside the gated tree's root could not pass it. Leaf nets within 100 um of
+their buffer keep the default rule. The tree stage estimates clock wires
+with the values that they get (``CLOCK_WIRE_RC``): the capacitance of the
+rule's Metal5 and Metal4 runs fitted to sign-off's slow extraction of the
+rule's nets (scripts/rc_fit.py), and one resistance for both directions,
+the value that brings the estimate of the ten longest clock nets nearest
+that extraction (``make clock-estimate``). The resistance is several times
+the wire's own, because it carries each load's via stack. On the build of
+release 1.3 the estimate of the 20 longest clock nets came within 3.6%
+(partition) and 4.7% (top) of extraction in arrival at their farthest
+load; the top's driver-to-load delays differed by up to 26%, which one
+value per unit length cannot follow (run record "Release 1.3").
 
 The top's registers are sparse outside the south centre, and the builder
 hung some of them, and some of its leaf buffers, up to 1.4 mm from the
@@ -1041,24 +1064,35 @@ tree roots and to the partition branch is repeated the same way, because the
 port's own driver reached them 2 mm away at 0.55 ns of slew. Each root gate
 drives its register tree's root buffer and one sg13g2_buf_8 for its other
 loads; a second sg13g2_buf_16 took the gate's output to 0.24 to 0.25 ns.
-The finish stage buffers a register clock pin whose slew on the ECO's
-extraction is over 90% of the slow limit. That step is a guard for a fault
-of the tree, and the run record lists every pin that it buffers.
+Then every clock net with a load over 0.225 ns at slow has its driver
+sized up; a driver that is already an sg13g2_buf_16 gets a copy beside the
+farther half of its loads, fed from its own input, and the builder's root
+buffer of a tree has its loads shared between two new buffers, so that
+every register below it gains the same one stage. The finish stage buffers
+a register clock pin whose slew on the ECO's extraction is over 90% of the
+slow limit; that step is a guard for a fault of the tree, and the run
+record lists every pin that it buffers. It also routes again every net that
+extraction leaves open, since the ECO's detailed route left some of the
+clock rule's nets in pieces that extraction did not join; only their wires
+change.
 
 The partition pins hang on a branch of their own from the clk port, a binary
 tree with repeaters every 600 um, lengthened at the port so that the pins
-lead the top's registers by 1.15 ns on estimated wires. Each pin's
-sg13g2_buf_4 has a trim buffer in front of it. The partition's abstract stage
-measures its insertion delay from its clock port on its extracted wires, and
-the top's ECO stage gives each trim buffer the drive (sg13g2_buf_1 to
-sg13g2_buf_16) whose lead on sign-off's parasitics comes nearest that figure.
-The trim reaches only about 0.03 ns either way from its
-sg13g2_buf_4, and not in order of drive, because a weak buffer into the
-pin's sg13g2_buf_4 is about as fast as a strong one. The tree's goal
-therefore carries the growth of the lead from its estimate to extraction.
-In the first build of release 1.2 the tree reached 1.19 ns and extraction
-gave 1.243 to 1.259 ns with the trim's sg13g2_buf_4, against the
-partition's 1.189 ns, so the goal is 1.15 ns.
+lead the top's registers by ``CLOCK_EARLY_NS`` on estimated wires. Each
+pin's sg13g2_buf_4 has a trim buffer in front of it. The partition's
+abstract stage measures its insertion delay from its clock port on its
+extracted wires at slow and at fast, and the top's ECO stage gives each trim
+buffer the drive (sg13g2_buf_1 to sg13g2_buf_16) whose lead on sign-off's
+parasitics comes nearest those figures at both corners together: the drive
+with the smallest of the larger errors of the two corners. The lead is the
+top's path from the port to its registers less the pins' branch: mostly the
+sg13g2_buf_16 cells at the port that lengthen the registers' path, and
+about 0.1 ns of wire. It scales 0.49 from slow to fast and the partition's
+insertion 0.43, so one lead can meet both corners to about 0.05 ns only
+(figures in the Integration notes; open). The trim
+reaches only about 0.03 ns either way from its sg13g2_buf_4, and not in
+order of drive, because a weak buffer into the pin's sg13g2_buf_4 is about
+as fast as a strong one.
 In the partition, the 64 registers behind the shift outputs hang on a branch
 of three levels that starts beside the root gate, so that they are clocked
 about 0.18 ns ahead of the mean arrival that the 0.8 ns output budget counts

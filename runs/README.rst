@@ -3,7 +3,10 @@ Runs
 
 One row per run that decided something. WNS and TNS are at the slow corner
 with 5% derates and the clock uncertainty; placed figures use estimated
-wires and ideal clocks. Each record names its own figures.
+wires and ideal clocks. Each record names its own figures. The last
+signed-off release is release 1.1, commit 41692f0 (rows 23a and 23b);
+releases 1.2 (commit 1658aa7) and 1.3 (commit 0da3cc3, its build not
+complete) are not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -492,3 +495,69 @@ wires and ideal clocks. Each record names its own figures.
      - 0
      - 396,668
      - Release 1.2: transition limits, the top's clock tree, the long nets' antennas and load margins
+   * - 30
+     - b81a731 flow (global-route trials of clock rules on the top's scan database of the build of 3bcae6e, two to eight threads)
+     - pea_top
+     - global route (0 to 26 congested tiles by rule and layers; the rule of the release left none)
+     -
+     -
+     -
+     - 0 to 26
+     -
+     -
+     - Release 1.3: the clock rule, the fitted clock estimate, clock slew and arrival with room
+   * - 31a
+     - b81a731 flow (trial route of the rule, partition's scan database of the build of 3bcae6e, four threads)
+     - pea_part
+     - detailed route (clock estimate fit 5.1% rms at 1.1 ohm/um)
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - Release 1.3: the clock rule, the fitted clock estimate, clock slew and arrival with room
+   * - 31b
+     - b81a731 flow (trial route of the rule, top's scan database of the build of 3bcae6e, eight threads)
+     - pea_top
+     - detailed route (0 markers after 19 iterations; estimate fit no better than 24% rms)
+     -
+     -
+     -
+     - 1 (set aside for the trial)
+     - 0
+     -
+     - Release 1.3: the clock rule, the fitted clock estimate, clock slew and arrival with room
+   * - 32
+     - b81a731 (first release 1.3 build, stopped)
+     - pea_part
+     - finish; sign-off timing FAIL (parasitics: 9 clock-rule nets open after the ECO)
+     - +0.112
+     - 0
+     - +0.052
+     - 0
+     - 0
+     -
+     - Release 1.3: the clock rule, the fitted clock estimate, clock slew and arrival with room
+   * - 33a
+     - 0da3cc3 (release 1.3 build)
+     - pea_part
+     - finish (9 open nets routed again); sign-off timing PASS
+     - +0.130
+     - 0
+     - +0.070
+     - 0
+     - 0
+     -
+     - Release 1.3: the clock rule, the fitted clock estimate, clock slew and arrival with room
+   * - 33b
+     - 0da3cc3 (release 1.3 build)
+     - pea_top
+     - ECO detailed route not finished (78 markers in its sixth iteration); routed layout's sign-off timing PASS
+     - +0.377 (routed, before the ECO)
+     - 0
+     - +0.058
+     - 0
+     -
+     -
+     - Release 1.3: the clock rule, the fitted clock estimate, clock slew and arrival with room

@@ -13,19 +13,40 @@ IR drop under a power-virus load with timing closed in both modes.
 
 ## Targets and results
 
-Release 1.2 is commit 1658aa7. `make signoff THREADS=8` on a clean checkout
-of it, with no stage kept from another build, gave SIGNOFF PASS at both
-levels and passed 19 of its 21 steps; `signoff run signoff/pea_part.toml
---release` and `signoff run signoff/pea_top.toml --release` then gave
-SIGNOFF PASS at both levels (29 and 30 checks). Two of the project's own
-checks fail, so release 1.2 is **not signed off**: the slew check (23 clock-tree buffer
-inputs of the top over the clock-path limit at slow, and one data pin at
-0.968 of its limit) and flat timing's clock-arrival items (the partitions'
-registers up to 0.094 ns ahead of the top's, against 0.05 ns). Release 1.1
-(commit 41692f0) is the last signed-off release. Every figure below comes
-from the release 1.2 run (run record "Release 1.2: transition limits, the
-top's clock tree, the long nets' antennas and load margins"), except the
-throughput, which the sign-off bench measures at both levels.
+Release 1.3 (commit 0da3cc3) gives the clock nets a routing rule and layers
+of their own, fits the tree stage's clock estimate to extraction, builds the
+trees to a slew goal under the clock-path limit and trims the partition
+pins' lead at both corners (run record "Release 1.3: the clock rule, the
+fitted clock estimate, clock slew and arrival with room"). Its clean build
+(`make signoff THREADS=8`) passed the partition's flow, but the top's ECO
+stage had not finished its detailed route when this was written, so
+release 1.3 is **not built and not signed off**. Release 1.1 (commit
+41692f0) is the last signed-off release. The figures of release 1.3's build
+so far:
+
+| Item | Required | Release 1.3 build, commit 0da3cc3 | Source |
+| --- | --- | --- | --- |
+| Clock-path slew, partition (final layout) | at most 0.25 ns at every corner | 0.191 ns slow, 0.130 ns typical, 0.089 ns fast (release 1.2: 0.247 ns) | `make slew-check` on its sign-off timing run |
+| Clock-path slew, top (routed, before the ECO) | at most 0.25 ns at every corner | 0.203 ns slow, 0.164 ns typical, 0.145 ns fast (release 1.2: 0.314 ns) | `make slew-check` on the ECO's sign-off timing run |
+| Worst share of a slew or load limit | at most 0.9 | partition 0.816; top before the ECO 0.996 (one data pin, which the ECO's repairs read) | `make slew-check` |
+| Timing, pea_part (final layout) | closed in both modes | setup +0.130 ns, hold +0.070 ns; sign-off timing checks pass | sign-off `--only timing` |
+| Timing, pea_top (routed, before the ECO) | closed in both modes | setup +0.377 ns, hold +0.058 ns | the ECO's sign-off timing run |
+| Clock estimate against extraction, 20 longest clock nets | within about 5% | partition: arrival 3.6%, driver-to-load delay 9.7%, slew 13.7%; top: arrival 4.7%, delay 25.9%, slew 45.6% | `make clock-estimate` |
+| Partition registers against the top's | within 0.05 ns at slow and fast | 0.076 to 0.120 ns late at slow, 0.007 to 0.036 ns early at fast, on the ECO's trim (**open**) | top ECO summary |
+
+The table below is from release 1.2 (commit 1658aa7), the last complete
+release run: `make signoff THREADS=8` on a clean checkout of it, with no
+stage kept from another build, gave SIGNOFF PASS at both levels and passed
+19 of its 21 steps; `signoff run signoff/pea_part.toml --release` and
+`signoff run signoff/pea_top.toml --release` then gave SIGNOFF PASS at both
+levels (29 and 30 checks). Two of the project's own checks failed there, so
+release 1.2 is not signed off: the slew check (23 clock-tree buffer inputs
+of the top over the clock-path limit at slow, and one data pin at 0.968 of
+its limit) and flat timing's clock-arrival items (the partitions' registers
+up to 0.094 ns ahead of the top's, against 0.05 ns). Every figure below
+comes from the release 1.2 run (run record "Release 1.2: transition limits,
+the top's clock tree, the long nets' antennas and load margins"), except
+the throughput, which the sign-off bench measures at both levels.
 
 | Target | Required | Measured | Source in the release run |
 | --- | --- | --- | --- |
@@ -69,7 +90,8 @@ Closed:
   corner, and the flow at both levels from synthesis through scan, clock
   tree, global and detailed routing, an ECO stage on the routed database,
   extraction and GDS, on the locked partition outline and supply taps;
-- sign-off of both levels in the release 1.2 run (SIGNOFF PASS at both);
+- sign-off of both levels in the release 1.2 run (SIGNOFF PASS at both,
+  not signed off by the project's own checks);
 - the top's long nets get their antenna diodes before detailed routing (3
   antenna nets after the first route, from 68 to 79);
 - the top's reset trees on sg13g2_buf_4 (recovery +1.496 ns at slow);
@@ -89,31 +111,51 @@ Closed:
   rail, idle power with every loaded driver annotated, the virus's toggle
   rates, the supply taps, and the floorplan and scan targets.
 
+Closed in the flow of release 1.3 (figures from its build, above; the
+top's final layout was not reached):
+
+- clock nets that reach over 100 um take a rule of twice the width on
+  Metal3 to Metal5 and twice the spacing on Metal4 and keep to Metal3 to
+  Metal5, at both levels, with no congested tile after global route;
+- clock trees built to 0.225 ns at slow on an estimate fitted to
+  extraction: every clock pin of the partition's final layout and of the
+  top's routed layout is within 0.25 ns at every corner, worst 0.191 and
+  0.203 ns;
+- nets that extraction leaves open after the ECO are routed again at the
+  finish stage (nine clock nets of the partition).
+
 Open (signoff/pending):
 
-- the top's clock trees exceed the 0.25 ns clock-path limit at 23 buffer
-  inputs at slow (worst 0.314 ns), because the tree stage's estimate reads
-  long clock nets 1.3 to 1.8 times faster than extraction; the register
-  clock pins are within it;
-- one data pin of the top ends at 0.968 of the data limit;
-- the partitions' registers are clocked up to 0.065 ns (slow) and 0.094 ns
-  (fast) ahead of the top's, against 0.05 ns;
+- the top's final layout, sign-off and the `--release` runs of release
+  1.3: the top's ECO stage had not finished its detailed route;
+- the partitions' registers against the top's: on the release build's ECO
+  trim 0.076 to 0.120 ns late at slow, because the tree's goal (1.17 ns)
+  was set from a trial partition and the lead scales 0.49 from slow to fast
+  against the insertion's 0.43, which leaves about 0.05 ns at both corners
+  even at the best goal;
+- the clock estimate of the top's longest nets: arrival within 4.7%, but
+  driver-to-load delay up to 25.9% and slew up to 45.6% off, since one
+  resistance per unit length cannot follow their via stacks and detours;
+- the slew check's data pins on the top's final layout (0.996 of a limit
+  on the routed layout, before the ECO's repairs);
+- `u_seq`'s registers spread over about 0.25 to 0.30 ns, from leaf
+  buffers hung 700 to 830 um from their level-6 buffers;
 - the timer under the sign-off command does not apply the constraints'
-  clock-path limit, so the project's slew check stands in for it (tool);
-- `u_seq`'s registers spread over 0.32 ns, and the top met setup by
-  +0.033 ns after the ECO took 0.2 ns off the mover's data paths.
+  clock-path limit, so the project's slew check stands in for it (tool;
+  tried again with signoff 1.6d).
 
 ## Releases
 
-Release 1.2 is commit 1658aa7, built as above and not signed off. Commit
+Release 1.3 is commit 0da3cc3; its clean build reached the top's ECO
+stage and is not complete, so it is not signed off (run record "Release
+1.3"). Release 1.2 is commit 1658aa7, built and not signed off. Commit
 3bcae6e after it gives the top's ECO a setup margin of 0.25 ns and builds
-the partition pins' lead to 1.11 ns, against two of the open items; the
-commits after that change only documents. A clean build of 3bcae6e gave
-SIGNOFF PASS at both levels, in its `--release` runs too (top setup
-+0.200 ns, hold +0.070 ns), left one
-partition's registers 0.054 ns after the top's at slow and 10 clock-tree
-pins of the top over 0.25 ns (worst 0.263 ns), and is not a release (run
-record "Release 1.2", section "A build of commit 3bcae6e"). Release
+the partition pins' lead to 1.11 ns; a clean build of it gave SIGNOFF PASS
+at both levels, in its `--release` runs too (top setup +0.200 ns, hold
++0.070 ns), left one partition's registers 0.054 ns after the top's at
+slow and 10 clock-tree pins of the top over 0.25 ns (worst 0.263 ns), and
+is not a release (run record "Release 1.2", section "A build of commit
+3bcae6e"). Release
 1.1 is commit 41692f0, built and signed off (run record "Release 1.1: the
 wrap's inverters, the top's clock leaves and the SRAM pins"). Release 1.0 is
 commit e294796, whose clean build fails the top's sign-off (run record
@@ -124,7 +166,7 @@ views to build/views: GDS, LEF, Liberty (slow, typical, fast), the netlist
 with scan, SPEF (slow, typical, fast), SDC for `func` and `shift`, the
 power-virus activity as SAIF, and the IR maps per rail with the voltage of
 every node (see the Integration notes). The pictures in doc/img are from
-the release 1.2 run. The time of a run depends on the machine.
+the release 1.2 run; the last signed-off release is 1.1. The time of a run depends on the machine.
 
 ## Using it
 
@@ -142,6 +184,7 @@ SG13G2 kit in `$PDK_ROOT`.
 | `make views` | the hand-off views of both levels in build/views, listed in build/views/manifest.tsv |
 | `make flat-timing`, `make scan-sim`, `make fourstate` | flat timing across both levels, scan shift through every chain, four-state simulation |
 | `make slew-check` | the slew at every clock-tree pin against the constraints' clock-path limit, and the worst share of each slew and load limit, at both levels in both modes at every corner, with the clock trees as built |
+| `make clock-estimate` | the tree stage's estimate of the 20 longest clock nets of each level beside sign-off's slow extraction, and the fit of the clock wires' estimate (`CLOCK_WIRE_RC`) |
 | `make ir-by-instance`, `make ir-hotspots` | IR drop per partition instance with the maps per rail, and at the planned hot spots |
 | `make idle-power`, `make activity-report` | idle power over the virus's standard-cell power, and the virus's toggle rates |
 | `make taps-check`, `make cell-count`, `make wrap-layers` | the locked supply taps against the built grid, cells by class, the wrap's wire by layer |
