@@ -324,8 +324,8 @@ The release build
 flow passed in 1,719 s; the top's flow reached its ECO stage, whose
 detailed route of 1,354 changed nets went from 14,317 to 78 markers in six
 iterations and then stayed in its sixth "guides tiles" iteration for over
-45 minutes (7 GB, two to three cores busy), and the build had not finished
-when this record was written, so there is no final layout of the top, no
+an hour without a line of log (7 GB, two to three cores busy), and the
+build had not finished when this record was written, so there is no final layout of the top, no
 sign-off run of it and no ``--release`` run of either level. Release 1.3 is
 not built; release 1.1 stays the last signed-off release. What the build
 gave before the top's ECO:
@@ -414,3 +414,10 @@ The items of this release
    the top's final layout was not reached.
 6. Release: the build did not finish; release 1.1 stays the last
    signed-off release.
+
+The top's route stage of this build needed 19 iterations (about 50
+minutes) against 11 in release 1.2, and its ECO stalled; both ran with the
+top's global-route adjustments lowered to 0.10, 0.05 and 0.05 for the
+clock rule, which leave the detailed router less room on Metal3 to Metal5.
+That is a suspicion, not a finding: no run has compared the two.
+
