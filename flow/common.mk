@@ -57,6 +57,12 @@ export LIMIT_FRACTION = 0.9
 # the ECO, release 1.2 ended with a data pin at 0.968 of its slew limit and a
 # build after it at 0.900.
 export REPAIR_MARGIN_PCT = 25
+# ECO and finish routes: the last search-and-repair pass of a round (the
+# first is 0), and the rounds before the full schedule (route_in_rounds,
+# flow/open.tcl). On the top's ECO, rounds after the first left more markers
+# each (78, 103, 123), so there is one.
+export ECO_ROUTE_LAST_PASS = 5
+export ECO_ROUTE_ROUNDS = 1
 # The tree stage gives clock loads farther than this from their buffer a
 # buffer of their own (flow/cts.tcl); empty leaves the tree builder's nets as
 # they are

@@ -86,3 +86,22 @@ proc sram_pins_over_load {fraction} {
   }
   return $over
 }
+
+# Read the partition's insertion delay at each corner from its abstract
+# Returns a dict of corner to delay in ns, and of 'clock' to the clock's name.
+proc insertion_goals {} {
+  set handle [open $::env(CLOCK_INSERTION_FILE)]
+  set goals {}
+  foreach line [split [string trim [read $handle]] \n] {
+    if {![regexp {^(\S+) (slow|fast) ([\d.]+)$} $line found clock_name corner_name goal]} {
+      error "flow: cannot read the line '$line' of $::env(CLOCK_INSERTION_FILE)"
+    }
+    dict set goals $corner_name $goal
+    dict set goals clock $clock_name
+  }
+  close $handle
+  foreach corner_name {slow fast} {
+    if {![dict exists $goals $corner_name]} { error "flow: no $corner_name insertion delay in $::env(CLOCK_INSERTION_FILE)" }
+  }
+  return $goals
+}

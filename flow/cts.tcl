@@ -516,6 +516,42 @@ sram_hold_margin
 detailed_placement
 estimate_parasitics -placement
 
+# Put a delay cell in front of a pin, or of a port's loads other than some instances
+proc insert_delay_cell {root cell {others {}}} {
+  set block [ord::get_db_block]
+  if {[string match */* $root]} {
+    set loads [list $root]
+    set box [[$block findInst [lindex [split $root /] 0]] getBBox]
+  } else {
+    set loads {}
+    foreach iterm [[port_net $root] getITerms] {
+      if {[[$iterm getInst] getName] in $others} continue
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set box [[lindex [[$block findBTerm $root] getBPins] 0] getBBox]
+  }
+  set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [expr {[$box yMax] + 5000}]]]
+  insert_buffer -load_pins [get_pins $loads] -buffer_cell $cell -buffer_name clock_delay_[incr ::clock_delays] \
+    -location $location
+  estimate_parasitics -placement
+  set load [sta::sta_to_db_pin [get_pins [lindex $loads 0]]]
+  return [[[$load getNet] getFirstOutput] getInst]
+}
+
+# Take a delay cell out and join its loads to its input net
+proc remove_delay_cell {inst} {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm X] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  estimate_parasitics -placement
+}
+
 # Lengthen a branch by delay cells at its root
 # Cells go in one at a time, in front of a pin or of a port's loads other than
 # some instances, until the measured gap reaches the goal. One buffer moves
@@ -523,30 +559,13 @@ estimate_parasitics -placement
 # goal, takes the drive strength whose gap comes nearest the goal, or is taken
 # out again where none comes nearer than the gap without it.
 proc lengthen_branch {root goal measure {others {}}} {
-  set block [ord::get_db_block]
   set added 0
   while {[set gap [uplevel #0 $measure]] < $goal - 0.02} {
     if {$added == $::env(CLOCK_DELAY_LIMIT)} { error "cts: [format %.3f $gap] ns after $added delay cells at $root, goal $goal" }
     set cell [expr {$goal - $gap > $::env(CLOCK_DELAY_STEP_NS) ? $::env(CLOCK_DELAY_CELL) : $::env(CTS_ROOT_BUFFER)}]
-    if {[string match */* $root]} {
-      set loads [list $root]
-      set box [[$block findInst [lindex [split $root /] 0]] getBBox]
-    } else {
-      set loads {}
-      foreach iterm [[port_net $root] getITerms] {
-        if {[[$iterm getInst] getName] in $others} continue
-        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-      }
-      set box [[lindex [[$block findBTerm $root] getBPins] 0] getBBox]
-    }
-    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [expr {[$box yMax] + 5000}]]]
-    insert_buffer -load_pins [get_pins $loads] -buffer_cell $cell -buffer_name clock_delay_[incr ::clock_delays] \
-      -location $location
+    set inserted [insert_delay_cell $root $cell $others]
     incr added
-    estimate_parasitics -placement
     if {$goal - $gap < $::env(CLOCK_TRIM_REACH_NS)} {
-      set load [sta::sta_to_db_pin [get_pins [lindex $loads 0]]]
-      set inserted [[[$load getNet] getFirstOutput] getInst]
       set gap [trim_cell $inserted $goal $gap $measure]
       break
     }
@@ -566,19 +585,93 @@ proc trim_cell {inst goal gap_without measure} {
   lassign $best master_name error gap
   if {$master_name ne ""} {
     $inst swapMaster [[ord::get_db] findMaster $master_name]
+    estimate_parasitics -placement
   } else {
-    set input_net [[$inst findITerm A] getNet]
-    set output_net [[$inst findITerm X] getNet]
-    foreach iterm [$output_net getITerms] {
-      if {[$iterm getInst] eq $inst} continue
-      $iterm disconnect
-      $iterm connect $input_net
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output_net
+    remove_delay_cell $inst
   }
-  estimate_parasitics -placement
   return $gap
+}
+
+# Lengthen a port's branch to a goal at the slow and the fast corner
+# The delay of one kind of cell scales by its own ratio from slow to fast, so
+# the cells are a mix of CLOCK_LEAD_CELLS. Each pass measures what one more
+# cell of each kind adds at both corners in front of the branch, and puts in
+# the counts that leave the smaller of the larger errors. The last cell then
+# takes the master of CLOCK_LEAD_CELLS and CLOCK_TRIM_CELLS that lands
+# nearest. The measure gives the gap at slow and at fast.
+proc lengthen_at_both_corners {port goals measure others} {
+  set limit $::env(CLOCK_DELAY_LIMIT)
+  set added {}
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    lassign [uplevel #0 $measure] slow fast
+    set need_slow [expr {[lindex $goals 0] - $slow}]
+    set need_fast [expr {[lindex $goals 1] - $fast}]
+    if {$need_slow < 0.05 || $need_fast < 0.02} break
+
+    # Measure each kind of cell in front of the branch
+    set trial [insert_delay_cell $port [lindex $::env(CLOCK_LEAD_CELLS) 0] $others]
+    set steps {}
+    foreach master_name $::env(CLOCK_LEAD_CELLS) {
+      $trial swapMaster [[ord::get_db] findMaster $master_name]
+      estimate_parasitics -placement
+      lassign [uplevel #0 $measure] trial_slow trial_fast
+      lappend steps [list $master_name [expr {$trial_slow - $slow}] [expr {$trial_fast - $fast}]]
+    }
+    remove_delay_cell $trial
+
+    # Choose the counts that leave the smallest error at both corners
+    set best [list {} [expr {max(abs($need_slow), abs($need_fast))}]]
+    set room [expr {$limit - [llength $added]}]
+    set counts [lrepeat [llength $steps] 0]
+    while 1 {
+      set total 0
+      set sum_slow 0.0
+      set sum_fast 0.0
+      foreach count $counts step $steps {
+        incr total $count
+        set sum_slow [expr {$sum_slow + $count * [lindex $step 1]}]
+        set sum_fast [expr {$sum_fast + $count * [lindex $step 2]}]
+      }
+      set error [expr {max(abs($need_slow - $sum_slow), abs($need_fast - $sum_fast))}]
+      if {$total <= $room && $error < [lindex $best 1]} { set best [list $counts $error] }
+      # Step to the next combination of counts
+      set position 0
+      while {$position < [llength $counts]} {
+        lset counts $position [expr {[lindex $counts $position] + 1}]
+        if {[lindex $counts $position] <= $room} break
+        lset counts $position 0
+        incr position
+      }
+      if {$position == [llength $counts]} break
+    }
+    lassign $best counts error
+    if {![llength $counts]} break
+    foreach count $counts step $steps {
+      for {set index 0} {$index < $count} {incr index} {
+        lappend added [insert_delay_cell $port [lindex $step 0] $others]
+      }
+    }
+    puts [format "cts: pass %d at %s, %s, %.3f ns off on the steps %s" $pass $port $counts $error $steps]
+  }
+
+  # Land the last cell
+  if {[llength $added]} {
+    set last [lindex $added end]
+    set best {}
+    foreach master_name [concat $::env(CLOCK_LEAD_CELLS) $::env(CLOCK_TRIM_CELLS)] {
+      $last swapMaster [[ord::get_db] findMaster $master_name]
+      estimate_parasitics -placement
+      lassign [uplevel #0 $measure] slow fast
+      set error [expr {max(abs([lindex $goals 0] - $slow), abs([lindex $goals 1] - $fast))}]
+      if {$best eq "" || $error < [lindex $best 1]} { set best [list $master_name $error] }
+    }
+    $last swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    estimate_parasitics -placement
+  }
+  lassign [uplevel #0 $measure] slow fast
+  set masters [lsort [lmap inst $added { [$inst getMaster] getName }]]
+  puts [format "cts: %d delay cells at %s (%s), %.3f and %.3f ns against goals of %.3f and %.3f at slow and fast" \
+    [llength $added] $port [join $masters ", "] $slow $fast {*}$goals]
 }
 set ::clock_delays 0
 
@@ -670,15 +763,30 @@ foreach clock_name [concat $main_clock $::env(CLOCK_MATCHED)] {
 }
 
 # Set each early branch ahead of the registers
-set early_goal $::env(CLOCK_EARLY_NS)
-foreach branch $early_branches {
-  lassign $branch port pins early_buffer
-  set lead [list expr "\[mean_clock_arrival $main_clock slow\] - \[mean_pin_arrival $main_clock {$pins}\]"]
-  set lag [list expr "\[mean_pin_arrival $main_clock {$pins}\] - \[mean_clock_arrival $main_clock slow\]"]
-  if {[uplevel #0 $lead] > $early_goal} {
-    lengthen_branch $early_buffer/A [expr {-$early_goal}] $lag
-  } else {
-    lengthen_branch $port $early_goal $lead [list $early_buffer]
+# The goal at each corner is the partition's insertion delay in place, from
+# its abstract, plus CLOCK_EARLY_EXTRACTION_NS (slow, then fast), by which
+# extraction of the routed top shortened the lead against this stage's
+# estimate.
+proc branch_leads {clock pins} {
+  lmap corner_name {slow fast} {
+    expr {[mean_clock_arrival $clock $corner_name] - [mean_pin_arrival $clock $pins $corner_name]}
+  }
+}
+if {[llength $early_branches]} {
+  set insertion [insertion_goals]
+  set early_goals {}
+  foreach corner_name {slow fast} extraction $::env(CLOCK_EARLY_EXTRACTION_NS) {
+    lappend early_goals [expr {[dict get $insertion $corner_name] + $extraction}]
+  }
+  foreach branch $early_branches {
+    lassign $branch port pins early_buffer
+    set lag [list expr "\[mean_pin_arrival $main_clock {$pins}\] - \[mean_clock_arrival $main_clock slow\]"]
+    set leads [list branch_leads $main_clock $pins]
+    if {[lindex [uplevel #0 $leads] 0] > [lindex $early_goals 0]} {
+      lengthen_branch $early_buffer/A [expr {-[lindex $early_goals 0]}] $lag
+    } else {
+      lengthen_at_both_corners $port $early_goals $leads [list $early_buffer]
+    }
   }
 }
 

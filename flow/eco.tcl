@@ -163,18 +163,8 @@ foreach clock_name $::env(CLOCK_MATCHED) {
 # change here, so the new global route and the repairs see the final tree.
 set trimmed 0
 if {$::env(CLOCK_PIN_TRIM) ne ""} {
-  set handle [open $::env(CLOCK_INSERTION_FILE)]
-  set goals {}
-  foreach insertion_line [split [string trim [read $handle]] \n] {
-    if {![regexp {^(\S+) (slow|fast) ([\d.]+)$} $insertion_line found clock_name corner_name goal]} {
-      error "eco: cannot read the line '$insertion_line' of $::env(CLOCK_INSERTION_FILE)"
-    }
-    dict set goals $corner_name $goal
-  }
-  close $handle
-  foreach corner_name {slow fast} {
-    if {![dict exists $goals $corner_name]} { error "eco: no $corner_name insertion delay in $::env(CLOCK_INSERTION_FILE)" }
-  }
+  set goals [insertion_goals]
+  set clock_name [dict get $goals clock]
   foreach {port pattern} $::env(CLOCK_EARLY_PINS) {
     foreach pin [get_pins $pattern] {
       set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
@@ -225,6 +215,27 @@ if {!$violators && ![llength $over_pins] && !$trimmed && !$lite_removed} {
 # estimator's state behind (EST-0104).
 remove_fillers
 
+# Take the antenna diodes off their nets for the repairs
+# The Liberty views give every output a fanout limit of 8, which counts each
+# diode of the route stage as a load, and the top's repair buffered 286 nets
+# for fanout alone (489 buffers), whose reroutes crowded the south strip,
+# where the detailed route then kept 78 markers. Sign-off counts fanout
+# without the diodes, so they join their nets again after the repairs. A net
+# that a repair splits keeps its diode on the driver's part, and the antenna
+# rounds below mend any input that it no longer guards. The diodes leave
+# before the parasitics are read, since the estimator fails on a netlist
+# changed after them (EST-0104).
+set diodes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(ANTENNA_CELL)} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} continue
+    lappend diodes [list $iterm $net]
+    $iterm disconnect
+  }
+}
+
 # Route globally again and open an incremental session
 # The guides in the routed database miss pins of some nets, which stops the
 # repair (RSZ-0074), so the global route is rebuilt first. Unchanged nets keep
@@ -250,6 +261,14 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -skip_buffer_remo
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 30
 lassign [report_corners "eco: repaired" $reports/${stage}_repaired.txt] violators repaired_lines
 lappend lines {*}$repaired_lines
+
+# Join the diodes to their nets again
+foreach diode $diodes {
+  lassign $diode iterm net
+  $iterm connect $net
+}
+lappend lines "eco: [llength $diodes] antenna diodes off their nets during the repairs"
+puts [lindex $lines end]
 
 # Buffer those pins below the macro's halo
 # The buffer is made in the database after the repairs, because insert_buffer
@@ -318,7 +337,7 @@ global_connect
 check_placement -verbose
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set drc_report $reports/${stage}_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+route_in_rounds $drc_report
 
 # Let antenna repair reach the wrap
 # The wrap's nets are dont_touch against timing repair, and a diode on one of
@@ -337,7 +356,7 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
   repair_antennas $::env(ANTENNA_CELL) -iterations 1
   filler_placement $::env(FILL_CELLS)
   global_connect
-  detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  route_in_rounds $drc_report
 }
 foreach net $held_nets { $net setDoNotTouch 1 }
 set antenna_nets [check_antennas -report_file $reports/${stage}_antennas.txt]

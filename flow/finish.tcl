@@ -179,7 +179,7 @@ if {[llength $resized] || $antenna_nets || [llength $open_list]} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   set drc_report $reports/11_finish_drc.rpt
-  detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  route_in_rounds $drc_report
 
   # Repair antennas as the ECO stage does, with the wrap's flag lifted
   set held_nets {}
@@ -194,7 +194,7 @@ if {[llength $resized] || $antenna_nets || [llength $open_list]} {
     repair_antennas $::env(ANTENNA_CELL) -iterations 1
     filler_placement $::env(FILL_CELLS)
     global_connect
-    detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+    route_in_rounds $drc_report
   }
   foreach net $held_nets { $net setDoNotTouch 1 }
 
@@ -217,7 +217,7 @@ if {[llength $resized] || $antenna_nets || [llength $open_list]} {
     global_route -end_incremental -allow_congestion
     filler_placement $::env(FILL_CELLS)
     global_connect
-    detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+    route_in_rounds $drc_report
   }
   file delete -force $build/11_finish_check.odb $build/11_finish_check.spef
   if {[llength $open_list]} { error "finish: [llength $open_list] nets still open in extraction after three rounds" }

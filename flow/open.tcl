@@ -78,6 +78,44 @@ proc set_flow_routing_layers {} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $clock_layers
 }
 
+# Route changed nets with the search-and-repair passes first
+# After the top's ECO, the router's guide-tile passes, which follow its
+# search-and-repair passes, stayed over an hour on 78 markers. A round stops
+# after pass ECO_ROUTE_LAST_PASS instead, and the nets named in its markers
+# lose their wires, up to ECO_ROUTE_ROUNDS rounds. Any markers left then get
+# one run of the full schedule (ROUTE_ITERATIONS).
+proc route_in_rounds {drc_report} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= $::env(ECO_ROUTE_ROUNDS)} {incr round} {
+    file delete -force $drc_report
+    detailed_route -output_drc $drc_report -droute_end_iter $::env(ECO_ROUTE_LAST_PASS) -verbose 1
+    if {![file exists $drc_report]} { error "route: detailed_route wrote no $drc_report" }
+    set handle [open $drc_report]
+    set text [read $handle]
+    close $handle
+    set markers [llength [regexp -all -inline {violation type} $text]]
+    file copy -force $drc_report [file rootname $drc_report]_round$round.rpt
+    if {!$markers} {
+      puts "route: round $round left no markers"
+      return
+    }
+    set nets {}
+    foreach {found name} [regexp -all -inline {net:(\S+)} $text] {
+      set net [$block findNet [string map {\\ {}} $name]]
+      if {$net eq "NULL"} { set net [$block findNet $name] }
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $net in $nets} continue
+      lappend nets $net
+    }
+    puts "route: round $round left $markers markers on [llength $nets] signal nets"
+    if {![llength $nets]} break
+    foreach net $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+  }
+  detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+}
+
 # Open the previous stage
 if {[string match *.odb $::env(STAGE_IN)]} {
   read_db $::env(STAGE_IN)

@@ -94,7 +94,6 @@ export CLOCK_GATE = u_cg_root.u_gate
 export CLOCK_GATE_BUFFER = sg13g2_buf_8
 export CLOCK_INSERTION_NS = 1.2
 export CLOCK_EARLY_PINS =
-export CLOCK_EARLY_NS =
 # Shift outputs have 0.8 ns after the mean clock arrival, so their registers
 # get a shorter branch of the tree.
 export CLOCK_EARLY_OUTPUTS = she_out* shw_out*

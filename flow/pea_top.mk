@@ -127,17 +127,18 @@ export CLOCK_GATE = u_cg_core.u_gate
 export CLOCK_GATE_BUFFER = sg13g2_buf_8
 export CLOCK_INSERTION_NS =
 # The partitions' pins lead the top's registers by the partition's insertion
-# delay in place, about 1.2 ns at slow and 0.53 ns at fast from its clock pin
-# to its registers, which the ECO stage lands on sign-off's parasitics at
-# both corners by each pin's trim buffer. The trim reaches only about
-# 0.03 ns either way, and not in order of drive, because a weak buffer into
-# the pin's sg13g2_buf_4 is as fast as a strong one. On the Metal4 estimate
-# extraction added 0.055 to 0.09 ns to the lead; on the clock rule's fitted
-# estimate the tree is built to the lead that balances the slow and fast
-# errors, where the lead scales 0.47 to 0.49 from slow to fast and the
-# insertion 0.44 (release 1.2).
+# delay in place, about 1.2 ns at slow and 0.52 ns at fast from its clock pin
+# to its registers, read from its abstract. The tree stage lengthens the
+# registers' branch at the port to that lead at both corners by a mix of the
+# cells below, and the ECO stage lands each pin on sign-off's parasitics by
+# its trim buffer, which reaches only about 0.03 ns either way. Lengthened
+# by sg13g2_buf_16 alone, the lead scaled 0.50 from slow to fast against the
+# insertion's 0.43, and by sg13g2_dlygate4sd1_1 alone 0.40. Extraction of the
+# routed top read the lead 0.015 ns (slow) and 0.009 ns (fast) shorter than
+# the tree stage's estimate (release 1.3 build).
 export CLOCK_EARLY_PINS = clk u_part*/clk
-export CLOCK_EARLY_NS = 1.17
+export CLOCK_LEAD_CELLS = sg13g2_buf_16 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1
+export CLOCK_EARLY_EXTRACTION_NS = 0.015 0.009
 # Each partition clock pin is driven by the cell that the partition's
 # constraints name as its clock port's driver. A trim buffer beside it takes,
 # in the ECO stage, the drive strength that lands the pin's lead on the
@@ -148,7 +149,12 @@ export CLOCK_INSERTION_CLOCK =
 export CLOCK_INSERTION_FILE = $(abspath $(BUILD))/pea_part/clock_insertion.txt
 export CLOCK_EARLY_OUTPUTS =
 export CLOCK_EARLY_OFFSET_UM = 20
-export CLOCK_EARLY_REPEATER_UM = 600
+# The pins' branch is repeated every 900 um, as the registers' root feed is
+# (CTS_LEAF_REACH_UM), so that both paths from the port have alike wires. At
+# 600 um the best lead on the tree stage's estimate missed one corner by
+# 0.065 ns, at 900 um by 0.049 ns; at 1200 um the slew goal's copies broke
+# the branch.
+export CLOCK_EARLY_REPEATER_UM = 900
 export CLOCK_MATCHED = lite_clk
 # Branches are lengthened by buffers alone. Delay cells scale unlike the
 # tree's buffers across corners, so fast-corner hold repair padded the paths
