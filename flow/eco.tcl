@@ -215,27 +215,6 @@ if {!$violators && ![llength $over_pins] && !$trimmed && !$lite_removed} {
 # estimator's state behind (EST-0104).
 remove_fillers
 
-# Take the antenna diodes off their nets for the repairs
-# The Liberty views give every output a fanout limit of 8, which counts each
-# diode of the route stage as a load, and the top's repair buffered 286 nets
-# for fanout alone (489 buffers), whose reroutes crowded the south strip,
-# where the detailed route then kept 78 markers. Sign-off counts fanout
-# without the diodes, so they join their nets again after the repairs. A net
-# that a repair splits keeps its diode on the driver's part, and the antenna
-# rounds below mend any input that it no longer guards. The diodes leave
-# before the parasitics are read, since the estimator fails on a netlist
-# changed after them (EST-0104).
-set diodes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(ANTENNA_CELL)} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} continue
-    lappend diodes [list $iterm $net]
-    $iterm disconnect
-  }
-}
-
 # Route globally again and open an incremental session
 # The guides in the routed database miss pins of some nets, which stops the
 # repair (RSZ-0074), so the global route is rebuilt first. Unchanged nets keep
@@ -250,25 +229,63 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 read_signoff_parasitics
 
+# Hold the nets that only their antenna diodes take over the fanout limit
+# The Liberty views give every output a fanout limit of 8, which counts each
+# diode of the route stage as a load, and the top's repair buffered 286 nets
+# for fanout alone (489 buffers), whose reroutes crowded the south strip,
+# where the detailed route then kept 78 markers. Sign-off counts fanout
+# without the diodes. Such a net is held for the repair unless a pin on it
+# is within the repair's margin of a slew or load limit. Taking the diodes
+# off their nets instead made the router route every diode net again.
+set fanout_limit 8
+set near_limit {}
+set share [expr {1.0 - $::env(REPAIR_MARGIN_PCT) / 100.0}]
+set inst_names {}
+foreach inst [$block getInsts] { dict set inst_names [string map {\\ {}} [$inst getName]] $inst }
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -max_count 1000000 -no_line_splits -digits 4
+foreach line [split [sta::redirect_string_end] \n] {
+  if {![regexp {^(\S+)/(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+[-\d.]+\s+\((MET|VIOLATED)\)} $line found inst_name mterm_name limit value]} continue
+  if {$limit <= 0 || $value < $share * $limit} continue
+  if {![dict exists $inst_names $inst_name]} continue
+  set iterm [[dict get $inst_names $inst_name] findITerm $mterm_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  dict set near_limit [[$iterm getNet] getName] 1
+}
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch] || [dict exists $near_limit [$net getName]]} continue
+  set loads 0
+  set diodes 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[[$iterm getInst] getMaster] getName] eq $::env(ANTENNA_CELL)} { incr diodes } else { incr loads }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} { incr loads }
+  }
+  if {$loads <= $fanout_limit && $loads + $diodes > $fanout_limit} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+
 # Repair slew, load and fanout, then setup, then hold
 # Sign-off's slow corner found slews and loads over the limits on long nets
 # that the global-route estimate had passed, so the repair reads its
 # parasitics and keeps REPAIR_MARGIN_PCT in hand (flow/common.mk).
 repair_design -slew_margin $::env(REPAIR_MARGIN_PCT) -cap_margin $::env(REPAIR_MARGIN_PCT)
+foreach net $held { $net setDoNotTouch 0 }
+lappend lines "eco: [llength $held] nets over the fanout limit by their antenna diodes alone held for the repair"
+puts [lindex $lines end]
+
+# Repair setup, then hold
 # Buffer removal joined a net that the new global route did not hold and
 # stopped the session (GRT-0013), so buffers stay.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 30
 lassign [report_corners "eco: repaired" $reports/${stage}_repaired.txt] violators repaired_lines
 lappend lines {*}$repaired_lines
-
-# Join the diodes to their nets again
-foreach diode $diodes {
-  lassign $diode iterm net
-  $iterm connect $net
-}
-lappend lines "eco: [llength $diodes] antenna diodes off their nets during the repairs"
-puts [lindex $lines end]
 
 # Buffer those pins below the macro's halo
 # The buffer is made in the database after the repairs, because insert_buffer
