@@ -347,6 +347,10 @@ dict for {name terms} $pins_after {
 lappend lines "eco: $rewired nets to route again"
 puts [lindex $lines end]
 
+# Route the clock rule's nets again with the changed ones
+lappend lines "eco: [destroy_clock_rule_wires] nets of the clock rule to route again"
+puts [lindex $lines end]
+
 # Route the changed nets
 global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
 filler_placement $::env(FILL_CELLS)

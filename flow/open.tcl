@@ -116,6 +116,24 @@ proc route_in_rounds {drc_report} {
   detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 }
 
+# Take the wires off every net of the clock rule
+# The router of a later session took the rule's wires for default-width
+# ones: it routed wires 0.12 um beside them (M3.e) and flagged their own
+# jogs, which its repairs then left open in extraction. A stage that routes
+# again after the route stage therefore routes the rule's nets again too,
+# so that the session that checks them is the one that routed them.
+proc destroy_clock_rule_wires {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ne "clock_wide"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr count
+  }
+  return $count
+}
+
 # Open the previous stage
 if {[string match *.odb $::env(STAGE_IN)]} {
   read_db $::env(STAGE_IN)
