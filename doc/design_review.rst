@@ -10,8 +10,8 @@ reviewed in the same way (F1 to F7), and so were the changes that flat
 timing of the routed levels called for, with what their review found (P1 to
 P6), those that a clean build of release 1.0 and the builds of release
 1.1 called for (B1 to B9), those of release 1.2 (D1 to D8) and those of
-release 1.3 (E1 to E7). Serious findings are R1 to R13, C1 to C6, F1, F2,
-F5, F6, P1 to P5, B1 to B9, D1 to D3, D5, D6, E1 to E3, E6 and E7, minor
+release 1.3 (E1 to E10). Serious findings are R1 to R13, C1 to C6, F1, F2,
+F5, F6, P1 to P5, B1 to B9, D1 to D3, D5, D6, E1 to E3 and E6 to E10, minor
 ones M1 to M12, F3, F4, F7, P6, D4, D7, D8, E4 and E5.
 
 .. list-table::
@@ -556,13 +556,15 @@ ones M1 to M12, F3, F4, F7, P6, D4, D7, D8, E4 and E5.
        fast unlike the partition's insertion, so the fast corner ended up
        to 0.094 ns off.
      - serious
-     - The abstract stage measures the insertion at slow and at fast, and
-       the ECO's trim takes the drive with the smallest of the larger
-       errors of the two corners; the lead is built on the fitted estimate.
-       Open: 0.076 to 0.120 ns late at slow on the release build's trim;
-       the lead scales 0.49, the insertion 0.43.
+     - The abstract stage measures the insertion at slow and at fast, the
+       tree stage builds the lead to both from the partition's figures,
+       and the ECO's trim takes the drive with the smallest of the larger
+       errors of the two corners. Open: 0.030 to 0.049 ns late at slow and
+       0.018 to 0.034 ns early at fast on the 1e60b39 build's trim; the
+       lead scales 0.50 and the insertion 0.43, and no lengthening cell
+       scales below 0.41.
      - ``make flat-timing`` (clock arrival items at both corners), the
-       top's ECO summary
+       top's tree and ECO summaries
    * - E4
      - The ECO listed drivers over 90% of a limit on its own extraction,
        but the reroutes after it moved a data pin to 0.968 of its limit.
@@ -587,9 +589,10 @@ ones M1 to M12, F3, F4, F7, P6, D4, D7, D8, E4 and E5.
      - A release needs every step of ``make signoff`` to pass, and release
        1.2 failed two of the project's own checks.
      - serious
-     - Release 1.3's clean build is in the run record. Open: its top's ECO
-       stage had not finished its detailed route, so it has no final top,
-       sign-off or ``--release`` run.
+     - Release 1.3's clean builds are in the run records. Open: neither
+       reached the end of the top's ECO, and the partition's sign-off
+       fails on the clock rule's spacing (E10), so there is no
+       ``--release`` run.
      - ``make signoff``, ``signoff run ... --release``
    * - E7
      - The ECO's detailed route reroutes parts of neighbouring nets, and
@@ -598,9 +601,40 @@ ones M1 to M12, F3, F4, F7, P6, D4, D7, D8, E4 and E5.
      - serious
      - The finish stage routes again every net that the ECO's extraction
        leaves open, checks each reroute by an extraction in a session of
-       its own, and fails if the final extraction leaves any net open.
+       its own, and fails if the final extraction leaves any net open. The
+       cause was the rule's wires in a later session (E10).
      - ``scripts/spef_opens.py`` in the finish stage, sign-off
        ``parasitics``
+   * - E8
+     - The Liberty views' fanout limit of 8 counts antenna diodes as loads,
+       so the top's ECO buffered 286 nets that only their diodes took over
+       it (489 buffers, 1,354 nets rerouted) and crowded the south strip
+       beside the gated root, where its detailed route kept 78 markers.
+     - serious
+     - The ECO holds every net that only its diodes take over the limit
+       out of its slew, load and fanout repair, as sign-off counts fanout
+       without them: 128 cells and 204 nets change on the same routed top.
+     - the ECO stage's summary, sign-off ``electrical`` (fanout)
+   * - E9
+     - The router's guide-tile pass after its five search-and-repair passes
+       ran on one thread for over an hour on the ECO's 78 markers.
+     - serious
+     - The ECO and finish stages stop a route after pass 5, route the
+       marked nets again once, and only then run the full schedule.
+     - the ECO and finish stages' logs (``route:`` lines)
+   * - E10
+     - After the ECO and finish stages reroute in sessions of their own,
+       wires sit 0.12 um from the clock rule's 0.40 um wires on the next
+       Metal3 or Metal5 track (partition: M3.b 12, M3.e 9, M5.b 1, M5.e 1),
+       where the same partition after its route stage passes.
+     - serious
+     - The router of a later session misreads the rule's wires, so the
+       ECO and finish stages route every net of the rule again with the
+       nets that they change. On the 1e60b39 build's routed partition its
+       ECO and finish then left no marker or open net, and sign-off's
+       routing and drc passed; the top and a clean build are open.
+     - sign-off ``routing`` and ``drc`` of each level, the finish stage's
+       open-net check
    * - M1
      - The lane op register is loaded six edges after the program counter,
        exactly the six cycles allowed.

@@ -276,21 +276,31 @@ it occupies, as for any routed wire.
 The lead of the top's tree at each partition pin is the difference of two
 paths from the ``clk`` port. To the top's registers: the port buffer, eight
 sg13g2_buf_16 at the port that lengthen everything but the pins' branch,
-the repeaters to the roots, the root gate and seven to nine levels of
-sg13g2_buf_16 on the clock rule's wires. To the pins: the port buffer, a
-sg13g2_buf_16 repeater every 600 um, a binary tree of sg13g2_buf_16, the
-pin's trim buffer and its sg13g2_buf_4. The lead is therefore about 1.24 ns
-of cells and 0.11 ns of wire at slow, and the partition's insertion almost
-all cells. On a trial route of the top (run record "Release 1.3"), the
-cells of the registers' path scaled 0.419 from slow to fast and those of the
-pins' path 0.397, because the repeaters' 600 um wires slow their inputs at
-slow, and the wires about 0.8; the lead scaled 0.495 and the partition's
-insertion 0.430. The ECO stage's trim takes the drive that balances the
-errors of the two corners. In the build of release 1.3 (commit 0da3cc3,
-not complete) the partition's insertion was 1.216 ns at slow and 0.523 ns
-at fast, and the trim left leads of 1.096 to 1.140 ns and 0.530 to
-0.559 ns: the partitions' registers 0.076 to 0.120 ns late at slow, over
-the 0.05 ns allowed (open).
+the repeaters to the roots every 900 um, the root gate and seven to nine
+levels of sg13g2_buf_16 on the clock rule's wires. To the pins: the port
+buffer, a sg13g2_buf_16 repeater every 900 um, a binary tree of
+sg13g2_buf_16, the pin's trim buffer and its sg13g2_buf_4. Both paths are
+about 2 to 3 ns at slow, and the lead, their difference, is mostly cells
+(about 1.2 ns) with about 0.1 ns of wire. It scales more from slow to fast
+than the partition's insertion, which is almost all cells: on the trial
+route of record "Release 1.3", the cells of the registers' path scaled
+0.419 and those of the pins' path 0.397, because the repeaters' long wires
+slow their inputs at slow, and the wires about 0.8; the lead scaled 0.495
+and the insertion 0.430. Every lengthening cell scales 0.41 to 0.44 in the
+chain (sg13g2_buf_16, sg13g2_dlygate4sd1_1 and sg13g2_dlygate4sd3_1), so
+a mix of cells at the port cannot bring the lead to the insertion's ratio;
+repeating the pins' branch as the registers' feed is repeated brought the
+best lead on the estimate from 0.065 to 0.049 ns off at one corner (run
+record "Release 1.3 build"). The tree stage builds the lead to the
+partition's insertion at both corners, and the ECO stage's trim takes the
+drive that balances the errors of the two corners on sign-off's
+parasitics. In the build of commit 1e60b39 the partition's insertion was
+1.216 ns at slow and 0.523 ns at fast, the tree stage built 1.211 and
+0.578 ns on its estimate, and the trim left leads of 1.167 to 1.186 ns and
+0.541 to 0.557 ns on the routed top: the partitions' registers 0.030 to
+0.049 ns late at slow and 0.018 to 0.034 ns early at fast, within the
+0.05 ns allowed but not the 0.03 ns aimed at (open; flat timing of that
+build did not run).
 
 The registers of one unit do not yet share one arrival. On the routed top
 of the release 1.3 build, before its ECO (``make slew-check``'s tree table,

@@ -1005,7 +1005,10 @@ it. ``make slew-check`` reads the slew at every pin of the clock trees
 layout of each level, in both modes at every corner, against the limit of
 that corner, and fails where one is over. It also fails where a data pin's
 slew or any pin's load is over 90% of its limit (``LIMIT_FRACTION``), the
-margin that the flow's repairs keep for later reroutes.
+margin that the flow's repairs keep for later reroutes. The Liberty views'
+fanout limit of 8 counts antenna diodes as loads and sign-off does not, so
+the ECO stage holds every net that only its diodes take over 8 out of its
+slew, load and fanout repair.
 
 Each partition's insertion delay in place, from its clock pin to the mean of
 its registers, is 1.2 +/- 0.1 ns at slow (1.199 ns in flat timing of
@@ -1072,27 +1075,31 @@ every register below it gains the same one stage. The finish stage buffers
 a register clock pin whose slew on the ECO's extraction is over 90% of the
 slow limit; that step is a guard for a fault of the tree, and the run
 record lists every pin that it buffers. It also routes again every net that
-extraction leaves open, since the ECO's detailed route left some of the
-clock rule's nets in pieces that extraction did not join; only their wires
+extraction leaves open; only their wires change. The router of a session
+after the route stage takes the clock rule's wires for default-width ones,
+so the ECO stage, and the finish stage whenever it routes, take the wires
+off every net of the rule and route them again with the nets that they
 change.
 
 The partition pins hang on a branch of their own from the clk port, a binary
-tree with repeaters every 600 um, lengthened at the port so that the pins
-lead the top's registers by ``CLOCK_EARLY_NS`` on estimated wires. Each
-pin's sg13g2_buf_4 has a trim buffer in front of it. The partition's
-abstract stage measures its insertion delay from its clock port on its
-extracted wires at slow and at fast, and the top's ECO stage gives each trim
-buffer the drive (sg13g2_buf_1 to sg13g2_buf_16) whose lead on sign-off's
-parasitics comes nearest those figures at both corners together: the drive
-with the smallest of the larger errors of the two corners. The lead is the
-top's path from the port to its registers less the pins' branch: mostly the
-sg13g2_buf_16 cells at the port that lengthen the registers' path, and
-about 0.1 ns of wire. It scales 0.49 from slow to fast and the partition's
-insertion 0.43, so one lead can meet both corners to about 0.05 ns only
-(figures in the Integration notes; open). The trim
-reaches only about 0.03 ns either way from its sg13g2_buf_4, and not in
-order of drive, because a weak buffer into the pin's sg13g2_buf_4 is about
-as fast as a strong one.
+tree with repeaters every 900 um, as the registers' root feed has. The
+partition's abstract stage measures its insertion delay from its clock port
+on its extracted wires at slow and at fast, and the top's tree stage
+lengthens the registers' path at the port so that the pins lead the top's
+registers by those figures at both corners on estimated wires, plus the
+amount by which extraction reads the lead shorter (``CLOCK_EARLY_EXTRACTION_NS``).
+It measures what one more sg13g2_buf_16, sg13g2_dlygate4sd1_1 or
+sg13g2_dlygate4sd3_1 adds at both corners and puts in the counts that
+leave the smaller of the two errors. Each pin's sg13g2_buf_4 has a trim
+buffer in front of it, and the top's ECO stage gives each trim buffer the
+drive (sg13g2_buf_1 to sg13g2_buf_16) whose lead on sign-off's parasitics
+has the smallest of the larger errors of the two corners. The lead scales
+more from slow to fast than the partition's insertion, because it is
+mostly the difference between two long paths whose wires and slews differ
+(figures in the Integration notes), so the corners cannot both be met
+exactly. The trim reaches only about 0.03 ns either way from its
+sg13g2_buf_4, and not in order of drive, because a weak buffer into the
+pin's sg13g2_buf_4 is about as fast as a strong one.
 In the partition, the 64 registers behind the shift outputs hang on a branch
 of three levels that starts beside the root gate, so that they are clocked
 about 0.18 ns ahead of the mean arrival that the 0.8 ns output budget counts

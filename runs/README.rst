@@ -5,8 +5,9 @@ One row per run that decided something. WNS and TNS are at the slow corner
 with 5% derates and the clock uncertainty; placed figures use estimated
 wires and ideal clocks. Each record names its own figures. The last
 signed-off release is release 1.1, commit 41692f0 (rows 23a and 23b);
-releases 1.2 (commit 1658aa7) and 1.3 (commit 0da3cc3, its build not
-complete) are not signed off.
+release 1.2 (commit 1658aa7) is not signed off, and release 1.3 has not
+been built to sign-off (builds of commits 0da3cc3 and 1e60b39, rows 33 and
+34).
 
 .. list-table::
    :header-rows: 1
@@ -561,3 +562,25 @@ complete) are not signed off.
      -
      -
      - Release 1.3: the clock rule, the fitted clock estimate, clock slew and arrival with room
+   * - 34a
+     - 1e60b39 (release 1.3 build)
+     - pea_part
+     - finish; sign-off FAIL (routing 17, drc 23: spacing beside the clock rule's wires)
+     - +0.126
+     - 0
+     - +0.072
+     - 0
+     - 23
+     - 422,560
+     - Release 1.3 build: antenna diodes in the ECO's repair, bounded detailed routes, and the lead at both corners
+   * - 34b
+     - 1e60b39 (release 1.3 build)
+     - pea_top
+     - ECO (6 markers through the full schedule); stopped in the finish stage
+     - +0.176 (ECO's extraction)
+     - 0
+     - -0.063 (fast, ECO's extraction)
+     - 0
+     - 6
+     -
+     - Release 1.3 build: antenna diodes in the ECO's repair, bounded detailed routes, and the lead at both corners

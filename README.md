@@ -13,26 +13,33 @@ IR drop under a power-virus load with timing closed in both modes.
 
 ## Targets and results
 
-Release 1.3 (commit 0da3cc3) gives the clock nets a routing rule and layers
-of their own, fits the tree stage's clock estimate to extraction, builds the
-trees to a slew goal under the clock-path limit and trims the partition
-pins' lead at both corners (run record "Release 1.3: the clock rule, the
-fitted clock estimate, clock slew and arrival with room"). Its clean build
-(`make signoff THREADS=8`) passed the partition's flow, but the top's ECO
-stage had not finished its detailed route when this was written, so
-release 1.3 is **not built and not signed off**. Release 1.1 (commit
-41692f0) is the last signed-off release. The figures of release 1.3's build
-so far:
+Release 1.3 gives the clock nets a routing rule and layers of their own,
+fits the tree stage's clock estimate to extraction, builds the trees to a
+slew goal under the clock-path limit and sets the partition pins' lead at
+both corners (run records "Release 1.3: the clock rule, the fitted clock
+estimate, clock slew and arrival with room" and "Release 1.3 build:
+antenna diodes in the ECO's repair, bounded detailed routes, and the lead
+at both corners"). It is **not built and not signed off**: the clean
+build of commit 1e60b39 (`make signoff THREADS=8`) passed the partition's
+flow, but the partition's sign-off fails its routing and DRC checks on
+Metal3 and Metal5 spacing beside the clock rule's wide wires after the ECO
+and finish stages, and the top's ECO ended with six routing markers and a
+hold miss of 0.063 ns at fast on its own extraction.
+The fix for the spacing (commit 3d567ea) came after that build.
+Release 1.1 (commit 41692f0) is the last signed-off release. The figures
+of the 1e60b39 build so far:
 
-| Item | Required | Release 1.3 build, commit 0da3cc3 | Source |
+| Item | Required | Build of commit 1e60b39 | Source |
 | --- | --- | --- | --- |
-| Clock-path slew, partition (final layout) | at most 0.25 ns at every corner | 0.191 ns slow, 0.130 ns typical, 0.089 ns fast (release 1.2: 0.247 ns) | `make slew-check` on its sign-off timing run |
-| Clock-path slew, top (routed, before the ECO) | at most 0.25 ns at every corner | 0.203 ns slow, 0.164 ns typical, 0.145 ns fast (release 1.2: 0.314 ns) | `make slew-check` on the ECO's sign-off timing run |
-| Worst share of a slew or load limit | at most 0.9 | partition 0.816; top before the ECO 0.996 (one data pin, which the ECO's repairs read) | `make slew-check` |
-| Timing, pea_part (final layout) | closed in both modes | setup +0.130 ns, hold +0.070 ns; sign-off timing checks pass | sign-off `--only timing` |
-| Timing, pea_top (routed, before the ECO) | closed in both modes | setup +0.377 ns, hold +0.058 ns | the ECO's sign-off timing run |
-| Clock estimate against extraction, 20 longest clock nets | within about 5% | partition: arrival 3.6%, driver-to-load delay 9.7%, slew 13.7%; top: arrival 4.7%, delay 25.9%, slew 45.6% | `make clock-estimate` |
-| Partition registers against the top's | within 0.05 ns at slow and fast | 0.076 to 0.120 ns late at slow, 0.007 to 0.036 ns early at fast, on the ECO's trim (**open**) | top ECO summary |
+| Sign-off, pea_part (final layout) | SIGNOFF PASS | 28 checks pass; routing (17 spacing markers) and drc (M3.b 12, M3.e 9, M5.b 1, M5.e 1) fail (**open**) | `signoff run signoff/pea_part.toml`, own `--out` |
+| Timing, pea_part | closed in both modes | setup +0.126 ns, hold +0.072 ns | partition sign-off |
+| Clock-path slew, partition | at most 0.25 ns at every corner | 0.191 ns slow, 0.130 ns typical, 0.089 ns fast, both modes (release 1.2: 0.247 ns) | `make slew-check`, partition half |
+| Clock-path slew, top (0da3cc3 build, routed, before the ECO) | at most 0.25 ns at every corner | 0.203 ns slow, 0.164 ns typical, 0.145 ns fast (release 1.2: 0.314 ns); final layout not reached | `make slew-check` on the ECO's sign-off timing run |
+| Worst share of a slew or load limit | at most 0.9 | partition 0.816; top final layout not reached | `make slew-check` |
+| Partition registers against the top's | within 0.05 ns at slow and fast | 0.030 to 0.049 ns late at slow, 0.018 to 0.034 ns early at fast, on the ECO's trim (0da3cc3 build: 0.076 to 0.120 ns late); flat timing not run (**open**) | top ECO summary |
+| ECO changes on the routed top | no target | 85 cells, 175 nets (0da3cc3 build: 1,222 cells, 1,354 nets) | top ECO summary |
+| Top after its ECO | no routing marker, closed timing | 6 routing markers beside the gated root; setup +0.176 ns, hold -0.063 ns at fast on the ECO's extraction (**open**) | top ECO summary |
+| Clock estimate against extraction, 20 longest clock nets (0da3cc3 build) | within about 5% | partition: arrival 3.6%, delay 9.7%, slew 13.7%; top: arrival 4.7%, delay 25.9%, slew 45.6% (**open**) | `make clock-estimate` |
 
 The table below is from release 1.2 (commit 1658aa7), the last complete
 release run: `make signoff THREADS=8` on a clean checkout of it, with no
@@ -111,7 +118,7 @@ Closed:
   rail, idle power with every loaded driver annotated, the virus's toggle
   rates, the supply taps, and the floorplan and scan targets.
 
-Closed in the flow of release 1.3 (figures from its build, above; the
+Closed in the flow of release 1.3 (figures from its builds, above; the
 top's final layout was not reached):
 
 - clock nets that reach over 100 um take a rule of twice the width on
@@ -122,22 +129,34 @@ top's final layout was not reached):
   top's routed layout is within 0.25 ns at every corner, worst 0.191 and
   0.203 ns;
 - nets that extraction leaves open after the ECO are routed again at the
-  finish stage (nine clock nets of the partition).
+  finish stage (nine clock nets of the partition);
+- the ECO no longer buffers nets that only their antenna diodes take over
+  the Liberty fanout limit, which sign-off does not count (85 cells and
+  175 nets change on the routed top, from 1,222 and 1,354), and the ECO
+  and finish stages' detailed routes stop after the search-and-repair
+  passes before the full schedule.
 
 Open (signoff/pending):
 
-- the top's final layout, sign-off and the `--release` runs of release
-  1.3: the top's ECO stage had not finished its detailed route;
-- the partitions' registers against the top's: on the release build's ECO
-  trim 0.076 to 0.120 ns late at slow, because the tree's goal (1.17 ns)
-  was set from a trial partition and the lead scales 0.49 from slow to fast
-  against the insertion's 0.43, which leaves about 0.05 ns at both corners
-  even at the best goal;
+- release 1.3's top: in the 1e60b39 build its ECO kept six markers beside
+  the gated root and read a hold miss of 0.063 ns at fast after its
+  reroutes, so there is no final top, no sign-off of it, no flat timing
+  and no `--release` run;
+- the clock rule's spacing: in the 1e60b39 build, after the ECO and
+  finish stages rerouted in sessions of their own, the partition's final
+  layout had 0.12 um gaps beside the rule's 0.40 um wires (sign-off
+  routing and drc fail), while the same partition after its route stage
+  passes drc; commit 3d567ea routes the rule's nets again in those stages,
+  which made the partition pass both checks when its ECO and finish were
+  run again on that build's routed database, but no clean build has it
+  yet;
+- the partitions' registers against the top's: 0.030 to 0.049 ns late at
+  slow on the 1e60b39 build's trim, because the lead scales 0.50 from slow
+  to fast against the insertion's 0.43 and no mix of lengthening cells
+  changes that;
 - the clock estimate of the top's longest nets: arrival within 4.7%, but
-  driver-to-load delay up to 25.9% and slew up to 45.6% off, since one
-  resistance per unit length cannot follow their via stacks and detours;
-- the slew check's data pins on the top's final layout (0.996 of a limit
-  on the routed layout, before the ECO's repairs);
+  driver-to-load delay up to 25.9% and slew up to 45.6% off;
+- the slew check on the top's final layout;
 - `u_seq`'s registers spread over about 0.25 to 0.30 ns, from leaf
   buffers hung 700 to 830 um from their level-6 buffers;
 - the timer under the sign-off command does not apply the constraints'
@@ -146,9 +165,10 @@ Open (signoff/pending):
 
 ## Releases
 
-Release 1.3 is commit 0da3cc3; its clean build reached the top's ECO
-stage and is not complete, so it is not signed off (run record "Release
-1.3"). Release 1.2 is commit 1658aa7, built and not signed off. Commit
+Release 1.3 is not yet a commit that builds to sign-off: the clean
+builds of commits 0da3cc3 and 1e60b39 reached the top's ECO stage (run
+records "Release 1.3" and "Release 1.3 build"), and the clock rule's
+spacing failed the partition's sign-off in both. Release 1.2 is commit 1658aa7, built and not signed off. Commit
 3bcae6e after it gives the top's ECO a setup margin of 0.25 ns and builds
 the partition pins' lead to 1.11 ns; a clean build of it gave SIGNOFF PASS
 at both levels, in its `--release` runs too (top setup +0.200 ns, hold
