@@ -632,7 +632,8 @@ ones M1 to M12, F3, F4, F7, P6, D4, D7, D8, E4 and E5.
        ECO and finish stages route every net of the rule again with the
        nets that they change. On the 1e60b39 build's routed partition its
        ECO and finish then left no marker or open net, and sign-off's
-       routing and drc passed; the top and a clean build are open.
+       routing and drc passed. The top's ECO then left 2 markers (signal
+       shorts beside the gated root) instead of 6; a clean build is open.
      - sign-off ``routing`` and ``drc`` of each level, the finish stage's
        open-net check
    * - M1

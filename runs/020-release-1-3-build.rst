@@ -228,7 +228,12 @@ sign-off parasitics:
      - +0.124, +0.049 ns
      - +0.129, +0.034 ns
 
-The top's ECO was not run with it, and no clean build has it yet. The
+On the top's routed database of the same build, the ECO routed the 320
+nets of the rule again with its 175 changed nets; its bounded route left
+2 markers instead of 6, shorts on Metal4 and Metal5 between signal nets
+beside the gated root (``net8789``, ``net11045``, ``u_ctrl.cmd_data[14]``,
+``net8253``), which the full schedule and the antenna round kept; that
+trial was stopped there. No clean build has the change yet. The
 hold after the finish stage fell to +0.034 ns on the flow's extraction
 with the clock nets rerouted; sign-off's hold of that layout was not run.
 

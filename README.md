@@ -148,8 +148,9 @@ Open (signoff/pending):
   routing and drc fail), while the same partition after its route stage
   passes drc; commit 3d567ea routes the rule's nets again in those stages,
   which made the partition pass both checks when its ECO and finish were
-  run again on that build's routed database, but no clean build has it
-  yet;
+  run again on that build's routed database, and left the top's ECO 2
+  markers instead of 6 (signal shorts beside the gated root), but no
+  clean build has it yet;
 - the partitions' registers against the top's: 0.030 to 0.049 ns late at
   slow on the 1e60b39 build's trim, because the lead scales 0.50 from slow
   to fast against the insertion's 0.43 and no mix of lengthening cells
