@@ -1,5 +1,5 @@
 Release 1.3 build: antenna diodes in the ECO's repair, bounded detailed routes, and the lead at both corners
-===========================================================================================================
+============================================================================================================
 
 The first clean build of release 1.3 (commit 0da3cc3, run record "Release
 1.3: the clock rule, the fitted clock estimate, clock slew and arrival with
