@@ -133,12 +133,15 @@ export CLOCK_INSERTION_NS =
 # cells below, and the ECO stage lands each pin on sign-off's parasitics by
 # its trim buffer, which reaches only about 0.03 ns either way. Lengthened
 # by sg13g2_buf_16 alone, the lead scaled 0.50 from slow to fast against the
-# insertion's 0.43, and by sg13g2_dlygate4sd1_1 alone 0.40. Extraction of the
-# routed top read the lead 0.015 ns (slow) and 0.009 ns (fast) shorter than
-# the tree stage's estimate (release 1.3 build).
+# insertion's 0.43, and by sg13g2_dlygate4sd1_1 alone 0.40. Sign-off's
+# extraction of the routed top of the build of commit 1e60b39 read the four
+# pins' lead 1.137 to 1.186 ns at slow and 0.531 to 0.557 ns at fast with the
+# tree stage's trim buffers, 0.058 ns and 0.040 ns shorter on average than
+# the tree stage's estimate of 1.211 and 0.578 ns, so the tree stage aims
+# that much above the insertion delay.
 export CLOCK_EARLY_PINS = clk u_part*/clk
 export CLOCK_LEAD_CELLS = sg13g2_buf_16 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1
-export CLOCK_EARLY_EXTRACTION_NS = 0.015 0.009
+export CLOCK_EARLY_EXTRACTION_NS = 0.058 0.040
 # Each partition clock pin is driven by the cell that the partition's
 # constraints name as its clock port's driver. A trim buffer beside it takes,
 # in the ECO stage, the drive strength that lands the pin's lead on the
