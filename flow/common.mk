@@ -63,6 +63,10 @@ export REPAIR_MARGIN_PCT = 25
 # each (78, 103, 123), so there is one.
 export ECO_ROUTE_LAST_PASS = 5
 export ECO_ROUTE_ROUNDS = 1
+# Markers that the full schedule keeps: every signal net within this reach of
+# one is routed again, up to this many times (route_in_rounds)
+export ROUTE_CLEAR_UM = 10
+export ROUTE_CLEAR_ROUNDS = 1
 # The tree stage gives clock loads farther than this from their buffer a
 # buffer of their own (flow/cts.tcl); empty leaves the tree builder's nets as
 # they are

@@ -283,7 +283,7 @@ puts [lindex $lines end]
 # Buffer removal joined a net that the new global route did not hold and
 # stopped the session (GRT-0013), so buffers stay.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS) -max_buffer_percent 30
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS) -max_buffer_percent 30
 lassign [report_corners "eco: repaired" $reports/${stage}_repaired.txt] violators repaired_lines
 lappend lines {*}$repaired_lines
 

@@ -114,6 +114,60 @@ proc route_in_rounds {drc_report} {
     }
   }
   detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  clear_kept_markers $drc_report
+}
+
+# Clear the markers that the full schedule kept
+# After the top's ECO of the build of commit 1e60b39, two shorts beside
+# the south macros' top edge (Metal4 and Metal5, between changed nets and
+# nets that the ECO left alone) stayed through every pass of the full
+# schedule, in the antenna round as well; the route stage, which routes
+# every net, had left none there. The router repairs a marker only by
+# rerouting the nets in it, so the nets around it keep it boxed in. Every
+# signal net whose global-route guide or pin falls within ROUTE_CLEAR_UM
+# of a marker loses its wires, and the full schedule runs again, up to
+# ROUTE_CLEAR_ROUNDS times.
+proc clear_kept_markers {drc_report} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= $::env(ROUTE_CLEAR_ROUNDS)} {incr round} {
+    set handle [open $drc_report]
+    set text [read $handle]
+    close $handle
+    set windows {}
+    set margin [ord::microns_to_dbu $::env(ROUTE_CLEAR_UM)]
+    foreach {found x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+      lappend windows [list [expr {[ord::microns_to_dbu $x0] - $margin}] [expr {[ord::microns_to_dbu $y0] - $margin}] \
+        [expr {[ord::microns_to_dbu $x1] + $margin}] [expr {[ord::microns_to_dbu $y1] + $margin}]]
+    }
+    if {[llength $windows] != [llength [regexp -all -inline {violation type} $text]]} {
+      error "route: cannot read every marker's box in $drc_report"
+    }
+    if {![llength $windows]} return
+    set cleared 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+      set boxes [lmap guide [$net getGuides] { $guide getBox }]
+      set points [lmap iterm [$net getITerms] { lrange [$iterm getAvgXY] 1 2 }]
+      set near 0
+      foreach window $windows {
+        lassign $window wx0 wy0 wx1 wy1
+        foreach box $boxes {
+          if {[$box xMin] <= $wx1 && [$box xMax] >= $wx0 && [$box yMin] <= $wy1 && [$box yMax] >= $wy0} { set near 1; break }
+        }
+        foreach point $points {
+          lassign $point x y
+          if {$x >= $wx0 && $x <= $wx1 && $y >= $wy0 && $y <= $wy1} { set near 1; break }
+        }
+        if {$near} break
+      }
+      if {!$near} continue
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+    puts "route: clearing round $round: [llength $windows] markers kept by the full schedule, $cleared nets within $::env(ROUTE_CLEAR_UM) um of them routed again"
+    file copy -force $drc_report [file rootname $drc_report]_kept$round.rpt
+    detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  }
 }
 
 # Take the wires off every net of the clock rule

@@ -120,6 +120,8 @@ export SETUP_MARGIN_NS = 0.1
 # The ECO's setup repair aims 0.15 ns past zero: release 1.2 met setup at
 # sign-off by +0.105 ns with 0.1, against the 0.1 ns that the release needs.
 export ECO_SETUP_MARGIN_NS = 0.15
+# The ECO's hold repair aims as far past zero as the other stages'.
+export ECO_HOLD_MARGIN_NS = 0.05
 
 # routing
 export GRT_REPAIR = 1

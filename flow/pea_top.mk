@@ -179,6 +179,12 @@ export SETUP_MARGIN_NS = 0.05
 # -0.113 ns after, release 1.2's second build), so its setup repair aims
 # that far past zero.
 export ECO_SETUP_MARGIN_NS = 0.25
+# The ECO's reroutes, the clock rule's nets among them, took the top's
+# worst fast hold from +0.053 ns after its repair to +0.008 ns on its own
+# extraction (trial on the routed top of the build of commit 1e60b39), against
+# the +0.05 ns that the release needs at sign-off, so its hold repair aims
+# 0.1 ns past zero.
+export ECO_HOLD_MARGIN_NS = 0.1
 
 # routing
 export GRT_REPAIR = 1
