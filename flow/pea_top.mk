@@ -134,14 +134,17 @@ export CLOCK_INSERTION_NS =
 # its trim buffer, which reaches only about 0.03 ns either way. Lengthened
 # by sg13g2_buf_16 alone, the lead scaled 0.50 from slow to fast against the
 # insertion's 0.43, and by sg13g2_dlygate4sd1_1 alone 0.40. Sign-off's
-# extraction of the routed top of the build of commit 1e60b39 read the four
-# pins' lead 1.137 to 1.186 ns at slow and 0.531 to 0.557 ns at fast with the
-# tree stage's trim buffers, 0.058 ns and 0.040 ns shorter on average than
-# the tree stage's estimate of 1.211 and 0.578 ns, so the tree stage aims
-# that much above the insertion delay.
+# extraction of the routed top of the build of commit 537e9d7 read the four
+# pins' lead 1.275 to 1.288 ns at slow and 0.610 to 0.621 ns at fast with the
+# tree stage's trim buffers, 0.017 ns and 0.004 ns shorter on average than
+# the tree stage's estimate of 1.298 and 0.618 ns, so the tree stage aims
+# that much above the insertion delay. (The build of commit 1e60b39 had read
+# 0.058 and 0.040 ns on a tree of other leads; aimed that high, the 537e9d7
+# build's pins led the partitions' registers by 0.056 to 0.069 ns at slow
+# and 0.085 to 0.096 ns at fast.)
 export CLOCK_EARLY_PINS = clk u_part*/clk
 export CLOCK_LEAD_CELLS = sg13g2_buf_16 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1
-export CLOCK_EARLY_EXTRACTION_NS = 0.058 0.040
+export CLOCK_EARLY_EXTRACTION_NS = 0.017 0.004
 # Each partition clock pin is driven by the cell that the partition's
 # constraints name as its clock port's driver. A trim buffer beside it takes,
 # in the ECO stage, the drive strength that lands the pin's lead on the
@@ -152,12 +155,17 @@ export CLOCK_INSERTION_CLOCK =
 export CLOCK_INSERTION_FILE = $(abspath $(BUILD))/pea_part/clock_insertion.txt
 export CLOCK_EARLY_OUTPUTS =
 export CLOCK_EARLY_OFFSET_UM = 20
-# The pins' branch is repeated every 900 um, as the registers' root feed is
-# (CTS_LEAF_REACH_UM), so that both paths from the port have alike wires. At
-# 600 um the best lead on the tree stage's estimate missed one corner by
-# 0.065 ns, at 900 um by 0.049 ns; at 1200 um the slew goal's copies broke
-# the branch.
-export CLOCK_EARLY_REPEATER_UM = 900
+# The pins' branch is repeated every 1050 um; the registers' root feed is
+# repeated every 900 um (CTS_LEAF_REACH_UM). At 600 um the best lead on the
+# tree stage's estimate missed one corner by 0.065 ns, at 900 um by 0.049
+# ns. On the placed top of the 537e9d7 build, with the extraction allowance
+# above, 900 to 1025 um built eight sg13g2_buf_16 to 1.204 and 0.577 ns
+# against goals of 1.236 and 0.529 ns (0.032 ns short at slow, 0.048 ns long
+# at fast), and 1050 um built 1.239 and 0.573 ns (0.003 and 0.044 ns long),
+# which leaves the ECO's trim buffer room to share the error between the
+# corners. From 1100 um the slew goal's copies broke the branch (1.27 ns of
+# slew at a copy, two pins 1.35 ns later than the other two).
+export CLOCK_EARLY_REPEATER_UM = 1050
 export CLOCK_MATCHED = lite_clk
 # Branches are lengthened by buffers alone. Delay cells scale unlike the
 # tree's buffers across corners, so fast-corner hold repair padded the paths
