@@ -10,9 +10,9 @@ reviewed in the same way (F1 to F7), and so were the changes that flat
 timing of the routed levels called for, with what their review found (P1 to
 P6), those that a clean build of release 1.0 and the builds of release
 1.1 called for (B1 to B9), those of release 1.2 (D1 to D8) and those of
-release 1.3 (E1 to E10). Serious findings are R1 to R13, C1 to C6, F1, F2,
-F5, F6, P1 to P5, B1 to B9, D1 to D3, D5, D6, E1 to E3 and E6 to E10, minor
-ones M1 to M12, F3, F4, F7, P6, D4, D7, D8, E4 and E5.
+release 1.3 (E1 to E14). Serious findings are R1 to R13, C1 to C6, F1, F2,
+F5, F6, P1 to P5, B1 to B9, D1 to D3, D5, D6, E1 to E3, E6 to E12 and E14, minor
+ones M1 to M12, F3, F4, F7, P6, D4, D7, D8, E4, E5 and E13.
 
 .. list-table::
    :header-rows: 1
@@ -636,6 +636,57 @@ ones M1 to M12, F3, F4, F7, P6, D4, D7, D8, E4 and E5.
        shorts beside the gated root) instead of 6; a clean build is open.
      - sign-off ``routing`` and ``drc`` of each level, the finish stage's
        open-net check
+   * - E11
+     - The top's ECO of the 1e60b39 build read a fast hold miss of 0.063 ns
+       on its own extraction after a clean hold repair: its detailed route
+       had left clock nets of the rule in pieces (26 open in extraction),
+       so the timer read launch branches short and capture branches slow.
+       With the rule's nets routed again in the ECO's session (E10) the
+       same ECO ended at +0.008 ns, against +0.05 ns for the release.
+     - serious
+     - E10's fix, and the top's ECO repairs hold to 0.1 ns past zero
+       (``ECO_HOLD_MARGIN_NS``), so that its reroutes leave 0.05 ns.
+     - the ECO stage's summary, sign-off ``timing`` at fast
+   * - E12
+     - Two shorts beside the south macros' top edge stayed through every
+       pass of the full schedule after the top's ECO, in its antenna round
+       too, since the router reroutes only the nets in a marker and the
+       nets around it stay.
+     - serious
+     - When markers remain after the full schedule, every signal net
+       whose guide or pin lies within 10 um of one loses its wires and the
+       full schedule runs once more; on that ECO's result this rerouted
+       131 nets and left no marker.
+     - the ECO and finish stages' logs (``route: clearing round``), sign-off
+       ``routing``
+   * - E13
+     - The tree stage aimed the partition pins' lead 0.015 and 0.009 ns
+       above the insertion for extraction, figures that compared the
+       estimate with leads after the ECO had changed the trim buffers;
+       extraction with the tree's own trims read the lead 0.058 and 0.040
+       ns shorter.
+     - minor
+     - The allowance is 0.058 ns at slow and 0.040 ns at fast (superseded
+       by E14).
+     - the tree stage's log (lead against its goals), the ECO's trim lines,
+       ``make flat-timing``
+   * - E14
+     - The allowance of E13 was read on one build's tree. On the clean
+       build of commit 537e9d7 extraction shortened the lead by only 0.017
+       ns at slow and 0.004 ns at fast, so every partition pin led the
+       top's registers by 0.056 to 0.069 ns over the partition's insertion
+       at slow and 0.085 to 0.096 ns at fast on the ECO's parasitics; no
+       drive of the trim buffer came nearer. The tree had also missed its
+       fast goal by 0.053 ns with nine sg13g2_buf_16 at a pin branch
+       repeated every 900 um.
+     - serious
+     - The allowance is 0.017 ns at slow and 0.004 ns at fast, and the
+       pins' branch is repeated every 1050 um, where the tree stage on the
+       same placed top built the lead 0.003 and 0.044 ns over its goals
+       (0.032 ns short and 0.048 ns over at 900 um); from 1100 um the slew
+       goal's copies break the branch.
+     - the tree stage's log, the ECO's lead lines on sign-off's
+       parasitics, ``make flat-timing``; no clean build has it yet
    * - M1
      - The lane op register is loaded six edges after the program counter,
        exactly the six cycles allowed.
