@@ -297,14 +297,23 @@ drive that balances the errors of the two corners on sign-off's
 parasitics. In the build of commit 1e60b39 the partition's insertion was
 1.216 ns at slow and 0.523 ns at fast, the tree stage built 1.211 and
 0.578 ns on its estimate, and the trim left leads of 1.167 to 1.186 ns and
-0.541 to 0.557 ns on the routed top: the partitions' registers 0.030 to
-0.049 ns late at slow and 0.018 to 0.034 ns early at fast, within the
-0.05 ns allowed but not the 0.03 ns aimed at (open; flat timing of that
-build did not run).
+0.541 to 0.557 ns on the routed top. The tree stage then aimed 0.058 and
+0.040 ns higher for extraction; in the clean build of commit 537e9d7 it
+built nine sg13g2_buf_16 to 1.298 and 0.618 ns, and sign-off's parasitics
+of the routed top read 1.275 to 1.288 ns and 0.610 to 0.621 ns against an
+insertion of 1.219 and 0.525 ns, every partition's registers 0.056 to
+0.096 ns early. With the allowance that build read (0.017 and 0.004 ns)
+and the pins' branch repeated every 1050 um (commit 2e092ca), the tree
+stage on the same placed top built eight sg13g2_buf_16 to 1.239 and 0.573
+ns, and the ECO read 1.227 to 1.247 ns and 0.563 to 0.572 ns: the
+partitions' registers 0.008 to 0.028 ns early at slow and 0.038 to 0.047
+ns early at fast, within the 0.05 ns allowed but not the 0.03 ns aimed at
+(open; flat timing of that tree has not run). The lead so built scales
+0.46 from slow to fast against the insertion's 0.43.
 
 The registers of one unit do not yet share one arrival. On the routed top
-of the release 1.3 build, before its ECO (``make slew-check``'s tree table,
-slow):
+of the build of commit 1e60b39, before its ECO (sign-off's slow
+parasitics, the mean of all the top's ``clk`` registers 3.082 ns):
 
 .. list-table::
    :header-rows: 1
@@ -315,24 +324,27 @@ slow):
      - Spread (ns)
    * - ``u_seq``
      - 556
-     - 3.052 to 3.304, mean 3.224
-     - 0.252
+     - 3.029 to 3.200, mean 3.129
+     - 0.171
    * - ``u_mover``
      - 1,188
-     - 2.919 to 3.304, mean 3.117
-     - 0.385
+     - 2.976 to 3.196, mean 3.056
+     - 0.220
    * - ``u_bc0`` to ``u_bc3``
      - 157 each
-     - 3.019 to 3.299
-     - 0.174 to 0.221
+     - 2.955 to 3.193, means 3.033 to 3.095
+     - 0.135 to 0.179
    * - ``u_ctrl``
      - 187
-     - 3.146 to 3.208
-     - 0.062
+     - 3.107 to 3.495, mean 3.146
+     - 0.388
 
-The latest registers of ``u_seq`` and ``u_mover`` hang on leaf buffers that
-the tree builder placed 700 to 830 um from their level-6 buffer; release
-1.1 spread ``u_seq`` over 0.18 ns and release 1.2 over 0.32 ns.
+``u_seq`` spread over 0.18 ns in release 1.1, 0.32 ns in release 1.2 and
+0.252 ns on the routed top of the 0da3cc3 build; between release 1.2 and
+the 1e60b39 build the tree stage gained the clock rule with its fitted
+estimate and the 0.225 ns slew goal, and their shares of the change were
+not measured apart. ``u_ctrl``'s latest register is ``cg_count[0]_reg``,
+0.35 ns after the unit's mean.
 
 Keep both clocks running whenever the block is powered. The block gates its
 own core clock when idle, and it needs its clocks to apply a reset.

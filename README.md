@@ -17,28 +17,32 @@ Release 1.3 gives the clock nets a routing rule and layers of their own,
 fits the tree stage's clock estimate to extraction, builds the trees to a
 slew goal under the clock-path limit and sets the partition pins' lead at
 both corners (run records "Release 1.3: the clock rule, the fitted clock
-estimate, clock slew and arrival with room" and "Release 1.3 build:
-antenna diodes in the ECO's repair, bounded detailed routes, and the lead
-at both corners"). It is **not built and not signed off**: the clean
-build of commit 1e60b39 (`make signoff THREADS=8`) passed the partition's
-flow, but the partition's sign-off fails its routing and DRC checks on
-Metal3 and Metal5 spacing beside the clock rule's wide wires after the ECO
-and finish stages, and the top's ECO ended with six routing markers and a
-hold miss of 0.063 ns at fast on its own extraction.
-The fix for the spacing (commit 3d567ea) came after that build.
-Release 1.1 (commit 41692f0) is the last signed-off release. The figures
-of the 1e60b39 build so far:
+estimate, clock slew and arrival with room", "Release 1.3 build: antenna
+diodes in the ECO's repair, bounded detailed routes, and the lead at both
+corners" and "Release 1.3: the ECO's hold miss, kept markers and the
+lead's extraction allowance"). It is **not signed off**. The clean build
+of commit 537e9d7 (`make signoff THREADS=8`) passed the partition's flow,
+and the sign-off command gave the partition SIGNOFF PASS; on the top, the
+ECO read every partition pin's lead 0.056 to 0.096 ns over the
+partition's insertion delay (limit 0.05 ns), from an extraction allowance
+that another build's tree had set, and its detailed route then stayed in
+one guide-tiles pass on one thread for over an hour, so that build did not
+reach the top's final layout in this record. Commit 2e092ca corrects the
+allowance and the pins' branch; its tree, tried through the ECO on the
+same placed top, read the lead within 0.047 ns at both corners. Release
+1.1 (commit 41692f0) is the last signed-off release.
 
-| Item | Required | Build of commit 1e60b39 | Source |
+| Item | Required | Figure | Source |
 | --- | --- | --- | --- |
-| Sign-off, pea_part (final layout) | SIGNOFF PASS | 28 checks pass; routing (17 spacing markers) and drc (M3.b 12, M3.e 9, M5.b 1, M5.e 1) fail (**open**) | `signoff run signoff/pea_part.toml`, own `--out` |
-| Timing, pea_part | closed in both modes | setup +0.126 ns, hold +0.072 ns | partition sign-off |
-| Clock-path slew, partition | at most 0.25 ns at every corner | 0.191 ns slow, 0.130 ns typical, 0.089 ns fast, both modes (release 1.2: 0.247 ns) | `make slew-check`, partition half |
-| Clock-path slew, top (0da3cc3 build, routed, before the ECO) | at most 0.25 ns at every corner | 0.203 ns slow, 0.164 ns typical, 0.145 ns fast (release 1.2: 0.314 ns); final layout not reached | `make slew-check` on the ECO's sign-off timing run |
-| Worst share of a slew or load limit | at most 0.9 | partition 0.816; top final layout not reached | `make slew-check` |
-| Partition registers against the top's | within 0.05 ns at slow and fast | 0.030 to 0.049 ns late at slow, 0.018 to 0.034 ns early at fast, on the ECO's trim (0da3cc3 build: 0.076 to 0.120 ns late); flat timing not run (**open**) | top ECO summary |
-| ECO changes on the routed top | no target | 85 cells, 175 nets (0da3cc3 build: 1,222 cells, 1,354 nets) | top ECO summary |
-| Top after its ECO | no routing marker, closed timing | 6 routing markers beside the gated root; setup +0.176 ns, hold -0.063 ns at fast on the ECO's extraction (**open**) | top ECO summary |
+| Sign-off, pea_part (final layout) | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, routing and drc among them | clean build of 537e9d7, `signoff run signoff/pea_part.toml`, own `--out` |
+| Timing, pea_part | closed in both modes; setup at least +0.1 ns, hold at least +0.05 ns | setup +0.127 ns, hold +0.057 ns | as above |
+| Clock-path slew, partition | at most 0.25 ns at every corner | 0.191 ns slow, 0.130 ns typical, 0.089 ns fast, both modes (release 1.2: 0.247 ns) | 537e9d7 build, `make slew-check`'s partition half on the sign-off run above |
+| Worst share of a slew or load limit, partition | at most 0.9 | 0.816 (a load, `B_DOUT[13]` of a pair memory) | as above |
+| Top clock tree on the tree stage's estimate | clock pins at most 0.225 ns | 0.224 ns; `clk` 3.327 ns mean at slow, skew 0.963 ns | 537e9d7 build, tree stage |
+| Top after global route | no congested tile, timing near closure | 0 congested tiles; setup +0.045 ns, hold +0.049 ns | 537e9d7 build, global-route stage |
+| Top after detailed route | no marker, a handful of antenna nets | 0 markers, 0 antenna nets | 537e9d7 build, route stage |
+| Partition pins' lead against the insertion delay | within 0.05 ns (aim 0.03 ns) at slow and fast | 537e9d7 build: +0.056 to +0.069 ns at slow, +0.085 to +0.096 ns at fast (**open**); 2e092ca's tree on the same placed top: +0.008 to +0.028 ns at slow, +0.038 to +0.047 ns at fast | top ECO on sign-off's parasitics of the routed top |
+| Top after its ECO | no routing marker, closed timing | 537e9d7 build: repaired to setup +0.117 ns (slow) and hold +0.100 ns (fast) on its extraction; detailed route not finished in this record (**open**) | top ECO |
 | Clock estimate against extraction, 20 longest clock nets (0da3cc3 build) | within about 5% | partition: arrival 3.6%, delay 9.7%, slew 13.7%; top: arrival 4.7%, delay 25.9%, slew 45.6% (**open**) | `make clock-estimate` |
 
 The table below is from release 1.2 (commit 1658aa7), the last complete
@@ -125,51 +129,47 @@ top's final layout was not reached):
   Metal3 to Metal5 and twice the spacing on Metal4 and keep to Metal3 to
   Metal5, at both levels, with no congested tile after global route;
 - clock trees built to 0.225 ns at slow on an estimate fitted to
-  extraction: every clock pin of the partition's final layout and of the
-  top's routed layout is within 0.25 ns at every corner, worst 0.191 and
-  0.203 ns;
+  extraction: every clock pin of the partition's final layout (537e9d7
+  build) and of the top's routed layout (0da3cc3 build) is within 0.25 ns
+  at every corner, worst 0.191 and 0.203 ns;
+- the clock rule's spacing at the partition: the ECO and finish stages
+  route the rule's nets again in their own session, and the partition of
+  the clean 537e9d7 build passes sign-off's routing and drc checks;
 - nets that extraction leaves open after the ECO are routed again at the
-  finish stage (nine clock nets of the partition);
+  finish stage;
 - the ECO no longer buffers nets that only their antenna diodes take over
-  the Liberty fanout limit, which sign-off does not count (85 cells and
-  175 nets change on the routed top, from 1,222 and 1,354), and the ECO
-  and finish stages' detailed routes stop after the search-and-repair
-  passes before the full schedule.
+  the Liberty fanout limit, which sign-off does not count, and the top's
+  ECO repairs hold to 0.1 ns past zero so that its reroutes leave 0.05 ns;
+- markers that the full schedule keeps: every net within 10 um of one is
+  routed again (on the 1e60b39 top's ECO this left no marker).
 
 Open (signoff/pending):
 
-- release 1.3's top: in the 1e60b39 build its ECO kept six markers beside
-  the gated root and read a hold miss of 0.063 ns at fast after its
-  reroutes, so there is no final top, no sign-off of it, no flat timing
-  and no `--release` run;
-- the clock rule's spacing: in the 1e60b39 build, after the ECO and
-  finish stages rerouted in sessions of their own, the partition's final
-  layout had 0.12 um gaps beside the rule's 0.40 um wires (sign-off
-  routing and drc fail), while the same partition after its route stage
-  passes drc; commit 3d567ea routes the rule's nets again in those stages,
-  which made the partition pass both checks when its ECO and finish were
-  run again on that build's routed database, and left the top's ECO 2
-  markers instead of 6 (signal shorts beside the gated root), but no
-  clean build has it yet;
-- the partitions' registers against the top's: 0.030 to 0.049 ns late at
-  slow on the 1e60b39 build's trim, because the lead scales 0.50 from slow
-  to fast against the insertion's 0.43 and no mix of lengthening cells
-  changes that;
+- release 1.3's top: on the clean 537e9d7 build the ECO read the
+  partition pins' lead 0.056 to 0.096 ns over the insertion delay, and
+  its detailed route stayed in one guide-tiles pass on one thread, so
+  there is no final top, no sign-off of it, no flat timing and no
+  `--release` run;
+- the partitions' registers against the top's: commit 2e092ca's tree,
+  tried through the ECO on the 537e9d7 build's placed top, read the lead
+  within 0.047 ns of the insertion at fast and 0.028 ns at slow, inside
+  the 0.05 ns limit but not the 0.03 ns aim, because the lead scales
+  0.46 from slow to fast against the insertion's 0.43 and one
+  sg13g2_buf_16 moves it by about 0.09 ns;
 - the clock estimate of the top's longest nets: arrival within 4.7%, but
   driver-to-load delay up to 25.9% and slew up to 45.6% off;
-- the slew check on the top's final layout;
-- `u_seq`'s registers spread over about 0.25 to 0.30 ns, from leaf
-  buffers hung 700 to 830 um from their level-6 buffers;
+- the slew check and the share of every limit on the top's final layout;
 - the timer under the sign-off command does not apply the constraints'
   clock-path limit, so the project's slew check stands in for it (tool;
-  tried again with signoff 1.6d).
+  tried again with signoff 1.6d on the 537e9d7 build's partition).
 
 ## Releases
 
 Release 1.3 is not yet a commit that builds to sign-off: the clean
-builds of commits 0da3cc3 and 1e60b39 reached the top's ECO stage (run
-records "Release 1.3" and "Release 1.3 build"), and the clock rule's
-spacing failed the partition's sign-off in both. Release 1.2 is commit 1658aa7, built and not signed off. Commit
+builds of commits 0da3cc3, 1e60b39 and 537e9d7 reached the top's ECO stage
+(run records "Release 1.3", "Release 1.3 build" and "Release 1.3: the
+ECO's hold miss, kept markers and the lead's extraction allowance"); in
+the last, the partition gave SIGNOFF PASS. Release 1.2 is commit 1658aa7, built and not signed off. Commit
 3bcae6e after it gives the top's ECO a setup margin of 0.25 ns and builds
 the partition pins' lead to 1.11 ns; a clean build of it gave SIGNOFF PASS
 at both levels, in its `--release` runs too (top setup +0.200 ns, hold
