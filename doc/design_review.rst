@@ -10,8 +10,8 @@ reviewed in the same way (F1 to F7), and so were the changes that flat
 timing of the routed levels called for, with what their review found (P1 to
 P6), those that a clean build of release 1.0 and the builds of release
 1.1 called for (B1 to B9), those of release 1.2 (D1 to D8) and those of
-release 1.3 (E1 to E14). Serious findings are R1 to R13, C1 to C6, F1, F2,
-F5, F6, P1 to P5, B1 to B9, D1 to D3, D5, D6, E1 to E3, E6 to E12 and E14, minor
+release 1.3 (E1 to E15). Serious findings are R1 to R13, C1 to C6, F1, F2,
+F5, F6, P1 to P5, B1 to B9, D1 to D3, D5, D6, E1 to E3, E6 to E12, E14 and E15, minor
 ones M1 to M12, F3, F4, F7, P6, D4, D7, D8, E4, E5 and E13.
 
 .. list-table::
@@ -687,6 +687,20 @@ ones M1 to M12, F3, F4, F7, P6, D4, D7, D8, E4, E5 and E13.
        goal's copies break the branch.
      - the tree stage's log, the ECO's lead lines on sign-off's
        parasitics, ``make flat-timing``; no clean build has it yet
+   * - E15
+     - The top's ECO routes its changed nets and the clock rule's nets
+       again around wires that stay. In the 537e9d7 build and in a trial
+       of commit 2e092ca's tree its first round came to 67 and 70
+       violations, and the router's guides-tiles pass then ran on one
+       thread for hours without completing; ended one pass earlier, the
+       full schedule kept 176 markers, 166 of them in the strip above the
+       top edges of ``u_seq.u_ucode`` and ``u_mover.u_stage_lo`` (x 4,200
+       to 5,600 um, y 200 to 350 um), most on clock nets.
+     - serious
+     - open: no fix is in the flow yet; the route stage, which routes every
+       net at once, leaves that strip clean.
+     - the ECO stage's log (violations by pass, ``route:`` lines), sign-off
+       ``routing``
    * - M1
      - The lane op register is loaded six edges after the program counter,
        exactly the six cycles allowed.

@@ -199,3 +199,71 @@ tree is as sound as at 900 um (clock slew 0.224 ns on the estimate, setup
 error mostly at fast, where a weaker trim buffer in the ECO takes the lead
 down at both corners. Commit 2e092ca repeats the pins' branch every
 1050 um.
+
+The tree of commit 2e092ca through the ECO
+------------------------------------------
+
+The tree stage with commit 2e092ca's settings was run on the placed top of
+the 537e9d7 build, then global route, detailed route and the ECO stage
+(6 threads; sign-off's parasitics of the routed top for the ECO, the
+537e9d7 build's partition views). Global route repaired to setup +0.035 ns
+and hold +0.016 ns with no congested tile, and the route stage left no
+marker and no antenna net. The ECO read:
+
+.. code-block:: text
+
+   eco: before: pea_top slow setup WNS 0.074 ns, hold WNS 0.176 ns
+   eco: before: pea_top fast setup WNS 2.555 ns, hold WNS -0.020 ns
+   eco: u_part0/clk lead 1.243 ns at slow against 1.219 ns, 0.569 ns at fast against 0.525 ns, with sg13g2_buf_4
+   eco: u_part1/clk lead 1.247 ns at slow against 1.219 ns, 0.572 ns at fast against 0.525 ns, with sg13g2_buf_4
+   eco: u_part2/clk lead 1.227 ns at slow against 1.219 ns, 0.563 ns at fast against 0.525 ns, with sg13g2_buf_4
+   eco: u_part3/clk lead 1.230 ns at slow against 1.219 ns, 0.564 ns at fast against 0.525 ns, with sg13g2_buf_4
+   eco: repaired: pea_top slow setup WNS 0.269 ns, hold WNS 0.315 ns
+   eco: repaired: pea_top fast setup WNS 2.555 ns, hold WNS 0.101 ns
+   eco: 204 cells added, resized or moved, 2 removed, 20616 locked
+   eco: 423 nets to route again
+
+Extraction shortened this tree's lead by 0.002 ns at slow and 0.006 ns at
+fast on average against the estimate, near the allowance. Every
+partition's registers would be 0.008 to 0.028 ns early at slow and 0.038
+to 0.047 ns early at fast: within the 0.05 ns limit, and outside the 0.03
+ns aim at fast. The lead so built scales 0.46 from slow to fast against
+the insertion's 0.43; with a lead of about 1.196 ns at slow the two
+corners' errors would meet at about 0.023 ns, but one sg13g2_buf_16 moves
+the lead by about 0.09 ns at slow, and no drive of the trim buffer came
+nearer than sg13g2_buf_4.
+
+The ECO's detailed route above the south macros
+-----------------------------------------------
+
+The ECO's first detailed-route round runs the search-and-repair passes up
+to ``ECO_ROUTE_LAST_PASS`` (5) before the full schedule. In the 537e9d7
+build (8 threads) its passes read 7,347, 1,346, 1,227 and 67 violations,
+and the router then began a guides-tiles pass, which it uses once few
+violations remain. That pass ran on one thread, in the router's maze
+search, from 11:04 for the rest of this record (over two and a half
+hours) without completing its first tenth. The 2e092ca tree's ECO (6
+threads) read 6,690, 1,354, 1,148, 176 and 70 violations and stopped in
+its guides-tiles pass the same way.
+
+Two more runs of that ECO, at 4 threads, ended the first round earlier:
+
+- ``ECO_ROUTE_LAST_PASS=3``: the round left 176 markers on 131 signal
+  nets, whose wires were taken off; the full schedule then went from 3,015
+  to 176 violations by its 11th pass and read 176 in every one of its
+  remaining 53 passes, never entering a guides-tiles pass, and the
+  clearing round took the wires off 1,785 nets within 10 um of them;
+- ``ECO_ROUTE_LAST_PASS=4``: the round left 70 markers on 44 nets; the
+  full schedule came to 93 violations by its fifth pass and then stopped
+  in a guides-tiles pass.
+
+166 of the 176 markers that the full schedule kept (73 metal spacing, 103
+shorts; 116 on Metal2) lie between x 4,200 and 5,600 um and y 200 and 350
+um, the strip just above the top edges of ``u_seq.u_ucode`` (y 202.7 um)
+and ``u_mover.u_stage_lo`` (y 231.1 um), and the nets most often in them
+are clock nets of the gated tree and of ``lite_clk``; 67 of the 70
+markers of the second run's first round lie in the same strip. The route
+stage, which routes every net at once, leaves that strip clean; the ECO,
+which routes 423 changed nets and the 331 nets of the clock rule through
+it around wires that stay, does not. This record does not yet hold a fix;
+the top's ECO, and so release 1.3, stays open on it.

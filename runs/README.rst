@@ -6,8 +6,8 @@ with 5% derates and the clock uncertainty; placed figures use estimated
 wires and ideal clocks. Each record names its own figures. The last
 signed-off release is release 1.1, commit 41692f0 (rows 23a and 23b);
 release 1.2 (commit 1658aa7) is not signed off, and release 1.3 has not
-been built to sign-off (builds of commits 0da3cc3 and 1e60b39, rows 33 and
-34).
+been built to sign-off (builds of commits 0da3cc3, 1e60b39 and 537e9d7,
+rows 33 to 35).
 
 .. list-table::
    :header-rows: 1
@@ -584,3 +584,36 @@ been built to sign-off (builds of commits 0da3cc3 and 1e60b39, rows 33 and
      - 6
      -
      - Release 1.3 build: antenna diodes in the ECO's repair, bounded detailed routes, and the lead at both corners
+   * - 35a
+     - 537e9d7 (release 1.3 build)
+     - pea_part
+     - finish; sign-off PASS (29 checks, routing and drc among them)
+     - +0.127
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 422,560
+     - Release 1.3: the ECO's hold miss, kept markers and the lead's extraction allowance
+   * - 35b
+     - 537e9d7 (release 1.3 build)
+     - pea_top
+     - ECO: lead 0.056 to 0.096 ns over the insertion; detailed route stalled in a guides-tiles pass
+     - +0.098 (ECO's extraction, before repair)
+     - 0
+     - 0.000 (fast, ECO's extraction, before repair)
+     - 0
+     -
+     -
+     - Release 1.3: the ECO's hold miss, kept markers and the lead's extraction allowance
+   * - 36
+     - 2e092ca's tree on 35b's placed top (trial)
+     - pea_top
+     - ECO: lead within 0.047 ns; 176 markers above the south macros kept by the full schedule
+     - +0.074 (ECO's extraction, before repair)
+     - 0
+     - -0.020 (fast, before repair; +0.101 repaired)
+     - 0
+     - 176
+     -
+     - Release 1.3: the ECO's hold miss, kept markers and the lead's extraction allowance

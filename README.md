@@ -26,8 +26,8 @@ and the sign-off command gave the partition SIGNOFF PASS; on the top, the
 ECO read every partition pin's lead 0.056 to 0.096 ns over the
 partition's insertion delay (limit 0.05 ns), from an extraction allowance
 that another build's tree had set, and its detailed route then stayed in
-one guide-tiles pass on one thread for over an hour, so that build did not
-reach the top's final layout in this record. Commit 2e092ca corrects the
+one guides-tiles pass on one thread for over two hours, so that build did
+not reach the top's final layout. Commit 2e092ca corrects the
 allowance and the pins' branch; its tree, tried through the ECO on the
 same placed top, read the lead within 0.047 ns at both corners. Release
 1.1 (commit 41692f0) is the last signed-off release.
@@ -42,7 +42,7 @@ same placed top, read the lead within 0.047 ns at both corners. Release
 | Top after global route | no congested tile, timing near closure | 0 congested tiles; setup +0.045 ns, hold +0.049 ns | 537e9d7 build, global-route stage |
 | Top after detailed route | no marker, a handful of antenna nets | 0 markers, 0 antenna nets | 537e9d7 build, route stage |
 | Partition pins' lead against the insertion delay | within 0.05 ns (aim 0.03 ns) at slow and fast | 537e9d7 build: +0.056 to +0.069 ns at slow, +0.085 to +0.096 ns at fast (**open**); 2e092ca's tree on the same placed top: +0.008 to +0.028 ns at slow, +0.038 to +0.047 ns at fast | top ECO on sign-off's parasitics of the routed top |
-| Top after its ECO | no routing marker, closed timing | 537e9d7 build: repaired to setup +0.117 ns (slow) and hold +0.100 ns (fast) on its extraction; detailed route not finished in this record (**open**) | top ECO |
+| Top after its ECO | no routing marker, closed timing | 537e9d7 build: repaired to setup +0.117 ns (slow) and hold +0.100 ns (fast) on its extraction; detailed route not finished: a guides-tiles pass ran for hours, and the full schedule of a trial kept 176 markers above the south macros (**open**) | top ECO |
 | Clock estimate against extraction, 20 longest clock nets (0da3cc3 build) | within about 5% | partition: arrival 3.6%, delay 9.7%, slew 13.7%; top: arrival 4.7%, delay 25.9%, slew 45.6% (**open**) | `make clock-estimate` |
 
 The table below is from release 1.2 (commit 1658aa7), the last complete
@@ -147,9 +147,14 @@ Open (signoff/pending):
 
 - release 1.3's top: on the clean 537e9d7 build the ECO read the
   partition pins' lead 0.056 to 0.096 ns over the insertion delay, and
-  its detailed route stayed in one guide-tiles pass on one thread, so
+  its detailed route stayed in one guides-tiles pass on one thread, so
   there is no final top, no sign-off of it, no flat timing and no
   `--release` run;
+- the top's ECO route: ended a pass earlier, its full schedule kept 176
+  markers, 166 of them in the strip above the top edges of
+  `u_seq.u_ucode` and `u_mover.u_stage_lo`, most on clock nets, where the
+  ECO reroutes its changed nets and the clock rule's nets around wires
+  that stay (the route stage leaves that strip clean); no fix yet;
 - the partitions' registers against the top's: commit 2e092ca's tree,
   tried through the ECO on the 537e9d7 build's placed top, read the lead
   within 0.047 ns of the insertion at fast and 0.028 ns at slow, inside
