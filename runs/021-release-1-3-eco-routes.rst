@@ -7,9 +7,14 @@ corners") stopped after the top's ECO, which kept six routing markers and
 read a fast hold miss of 0.063 ns on its own extraction. This record finds
 the cause of the hold miss, clears the markers that the full schedule
 keeps, sets the lead's extraction allowance from that build's own
-extraction, and gives the build of the release commit. The trials ran on
-the routed top of the 1e60b39 build, with the sign-off parasitics that its
-ECO read and that build's partition views.
+extraction, and gives the clean build of commit 537e9d7, in which the
+partition gave SIGNOFF PASS and the top did not get past its ECO: the
+lead came out over its limit, and the ECO's detailed route did not end.
+It then corrects the lead (commit 2e092ca), tries it through the ECO, and
+follows the ECO's detailed route above the south macros. The first
+trials ran on the routed top of the 1e60b39 build, with the sign-off
+parasitics that its ECO read and that build's partition views; the later
+ones on the placed top of the 537e9d7 build.
 
 The ECO's hold miss
 -------------------
@@ -145,7 +150,26 @@ The build of commit 537e9d7
 ---------------------------
 
 ``make signoff THREADS=8`` on a clean checkout of commit 537e9d7, with an
-empty build folder. The partition's flow passed in 1,575 s. The top's
+empty build folder. The partition's flow passed in 1,575 s. A sign-off
+run of the finished partition, with its own ``--out``, gave:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   figures: ... setup_slack_ns=0.12692 hold_slack_ns=0.057081 ...
+   SIGNOFF PASS pea_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+so the clock rule's spacing no longer fails the partition. ``make
+slew-check``'s partition half on that run read every clock-tree pin within
+the 0.25 ns clock-path limit in both modes, worst 0.191, 0.130 and 0.089
+ns at slow, typical and fast (``clkbuf_0_clock_gated_regs/A``), and the
+worst share of any slew or load limit 0.816 (``B_DOUT[13]`` of a pair
+memory, a load). The sign-off run's own slew report at slow still holds
+the clock pins to the data limit: its worst item is the data pin
+``g_pair[2].u_pair_mem.u_sram.u_macro/B_ADDR[2]`` with 0.145 ns of slack,
+while ``clkbuf_0_clock_gated_regs/A`` stands 0.059 ns inside the
+clock-path limit that the run's effective constraints carry. The top's
 tree stage built the partition pins' lead on its estimate as:
 
 .. code-block:: text
@@ -241,8 +265,8 @@ to ``ECO_ROUTE_LAST_PASS`` (5) before the full schedule. In the 537e9d7
 build (8 threads) its passes read 7,347, 1,346, 1,227 and 67 violations,
 and the router then began a guides-tiles pass, which it uses once few
 violations remain. That pass ran on one thread, in the router's maze
-search, from 11:04 for the rest of this record (over two and a half
-hours) without completing its first tenth. The 2e092ca tree's ECO (6
+search, from 11:04 until this record was written, over three hours,
+without completing its first tenth. The 2e092ca tree's ECO (6
 threads) read 6,690, 1,354, 1,148, 176 and 70 violations and stopped in
 its guides-tiles pass the same way.
 
@@ -251,8 +275,12 @@ Two more runs of that ECO, at 4 threads, ended the first round earlier:
 - ``ECO_ROUTE_LAST_PASS=3``: the round left 176 markers on 131 signal
   nets, whose wires were taken off; the full schedule then went from 3,015
   to 176 violations by its 11th pass and read 176 in every one of its
-  remaining 53 passes, never entering a guides-tiles pass, and the
-  clearing round took the wires off 1,785 nets within 10 um of them;
+  remaining 53 passes, never entering a guides-tiles pass; its marker
+  report was byte for byte the first round's. The clearing round then
+  took the wires off 1,785 nets within 10 um of the markers, and its
+  passes read 17,596, 2,506, 1,834, 938, 566, 435, 396, 323, 275, 242 and
+  201 violations in the 52 minutes (4 threads) before this record was
+  written;
 - ``ECO_ROUTE_LAST_PASS=4``: the round left 70 markers on 44 nets; the
   full schedule came to 93 violations by its fifth pass and then stopped
   in a guides-tiles pass.
@@ -261,7 +289,9 @@ Two more runs of that ECO, at 4 threads, ended the first round earlier:
 shorts; 116 on Metal2) lie between x 4,200 and 5,600 um and y 200 and 350
 um, the strip just above the top edges of ``u_seq.u_ucode`` (y 202.7 um)
 and ``u_mover.u_stage_lo`` (y 231.1 um), and the nets most often in them
-are clock nets of the gated tree and of ``lite_clk``; 67 of the 70
+are clock nets of the gated tree and of ``lite_clk`` (shorts on Metal4
+between ``clknet_5_4__leaf_clk_regs``, ``clknet_6_33__leaf_clock_gated_regs``
+and ``clknet_3_4_0_clk_regs`` at x 5,138 um, y 271 um, say); 67 of the 70
 markers of the second run's first round lie in the same strip. The route
 stage, which routes every net at once, leaves that strip clean; the ECO,
 which routes 423 changed nets and the 331 nets of the clock rule through

@@ -26,7 +26,7 @@ and the sign-off command gave the partition SIGNOFF PASS; on the top, the
 ECO read every partition pin's lead 0.056 to 0.096 ns over the
 partition's insertion delay (limit 0.05 ns), from an extraction allowance
 that another build's tree had set, and its detailed route then stayed in
-one guides-tiles pass on one thread for over two hours, so that build did
+one guides-tiles pass on one thread for over three hours, so that build did
 not reach the top's final layout. Commit 2e092ca corrects the
 allowance and the pins' branch; its tree, tried through the ECO on the
 same placed top, read the lead within 0.047 ns at both corners. Release
