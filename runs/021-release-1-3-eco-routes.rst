@@ -278,9 +278,10 @@ Two more runs of that ECO, at 4 threads, ended the first round earlier:
   remaining 53 passes, never entering a guides-tiles pass; its marker
   report was byte for byte the first round's. The clearing round then
   took the wires off 1,785 nets within 10 um of the markers, and its
-  passes read 17,596, 2,506, 1,834, 938, 566, 435, 396, 323, 275, 242 and
-  201 violations in the 52 minutes (4 threads) before this record was
-  written;
+  passes read 17,596, 2,506, 1,834, 938, 566, 435, 396, 323, 275, 242,
+  201, 193, 191 and 187 violations in the 70 minutes (4 threads) before
+  this record was written, levelling off near the 176 that it set out to
+  clear;
 - ``ECO_ROUTE_LAST_PASS=4``: the round left 70 markers on 44 nets; the
   full schedule came to 93 violations by its fifth pass and then stopped
   in a guides-tiles pass.
