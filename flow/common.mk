@@ -67,6 +67,10 @@ export ECO_ROUTE_ROUNDS = 1
 # one is routed again, up to this many times (route_in_rounds)
 export ROUTE_CLEAR_UM = 10
 export ROUTE_CLEAR_ROUNDS = 1
+# The ECO and finish stages route every signal net again when this is 1
+# (destroy_signal_wires, flow/open.tcl), else the changed nets and the
+# clock rule's nets
+export REROUTE_ALL ?= 0
 # The tree stage gives clock loads farther than this from their buffer a
 # buffer of their own (flow/cts.tcl); empty leaves the tree builder's nets as
 # they are

@@ -347,8 +347,8 @@ dict for {name terms} $pins_after {
 lappend lines "eco: $rewired nets to route again"
 puts [lindex $lines end]
 
-# Route the clock rule's nets again with the changed ones
-lappend lines "eco: [destroy_clock_rule_wires] nets of the clock rule to route again"
+# Route the clock rule's nets, or every signal net, again with the changed ones
+lappend lines "eco: [destroy_rerouted_wires] to route again"
 puts [lindex $lines end]
 
 # Route the changed nets

@@ -175,7 +175,7 @@ if {[llength $resized] || $antenna_nets || [llength $open_list]} {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     incr rewired
   }
-  puts "finish: [destroy_clock_rule_wires] nets of the clock rule to route again"
+  puts "finish: [destroy_rerouted_wires] to route again"
   global_route -end_incremental -allow_congestion
   filler_placement $::env(FILL_CELLS)
   global_connect
@@ -215,7 +215,7 @@ if {[llength $resized] || $antenna_nets || [llength $open_list]} {
       set wire [$net getWire]
       if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-    destroy_clock_rule_wires
+    destroy_rerouted_wires
     global_route -end_incremental -allow_congestion
     filler_placement $::env(FILL_CELLS)
     global_connect

@@ -86,7 +86,8 @@ proc set_flow_routing_layers {} {
 # one run of the full schedule (ROUTE_ITERATIONS).
 proc route_in_rounds {drc_report} {
   set block [ord::get_db_block]
-  for {set round 1} {$round <= $::env(ECO_ROUTE_ROUNDS)} {incr round} {
+  set rounds [expr {$::env(REROUTE_ALL) ? 0 : $::env(ECO_ROUTE_ROUNDS)}]
+  for {set round 1} {$round <= $rounds} {incr round} {
     file delete -force $drc_report
     detailed_route -output_drc $drc_report -droute_end_iter $::env(ECO_ROUTE_LAST_PASS) -verbose 1
     if {![file exists $drc_report]} { error "route: detailed_route wrote no $drc_report" }
@@ -186,6 +187,32 @@ proc destroy_clock_rule_wires {} {
     incr count
   }
   return $count
+}
+
+# Take the wires off every signal net
+# On the top, a route of the changed nets and the clock rule's nets among
+# wires that an earlier session had routed stayed for hours in the router's
+# guide-tile passes, or kept 176 markers in the strip above the south
+# macros, where the route stage had left none. With REROUTE_ALL set, the
+# stages after the route stage route every signal net again on the guides
+# of their own global route, as the route stage does, so that one session
+# routes all of the wires.
+proc destroy_signal_wires {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    odb::dbWire_destroy $wire
+    incr count
+  }
+  return $count
+}
+
+# Take the wires off the nets that a later stage routes again with its own
+proc destroy_rerouted_wires {} {
+  if {$::env(REROUTE_ALL)} { return "[destroy_signal_wires] signal nets" }
+  return "[destroy_clock_rule_wires] nets of the clock rule"
 }
 
 # Open the previous stage

@@ -208,6 +208,10 @@ export ANTENNA_ROUNDS = 2
 # (flow/grt.tcl)
 export ANTENNA_NET_UM = 300
 export ROUTE_ITERATIONS = 64
+# The ECO's route of its changed nets and the clock rule's nets among the
+# route stage's wires did not finish in the strip above the south macros,
+# so the top's ECO and finish stages route every signal net again
+export REROUTE_ALL = 1
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # The wrap: partition 3 east to partition 0 west, and back
 export WRAP_LAYER = Metal5
