@@ -71,8 +71,6 @@ export ROUTE_CLEAR_ROUNDS = 1
 # (destroy_signal_wires, flow/open.tcl), else the changed nets and the
 # clock rule's nets
 export REROUTE_ALL ?= 0
-# The ECO's hold uncertainty at the SRAM clock pins
-export ECO_SRAM_HOLD_NS ?= $(SRAM_HOLD_NS)
 # The tree stage gives clock loads farther than this from their buffer a
 # buffer of their own (flow/cts.tcl); empty leaves the tree builder's nets as
 # they are

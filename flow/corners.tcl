@@ -31,14 +31,13 @@ proc report_slack {stage} {
 # Their address, data and mask pins need far more hold than the registers, so
 # the margin sits on the SRAMs' clock pins as hold uncertainty, not on every
 # endpoint through repair_timing.
-proc sram_hold_margin {{margin_ns ""}} {
-  if {$margin_ns eq ""} { set margin_ns $::env(SRAM_HOLD_NS) }
-  if {$margin_ns eq "" || $margin_ns == 0} return
+proc sram_hold_margin {} {
+  if {$::env(SRAM_HOLD_NS) eq ""} return
   set clock_pins [::loose_get_pins -quiet -of_objects [::loose_get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *] \
     -filter "name =~ *_CLK"]
   if {![llength $clock_pins]} return
-  set_clock_uncertainty -hold $margin_ns $clock_pins
-  puts "flow: hold uncertainty $margin_ns ns at [llength $clock_pins] SRAM clock pins"
+  set_clock_uncertainty -hold $::env(SRAM_HOLD_NS) $clock_pins
+  puts "flow: hold uncertainty $::env(SRAM_HOLD_NS) ns at [llength $clock_pins] SRAM clock pins"
 }
 
 # Mean arrival at a set of clock pins, at slow unless a corner is named

@@ -24,7 +24,7 @@ proc read_signoff_parasitics {} {
 }
 read_signoff_parasitics
 read_constraints
-sram_hold_margin $::env(ECO_SRAM_HOLD_NS)
+sram_hold_margin
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use $::env(REPAIR_DONT_USE)
 

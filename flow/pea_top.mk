@@ -193,12 +193,6 @@ export ECO_SETUP_MARGIN_NS = 0.25
 # the +0.05 ns that the release needs at sign-off, so its hold repair aims
 # 0.1 ns past zero.
 export ECO_HOLD_MARGIN_NS = 0.1
-# The SRAM pins' hold uncertainty stands for the wires that the stages
-# before routing only estimate. The ECO reads sign-off's parasitics, and
-# with the uncertainty its hold repair added 169 delay cells instead of 126,
-# and its detailed route stopped at 74 violations above the south macros in
-# a guides-tiles pass that did not end, so the top's ECO leaves it out.
-export ECO_SRAM_HOLD_NS = 0
 
 # routing
 export GRT_REPAIR = 1
