@@ -10,9 +10,9 @@ reviewed in the same way (F1 to F7), and so were the changes that flat
 timing of the routed levels called for, with what their review found (P1 to
 P6), those that a clean build of release 1.0 and the builds of release
 1.1 called for (B1 to B9), those of release 1.2 (D1 to D8) and those of
-release 1.3 (E1 to E15). Serious findings are R1 to R13, C1 to C6, F1, F2,
+release 1.3 (E1 to E17). Serious findings are R1 to R13, C1 to C6, F1, F2,
 F5, F6, P1 to P5, B1 to B9, D1 to D3, D5, D6, E1 to E3, E6 to E12, E14 and E15, minor
-ones M1 to M12, F3, F4, F7, P6, D4, D7, D8, E4, E5 and E13.
+ones M1 to M12, F3, F4, F7, P6, D4, D7, D8, E4, E5, E13, E16 and E17.
 
 .. list-table::
    :header-rows: 1
@@ -686,7 +686,9 @@ ones M1 to M12, F3, F4, F7, P6, D4, D7, D8, E4, E5 and E13.
        (0.032 ns short and 0.048 ns over at 900 um); from 1100 um the slew
        goal's copies break the branch.
      - the tree stage's log, the ECO's lead lines on sign-off's
-       parasitics, ``make flat-timing``; no clean build has it yet
+       parasitics, ``make flat-timing`` (build of commit 9697919: 0.028 to
+       0.044 ns at slow, 0.053 to 0.061 ns at fast, open after three
+       attempts)
    * - E15
      - The top's ECO routes its changed nets and the clock rule's nets
        again around wires that stay. In the 537e9d7 build and in a trial
@@ -697,10 +699,38 @@ ones M1 to M12, F3, F4, F7, P6, D4, D7, D8, E4, E5 and E13.
        top edges of ``u_seq.u_ucode`` and ``u_mover.u_stage_lo`` (x 4,200
        to 5,600 um, y 200 to 350 um), most on clock nets.
      - serious
-     - open: no fix is in the flow yet; the route stage, which routes every
-       net at once, leaves that strip clean.
+     - The top's ECO and finish stages take the wires off every signal net
+       and route them all in one session on their own global route's
+       guides, with the route stage's full schedule (``REROUTE_ALL``). On
+       the clean build of commit 9697919 the ECO's route of 15,102 nets
+       ended with no marker and no antenna net.
      - the ECO stage's log (violations by pass, ``route:`` lines), sign-off
-       ``routing``
+       ``routing`` and ``drc`` of the top (build of commit 9697919: pass)
+   * - E16
+     - On the build of commit 9697919, whose ECO routes the wrap's nets
+       again with every other net, the wrap's wire from ``u_part0`` to
+       ``u_part3`` took 1.843 ns against its 1.8 ns share at slow (release
+       1.2: 1.596 to 1.683 ns), with the whole path in one cycle at
+       +1.448 ns.
+     - minor
+     - open: not traced; the whole wrap path meets its cycle with room.
+     - ``make flat-timing`` (``wrap_segments``), ``make wrap-layers``
+   * - E17
+     - The ECO's full route spends most of its time in guides-tiles passes
+       on one thread (43, 47 and 16 min on the build of commit 9697919,
+       2 h 41 min for the stage against the route stage's 39 min). Its hold
+       repair put 169 delay cells on the routed top, 122 of the ECO's 204
+       changed cells in the strip above the south macros and eleven within
+       80 um of one another beside the control port's crossing registers,
+       where a repeat of that ECO with a marker report after each pass
+       found most of its markers after pass 7; without the flow's SRAM hold uncertainty
+       the repair added 126, and in a trial the same passes took under a
+       minute each.
+     - minor
+     - open: release 1.3 keeps the flow of its build; a change needs a clean
+       build of its own.
+     - the ECO stage's log (pass times), ``detailed_route
+       -drc_report_iter_step`` in a trial
    * - M1
      - The lane op register is loaded six edges after the program counter,
        exactly the six cycles allowed.

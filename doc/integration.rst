@@ -307,9 +307,13 @@ and the pins' branch repeated every 1050 um (commit 2e092ca), the tree
 stage on the same placed top built eight sg13g2_buf_16 to 1.239 and 0.573
 ns, and the ECO read 1.227 to 1.247 ns and 0.563 to 0.572 ns: the
 partitions' registers 0.008 to 0.028 ns early at slow and 0.038 to 0.047
-ns early at fast, within the 0.05 ns allowed but not the 0.03 ns aimed at
-(open; flat timing of that tree has not run). The lead so built scales
-0.46 from slow to fast against the insertion's 0.43.
+ns early at fast on the routed top's parasitics. The clean build of commit
+9697919 built the same tree, and the ECO's route of every net moved the
+lead a little further: flat timing of its final layout puts the
+partitions' registers 0.028 to 0.044 ns ahead of the top's at slow and
+0.053 to 0.061 ns ahead at fast, in both modes, so the fast corner is
+over the 0.05 ns allowed (open). The lead so built scales 0.46 from slow
+to fast against the insertion's 0.43.
 
 The registers of one unit do not yet share one arrival. On the routed top
 of the build of commit 1e60b39, before its ECO (sign-off's slow

@@ -5,9 +5,10 @@ One row per run that decided something. WNS and TNS are at the slow corner
 with 5% derates and the clock uncertainty; placed figures use estimated
 wires and ideal clocks. Each record names its own figures. The last
 signed-off release is release 1.1, commit 41692f0 (rows 23a and 23b);
-release 1.2 (commit 1658aa7) is not signed off, and release 1.3 has not
-been built to sign-off (builds of commits 0da3cc3, 1e60b39 and 537e9d7,
-rows 33 to 35).
+release 1.2 (commit 1658aa7) is not signed off, and neither is release
+1.3: the clean build of commit 9697919 (rows 37a and 37b) gave SIGNOFF
+PASS at both levels and failed flat timing; the builds of commits 0da3cc3,
+1e60b39 and 537e9d7 (rows 33 to 35) did not get past the top's ECO.
 
 .. list-table::
    :header-rows: 1
@@ -617,3 +618,36 @@ rows 33 to 35).
      - 176
      -
      - Release 1.3: the ECO's hold miss, kept markers and the lead's extraction allowance
+   * - 37a
+     - 9697919 (release 1.3 build)
+     - pea_part
+     - finish; sign-off PASS (28 checks)
+     - +0.127
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 422,563
+     - Release 1.3: the top's ECO routes every net again
+   * - 37b
+     - 9697919 (release 1.3 build)
+     - pea_top
+     - finish; sign-off PASS (29 checks); flat timing fails 9 items (lead at fast, wrap wire share)
+     - +0.388
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 394,051
+     - Release 1.3: the top's ECO routes every net again
+   * - 38
+     - 37b's routed top, ECO without the SRAM hold uncertainty (trial)
+     - pea_top
+     - ECO's detailed route, stopped at pass 31 with 1 marker
+     -
+     -
+     - +0.101 (fast, repaired)
+     - 0
+     - 1
+     -
+     - Release 1.3: the top's ECO routes every net again
