@@ -707,13 +707,15 @@ ones M1 to M12, F3, F4, F7, P6, D4, D7, D8, E4, E5, E13, E16 and E17.
      - the ECO stage's log (violations by pass, ``route:`` lines), sign-off
        ``routing`` and ``drc`` of the top (build of commit 9697919: pass)
    * - E16
-     - On the build of commit 9697919, whose ECO routes the wrap's nets
-       again with every other net, the wrap's wire from ``u_part0`` to
+     - On the build of commit 9697919 the wrap's wire from ``u_part0`` to
        ``u_part3`` took 1.843 ns against its 1.8 ns share at slow (release
        1.2: 1.596 to 1.683 ns), with the whole path in one cycle at
        +1.448 ns.
      - minor
-     - open: not traced; the whole wrap path meets its cycle with room.
+     - open: flat timing of the same build's route-stage layout read the
+       other direction at 1.812 ns, so the slower wire predates the ECO's
+       reroute; not traced further; the whole wrap path meets its cycle
+       with room.
      - ``make flat-timing`` (``wrap_segments``), ``make wrap-layers``
    * - E17
      - The ECO's full route spends most of its time in guides-tiles passes

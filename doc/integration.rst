@@ -315,9 +315,9 @@ partitions' registers 0.028 to 0.044 ns ahead of the top's at slow and
 over the 0.05 ns allowed (open). The lead so built scales 0.46 from slow
 to fast against the insertion's 0.43.
 
-The registers of one unit do not yet share one arrival. On the routed top
-of the build of commit 1e60b39, before its ECO (sign-off's slow
-parasitics, the mean of all the top's ``clk`` registers 3.082 ns):
+The registers of one unit do not yet share one arrival. On the final top
+of the clean build of commit 9697919 (sign-off's slow parasitics, the mean
+of all the top's ``clk`` registers 3.113 ns):
 
 .. list-table::
    :header-rows: 1
@@ -328,27 +328,28 @@ parasitics, the mean of all the top's ``clk`` registers 3.082 ns):
      - Spread (ns)
    * - ``u_seq``
      - 556
-     - 3.029 to 3.200, mean 3.129
-     - 0.171
+     - 3.091 to 3.229, mean 3.147
+     - 0.138
    * - ``u_mover``
      - 1,188
-     - 2.976 to 3.196, mean 3.056
-     - 0.220
+     - 3.012 to 3.221, mean 3.090
+     - 0.209
    * - ``u_bc0`` to ``u_bc3``
      - 157 each
-     - 2.955 to 3.193, means 3.033 to 3.095
-     - 0.135 to 0.179
+     - 2.994 to 3.186, means 3.074 to 3.127
+     - 0.102 to 0.182
    * - ``u_ctrl``
      - 187
-     - 3.107 to 3.495, mean 3.146
-     - 0.388
+     - 3.150 to 3.518, mean 3.201
+     - 0.368
 
-``u_seq`` spread over 0.18 ns in release 1.1, 0.32 ns in release 1.2 and
-0.252 ns on the routed top of the 0da3cc3 build; between release 1.2 and
-the 1e60b39 build the tree stage gained the clock rule with its fitted
-estimate and the 0.225 ns slew goal, and their shares of the change were
-not measured apart. ``u_ctrl``'s latest register is ``cg_count[0]_reg``,
-0.35 ns after the unit's mean.
+``u_seq`` spread over 0.18 ns in release 1.1, 0.32 ns in release 1.2,
+0.252 ns on the routed top of the 0da3cc3 build and 0.171 ns on that of
+the 1e60b39 build; between release 1.2 and the 1e60b39 build the tree
+stage gained the clock rule with its fitted estimate and the 0.225 ns slew
+goal, and their shares of the change were not measured apart. ``u_ctrl``'s
+latest register is ``bist_inject_reg`` (3.518 ns), and the latest of all
+is the partitions' clock-enable register ``part_cg_en[0]_reg`` (3.895 ns).
 
 Keep both clocks running whenever the block is powered. The block gates its
 own core clock when idle, and it needs its clocks to apply a reset.

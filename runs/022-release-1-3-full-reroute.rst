@@ -210,8 +210,28 @@ earlier records. The wrap's wire from ``u_part0`` to ``u_part3`` took
 1.843 ns against its 1.8 ns share (1.741 ns the other way), where release
 1.2 had 1.596 to 1.683 ns; the whole path meets its cycle at +1.448 ns.
 ``make wrap-layers`` puts 68% of the wrap's wire on Metal3 and 15% on
-Metal5, close to release 1.1's 71% and 12%; the cause of the slower wire
-was not traced.
+Metal5, close to release 1.1's 71% and 12%.
+
+To see what the ECO changed, ``make flat-timing`` ran once more in
+``func`` at slow and fast with the top's sign-off outputs of the route
+stage's layout (the timing run whose parasitics the ECO read) in place of
+the final ones, with its own ``FLAT_DIR``:
+
+.. code-block:: text
+
+   FAIL wrap_segments/u_part3_to_u_part0/func/slow: sender 0.380 ns (share 0.8), wire 1.812 ns (share 1.8), receiver 3.448 ns (share 4.0)
+   PASS wrap_segments/u_part0_to_u_part3/func/slow: sender 0.387 ns (share 0.8), wire 1.764 ns (share 1.8), receiver 3.345 ns (share 4.0)
+   PASS clock/arrival/u_part0/func/slow: pin 1.873 ns, top registers 3.119 ns (lead 1.245), partition registers 3.096 ns (insertion 1.222, offset -0.023)
+   PASS clock/arrival/u_part1/func/fast: pin 0.865 ns, top registers 1.440 ns (lead 0.574), partition registers 1.392 ns (insertion 0.526, offset -0.048)
+
+The partitions' registers were 0.007 to 0.027 ns ahead at slow and 0.038
+to 0.048 ns ahead at fast on the route stage's layout, inside the limit
+at both corners and inside the aim at slow; the ECO chose its trims on
+those parasitics and then routed every net again, which moved the fast
+lead out by 0.010 to 0.015 ns. The wrap's wire was already over its share
+on the route stage's layout, in the other direction (1.812 ns), so its
+slower wire came with the release 1.3 tree and not with the ECO's
+reroute; the cause was not traced further.
 
 The release runs
 ----------------
@@ -234,9 +254,10 @@ Release 1.1 (commit 41692f0) stays the last signed-off release.
 What was not run
 ----------------
 
-The unit spread of the top's registers (integration notes) was not
-measured again on this build; its table is still from the routed top of
-the 1e60b39 build. The cause of the slower wrap wire and a change to the
+The unit spread of the top's registers in the integration notes was
+measured on this build's final top with sign-off's slow parasitics, in a
+session that read the arrival at every register's clock pin (``u_seq``
+0.138 ns, against 0.171 ns on the 1e60b39 build). The cause of the slower wrap wire and a change to the
 ECO's hold repair beside the control port were not worked on, since each
 needs a clean build of its own. The ``clock_path_slew`` tool row was tried
 again on this build's partition and stays (signoff/pending).

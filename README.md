@@ -128,10 +128,13 @@ Open (signoff/pending):
 
 - flat timing: the partitions' registers 0.053 to 0.061 ns ahead of the
   top's at fast (0.028 to 0.044 ns at slow), after three attempts, because
-  the lead scales 0.46 from slow to fast against the insertion's 0.43 and
-  one sg13g2_buf_16 moves it by about 0.09 ns; and the wrap's wire from
-  u_part0 to u_part3 at 1.843 ns against its 1.8 ns share, with the wrap
-  path itself at +1.448 ns;
+  the lead scales 0.46 from slow to fast against the insertion's 0.43, one
+  sg13g2_buf_16 moves it by about 0.09 ns, and the ECO's route of every
+  net after its trim choice moved it 0.010 to 0.015 ns further at fast
+  (0.038 to 0.048 ns on the route stage's layout); and the wrap's wire from
+  u_part0 to u_part3 at 1.843 ns against its 1.8 ns share (the other
+  direction was over on the route stage's layout), with the wrap path
+  itself at +1.448 ns;
 - the clock estimate of the top's longest nets: arrival within 13.8%,
   driver-to-load delay up to 30.9% and slew up to 47.1% off;
 - release 1.3 is not signed off (flat timing, and the IR step of `make
