@@ -228,7 +228,12 @@ The partitions' registers were 0.007 to 0.027 ns ahead at slow and 0.038
 to 0.048 ns ahead at fast on the route stage's layout, inside the limit
 at both corners and inside the aim at slow; the ECO chose its trims on
 those parasitics and then routed every net again, which moved the fast
-lead out by 0.010 to 0.015 ns. The wrap's wire was already over its share
+lead out by 0.010 to 0.015 ns. A session on the final layout with
+sign-off's parasitics then tried each drive of the trim buffers in turn
+(the ECO's own choice, by master swap and without a new route): the leads
+at fast came to 0.052 to 0.060 ns over the insertion with sg13g2_buf_4
+and 0.058 to 0.071 ns with the other four drives, so no trim chosen after
+the reroute would have met the limit at fast. The wrap's wire was already over its share
 on the route stage's layout, in the other direction (1.812 ns), so its
 slower wire came with the release 1.3 tree and not with the ECO's
 reroute; the cause was not traced further.
