@@ -256,6 +256,30 @@ by the sign-off command, and release 1.3 is not signed off by the
 project's rule, which also needs every step of ``make signoff`` to pass.
 Release 1.1 (commit 41692f0) stays the last signed-off release.
 
+The top before and after the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Build of commit 537e9d7
+     - Build of commit 9697919
+   * - ECO's detailed route
+     - not ended (a guides-tiles pass over three hours)
+     - 0 markers, 0 antenna nets
+   * - Sign-off
+     - not reached
+     - SIGNOFF PASS, setup +0.388 ns, hold +0.104 ns
+   * - Worst clock-tree pin at slow
+     - 0.224 ns on the tree stage's estimate
+     - 0.200 ns on the final layout
+   * - Worst share of a slew or load limit
+     - not reached
+     - 0.837
+   * - Flat timing
+     - not run
+     - 9 of 218 items fail
+
 What was not run
 ----------------
 

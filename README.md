@@ -22,13 +22,14 @@ estimate, clock slew and arrival with room" to "Release 1.3: the top's ECO
 routes every net again"). It is **not signed off**. `make signoff
 THREADS=8` on a clean checkout of commit 9697919, with no stage kept from
 another build, gave SIGNOFF PASS at both levels and passed 20 of its 22
-steps. Flat timing failed 9 items: the partitions' registers 0.053 to
+steps, and the `--release` runs after it gave SIGNOFF PASS at both levels
+too. Flat timing failed 9 items: the partitions' registers 0.053 to
 0.061 ns ahead of the top's at fast (limit 0.05 ns), and the wrap's wire
 share in one direction (1.843 ns against 1.8 ns). The IR step stopped at
 its maps because matplotlib was not installed on this machine; installed
 afterwards, the step run alone on the same build passed. Release 1.1
 (commit 41692f0) is the last signed-off release. Every figure below is from
-that build (run record "Release 1.3: the top's ECO routes every net
+the build of commit 9697919 (run record "Release 1.3: the top's ECO routes every net
 again").
 
 | Target | Required | Measured | Source |
