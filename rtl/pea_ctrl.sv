@@ -139,7 +139,6 @@ module pea_ctrl
   logic                status_sync_wait;
   logic                status_mover_busy;
   logic                status_frame_done;
-  logic                status_busy;
   logic [4:0]          cg_count;
   logic                cg_en_last;
 
@@ -155,6 +154,7 @@ module pea_ctrl
   logic        cmd_pending;
   logic        core_ready;
   logic        cmd_send;
+  logic        status_idle;
   logic [31:0] status_word;
   logic [31:0] ucode_high_merged;
   logic [31:0] ucode_low_merged;
@@ -186,8 +186,10 @@ module pea_ctrl
   assign ucode_addr_merged[7:0] = write_strobe[0] ? write_data[7:0] : ucode_addr[7:0];
   assign ucode_addr_merged[8] = write_strobe[1] ? write_data[8] : ucode_addr[8];
 
-  // STATUS straight from clk registers
-  assign status_word = {23'd0, !rst_n, status_frame_done, bist_fail, bist_run, ucode_valid, !status_busy, status_mover_busy, status_sync_wait, status_running};
+  // Form STATUS from clk registers. IDLE is taken from the registers that
+  // drive RUNNING, MOVER_BUSY and BIST_BUSY, so each word agrees with itself.
+  assign status_idle = !(status_running || status_mover_busy || bist_run);
+  assign status_word = {23'd0, !rst_n, status_frame_done, bist_fail, bist_run, ucode_valid, status_idle, status_mover_busy, status_sync_wait, status_running};
 
   // AXI4-Lite slave
   always_ff @(posedge lite_clk or negedge lite_rst_n) begin
@@ -349,9 +351,7 @@ module pea_ctrl
           end
         end
 
-        default: begin
-          port_state <= PORT_IDLE;
-        end
+        default: port_state <= PORT_IDLE;
       endcase
     end
   end
@@ -534,9 +534,7 @@ module pea_ctrl
             core_state <= CORE_IDLE;
           end
         end
-        default: begin
-          core_state <= CORE_IDLE;
-        end
+        default: core_state <= CORE_IDLE;
       endcase
     end
   end
@@ -621,13 +619,11 @@ module pea_ctrl
       status_sync_wait <= 1'b0;
       status_mover_busy <= 1'b0;
       status_frame_done <= 1'b0;
-      status_busy <= 1'b0;
     end else begin
       status_running <= running;
       status_sync_wait <= sync_wait;
       status_mover_busy <= mover_busy;
       status_frame_done <= frame_done;
-      status_busy <= running || mover_busy || bist_run;
     end
   end
 

@@ -122,11 +122,11 @@ module pea_mbist #(
           end
         end
         FINISH: begin
-          if (!start) begin
+          if (start) begin
+            done <= 1'b1;
+          end else begin
             state <= IDLE;
             done <= 1'b0;
-          end else begin
-            done <= 1'b1;
           end
         end
         default: begin

@@ -105,7 +105,7 @@ reason = "the port answers OKAY (00) or SLVERR (10) only, so bit 0 of each respo
 # Coverage exclusions
 [[coverage.exclude]]
 module = "pea_ctrl"
-text = ["default: begin"]
+text = ["default: port_state <= PORT_IDLE", "default: core_state <= CORE_IDLE"]
 reason = "no input leads to an unused port or core state code"
 
 [[coverage.exclude]]
