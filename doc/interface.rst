@@ -576,7 +576,11 @@ asserted and released in any order.
    * - Control port during reset
      - accesses other than core accesses are served, and ``STATUS`` reads
        0x0000_0108. Core accesses are not accepted (``awready``, ``wready``
-       or ``arready`` low).
+       or ``arready`` low). The port registers its ready one ``lite_clk``
+       cycle ahead of the handshake, so a core access whose ready rose at
+       the ``clk`` edge at which the core reset takes effect, or one
+       ``clk`` cycle before it, still completes its handshake at the next
+       ``lite_clk`` edge and is answered SLVERR with no effect.
      - nothing accepted, ``bvalid`` and ``rvalid`` low
    * - First cycle after release
      - accesses other than core accesses are served. Core accesses are

@@ -196,8 +196,10 @@ While ``rst_n`` is asserted, and for 4 cycles after its synchronizer releases,
 ``s_axis_pix_tready`` and ``m_axis_res_tvalid`` are low. Control-port reads
 complete and return the reset values of core registers. A write to a core
 register, a microcode access and a command are not accepted (``awready`` and
-``wready`` stay low) until the core has left reset. An access that was waiting
-for the core when ``rst_n`` was asserted completes with SLVERR. While
+``wready`` stay low) until the core has left reset, except for an access whose
+ready rose in the last ``clk`` cycle before the reset took effect or at that
+edge (interface guide, Resets). Such an access, and one that was waiting for
+the core when ``rst_n`` was asserted, completes with SLVERR. While
 ``lite_rst_n`` is asserted the control port accepts nothing. A lite reset alone
 never changes what the core is doing.
 
