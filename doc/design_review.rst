@@ -200,7 +200,7 @@ ones M1 to M12, F3, F4, F7, P6, D4, D7, D8, E4, E5, E13, E16 and E17.
        every top macro keeps a 20 um halo, each broadcast copy stays at its
        partition's pins, and the top's placement density is 0.40. At 200 um
        the top's own logic round the south centre still filled one column
-       of tiles. The top grows to 8558.40 x 1081.08 um.
+       of tiles. The top grows to 8558.40 x 1115.10 um.
      - global route of ``pea_top`` with no overflow (run record "Top routed
        on a 240 um corridor")
    * - F2
@@ -751,7 +751,8 @@ ones M1 to M12, F3, F4, F7, P6, D4, D7, D8, E4, E5, E13, E16 and E17.
    * - M3
      - A staging-queue write could meet a read of the same word.
      - minor
-     - A full flag stops ``s_axis_pix_tready`` first.
+     - ``s_axis_pix_tready`` is loaded from the staging count before the
+       cycle's accept, which keeps one word spare.
      - runs ``workload``, ``backpressure``, ``slow``
    * - M4
      - Drain data returns about eight cycles after scheduling.

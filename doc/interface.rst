@@ -216,21 +216,29 @@ no FRAME_OUT event, although the program still sees the end of the frame.
      - no
 
 Beats of the next frame can follow the ``tlast`` beat at once. They wait in
-the staging queue (512 beats) until the program has finished the old frame,
-so a new frame always starts in an empty window. Once the queue is full,
-``s_axis_pix_tready`` stays low.
+the staging queue until the program has finished the old frame, so a new frame
+always starts in an empty window. While the fill is held, as when the idle
+half is filled or no half is idle, the queue takes 514 or 515 beats, up to 511
+in its memories and four that the fill has read ahead, and then
+``s_axis_pix_tready`` stays low. The queue also limits frame ends. Once three
+``tlast`` beats wait in its memories (beats that the fill has read ahead do
+not count), one more beat can enter, and ``s_axis_pix_tready`` then stays low
+until fewer than three wait there. For example, with the sequencer halted
+after a reset and frames of one row sent back to back at full rate, the first
+frame fills the idle half and holds the fill, and the block then takes 19 more
+beats (three frames and one beat).
 
 Rate and back-pressure
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Running the 3x3 filter, the block spends 2,286 cycles on a window of 256
-rows (254 result rows of 9 cycles each). In that time 1,536 beats enter and
-1,524 beats leave, which is 24/9 result pixels per cycle. You can offer input
-every cycle. ``s_axis_pix_tready`` falls while the staging queue is full,
-while the core is in reset and for 4 cycles after, while BIST runs, and for a
-few cycles after input arrives at an idle block whose clocks are off. It
-rises one cycle after the core clock has come back on. No accepted beat is
-ever lost except by a core reset.
+Running the 3x3 filter, the block spends 2,286 cycles on a window of 256 rows
+(254 result rows of 9 cycles each). In that time 1,536 beats enter and 1,524
+beats leave, which is 24/9 result pixels per cycle. You can offer input every
+cycle. ``s_axis_pix_tready`` falls while the staging queue is full or holds
+three frame ends (see Frames and windows), while the core is in reset and for
+4 cycles after, while BIST runs, and for a few cycles after input arrives at
+an idle block whose clocks are off. It rises one cycle after the core clock
+has come back on. No accepted beat is ever lost except by a core reset.
 
 A result beat reaches ``m_axis_res_tdata`` from an output queue of 8 beats
 through a result register at the pins. The register takes the queue's next
@@ -255,13 +263,15 @@ Transfer rules
   high. ``s_axil_awready`` and ``s_axil_wready`` then rise together for one
   cycle. If you send the address and the data in different cycles, the write
   waits until both are present.
-- A read is accepted when ``s_axil_arvalid`` is high.
+- A read is accepted when ``s_axil_arvalid`` is high. The port decides at a
+  ``lite_clk`` edge, and takes a read only if ``s_axil_awvalid`` and
+  ``s_axil_wvalid`` were both low at that edge. A write raised in the next
+  cycle waits until the read's response has transferred. When a write and a
+  read are presented together, the write is therefore served first, and the
+  read returns the value after the write.
 - After an access is accepted, no other access is accepted until its response
   has transferred (``bvalid`` with ``bready``, or ``rvalid`` with ``rready``).
   The response is held until you take it.
-- A read is not accepted while ``s_axil_awvalid`` or ``s_axil_wvalid`` is
-  high. When a write and a read are presented together, the write is
-  therefore served first, and the read returns the value after the write.
 - The response time is not fixed. Core accesses (below) take longer than
   accesses of control-port registers, and all of them wait while the port is
   in reset.
@@ -468,10 +478,13 @@ does nothing.
      - the engines invert one expected word, so the run must set BIST_FAIL
 
 A START or BIST that is not accepted raises REFUSED and changes nothing else.
-REFUSED is set before the write response, but RUNNING, HALTED and BIST_DONE
-can change some cycles after it, so poll them. START and HALT leave the half
-state and the mover alone, so a program can be halted and started again
-between frames without losing input.
+REFUSED is set before the write response. An accepted START responds once
+RUNNING is set, and a HALT once RUNNING is clear and, if the sequencer was
+running, HALTED is set, so a ``STATUS`` or ``EVENTS`` read after the response
+sees them. RUNNING can be clear again by then if the program has halted on its
+own, which raises HALTED. BIST_DONE comes later, so poll it or wait for its
+interrupt. START and HALT leave the half state and the mover alone, so a
+program can be halted and started again between frames without losing input.
 
 A HALT also stops a sequencer that waits at a ``sync``. The waiting
 instruction is then not issued, and neither are the two fetched behind it.
@@ -482,10 +495,10 @@ well.
 BIST tests the microcode memory, both staging memories and the 12 pair
 memories at once with March C-. From the cycle after the command is accepted
 through the cycle in which BIST_DONE is raised, ``s_axis_pix_tready`` is low,
-and START is refused while it runs. A BIST run leaves March data in every memory, so it
-clears UCODE_VALID and the half state, and START is refused until you
-write microcode again. The run time is not part of the interface. Wait for
-BIST_DONE.
+and START is refused while it runs. A BIST run leaves March data in every
+memory, so it clears UCODE_VALID and the half state, including the hold on the
+fill after a ``tlast`` beat, and START is refused until you write microcode
+again. The run time is not part of the interface. Wait for BIST_DONE.
 
 Events and interrupt
 ~~~~~~~~~~~~~~~~~~~~

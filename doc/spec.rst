@@ -585,21 +585,26 @@ No stage may be added to this path.
 Loops are resolved at fetch. Each of the three loops holds a start, an end and
 a count. Whenever the program counter reaches the end of an armed loop, the
 sequencer continues at its start until it has done so count - 1 times, then
-falls through and reloads the counter, so an inner loop runs again on each pass
-of its outer loop without a new set-up. Count 1 runs the body once, count 0
-forever. Armed loops must have different end addresses and must nest; the
+falls through and reloads the counter, so an inner loop runs again on each
+pass of its outer loop without a new set-up. Count 1 runs the body once, count
+0 forever. Armed loops must have different end addresses and must nest; the
 innermost is found first. A loop set-up at address a is decoded while a+2 is
-fetched, so its end address must be at least a+3. A jump at address a executes
-a+1 and a+2 before the target. A jump decoded while the program counter stands
-at the end of an armed loop wins, and that loop's counter is left unchanged.
-An instruction that reads and writes through the same generator uses one
-address for both, and the generator advances once.
+fetched, so its end address must be at least a+3. A jump executes the next two
+words fetched after it, then the target. Where a loop ends at the jump or at
+the word after it, those words come from the loop's start (with a loop over 7
+to 11, a jump at 10 is followed by 11 and 7, and a jump at 11 by 7 and 8). A
+jump decoded while the program counter stands at the end of an armed loop
+wins, and that loop's counter is left unchanged. An instruction that reads and
+writes through the same generator uses one address for both, and the generator
+advances once.
 
 Each address generator produces an 8-bit row address and then advances:
 ``x = x + stride_x``; after ``count_x`` uses the row base advances by
 ``stride_y`` and x restarts from it. All arithmetic is modulo 256. The half bit
 (address bit 8) is the lanes' read half for ``rd_en`` and their write half for
-``wr_en``. A generator set-up takes effect for the next instruction.
+``wr_en``. A generator set-up takes effect for the next instruction. A core
+reset clears every generator field to 0, so each use gives row 0 until a
+set-up. START, a halt and a BIST run leave the generators as they are.
 
 ``ctl`` = 1 halts after the instruction. ``ctl`` = 2 halts after the
 instruction only if a final sync has happened since the start. The two
@@ -678,17 +683,22 @@ cycles never meet.
 Mover
 -----
 
-The input stream enters a staging queue of 512 beats built from two 512x32
-two-port SRAMs (low and high words). A full flag stops ``tready`` before a
-write could meet a read of the same word. A row of the image is
-``LANES`` beats (6 at 24 lanes). Beat b of a row holds the pixels of lanes 4b
-to 4b+3, which are the words of pair memories 2b and 2b+1, so the fill engine
-writes two pair words per cycle. The fill engine writes rows 0 to 255 of the
-idle half in order. The half is filled at 256 rows or at the beat with
-``tlast``. ``tlast`` is expected on the last beat of a row. If it comes earlier, the
-cut row still counts as a row of the window and the rest of it is left
-unwritten. A frame whose last window has fewer than 3 rows ends without a
-result ``tlast``. While BIST runs ``s_axis_pix_tready`` is low.
+The input stream enters a staging queue built from two 512x32 two-port SRAMs
+(low and high words), and the fill engine reads up to four beats ahead of it
+into prefetch slots. ``tready`` is loaded from the count before the cycle's
+accept, so the memories hold at most 511 beats and a write never meets a read
+of the same word. The queue keeps the positions of up to four ``tlast`` beats
+instead of a flag per word, and ``tready`` falls while three of them wait in
+the memories. The limits seen at the port are given in the interface guide
+(section Frames and windows). A row of the image is ``LANES`` beats (6 at 24
+lanes). Beat b of a row holds the pixels of lanes 4b to 4b+3, which are the
+words of pair memories 2b and 2b+1, so the fill engine writes two pair words
+per cycle. The fill engine writes rows 0 to 255 of the idle half in order. The
+half is filled at 256 rows or at the beat with ``tlast``. ``tlast`` is
+expected on the last beat of a row. If it comes earlier, the cut row still
+counts as a row of the window and the rest of it is left unwritten. A frame
+whose last window has fewer than 3 rows ends without a result ``tlast``. While
+BIST runs ``s_axis_pix_tready`` is low.
 
 The drain engine reads the idle half's result rows 0 to R-1 in the same beat
 order and returns each beat six cycles after it issues the read. An output
@@ -709,17 +719,15 @@ frame boundary after a core reset.
 Control port
 ------------
 
-The AXI4-Lite slave serves one access at a time. A write is presented when
-``awvalid`` and ``wvalid`` are both high, and a read is taken only while
-neither is high, so a write presented together with a read is served first.
-The ready signals are registered and rise one cycle after valid. Several
-command bits in one ``CTRL`` write act in the order HALT, BIST, START, and a
-BIST or START behind an accepted command raises REFUSED. HALT while halted does
-nothing. A START write responds once RUNNING is set, a HALT write once RUNNING
-is clear. Writes to ``ID`` and ``STATUS`` are ignored with OKAY. Accesses to unmapped addresses get
-SLVERR, and such reads return 0. ``wstrb`` applies to every writable
-register; non-strobed bytes keep their value, and in a command register they
-count as 0.
+The AXI4-Lite slave serves one access at a time, by the rules of the interface
+guide (section Transfer rules). Its ready signals are registered, so it
+decides at one ``lite_clk`` edge and the handshake completes at the next.
+Several command bits in one ``CTRL`` write act in the order HALT, BIST, START,
+and a BIST or START behind an accepted command raises REFUSED. HALT while
+halted does nothing. Writes to ``ID`` and ``STATUS`` are ignored with OKAY.
+Accesses to unmapped addresses get SLVERR, and such reads return 0. ``wstrb``
+applies to every writable register; non-strobed bytes keep their value, and in
+a command register they count as 0.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -859,16 +867,18 @@ utilization gave at RTL freeze, and the other sizes follow from the SRAMs.
        (north and south, on the rows)
      - 2087.04 x 631.26 um
    * - top core width
-     - four partitions and three 30 um channels
+     - four partitions and three 30 um channels (8438.16 um), snapped up to
+       the 0.48 um site
      - 8438.40 um
    * - top core height
-     - partition, 240 um corridor and the 219.77 um staging SRAMs, snapped
-       to the 3.78 um row
-     - 1058.40 um
+     - partition 631.26 um, corridor 240 um and the 219.77 um staging SRAMs
+       (1091.03 um), snapped up to 289 rows of 3.78 um
+     - 1092.42 um
    * - top die
      - core plus 60 um margins east and west (room for the wrap's pins to
-       run south to the wrap's row) and 10 um north and south
-     - 8558.40 x 1081.08 um
+       run south to the wrap's row) and 11.34 um north and south (10 um
+       snapped up to the 3.78 um row)
+     - 8558.40 x 1115.10 um
 
 Partition utilization is the standard-cell area (fill excluded) over the core
 area less the SRAM footprints and their halos. The target is 52% on the final
@@ -1107,10 +1117,11 @@ from.
 
 The supply taps are fixed by the chip grid and are given as points in the
 top's limits: five VDD and five VSS taps on TopMetal2, each 20 um wide (five
-points 5 um apart). VDD takes the north edge at 1/6, 1/2 and 5/6 of the
-8558.40 um width (x 1426.4, 4279.2 and 7132.0 um, y 1045.59 um) and the south
-edge at 1/3 and 2/3 (x 2852.8 and 5705.6 um, y 85.59 um). VSS takes the other
-positions, at y 1075.59 um on the north edge and 55.59 um on the south edge.
+points 5 um apart). VDD takes three taps near the north edge, which lies at
+y 1115.10 um, at 1/6, 1/2 and 5/6 of the 8558.40 um width (x 1426.4, 4279.2
+and 7132.0 um, y 1045.59 um) and two near the south edge at 1/3 and 2/3
+(x 2852.8 and 5705.6 um, y 85.59 um). VSS takes the other positions, at
+y 1075.59 um near the north edge and 55.59 um near the south edge.
 The power-grid stage and ``make taps-check`` fail when a point has no
 TopMetal2 wire of its own net under it, so the top's outline and its outer
 north and south TopMetal2 straps must stay where these points need them.
@@ -1151,8 +1162,9 @@ down r1 w0; down r0). BIST holds the root gates on, and keeps every memory
 enable low for one cycle on each side of every BIST_EN change, as the SRAM
 datasheet requires. At the end BIST_DONE is raised and BIST_FAIL shows the
 result. BIST overwrites the microcode and the pair memories, so UCODE_VALID
-clears when BIST is accepted and
-the half state clear, and START is refused until microcode is written again.
+clears when BIST is accepted, and the end of the run clears the half state,
+including the half pointers and the hold on the fill after a ``tlast`` beat.
+START is refused until microcode is written again.
 
 The 3x3 filter
 --------------
