@@ -615,8 +615,8 @@ module pea_tb;
       fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)", address, data, want, mask));
   endtask
 
-  task automatic read_status(output logic [31:0] status);
-    read_reg(A_STATUS, status);
+  task automatic read_status(output logic [31:0] status, input bit now = 0);
+    read_reg(A_STATUS, status, OKAY, now);
   endtask
 
   // Poll EVENTS until every bit of mask is set.
@@ -1545,6 +1545,48 @@ module pea_tb;
     load_case_ucode();
     follow_case(list_count[L_OUT], "bist case after the reload");
     finish_case();
+
+    // Read STATUS back to back through BIST on the idle block, the first read one clk cycle
+    // later in each run. A read takes three lite_clk cycles, so six shifts move the sampling
+    // edges over every lite_clk edge near the end of BIST, in a plain and in an injected run.
+    $display("bist: STATUS read back to back through 6 BIST runs from cycle %0d", cycle);
+    for (int shift = 0; shift < 6; shift++) begin
+      int inject = shift % 2;
+      int words = 0;
+      int busy_words = 0;
+      int tail_words = 0;
+      longint write_cycle;
+      longint clear_cycle = -1;
+
+      write_reg(A_CTRL, inject ? (C_BIST | C_BIST_INJECT) : C_BIST);
+      write_cycle = cycle;
+      wait_clk(shift);
+
+      // check every word, up to three past the end of BIST
+      while (tail_words < 3 && words < 2000) begin
+        read_status(status, words > 0);
+        words++;
+        if (status[S_IDLE] !== !(status[S_RUNNING] || status[S_MOVER_BUSY] || status[S_BIST_BUSY]))
+          fail($sformatf("bist: STATUS 0x%08h in read %0d after the BIST write (inject %0d, shift %0d): IDLE disagrees with RUNNING, MOVER_BUSY and BIST_BUSY",
+                         status, words, inject, shift));
+        if (status[S_BIST_BUSY]) busy_words++;
+        else if (busy_words > 0) begin
+          if (clear_cycle < 0) clear_cycle = cycle;
+          tail_words++;
+        end
+      end
+      if (busy_words == 0) fail($sformatf("bist: BIST_BUSY never seen in %0d STATUS reads", words));
+      else if (tail_words == 0) fail($sformatf("bist: BIST_BUSY still set after %0d STATUS reads", words));
+
+      // end state
+      read_reg(A_EVENTS, events);
+      expect_value("bist: EVENTS after the back-to-back STATUS reads", events, E_BIST_DONE);
+      $display("bist: inject %0d, shift %0d: %0d STATUS reads, BIST_BUSY in %0d, first clear %0d cycles after the write, last 0x%08h",
+               inject, shift, words, busy_words, clear_cycle - write_cycle, status);
+      if (!status[S_IDLE] || status[S_BIST_FAIL] !== inject[0])
+        fail($sformatf("bist: STATUS 0x%08h after BIST with inject %0d", status, inject));
+      write_reg(A_EVENTS, 32'hF);
+    end
   endtask
 
   task automatic test_regs();
