@@ -19,11 +19,11 @@ module pea_bcast
   input  logic [3:0]         iss_sh,
 
   // issue register of the mover
-  input  logic               iss_fill_valid,
+  input  logic [ISSUE_BEATS-1:0] iss_fill_valid,
   input  logic [2:0]         iss_fill_beat,
   input  logic [PAIR_AW-1:0] iss_fill_addr,
-  input  logic [63:0]        iss_fill_data,
-  input  logic               iss_drain_valid,
+  input  logic [64*ISSUE_BEATS-1:0] iss_fill_data,
+  input  logic [ISSUE_BEATS-1:0] iss_drain_valid,
   input  logic [2:0]         iss_drain_beat,
   input  logic [PAIR_AW-1:0] iss_drain_addr,
 
@@ -50,6 +50,9 @@ module pea_bcast
   logic [PAIRS-1:0] drain_hit;
   logic [PAIRS-1:0] drain_high;
 
+  // first beat of this partition, which a second beat of a slot may hit
+  localparam logic [2:0] PART_BEAT = 3'(PART * PAIRS / 2);
+
   // Decode the global beat for this partition. Beat b carries pair memories
   // 2b (low word) and 2b+1 (high word), counted across the whole row.
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
@@ -57,10 +60,18 @@ module pea_bcast
     localparam logic [2:0] BEAT = 3'(GLOBAL / 2);
     localparam logic HIGH = 1'(GLOBAL % 2);
 
-    assign fill_hit[pair] = iss_fill_valid && iss_fill_beat == BEAT;
-    assign fill_high[pair] = fill_hit[pair] && HIGH;
-    assign drain_hit[pair] = iss_drain_valid && iss_drain_beat == BEAT;
-    assign drain_high[pair] = drain_hit[pair] && HIGH;
+    // With two beats in a slot the second is the beat after the first.
+    if (DUAL_ISSUE) begin : g_dual
+      assign fill_hit[pair] = iss_fill_valid[0] && iss_fill_beat == BEAT || iss_fill_valid[1] && iss_fill_beat + 3'd1 == BEAT;
+      assign fill_high[pair] = fill_hit[pair] && HIGH;
+      assign drain_hit[pair] = iss_drain_valid[0] && iss_drain_beat == BEAT || iss_drain_valid[1] && iss_drain_beat + 3'd1 == BEAT;
+      assign drain_high[pair] = drain_hit[pair] && HIGH;
+    end else begin : g_single
+      assign fill_hit[pair] = iss_fill_valid && iss_fill_beat == BEAT;
+      assign fill_high[pair] = fill_hit[pair] && HIGH;
+      assign drain_hit[pair] = iss_drain_valid && iss_drain_beat == BEAT;
+      assign drain_high[pair] = drain_hit[pair] && HIGH;
+    end
   end
 
   // Keep each partition's copy, which is placed at that partition's south
@@ -99,6 +110,11 @@ module pea_bcast
       drain_en <= drain_hit;
       drain_sel <= drain_high;
       drain_addr <= iss_drain_addr;
+
+      // take the second beat's word where that beat lies in this partition
+      if (DUAL_ISSUE && iss_fill_valid[ISSUE_BEATS-1] && iss_fill_beat + 3'd1 == PART_BEAT) begin
+        fill_data <= iss_fill_data[64*ISSUE_BEATS-1 -: 64];
+      end
     end
   end
 

@@ -33,14 +33,14 @@ module pea_mover
   input  logic               lane_wr,
 
   // issue register
-  output logic               fill_valid,
+  output logic [ISSUE_BEATS-1:0] fill_valid,
   output logic [2:0]         fill_beat,
   output logic [PAIR_AW-1:0] fill_addr,
-  output logic [63:0]        fill_data,
-  output logic               drain_valid,
+  output logic [64*ISSUE_BEATS-1:0] fill_data,
+  output logic [ISSUE_BEATS-1:0] drain_valid,
   output logic [2:0]         drain_beat,
   output logic [PAIR_AW-1:0] drain_addr,
-  input  logic [63:0]        drain_rdata,
+  input  logic [64*DRAIN_WORDS-1:0] drain_rdata,
 
   // status
   output logic               busy,
@@ -59,6 +59,11 @@ module pea_mover
 );
 
   localparam int LAST_BEAT = BEATS_PER_ROW - 1;
+
+  // A credit returns 9 cycles after its read is issued, so 8 credits hold
+  // the drain to 8 beats in 9 cycles. Two beats a slot need the deeper queue.
+  localparam int OUT_DEPTH = DUAL_ISSUE ? 16 : 8;
+  localparam int OUT_AW = $clog2(OUT_DEPTH);
 
   // input register
   logic        ready_next;
@@ -127,12 +132,12 @@ module pea_mover
   logic [5:0]  drain_pipe_last;
 
   // output queue
-  logic [63:0] out_data [8];
-  logic [7:0]  out_last;
-  logic [2:0]  out_wr_ptr;
-  logic [2:0]  out_rd_ptr;
-  logic [3:0]  out_count;
-  logic [3:0]  credit_used;
+  logic [63:0] out_data [OUT_DEPTH];
+  logic [OUT_DEPTH-1:0] out_last;
+  logic [OUT_AW-1:0] out_wr_ptr;
+  logic [OUT_AW-1:0] out_rd_ptr;
+  logic [OUT_AW:0] out_count;
+  logic [OUT_AW:0] credit_used;
   logic        out_push;
   logic        out_pop;
   logic        res_taken;
@@ -296,6 +301,11 @@ module pea_mover
       if (fill_grant) begin
         head_rd_ptr <= head_rd_ptr + 1'b1;
       end
+      if (DUAL_ISSUE && fill_takes_next()) begin
+        head_reserved <= head_reserved + {2'd0, stage_read} - 3'd2;
+        head_count <= head_count + {2'd0, read_return} - 3'd2;
+        head_rd_ptr <= head_rd_ptr + 2'd2;
+      end
     end
   end
 
@@ -315,9 +325,23 @@ module pea_mover
 
   // Drains start two cycles after the wsw and stop when the output queue
   // has no room for every beat in flight.
-  assign drain_ready = idle_exists && undrained[idle] && !wsw_recent && !credit_used[3];
+  assign drain_ready = idle_exists && undrained[idle] && !wsw_recent && !credit_used[OUT_AW];
   assign drain_grant = drain_ready && !lane_rd;
   assign drain_final = drain_position == 3'(LAST_BEAT) && {1'b0, drain_row} + 9'd1 == {1'b0, idle_results};
+
+  // The next beat goes in the same slot when it lies in another partition
+  // (an odd beat and the even beat after it), its word is free, and neither
+  // beat carries tlast, so that a row still ends on a single beat.
+  function automatic logic fill_takes_next();
+    return fill_grant && fill_position[0] && fill_position != 3'(LAST_BEAT) && head_count >= 3'd2
+      && !head_last[head_rd_ptr] && !head_last[head_rd_ptr + 1'b1]
+      && (idle_rows >= {1'b0, idle_results} || {idle_rows[7:0], fill_position + 3'd1} < {drain_row, drain_position});
+  endfunction
+
+  function automatic logic drain_takes_next();
+    return drain_grant && drain_position[0] && drain_position != 3'(LAST_BEAT)
+      && credit_used < (OUT_AW + 1)'(OUT_DEPTH - 1);
+  endfunction
 
   // fill issue register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -332,6 +356,12 @@ module pea_mover
         fill_beat <= fill_position;
         fill_addr <= {idle, idle_rows[7:0]};
         fill_data <= head_data[head_rd_ptr];
+      end
+      if (DUAL_ISSUE) begin
+        fill_valid[ISSUE_BEATS-1] <= fill_takes_next();
+        if (fill_takes_next()) begin
+          fill_data[64*ISSUE_BEATS-1 -: 64] <= head_data[head_rd_ptr + 1'b1];
+        end
       end
     end
   end
@@ -349,6 +379,9 @@ module pea_mover
         drain_beat <= drain_position;
         drain_addr <= {idle, drain_row};
         drain_issue_last <= drain_final && result_last[idle];
+      end
+      if (DUAL_ISSUE) begin
+        drain_valid[ISSUE_BEATS-1] <= drain_takes_next();
       end
     end
   end
@@ -393,6 +426,12 @@ module pea_mover
         end else begin
           drain_position <= drain_position + 1'b1;
         end
+      end
+      if (DUAL_ISSUE && fill_takes_next()) begin
+        fill_position <= fill_position + 3'd2;
+      end
+      if (DUAL_ISSUE && drain_takes_next()) begin
+        drain_position <= drain_position + 3'd2;
       end
     end
   end
@@ -479,6 +518,9 @@ module pea_mover
     end else begin
       drain_pipe_valid <= {drain_pipe_valid[4:0], drain_valid};
       drain_pipe_last <= {drain_pipe_last[4:0], drain_valid && drain_issue_last};
+      if (DUAL_ISSUE) begin
+        drain_pipe_valid <= {drain_pipe_valid[4:0], drain_valid[0]};
+      end
     end
   end
 
@@ -489,47 +531,149 @@ module pea_mover
   assign res_taken = m_axis_res_tvalid && m_axis_res_tready;
   assign out_pop = out_count != 4'd0 && (!m_axis_res_tvalid || m_axis_res_tready);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      out_wr_ptr <= '0;
-      out_rd_ptr <= '0;
-      out_count <= '0;
-      credit_used <= '0;
-      out_last <= '0;
-      frame_out_pulse <= 1'b0;
-      m_axis_res_tvalid <= 1'b0;
-      m_axis_res_tdata <= '0;
-      m_axis_res_tlast <= 1'b0;
-      for (int i = 0; i < 8; i++) begin
-        out_data[i] <= '0;
+  if (DUAL_ISSUE) begin : g_dual_queue
+    logic [5:0]  pipe_next;
+    logic [1:0]  pipe_part [6];
+    logic        push_next;
+    logic [63:0] word_first;
+    logic [63:0] word_next;
+    logic [63:0] word_even;
+    logic [63:0] word_odd;
+
+    // follow the second beat of each read slot and the partition of the first
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pipe_next <= '0;
+        for (int i = 0; i < 6; i++) begin
+          pipe_part[i] <= '0;
+        end
+      end else if (bist_clear) begin
+        pipe_next <= '0;
+      end else begin
+        pipe_next <= {pipe_next[4:0], drain_valid[1]};
+        pipe_part[0] <= drain_beat[2:1];
+        for (int i = 1; i < 6; i++) begin
+          pipe_part[i] <= pipe_part[i-1];
+        end
       end
-    end else if (bist_clear) begin
-      out_wr_ptr <= '0;
-      out_rd_ptr <= '0;
-      out_count <= '0;
-      credit_used <= '0;
-      out_last <= '0;
-      frame_out_pulse <= 1'b0;
-      m_axis_res_tvalid <= 1'b0;
-      m_axis_res_tlast <= 1'b0;
-    end else begin
-      out_count <= out_count + {3'd0, out_push} - {3'd0, out_pop};
-      credit_used <= credit_used + {3'd0, drain_grant} - {3'd0, out_pop};
-      frame_out_pulse <= res_taken && m_axis_res_tlast;
-      if (out_push) begin
-        out_data[out_wr_ptr] <= drain_rdata;
-        out_last[out_wr_ptr] <= drain_pipe_last[5];
-        out_wr_ptr <= out_wr_ptr + 1'b1;
+    end
+
+    // Take the second beat from the partition after the first beat's, and
+    // merge every other partition's word into the first beat.
+    assign push_next = pipe_next[5];
+
+    always_comb begin
+      word_first = '0;
+      word_next = '0;
+      for (int p = 0; p < PARTS; p++) begin
+        if (push_next && pipe_part[5] + 2'd1 == 2'(p)) begin
+          word_next = drain_rdata[64*p +: 64];
+        end else begin
+          word_first = word_first | drain_rdata[64*p +: 64];
+        end
       end
-      if (out_pop) begin
-        out_rd_ptr <= out_rd_ptr + 1'b1;
-        m_axis_res_tdata <= out_data[out_rd_ptr];
-        m_axis_res_tlast <= out_last[out_rd_ptr];
-      end
-      if (out_pop) begin
-        m_axis_res_tvalid <= 1'b1;
-      end else if (res_taken) begin
+    end
+
+    // The two beats go to neighbouring entries, so each entry takes its word
+    // from one of two selections shared by the entries of its parity.
+    assign word_even = out_wr_ptr[0] ? word_next : word_first;
+    assign word_odd = out_wr_ptr[0] ? word_first : word_next;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        out_wr_ptr <= '0;
+        out_rd_ptr <= '0;
+        out_count <= '0;
+        credit_used <= '0;
+        out_last <= '0;
+        frame_out_pulse <= 1'b0;
         m_axis_res_tvalid <= 1'b0;
+        m_axis_res_tdata <= '0;
+        m_axis_res_tlast <= 1'b0;
+        for (int i = 0; i < OUT_DEPTH; i++) begin
+          out_data[i] <= '0;
+        end
+      end else if (bist_clear) begin
+        out_wr_ptr <= '0;
+        out_rd_ptr <= '0;
+        out_count <= '0;
+        credit_used <= '0;
+        out_last <= '0;
+        frame_out_pulse <= 1'b0;
+        m_axis_res_tvalid <= 1'b0;
+        m_axis_res_tlast <= 1'b0;
+      end else begin
+        out_count <= out_count + {4'd0, out_push} + {4'd0, push_next} - {4'd0, out_pop};
+        credit_used <= credit_used + {4'd0, drain_grant} + {4'd0, drain_takes_next()} - {4'd0, out_pop};
+        frame_out_pulse <= res_taken && m_axis_res_tlast;
+        for (int i = 0; i < OUT_DEPTH; i++) begin
+          if (out_push && out_wr_ptr == OUT_AW'(i) || push_next && out_wr_ptr + 1'b1 == OUT_AW'(i)) begin
+            out_data[i] <= i % 2 == 1 ? word_odd : word_even;
+          end
+        end
+        if (out_push) begin
+          out_last[out_wr_ptr] <= drain_pipe_last[5];
+          out_wr_ptr <= out_wr_ptr + 1'b1;
+        end
+        if (push_next) begin
+          out_last[out_wr_ptr + 1'b1] <= 1'b0;
+          out_wr_ptr <= out_wr_ptr + 2'd2;
+        end
+        if (out_pop) begin
+          out_rd_ptr <= out_rd_ptr + 1'b1;
+          m_axis_res_tdata <= out_data[out_rd_ptr];
+          m_axis_res_tlast <= out_last[out_rd_ptr];
+        end
+        if (out_pop) begin
+          m_axis_res_tvalid <= 1'b1;
+        end else if (res_taken) begin
+          m_axis_res_tvalid <= 1'b0;
+        end
+      end
+    end
+  end else begin : g_single_queue
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        out_wr_ptr <= '0;
+        out_rd_ptr <= '0;
+        out_count <= '0;
+        credit_used <= '0;
+        out_last <= '0;
+        frame_out_pulse <= 1'b0;
+        m_axis_res_tvalid <= 1'b0;
+        m_axis_res_tdata <= '0;
+        m_axis_res_tlast <= 1'b0;
+        for (int i = 0; i < 8; i++) begin
+          out_data[i] <= '0;
+        end
+      end else if (bist_clear) begin
+        out_wr_ptr <= '0;
+        out_rd_ptr <= '0;
+        out_count <= '0;
+        credit_used <= '0;
+        out_last <= '0;
+        frame_out_pulse <= 1'b0;
+        m_axis_res_tvalid <= 1'b0;
+        m_axis_res_tlast <= 1'b0;
+      end else begin
+        out_count <= out_count + {3'd0, out_push} - {3'd0, out_pop};
+        credit_used <= credit_used + {3'd0, drain_grant} - {3'd0, out_pop};
+        frame_out_pulse <= res_taken && m_axis_res_tlast;
+        if (out_push) begin
+          out_data[out_wr_ptr] <= drain_rdata;
+          out_last[out_wr_ptr] <= drain_pipe_last[5];
+          out_wr_ptr <= out_wr_ptr + 1'b1;
+        end
+        if (out_pop) begin
+          out_rd_ptr <= out_rd_ptr + 1'b1;
+          m_axis_res_tdata <= out_data[out_rd_ptr];
+          m_axis_res_tlast <= out_last[out_rd_ptr];
+        end
+        if (out_pop) begin
+          m_axis_res_tvalid <= 1'b1;
+        end else if (res_taken) begin
+          m_axis_res_tvalid <= 1'b0;
+        end
       end
     end
   end
@@ -576,6 +720,10 @@ module pea_mover
           else $error("pea_mover: fill of half %0d row %0d beat %0d before its drain read", fill_addr[8], fill_addr[7:0], fill_beat);
         assert (fill_addr[8] != rd_half && fill_addr[8] != wr_half)
           else $error("pea_mover: fill into a half of the lanes");
+        if (DUAL_ISSUE && fill_valid[ISSUE_BEATS-1]) begin
+          assert (!result_pending[fill_addr[8]][fill_addr[7:0]][3'(fill_beat + 1)])
+            else $error("pea_mover: fill of half %0d row %0d beat %0d before its drain read", fill_addr[8], fill_addr[7:0], fill_beat + 1);
+        end
         if ({1'b0, fill_addr[7:0]} >= seen_rows[fill_addr[8]]) begin
           seen_rows[fill_addr[8]] <= {1'b0, fill_addr[7:0]} + 9'd1;
         end
@@ -584,6 +732,9 @@ module pea_mover
         assert (drain_addr[8] != rd_half && drain_addr[8] != wr_half)
           else $error("pea_mover: drain from a half of the lanes");
         result_pending[drain_addr[8]][drain_addr[7:0]][drain_beat] <= 1'b0;
+        if (DUAL_ISSUE && drain_valid[ISSUE_BEATS-1]) begin
+          result_pending[drain_addr[8]][drain_addr[7:0]][3'(drain_beat + 1)] <= 1'b0;
+        end
       end
       if (wsw_do) begin
         seen_rows[wr_half] <= '0;
@@ -611,8 +762,12 @@ module pea_mover
         else $error("pea_mover: staging write meets a read of the same word");
     end
     if (reset_seen && rst_n && out_push) begin
-      assert (out_count != 4'd8 || out_pop)
+      assert (out_count != (OUT_AW + 1)'(OUT_DEPTH) || out_pop)
         else $error("pea_mover: output queue overflow");
+    end
+    if (DUAL_ISSUE && reset_seen && rst_n) begin
+      assert (out_count <= credit_used && credit_used <= (OUT_AW + 1)'(OUT_DEPTH))
+        else $error("pea_mover: output queue holds %0d beats against %0d credits", out_count, credit_used);
     end
   end
 

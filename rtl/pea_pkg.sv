@@ -9,6 +9,12 @@ package pea_pkg;
   localparam int ROW_LANES = PARTS * LANES;
   localparam int BEATS_PER_ROW = ROW_LANES / 4;
 
+  // Issue two beats in one free slot at 8 beats a row, where one beat a slot
+  // falls short of the 3x3 filter's rate.
+  localparam bit DUAL_ISSUE = BEATS_PER_ROW == 8;
+  localparam int ISSUE_BEATS = DUAL_ISSUE ? 2 : 1;
+  localparam int DRAIN_WORDS = DUAL_ISSUE ? PARTS : 1;
+
   // memory geometry
   localparam int UCODE_AW = 9;
   localparam int PAIR_AW = 9;

@@ -111,14 +111,14 @@ module pea_top
   logic                iss_wr_en;
   logic [PAIR_AW-1:0]  iss_wr_addr;
   logic [3:0]          iss_sh;
-  logic                fill_valid;
+  logic [ISSUE_BEATS-1:0] fill_valid;
   logic [2:0]          fill_beat;
   logic [PAIR_AW-1:0]  fill_addr;
-  logic [63:0]         fill_data;
-  logic                drain_valid;
+  logic [64*ISSUE_BEATS-1:0] fill_data;
+  logic [ISSUE_BEATS-1:0] drain_valid;
   logic [2:0]          drain_beat;
   logic [PAIR_AW-1:0]  drain_addr;
-  logic [63:0]         drain_rdata;
+  logic [64*DRAIN_WORDS-1:0] drain_rdata;
   logic                mover_busy;
   logic                frame_out_pulse;
   logic                input_pending;
@@ -652,7 +652,13 @@ module pea_top
   );
 
   // drain data and BIST results
-  assign drain_rdata = part_drain_data[0] | part_drain_data[1] | part_drain_data[2] | part_drain_data[3];
+  // With two beats in a read slot the mover takes each partition's word and
+  // splits them between the beats itself.
+  if (DUAL_ISSUE) begin : g_drain_words
+    assign drain_rdata = {part_drain_data[3], part_drain_data[2], part_drain_data[1], part_drain_data[0]};
+  end else begin : g_drain_merge
+    assign drain_rdata = part_drain_data[0] | part_drain_data[1] | part_drain_data[2] | part_drain_data[3];
+  end
   assign bist_done_all = ucode_bist_done & stage_bist_done & (&part_bist_done);
   assign bist_fail_any = ucode_bist_fail | stage_bist_fail | (|part_bist_fail);
 
