@@ -166,6 +166,21 @@ scan-sim-bad: $(BUILD)/pea_part/7_scan.odb
 	  THREADS=$(THREADS) $(SCAN_SIM) pea_part --build $(BUILD) --odb $(SCAN_BAD_DIR)/7_scan_bad.odb --work $(SCAN_BAD_DIR)/sim'
 	@scripts/ci_step.sh $(SCAN_BAD_DIR) --summary
 
+# 3x3 filter window time at LANES = 8 and 6, each on a copy of the RTL
+.PHONY: lanes8-throughput lanes8-throughput-bad
+LANES_RUN := $${PYTHON_EXE:-python3} scripts/lanes_throughput.py --rtl $(RTL_DIR) --threads 4
+LANES_DIR := $(BUILD)/lanes_throughput
+lanes8-throughput:
+	@$(LANES_RUN) --work $(LANES_DIR)
+
+# A wrong expected beat and a gap in the input, which the run at LANES = 6 must fail
+LANES_BAD := tests/cases/window_time_bad
+lanes8-throughput-bad:
+	@mkdir -p $(LANES_DIR)
+	@$(LANES_RUN) --lanes 6 --work $(LANES_DIR)/bad --damage $(LANES_BAD)/damage.py > $(LANES_DIR)/bad.log 2>&1; status=$$?; \
+	grep '^FAIL ' $(LANES_DIR)/bad.log; \
+	$(call expect_failures,$(LANES_DIR)/bad.log,$(LANES_BAD)/expected)
+
 clean:
 	rm -rf $(B)
 

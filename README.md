@@ -186,6 +186,7 @@ SG13G2 kit in `$PDK_ROOT`.
 | `make ci` | the test command: generated cases, sign-off lock, design, bench, mutants and coverage at both levels, partition flow through placement, early constraint runs, floorplan and scan check |
 | `make signoff THREADS=8` | both levels from a clean checkout to GDS, the sign-off command on each level, the project's own checks, the pictures and the hand-off views; it fails unless every level gives SIGNOFF PASS and every check passes |
 | `make pea_part-gds`, `make pea_top-gds` | the flow of one level to GDS (the top builds the partition's views first); stage targets such as `pea_top-place` stop earlier |
+| `make lanes8-throughput` | the 3x3 filter's window time at `LANES` = 8 and 6 on copies of the RTL, which must be 2,286 cycles, with every result beat checked against the model |
 | `make views` | the hand-off views of both levels in build/views, listed in build/views/manifest.tsv |
 | `make flat-timing`, `make scan-sim`, `make fourstate` | flat timing across both levels, scan shift through every chain, four-state simulation |
 | `make slew-check` | the slew at every clock-tree pin against the constraints' clock-path limit, and the worst share of each slew and load limit, at both levels in both modes at every corner, with the clock trees as built |
@@ -197,7 +198,7 @@ SG13G2 kit in `$PDK_ROOT`.
 | `make part-picture`, `make congestion-picture`, `make pea_top-routed-picture` | the pictures in doc/img |
 | `python3 model/gen_cases.py` | regenerates tests/cases/ |
 
-The checks and reports after the first three rows read the databases and
+The checks and reports after the first four rows read the databases and
 sign-off outputs that `make signoff` leaves in build/, so run that first; on
 a clean checkout each of them stops and names the file that it is missing.
 Each check that the project writes has a target ending in `-bad` that must
