@@ -116,6 +116,56 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Split the loads of drivers over the fanout limit
+# Scan stitching adds a scan-input load to a register output that the
+# placement's repair had left at the limit, and repair_design reports such a
+# net as a fanout violation without buffering it. Each such driver hands the
+# loads with the most setup slack to a new buffer beside them, as many as
+# bring its own fanout to the limit. Antenna diodes are not counted, as in
+# sign-off.
+set fanout_limit 8
+set fanout_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set driver NULL
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+    if {![$iterm isInputSignal]} continue
+    if {[[[$iterm getInst] getMaster] getName] eq $::env(ANTENNA_CELL)} continue
+    lappend loads $iterm
+  }
+  set count [expr {[llength $loads] + [llength [$net getBTerms]]}]
+  if {$driver eq "NULL" || $count <= $fanout_limit} continue
+  set ranked {}
+  foreach iterm $loads {
+    set pin_name "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+    set slack [get_property [get_pins $pin_name] slack_max]
+    if {$slack eq "INF" || $slack eq ""} { set slack 1e9 }
+    lappend ranked [list $iterm $slack]
+  }
+  set moved [lrange [lsort -real -decreasing -index 1 $ranked] 0 [expr {$count - $fanout_limit}]]
+  set name fanout_split_[incr fanout_buffers]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_BUFFER)] $name]
+  set output_net [odb::dbNet_create $block ${name}_net]
+  set sum_x 0
+  set sum_y 0
+  foreach item $moved {
+    set iterm [lindex $item 0]
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    $iterm disconnect
+    $iterm connect $output_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output_net
+  $buffer setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  $buffer setPlacementStatus PLACED
+  lappend resized $buffer
+  puts "finish: [$net getName] drives $count loads against the limit of $fanout_limit, [llength $moved] moved to $name"
+}
+
 # Nets that extraction leaves open
 # The ECO's detailed route reroutes parts of neighbouring nets, and on nine
 # of the partition's clock-rule nets it left wire pieces that extraction did
