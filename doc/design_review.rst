@@ -10,9 +10,11 @@ reviewed in the same way (F1 to F7), and so were the changes that flat
 timing of the routed levels called for, with what their review found (P1 to
 P6), those that a clean build of release 1.0 and the builds of release
 1.1 called for (B1 to B9), those of release 1.2 (D1 to D8) and those of
-release 1.3 (E1 to E17). Serious findings are R1 to R13, C1 to C6, F1, F2,
-F5, F6, P1 to P5, B1 to B9, D1 to D3, D5, D6, E1 to E3, E6 to E12, E14 and E15, minor
-ones M1 to M12, F3, F4, F7, P6, D4, D7, D8, E4, E5, E13, E16 and E17.
+release 1.3 (E1 to E17), and the defects of the RTL and of the coverage
+bar found after release 1.3's build (G1 to G4). Serious findings are R1 to
+R13, C1 to C6, F1, F2, F5, F6, P1 to P5, B1 to B9, D1 to D3, D5, D6, E1 to
+E3, E6 to E12, E14, E15, G1 and G3, minor ones M1 to M12, F3, F4, F7, P6,
+D4, D7, D8, E4, E5, E13, E16, E17, G2 and G4.
 
 .. list-table::
    :header-rows: 1
@@ -733,6 +735,60 @@ ones M1 to M12, F3, F4, F7, P6, D4, D7, D8, E4, E5, E13, E16 and E17.
        build of its own.
      - the ECO stage's log (pass times), ``detailed_route
        -drc_report_iter_step`` in a trial
+   * - G1
+     - A core access raised just before a core reset completes its
+       handshake after the reset has taken effect. With the write presented
+       after ``clk`` edge 0 and ``rst_n`` falling before edge 1 (reset at
+       edge 2) or before edge 2 (reset at edge 3), ``awready`` and ``wready``
+       rise at edge 2 and the write is taken at edge 4 and answered SLVERR.
+     - serious
+     - open: the port registers its ready one ``lite_clk`` cycle ahead of
+       the handshake, from the core reset as it stood before that edge. A
+       reset that takes effect at that edge or one ``clk`` cycle later is
+       not known there, because the synchronizer's first stage may feed
+       only its second, and withdrawing the ready at a ``clk`` edge between
+       two ``lite_clk`` edges would need a path from a ``clk`` register to
+       the pin within 1.71 ns (8.51 ns less the 6.8 ns output budget)
+       against a clock insertion of about 3.1 ns, with every output driven
+       straight from a register. The interface guide (Resets) gives the
+       window. Such an access has no effect.
+     - not tested in the bench
+   * - G2
+     - ``STATUS`` read at the ``clk`` edge just after BIST ended showed
+       neither BIST_BUSY nor IDLE (0x0000_0000, or 0x0000_0040 after an
+       injected run), because IDLE came from a register one cycle behind
+       BIST_BUSY.
+     - minor
+     - IDLE is formed from the registers that drive RUNNING, MOVER_BUSY and
+       BIST_BUSY in the same word (commit 21caa26).
+     - run ``bist`` (every ``STATUS`` word through six BIST runs, each read
+       sequence one ``clk`` cycle later than the last; fails on the RTL
+       before the fix)
+   * - G3
+     - At ``LANES`` = 8 the 3x3 filter takes 2,311 cycles a window instead
+       of 2,286 (3.523 pixels per cycle against 32/9), because the mover
+       issues one fill beat in each cycle without a lane write and one
+       drain beat in each cycle without a lane read, and 8 beats a row need
+       2,048 fills and 2,032 drains against 2,032 and 2,030 such cycles.
+     - serious
+     - At ``LANES`` = 8 the mover issues an odd beat and the beat after it,
+       which lie in different partitions, in one free slot, for the fill
+       and for the drain, and its output queue holds 16 beats, since a
+       queue of 8 credits allows only 8 beats in 9 cycles (commit 2f3c665).
+       ``LANES`` = 4 and 6 synthesize to the same netlist as before.
+     - ``make lanes8-throughput`` (``LANES`` = 8 and 6, every window after
+       the first at 2,286 cycles, results against the model)
+   * - G4
+     - The coverage exclusions ``default: begin`` of ``pea_ctrl`` and
+       ``if (!start) begin`` of ``pea_mbist`` also matched reachable,
+       specified lines (SLVERR for unmapped addresses, the command kind of a
+       ``UCODE_HI`` write, the return from FINISH to IDLE), so a bench that
+       stopped reaching them would still have met the coverage bar.
+     - minor
+     - The state defaults of ``pea_ctrl`` are single-line items that the
+       exclusion names, and FINISH tests ``start`` with the return in its
+       else arm, so each exclusion matches one point (commit 21caa26).
+     - sign-off ``coverage`` at both levels (items ``exclude/...``)
    * - M1
      - The lane op register is loaded six edges after the program counter,
        exactly the six cycles allowed.

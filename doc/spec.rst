@@ -665,7 +665,11 @@ scheduler in the issue stage owns both ports of every pair memory, so no
 partition arbitrates. In each issue cycle, a lane read takes the read port and
 a lane write takes the write port of every pair memory. Where the lanes leave a
 port free, the mover may issue one drain read (two pair memories) and one fill
-write (two pair memories). The rules are these.
+write (two pair memories). At ``LANES`` = 8 a free slot can also take an odd
+beat and the beat after it, which lie in different partitions, as two drain
+reads or as two fill writes. The fill pairs them only when the second beat is
+prefetched, neither carries ``tlast`` and the second beat's word may be
+filled under the first rule below. The rules are these.
 
 - A fill of a word is issued only after the drain read of that word was issued
   in an earlier cycle, or when that row holds no result.
@@ -704,8 +708,9 @@ BIST runs ``s_axis_pix_tready`` is low.
 
 The drain engine reads the idle half's result rows 0 to R-1 in the same beat
 order and returns each beat six cycles after it issues the read. An output
-queue of 8 beats absorbs the return, and a read is issued only when the queue
-has room for every beat in flight. The queue's head moves into a result
+queue of 8 beats (16 at ``LANES`` = 8, where two beats can return in one
+cycle) absorbs the return, and a read is issued only when the queue has room
+for every beat in flight. The queue's head moves into a result
 register that drives ``m_axis_res_tdata``, ``tvalid`` and ``tlast`` at the
 pins, whenever the register is empty or its beat is taken in that cycle.
 ``m_axis_res_tlast`` is set on the last beat of a half whose result last flag
@@ -1186,7 +1191,10 @@ the three image rows of an output, one ``mov`` puts the lane's own pixel into
 each value from ``res`` one cycle later. That is nine multiply-accumulates and
 nine shifts in nine cycles. Each output row reads one new image row from the
 pair memory and writes back one result, which leaves the mover 8 of every 9
-slots on each port against the 6 it needs. The ``sync`` that brings in the next
+slots on each port against the ``LANES`` beats of a row that it needs. At
+``LANES`` = 8 the two input rows of a window that give no result leave too few
+slots for one beat each (2,048 fills in 2,032 free write slots), so the mover
+issues two beats in some of them (Port scheduler). The ``sync`` that brings in the next
 window and the ``wsw`` after the last result write of the old window are fields
 of working instructions, so a window costs exactly 254 x 9 = 2,286 cycles.
 

@@ -12,6 +12,8 @@ BAD_FLOORPLAN := tests/cases/floorplan_bad
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
 	@$(CI_STEP) cases -- python3 model/gen_cases.py --check
+	@$(CI_STEP) lanes_throughput -- $(MAKE) --no-print-directory lanes8-throughput
+	@$(CI_STEP) lanes_throughput_bad -- $(MAKE) --no-print-directory lanes8-throughput-bad
 	@$(CI_STEP) signoff_pea_part --verdict -- \
 	  signoff run signoff/pea_part.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_pea_part
 	@$(CI_STEP) signoff_pea_top --verdict -- \
