@@ -269,6 +269,28 @@ top-classes:
 	CLASSES_OUT=$(BUILD)/top_classes/func_slow.txt CLASSES_SIGNOFF=$(BUILD)/signoff/pea_top CLASSES_PART=$(BUILD)/pea_part \
 	  openroad -no_init -no_splash -threads 4 -exit scripts/top_classes.tcl
 
+# Offset of lite_clk's edge from clk's that the top's sign-off timing allows,
+# each corner in a session of its own
+.PHONY: lite-phase lite-phase-bad
+PHASE_DIR := $(BUILD)/lite_phase
+lite-phase:
+	@mkdir -p $(PHASE_DIR)
+	@for corner in slow fast; do \
+	  PHASE_OUT=$(PHASE_DIR)/$$corner.txt PHASE_SIGNOFF=$(BUILD)/signoff/pea_top PHASE_PART=$(BUILD)/pea_part \
+	    PHASE_CORNER=$$corner openroad -no_init -no_splash -threads 4 -exit scripts/lite_phase.tcl \
+	    > $(PHASE_DIR)/$$corner.log 2>&1 || { tail -5 $(PHASE_DIR)/$$corner.log; exit 1; }; \
+	done
+	@python3 scripts/lite_phase.py $(PHASE_DIR)/slow.txt $(PHASE_DIR)/fast.txt | tee $(PHASE_DIR)/summary.txt
+
+# A report without one of its slacks, which the summary must refuse
+LITE_PHASE_BAD := tests/cases/lite_phase_bad
+lite-phase-bad:
+	@mkdir -p $(PHASE_DIR)
+	@python3 scripts/lite_phase.py $(LITE_PHASE_BAD)/fast.txt > $(PHASE_DIR)/bad.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ]; then echo "check: lite phase passed a damaged report, but must fail"; exit 1; fi; \
+	grep -q -f $(LITE_PHASE_BAD)/expected $(PHASE_DIR)/bad.log || { cat $(PHASE_DIR)/bad.log; echo "check: lite phase failed for another reason"; exit 1; }; \
+	echo "check: lite phase failed as expected"
+
 # Wire of the wrap's nets by layer on the routed top
 .PHONY: wrap-layers
 wrap-layers:
