@@ -10,11 +10,11 @@ reviewed in the same way (F1 to F7), and so were the changes that flat
 timing of the routed levels called for, with what their review found (P1 to
 P6), those that a clean build of release 1.0 and the builds of release
 1.1 called for (B1 to B9), those of release 1.2 (D1 to D8) and those of
-release 1.3 (E1 to E17), and the defects of the RTL and of the coverage
+release 1.3 (E1 to E18), and the defects of the RTL and of the coverage
 bar found after release 1.3's build (G1 to G4). Serious findings are R1 to
 R13, C1 to C6, F1, F2, F5, F6, P1 to P5, B1 to B9, D1 to D3, D5, D6, E1 to
 E3, E6 to E12, E14, E15, G1 and G3, minor ones M1 to M12, F3, F4, F7, P6,
-D4, D7, D8, E4, E5, E13, E16, E17, G2 and G4.
+D4, D7, D8, E4, E5, E13, E16, E17, E18, G2 and G4.
 
 .. list-table::
    :header-rows: 1
@@ -735,6 +735,18 @@ D4, D7, D8, E4, E5, E13, E16, E17, G2 and G4.
        build of its own.
      - the ECO stage's log (pass times), ``detailed_route
        -drc_report_iter_step`` in a trial
+   * - E18
+     - Scan stitching can add a scan-input load to a register output that
+       the placement's repair left at the fanout limit of 8, and
+       ``repair_design`` at the later stages reports the net without
+       buffering it; the partition of commit 21caa26's build kept
+       ``mul_b_select[0]_reg/Q`` at 9 loads, which sign-off's electrical
+       check failed.
+     - minor
+     - The finish stage gives each driver over the limit a buffer beside the
+       loads with the most setup slack (commit e3bac90).
+     - the finish stage's log (``drives 9 loads``), sign-off
+       ``electrical`` (build of commit 92320db: pass)
    * - G1
      - A core access raised just before a core reset completes its
        handshake after the reset has taken effect. With the write presented

@@ -159,14 +159,21 @@ Clocks
      - 17.02 ns (58.75 MHz)
      - ``clk`` divided by two outside the block. Its rising edges must
        coincide at the block's pins with every second rising edge of
-       ``clk``.
+       ``clk``, at most 0.15 ns early and 0.59 ns late.
    * - ``clk``, ``lite_clk``
      - ``shift``
      - 50 ns (20 MHz)
      - both ports carry the scan clock
 
 You must drive ``lite_clk`` from the same source as ``clk``, with the phase
-above. The crossings between the two clocks have no synchronizer and are timed
+above. The offsets are the slack, beyond the uncertainty of both clocks, of
+the paths between them on the top's sign-off layout of commit 92320db
+(``make lite-phase``, one corner a session). An early ``lite_clk`` edge is
+limited by the hold of the command registers from ``lite_clk`` into ``clk``
+(0.153 ns at fast, 0.591 ns at slow), a late one by the removal of the
+``lite_clk`` command registers from the core reset (0.594 ns at fast, 1.713
+ns at slow). The setup of the paths between the clocks allows more at both
+corners. The constraints time the clocks aligned and model no offset. The crossings between the two clocks have no synchronizer and are timed
 as related single-cycle paths on ``clk``. A ``lite_clk`` that drifts against
 ``clk`` breaks the control port. The block's ``lite_clk`` tree is built to the
 insertion delay that ``clk`` has at the top's registers. Each partition's

@@ -8,7 +8,10 @@ signed-off release is release 1.1, commit 41692f0 (rows 23a and 23b);
 release 1.2 (commit 1658aa7) is not signed off, and neither is release
 1.3: the clean build of commit 9697919 (rows 37a and 37b) gave SIGNOFF
 PASS at both levels and failed flat timing; the builds of commits 0da3cc3,
-1e60b39 and 537e9d7 (rows 33 to 35) did not get past the top's ECO.
+1e60b39 and 537e9d7 (rows 33 to 35) did not get past the top's ECO. The
+build of commit 92320db with the RTL mends after release 1.3 (rows 40a
+and 40b) gave SIGNOFF PASS at both levels and failed flat timing and the
+slew check.
 
 .. list-table::
    :header-rows: 1
@@ -651,3 +654,36 @@ PASS at both levels and failed flat timing; the builds of commits 0da3cc3,
      - 1
      -
      - Release 1.3: the top's ECO routes every net again
+   * - 39
+     - 21caa26 (clean checkout, empty build folder)
+     - pea_part
+     - finish; sign-off fails electrical (one register output at fanout 9); the top stopped in its route stage
+     - +0.089
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 421,870
+     - Release 1.3's RTL mends: STATUS, the window time at eight lanes, the coverage exclusions and a core access at a core reset
+   * - 40a
+     - 92320db (39's partition stages to the ECO kept)
+     - pea_part
+     - finish; sign-off PASS (28 checks; --release: PASS, 29)
+     - +0.089
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 421,870
+     - Release 1.3's RTL mends: STATUS, the window time at eight lanes, the coverage exclusions and a core access at a core reset
+   * - 40b
+     - 92320db
+     - pea_top
+     - finish; sign-off PASS (29 checks); flat timing and the slew check fail
+     - +0.307
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 394,180
+     - Release 1.3's RTL mends: STATUS, the window time at eight lanes, the coverage exclusions and a core access at a core reset

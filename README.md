@@ -9,61 +9,62 @@ port loads microcode and runs the block. It holds 15 SRAMs and runs a 3x3
 filter at 24 output pixels every 9 cycles. The block's sign-off goal is static
 IR drop under a power-virus load with timing closed in both modes.
 
-![Routed top level of the clean build of commit 9697919: four partitions along the north edge, the corridor's wiring, and the wrap's row through the south strip across the microcode and staging SRAMs](doc/img/pea_top_routed.png)
+![Routed top level of the build of commit 92320db: four partitions along the north edge, the corridor's wiring, and the wrap's row through the south strip across the microcode and staging SRAMs](doc/img/pea_top_routed.png)
 
 ## Targets and results
 
-Release 1.3 gives the clock nets a routing rule and layers of their own,
-fits the tree stage's clock estimate to extraction, builds the trees to a
-slew goal under the clock-path limit, sets the partition pins' lead at
-both corners, and has the top's ECO and finish stages route every signal
-net again (run records "Release 1.3: the clock rule, the fitted clock
-estimate, clock slew and arrival with room" to "Release 1.3: the top's ECO
-routes every net again"). It is **not signed off**. `make signoff
-THREADS=8` on a clean checkout of commit 9697919, with no stage kept from
-another build, gave SIGNOFF PASS at both levels and passed 20 of its 22
-steps, and the `--release` runs after it gave SIGNOFF PASS at both levels
-too. Flat timing failed 9 items: the partitions' registers 0.053 to
-0.061 ns ahead of the top's at fast (limit 0.05 ns), and the wrap's wire
-share in one direction (1.843 ns against 1.8 ns). The IR step stopped at
-its maps because matplotlib was not installed on this machine; installed
-afterwards, the step run alone on the same build passed. Release 1.1
-(commit 41692f0) is the last signed-off release. Every figure below is from
-the build of commit 9697919 (run record "Release 1.3: the top's ECO routes every net
-again").
+The RTL mends after release 1.3 (the `STATUS` word, two beats in one free
+slot at `LANES` = 8, the coverage exclusions; run record "Release 1.3's RTL
+mends") are laid out in the build of commit 92320db, which is **not signed
+off**. `make signoff THREADS=8` of that commit gave SIGNOFF PASS at both
+levels and passed 20 of its 22 steps. Flat timing failed
+15 items: the partitions' registers ahead of the top's by up to 0.080 ns at
+slow and 0.107 ns at fast (limit 0.05 ns), and the wrap's wire from
+`u_part3` to `u_part0` at 1.802 ns against its 1.8 ns share. The slew check
+failed on one pin of the top's gated clock trunk, 0.290 ns at slow against
+0.25 ns. The partition's sign-off setup is +0.089 ns against the aim of
++0.1 ns. The partition's stages up to its ECO came from a run of commit
+21caa26 (a clean checkout with an empty build folder) whose netlists are
+the same byte for byte; everything from the partition's finish stage on was
+built by the run of 92320db. A core access that meets a core reset is not
+mended (design review G1). Release 1.1 (commit 41692f0) is the last
+signed-off release. Every figure below is from the build of commit 92320db
+unless its row says otherwise.
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
-| Sign-off, pea_part | SIGNOFF PASS | SIGNOFF PASS (28 checks; `--release` run: SIGNOFF PASS, 29 checks) | `make signoff`; `signoff run signoff/pea_part.toml --release`, own `--out` |
-| Sign-off, pea_top | SIGNOFF PASS | SIGNOFF PASS (29 checks; `--release` run: SIGNOFF PASS, 30 checks) | as above, pea_top |
+| Sign-off, pea_part | SIGNOFF PASS | SIGNOFF PASS (28 checks; `--release` run on the same layout: SIGNOFF PASS, 29 checks) | `make signoff`; `signoff run signoff/pea_part.toml --release`, own `--out` |
+| Sign-off, pea_top | SIGNOFF PASS | SIGNOFF PASS (29 checks) | `make signoff` |
 | Throughput, 3x3 filter | at least 2.666 pixels per cycle | 2.6667 | bench run `workload`, sign-off at both levels |
 | Cycles per output row | at most 9.0 | 9 | as above |
-| Static IR drop per rail at 1.25 x virus power, each partition instance | at most 2% | 0.435% worst (u_part3 VSS) | `make ir-by-instance`, run alone after `make signoff` |
-| IR drop inside the partition at the virus's power | at most 0.8% | 0.047% | partition sign-off `ir` |
-| IR drop in the top at the virus's power | at most 0.8% | 0.539% | top sign-off `ir` |
+| Static IR drop per rail at 1.25 x virus power, each partition instance | at most 2% | 0.436% worst (u_part3 VSS) | `make ir-by-instance` |
+| IR drop inside the partition at the virus's power | at most 0.8% | 0.043% | partition sign-off `ir` |
+| IR drop in the top at the virus's power | at most 0.8% | 0.522% | top sign-off `ir` |
 | IR drop at the planned hot spots | within each level's share | 12 of 12 places pass | `make ir-hotspots` |
-| Idle power over virus standard-cell power | at most 15% | 2.724% | `make idle-power` |
-| Timing, pea_part | closed in both modes; setup at least +0.1 ns, hold at least +0.05 ns | setup +0.127 ns, hold +0.057 ns | partition sign-off |
-| Timing, pea_top | as above | setup +0.388 ns, hold +0.104 ns, through the partitions' views | top sign-off |
-| Timing across both levels | closed in both modes | setup +0.410 ns at slow, hold +0.057 ns at fast; wrap +1.434 and +1.448 ns at slow, hold +1.452 ns at fast | `make flat-timing` |
-| Wrap by its shares (0.8, 1.8, 4.0 ns) | each part within its share | sender 0.379 to 0.388 ns, wire 1.741 and 1.843 ns (**over** from u_part0 to u_part3), receiver 3.330 to 3.447 ns | `make flat-timing` |
-| Partition registers against the top's | within 0.05 ns (aim 0.03 ns) at slow and fast | 0.028 to 0.044 ns ahead at slow, 0.053 to 0.061 ns ahead at fast (**open**) | `make flat-timing` |
-| Clock-path slew, every clock-tree pin | at most 0.25 ns at every corner, both modes | partition 0.191, 0.130, 0.089 ns; top 0.200, 0.169, 0.155 ns (slow, typical, fast) | `make slew-check` |
-| Register clock-pin slew at typical | at most 150 ps | 58 ps (partition), 66 ps (top) | sign-off `clocks` |
-| Worst share of a slew or load limit | under 0.9 | partition 0.816 (load, `B_DOUT[13]` of a pair memory); top 0.837 (slew, `u_mover.u_stage_lo` `B_BIST_ADDR[8]`) | `make slew-check` |
-| Clock trees at slow | as built | partition 1.325 ns mean, skew 0.295 ns; top `clk` 3.113 ns, skew 0.901 ns; `lite_clk` 3.121 ns, skew 0.066 ns | `make slew-check` (tables) |
-| Port registers from their mean | at most 0.5 ns | 0.405 ns (top `clk`), 0.030 ns (`lite_clk`), 0.210 ns (partition) | sign-off `clocks` |
-| Clock estimate against extraction, 20 longest clock nets | within about 5% | partition: arrival 3.0%, delay 8.4%, slew 11.7%; top: arrival 13.8%, delay 30.9%, slew 47.1% (**open**) | `make clock-estimate` |
-| Top after global route | no congested tile, timing near closure | 0 congested tiles; setup +0.035 ns, hold +0.016 ns | top global-route stage |
+| Idle power over virus standard-cell power | at most 15% | 2.572% | `make idle-power` |
+| Timing, pea_part | closed in both modes; setup at least +0.1 ns, hold at least +0.05 ns | setup +0.089 ns (**under** the +0.1 ns aim), hold +0.054 ns | partition sign-off |
+| Timing, pea_top | as above | setup +0.307 ns, hold +0.099 ns, through the partitions' views | top sign-off |
+| Timing across both levels | closed in both modes | setup +0.376 ns at slow, hold +0.054 ns at fast; wrap +1.463 and +1.429 ns at slow, hold +1.378 ns at fast | `make flat-timing` |
+| Wrap by its shares (0.8, 1.8, 4.0 ns) | each part within its share | sender 0.403 and 0.412 ns, wire 1.802 ns (**over** from u_part3 to u_part0) and 1.789 ns, receiver 3.296 and 3.551 ns | `make flat-timing` |
+| Partition registers against the top's | within 0.05 ns (aim 0.03 ns) at slow and fast | 0.048 to 0.080 ns ahead at slow, 0.085 to 0.107 ns ahead at fast (**open**) | `make flat-timing` |
+| Clock-path slew, every clock-tree pin | at most 0.25 ns at every corner, both modes | partition 0.192, 0.130, 0.089 ns; top 0.290 (**over**, `clkbuf_1_1_0_clock_gated_regs/A`), 0.241, 0.208 ns (slow, typical, fast) | `make slew-check` |
+| Register clock-pin slew at typical | at most 150 ps | 61 ps (partition), 96 ps (top) | sign-off `clocks` |
+| Worst share of a slew or load limit | under 0.9 | partition 0.859 (load, `B_DOUT[12]` of a pair memory); top 0.880 (slew, `u_mover.u_stage_lo` `A_DIN[11]`) | `make slew-check` |
+| Clock trees at slow | as built | partition 1.256 ns mean, skew 0.267 ns; top `clk` 3.029 ns, skew 0.760 ns; `lite_clk` 3.078 ns, skew 0.097 ns | `make slew-check` (tables) |
+| Port registers from their mean | at most 0.5 ns | 0.112 ns (top `clk`), 0.032 ns (`lite_clk`), 0.200 ns (partition) | sign-off `clocks` |
+| `lite_clk` edge against `clk` at the pins | given in the integration notes | at most 0.153 ns early and 0.594 ns late at fast (0.591 and 1.713 ns at slow) | `make lite-phase` on the top's sign-off layout |
+| Window time at `LANES` = 8 and 6 | 2,286 cycles | 2,286 cycles at both (3.5556 and 2.6667 pixels per cycle) | `make lanes8-throughput` (RTL) |
+| Clock estimate against extraction, 20 longest clock nets | within about 5% | partition: arrival 5.0%, delay 7.3%, slew 14.7%; top: arrival 14.9%, delay 29.8%, slew 64.6% (**open**) | `make clock-estimate` |
+| Top after global route | no congested tile, timing near closure | 0 congested tiles; setup -0.002 ns, hold +0.052 ns | top global-route stage |
 | Antenna nets after the top's first detailed route | a handful | 0 | top route stage |
-| Top after its ECO | no routing marker, no antenna net | 0 markers, 0 antenna nets, all 15,102 signal nets routed again; the finish stage routed nothing | top ECO and finish stages |
-| Top's route time | | route stage 39 min; ECO 2 h 41 min, most of it in three guides-tiles passes of its detailed route (43, 47 and 16 min), with trials on the same cores for part of it | stage logs |
-| Partition utilization | 52% | 52.7% | `scripts/check_floorplan.py` |
+| Top after its ECO | no routing marker, no antenna net | 0 markers, 0 antenna nets, all 15,121 signal nets routed again; the finish stage routed nothing | top ECO and finish stages |
+| Top's route time | | route stage 44 min; ECO 1 h 27 min | stage database times |
+| Partition utilization | 52% | 52.6% | `scripts/check_floorplan.py` |
 | Partition outline | at most 1,317,500 um2 | 1,317,465 um2 (2087.04 x 631.26 um) | locked outline, partition floorplan |
 | Channels between partitions | at most 40 um | 30 um | `scripts/check_floorplan.py` |
 | Supply taps | the ten points of the limits on TopMetal2 | each on a strap of its net | `make taps-check` |
 | SRAMs | 15 | 15 | RTL |
-| Cells as placed | about 81,000 (estimate) | 105,661 | `make cell-count`; the specification's Size section explains the difference |
+| Cells as placed | about 81,000 (estimate) | 122,554 | `make cell-count`; the specification's Size section explains the difference |
 
 ## Status
 
@@ -75,103 +76,85 @@ Closed:
 - the RTL of both levels, with every output of the top driven straight from
   a register, and a self-checking testbench of twelve runs, which pass under
   the sign-off command at both levels with coverage and mutant bars met;
+- `STATUS` forms IDLE from the registers of the same word, so no word
+  shows neither BIST_BUSY nor IDLE at the end of BIST (bench run `bist`,
+  which failed on the RTL before the mend);
+- at `LANES` = 8 the mover issues two beats in one free slot and its output
+  queue holds 16 beats, so a window takes 2,286 cycles at 8 and at 6 lanes
+  (`make lanes8-throughput`, which read 2,311 cycles at 8 lanes before the
+  mend); `LANES` = 4 and 6 synthesize to the same netlists as before;
+- each coverage exclusion matches only the line that its reason names, and
+  coverage with them is 100% of lines and branches at both levels;
 - constraints for the modes `func` and `shift` with transition limits by
   corner, and the flow at both levels from synthesis through scan, clock
   tree, global and detailed routing, an ECO stage on the routed database,
-  extraction and GDS, on the locked partition outline and supply taps;
-- sign-off of both levels in the build of commit 9697919 (SIGNOFF PASS at
+  extraction and GDS, on the locked partition outline and supply taps; the
+  finish stage splits the loads of a driver over the fanout limit (one on
+  the partition of this build);
+- sign-off of both levels in the build of commit 92320db (SIGNOFF PASS at
   both, not signed off by the project's own checks);
-- the top's long nets get their antenna diodes before detailed routing (0
-  antenna nets after the first route on the 9697919 build, from 68 to 79
-  before);
-- the top's reset trees on sg13g2_buf_4 (recovery +1.496 ns at slow);
-- the top's sign-off no longer reads the partition boundary or the wrap
-  more optimistically than flat timing (2.060 against 2.071 ns, 1.333
-  against 1.434 ns);
-- the port registers within 0.5 ns of their mean (0.405 ns at the top's
-  `clk` on the 9697919 build, 0.186 ns in release 1.2), and no series
-  clock buffer at the finish stage;
-- the partition's multipliers and root clock gate stand where the
-  specification now places them, with the drop and clock figures there;
-- release 1.1 repeats exactly on a second machine of the same kind (4 h
-  17 min there, 2 h 2 min here; run record "Release 1.1: the wrap's
-  inverters, the top's clock leaves and the SRAM pins");
+- the top's ECO routes every signal net again in one session, clean on this
+  build (0 markers, 0 antenna nets, 1 h 27 min);
+- IR drop, idle power and throughput at target, every pin under 0.9 of its
+  slew and load limits (worst 0.859 partition, 0.880 top), top setup and
+  hold margin (+0.307 and +0.099 ns);
 - the project's own checks: flat timing, the slew check, scan shift
   through the partition's 4 chains and the top's 20, four-state simulation,
   IR drop per partition instance and at the planned hot spots with maps per
   rail, idle power with every loaded driver annotated, the virus's toggle
-  rates, the supply taps, and the floorplan and scan targets.
-
-Closed in release 1.3 (figures from the clean build of commit 9697919,
-above):
-
-- clock nets that reach over 100 um take a rule of twice the width on
-  Metal3 to Metal5 and twice the spacing on Metal4 and keep to Metal3 to
-  Metal5, at both levels, with no congested tile after global route, and
-  both levels' final layouts pass sign-off's routing and drc checks;
-- clock trees built to 0.225 ns at slow on an estimate fitted to
-  extraction: every clock-tree pin of both final layouts is within 0.25 ns
-  at every corner in both modes, worst 0.191 ns (partition) and 0.200 ns
-  (top) at slow;
-- every pin of both levels under 0.9 of its slew and load limits, worst
-  0.816 (partition) and 0.837 (top);
-- sign-off setup and hold margin at both levels: partition +0.127 and
-  +0.057 ns, top +0.388 and +0.104 ns;
-- the top's ECO and finish stages route every signal net again in one
-  session, and the top's ECO routed clean (0 markers, 0 antenna nets);
-- nets that extraction leaves open after the ECO are routed again at the
-  finish stage (none on this build);
-- the ECO no longer buffers nets that only their antenna diodes take over
-  the Liberty fanout limit, which sign-off does not count, and the top's
-  ECO repairs hold to 0.1 ns past zero.
+  rates, the supply taps, the floorplan and scan targets, the window time at
+  8 and 6 lanes, and the phase margin of `lite_clk` against `clk`.
 
 Open (signoff/pending):
 
-- flat timing: the partitions' registers 0.053 to 0.061 ns ahead of the
-  top's at fast (0.028 to 0.044 ns at slow), after three attempts, because
-  the lead scales 0.46 from slow to fast against the insertion's 0.43, one
-  sg13g2_buf_16 moves it by about 0.09 ns, and the ECO's route of every
-  net after its trim choice moved it 0.010 to 0.015 ns further at fast
-  (0.038 to 0.048 ns on the route stage's layout); and the wrap's wire from
-  u_part0 to u_part3 at 1.843 ns against its 1.8 ns share (the other
-  direction was over on the route stage's layout), with the wrap path
-  itself at +1.448 ns;
-- the clock estimate of the top's longest nets: arrival within 13.8%,
-  driver-to-load delay up to 30.9% and slew up to 47.1% off;
-- release 1.3 is not signed off (flat timing, and the IR step of `make
-  signoff`, which failed for want of matplotlib on this machine);
-- the top's ECO takes 2 h 41 min, against the route stage's 39 min, since
-  its detailed route of every net spends most of it in three guides-tiles
-  passes;
+- a core access whose ready rose at the `clk` edge at which a core reset
+  takes effect, or one cycle before it, completes its handshake after the
+  reset and is answered SLVERR: the port registers its ready a `lite_clk`
+  cycle ahead of the handshake, the reset synchronizer's first stage may
+  feed only its second, and a ready withdrawn between two `lite_clk` edges
+  would need 1.71 ns to the pin against about 3.1 ns of clock insertion
+  (design review G1; the interface guide states the window);
+- flat timing: the partitions' registers up to 0.080 ns ahead of the top's
+  at slow and 0.107 ns at fast, because the lead, built with sg13g2_buf_16
+  steps of about 0.09 ns, scales 0.46 from slow to fast against the
+  insertion's 0.43, and the ECO's trim reaches little of it; and the wrap's
+  wire from u_part3 to u_part0 at 1.802 ns against its 1.8 ns share;
+- clock-path slew at the top: the gated tree's root net
+  (`clknet_0_clock_gated_regs`, two branches of about 800 um) reads 0.290
+  ns at `clkbuf_1_1_0_clock_gated_regs/A` at slow, because the tree stage's
+  estimate of the top's long clock nets is up to 64.6% off in slew;
+- the partition's sign-off setup at +0.089 ns against the aim of +0.1 ns
+  (the east shift output `she_out[2]`), after its ECO reached +0.082 ns from
+  -0.304 ns;
+- the clock estimate of the top's longest nets (arrival 14.9%, delay
+  29.8%, slew 64.6% off);
+- the build of 92320db is not a signed-off release (the failed steps
+  above);
 - the timer under the sign-off command does not apply the constraints'
   clock-path limit, so the project's slew check stands in for it (tool;
-  tried again with signoff 1.6d on the 9697919 build's partition).
+  tried again with signoff 1.6d on this build's partition).
 
 ## Releases
 
-Release 1.3 is not yet signed off. The clean build of commit 9697919 gave
-SIGNOFF PASS at both levels in `make signoff` and in its `--release`
-runs, and failed flat timing (run record "Release 1.3: the top's ECO
-routes every net again"); the clean builds of commits 0da3cc3, 1e60b39
-and 537e9d7 before it did not get past the top's ECO. Release 1.2 is commit 1658aa7, built and not signed off. Commit
-3bcae6e after it gives the top's ECO a setup margin of 0.25 ns and builds
-the partition pins' lead to 1.11 ns; a clean build of it gave SIGNOFF PASS
-at both levels, in its `--release` runs too (top setup +0.200 ns, hold
-+0.070 ns), left one partition's registers 0.054 ns after the top's at
-slow and 10 clock-tree pins of the top over 0.25 ns (worst 0.263 ns), and
-is not a release (run record "Release 1.2", section "A build of commit
-3bcae6e"). Release
-1.1 is commit 41692f0, built and signed off (run record "Release 1.1: the
-wrap's inverters, the top's clock leaves and the SRAM pins"). Release 1.0 is
-commit e294796, whose clean build fails the top's sign-off (run record
-"Release 1.0 from a clean checkout"). `make signoff THREADS=8` rebuilds
-every level to GDS, runs the sign-off command on both levels and the
-project's checks, draws the pictures in doc/img, and writes the hand-off
-views to build/views: GDS, LEF, Liberty (slow, typical, fast), the netlist
-with scan, SPEF (slow, typical, fast), SDC for `func` and `shift`, the
-power-virus activity as SAIF, and the IR maps per rail with the voltage of
-every node (see the Integration notes). The pictures in doc/img are from
-the clean build of commit 9697919; the last signed-off release is 1.1. The time of a run depends on the machine.
+The build of commit 92320db holds the RTL mends after release 1.3 and is not
+signed off (run record "Release 1.3's RTL mends"). Release 1.3 (commit
+9697919) is not signed off either: its clean build gave SIGNOFF PASS at both
+levels in `make signoff` and in its `--release` runs, and failed flat timing
+(run record "Release 1.3: the top's ECO routes every net again"); the clean
+builds of commits 0da3cc3, 1e60b39 and 537e9d7 before it did not get past
+the top's ECO. Release 1.2 is commit 1658aa7, built and not signed off.
+Release 1.1 is commit 41692f0, built and signed off (run record "Release
+1.1: the wrap's inverters, the top's clock leaves and the SRAM pins"), and
+is the last signed-off release. Release 1.0 is commit e294796, whose clean
+build fails the top's sign-off (run record "Release 1.0 from a clean
+checkout"). `make signoff THREADS=8` rebuilds every level to GDS, runs the
+sign-off command on both levels and the project's checks, draws the
+pictures in doc/img, and writes the hand-off views to build/views: GDS,
+LEF, Liberty (slow, typical, fast), the netlist with scan, SPEF (slow,
+typical, fast), SDC for `func` and `shift`, the power-virus activity as
+SAIF, and the IR maps per rail with the voltage of every node (see the
+Integration notes). The pictures in doc/img are from the build of commit
+92320db. The time of a run depends on the machine.
 
 ## Using it
 
@@ -194,6 +177,7 @@ SG13G2 kit in `$PDK_ROOT`.
 | `make ir-by-instance`, `make ir-hotspots` | IR drop per partition instance with the maps per rail, and at the planned hot spots |
 | `make idle-power`, `make activity-report` | idle power over the virus's standard-cell power, and the virus's toggle rates |
 | `make taps-check`, `make cell-count`, `make wrap-layers` | the locked supply taps against the built grid, cells by class, the wrap's wire by layer |
+| `make lite-phase` | the early and late offset of `lite_clk`'s edge from `clk`'s that the top's sign-off layout allows at slow and at fast |
 | `make top-classes` | the top's worst path of each class and the wrap's wire on sign-off's layout, through the partition's views |
 | `make part-picture`, `make congestion-picture`, `make pea_top-routed-picture` | the pictures in doc/img |
 | `python3 model/gen_cases.py` | regenerates tests/cases/ |
