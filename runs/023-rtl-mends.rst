@@ -127,7 +127,8 @@ everything after it, with the whole top, were built again.
 The top's route stage took 44 minutes and its ECO 1 h 27 min, whose full
 route ended its guides-tiles passes at 0 violations in pass 13 and needed
 two antenna rounds (13 diodes, then 1). The partition's sign-off with its
-own ``--release`` run on the same layout gave SIGNOFF PASS (29 checks).
+own ``--release`` run on the same layout gave SIGNOFF PASS (29 checks), and
+so did the top's, run after ``make signoff`` (30 checks).
 
 .. list-table::
    :header-rows: 1

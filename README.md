@@ -29,12 +29,13 @@ the same byte for byte; everything from the partition's finish stage on was
 built by the run of 92320db. A core access that meets a core reset is not
 mended (design review G1). Release 1.1 (commit 41692f0) is the last
 signed-off release. Every figure below is from the build of commit 92320db
-unless its row says otherwise.
+unless its row says otherwise; the commits after it change documents and
+add `make lite-phase`, which reads that build.
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
 | Sign-off, pea_part | SIGNOFF PASS | SIGNOFF PASS (28 checks; `--release` run on the same layout: SIGNOFF PASS, 29 checks) | `make signoff`; `signoff run signoff/pea_part.toml --release`, own `--out` |
-| Sign-off, pea_top | SIGNOFF PASS | SIGNOFF PASS (29 checks) | `make signoff` |
+| Sign-off, pea_top | SIGNOFF PASS | SIGNOFF PASS (29 checks; `--release` run on the same layout: SIGNOFF PASS, 30 checks) | as above, pea_top |
 | Throughput, 3x3 filter | at least 2.666 pixels per cycle | 2.6667 | bench run `workload`, sign-off at both levels |
 | Cycles per output row | at most 9.0 | 9 | as above |
 | Static IR drop per rail at 1.25 x virus power, each partition instance | at most 2% | 0.436% worst (u_part3 VSS) | `make ir-by-instance` |
