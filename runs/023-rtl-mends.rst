@@ -199,6 +199,6 @@ The bench has no test of a core access at a core reset (G1), and its
 ``bist`` check does not reach the first cycle of a BIST run from the port.
 ``make lanes8-throughput`` runs on RTL only, with one seed, full-rate input
 and an always-ready sink; ``LANES`` = 4 was synthesized but not simulated.
-The top's ``--release`` run was not made on this build. No attempt was made
-on the open items of the clock tree, the partition's lead or the wrap's
-wire in this build; a change to the tree stage needs the top built again.
+No attempt was made on the open items of the clock tree, the partition's
+lead or the wrap's wire in this build; a change to the tree stage needs the
+top built again.

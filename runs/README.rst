@@ -679,7 +679,7 @@ slew check.
    * - 40b
      - 92320db
      - pea_top
-     - finish; sign-off PASS (29 checks); flat timing and the slew check fail
+     - finish; sign-off PASS (29 checks; --release: PASS, 30); flat timing and the slew check fail
      - +0.307
      - 0
      - +0.099
