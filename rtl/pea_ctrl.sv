@@ -6,6 +6,7 @@ module pea_ctrl
   input  logic                lite_clk,
   input  logic                lite_rst_n,
   input  logic                clk,
+  input  logic                rst_early_n,
   input  logic                rst_n,
 
   // AXI4-Lite slave
@@ -172,9 +173,11 @@ module pea_ctrl
 
   // A core access is accepted only while the core is out of reset and the
   // previous command has been answered, which also holds after a lite reset
-  // cut off an access that the core is still serving.
+  // cut off an access that the core is still serving. The early reset closes
+  // the port CORE_RESET_HOLD clk cycles before the core logic is reset, so an
+  // access whose ready has risen handshakes before that.
   assign cmd_pending = cmd_toggle != ack_toggle;
-  assign core_ready = rst_n && !cmd_pending;
+  assign core_ready = rst_early_n && rst_n && !cmd_pending;
 
   assign cmd_send = rst_n && ((port_state == PORT_WRITE && write_core) || (port_state == PORT_READ && read_core));
 

@@ -83,11 +83,14 @@ module pea_part
     .gclk    (gclk)
   );
 
-  pea_rst_sync u_rst_sync (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (rst_sync_n)
+  pea_rst_sync #(
+    .HOLD (CORE_RESET_HOLD)
+  ) u_rst_sync (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .rst_early_n (),
+    .rst_sync_n  (rst_sync_n)
   );
 
   // register every input (stage 4)

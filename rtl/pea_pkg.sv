@@ -15,6 +15,11 @@ package pea_pkg;
   localparam int ISSUE_BEATS = DUAL_ISSUE ? 2 : 1;
   localparam int DRAIN_WORDS = DUAL_ISSUE ? PARTS : 1;
 
+  // The core logic takes the synchronized core reset three clk cycles after
+  // the control port does. A core access whose ready rose before the port saw
+  // the reset then handshakes before the core logic is reset.
+  localparam int CORE_RESET_HOLD = 3;
+
   // memory geometry
   localparam int UCODE_AW = 9;
   localparam int PAIR_AW = 9;

@@ -50,6 +50,7 @@ module pea_top
   output logic [19:0] scan_out
 );
 
+  logic core_rst_early_n;
   logic core_rst_n;
   logic lite_rst_sync_n;
   logic core_gclk;
@@ -58,18 +59,22 @@ module pea_top
   logic bist_busy_next;
 
   // resets and the core clock gate
-  pea_rst_sync u_rst_core (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (core_rst_n)
+  pea_rst_sync #(
+    .HOLD (CORE_RESET_HOLD)
+  ) u_rst_core (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .rst_early_n (core_rst_early_n),
+    .rst_sync_n  (core_rst_n)
   );
 
   pea_rst_sync u_rst_lite (
-    .clk        (lite_clk),
-    .rst_n      (lite_rst_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (lite_rst_sync_n)
+    .clk         (lite_clk),
+    .rst_n       (lite_rst_n),
+    .test_mode   (test_mode),
+    .rst_early_n (),
+    .rst_sync_n  (lite_rst_sync_n)
   );
 
   pea_cg u_cg_core (
@@ -152,6 +157,7 @@ module pea_top
     .lite_clk        (lite_clk),
     .lite_rst_n      (lite_rst_sync_n),
     .clk             (clk),
+    .rst_early_n     (core_rst_early_n),
     .rst_n           (core_rst_n),
     .s_axil_awaddr   (s_axil_awaddr),
     .s_axil_awprot   (s_axil_awprot),
