@@ -17,6 +17,26 @@ proc port_net {port} {
 # Every port needs a buffer between it and the logic, and a single tie cell had
 # driven all the constant SRAM pins with a slew of several ns.
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+
+# Remove a repair buffer that now feeds only a port buffer
+# Placement's repair had already buffered the long wires to the shift outputs
+# at the pin, so the port buffer came second in a back-to-back pair. That
+# stage cost 0.12 to 0.16 ns on the outputs with a fixed delay after the mean
+# clock arrival, whose setup margin it limited at sign-off.
+set doubled {}
+foreach port [expr {$::env(CLOCK_EARLY_OUTPUTS) eq "" ? {} : [get_ports $::env(CLOCK_EARLY_OUTPUTS)]}] {
+  set port_buffer [[[$block findBTerm [get_full_name $port]] getNet] getFirstOutput]
+  if {$port_buffer eq "NULL"} continue
+  set input_net [[[$port_buffer getInst] findITerm A] getNet]
+  set driver [$input_net getFirstOutput]
+  if {$driver eq "NULL" || [llength [$input_net getITerms]] != 2 || [llength [$input_net getBTerms]]} continue
+  set inst [$driver getInst]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+  lappend doubled [$inst getName]
+}
+if {[llength $doubled]} { remove_buffers {*}$doubled }
+puts "cts: [llength $doubled] repair buffers ahead of the early outputs' port buffers removed"
+
 repair_tie_fanout -separation 5 [join $::env(TIEHI_CELL) /]
 repair_tie_fanout -separation 5 [join $::env(TIELO_CELL) /]
 detailed_placement

@@ -89,15 +89,17 @@ export WIRE_SIGNAL_RC = 0.766 0.196
 # top's 640, the longest 930 um) take the clock rule: twice the width on
 # Metal3 to Metal5 and twice the spacing on Metal4, and global routing keeps
 # clock nets to Metal3 to Metal5 (run record "Release 1.3"). The clock
-# wires' estimate (horizontal, then vertical ohm and fF per um) is fitted to
-# sign-off's slow extraction of those nets by 'make clock-estimate', here on
-# the partition's trial route of the rule (run record), whose wires are
-# those of the top's rule.
+# wires' estimate (horizontal, then vertical ohm and fF per um) is fitted by
+# scripts/rc_fit.py --rule to sign-off's slow extraction of the top's own
+# 313 rule nets (107 mm) on the build of commit 92320db. The partition's
+# trial-route values (1.1 ohm/um) had put the top's 20 longest clock nets up
+# to 14.9% off in arrival and 64.6% in slew (run record "Release 1.3 mends,
+# second pass").
 export CLOCK_RULE_UM = 100
 export CLOCK_RULE_LAYERS = Metal3 Metal4 Metal5
 export CLOCK_RULE_SPACED_LAYERS = Metal4
 export CLOCK_ROUTING_LAYERS = Metal3-Metal5
-export CLOCK_WIRE_RC = 1.1 0.143 1.1 0.139
+export CLOCK_WIRE_RC = 0.806 0.142 0.806 0.149
 
 # placement
 # The top's logic gathers round the microcode SRAM and the mover, and at 0.55
@@ -111,7 +113,12 @@ export CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUFFER = sg13g2_buf_16
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 800
+# The tree builder repeats its trunk wires at this distance. At 800 um the
+# gated tree's root buffer drove two 800 um branches, and the router took the
+# eastern one through the corridor in 78 vias, which read 0.290 ns of slew at
+# slow after extraction against an estimate of 0.176 ns. At 400 um no trunk
+# net reaches past about 540 um.
+export CTS_BUF_DISTANCE = 400
 # The tree builder hung sparse registers and leaves up to 1.4 mm from their
 # buffer, at up to 0.58 ns of slew at slow after extraction. On Metal4 a
 # sg13g2_buf_16 reaches about 900 um at 0.22 ns (estimate, slow), inside the
@@ -133,24 +140,24 @@ export CLOCK_INSERTION_NS =
 # cells below, and the ECO stage lands each pin on sign-off's parasitics by
 # its trim buffer, which reaches only about 0.03 ns either way. Lengthened
 # by sg13g2_buf_16 alone, the lead scaled 0.50 from slow to fast against the
-# insertion's 0.43, and by sg13g2_dlygate4sd1_1 alone 0.40. Sign-off's
-# extraction of the routed top of the build of commit 537e9d7 read the four
-# pins' lead 1.275 to 1.288 ns at slow and 0.610 to 0.621 ns at fast with the
-# tree stage's trim buffers, 0.017 ns and 0.004 ns shorter on average than
-# the tree stage's estimate of 1.298 and 0.618 ns, so the tree stage aims
-# that much above the insertion delay. (The build of commit 1e60b39 had read
-# 0.058 and 0.040 ns on a tree of other leads; aimed that high, the 537e9d7
-# build's pins led the partitions' registers by 0.056 to 0.069 ns at slow
-# and 0.085 to 0.096 ns at fast.)
+# insertion's 0.43, and by sg13g2_dlygate4sd1_1 alone 0.40. On the routed
+# top of the build of commit 92320db, sign-off's extraction read the four
+# pins' lead 1.247 to 1.279 ns at slow and 0.605 to 0.627 ns at fast, 0.047
+# and 0.052 ns longer on average than this wire estimate (CLOCK_WIRE_RC
+# above) read on the same database, so the tree stage aims that much below
+# the insertion delay.
 export CLOCK_EARLY_PINS = clk u_part*/clk
 export CLOCK_LEAD_CELLS = sg13g2_buf_16 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1
-export CLOCK_EARLY_EXTRACTION_NS = 0.017 0.004
+export CLOCK_EARLY_EXTRACTION_NS = -0.047 -0.052
 # Each partition clock pin is driven by the cell that the partition's
 # constraints name as its clock port's driver. A trim buffer beside it takes,
 # in the ECO stage, the drive strength that lands the pin's lead on the
-# partition's insertion delay on sign-off's parasitics.
+# partition's insertion delay on sign-off's parasitics. The tree stage
+# builds with a sg13g2_buf_2 there, so that the ECO can shorten the lead as
+# well as lengthen it. With a sg13g2_buf_4, no larger drive shortened the
+# lead of the 92320db build's pins, all of which were long.
 export CLOCK_PIN_DRIVER = sg13g2_buf_4
-export CLOCK_PIN_TRIM = sg13g2_buf_4
+export CLOCK_PIN_TRIM = sg13g2_buf_2
 export CLOCK_INSERTION_CLOCK =
 export CLOCK_INSERTION_FILE = $(abspath $(BUILD))/pea_part/clock_insertion.txt
 export CLOCK_EARLY_OUTPUTS =
