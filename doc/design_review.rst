@@ -754,17 +754,18 @@ D4, D7, D8, E4, E5, E13, E16, E17, E18, G2 and G4.
        edge 2) or before edge 2 (reset at edge 3), ``awready`` and ``wready``
        rise at edge 2 and the write is taken at edge 4 and answered SLVERR.
      - serious
-     - open: the port registers its ready one ``lite_clk`` cycle ahead of
-       the handshake, from the core reset as it stood before that edge. A
-       reset that takes effect at that edge or one ``clk`` cycle later is
-       not known there, because the synchronizer's first stage may feed
-       only its second, and withdrawing the ready at a ``clk`` edge between
-       two ``lite_clk`` edges would need a path from a ``clk`` register to
-       the pin within 1.71 ns (8.51 ns less the 6.8 ns output budget)
-       against a clock insertion of about 3.1 ns, with every output driven
-       straight from a register. The interface guide (Resets) gives the
-       window. Such an access has no effect.
-     - not tested in the bench
+     - The core's reset synchronizer gives the control port an early reset
+       from its two flip-flops and delays the reset of the core logic by
+       three more ``clk`` registers (``CORE_RESET_HOLD``), and the port
+       raises the ready of a core access only while both are released. In
+       both cases the port sees the reset at edge 2 or 3 and the core logic
+       is reset at edge 5 or 6, so the write taken at edge 4 completes its
+       handshake first and is answered SLVERR, with any effect cleared by
+       the reset (commit 872658b).
+     - run ``reset_window`` (``rst_n`` falling between edges 0 and 1 and
+       between edges 1 and 2, with a write of 0x5 to ``IRQ_EN`` held from
+       edge 0; checks that no core access completes its handshake while the
+       core is in reset)
    * - G2
      - ``STATUS`` read at the ``clk`` edge just after BIST ended showed
        neither BIST_BUSY nor IDLE (0x0000_0000, or 0x0000_0040 after an

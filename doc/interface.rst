@@ -300,7 +300,8 @@ Transfer rules
    * - ``UCODE_HI`` write or ``UCODE_LO`` read while RUNNING or BIST_BUSY
      - SLVERR
      - none, ``UCODE_ADDR`` and the kept bits unchanged
-   * - core access waiting for the core when ``rst_n`` is asserted
+   * - core access still waiting for the core when the core reset takes
+       effect
      - SLVERR
      - see Resets
 
@@ -397,7 +398,7 @@ after the reset that clears the register.
      - write: bits 63:32, stores the word. Read: bits 63:32 kept by the last
        ``UCODE_LO`` read
 
-While ``rst_n`` is asserted, ``STATUS`` reads 0x0000_0108 (IDLE and
+While the core is in reset, ``STATUS`` reads 0x0000_0108 (IDLE and
 CORE_RESET).
 
 .. list-table:: STATUS
@@ -563,6 +564,14 @@ therefore takes effect only while its clock runs, and the registers of a
 domain change only at that domain's clock edges. The two resets can be
 asserted and released in any order.
 
+In functional mode the core is in reset from the fifth ``clk`` edge after
+``rst_n`` falls to the fifth ``clk`` edge after it rises, and CORE_RESET in
+``STATUS`` reads 1 in that time. The control port sees the assertion earlier,
+at the second ``clk`` edge after ``rst_n`` falls, and stops taking core
+accesses there, three ``clk`` cycles before the core is reset. It takes them
+again when the core leaves reset. In test mode ``rst_n`` acts directly on the
+core and on the port.
+
 .. list-table::
    :header-rows: 1
 
@@ -570,7 +579,7 @@ asserted and released in any order.
      - ``rst_n`` alone
      - ``lite_rst_n`` alone
    * - Minimum length
-     - 8 ``clk`` cycles
+     - 11 ``clk`` cycles
      - 4 ``lite_clk`` cycles
    * - Cleared
      - sequencer (halted), loops, address generators, half state, lane
@@ -588,17 +597,17 @@ asserted and released in any order.
      - unchanged, traffic goes on
    * - Control port during reset
      - accesses other than core accesses are served, and ``STATUS`` reads
-       0x0000_0108. Core accesses are not accepted (``awready``, ``wready``
-       or ``arready`` low). The port registers its ready one ``lite_clk``
-       cycle ahead of the handshake, so a core access whose ready rose at
-       the ``clk`` edge at which the core reset takes effect, or one
-       ``clk`` cycle before it, still completes its handshake at the next
-       ``lite_clk`` edge and is answered SLVERR with no effect.
+       0x0000_0108. Core accesses are not accepted (``awready``,
+       ``wready`` or ``arready`` low) once the port has seen the reset. A
+       core access whose ready rose at or before the edge at which the port
+       sees it completes its handshake at the next ``lite_clk`` edge, which
+       comes before the core is reset, so no core access completes its
+       handshake while the core is in reset. Its response is given in
+       Resets in mid-transfer.
      - nothing accepted, ``bvalid`` and ``rvalid`` low
    * - First cycle after release
      - accesses other than core accesses are served. Core accesses are
-       accepted once CORE_RESET reads 0, which is two ``clk`` edges after the
-       release.
+       accepted once CORE_RESET reads 0.
        ``s_axis_pix_tready`` stays low for 4 more cycles.
      - an access presented in the first cycle waits, with its valid held,
        until the port leaves reset two ``lite_clk`` edges later, and is then
@@ -622,9 +631,12 @@ Resets in mid-transfer
      - Cut by ``rst_n``
      - Cut by ``lite_rst_n``
    * - Core access accepted by the port and not yet answered
-     - answered with SLVERR. Its effect on core registers is cleared by the
-       reset. A ``UCODE_HI`` write may or may not reach the memory, and
-       ``UCODE_ADDR`` is not incremented.
+     - answered with SLVERR at the first ``lite_clk`` edge after the core
+       reset takes effect, even if the core has already carried it out.
+       Its effect on core registers is cleared by the reset. A ``UCODE_HI``
+       write may or may not reach the memory, and ``UCODE_ADDR`` is not
+       incremented. A core access whose response was raised before the core
+       reset took effect keeps that response.
      - the response is lost. The core carries out the access exactly once.
        The next core access is accepted after the core has finished it.
    * - Access of a control-port register

@@ -143,7 +143,7 @@ Clocks, resets and modes
        edges coincide with every second rising edge of ``clk``
    * - ``rst_n``
      - core reset, active low
-     - at least 8 ``clk`` cycles
+     - at least 11 ``clk`` cycles
    * - ``lite_rst_n``
      - AXI4-Lite reset, active low
      - at least 4 ``lite_clk`` cycles
@@ -160,18 +160,29 @@ the assertion and the release of the reset are registered on the domain's own
 clock, so a reset changes the domain's registers only at a clock edge and the
 paths from them into the other domain stay timed. Every register of the domain
 takes the synchronizer's output on its asynchronous reset pin. In test mode
-(``test_mode`` = 1) the synchronizer passes its reset port straight through,
-so scan shift never pulses a domain reset. Each partition synchronizes the
-``rst_n`` port of the top on its own, so a partition leaves reset within one
-cycle of the top.
+(``test_mode`` = 1) the synchronizer passes its reset port straight through
+to both of its outputs, so scan shift never pulses a domain reset.
 
-Because assertion is registered, a reset needs a running clock, and it takes
-effect at the second edge of the domain's clock after the port falls. Until
-then the domain works normally, so a transfer can still complete in that
-window. The minimum
-lengths cover two synchronizer cycles, the deepest pipeline that the reset must
-clear (six stages from the program counter to the lane op register) and the
-command handshake between the clocks.
+The core's synchronizer delays its output by three more ``clk`` registers
+(``CORE_RESET_HOLD``) and gives the output of its two flip-flops to the
+control port as an early reset. The port raises the ready of a core access
+only while both the early and the delayed reset are released. It registers
+that ready one ``lite_clk`` cycle ahead of the handshake, so it must see the
+reset more than one ``lite_clk`` cycle before the core logic acts on it, and
+the hold of three ``clk`` cycles gives that. The lite reset has no hold.
+Each partition synchronizes the ``rst_n`` port of the top on its own with the
+same hold, so a partition leaves reset within one cycle of the top.
+
+Because assertion is registered, a reset needs a running clock. The lite
+reset takes effect at the second ``lite_clk`` edge after ``lite_rst_n``
+falls. The core reset reaches the control port at the second ``clk`` edge
+after ``rst_n`` falls and the core logic at the fifth, and its release
+reaches them at the same edges after ``rst_n`` rises. Until then the domain
+works normally, so a transfer can still complete. The minimum lengths cover
+the synchronizer cycles (five ``clk`` cycles for the core reset, two
+``lite_clk`` cycles for the lite reset), the deepest pipeline that the reset
+must clear (six stages from the program counter to the lane op register) and
+the command handshake between the clocks.
 
 .. list-table:: Effect of each reset alone
    :header-rows: 1
@@ -192,16 +203,17 @@ command handshake between the clocks.
        microcode holding registers
      - everything in ``clk``, including command toggles and their payloads
 
-While ``rst_n`` is asserted, and for 4 cycles after its synchronizer releases,
+While the core logic is in reset, and for 4 cycles after it leaves reset,
 ``s_axis_pix_tready`` and ``m_axis_res_tvalid`` are low. Control-port reads
 complete and return the reset values of core registers. A write to a core
-register, a microcode access and a command are not accepted (``awready`` and
-``wready`` stay low) until the core has left reset, except for an access whose
-ready rose in the last ``clk`` cycle before the reset took effect or at that
-edge (interface guide, Resets). Such an access, and one that was waiting for
-the core when ``rst_n`` was asserted, completes with SLVERR. While
-``lite_rst_n`` is asserted the control port accepts nothing. A lite reset alone
-never changes what the core is doing.
+register, a microcode access and a command are not accepted (``awready``,
+``wready`` or ``arready`` stays low) from the early reset until the core has
+left reset. An access whose ready rose before the port saw the early reset
+completes its handshake before the core logic is reset, so no core access
+completes its handshake while the core is in reset. A core access still
+waiting for the core when the core logic is reset completes with SLVERR.
+While ``lite_rst_n`` is asserted the control port accepts nothing. A lite
+reset alone never changes what the core is doing.
 
 There are two modes. In ``func`` the clocks run as above. In ``shift``,
 ``test_mode`` and ``scan_en`` are 1 and both clock ports carry the 20 MHz scan
