@@ -579,7 +579,7 @@ core and on the port.
      - ``rst_n`` alone
      - ``lite_rst_n`` alone
    * - Minimum length
-     - 11 ``clk`` cycles
+     - 8 ``clk`` cycles
      - 4 ``lite_clk`` cycles
    * - Cleared
      - sequencer (halted), loops, address generators, half state, lane

@@ -143,7 +143,7 @@ Clocks, resets and modes
        edges coincide with every second rising edge of ``clk``
    * - ``rst_n``
      - core reset, active low
-     - at least 11 ``clk`` cycles
+     - at least 8 ``clk`` cycles
    * - ``lite_rst_n``
      - AXI4-Lite reset, active low
      - at least 4 ``lite_clk`` cycles
@@ -179,10 +179,10 @@ falls. The core reset reaches the control port at the second ``clk`` edge
 after ``rst_n`` falls and the core logic at the fifth, and its release
 reaches them at the same edges after ``rst_n`` rises. Until then the domain
 works normally, so a transfer can still complete. The minimum lengths cover
-the synchronizer cycles (five ``clk`` cycles for the core reset, two
-``lite_clk`` cycles for the lite reset), the deepest pipeline that the reset
-must clear (six stages from the program counter to the lane op register) and
-the command handshake between the clocks.
+two synchronizer cycles, the deepest pipeline that the reset must clear (six
+stages from the program counter to the lane op register) and the command
+handshake between the clocks. The hold delays the core reset but does not
+shorten it, so it adds nothing to the minimum.
 
 .. list-table:: Effect of each reset alone
    :header-rows: 1
