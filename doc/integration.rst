@@ -393,7 +393,8 @@ clock of the port.
      - 10 ns
 
 ``rst_n`` and ``lite_rst_n`` are asynchronous inputs, each into a synchronizer
-of two flip-flops. ``test_mode`` and ``scan_en`` are static in ``func``
+of two flip-flops. The core's synchronizer holds its output three more ``clk``
+cycles before the core logic takes it. ``test_mode`` and ``scan_en`` are static in ``func``
 (both 0).
 
 Resets
@@ -401,7 +402,10 @@ Resets
 
 Both resets are active low and can be asserted at any time. The block
 registers the assertion and the release of each reset on the clock of its own
-domain, so each reset takes effect only while that clock runs.
+domain, so each reset takes effect only while that clock runs. The control
+port stops taking core accesses at the second ``clk`` edge after ``rst_n``
+falls, and the core logic is reset at the fifth. It leaves reset at the fifth
+``clk`` edge after ``rst_n`` rises (interface guide, Resets).
 
 .. list-table::
    :header-rows: 1
@@ -417,7 +421,8 @@ domain, so each reset takes effect only while that clock runs.
      - 4 ``lite_clk`` cycles
 
 The lengths cover two synchronizer cycles, the six-stage path from the
-program counter to the lanes and the command handshake between the clocks. A
+program counter to the lanes and the command handshake between the clocks.
+The core reset's hold delays it without shortening it. A
 shorter pulse is not supported. At power-up you start both clocks, assert both
 resets for at least the longer of the two lengths (8 ``clk`` cycles) and
 release them in either order. A reset of one domain alone leaves the other
