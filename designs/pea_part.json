@@ -36,11 +36,11 @@
       "+test=workload",
       "+test=idle",
       "+test=backpressure +seed=3",
-      "+test=frames",
-      "+test=slow +seed=5",
+      "+test=frames+slow +seed=5",
       "+test=reset_core +seed=7",
       "+test=reset_lite +seed=11",
       "+test=reset_both +seed=13",
+      "+test=reset_window +seed=19",
       "+test=events",
       "+test=bist",
       "+test=regs",

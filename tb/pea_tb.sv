@@ -53,6 +53,12 @@ module pea_tb;
   // so a drive at the edge itself would race the flops that sample it.
   localparam real SKEW = 1.0;
 
+  // The core logic takes rst_n through two synchronizer flops and CORE_RESET_HOLD more, so in
+  // functional mode it is reset at the fifth clk edge after rst_n falls and released at the fifth
+  // edge after it rises. The control port stops accepting core accesses at the second edge.
+  localparam int CORE_RESET_HOLD = 3;
+  localparam int CORE_RESET_EDGES = 2 + CORE_RESET_HOLD;
+
   // bench microcode: no-ops, a halt, and a jump onto itself
   localparam logic [63:0] U_NOP = 64'h0;
   localparam logic [63:0] U_HALT = 64'h0800_0000_0000_0000;
@@ -149,6 +155,9 @@ module pea_tb;
 
   // run state
   string test_name = "workload";
+  string run_name = "";
+  string run_names [$];
+  bit names_known = 1;
   bit run_go = 0;
   bit run_done = 0;
   int seed = 1;
@@ -406,26 +415,53 @@ module pea_tb;
     m_axis_res_tready <= ready;
   end
 
-  // Stream ports must be quiet from the third clk edge of a core reset (two synchronizer
-  // flops) until four cycles after the synchronizer releases. In test mode the synchronizer
-  // passes the port straight through, so the four cycles count from the port.
+  // Stream ports must be quiet from the edge after the core reset edge until four cycles after
+  // the core leaves reset. In test mode the synchronizer passes the port straight through, so
+  // the four cycles of a reset released in test mode count from the port.
   int core_low_edges = 0;
   int core_high_edges = 100;
+  int quiet_from;
+  bit test_release = 0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       core_low_edges++;
       core_high_edges = 0;
+      test_release = test_mode;
     end
     else begin
       core_low_edges = 0;
       if (core_high_edges < 100) core_high_edges++;
     end
-    if (monitor_on && ((!rst_n && core_low_edges >= 3) || (rst_n && core_high_edges <= (test_mode ? 4 : 6)))) begin
+    quiet_from = test_mode ? 3 : CORE_RESET_EDGES + 1;
+    if (monitor_on && ((!rst_n && core_low_edges >= quiet_from) || (rst_n && core_high_edges <= (test_release ? 4 : CORE_RESET_EDGES + 4)))) begin
       if (s_axis_pix_tready) fail("s_axis_pix_tready is high during or just after a core reset");
       if (m_axis_res_tvalid) fail("m_axis_res_tvalid is high during or just after a core reset");
     end
-    if (monitor_on && !rst_n && core_low_edges >= 3 && irq) fail("irq is high during a core reset");
+    if (monitor_on && !rst_n && core_low_edges >= quiet_from && irq) fail("irq is high during a core reset");
+  end
+
+  // A core access must not complete its handshake at a lite_clk edge just before or just after
+  // which the core logic is in reset. In functional mode the cycle after edge e is in reset when
+  // rst_n was low at edge e - (CORE_RESET_EDGES - 1). In test mode the port acts at once.
+  logic [7:0] rst_history = '1;
+  bit core_in_reset;
+
+  function automatic bit core_write_address(input logic [11:0] address);
+    return address[11:2] inside {A_CTRL[11:2], A_EVENTS[11:2], A_IRQ_EN[11:2], A_START_PC[11:2], A_UCODE_HI[11:2]};
+  endfunction
+
+  always @(posedge clk) begin
+    core_in_reset = test_mode ? !rst_n : !(rst_history[CORE_RESET_EDGES - 2] && rst_history[CORE_RESET_EDGES - 1]);
+    if (monitor_on && lite_clk && core_in_reset) begin
+      if (s_axil_awvalid && s_axil_awready && core_write_address(s_axil_awaddr))
+        fail($sformatf("core write address 0x%03h accepted while the core logic is in reset", s_axil_awaddr));
+      if (s_axil_wvalid && s_axil_wready && core_write_address(s_axil_awaddr))
+        fail($sformatf("core write data to 0x%03h accepted while the core logic is in reset", s_axil_awaddr));
+      if (s_axil_arvalid && s_axil_arready && s_axil_araddr[11:2] == A_UCODE_LO[11:2])
+        fail("microcode read accepted while the core logic is in reset");
+    end
+    rst_history = {rst_history[6:0], rst_n};
   end
 
   // Input must be held off while BIST runs. The check is armed once the BIST write has been
@@ -708,7 +744,7 @@ module pea_tb;
     hold_index = -1;
     fork
       begin
-        wait_clk(2);
+        wait_clk(CORE_RESET_EDGES);
         #(SKEW);
         sink_on = 0;
       end
@@ -964,7 +1000,7 @@ module pea_tb;
         #(SKEW);
         rst_n = 0;
         source_on = 0;
-        wait_clk(2);
+        wait_clk(CORE_RESET_EDGES);
         #(SKEW);
         sink_on = 0;
         wait_clk(4);
@@ -975,20 +1011,22 @@ module pea_tb;
         check_reg(A_ID, ID_VALUE);
         if (irq) fail("reset_core: irq high during the reset");
 
-        // a core write issued during the reset completes only after it
+        // a core write issued during the reset completes only after the core has left it
         fork
           write_reg(A_START_PC, 32'h0C3);
           begin
-            for (int i = 0; i < 30; i++) begin
+            for (int i = 0; i < 30 + CORE_RESET_EDGES; i++) begin
+              if (i == 30) begin
+                #(SKEW);
+                rst_n = 1;
+                released = cycle;
+              end
               @(posedge clk);
               if (s_axil_awvalid && s_axil_awready) fail("reset_core: core write accepted during the core reset");
             end
-            #(SKEW);
-            rst_n = 1;
-            released = cycle;
           end
         join
-        if (cycle - released < 2) fail("reset_core: core write answered before the core left reset");
+        if (cycle - released < CORE_RESET_EDGES) fail("reset_core: core write answered before the core left reset");
         check_reg(A_START_PC, 32'h0C3);
       end
       else if (round >= 3 && round <= 4) begin
@@ -1031,7 +1069,9 @@ module pea_tb;
     check_lane_clear("reset_core");
 
     // Sweep the core reset across the start of a core access. Either the access waits for the
-    // core and is served after the release, or it is cut and answered with SLVERR.
+    // core and is served after the release, or it is cut and answered with SLVERR. An access
+    // that the core served before its reset edge, CORE_RESET_EDGES after the drop, can still be
+    // answered OKAY up to two edges later.
     for (int offset = -4; offset <= 6; offset++) begin
       for (int kind = 0; kind < 2; kind++) begin
         longint dropped;
@@ -1060,7 +1100,7 @@ module pea_tb;
         join
         if (!answered || (response !== OKAY && response !== SLVERR))
           fail($sformatf("reset_core: access %0d at offset %0d answered %0d", kind, offset, response));
-        else if (response === OKAY && answered_at > dropped + 4 && answered_at <= released_at)
+        else if (response === OKAY && answered_at > dropped + CORE_RESET_EDGES + 2 && answered_at <= released_at)
           fail($sformatf("reset_core: access %0d at offset %0d answered OKAY inside the reset", kind, offset));
         wait_clk(4);
         if (kind == 0)
@@ -1071,9 +1111,12 @@ module pea_tb;
       end
     end
 
-    // In test mode the reset reaches the core registers without a clock edge.
+    // In test mode the reset reaches the core registers without a clock edge. Test mode ends
+    // only after the synchronizers have released as well, because leaving it while their
+    // flops still hold the reset would reset the core once more.
+    check_lane_clear("reset_core");
     write_reg(A_IRQ_EN, E_REFUSED);
-    write_reg(A_CTRL, C_START);
+    write_reg(A_CTRL, C_START | C_HALT);
     wait_clk(2);
     if (!irq) fail("reset_core: irq low with REFUSED enabled");
     test_mode = 1;
@@ -1085,12 +1128,13 @@ module pea_tb;
     wait_clk(10);
     #(SKEW);
     rst_n = 1;
-    wait_clk(4);
+    wait_clk(CORE_RESET_EDGES);
     #(SKEW);
     test_mode = 0;
     wait_clk(4);
     check_reg(A_STATUS, STATUS_RESET);
     check_reg(A_EVENTS, 0);
+    check_lane_clear("reset_core");
 
     // A core reset in the middle of BIST stops it without BIST_DONE and leaves no microcode.
     load_probe();
@@ -1237,6 +1281,207 @@ module pea_tb;
     run_case(FULL_RATE, FULL_RATE, 16, 20000);
     load_case("small");
     run_case(RANDOM_RATE, RANDOM_RATE, 16, 20000);
+  endtask
+
+  // Offer a core access just after a lite_clk edge, edge 0, and drop rst_n for 10 clk cycles
+  // after edge 0 or edge 1. The source keeps input offered, so the core reset edge is the one
+  // before the first edge at which s_axis_pix_tready is low. The core leaves reset at the
+  // documented edge after the release, and STATUS reads must agree with both edges.
+  task automatic reset_window_round(input bit is_read, input int fall_edge);
+    string what;
+    string access_name;
+    string response_name;
+    logic [31:0] preset;
+    logic [63:0] first_word;
+    logic [63:0] second_word;
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] expected;
+    logic [1:0] response;
+    bit answered;
+    bit polled;
+    int low_cycles;
+    int edge_number;
+    int reset_edge;
+    int first_edge;
+    int leave_edge;
+    int access_edge;
+    int response_edge;
+    int status_base;
+    int write_starts [$];
+    int data_starts [$];
+    int write_ends [$];
+    int read_starts [$];
+    int read_ends [$];
+    logic [31:0] status_words [$];
+
+    access_name = "IRQ_EN write";
+    if (is_read) access_name = "UCODE_LO read";
+    what = $sformatf("reset_window: %s with rst_n falling after edge %0d", access_name, fall_edge);
+    $display("%s, cycle %0d", what, cycle);
+
+    // preset what neither the access nor the reset gives
+    if (is_read) begin
+      first_word = {$urandom, $urandom};
+      second_word = {$urandom, $urandom};
+      write_reg(A_UCODE_ADDR, 32'h40);
+      write_word(first_word);
+      write_word(second_word);
+      write_reg(A_UCODE_ADDR, 32'h41);
+      check_reg(A_UCODE_LO, second_word[31:0]);
+      write_reg(A_UCODE_ADDR, 32'h40);
+    end
+    else begin
+      do preset = $urandom_range(15, 1); while (preset == 32'h5);
+      write_reg(A_IRQ_EN, preset);
+      check_reg(A_IRQ_EN, preset);
+    end
+
+    // offer input until the core reset shows at s_axis_pix_tready
+    @(posedge clk);
+    #(SKEW);
+    source_mode = FULL_RATE;
+    source_on = 1;
+    wait_clk($urandom_range(40, 24));
+    wait_phase(1);
+
+    polled = 0;
+    low_cycles = 10;
+    edge_number = 0;
+    reset_edge = -1;
+    fork
+      begin
+        if (is_read) axil_read(A_UCODE_LO, data, response, answered, 1);
+        else axil_write(A_IRQ_EN, 32'h5, 4'hF, response, answered, 1);
+
+        // poll STATUS until CORE_RESET reads 0
+        for (int i = 0; i < 40; i++) begin
+          read_status(status, 1);
+          status_words.push_back(status);
+          if (!status[S_CORE_RESET]) break;
+        end
+        polled = 1;
+      end
+      begin
+        if (fall_edge == 1) @(posedge clk);
+        #(SKEW);
+        rst_n = 0;
+        wait_clk(low_cycles);
+        #(SKEW);
+        rst_n = 1;
+      end
+
+      // number the clk edges and record every handshake
+      while (!polled) begin
+        @(posedge clk);
+        edge_number++;
+        if (lite_clk) begin
+          if (s_axil_awvalid && s_axil_awready) write_starts.push_back(edge_number);
+          if (s_axil_wvalid && s_axil_wready) data_starts.push_back(edge_number);
+          if (s_axil_bvalid && s_axil_bready) write_ends.push_back(edge_number);
+          if (s_axil_arvalid && s_axil_arready) read_starts.push_back(edge_number);
+          if (s_axil_rvalid && s_axil_rready) read_ends.push_back(edge_number);
+        end
+        if (reset_edge < 0 && !s_axis_pix_tready) begin
+          reset_edge = edge_number - 1;
+          #(SKEW);
+          source_on = 0;
+        end
+      end
+    join
+
+    // core reset edge from the stream port, release edge from the count
+    first_edge = fall_edge + CORE_RESET_EDGES;
+    leave_edge = fall_edge + low_cycles + CORE_RESET_EDGES;
+    if (reset_edge < 0) fail($sformatf("%s: s_axis_pix_tready never fell", what));
+    else if (reset_edge <= fall_edge)
+      fail($sformatf("%s: s_axis_pix_tready was low at edge %0d, before rst_n fell, so the core reset edge is not seen",
+                     what, reset_edge + 1));
+    else begin
+      if (reset_edge != first_edge)
+        fail($sformatf("%s: s_axis_pix_tready shows the core reset at clk edge %0d, expected edge %0d", what, reset_edge, first_edge));
+      first_edge = reset_edge;
+    end
+
+    // no handshake of the access from the core reset edge until the core has left reset
+    access_edge = -1;
+    response_edge = -1;
+    if (is_read ? read_starts.size() == 0 : (write_starts.size() == 0 || data_starts.size() == 0))
+      fail($sformatf("%s: the access never completed its handshake", what));
+    else begin
+      access_edge = is_read ? read_starts[0] : write_starts[0];
+      if (access_edge >= first_edge && access_edge <= leave_edge)
+        fail($sformatf("%s: address handshake at clk edge %0d, inside the core reset from edge %0d to edge %0d",
+                       what, access_edge, first_edge, leave_edge));
+      if (!is_read && data_starts[0] >= first_edge && data_starts[0] <= leave_edge)
+        fail($sformatf("%s: write data handshake at clk edge %0d, inside the core reset from edge %0d to edge %0d",
+                       what, data_starts[0], first_edge, leave_edge));
+    end
+
+    // The access is answered before the reset, cut by it with SLVERR, or served OKAY after it.
+    if (is_read ? read_ends.size() > 0 : write_ends.size() > 0) response_edge = is_read ? read_ends[0] : write_ends[0];
+    if (!answered || (response !== OKAY && response !== SLVERR))
+      fail($sformatf("%s: answered %0d", what, response));
+    else if (access_edge > leave_edge && response !== OKAY)
+      fail($sformatf("%s: accepted at edge %0d after the core left reset and answered SLVERR", what, access_edge));
+    else if (response === SLVERR && response_edge <= first_edge)
+      fail($sformatf("%s: answered SLVERR at edge %0d, before the core reset at edge %0d", what, response_edge, first_edge));
+    if (is_read && response === SLVERR && data !== 32'h0)
+      fail($sformatf("%s: SLVERR with read data 0x%08h", what, data));
+    response_name = "neither OKAY nor SLVERR";
+    if (response === OKAY) response_name = "OKAY";
+    if (response === SLVERR) response_name = "SLVERR";
+    $display("%s: core reset at edge %0d, left at edge %0d, handshake at edge %0d, answered %s at edge %0d",
+             what, first_edge, leave_edge, access_edge, response_name, response_edge);
+
+    // STATUS reads against the two edges. A read takes the register at some edge from its
+    // handshake to its response, and that edge shows the reset of the cycle before it.
+    status_base = is_read ? 1 : 0;
+    if (status_words.size() == 0 || status_words[status_words.size() - 1][S_CORE_RESET])
+      fail($sformatf("%s: CORE_RESET never read 0 after the release", what));
+    else if (read_starts.size() < status_base + status_words.size() || read_ends.size() < status_base + status_words.size())
+      fail($sformatf("%s: %0d STATUS reads, but %0d read handshakes and %0d read responses", what,
+                     status_words.size(), read_starts.size(), read_ends.size()));
+    else begin
+      foreach (status_words[i]) begin
+        int start = read_starts[status_base + i];
+        int stop = read_ends[status_base + i];
+        expect_value($sformatf("%s: STATUS read over edges %0d to %0d", what, start, stop), status_words[i],
+                     status_words[i][S_CORE_RESET] ? STATUS_IN_RESET : STATUS_RESET);
+        if (status_words[i][S_CORE_RESET] && !(start <= leave_edge && stop > first_edge))
+          fail($sformatf("%s: STATUS read over edges %0d to %0d shows CORE_RESET outside the core reset from edge %0d to edge %0d",
+                         what, start, stop, first_edge, leave_edge));
+        if (!status_words[i][S_CORE_RESET] && start > first_edge && stop <= leave_edge)
+          fail($sformatf("%s: STATUS read over edges %0d to %0d misses CORE_RESET inside the core reset from edge %0d to edge %0d",
+                         what, start, stop, first_edge, leave_edge));
+      end
+      $display("%s: CORE_RESET read 0 in STATUS read %0d, handshake at edge %0d", what, status_words.size(),
+               read_starts[status_base + status_words.size() - 1]);
+    end
+
+    // read back what the response implies, then serve a core access once CORE_RESET reads 0
+    if (is_read) begin
+      check_reg(A_UCODE_ADDR, 32'h40);
+      if (response === SLVERR) check_reg(A_UCODE_HI, second_word[63:32]);
+      write_reg(A_UCODE_ADDR, 32'h40);
+      read_reg(A_UCODE_LO, data);
+      check_reg(A_UCODE_ADDR, 32'h40);
+    end
+    else begin
+      expected = (response === OKAY && access_edge > leave_edge) ? 32'h5 : 32'h0;
+      check_reg(A_IRQ_EN, expected);
+      write_reg(A_IRQ_EN, 32'h0);
+      check_reg(A_IRQ_EN, 32'h0);
+    end
+    check_reg(A_STATUS, STATUS_RESET);
+    check_reg(A_EVENTS, 0);
+  endtask
+
+  task automatic test_reset_window();
+    load_case("small");
+    for (int round = 0; round < 4; round++) reset_window_round(round >= 2, round % 2);
+    $display("reset_window: small case after the resets");
+    run_case(FULL_RATE, FULL_RATE, 16, 20000);
   endtask
 
   // Check irq against EVENTS for several enables while the events in mask are set.
@@ -2390,8 +2635,8 @@ module pea_tb;
     rst_n = 0;
     lite_rst_n = 0;
 
-    // start the monitors once both synchronizers have asserted their resets
-    wait_clk(6);
+    // start the monitors once both domains are in reset
+    wait_clk(CORE_RESET_EDGES + 1);
     monitor_on = 1;
     wait_clk(10);
     #(SKEW);
@@ -2399,13 +2644,34 @@ module pea_tb;
     lite_rst_n = 1;
     wait_clk(12);
 
-    // Start the selected run, which has a process of its own
-    if (!(test_name inside {"workload", "idle", "backpressure", "frames", "slow", "reset_core", "reset_lite", "reset_both", "events", "bist", "regs", "lanes"})) begin
-      fail($sformatf("unknown test %s", test_name));
+    // split a list such as frames+slow, whose tests run one after the other
+    begin
+      int from = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name.getc(i) == "+") begin
+          run_names.push_back(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+      end
     end
-    else begin
-      run_go = 1;
-      wait (run_done);
+    foreach (run_names[i]) begin
+      if (!(run_names[i] inside {"workload", "idle", "backpressure", "frames", "slow", "reset_core", "reset_lite", "reset_both", "reset_window", "events", "bist", "regs", "lanes"})) begin
+        fail($sformatf("unknown test '%s'", run_names[i]));
+        names_known = 0;
+      end
+    end
+
+    // start each selected test, which has a process of its own
+    if (names_known) begin
+      foreach (run_names[i]) begin
+        if (run_names.size() > 1) $display("test %s at cycle %0d", run_names[i], cycle);
+        run_name = run_names[i];
+        run_done = 0;
+        run_go = 1;
+        wait (run_done);
+        run_go = 0;
+        wait_clk(8);
+      end
     end
 
     wait_clk(20);
@@ -2415,100 +2681,108 @@ module pea_tb;
     $finish;
   end
 
-  // One process per run. Verilator inlines a run's tasks into the process
-  // that calls them, and a single process holding every run took over
+  // One process per test. Verilator inlines a test's tasks into the process
+  // that calls them, and a single process holding every test took over
   // twenty minutes to compile.
-  initial begin
-    wait (run_go);
-    if (test_name == "workload") begin
+  initial forever begin
+    @(posedge run_go);
+    if (run_name == "workload") begin
       test_workload();
       run_done = 1;
     end
   end
 
-  initial begin
-    wait (run_go);
-    if (test_name == "idle") begin
+  initial forever begin
+    @(posedge run_go);
+    if (run_name == "idle") begin
       test_idle();
       run_done = 1;
     end
   end
 
-  initial begin
-    wait (run_go);
-    if (test_name == "backpressure") begin
+  initial forever begin
+    @(posedge run_go);
+    if (run_name == "backpressure") begin
       test_backpressure();
       run_done = 1;
     end
   end
 
-  initial begin
-    wait (run_go);
-    if (test_name == "frames") begin
+  initial forever begin
+    @(posedge run_go);
+    if (run_name == "frames") begin
       test_frames();
       run_done = 1;
     end
   end
 
-  initial begin
-    wait (run_go);
-    if (test_name == "slow") begin
+  initial forever begin
+    @(posedge run_go);
+    if (run_name == "slow") begin
       test_slow();
       run_done = 1;
     end
   end
 
-  initial begin
-    wait (run_go);
-    if (test_name == "reset_core") begin
+  initial forever begin
+    @(posedge run_go);
+    if (run_name == "reset_core") begin
       test_reset_core();
       run_done = 1;
     end
   end
 
-  initial begin
-    wait (run_go);
-    if (test_name == "reset_lite") begin
+  initial forever begin
+    @(posedge run_go);
+    if (run_name == "reset_lite") begin
       test_reset_lite();
       run_done = 1;
     end
   end
 
-  initial begin
-    wait (run_go);
-    if (test_name == "reset_both") begin
+  initial forever begin
+    @(posedge run_go);
+    if (run_name == "reset_both") begin
       test_reset_both();
       run_done = 1;
     end
   end
 
-  initial begin
-    wait (run_go);
-    if (test_name == "events") begin
+  initial forever begin
+    @(posedge run_go);
+    if (run_name == "reset_window") begin
+      test_reset_window();
+      run_done = 1;
+    end
+  end
+
+  initial forever begin
+    @(posedge run_go);
+    if (run_name == "events") begin
       test_events();
       run_done = 1;
     end
   end
 
-  initial begin
-    wait (run_go);
-    if (test_name == "bist") begin
+  initial forever begin
+    @(posedge run_go);
+    if (run_name == "bist") begin
       test_bist();
       run_done = 1;
     end
   end
 
-  initial begin
-    wait (run_go);
-    if (test_name == "regs") begin
+  initial forever begin
+    @(posedge run_go);
+    if (run_name == "regs") begin
       test_regs();
       run_done = 1;
     end
   end
 
-  initial begin
-    wait (run_go);
-    if (test_name == "lanes") begin
+  initial forever begin
+    @(posedge run_go);
+    if (run_name == "lanes") begin
       test_lanes();
       run_done = 1;
     end
