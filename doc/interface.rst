@@ -570,7 +570,9 @@ In functional mode the core is in reset from the fifth ``clk`` edge after
 at the second ``clk`` edge after ``rst_n`` falls, and stops taking core
 accesses there, three ``clk`` cycles before the core is reset. It takes them
 again when the core leaves reset. In test mode ``rst_n`` acts directly on the
-core and on the port.
+core and on the port. The synchronizer keeps clocking ``rst_n`` in test mode,
+so you must keep ``rst_n`` released for at least five ``clk`` edges before
+``test_mode`` falls. Otherwise the core is reset again when the mode changes.
 
 .. list-table::
    :header-rows: 1
