@@ -215,11 +215,12 @@ export ANTENNA_ROUNDS = 2
 # (flow/grt.tcl)
 export ANTENNA_NET_UM = 300
 export ROUTE_ITERATIONS = 64
-# The route stage stops after its search-and-repair passes. On the build of
-# commit 7a595c8 its first guide-tile pass stayed over 30 minutes at 10% on
-# 79 markers, and the ECO routes every signal net again with the full
-# schedule, on a new global route.
-$(BUILD)/pea_top/10_route.odb: export ROUTE_ITERATIONS = $(ECO_ROUTE_LAST_PASS)
+# The route stage stops after its search-and-repair passes, because the ECO
+# routes every signal net again with the full schedule on a new global route.
+# On the build of commit 7a595c8 the route stage's first guide-tile pass
+# stayed over 30 minutes at 10% on 79 markers, and so did the fifth pass of
+# its antenna round, which is a guide-tile pass in that round's schedule.
+$(BUILD)/pea_top/10_route.odb: export ROUTE_ITERATIONS = 4
 # The ECO's route of its changed nets and the clock rule's nets among the
 # route stage's wires did not finish in the strip above the south macros,
 # so the top's ECO and finish stages route every signal net again
