@@ -6,6 +6,13 @@ read_constraints
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
+# Find pins by a list of names
+# A list query drops every name with escaped brackets, such as the reset
+# synchronizer's hold registers, so each name is queried on its own.
+proc pins_named {names} {
+  return [concat {*}[lmap name $names { get_pins $name }]]
+}
+
 # Name a port's net
 proc port_net {port} {
   set bterm [[ord::get_db_block] findBTerm $port]
@@ -309,7 +316,7 @@ if {$register_root eq ""} { error "cts: no register tree below $gate_name" }
 set root_box [[$block findInst $register_root] getBBox]
 $gate setLocation [expr {[$root_box xMin] - [[$gate getMaster] getWidth]}] [$root_box yMin]
 if {[llength $other_loads]} {
-  insert_buffer -load_pins [get_pins $other_loads] -buffer_cell $::env(CLOCK_GATE_BUFFER) \
+  insert_buffer -load_pins [pins_named $other_loads] -buffer_cell $::env(CLOCK_GATE_BUFFER) \
     -buffer_name clock_gate_buffer -location [list [ord::dbu_to_microns [$root_box xMin]] [ord::dbu_to_microns [$root_box yMax]]]
 }
 puts "cts: $gate_name beside $register_root, [llength $other_loads] other loads behind $::env(CLOCK_GATE_BUFFER)"
@@ -380,7 +387,7 @@ proc clock_slew_goal {goal} {
         foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
           set x [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group]}]
           set y [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / [llength $group]}]
-          insert_buffer -load_pins [get_pins [lmap item $group { lindex $item 4 }]] -buffer_cell $master \
+          insert_buffer -load_pins [pins_named [lmap item $group { lindex $item 4 }]] -buffer_cell $master \
             -buffer_name clock_slew_split -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
         }
         incr split
@@ -435,7 +442,7 @@ proc balanced_branch {pins offset} {
   set y [expr {[tcl::mathop::+ {*}[lmap item $placed { lindex $item 2 }]] / [llength $placed]}]
   set node_x [ord::dbu_to_microns $x]
   set node_y [expr {[ord::dbu_to_microns $y] - $offset}]
-  insert_buffer -load_pins [get_pins [list $west $east]] -buffer_cell $::env(CTS_ROOT_BUFFER) \
+  insert_buffer -load_pins [pins_named [list $west $east]] -buffer_cell $::env(CTS_ROOT_BUFFER) \
     -buffer_name clock_early_buffer -location [list $node_x $node_y]
   lassign [split $west /] inst_name mterm_name
   set buffer [[[[[$block findInst $inst_name] findITerm $mterm_name] getNet] getFirstOutput] getInst]
@@ -517,7 +524,7 @@ if {$::env(CTS_LEAF_REACH_UM) ne "" && [llength $early_branches]} {
   if {[llength $root_pins]} {
     set x [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
     set y [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-    insert_buffer -load_pins [get_pins $root_pins] -buffer_cell $::env(CTS_ROOT_BUFFER) -buffer_name clock_root_feed \
+    insert_buffer -load_pins [pins_named $root_pins] -buffer_cell $::env(CTS_ROOT_BUFFER) -buffer_name clock_root_feed \
       -location [list $x $y]
     lassign [split [lindex $root_pins 0] /] inst_name mterm_name
     set feed [[[[$block findInst $inst_name] findITerm $mterm_name] getNet] getFirstOutput]
@@ -551,7 +558,7 @@ proc insert_delay_cell {root cell {others {}}} {
     set box [[lindex [[$block findBTerm $root] getBPins] 0] getBBox]
   }
   set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [expr {[$box yMax] + 5000}]]]
-  insert_buffer -load_pins [get_pins $loads] -buffer_cell $cell -buffer_name clock_delay_[incr ::clock_delays] \
+  insert_buffer -load_pins [pins_named $loads] -buffer_cell $cell -buffer_name clock_delay_[incr ::clock_delays] \
     -location $location
   estimate_parasitics -placement
   set load [sta::sta_to_db_pin [get_pins [lindex $loads 0]]]
