@@ -43,6 +43,11 @@ export SOUTH_GAP = 0
 export SHIFT_PIN_PITCH = 1.68
 export SHIFT_PIN_START = 0.15
 export SOUTH_PIN_REGIONS = 0.0 1.0 *
+# The clock port stays in the middle of the south edge, below the root gate,
+# which is placed in the middle of its registers. Left to the pin placer, it
+# moved 570 um east when the core reset's hold put three more registers on
+# it, and the port's wire to the gate read 0.283 ns of slew at the gate.
+export CLOCK_PORT_PLACE = clk 1022.88
 
 # power grid
 export SUPPLY_PIN_LAYER = TopMetal1
