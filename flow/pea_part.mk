@@ -44,10 +44,13 @@ export SHIFT_PIN_PITCH = 1.68
 export SHIFT_PIN_START = 0.15
 export SOUTH_PIN_REGIONS = 0.0 1.0 *
 # The clock port stays in the middle of the south edge, below the root gate,
-# which is placed in the middle of its registers. Left to the pin placer, it
-# moved 570 um east when the core reset's hold put three more registers on
-# it, and the port's wire to the gate read 0.283 ns of slew at the gate.
-export CLOCK_PORT_PLACE = clk 1022.88
+# which is placed in the middle of its registers, and the reset and test-mode
+# ports beside it keep the reset synchronizer there (x in um). Left to the
+# pin placer, all three moved 600 um east when the core reset's hold put
+# three more registers on them: the clock port's wire to the gate read
+# 0.283 ns of slew at the gate, and the delay cells at the clock port drove
+# the synchronizer 550 um away at 0.755 ns.
+export FIXED_SOUTH_PORTS = clk 1022.88 rst_n 1018.08 test_mode 1014.24
 
 # power grid
 export SUPPLY_PIN_LAYER = TopMetal1

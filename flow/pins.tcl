@@ -31,12 +31,14 @@ if {$shift_bits} {
   puts [format "pins: %d shift ports from %.2f to %.2f um on the west and east edges" [expr {4 * $shift_bits}] $start $top]
 }
 
-# Fix the clock port where the level places it
-set fixed_port ""
-if {[info exists ::env(CLOCK_PORT_PLACE)] && $::env(CLOCK_PORT_PLACE) ne ""} {
-  lassign $::env(CLOCK_PORT_PLACE) fixed_port x
-  place_pin -pin_name $fixed_port -layer $layer_v -location [list $x 0] -pin_size {0.2 0.72} -force_to_die_boundary
-  puts [format "pins: %s on the south edge at %.2f um" $fixed_port $x]
+# Fix the ports that the level places itself
+set fixed_ports {}
+if {[info exists ::env(FIXED_SOUTH_PORTS)]} {
+  foreach {port x} $::env(FIXED_SOUTH_PORTS) {
+    place_pin -pin_name $port -layer $layer_v -location [list $x 0] -pin_size {0.2 0.72} -force_to_die_boundary
+    lappend fixed_ports $port
+    puts [format "pins: %s on the south edge at %.2f um" $port $x]
+  }
 }
 
 # Keep the other ports on the south edge, in the regions of the level
@@ -44,7 +46,7 @@ foreach {from to patterns} $::env(SOUTH_PIN_REGIONS) {
   set names {}
   foreach port [get_ports $patterns] {
     set name [get_full_name $port]
-    if {![string match sh?_* $name] && $name ne $fixed_port} { lappend names $name }
+    if {![string match sh?_* $name] && $name ni $fixed_ports} { lappend names $name }
   }
   set x0 [expr {$from * $die_width}]
   set x1 [expr {$to * $die_width}]
