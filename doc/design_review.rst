@@ -765,7 +765,7 @@ D4, D7, D8, E4, E5, E13, E16, E17, E18, G2 and G4.
      - run ``reset_window`` (``rst_n`` falling between edges 0 and 1 and
        between edges 1 and 2, with a write of 0x5 to ``IRQ_EN`` held from
        edge 0; checks that no core access completes its handshake while the
-       core is in reset)
+       core is in reset; fails on the RTL before the mend)
    * - G2
      - ``STATUS`` read at the ``clk`` edge just after BIST ended showed
        neither BIST_BUSY nor IDLE (0x0000_0000, or 0x0000_0040 after an

@@ -11,7 +11,8 @@ PASS at both levels and failed flat timing; the builds of commits 0da3cc3,
 1e60b39 and 537e9d7 (rows 33 to 35) did not get past the top's ECO. The
 build of commit 92320db with the RTL mends after release 1.3 (rows 40a
 and 40b) gave SIGNOFF PASS at both levels and failed flat timing and the
-slew check.
+slew check. No layout with the core reset's hold is finished (rows 41a to
+42).
 
 .. list-table::
    :header-rows: 1
@@ -687,3 +688,36 @@ slew check.
      - 0
      - 394,180
      - Release 1.3's RTL mends: STATUS, the window time at eight lanes, the coverage exclusions and a core access at a core reset
+   * - 41a
+     - 17ba90f (core reset hold, flow changes)
+     - pea_part
+     - ECO (own extraction, not sign-off); sign-off clocks check fails (three port registers without a tree)
+     - +0.131
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - not read
+     - Release 1.3 mends, second pass: the core reset's hold, the partition's shift outputs and the top's clock estimate
+   * - 41b
+     - 17ba90f
+     - pea_top
+     - global route; the route stage stalled in a guide-tile pass and was stopped
+     - -0.062
+     - -0.062
+     - +0.050
+     - 0
+     - not routed
+     - not read
+     - Release 1.3 mends, second pass: the core reset's hold, the partition's shift outputs and the top's clock estimate
+   * - 42
+     - 59f474b (pins queried one by one; clk, rst_n and test_mode fixed)
+     - pea_part
+     - global route, one congested tile; stopped
+     - +0.008
+     - 0
+     - +0.069
+     - 1 tile
+     - not routed
+     - not read
+     - Release 1.3 mends, second pass: the core reset's hold, the partition's shift outputs and the top's clock estimate

@@ -13,24 +13,28 @@ IR drop under a power-virus load with timing closed in both modes.
 
 ## Targets and results
 
-The RTL mends after release 1.3 (the `STATUS` word, two beats in one free
-slot at `LANES` = 8, the coverage exclusions; run record "Release 1.3's RTL
-mends") are laid out in the build of commit 92320db, which is **not signed
-off**. `make signoff THREADS=8` of that commit gave SIGNOFF PASS at both
-levels and passed 20 of its 22 steps. Flat timing failed
-15 items: the partitions' registers ahead of the top's by up to 0.080 ns at
-slow and 0.107 ns at fast (limit 0.05 ns), and the wrap's wire from
+The current RTL mends a core access that could complete its handshake after
+a core reset had taken effect: the core logic now takes the synchronized
+reset three `clk` cycles after the control port does (commit 872658b,
+bench run `reset_window`; run record "Release 1.3 mends, second pass"). The
+flow changes for the top's clock-path slew, flat timing, the clock estimate
+of the top's long nets and the partition's setup margin (same record) have
+not been through a finished layout: the top of the mended RTL was built to
+global route only, and its route stage stalled. **No layout of the current
+commit is built or signed off.** Its partition stopped after global route
+on one congested tile (setup +0.008 ns there, clock skew 0.256 ns at the
+tree stage). Release 1.1 (commit 41692f0)
+is the last signed-off release.
+
+The table gives the build of commit 92320db, the last finished layout, which
+has the core reset before the mend. `make signoff THREADS=8` of that commit
+gave SIGNOFF PASS at both levels and passed 20 of its 22 steps. Flat timing
+failed 15 items: the partitions' registers ahead of the top's by up to 0.080
+ns at slow and 0.107 ns at fast (limit 0.05 ns), and the wrap's wire from
 `u_part3` to `u_part0` at 1.802 ns against its 1.8 ns share. The slew check
 failed on one pin of the top's gated clock trunk, 0.290 ns at slow against
-0.25 ns. The partition's sign-off setup is +0.089 ns against the aim of
-+0.1 ns. The partition's stages up to its ECO came from a run of commit
-21caa26 (a clean checkout with an empty build folder) whose netlists are
-the same byte for byte; everything from the partition's finish stage on was
-built by the run of 92320db. A core access that meets a core reset is not
-mended (design review G1). Release 1.1 (commit 41692f0) is the last
-signed-off release. Every figure below is from the build of commit 92320db
-unless its row says otherwise; the commits after it change documents and
-add `make lite-phase`, which reads that build.
+0.25 ns. The partition's sign-off setup is +0.089 ns against the aim of +0.1
+ns. Every figure below is from that build unless its row says otherwise.
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
@@ -76,7 +80,14 @@ Closed:
   program (model/);
 - the RTL of both levels, with every output of the top driven straight from
   a register, and a self-checking testbench of twelve runs, which pass under
-  the sign-off command at both levels with coverage and mutant bars met;
+  the sign-off command at both levels with coverage and mutant bars met (the
+  top's coverage is 99.6% of lines and 99.5% of branches, because the
+  control port's SLVERR branches for a core access that meets a core reset
+  are now reached only in test mode);
+- no core access completes its handshake while the core is in reset: the
+  port closes at the second `clk` edge after `rst_n` falls and the core
+  logic is reset at the fifth (bench run `reset_window`, which failed on the
+  RTL before the mend);
 - `STATUS` forms IDLE from the registers of the same word, so no word
   shows neither BIST_BUSY nor IDLE at the end of BIST (bench run `bist`,
   which failed on the RTL before the mend);
@@ -108,27 +119,31 @@ Closed:
 
 Open (signoff/pending):
 
-- a core access whose ready rose at the `clk` edge at which a core reset
-  takes effect, or one cycle before it, completes its handshake after the
-  reset and is answered SLVERR: the port registers its ready a `lite_clk`
-  cycle ahead of the handshake, the reset synchronizer's first stage may
-  feed only its second, and a ready withdrawn between two `lite_clk` edges
-  would need 1.71 ns to the pin against about 3.1 ns of clock insertion
-  (design review G1; the interface guide states the window);
+- a layout of the current commit: the top was built to global route only
+  (lead 1.204 and 0.533 ns against goals of 1.202 and 0.486 ns, 0 congested
+  tiles, setup -0.062 ns), and its route stage stalled in its guide-tile
+  passes on about 80 markers in the corridor near x 5,000 um; the route
+  stage now stops after its search-and-repair passes, untried; the
+  partition of the current commit stopped after global route on one
+  congested tile;
 - flat timing: the partitions' registers up to 0.080 ns ahead of the top's
-  at slow and 0.107 ns at fast, because the lead, built with sg13g2_buf_16
-  steps of about 0.09 ns, scales 0.46 from slow to fast against the
-  insertion's 0.43, and the ECO's trim reaches little of it; and the wrap's
-  wire from u_part3 to u_part0 at 1.802 ns against its 1.8 ns share;
-- clock-path slew at the top: the gated tree's root net
-  (`clknet_0_clock_gated_regs`, two branches of about 800 um) reads 0.290
-  ns at `clkbuf_1_1_0_clock_gated_regs/A` at slow, because the tree stage's
-  estimate of the top's long clock nets is up to 64.6% off in slew;
-- the partition's sign-off setup at +0.089 ns against the aim of +0.1 ns
-  (the east shift output `she_out[2]`), after its ECO reached +0.082 ns from
-  -0.304 ns;
-- the clock estimate of the top's longest nets (arrival 14.9%, delay
-  29.8%, slew 64.6% off);
+  at slow and 0.107 ns at fast on the 92320db build; the lead allowance is
+  now set from that build's extraction and the pins' trim can shorten the
+  lead as well as lengthen it, untried on a routed top; and the wrap's wire
+  from u_part3 to u_part0 at 1.802 ns against its 1.8 ns share;
+- clock-path slew at the top: 0.290 ns at `clkbuf_1_1_0_clock_gated_regs/A`
+  at slow on the 92320db build, at the end of an 800 um branch of the gated
+  tree's root net that the router took through 78 vias; the trunk is now
+  repeated every 400 um (no trunk net over 540 um at the tree stage),
+  untried on a routed top;
+- the clock estimate of the top's longest nets (arrival 14.9%, delay 29.8%,
+  slew 64.6% off on the 92320db build); the clock wires' estimate is now
+  fitted to the top's own extraction, untried on a routed top;
+- the partition's sign-off setup at +0.089 ns against the aim of +0.1 ns on
+  the 92320db build (the east shift outputs); the tree stage now removes the
+  repair buffer that stood back to back with each early output's port
+  buffer, and a partition of commit 17ba90f with that change reached +0.131
+  ns after its ECO on its own extraction, not on sign-off's;
 - the build of 92320db is not a signed-off release (the failed steps
   above);
 - the timer under the sign-off command does not apply the constraints'
@@ -137,8 +152,10 @@ Open (signoff/pending):
 
 ## Releases
 
-The build of commit 92320db holds the RTL mends after release 1.3 and is not
-signed off (run record "Release 1.3's RTL mends"). Release 1.3 (commit
+No layout of the current commit is finished (run record "Release 1.3
+mends, second pass"). The build of commit 92320db holds the RTL mends after
+release 1.3 except the core reset's, and is not signed off (run record
+"Release 1.3's RTL mends"). Release 1.3 (commit
 9697919) is not signed off either: its clean build gave SIGNOFF PASS at both
 levels in `make signoff` and in its `--release` runs, and failed flat timing
 (run record "Release 1.3: the top's ECO routes every net again"); the clean
