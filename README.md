@@ -148,7 +148,8 @@ Open (signoff/pending):
   above);
 - the timer under the sign-off command does not apply the constraints'
   clock-path limit, so the project's slew check stands in for it (tool;
-  tried again with signoff 1.6d on this build's partition).
+  tried again with signoff 1.6d on the 92320db build's top, whose 0.290 ns
+  clock pin its max_slew report does not list).
 
 ## Releases
 
