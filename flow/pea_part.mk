@@ -82,6 +82,15 @@ export CLOCK_WIRE_RC = 1.1 0.143 1.1 0.139
 
 # placement
 export PLACE_DENSITY = 0.60
+# The placer spreads cells where its global route overflows. Placed for
+# timing alone, the partition of commit 59f474b left one tile of a lane's
+# register-file read muxes 12 tracks deep against 11 after global route's
+# repair, under the via stacks of a TopMetal1 strap, which the placer's
+# density does not see; a full route of the repaired netlist left the same
+# tile. Placed for routability as well, global route left no congested tile
+# (setup -0.066 ns against +0.008 ns at global route, 0.241 ns of clock skew
+# against 0.256 ns at the tree stage).
+export PLACE_ROUTABILITY = 1
 export SETUP_GOAL_NS = -0.43
 
 # clock tree

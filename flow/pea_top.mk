@@ -105,6 +105,8 @@ export CLOCK_WIRE_RC = 0.806 0.142 0.806 0.149
 # The top's logic gathers round the microcode SRAM and the mover, and at 0.55
 # its local nets filled the corridor's busiest cut.
 export PLACE_DENSITY = 0.40
+# Placed for timing alone, the top's global route left no congested tile.
+export PLACE_ROUTABILITY = 0
 export SETUP_GOAL_NS = -0.43
 
 # clock tree

@@ -34,7 +34,10 @@ if {$::env(WRAP_LAYER) ne ""} {
 }
 
 # Place globally at the slow corner
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# With PLACE_ROUTABILITY set, the placer also spreads cells where its own
+# global route overflows (flow/pea_part.mk gives the reason).
+set routability [expr {$::env(PLACE_ROUTABILITY) ? "-routability_driven" : ""}]
+global_placement -timing_driven {*}$routability -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout, then setup
