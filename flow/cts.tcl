@@ -529,8 +529,15 @@ if {$::env(CTS_LEAF_REACH_UM) ne "" && [llength $early_branches]} {
     lassign [split [lindex $root_pins 0] /] inst_name mterm_name
     set feed [[[[$block findInst $inst_name] findITerm $mterm_name] getNet] getFirstOutput]
     set box [[lindex [[$block findBTerm $main_port_name] getBPins] 0] getBBox]
-    repeat_edge "[[$feed getInst] getName]/A" [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-      [ord::dbu_to_microns [expr {[$box yMax] + 5000}]] $::env(CTS_LEAF_REACH_UM)
+    set port_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set port_y [ord::dbu_to_microns [expr {[$box yMax] + 5000}]]
+    # A buffer at the port starts the edge, as on the early branch. Where no
+    # delay cell went in at the port, the port's own net ran 830 um to the
+    # first repeater, at 0.267 ns of slew at slow on the estimate (top of
+    # commit 4713f5e), and took the early branch's port buffer to 0.250 ns.
+    insert_buffer -load_pins [get_pins [[$feed getInst] getName]/A] -buffer_cell $::env(CTS_ROOT_BUFFER) \
+      -buffer_name clock_root_port -location [list $port_x $port_y]
+    repeat_edge "[[$feed getInst] getName]/A" $port_x $port_y $::env(CTS_LEAF_REACH_UM)
     puts "cts: [llength $root_pins] roots of $main_port_name fed over repeaters from the port"
   }
 }
@@ -633,7 +640,12 @@ proc lengthen_at_both_corners {port goals measure others} {
     lassign [uplevel #0 $measure] slow fast
     set need_slow [expr {[lindex $goals 0] - $slow}]
     set need_fast [expr {[lindex $goals 1] - $fast}]
-    if {$need_slow < 0.05 || $need_fast < 0.02} break
+    # The counts below decide whether a cell helps. A pass used to end as
+    # soon as either corner was within reach of its goal, and on the top of
+    # commit 4713f5e it left the lead 0.105 ns short at slow because fast was
+    # 0.007 ns past its goal, where one cell would have cut the larger error
+    # to about 0.04 ns.
+    if {abs($need_slow) < 0.02 && abs($need_fast) < 0.02} break
 
     # Measure each kind of cell in front of the branch
     set trial [insert_delay_cell $port [lindex $::env(CLOCK_LEAD_CELLS) 0] $others]
@@ -701,6 +713,44 @@ proc lengthen_at_both_corners {port goals measure others} {
     [llength $added] $port [join $masters ", "] $slow $fast {*}$goals]
 }
 set ::clock_delays 0
+
+# Delay a branch toward a goal at the slow and the fast corner
+# For a lead that is too long: cells go in one at a time in front of the
+# branch's root, each taking the master of CLOCK_LEAD_CELLS and
+# CLOCK_TRIM_CELLS that leaves the smaller of the larger errors of the two
+# corners, until no cell lessens it. Judged at slow alone, the top of
+# commit 4713f5e with a buffer at the port stopped 0.043 ns over the slow
+# goal with the lead 0.065 ns over the fast one.
+proc lead_error {goals measure} {
+  lassign [uplevel #0 $measure] slow fast
+  expr {max(abs($slow - [lindex $goals 0]), abs($fast - [lindex $goals 1]))}
+}
+proc delay_branch_at_both_corners {root goals measure} {
+  set added {}
+  set error [lead_error $goals $measure]
+  while {[llength $added] < $::env(CLOCK_DELAY_LIMIT)} {
+    set inst [insert_delay_cell $root $::env(CTS_ROOT_BUFFER)]
+    set best {}
+    foreach master_name [lsort -unique [concat $::env(CLOCK_LEAD_CELLS) $::env(CLOCK_TRIM_CELLS)]] {
+      $inst swapMaster [[ord::get_db] findMaster $master_name]
+      estimate_parasitics -placement
+      set trial [lead_error $goals $measure]
+      if {$best eq "" || $trial < [lindex $best 1]} { set best [list $master_name $trial] }
+    }
+    if {[lindex $best 1] >= $error} {
+      remove_delay_cell $inst
+      break
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    estimate_parasitics -placement
+    lappend added $inst
+    set error [lindex $best 1]
+  }
+  lassign [uplevel #0 $measure] slow fast
+  set masters [lsort [lmap inst $added { [$inst getMaster] getName }]]
+  puts [format "cts: %d delay cells at %s (%s), %.3f and %.3f ns against goals of %.3f and %.3f at slow and fast" \
+    [llength $added] $root [join $masters ", "] $slow $fast {*}$goals]
+}
 
 
 # The tree as built, with the early branches joined, under the slew goal
@@ -807,10 +857,9 @@ if {[llength $early_branches]} {
   }
   foreach branch $early_branches {
     lassign $branch port pins early_buffer
-    set lag [list expr "\[mean_pin_arrival $main_clock {$pins}\] - \[mean_clock_arrival $main_clock slow\]"]
     set leads [list branch_leads $main_clock $pins]
     if {[lindex [uplevel #0 $leads] 0] > [lindex $early_goals 0]} {
-      lengthen_branch $early_buffer/A [expr {-[lindex $early_goals 0]}] $lag
+      delay_branch_at_both_corners $early_buffer/A $early_goals $leads
     } else {
       lengthen_at_both_corners $port $early_goals $leads [list $early_buffer]
     }
