@@ -538,7 +538,9 @@ D4, D7, D8, E4, E5, E13, E16, E17, E18, G2 and G4.
        Metal3 to Metal5, at both levels, and the tree stage estimates clock
        wires with values fitted to extraction of those nets. On the
        release build: partition within 3.6% in arrival and 9.7% in delay;
-       top within 4.7% in arrival but 25.9% in delay (open).
+       top within 4.7% in arrival but 25.9% in delay. Open: the build of
+       commit 2fd6a15 reads the top within 13.8% in arrival, 18.8% in delay
+       and 35.5% in slew, the partition within 2.7%, 6.8% and 12.1%.
      - ``make clock-estimate`` (estimate against extraction of the 20
        longest clock nets of each level), the global-route stage's
        congestion report
@@ -561,10 +563,9 @@ D4, D7, D8, E4, E5, E13, E16, E17, E18, G2 and G4.
      - The abstract stage measures the insertion at slow and at fast, the
        tree stage builds the lead to both from the partition's figures,
        and the ECO's trim takes the drive with the smallest of the larger
-       errors of the two corners. Open: 0.030 to 0.049 ns late at slow and
-       0.018 to 0.034 ns early at fast on the 1e60b39 build's trim; the
-       lead scales 0.50 and the insertion 0.43, and no lengthening cell
-       scales below 0.41.
+       errors of the two corners (see G6). The build of commit 2fd6a15
+       puts the partitions' registers 0.019 to 0.026 ns late at slow and
+       0.018 to 0.032 ns early at fast, inside 0.05 ns at both.
      - ``make flat-timing`` (clock arrival items at both corners), the
        top's tree and ECO summaries
    * - E4
@@ -802,6 +803,40 @@ D4, D7, D8, E4, E5, E13, E16, E17, E18, G2 and G4.
        exclusion names, and FINISH tests ``start`` with the return in its
        else arm, so each exclusion matches one point (commit 21caa26).
      - sign-off ``coverage`` at both levels (items ``exclude/...``)
+   * - G5
+     - The placer's density does not see the tracks that a TopMetal1 strap's
+       via stacks take, and after global route's repair one tile of a
+       lane's register-file read muxes under a strap was 12 vertical tracks
+       deep against 11 (partition of commit 59f474b).
+     - minor
+     - The partition is placed for routability as well as timing
+       (``PLACE_ROUTABILITY``, commit 4713f5e).
+     - the partition's global-route stage (0 congested tiles on the build
+       of commit 2fd6a15)
+   * - G6
+     - The top's tree stage stopped lengthening the registers' branch as
+       soon as one corner was within reach of its goal, which left the
+       partition pins' lead 0.105 ns short at slow; with no delay cell at
+       the port, the clock port's own net ran 830 um to the feed's first
+       repeater at 0.267 ns of slew at slow on the estimate.
+     - serious
+     - The registers' feed starts at a buffer beside the port, and the
+       cells on either path are those that leave the smaller of the larger
+       errors of the two corners (commit 2fd6a15).
+     - ``make flat-timing`` and ``make slew-check`` (build of commit
+       2fd6a15: offsets +0.019 to +0.026 ns at slow and -0.018 to -0.032
+       ns at fast; worst top clock pin 0.212 ns at slow)
+   * - G7
+     - The tree builder can hang a register on a branch net of its tree,
+       hundreds of um from the branch's buffer: on the top of commit
+       2fd6a15, ``u_ctrl.cmd_ucode_low[26]_reg`` sits 548 um from its
+       ``lite_clk`` branch buffer and reads 158.61 ps at typical against
+       sign-off's 150 ps register clock-pin limit. The tree stage's
+       far-load step reaches only loads over 900 um, and the finish stage
+       buffers a register clock pin only over 0.225 ns at slow.
+     - serious
+     - open: not mended in that build.
+     - sign-off ``clocks`` of the top (``slew/func/typ_1p20V_25C``)
    * - M1
      - The lane op register is loaded six edges after the program counter,
        exactly the six cycles allowed.

@@ -159,7 +159,7 @@ Clocks
      - 17.02 ns (58.75 MHz)
      - ``clk`` divided by two outside the block. Its rising edges must
        coincide at the block's pins with every second rising edge of
-       ``clk``, at most 0.15 ns early and 0.59 ns late.
+       ``clk``, at most 0.16 ns early and 0.39 ns late.
    * - ``clk``, ``lite_clk``
      - ``shift``
      - 50 ns (20 MHz)
@@ -167,12 +167,13 @@ Clocks
 
 You must drive ``lite_clk`` from the same source as ``clk``, with the phase
 above. The offsets are the slack, beyond the uncertainty of both clocks, of
-the paths between them on the top's sign-off layout of commit 92320db
+the paths between them on the top's sign-off layout of commit 2fd6a15
 (``make lite-phase``, one corner a session). An early ``lite_clk`` edge is
 limited by the hold of the command registers from ``lite_clk`` into ``clk``
-(0.153 ns at fast, 0.591 ns at slow), a late one by the removal of the
-``lite_clk`` command registers from the core reset (0.594 ns at fast, 1.713
-ns at slow). The setup of the paths between the clocks allows more at both
+(0.162 ns at fast, 0.489 ns at slow), a late one by the removal of the
+``lite_clk`` command registers from the core reset, which the core reset
+synchronizer's last hold register drives (0.396 ns at fast, 1.022 ns at
+slow). The setup of the paths between the clocks allows more at both
 corners. The constraints time the clocks aligned and model no offset. The crossings between the two clocks have no synchronizer and are timed
 as related single-cycle paths on ``clk``. A ``lite_clk`` that drifts against
 ``clk`` breaks the control port. The block's ``lite_clk`` tree is built to the
@@ -182,8 +183,8 @@ its clock pin to the mean of its registers, and the top's tree reaches each
 partition's clock pin that much earlier than the top's own registers, within
 0.05 ns. The partition's own sign-off counts its insertion delay from the
 input of the sg13g2_buf_4 in front of its clock port, about 0.1 ns more.
-The figures below come from ``make signoff`` on commit 1658aa7 (release
-1.2; sign-off runs, flat timing and the slew check's tree tables).
+The figures below come from ``make signoff`` on commit 2fd6a15 (sign-off
+runs and flat timing).
 
 .. list-table::
    :header-rows: 1
@@ -193,23 +194,25 @@ The figures below come from ``make signoff`` on commit 1658aa7 (release
      - Fast
    * - ``clk`` at the partition's registers from its clock pin, in place
      - 1.199 ns
-     - 0.528 ns
+     - 0.520 ns
    * - ``clk`` at the partition's registers, alone behind its port's
-       sg13g2_buf_4 (sign-off run at slow, slew check's table at fast)
-     - 1.295 ns
-     - 0.556 ns
+       sg13g2_buf_4 (partition sign-off, mean of the port registers)
+     - 1.249 ns
+     - 0.537 ns
    * - ``clk`` at the top's registers (flat timing)
-     - 3.231 ns
-     - 1.476 ns
+     - 3.358 ns
+     - 1.548 ns
    * - lead of the top's tree at the partition pins
-     - 1.218 to 1.264 ns
-     - 0.594 to 0.622 ns
+     - 1.173 to 1.180 ns
+     - 0.538 to 0.551 ns
    * - offset of the partitions' registers from the top's
-     - -0.019 to -0.065 ns
-     - -0.066 to -0.094 ns
+     - +0.019 to +0.026 ns
+     - -0.018 to -0.032 ns
 
-The offsets are over the 0.05 ns that the specification allows (open in
-the release). The trees as built, at slow:
+A positive offset is a partition's registers later than the top's. The
+offsets are within the 0.05 ns that the specification allows at both
+corners. The trees as built at slow, from the slew check's tables on the
+same build:
 
 .. list-table::
    :header-rows: 1
@@ -220,43 +223,43 @@ the release). The trees as built, at slow:
      - Insertion (ns)
      - Skew (ns)
    * - pea_part ``clk``, behind ``u_cg_root``
-     - 2,623
-     - 4
-     - 1.112 to 1.348, mean 1.294
-     - 0.236
+     - 2,621
+     - 5
+     - 1.044 to 1.294, mean 1.248
+     - 0.250
    * - pea_part SRAM clock pins
      - 6
      - 4
-     - 1.069 mean
+     - 0.958 mean
      -
    * - pea_top ``clk``, behind ``u_cg_core``
      - 2,584
-     - 7 to 9
-     - 3.066 to 3.519
-     - 0.453
+     - 11
+     - 3.119 to 3.493, mean 3.359
+     - 0.374
    * - pea_top ``clk``, ungated
-     - 197
-     - 25 to 29, most of them the balancing cells at the port
-     - 3.172 to 4.019
-     - 0.847
+     - 199
+     - 25 to 27, most of them the balancing cells at the port
+     - 3.277 to 3.653, mean 3.341
+     - 0.376
    * - pea_top SRAM clock pins
      - 5
      - 3
-     - 2.294 mean
+     - 2.142 mean
      -
    * - pea_top partition clock pins
      - 4
      - 12
-     - 1.977 to 2.023
+     - 2.179 to 2.185
      -
    * - pea_top ``lite_clk``
      - 255
-     - 28
-     - 3.083 to 3.397, mean 3.263
-     - 0.314
+     - 30
+     - 3.291 to 3.487, mean 3.400
+     - 0.196
 
-The partition's tree has 421 buffers on the paths to its registers and the
-top's 622. Of the top's 3.2 ns of insertion at slow, about 2.0 ns carries
+The partition's tree has 423 buffers on the paths to its registers and the
+top's 686. Of the top's 3.4 ns of insertion at slow, about 2.2 ns carries
 the clock from the ``clk`` port across the row to the partitions' pins, and
 the rest is the partitions' own insertion, which the top's registers must
 match so that the broadcast, fill and drain registers at both ends of the
@@ -281,50 +284,28 @@ partition's abstract does not show the rule: its LEF blocks the layers that
 it occupies, as for any routed wire.
 
 The lead of the top's tree at each partition pin is the difference of two
-paths from the ``clk`` port. To the top's registers: the port buffer, eight
-sg13g2_buf_16 at the port that lengthen everything but the pins' branch,
-the repeaters to the roots every 900 um, the root gate and seven to nine
-levels of sg13g2_buf_16 on the clock rule's wires. To the pins: the port
-buffer, a sg13g2_buf_16 repeater every 900 um, a binary tree of
+paths from the ``clk`` port. To the top's registers: the port's buffer, the
+cells that lengthen everything but the pins' branch, the repeaters to the
+roots every 900 um, the root gate and the levels of sg13g2_buf_16 on the
+clock rule's wires, the trunk repeated every 400 um. To the pins: the port's
+buffer, a sg13g2_buf_16 repeater every 1050 um, a binary tree of
 sg13g2_buf_16, the pin's trim buffer and its sg13g2_buf_4. Both paths are
-about 2 to 3 ns at slow, and the lead, their difference, is mostly cells
-(about 1.2 ns) with about 0.1 ns of wire. It scales more from slow to fast
-than the partition's insertion, which is almost all cells: on the trial
-route of record "Release 1.3", the cells of the registers' path scaled
-0.419 and those of the pins' path 0.397, because the repeaters' long wires
-slow their inputs at slow, and the wires about 0.8; the lead scaled 0.495
-and the insertion 0.430. Every lengthening cell scales 0.41 to 0.44 in the
-chain (sg13g2_buf_16, sg13g2_dlygate4sd1_1 and sg13g2_dlygate4sd3_1), so
-a mix of cells at the port cannot bring the lead to the insertion's ratio;
-repeating the pins' branch as the registers' feed is repeated brought the
-best lead on the estimate from 0.065 to 0.049 ns off at one corner (run
-record "Release 1.3 build"). The tree stage builds the lead to the
-partition's insertion at both corners, and the ECO stage's trim takes the
-drive that balances the errors of the two corners on sign-off's
-parasitics. In the build of commit 1e60b39 the partition's insertion was
-1.216 ns at slow and 0.523 ns at fast, the tree stage built 1.211 and
-0.578 ns on its estimate, and the trim left leads of 1.167 to 1.186 ns and
-0.541 to 0.557 ns on the routed top. The tree stage then aimed 0.058 and
-0.040 ns higher for extraction; in the clean build of commit 537e9d7 it
-built nine sg13g2_buf_16 to 1.298 and 0.618 ns, and sign-off's parasitics
-of the routed top read 1.275 to 1.288 ns and 0.610 to 0.621 ns against an
-insertion of 1.219 and 0.525 ns, every partition's registers 0.056 to
-0.096 ns early. With the allowance that build read (0.017 and 0.004 ns)
-and the pins' branch repeated every 1050 um (commit 2e092ca), the tree
-stage on the same placed top built eight sg13g2_buf_16 to 1.239 and 0.573
-ns, and the ECO read 1.227 to 1.247 ns and 0.563 to 0.572 ns: the
-partitions' registers 0.008 to 0.028 ns early at slow and 0.038 to 0.047
-ns early at fast on the routed top's parasitics. The clean build of commit
-9697919 built the same tree, and the ECO's route of every net moved the
-lead a little further: flat timing of its final layout puts the
-partitions' registers 0.028 to 0.044 ns ahead of the top's at slow and
-0.053 to 0.061 ns ahead at fast, in both modes, so the fast corner is
-over the 0.05 ns allowed (open). The lead so built scales 0.46 from slow
-to fast against the insertion's 0.43.
+2 to 3.5 ns at slow, and the lead, their difference, is mostly cells. It
+scales a little more from slow to fast than the partition's insertion,
+which is almost all cells, so no mix of cells lands it on the insertion at
+both corners at once. The tree stage aims at the partition's insertion less
+the amount by which sign-off's extraction lengthened the lead on an earlier
+routed top (0.047 ns at slow, 0.052 ns at fast), and adds the cells, on
+either path, that leave the smaller of the larger errors of the two
+corners. The ECO stage then gives each pin's trim buffer the drive that
+does the same on sign-off's parasitics. In the build of commit 2fd6a15 the
+tree stage built 1.097 and 0.485 ns against goals of 1.149 and 0.466 ns,
+the trims left 1.156 to 1.173 ns and 0.524 to 0.541 ns, and flat timing
+of the final layout reads the leads in the table above.
 
-The registers of one unit do not yet share one arrival. On the final top
-of the clean build of commit 9697919 (sign-off's slow parasitics, the mean
-of all the top's ``clk`` registers 3.113 ns):
+The registers of one unit do not share one arrival. On the final top of
+the build of commit 2fd6a15 (the slew check's tables at slow, the mean of
+all the top's ``clk`` registers 3.358 ns in flat timing):
 
 .. list-table::
    :header-rows: 1
@@ -335,28 +316,24 @@ of all the top's ``clk`` registers 3.113 ns):
      - Spread (ns)
    * - ``u_seq``
      - 556
-     - 3.091 to 3.229, mean 3.147
-     - 0.138
+     - 3.289 to 3.443, mean 3.360
+     - 0.154
    * - ``u_mover``
      - 1,188
-     - 3.012 to 3.221, mean 3.090
-     - 0.209
+     - 3.119 to 3.445, mean 3.363
+     - 0.326
    * - ``u_bc0`` to ``u_bc3``
      - 157 each
-     - 2.994 to 3.186, means 3.074 to 3.127
-     - 0.102 to 0.182
-   * - ``u_ctrl``
-     - 187
-     - 3.150 to 3.518, mean 3.201
-     - 0.368
-
-``u_seq`` spread over 0.18 ns in release 1.1, 0.32 ns in release 1.2,
-0.252 ns on the routed top of the 0da3cc3 build and 0.171 ns on that of
-the 1e60b39 build; between release 1.2 and the 1e60b39 build the tree
-stage gained the clock rule with its fitted estimate and the 0.225 ns slew
-goal, and their shares of the change were not measured apart. ``u_ctrl``'s
-latest register is ``bist_inject_reg`` (3.518 ns), and the latest of all
-is the partitions' clock-enable register ``part_cg_en[0]_reg`` (3.895 ns).
+     - 3.214 to 3.493, means 3.308 to 3.412
+     - 0.096 to 0.182
+   * - ``u_ctrl`` on ``clk``
+     - 186
+     - 3.316 to 3.369, mean 3.339
+     - 0.053
+   * - ``u_ctrl`` on ``lite_clk``
+     - 253
+     - 3.291 to 3.487, mean 3.400
+     - 0.196
 
 Keep both clocks running whenever the block is powered. The block gates its
 own core clock when idle, and it needs its clocks to apply a reset.

@@ -11,8 +11,9 @@ PASS at both levels and failed flat timing; the builds of commits 0da3cc3,
 1e60b39 and 537e9d7 (rows 33 to 35) did not get past the top's ECO. The
 build of commit 92320db with the RTL mends after release 1.3 (rows 40a
 and 40b) gave SIGNOFF PASS at both levels and failed flat timing and the
-slew check. No layout with the core reset's hold is finished (rows 41a to
-42).
+slew check. The build of commit 2fd6a15, with the core reset's hold
+(rows 43 and 44b), gave SIGNOFF PASS for the partition and SIGNOFF FAIL
+for the top on one register clock pin; every project check passed.
 
 .. list-table::
    :header-rows: 1
@@ -721,3 +722,36 @@ slew check. No layout with the core reset's hold is finished (rows 41a to
      - not routed
      - not read
      - Release 1.3 mends, second pass: the core reset's hold, the partition's shift outputs and the top's clock estimate
+   * - 43
+     - 4713f5e (2fd6a15 gives the same partition)
+     - pea_part
+     - sign-off: SIGNOFF PASS
+     - +0.153
+     - 0
+     - +0.061
+     - 0
+     - 0 (sign-off drc)
+     - 420,970
+     - Release 1.3 mends, the layout: partition placed for routability, the top's tree led from both corners
+   * - 44a
+     - 4713f5e
+     - pea_top
+     - tree stage: lead 0.105 ns short at slow, 0.270 ns of clock slew on the estimate; stopped in the route stage
+     - +0.065 (tree stage)
+     - 0
+     - +0.040
+     - not reached
+     - not routed
+     - not read
+     - Release 1.3 mends, the layout: partition placed for routability, the top's tree led from both corners
+   * - 44b
+     - 2fd6a15
+     - pea_top
+     - sign-off: SIGNOFF FAIL (clocks, one register clock pin at 158.61 ps at typical)
+     - +0.364
+     - 0
+     - +0.116
+     - 0 (global route)
+     - 0 (sign-off drc)
+     - 396,160
+     - Release 1.3 mends, the layout: partition placed for routability, the top's tree led from both corners
