@@ -381,3 +381,23 @@ slew-bad:
 	  $(SLEW_RUN) > $(SLEW_DIR)/bad.log 2>&1; status=$$?; \
 	grep '^FAIL ' $(SLEW_DIR)/bad.log | sort -u -t: -k1,1; \
 	$(call expect_failures,$(SLEW_DIR)/bad.log,$(SLEW_BAD)/expected)
+
+# Strict antenna check of a level's GDS, with the metal and gates inside its
+# blocks, which sign-off's antenna check does not read
+.PHONY: antenna-strict antenna-strict-bad
+ANTENNA_DIR = $(BUILD)/antenna
+ANTENNA_STRICT = $${PYTHON_EXE:-python3} scripts/antenna_strict.py
+antenna-strict:
+	@$(ANTENNA_STRICT) --gds $(BUILD)/$(LEVEL)/final.gds --top $(LEVEL) --work $(ANTENNA_DIR)/$(LEVEL) --threads $(THREADS)
+
+# A layout of three gates, two of which the check must fail: one with no
+# diode, one whose diode only a higher metal joins
+ANTENNA_BAD = tests/cases/antenna_bad
+antenna-strict-bad:
+	@rm -rf $(ANTENNA_DIR)/bad && mkdir -p $(ANTENNA_DIR)/bad
+	@$${PYTHON_EXE:-python3} $(ANTENNA_BAD)/make_gds.py $(ANTENNA_DIR)/bad/antenna_bad.gds
+	@$(ANTENNA_STRICT) --gds $(ANTENNA_DIR)/bad/antenna_bad.gds --top antenna_bad --work $(ANTENNA_DIR)/bad \
+	  > $(ANTENNA_DIR)/bad.log 2>&1; status=$$?; \
+	grep '^FAIL ' $(ANTENNA_DIR)/bad.log; \
+	if grep -q '^FAIL gate/60.00/' $(ANTENNA_DIR)/bad.log; then echo "check: the gate with its own diode failed"; exit 1; fi; \
+	$(call expect_failures,$(ANTENNA_DIR)/bad.log,$(ANTENNA_BAD)/expected)

@@ -15,6 +15,7 @@ ci:
 	@$(CI_STEP) lanes_throughput -- $(MAKE) --no-print-directory lanes8-throughput
 	@$(CI_STEP) lanes_throughput_bad -- $(MAKE) --no-print-directory lanes8-throughput-bad
 	@$(CI_STEP) lite_phase_bad -- $(MAKE) --no-print-directory lite-phase-bad
+	@$(CI_STEP) antenna_bad -- $(MAKE) --no-print-directory antenna-strict-bad
 	@$(CI_STEP) signoff_pea_part --verdict -- \
 	  signoff run signoff/pea_part.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_pea_part
 	@$(CI_STEP) signoff_pea_top --verdict -- \

@@ -57,11 +57,13 @@ if {$::env(WRAP_LAYER) ne ""} {
 }
 
 # Put antenna cells beside the inputs of hardened blocks
-# The blocks' abstracts carry no antenna values, so each of their inputs, and
-# each gate that they drive, gets a diode before routing.
+# A partition's abstract carries no antenna values, and an SRAM's own Metal2
+# takes up to 41% of the limit (A_ADDR), while check_antennas counts neither
+# the metal nor the gates inside a block. Each input of a block and of an
+# SRAM, and each gate that one drives, gets a diode before routing.
 set diodes 0
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || [string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue

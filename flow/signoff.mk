@@ -14,6 +14,8 @@ signoff:
 	@$(SIGNOFF_STEP) flow_pea_part -- $(MAKE) --no-print-directory pea_part-gds pea_part-abstract
 	@$(SIGNOFF_STEP) flow_pea_top -- $(MAKE) --no-print-directory pea_top-gds
 	@$(SIGNOFF_STEP) taps -- $(MAKE) --no-print-directory taps-check
+	@$(SIGNOFF_STEP) antenna_pea_part -- $(MAKE) --no-print-directory pea_part-antenna-strict
+	@$(SIGNOFF_STEP) antenna_pea_top -- $(MAKE) --no-print-directory pea_top-antenna-strict
 	@$(SIGNOFF_STEP) signoff_pea_part --pass -- \
 	  signoff run signoff/pea_part.toml --record -D build=$(BUILD) --out $(BUILD)/signoff/pea_part
 	@$(SIGNOFF_STEP) signoff_pea_top --pass -- \
