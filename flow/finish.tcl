@@ -70,6 +70,44 @@ foreach pin [all_registers -clock_pins] {
   lappend resized $buffer
   puts [format "finish: %s over %.3f ns of slew, buffered by %s" [get_full_name $pin] $clock_slew_limit $name]
 }
+
+# Buffer the register clock pins far from their tree buffer
+# The top's tree once hung a register on a branch net 548 um from its
+# sg13g2_buf_16, and its clock pin read 158.61 ps at typical, over the
+# register clock-pin limit of 150 ps, while it stayed under the slew step
+# above at slow. A register clock pin more than REGISTER_CLOCK_REACH_UM from
+# the driver of its net gets a buffer beside it in the same way.
+if {[info exists ::env(REGISTER_CLOCK_REACH_UM)] && $::env(REGISTER_CLOCK_REACH_UM) ne ""} {
+  set reach [ord::microns_to_dbu $::env(REGISTER_CLOCK_REACH_UM)]
+  set reach_buffers 0
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {[[[$iterm getInst] getMaster] isBlock] || $net eq "NULL"} continue
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance <= $reach} continue
+    set name clock_reach_[incr reach_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]] $name]
+    set output_net [odb::dbNet_create $block ${name}_net]
+    $output_net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $output_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output_net
+    $buffer setLocation $x [expr {$y + [ord::microns_to_dbu 4.0]}]
+    $buffer setPlacementStatus PLACED
+    lappend resized $buffer
+    puts [format "finish: %s %.0f um from %s, buffered by %s" [get_full_name $pin] \
+      [ord::dbu_to_microns $distance] [[$driver getInst] getName] $name]
+  }
+}
 # Buffer the macro output pins near their load limit
 # The ECO stage buffers the pins that are over before its repairs, but its
 # repairs can load a read-data net further (67.5 fF against 64 fF at one

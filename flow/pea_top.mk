@@ -184,6 +184,10 @@ export CLOCK_DELAY_STEP_NS = 0.3
 export CLOCK_DELAY_LIMIT = 30
 export CLOCK_TRIM_REACH_NS = 0.25
 export CLOCK_TRIM_CELLS = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
+# The finish stage buffers a register clock pin further than this from its
+# net's driver, about three leaf clusters across (flow/finish.tcl). The
+# partition's tree is small enough to need none.
+export REGISTER_CLOCK_REACH_UM = 200
 export HOLD_MARGIN_NS = 0.05
 # The SRAMs' address, data and mask pins are their tightest hold checks, so
 # only the SRAMs' clock pins get a larger hold uncertainty.
