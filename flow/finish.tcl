@@ -73,13 +73,19 @@ foreach pin [all_registers -clock_pins] {
 
 # Buffer the register clock pins far from their tree buffer
 # The top's tree once hung a register on a branch net 548 um from its
-# sg13g2_buf_16, and its clock pin read 158.61 ps at typical, over the
+# sg13g2_buf_16, and its clock pin read 158.61 ps at typical, over sign-off's
 # register clock-pin limit of 150 ps, while it stayed under the slew step
 # above at slow. A register clock pin more than REGISTER_CLOCK_REACH_UM from
-# the driver of its net gets a buffer beside it in the same way.
+# the driver of its net, and over 0.150 ns at slow, gets a buffer beside it
+# in the same way. Slow reads 12 to 16% above typical on the top's clock
+# nets, which leaves about the margin of LIMIT_FRACTION at typical. Far pins
+# under that slew keep their place, since this stage repairs no hold.
+set register_slew_limit 0.150
+set clock_pin_buffers $slew_buffers
 if {[info exists ::env(REGISTER_CLOCK_REACH_UM)] && $::env(REGISTER_CLOCK_REACH_UM) ne ""} {
   set reach [ord::microns_to_dbu $::env(REGISTER_CLOCK_REACH_UM)]
   set reach_buffers 0
+  set far_pins 0
   foreach pin [all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
@@ -93,6 +99,9 @@ if {[info exists ::env(REGISTER_CLOCK_REACH_UM)] && $::env(REGISTER_CLOCK_REACH_
     lassign [$iterm getAvgXY] found x y
     set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
     if {$distance <= $reach} continue
+    incr far_pins
+    set slew [get_property $pin slew_max]
+    if {$slew <= $register_slew_limit} continue
     set name clock_reach_[incr reach_buffers]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]] $name]
     set output_net [odb::dbNet_create $block ${name}_net]
@@ -104,9 +113,11 @@ if {[info exists ::env(REGISTER_CLOCK_REACH_UM)] && $::env(REGISTER_CLOCK_REACH_
     $buffer setLocation $x [expr {$y + [ord::microns_to_dbu 4.0]}]
     $buffer setPlacementStatus PLACED
     lappend resized $buffer
-    puts [format "finish: %s %.0f um from %s, buffered by %s" [get_full_name $pin] \
-      [ord::dbu_to_microns $distance] [[$driver getInst] getName] $name]
+    puts [format "finish: %s %.0f um from %s at %.3f ns of slew, buffered by %s" [get_full_name $pin] \
+      [ord::dbu_to_microns $distance] [[$driver getInst] getName] $slew $name]
   }
+  puts "finish: $far_pins register clock pins over $::env(REGISTER_CLOCK_REACH_UM) um from their driver, $reach_buffers buffered"
+  incr clock_pin_buffers $reach_buffers
 }
 # Buffer the macro output pins near their load limit
 # The ECO stage buffers the pins that are over before its repairs, but its
@@ -263,7 +274,13 @@ if {[llength $resized] || $antenna_nets || [llength $open_list]} {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     incr rewired
   }
-  puts "finish: [destroy_rerouted_wires] to route again"
+  # A few clock-pin buffers alone route incrementally: the full reroute is
+  # for the ECO's resized drivers, open nets and antenna repairs.
+  if {[llength $resized] == $clock_pin_buffers && !$antenna_nets && ![llength $open_list]} {
+    puts "finish: $clock_pin_buffers clock-pin buffers alone, their nets to route again"
+  } else {
+    puts "finish: [destroy_rerouted_wires] to route again"
+  }
   global_route -end_incremental -allow_congestion
   filler_placement $::env(FILL_CELLS)
   global_connect
