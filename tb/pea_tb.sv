@@ -507,6 +507,14 @@ module pea_tb;
         if (s_axil_arvalid && s_axil_arready) fail("read accepted during a lite reset");
         if (s_axil_bvalid || s_axil_rvalid) fail("response valid during a lite reset");
       end
+
+      // write readies together, only for a write with address and data offered
+      if (lite_rst_n && !axil_abort) begin
+        if (s_axil_awready !== s_axil_wready)
+          fail($sformatf("awready %0d and wready %0d differ", s_axil_awready, s_axil_wready));
+        else if (s_axil_awready && !(s_axil_awvalid && s_axil_wvalid))
+          fail($sformatf("awready and wready high with awvalid %0d and wvalid %0d", s_axil_awvalid, s_axil_wvalid));
+      end
     end
   end
 
@@ -570,6 +578,91 @@ module pea_tb;
       end
     end
     write_busy = 0;
+  endtask
+
+  // Issue one write with its address lead lite_clk cycles ahead of its data, or the data ahead
+  // for a negative lead. Until the late channel is offered its pins carry other_address or the
+  // inverted data, so a write taken early stores something else.
+  task automatic axil_write_apart(input logic [11:0] address, input logic [31:0] data, input int lead,
+                                  input logic [11:0] other_address, output logic [1:0] response,
+                                  output bit answered);
+    int late_edge;
+    int edge_number;
+    int address_edge;
+    int data_edge;
+
+    bit response_seen;
+    bit address_taken;
+    bit data_taken;
+    logic [1:0] response_value;
+
+    late_edge = lead > 0 ? lead : -lead;
+    @(posedge lite_clk);
+    #(SKEW);
+    s_axil_awaddr = lead > 0 ? address : other_address;
+    s_axil_awvalid = lead > 0;
+    s_axil_wdata = lead > 0 ? ~data : data;
+    s_axil_wstrb = 4'hF;
+    s_axil_wvalid = lead < 0;
+    write_busy = 1;
+    edge_number = 0;
+    address_edge = -1;
+    data_edge = -1;
+    answered = 0;
+    response = 2'bxx;
+    forever begin
+      @(posedge lite_clk);
+      edge_number++;
+      response_seen = s_axil_bvalid && s_axil_bready;
+      response_value = s_axil_bresp;
+      address_taken = s_axil_awvalid && s_axil_awready;
+      data_taken = s_axil_wvalid && s_axil_wready;
+      #(SKEW);
+      if (address_taken) begin
+        address_edge = edge_number;
+        s_axil_awvalid = 0;
+      end
+      if (data_taken) begin
+        data_edge = edge_number;
+        s_axil_wvalid = 0;
+      end
+      if (response_seen) begin
+        if (address_edge < 0 || data_edge < 0)
+          fail($sformatf("write to 0x%03h answered before its address and data were both taken", address));
+        response = response_value;
+        answered = 1;
+        break;
+      end
+
+      // offer the late channel
+      if (edge_number == late_edge) begin
+        if (lead > 0) begin
+          s_axil_wdata = data;
+          s_axil_wvalid = data_edge < 0;
+        end
+        else begin
+          s_axil_awaddr = address;
+          s_axil_awvalid = address_edge < 0;
+        end
+      end
+
+      if (edge_number > axil_timeout) begin
+        fail($sformatf("write to 0x%03h with lead %0d got no response", address, lead));
+        break;
+      end
+    end
+    s_axil_awvalid = 0;
+    s_axil_wvalid = 0;
+    write_busy = 0;
+
+    // Both channels are first seen together at edge late_edge + 1, and the readies are
+    // registered, so neither handshake can come before the edge after that.
+    if (address_edge != data_edge)
+      fail($sformatf("write to 0x%03h with lead %0d: address taken at lite_clk edge %0d, data at edge %0d",
+                     address, lead, address_edge, data_edge));
+    else if (address_edge >= 0 && address_edge <= late_edge + 1)
+      fail($sformatf("write to 0x%03h with lead %0d taken at lite_clk edge %0d, before the port had seen both channels",
+                     address, lead, address_edge));
   endtask
 
   task automatic axil_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
@@ -933,23 +1026,73 @@ module pea_tb;
   task automatic test_idle();
     logic [31:0] status;
     logic [31:0] events;
+    bit polled;
+    int idle_edges;
+    int ready_edges;
+    int offer_edge;
+    int taken_edge;
 
     load_case("small");
     load_case_ucode();
     write_reg(A_EVENTS, 32'hF);
     wait_clk(100);
     $display("FIGURE idle_start_ns %.6g", $realtime);
-    for (int i = 0; i < 400; i++) begin
-      read_status(status);
-      if (status !== (STATUS_RESET | (32'h1 << S_UCODE_VALID)))
-        fail($sformatf("idle: STATUS 0x%08h, expected IDLE and UCODE_VALID only", status));
-      if (irq) fail("idle: irq is high");
-      if (i % 100 == 0) $display("idle: polled STATUS %0d times, cycle %0d", i, cycle);
-    end
-    $display("FIGURE idle_end_ns %.6g", $realtime);
+
+    // The core clock is off while the block is idle, and s_axis_pix_tready is high only in
+    // cycles that end on an edge of the gated clock, so it stays low through the polling.
+    polled = 0;
+    idle_edges = 0;
+    ready_edges = 0;
+    fork
+      begin
+        for (int i = 0; i < 400; i++) begin
+          read_status(status);
+          if (status !== (STATUS_RESET | (32'h1 << S_UCODE_VALID)))
+            fail($sformatf("idle: STATUS 0x%08h, expected IDLE and UCODE_VALID only", status));
+          if (irq) fail("idle: irq is high");
+          if (i % 100 == 0) $display("idle: polled STATUS %0d times, cycle %0d", i, cycle);
+        end
+        $display("FIGURE idle_end_ns %.6g", $realtime);
+        polled = 1;
+      end
+      while (!polled) begin
+        @(posedge clk);
+        idle_edges++;
+        if (s_axis_pix_tready) ready_edges++;
+      end
+    join
+    $display("idle: s_axis_pix_tready high in %0d of %0d idle cycles", ready_edges, idle_edges);
+    if (ready_edges != 0)
+      fail($sformatf("idle: s_axis_pix_tready high in %0d of %0d cycles of the idle block, whose core clock is off",
+                     ready_edges, idle_edges));
     read_reg(A_EVENTS, events);
     expect_value("idle: EVENTS", events, 0);
     if (out_index != 0) fail("idle: result beats appeared");
+
+    // Offer input to the idle block. The enable register rises at the first edge that sees the
+    // offer, the gated clock's first edge after that loads s_axis_pix_tready, and the beat is
+    // taken at the edge after, two cycles after the offer.
+    restart_streams();
+    source_on = 1;
+    offer_edge = -1;
+    taken_edge = -1;
+    for (int i = 0; i < 20 && taken_edge < 0; i++) begin
+      @(posedge clk);
+      if (s_axis_pix_tvalid && offer_edge < 0) offer_edge = i;
+      if (s_axis_pix_tvalid && s_axis_pix_tready) taken_edge = i;
+    end
+    if (offer_edge < 0 || taken_edge < 0)
+      fail("idle: the first beat offered to the idle block was not taken within 20 cycles");
+    else begin
+      $display("idle: first beat offered to the idle block taken %0d cycles after the offer", taken_edge - offer_edge);
+      if (taken_edge - offer_edge != 2)
+        fail($sformatf("idle: first beat offered to the idle block taken %0d cycles after the offer, expected 2 for the wake-up",
+                       taken_edge - offer_edge));
+    end
+
+    // run the small case on the input that woke the block
+    follow_case(list_count[L_OUT], "idle: small case after the wake-up");
+    finish_case();
   endtask
 
   task automatic test_backpressure();
@@ -2058,6 +2201,29 @@ module pea_tb;
     check_reg(A_IRQ_EN, 32'h5);
     check_reg(A_UCODE_ADDR, 32'h3);
     write_reg(A_IRQ_EN, 0);
+
+    // Offer address and data apart, each way, by one to three lite_clk cycles, to a core
+    // register and to a port register. Until the late channel is offered, the address pins
+    // carry another register's address, and that register must keep its value.
+    write_reg(A_START_PC, 0);
+    write_reg(A_UCODE_ADDR, 0);
+    for (int i = 0; i < 12; i++) begin
+      int lead = (i % 3 + 1) * (i % 6 < 3 ? 1 : -1);
+      logic [11:0] address = i < 6 ? A_START_PC : A_UCODE_ADDR;
+      logic [11:0] other_address = i < 6 ? A_IRQ_EN : A_START_PC;
+      logic [31:0] value = 32'($urandom_range(511, 1)) | 32'h1;
+      logic [31:0] other_value;
+      string first_channel = lead > 0 ? "address" : "data";
+
+      $display("regs: write of 0x%03h to 0x%03h with the %s %0d lite_clk cycles ahead", value, address,
+               first_channel, lead > 0 ? lead : -lead);
+      read_reg(other_address, other_value);
+      axil_write_apart(address, value, lead, other_address, response, answered);
+      if (!answered || response !== OKAY)
+        fail($sformatf("regs: write to 0x%03h with lead %0d not answered OKAY", address, lead));
+      check_reg(address, value);
+      check_reg(other_address, other_value);
+    end
   endtask
 
   // lane programs
