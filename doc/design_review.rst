@@ -11,10 +11,11 @@ timing of the routed levels called for, with what their review found (P1 to
 P6), those that a clean build of release 1.0 and the builds of release
 1.1 called for (B1 to B9), those of release 1.2 (D1 to D8) and those of
 release 1.3 (E1 to E18), and the defects of the RTL and of the coverage
-bar found after release 1.3's build (G1 to G4). Serious findings are R1 to
-R13, C1 to C6, F1, F2, F5, F6, P1 to P5, B1 to B9, D1 to D3, D5, D6, E1 to
-E3, E6 to E12, E14, E15, G1 and G3, minor ones M1 to M12, F3, F4, F7, P6,
-D4, D7, D8, E4, E5, E13, E16, E17, E18, G2 and G4.
+bar found after release 1.3's build and of the layouts and bench after it
+(G1 to G9). Serious findings are R1 to R13, C1 to C6, F1, F2, F5, F6, P1 to
+P5, B1 to B9, D1 to D3, D5, D6, E1 to E3, E6 to E12, E14, E15, G1, G3, G6,
+G7 and G8, minor ones M1 to M12, F3, F4, F7, P6, D4, D7, D8, E4, E5, E13,
+E16, E17, E18, G2, G4, G5 and G9.
 
 .. list-table::
    :header-rows: 1
@@ -835,8 +836,42 @@ D4, D7, D8, E4, E5, E13, E16, E17, E18, G2 and G4.
        far-load step reaches only loads over 900 um, and the finish stage
        buffers a register clock pin only over 0.225 ns at slow.
      - serious
-     - open: not mended in that build.
-     - sign-off ``clocks`` of the top (``slew/func/typ_1p20V_25C``)
+     - The finish stage buffers a register clock pin more than 200 um
+       from its net's driver (``REGISTER_CLOCK_REACH_UM``) that reads over
+       0.150 ns at slow (commits c05f353 and e83ff0b).
+     - sign-off ``clocks`` of the top (``slew/func/typ_1p20V_25C``), not
+       yet run on a top built with the mend
+   * - G8
+     - The global-route stage gave diodes to the partitions' pins but not
+       to the SRAMs'. An SRAM's own Metal2 takes up to 41% of the antenna
+       limit (``A_ADDR``), and neither sign-off's antenna check nor the
+       kit's deck counts it against a diode that only a higher metal
+       joins. On the partition of commit 807e086, two gates of
+       ``g_pair[0]``'s SRAM on ``A_ADDR[7]`` read 247.9 on Metal3 against
+       200.
+     - serious
+     - Every SRAM input, and every gate that an SRAM drives, gets a diode
+       before global routing (commit 877577b). The strict antenna check
+       runs the kit's deck with a diode counted only from the metal that
+       joins it, on each level's GDS in ``make signoff``.
+     - ``make pea_part-antenna-strict`` and ``make pea_top-antenna-strict``
+       (partition of the build of commit 3ab625e: 0 gates over a limit;
+       the top not yet run), and ``make antenna-strict-bad``
+   * - G9
+     - The bench always offered a write's address and data together and
+       never looked at the gated core clock at the ports, so a port that
+       takes a write on either valid, and a hold counter that never
+       returns to zero (the partitions' clocks then never stop), passed
+       every run.
+     - minor
+     - A port monitor holds the write readies to a write with both
+       channels offered, run ``regs`` ends with 12 writes whose address and
+       data come up to 3 cycles apart, and run ``idle`` checks that
+       ``s_axis_pix_tready`` stays low while the block is idle and that a
+       beat offered then is taken at the second ``clk`` edge (commit
+       3ab625e).
+     - runs ``regs`` and ``idle``, which fail on copies of the RTL with
+       either fault
    * - M1
      - The lane op register is loaded six edges after the program counter,
        exactly the six cycles allowed.

@@ -14,8 +14,6 @@ signoff:
 	@$(SIGNOFF_STEP) flow_pea_part -- $(MAKE) --no-print-directory pea_part-gds pea_part-abstract
 	@$(SIGNOFF_STEP) flow_pea_top -- $(MAKE) --no-print-directory pea_top-gds
 	@$(SIGNOFF_STEP) taps -- $(MAKE) --no-print-directory taps-check
-	@$(SIGNOFF_STEP) antenna_pea_part -- $(MAKE) --no-print-directory pea_part-antenna-strict
-	@$(SIGNOFF_STEP) antenna_pea_top -- $(MAKE) --no-print-directory pea_top-antenna-strict
 	@$(SIGNOFF_STEP) signoff_pea_part --pass -- \
 	  signoff run signoff/pea_part.toml --record -D build=$(BUILD) --out $(BUILD)/signoff/pea_part
 	@$(SIGNOFF_STEP) signoff_pea_top --pass -- \
@@ -39,6 +37,8 @@ signoff:
 	@$(SIGNOFF_STEP) wrap_layers -- $(MAKE) --no-print-directory wrap-layers
 	@$(SIGNOFF_STEP) pictures -- $(MAKE) --no-print-directory part-picture congestion-picture pea_top-routed-picture
 	@$(SIGNOFF_STEP) views -- $(MAKE) --no-print-directory views
+	@$(SIGNOFF_STEP) antenna_pea_part -- $(MAKE) --no-print-directory pea_part-antenna-strict
+	@$(SIGNOFF_STEP) antenna_pea_top -- $(MAKE) --no-print-directory pea_top-antenna-strict
 	@$(SIGNOFF_STEP) --summary
 
 # Hand-off views of both levels: GDS, LEF, Liberty and extracted parasitics by

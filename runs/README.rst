@@ -13,7 +13,9 @@ build of commit 92320db with the RTL mends after release 1.3 (rows 40a
 and 40b) gave SIGNOFF PASS at both levels and failed flat timing and the
 slew check. The build of commit 2fd6a15, with the core reset's hold
 (rows 43 and 44b), gave SIGNOFF PASS for the partition and SIGNOFF FAIL
-for the top on one register clock pin; every project check passed.
+for the top on one register clock pin; every project check passed. The
+build of commit 3ab625e, with antenna diodes at the SRAMs, gave SIGNOFF
+PASS for the partition (row 45b); its top did not reach sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -755,3 +757,36 @@ for the top on one register clock pin; every project check passed.
      - 0 (sign-off drc)
      - 396,160
      - Release 1.3 mends, the layout: partition placed for routability, the top's tree led from both corners
+   * - 45a
+     - 807e086
+     - pea_part
+     - GDS, rebuilt for the strict antenna check: 2 gates of an SRAM at 247.9 against 200
+     -
+     -
+     -
+     - 0 (global route)
+     - not read
+     - not read
+     - Release 1.3 mends, antennas at the SRAMs and the top's far register clock pins
+   * - 45b
+     - 3ab625e
+     - pea_part
+     - sign-off: SIGNOFF PASS; strict antenna check: 0 gates over
+     - +0.145
+     - 0
+     - +0.072
+     - 0 (global route)
+     - 0 (sign-off drc)
+     - 426,740
+     - Release 1.3 mends, antennas at the SRAMs and the top's far register clock pins
+   * - 45c
+     - 3ab625e
+     - pea_top
+     - ECO stage's antenna round (14 diodes), in detailed route; not finished
+     - +0.002 (global route)
+     - 0
+     - +0.050
+     - 0 (global route)
+     - not routed
+     - not read
+     - Release 1.3 mends, antennas at the SRAMs and the top's far register clock pins

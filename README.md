@@ -14,46 +14,56 @@ IR drop under a power-virus load with timing closed in both modes.
 ## Targets and results
 
 The table gives the build of commit 2fd6a15 (`make signoff THREADS=8`; run
-record "Release 1.3 mends, the layout"). The partition gave SIGNOFF PASS.
-**The top gave SIGNOFF FAIL** on one item of its clocks check: the clock
+record "Release 1.3 mends, the layout"), except the rows that name the
+build of commit 3ab625e. On 2fd6a15 the partition gave SIGNOFF PASS and
+**the top gave SIGNOFF FAIL** on one item of its clocks check: the clock
 pin of `u_ctrl.cmd_ucode_low[26]_reg` reads 158.61 ps of slew at typical
 against 150 ps, because the tree builder hung that register on a
 `lite_clk` branch net 548 um from its buffer. Every other step of `make
-signoff` passed, flat timing and the slew check included, so the build is
-not signed off, and release 1.1 (commit 41692f0) stays the last signed-off
-release. Every figure below is from that build.
+signoff` passed, flat timing and the slew check included.
+
+Since then the flow gives every SRAM input, and every gate that an SRAM
+drives, an antenna diode, and the finish stage buffers a register clock
+pin far from its tree buffer that reads over 0.150 ns at slow (run record
+"Release 1.3 mends, antennas at the SRAMs and the top's far register clock pins"). The build of commit 3ab625e
+took the partition through sign-off (SIGNOFF PASS) and the strict antenna
+check (pass; the partition of commit 807e086 fails it). Its top was routed
+through the ECO stage's detailed route and did not reach its finish stage
+or sign-off, so the top's register clock pin and its antenna check stay
+open, and release 1.1 (commit 41692f0) stays the last signed-off release.
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
-| Sign-off, pea_part | SIGNOFF PASS | SIGNOFF PASS (30 checks) | `make signoff` |
+| Sign-off, pea_part | SIGNOFF PASS | SIGNOFF PASS (30 checks) | partition sign-off, build of commit 3ab625e |
 | Sign-off, pea_top | SIGNOFF PASS | SIGNOFF FAIL: clocks, `slew/func/typ_1p20V_25C` and `slew/shift/typ_1p20V_25C` (**open**); 29 checks passed | as above, pea_top |
 | Throughput, 3x3 filter | at least 2.666 pixels per cycle | 2.6667 | bench run `workload`, sign-off at both levels |
 | Cycles per output row | at most 9.0 | 9 | as above |
 | Static IR drop per rail at 1.25 x virus power, each partition instance | at most 2% | 0.444% worst (u_part3 VSS) | `make ir-by-instance` |
-| IR drop inside the partition at the virus's power | at most 0.8% | 0.048% | partition sign-off `ir` |
+| IR drop inside the partition at the virus's power | at most 0.8% | 0.048% | partition sign-off `ir`, build of commit 3ab625e |
 | IR drop in the top at the virus's power | at most 0.8% | 0.520% | top sign-off `ir` |
 | IR drop at the planned hot spots | within each level's share | 12 of 12 places pass | `make ir-hotspots` |
 | Idle power over virus standard-cell power | at most 15% | 2.902% | `make idle-power` |
-| Timing, pea_part | closed in both modes; setup at least +0.1 ns, hold at least +0.05 ns | setup +0.153 ns, hold +0.061 ns | partition sign-off |
+| Timing, pea_part | closed in both modes; setup at least +0.1 ns, hold at least +0.05 ns | setup +0.145 ns, hold +0.072 ns | partition sign-off, build of commit 3ab625e |
 | Timing, pea_top | as above | setup +0.364 ns, hold +0.116 ns, through the partitions' views | top sign-off |
 | Timing across both levels | closed in both modes | setup +0.407 ns at slow, hold +0.061 ns at fast; wrap +1.478 and +1.571 ns at slow, hold +1.478 ns at fast | `make flat-timing` |
 | Wrap by its shares (0.8, 1.8, 4.0 ns) | each part within its share | sender 0.297 and 0.384 ns, wire 1.713 and 1.793 ns, receiver 3.441 and 3.437 ns | `make flat-timing` |
 | Partition registers against the top's | within 0.05 ns (aim 0.03 ns) at slow and fast | 0.019 to 0.026 ns late at slow, 0.018 to 0.032 ns early at fast | `make flat-timing` |
 | Clock-path slew, every clock-tree pin | at most 0.25 ns at every corner, both modes | partition 0.197, 0.134, 0.099 ns; top 0.212, 0.183, 0.169 ns (slow, typical, fast) | `make slew-check` |
-| Register clock-pin slew at typical | at most 150 ps | 101 ps (partition), 158.61 ps (top, **over**, one pin) | sign-off `clocks` |
+| Register clock-pin slew at typical | at most 150 ps | 104.23 ps (partition, build of commit 3ab625e), 158.61 ps (top, **over**, one pin) | sign-off `clocks` |
 | Worst share of a slew or load limit | under 0.9 | partition 0.864 (load, `B_DOUT[21]` of a pair memory); top 0.890 (slew, `u_mover.u_stage_lo` `B_BIST_REN`) | `make slew-check` |
 | Clock trees at slow | as built | partition 1.248 ns mean, skew 0.259 ns; top `clk` 3.358 ns, skew 0.535 ns; `lite_clk` 3.399 ns, skew 0.196 ns | `make slew-check` (tables) |
 | Port registers from their mean | at most 0.5 ns | 0.141 ns (top `clk`), 0.088 ns (`lite_clk`), 0.205 ns (partition) | sign-off `clocks` |
 | `lite_clk` edge against `clk` at the pins | given in the integration notes | at most 0.162 ns early and 0.396 ns late at fast (0.489 and 1.022 ns at slow) | `make lite-phase` on the top's sign-off layout |
 | Window time at `LANES` = 8 and 6 | 2,286 cycles | 2,286 cycles at both (3.5556 and 2.6667 pixels per cycle) | `make lanes8-throughput` (RTL) |
 | Clock estimate against extraction, 20 longest clock nets | within about 5% | partition: arrival 2.7%, delay 6.8%, slew 12.1%; top: arrival 13.8%, delay 18.8%, slew 35.5% (**open**) | `make clock-estimate` |
-| Partition after global route | no congested tile | 0 congested tiles; setup -0.066 ns, hold +0.051 ns | partition global-route stage |
+| Partition after global route | no congested tile | 0 congested tiles; setup -0.009 ns, hold +0.057 ns | partition global-route stage, build of commit 3ab625e |
 | Top after global route | no congested tile, timing near closure | 0 congested tiles; setup -0.047 ns, hold +0.057 ns | top global-route stage |
 | Top after its ECO | no routing marker, no antenna net | 0 markers, 0 antenna nets, all 14,739 signal nets routed again | top ECO stage |
 | Top's route time | | route stage 48 min (ends after pass 4, 532 markers left to the ECO); ECO 1 h 22 min | stage database times |
 | Partition utilization | 52% | 52.5% | `scripts/check_floorplan.py` |
 | Partition outline | at most 1,317,500 um2 | 1,317,465 um2 (2087.04 x 631.26 um) | locked outline, partition floorplan |
 | Channels between partitions | at most 40 um | 30 um | `scripts/check_floorplan.py` |
+| Antenna ratio on the GDS, a diode counted from the metal that joins it | at most 200 | partition: 0 gates over (build of commit 3ab625e; 2 gates at 247.9 on commit 807e086); top: not run on a top with the SRAMs' diodes (**open**) | `make pea_part-antenna-strict`, `make pea_top-antenna-strict` |
 | Supply taps | the ten points of the limits on TopMetal2 | each on a strap of its net | `make taps-check` |
 | SRAMs | 15 | 15 | RTL |
 | Cells as placed | about 81,000 (estimate) | 122,741 (final layout, antenna diodes included) | `make cell-count`; the specification's Size section explains the difference |
@@ -71,6 +81,12 @@ Closed:
   top's coverage is 99.6% of lines and 99.5% of branches, because the
   control port's SLVERR branches for a core access that meets a core reset
   are reached only in test mode);
+- the control port takes a write only with its address and data both
+  offered, and the partitions' clocks stop when the block is idle: a port
+  monitor and run `regs` (writes with address and data up to 3 cycles
+  apart) and run `idle` (`s_axis_pix_tready` low while idle, the first
+  beat taken at the second `clk` edge) each fail on a copy of the RTL with
+  the fault;
 - no core access completes its handshake while the core is in reset: the
   port closes at the second `clk` edge after `rst_n` falls and the core
   logic is reset at the fifth (bench run `reset_window`, which failed on the
@@ -88,8 +104,10 @@ Closed:
   corner, and the flow at both levels from synthesis through scan, clock
   tree, global and detailed routing, an ECO stage on the routed database,
   extraction and GDS, on the locked partition outline and supply taps;
-- the partition's sign-off (SIGNOFF PASS, setup +0.153 ns against the aim
-  of +0.1 ns, hold +0.061 ns);
+- the partition's sign-off (SIGNOFF PASS on the build of commit 3ab625e,
+  setup +0.145 ns against the aim of +0.1 ns, hold +0.072 ns), and its
+  GDS under the antenna limit with the metal and gates inside its SRAMs
+  counted (`make pea_part-antenna-strict`);
 - flat timing across both levels, with the partitions' registers within
   0.05 ns of the top's at slow and at fast, and the wrap within its shares;
 - every clock-tree pin of both levels under the 0.25 ns clock-path limit
@@ -108,16 +126,19 @@ Closed:
 
 Open (signoff/pending):
 
-- the top's sign-off fails on one register clock pin,
-  `u_ctrl.cmd_ucode_low[26]_reg/CLK`, at 158.61 ps at typical against 150
-  ps: the tree builder hung it on the `lite_clk` branch net
-  `clknet_3_0_0_lite_clk`, 548 um from its sg13g2_buf_16; neither the tree
-  stage's far-load step (loads over 900 um) nor the finish stage's
-  clock-pin buffers (over 0.225 ns at slow) reach it; not mended;
+- the top's sign-off failed on one register clock pin on the build of
+  commit 2fd6a15, `u_ctrl.cmd_ucode_low[26]_reg/CLK`, at 158.61 ps at
+  typical against 150 ps, hung by the tree builder on a `lite_clk` branch
+  net 548 um from its sg13g2_buf_16; the finish stage now buffers such a
+  pin (over 200 um from its driver and over 0.150 ns at slow), which no
+  top has yet taken through sign-off;
+- the strict antenna check of the top, which has not run on a top built
+  with the SRAMs' diodes;
 - the clock estimate of the top's longest nets (arrival 13.8%, delay
   18.8%, slew 35.5% off, against about 5%);
-- the build of commit 2fd6a15 is not a signed-off release (the top's
-  sign-off above), and no `--release` run was made on it;
+- neither the build of commit 2fd6a15 nor that of commit 3ab625e (whose
+  top did not reach sign-off) is a signed-off release, and no `--release`
+  run was made on either;
 - the timer under the sign-off command does not apply the constraints'
   clock-path limit, so the project's slew check stands in for it (tool;
   tried again with signoff 1.6d on the 2fd6a15 build's top, whose max_slew
@@ -126,7 +147,9 @@ Open (signoff/pending):
 
 ## Releases
 
-The build of commit 2fd6a15 holds every RTL mend after release 1.3 and is
+The build of commit 3ab625e adds the SRAMs' antenna diodes and the finish
+stage's register clock-pin buffers; its partition gave SIGNOFF PASS and its
+top did not reach sign-off (run record "Release 1.3 mends, antennas at the SRAMs and the top's far register clock pins"). The build of commit 2fd6a15 holds every RTL mend after release 1.3 and is
 not signed off (the top's clocks check; run record "Release 1.3 mends, the
 layout"). The builds of commits 92320db (the RTL mends except the core
 reset's) and 9697919 (release 1.3) gave SIGNOFF PASS at both levels and
@@ -157,7 +180,7 @@ SG13G2 kit in `$PDK_ROOT`.
 
 | Command | Does |
 | --- | --- |
-| `make ci` | the test command: generated cases, the window time at `LANES` = 8 and 6, sign-off lock, design, bench, mutants and coverage at both levels, partition flow through placement, early constraint runs, floorplan and scan check |
+| `make ci` | the test command: generated cases, the window time at `LANES` = 8 and 6, the antenna check on a generated layout, sign-off lock, design, bench, mutants and coverage at both levels, partition flow through placement, early constraint runs, floorplan and scan check |
 | `make signoff THREADS=8` | both levels from a clean checkout to GDS, the sign-off command on each level, the project's own checks, the pictures and the hand-off views; it fails unless every level gives SIGNOFF PASS and every check passes |
 | `make pea_part-gds`, `make pea_top-gds` | the flow of one level to GDS (the top builds the partition's views first); stage targets such as `pea_top-place` stop earlier |
 | `make lanes8-throughput` | the 3x3 filter's window time at `LANES` = 8 and 6 on copies of the RTL, which must be 2,286 cycles, with every result beat checked against the model |
@@ -167,6 +190,7 @@ SG13G2 kit in `$PDK_ROOT`.
 | `make clock-estimate` | the tree stage's estimate of the 20 longest clock nets of each level beside sign-off's slow extraction, and the fit of the clock wires' estimate (`CLOCK_WIRE_RC`) |
 | `make ir-by-instance`, `make ir-hotspots` | IR drop per partition instance with the maps per rail, and at the planned hot spots |
 | `make idle-power`, `make activity-report` | idle power over the virus's standard-cell power, and the virus's toggle rates |
+| `make pea_part-antenna-strict`, `make pea_top-antenna-strict` | the kit's antenna deck on a level's GDS with a diode counted only from the metal that joins it, which reads the metal and gates inside the SRAMs and partitions that sign-off's antenna check does not |
 | `make taps-check`, `make cell-count`, `make wrap-layers` | the locked supply taps against the built grid, cells by class, the wrap's wire by layer |
 | `make lite-phase` | the early and late offset of `lite_clk`'s edge from `clk`'s that the top's sign-off layout allows at slow and at fast |
 | `make top-classes` | the top's worst path of each class and the wrap's wire on sign-off's layout, through the partition's views |
