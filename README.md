@@ -141,9 +141,9 @@ Open (signoff/pending):
   run was made on either;
 - the timer under the sign-off command does not apply the constraints'
   clock-path limit, so the project's slew check stands in for it (tool;
-  tried again with signoff 1.6d on the 2fd6a15 build's top, whose max_slew
-  report lists only a data pin while the slew check reads a clock pin
-  0.038 ns inside the limit).
+  tried again on the 2fd6a15 build's top and the 3ab625e build's
+  partition, whose max_slew reports list only a data pin while the slew
+  check reads a clock pin 0.038 and 0.053 ns inside the limit).
 
 ## Releases
 
