@@ -106,7 +106,7 @@ global route had no congested tile (setup +0.002 ns, hold +0.050 ns after
 repair, 2,484 diodes beside blocks and 4,857 beside long nets); the ECO
 stage's route of every signal net took 2 h 21 min to 0 markers, its
 antenna check then found 10 nets and added 14 diodes, and the round's
-detailed route stayed over 40 minutes in its third pass on 67 markers.
+detailed route stayed over 55 minutes in its third pass on 67 markers.
 The top's sign-off, the strict antenna check of the top, flat timing and
 the two-level checks did not run on this build, so the register clock pin
 and the top's antennas stay open.
