@@ -868,8 +868,8 @@ E16, E17, E18, G2, G4, G5 and G9.
        channels offered, run ``regs`` ends with 12 writes whose address and
        data come up to 3 cycles apart, and run ``idle`` checks that
        ``s_axis_pix_tready`` stays low while the block is idle and that a
-       beat offered then is taken at the second ``clk`` edge (commit
-       3ab625e).
+       beat offered then is taken at the third ``clk`` edge after
+       ``s_axis_pix_tvalid`` rises (commit 3ab625e).
      - runs ``regs`` and ``idle``, which fail on copies of the RTL with
        either fault
    * - M1

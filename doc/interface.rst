@@ -237,9 +237,9 @@ beats leave, which is 24/9 result pixels per cycle. You can offer input every
 cycle. ``s_axis_pix_tready`` falls while the staging queue is full or holds
 three frame ends (see Frames and windows), while the core is in reset and for
 4 cycles after, while BIST runs, and while the block is idle with its core
-clock off. A beat offered to an idle block is taken at the second rising
-edge of ``clk`` after it is offered, since the core clock must first come
-back on. No accepted beat is ever lost except by a core reset.
+clock off. A beat offered to an idle block is taken at the third rising
+edge of ``clk`` after ``s_axis_pix_tvalid`` rises, since the core clock must
+first come back on. No accepted beat is ever lost except by a core reset.
 
 A result beat reaches ``m_axis_res_tdata`` from an output queue of 8 beats
 through a result register at the pins. The register takes the queue's next

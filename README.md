@@ -77,16 +77,17 @@ Closed:
   program (model/);
 - the RTL of both levels, with every output of the top driven straight from
   a register, and a self-checking testbench of twelve runs, which pass under
-  the sign-off command at both levels with coverage and mutant bars met (the
-  top's coverage is 99.6% of lines and 99.5% of branches, because the
-  control port's SLVERR branches for a core access that meets a core reset
-  are reached only in test mode);
+  the sign-off command at both levels with coverage and mutant bars met
+  (sign-off's coverage on the RTL and bench of commit 3ab625e: 100% of
+  lines and branches in the partition, 99.6% of lines and 99.5% of branches
+  at the top, where the control port's SLVERR branches for a core access
+  that meets a core reset are reached only in test mode);
 - the control port takes a write only with its address and data both
   offered, and the partitions' clocks stop when the block is idle: a port
   monitor and run `regs` (writes with address and data up to 3 cycles
   apart) and run `idle` (`s_axis_pix_tready` low while idle, the first
-  beat taken at the second `clk` edge) each fail on a copy of the RTL with
-  the fault;
+  beat taken at the third `clk` edge after `s_axis_pix_tvalid` rises)
+  each fail on a copy of the RTL with the fault;
 - no core access completes its handshake while the core is in reset: the
   port closes at the second `clk` edge after `rst_n` falls and the core
   logic is reset at the fifth (bench run `reset_window`, which failed on the
@@ -98,8 +99,7 @@ Closed:
   queue holds 16 beats, so a window takes 2,286 cycles at 8 and at 6 lanes
   (`make lanes8-throughput`, which read 2,311 cycles at 8 lanes before the
   mend); `LANES` = 4 and 6 synthesize to the same netlists as before;
-- each coverage exclusion matches only the line that its reason names, and
-  coverage with them is 100% of lines and branches at both levels;
+- each coverage exclusion matches only the line that its reason names;
 - constraints for the modes `func` and `shift` with transition limits by
   corner, and the flow at both levels from synthesis through scan, clock
   tree, global and detailed routing, an ECO stage on the routed database,
