@@ -287,6 +287,57 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS) -max_buffer_percent 
 lassign [report_corners "eco: repaired" $reports/${stage}_repaired.txt] violators repaired_lines
 lappend lines {*}$repaired_lines
 
+# Buffer the register clock pins far from their net's driver
+# The tree builder hangs a few registers on a leaf or branch net hundreds of
+# um from the buffer that drives it (on the top, up to 713 um), where the
+# clock pin's slew depends on the wire alone; one such pin, 548 um from its
+# sg13g2_buf_16, read 158.61 ps at typical against sign-off's register
+# clock-pin limit of 150 ps. Every register clock pin further than
+# REGISTER_CLOCK_REACH_UM from its net's driver gets a buffer beside it,
+# whatever its slew, and the routes below route them. The finish stage
+# buffers any such pin that is left. The buffers are made after the repairs,
+# as the macro pins' buffers are: made ahead of the new global route, a
+# single one, 84 um away from the net, left the partition's repair_design
+# stopped on a net whose global route missed a pin (RSZ-0074). The repairs
+# therefore do not see the buffer's delay at these registers, and the
+# extraction at the end of this stage and sign-off judge it.
+set reach_buffers 0
+if {[info exists ::env(REGISTER_CLOCK_REACH_UM)] && $::env(REGISTER_CLOCK_REACH_UM) ne ""} {
+  set reach [ord::microns_to_dbu $::env(REGISTER_CLOCK_REACH_UM)]
+  set reach_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
+  set far {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match *lgcp* [$master getName]] || $net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance <= $reach} continue
+    lappend far [list $iterm $net $x $y $distance [[$driver getInst] getName]]
+  }
+  foreach item $far {
+    lassign $item iterm net x y distance driver_name
+    set name clock_reach_eco_[incr reach_buffers]
+    set buffer [odb::dbInst_create $block $reach_master $name]
+    set output_net [odb::dbNet_create $block ${name}_net]
+    $output_net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $output_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output_net
+    $buffer setLocation $x [expr {$y + [ord::microns_to_dbu 4.0]}]
+    $buffer setPlacementStatus PLACED
+    puts [format "eco: %s/%s %.0f um from %s, buffered by %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+      [ord::dbu_to_microns $distance] $driver_name $name]
+  }
+  lappend lines "eco: $reach_buffers register clock pins over $::env(REGISTER_CLOCK_REACH_UM) um from their net's driver buffered"
+  puts [lindex $lines end]
+}
+
 # Buffer those pins below the macro's halo
 # The buffer is made in the database after the repairs, because insert_buffer
 # stops in the legaliser (signal 8 in pointOffMacro) before this session has
@@ -310,7 +361,7 @@ foreach iterm $over_pins {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
-if {$added} { global_connect }
+if {$added || $reach_buffers} { global_connect }
 
 # Legalise the new and resized cells with the others locked
 set locked {}
@@ -353,6 +404,24 @@ puts [lindex $lines end]
 
 # Route the changed nets
 global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
+
+# Repair antennas on the new global route when every net is routed again
+# The top's full reroute of the build of commit 3ab625e left 10 antenna
+# nets, and the router's pass after their 14 diodes stayed over 55 minutes
+# on one tile among the routed wires. With every signal wire taken off, the
+# antennas are repaired on the guides ahead of the detailed route, as the
+# global-route stage does ahead of the route stage. The wrap's flag is lifted
+# meanwhile, as for the rounds below.
+if {$::env(REROUTE_ALL)} {
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {![$net isDoNotTouch]} continue
+    $net setDoNotTouch 0
+    lappend held_nets $net
+  }
+  repair_antennas $::env(ANTENNA_CELL) -iterations 3 -ratio_margin 10
+  foreach net $held_nets { $net setDoNotTouch 1 }
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
