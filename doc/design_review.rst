@@ -12,10 +12,10 @@ P6), those that a clean build of release 1.0 and the builds of release
 1.1 called for (B1 to B9), those of release 1.2 (D1 to D8) and those of
 release 1.3 (E1 to E18), and the defects of the RTL and of the coverage
 bar found after release 1.3's build and of the layouts and bench after it
-(G1 to G9). Serious findings are R1 to R13, C1 to C6, F1, F2, F5, F6, P1 to
-P5, B1 to B9, D1 to D3, D5, D6, E1 to E3, E6 to E12, E14, E15, G1, G3, G6,
-G7 and G8, minor ones M1 to M12, F3, F4, F7, P6, D4, D7, D8, E4, E5, E13,
-E16, E17, E18, G2, G4, G5 and G9.
+(G1 to G11). Serious findings are R1 to R13, C1 to C6, F1, F2, F5, F6, P1
+to P5, B1 to B9, D1 to D3, D5, D6, E1 to E3, E6 to E12, E14, E15, G1, G3,
+G6, G7, G8 and G10, minor ones M1 to M12, F3, F4, F7, P6, D4, D7, D8, E4,
+E5, E13, E16, E17, E18, G2, G4, G5, G9 and G11.
 
 .. list-table::
    :header-rows: 1
@@ -836,11 +836,12 @@ E16, E17, E18, G2, G4, G5 and G9.
        far-load step reaches only loads over 900 um, and the finish stage
        buffers a register clock pin only over 0.225 ns at slow.
      - serious
-     - The finish stage buffers a register clock pin more than 200 um
-       from its net's driver (``REGISTER_CLOCK_REACH_UM``) that reads over
-       0.150 ns at slow (commits c05f353 and e83ff0b).
-     - sign-off ``clocks`` of the top (``slew/func/typ_1p20V_25C``), not
-       yet run on a top built with the mend
+     - The ECO stage buffers every register clock pin more than 200 um
+       from its net's driver (``REGISTER_CLOCK_REACH_UM``), ahead of its
+       reroute (commit 2324f2c; 59 pins on the top of that build); the
+       finish stage buffers any such pin left over 0.150 ns at slow.
+     - sign-off ``clocks`` of the top (``slew/func/typ_1p20V_25C``): at
+       most 59.97 ps at typical on the build of commit 2324f2c
    * - G8
      - The global-route stage gave diodes to the partitions' pins but not
        to the SRAMs'. An SRAM's own Metal2 takes up to 41% of the antenna
@@ -855,8 +856,8 @@ E16, E17, E18, G2, G4, G5 and G9.
        runs the kit's deck with a diode counted only from the metal that
        joins it, on each level's GDS in ``make signoff``.
      - ``make pea_part-antenna-strict`` and ``make pea_top-antenna-strict``
-       (partition of the build of commit 3ab625e: 0 gates over a limit;
-       the top not yet run), and ``make antenna-strict-bad``
+       (0 gates over a limit at both levels of the build of commit
+       2324f2c), and ``make antenna-strict-bad``
    * - G9
      - The bench always offered a write's address and data together and
        never looked at the gated core clock at the ports, so a port that
@@ -872,6 +873,33 @@ E16, E17, E18, G2, G4, G5 and G9.
        ``s_axis_pix_tvalid`` rises (commit 3ab625e).
      - runs ``regs`` and ``idle``, which fail on copies of the RTL with
        either fault
+   * - G10
+     - The top's tree reaches the partitions' clock pins too early for the
+       ECO's trim buffer to mend: on the build of commit 2324f2c the tree
+       stage built the lead 0.034 ns long at slow and 0.058 ns at fast on
+       its estimate, with no cell left on the pins' branch to take out,
+       and extraction read 1.271 to 1.307 ns at slow against the
+       partition's insertion of 1.205 ns. The trim buffer reaches about
+       0.03 ns.
+     - serious
+     - None yet: the tree stage must leave the lead short enough on its
+       estimate for the trim to land it, by lengthening the registers'
+       path where the pins' branch has nothing left to take out.
+     - ``make flat-timing`` (clock arrival items), which fails on the
+       build of commit 2324f2c (partitions' registers 0.058 to 0.102 ns
+       early)
+   * - G11
+     - Each level's make exports its settings, and a level's flow started
+       from the other level's make inherits every setting that its own
+       files leave unset: the top built through ``make pea_top-...``
+       takes the partition's ``FIXED_SOUTH_PORTS`` for its ``clk``,
+       ``rst_n`` and ``test_mode`` pins, and a partition built from the
+       top's make would take the top's ``REROUTE_ALL``,
+       ``CTS_LEAF_REACH_UM`` and ``REGISTER_CLOCK_REACH_UM``.
+     - minor
+     - None yet. ``make signoff`` builds the partition from its own make
+       first, so its builds are not affected on the partition's side.
+     - none; found by reading the Makefile and the top's pin log
    * - M1
      - The lane op register is loaded six edges after the program counter,
        exactly the six cycles allowed.

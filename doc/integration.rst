@@ -159,7 +159,7 @@ Clocks
      - 17.02 ns (58.75 MHz)
      - ``clk`` divided by two outside the block. Its rising edges must
        coincide at the block's pins with every second rising edge of
-       ``clk``, at most 0.16 ns early and 0.39 ns late.
+       ``clk``, at most 0.08 ns early and 0.89 ns late.
    * - ``clk``, ``lite_clk``
      - ``shift``
      - 50 ns (20 MHz)
@@ -167,12 +167,12 @@ Clocks
 
 You must drive ``lite_clk`` from the same source as ``clk``, with the phase
 above. The offsets are the slack, beyond the uncertainty of both clocks, of
-the paths between them on the top's sign-off layout of commit 2fd6a15
+the paths between them on the top's sign-off layout of commit 2324f2c
 (``make lite-phase``, one corner a session). An early ``lite_clk`` edge is
 limited by the hold of the command registers from ``lite_clk`` into ``clk``
-(0.162 ns at fast, 0.489 ns at slow), a late one by the removal of the
+(0.088 ns at fast, 0.370 ns at slow), a late one by the removal of the
 ``lite_clk`` command registers from the core reset, which the core reset
-synchronizer's last hold register drives (0.396 ns at fast, 1.022 ns at
+synchronizer's last hold register drives (0.891 ns at fast, 2.381 ns at
 slow). The setup of the paths between the clocks allows more at both
 corners. The constraints time the clocks aligned and model no offset. The crossings between the two clocks have no synchronizer and are timed
 as related single-cycle paths on ``clk``. A ``lite_clk`` that drifts against
@@ -183,8 +183,9 @@ its clock pin to the mean of its registers, and the top's tree reaches each
 partition's clock pin that much earlier than the top's own registers, within
 0.05 ns. The partition's own sign-off counts its insertion delay from the
 input of the sg13g2_buf_4 in front of its clock port, about 0.1 ns more.
-The figures below come from ``make signoff`` on commit 2fd6a15 (sign-off
-runs and flat timing).
+The figures below come from the build of commit 2324f2c (sign-off runs
+and flat timing). On that build the top's tree reaches the partitions'
+pins 0.06 to 0.10 ns too early, outside the 0.05 ns (see below).
 
 .. list-table::
    :header-rows: 1
@@ -193,26 +194,30 @@ runs and flat timing).
      - Slow
      - Fast
    * - ``clk`` at the partition's registers from its clock pin, in place
-     - 1.199 ns
-     - 0.520 ns
+     - 1.205 ns
+     - 0.521 ns
    * - ``clk`` at the partition's registers, alone behind its port's
-       sg13g2_buf_4 (partition sign-off, mean of the port registers)
-     - 1.249 ns
-     - 0.537 ns
+       sg13g2_buf_4 (partition sign-off, mean of the registers)
+     - 1.259 ns
+     - 0.540 ns
    * - ``clk`` at the top's registers (flat timing)
-     - 3.358 ns
-     - 1.548 ns
+     - 3.400 ns
+     - 1.571 ns
    * - lead of the top's tree at the partition pins
-     - 1.173 to 1.180 ns
-     - 0.538 to 0.551 ns
+     - 1.271 to 1.307 ns
+     - 0.579 to 0.608 ns
    * - offset of the partitions' registers from the top's
-     - +0.019 to +0.026 ns
-     - -0.018 to -0.032 ns
+     - -0.066 to -0.102 ns
+     - -0.058 to -0.086 ns
 
-A positive offset is a partition's registers later than the top's. The
-offsets are within the 0.05 ns that the specification allows at both
-corners. The trees as built at slow, from the slew check's tables on the
-same build:
+A positive offset is a partition's registers later than the top's. On this
+build the offsets are outside the 0.05 ns that the specification allows,
+at both corners, and flat timing fails on them: the lead is 0.07 to 0.10
+ns longer than the partition's insertion, more than the ECO stage's trim
+buffer reaches. The trees as built at slow, from the slew check's tables
+on the build of commit 2fd6a15 (on the build of commit 2324f2c the top's
+``clk`` reaches 2,783 registers at 3.280 to 3.687 ns, mean 3.400 ns, and
+``lite_clk`` 255 at 3.229 to 3.444 ns, mean 3.377 ns):
 
 .. list-table::
    :header-rows: 1
@@ -298,10 +303,12 @@ the amount by which sign-off's extraction lengthened the lead on an earlier
 routed top (0.047 ns at slow, 0.052 ns at fast), and adds the cells, on
 either path, that leave the smaller of the larger errors of the two
 corners. The ECO stage then gives each pin's trim buffer the drive that
-does the same on sign-off's parasitics. In the build of commit 2fd6a15 the
-tree stage built 1.097 and 0.485 ns against goals of 1.149 and 0.466 ns,
-the trims left 1.156 to 1.173 ns and 0.524 to 0.541 ns, and flat timing
-of the final layout reads the leads in the table above.
+does the same on sign-off's parasitics. In the build of commit 2324f2c the
+tree stage built 1.189 and 0.526 ns against goals of 1.155 and 0.468 ns,
+with no cell on the pins' branch, the routed top read 1.251 to 1.281 ns
+and 0.567 to 0.590 ns on sign-off's parasitics, where each trim buffer
+kept its sg13g2_buf_4, and flat timing of the final layout reads the
+leads in the table above.
 
 The registers of one unit do not share one arrival. On the final top of
 the build of commit 2fd6a15 (the slew check's tables at slow, the mean of

@@ -15,7 +15,10 @@ slew check. The build of commit 2fd6a15, with the core reset's hold
 (rows 43 and 44b), gave SIGNOFF PASS for the partition and SIGNOFF FAIL
 for the top on one register clock pin; every project check passed. The
 build of commit 3ab625e, with antenna diodes at the SRAMs, gave SIGNOFF
-PASS for the partition (row 45b); its top did not reach sign-off.
+PASS for the partition (row 45b); its top did not reach sign-off. The
+build of commit 2324f2c (rows 46a and 46b) gave SIGNOFF PASS at both levels
+and passed the strict antenna check at both, and failed flat timing on the
+partitions' clock arrival.
 
 .. list-table::
    :header-rows: 1
@@ -790,3 +793,25 @@ PASS for the partition (row 45b); its top did not reach sign-off.
      - not routed
      - not read
      - Release 1.3 mends, antennas at the SRAMs and the top's far register clock pins
+   * - 46a
+     - 2324f2c
+     - pea_part
+     - sign-off: SIGNOFF PASS; strict antenna check: 0 gates over (same layout as row 45b)
+     - +0.145
+     - 0
+     - +0.072
+     - 0 (global route)
+     - 0 (sign-off drc)
+     - 426,740
+     - Release 1.3 mends, third pass
+   * - 46b
+     - 2324f2c
+     - pea_top
+     - sign-off: SIGNOFF PASS; strict antenna check: 0 gates over; flat timing: FAIL (partitions' registers 0.058 to 0.102 ns early)
+     - +0.512
+     - 0
+     - +0.088
+     - 0 (global route)
+     - 0 (sign-off drc)
+     - 403,220
+     - Release 1.3 mends, third pass

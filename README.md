@@ -9,64 +9,61 @@ port loads microcode and runs the block. It holds 15 SRAMs and runs a 3x3
 filter at 24 output pixels every 9 cycles. The block's sign-off goal is static
 IR drop under a power-virus load with timing closed in both modes.
 
-![Routed top level of the build of commit 2fd6a15: four partitions along the north edge, the corridor's wiring, and the wrap's row through the south strip across the microcode and staging SRAMs](doc/img/pea_top_routed.png)
+![Routed top level of the build of commit 2324f2c: four partitions along the north edge, the corridor's wiring, and the wrap's row through the south strip across the microcode and staging SRAMs](doc/img/pea_top_routed.png)
 
 ## Targets and results
 
-The table gives the build of commit 2fd6a15 (`make signoff THREADS=8`; run
-record "Release 1.3 mends, the layout"), except the rows that name the
-build of commit 3ab625e. On 2fd6a15 the partition gave SIGNOFF PASS and
-**the top gave SIGNOFF FAIL** on one item of its clocks check: the clock
-pin of `u_ctrl.cmd_ucode_low[26]_reg` reads 158.61 ps of slew at typical
-against 150 ps, because the tree builder hung that register on a
-`lite_clk` branch net 548 um from its buffer. Every other step of `make
-signoff` passed, flat timing and the slew check included.
-
-Since then the flow gives every SRAM input, and every gate that an SRAM
-drives, an antenna diode, and the finish stage buffers a register clock
-pin far from its tree buffer that reads over 0.150 ns at slow (run record
-"Release 1.3 mends, antennas at the SRAMs and the top's far register clock pins"). The build of commit 3ab625e
-took the partition through sign-off (SIGNOFF PASS) and the strict antenna
-check (pass; the partition of commit 807e086 fails it). Its top was routed
-through the ECO stage's detailed route and did not reach its finish stage
-or sign-off, so the top's register clock pin and its antenna check stay
-open, and release 1.1 (commit 41692f0) stays the last signed-off release.
+The table gives the build of commit 2324f2c (`make pea_part-gds
+pea_part-abstract` and `make pea_top-gds pea_top-abstract` at `THREADS=8`,
+then each step of `make signoff` on that build; run record "Release 1.3
+mends, third pass"). Its partition is the same layout as that of the build
+of commit 3ab625e. Both levels give SIGNOFF PASS, the top's register clock
+pins are at most 59.97 ps at typical, and the strict antenna check passes
+at both levels. **Flat timing across both levels fails** on one item in
+each corner and mode: the partitions' registers are 0.066 to 0.102 ns
+early against the top's at slow and 0.058 to 0.086 ns at fast, against
+0.05 ns, because the top's tree reaches the partitions' clock pins 0.07 to
+0.10 ns too early (its lead 1.271 to 1.307 ns at slow against the
+partition's insertion of 1.205 ns) and the ECO stage's trim buffer does
+not reach that far. `make signoff` therefore fails on this build, which is
+not a release; release 1.1 (commit 41692f0) stays the last signed-off
+release.
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
-| Sign-off, pea_part | SIGNOFF PASS | SIGNOFF PASS (30 checks) | partition sign-off, build of commit 3ab625e |
-| Sign-off, pea_top | SIGNOFF PASS | SIGNOFF FAIL: clocks, `slew/func/typ_1p20V_25C` and `slew/shift/typ_1p20V_25C` (**open**); 29 checks passed | as above, pea_top |
+| Sign-off, pea_part | SIGNOFF PASS | SIGNOFF PASS (29 checks) | partition sign-off |
+| Sign-off, pea_top | SIGNOFF PASS | SIGNOFF PASS (30 checks) | top sign-off |
 | Throughput, 3x3 filter | at least 2.666 pixels per cycle | 2.6667 | bench run `workload`, sign-off at both levels |
 | Cycles per output row | at most 9.0 | 9 | as above |
 | Static IR drop per rail at 1.25 x virus power, each partition instance | at most 2% | 0.444% worst (u_part3 VSS) | `make ir-by-instance` |
-| IR drop inside the partition at the virus's power | at most 0.8% | 0.048% | partition sign-off `ir`, build of commit 3ab625e |
-| IR drop in the top at the virus's power | at most 0.8% | 0.520% | top sign-off `ir` |
+| IR drop inside the partition at the virus's power | at most 0.8% | 0.048% | partition sign-off `ir` |
+| IR drop in the top at the virus's power | at most 0.8% | 0.527% | top sign-off `ir` |
 | IR drop at the planned hot spots | within each level's share | 12 of 12 places pass | `make ir-hotspots` |
-| Idle power over virus standard-cell power | at most 15% | 2.902% | `make idle-power` |
-| Timing, pea_part | closed in both modes; setup at least +0.1 ns, hold at least +0.05 ns | setup +0.145 ns, hold +0.072 ns | partition sign-off, build of commit 3ab625e |
-| Timing, pea_top | as above | setup +0.364 ns, hold +0.116 ns, through the partitions' views | top sign-off |
-| Timing across both levels | closed in both modes | setup +0.407 ns at slow, hold +0.061 ns at fast; wrap +1.478 and +1.571 ns at slow, hold +1.478 ns at fast | `make flat-timing` |
-| Wrap by its shares (0.8, 1.8, 4.0 ns) | each part within its share | sender 0.297 and 0.384 ns, wire 1.713 and 1.793 ns, receiver 3.441 and 3.437 ns | `make flat-timing` |
-| Partition registers against the top's | within 0.05 ns (aim 0.03 ns) at slow and fast | 0.019 to 0.026 ns late at slow, 0.018 to 0.032 ns early at fast | `make flat-timing` |
-| Clock-path slew, every clock-tree pin | at most 0.25 ns at every corner, both modes | partition 0.197, 0.134, 0.099 ns; top 0.212, 0.183, 0.169 ns (slow, typical, fast) | `make slew-check` |
-| Register clock-pin slew at typical | at most 150 ps | 104.23 ps (partition, build of commit 3ab625e), 158.61 ps (top, **over**, one pin) | sign-off `clocks` |
-| Worst share of a slew or load limit | under 0.9 | partition 0.864 (load, `B_DOUT[21]` of a pair memory); top 0.890 (slew, `u_mover.u_stage_lo` `B_BIST_REN`) | `make slew-check` |
-| Clock trees at slow | as built | partition 1.248 ns mean, skew 0.259 ns; top `clk` 3.358 ns, skew 0.535 ns; `lite_clk` 3.399 ns, skew 0.196 ns | `make slew-check` (tables) |
-| Port registers from their mean | at most 0.5 ns | 0.141 ns (top `clk`), 0.088 ns (`lite_clk`), 0.205 ns (partition) | sign-off `clocks` |
-| `lite_clk` edge against `clk` at the pins | given in the integration notes | at most 0.162 ns early and 0.396 ns late at fast (0.489 and 1.022 ns at slow) | `make lite-phase` on the top's sign-off layout |
+| Idle power over virus standard-cell power | at most 15% | 2.992% | `make idle-power` |
+| Timing, pea_part | closed in both modes; setup at least +0.1 ns, hold at least +0.05 ns | setup +0.145 ns, hold +0.072 ns | partition sign-off |
+| Timing, pea_top | as above | setup +0.512 ns, hold +0.088 ns, through the partitions' views | top sign-off |
+| Timing across both levels | closed in both modes | setup +0.443 ns at slow, hold +0.060 ns at fast; wrap +1.410 and +1.544 ns at slow, hold +1.407 ns at fast; **FAIL** on the clock arrival items below | `make flat-timing` |
+| Wrap by its shares (0.8, 1.8, 4.0 ns) | each part within its share | sender 0.360 and 0.367 ns, wire 1.665 and 1.684 ns, receiver 3.537 and 3.456 ns | `make flat-timing` |
+| Partition registers against the top's | within 0.05 ns (aim 0.03 ns) at slow and fast | 0.066 to 0.102 ns early at slow, 0.058 to 0.086 ns early at fast (**over**, 16 items in both modes) | `make flat-timing` |
+| Clock-path slew, every clock-tree pin | at most 0.25 ns at every corner, both modes | partition 0.197, 0.133, 0.098 ns; top 0.218, 0.165, 0.150 ns (slow, typical, fast) | `make slew-check` |
+| Register clock-pin slew at typical | at most 150 ps | partition 104.23 ps, top 59.97 ps | sign-off `clocks` |
+| Worst share of a slew or load limit | under 0.9 | partition 0.812 (slew, `A_ADDR[8]` of a pair memory); top 0.864 (slew, `u_mover.u_stage_lo` `B_ADDR[7]`) | `make slew-check` |
+| Clock trees at slow | as built | partition 1.258 ns mean, skew 0.252 ns; top `clk` 3.400 ns, skew 0.407 ns; `lite_clk` 3.377 ns, skew 0.215 ns | `make slew-check` (tables) |
+| Port registers from their mean | at most 0.5 ns | 0.287 ns (top `clk`), 0.148 ns (`lite_clk`), 0.196 ns (partition) | sign-off `clocks` |
+| `lite_clk` edge against `clk` at the pins | given in the integration notes | at most 0.088 ns early and 0.891 ns late at fast (0.370 and 2.381 ns at slow) | `make lite-phase` on the top's sign-off layout |
 | Window time at `LANES` = 8 and 6 | 2,286 cycles | 2,286 cycles at both (3.5556 and 2.6667 pixels per cycle) | `make lanes8-throughput` (RTL) |
-| Clock estimate against extraction, 20 longest clock nets | within about 5% | partition: arrival 2.7%, delay 6.8%, slew 12.1%; top: arrival 13.8%, delay 18.8%, slew 35.5% (**open**) | `make clock-estimate` |
-| Partition after global route | no congested tile | 0 congested tiles; setup -0.009 ns, hold +0.057 ns | partition global-route stage, build of commit 3ab625e |
-| Top after global route | no congested tile, timing near closure | 0 congested tiles; setup -0.047 ns, hold +0.057 ns | top global-route stage |
-| Top after its ECO | no routing marker, no antenna net | 0 markers, 0 antenna nets, all 14,739 signal nets routed again | top ECO stage |
-| Top's route time | | route stage 48 min (ends after pass 4, 532 markers left to the ECO); ECO 1 h 22 min | stage database times |
+| Clock estimate against extraction, 20 longest clock nets | within about 5% | partition: arrival 2.1%, delay 6.9%, slew 12.1%; top: arrival 17.1%, delay 19.0%, slew 36.9% (**open**) | `make clock-estimate` |
+| Partition after global route | no congested tile | 0 congested tiles; setup -0.009 ns, hold +0.057 ns | partition global-route stage |
+| Top after global route | no congested tile, timing near closure | 0 congested tiles; setup +0.002 ns, hold +0.050 ns | top global-route stage |
+| Top after its ECO | no routing marker, no antenna net | 0 markers, 0 antenna nets, all 14,656 signal nets routed again, 59 far register clock pins buffered | top ECO stage |
+| Top's route time | | route stage 53 min (ends after pass 4); ECO 2 h 07 min | stage database times |
 | Partition utilization | 52% | 52.5% | `scripts/check_floorplan.py` |
 | Partition outline | at most 1,317,500 um2 | 1,317,465 um2 (2087.04 x 631.26 um) | locked outline, partition floorplan |
 | Channels between partitions | at most 40 um | 30 um | `scripts/check_floorplan.py` |
-| Antenna ratio on the GDS, a diode counted from the metal that joins it | at most 200 | partition: 0 gates over (build of commit 3ab625e; 2 gates at 247.9 on commit 807e086); top: not run on a top with the SRAMs' diodes (**open**) | `make pea_part-antenna-strict`, `make pea_top-antenna-strict` |
+| Antenna ratio on the GDS, a diode counted from the metal that joins it | at most 200 | 0 gates over at both levels (2 gates at 247.9 on the partition of commit 807e086) | `make pea_part-antenna-strict`, `make pea_top-antenna-strict` |
 | Supply taps | the ten points of the limits on TopMetal2 | each on a strap of its net | `make taps-check` |
 | SRAMs | 15 | 15 | RTL |
-| Cells as placed | about 81,000 (estimate) | 122,741 (final layout, antenna diodes included) | `make cell-count`; the specification's Size section explains the difference |
+| Cells as placed | about 81,000 (estimate) | 128,116 (final layout, antenna diodes included) | `make cell-count`; the specification's Size section explains the difference |
 
 ## Status
 
@@ -104,20 +101,24 @@ Closed:
   corner, and the flow at both levels from synthesis through scan, clock
   tree, global and detailed routing, an ECO stage on the routed database,
   extraction and GDS, on the locked partition outline and supply taps;
-- the partition's sign-off (SIGNOFF PASS on the build of commit 3ab625e,
-  setup +0.145 ns against the aim of +0.1 ns, hold +0.072 ns), and its
-  GDS under the antenna limit with the metal and gates inside its SRAMs
-  counted (`make pea_part-antenna-strict`);
-- flat timing across both levels, with the partitions' registers within
-  0.05 ns of the top's at slow and at fast, and the wrap within its shares;
+- the sign-off of both levels on the build of commit 2324f2c (SIGNOFF
+  PASS; partition setup +0.145 ns against the aim of +0.1 ns and hold
+  +0.072 ns, top +0.512 and +0.088 ns), with every register clock pin of
+  the top at most 59.97 ps at typical, since the ECO stage buffers every
+  register clock pin over 200 um from its net's driver (59 on this top);
+- both levels' GDS under the antenna limit with the metal and gates inside
+  the SRAMs and partitions counted (`make pea_part-antenna-strict`, `make
+  pea_top-antenna-strict`, 0 gates over);
+- the wrap within its shares and every path across both levels met in flat
+  timing (its clock arrival items fail: see Open);
 - every clock-tree pin of both levels under the 0.25 ns clock-path limit
-  at every corner in both modes (top 0.212 ns at slow);
-- the top's ECO routes every signal net again in one session, clean on this
-  build (0 markers, 0 antenna nets, 1 h 22 min);
+  at every corner in both modes (top 0.218 ns at slow);
+- the top's ECO routes every signal net again in one session after repairing
+  antennas on its global route, clean on this build (0 markers, 0 antenna
+  nets, 2 h 07 min);
 - IR drop, idle power and throughput at target, every pin under 0.9 of its
-  slew and load limits (worst 0.864 partition, 0.890 top), top setup and
-  hold margin (+0.364 and +0.116 ns);
-- the project's own checks: flat timing, the slew check, scan shift
+  slew and load limits (worst 0.812 partition, 0.864 top);
+- the project's own checks other than flat timing: the slew check, scan shift
   through the partition's 4 chains and the top's 20, four-state simulation,
   IR drop per partition instance and at the planned hot spots with maps per
   rail, idle power with every loaded driver annotated, the virus's toggle
@@ -126,32 +127,45 @@ Closed:
 
 Open (signoff/pending):
 
-- the top's sign-off failed on one register clock pin on the build of
-  commit 2fd6a15, `u_ctrl.cmd_ucode_low[26]_reg/CLK`, at 158.61 ps at
-  typical against 150 ps, hung by the tree builder on a `lite_clk` branch
-  net 548 um from its sg13g2_buf_16; the finish stage now buffers such a
-  pin (over 200 um from its driver and over 0.150 ns at slow), which no
-  top has yet taken through sign-off;
-- the strict antenna check of the top, which has not run on a top built
-  with the SRAMs' diodes;
-- the clock estimate of the top's longest nets (arrival 13.8%, delay
-  18.8%, slew 35.5% off, against about 5%);
-- neither the build of commit 2fd6a15 nor that of commit 3ab625e (whose
-  top did not reach sign-off) is a signed-off release, and no `--release`
-  run was made on either;
+- flat timing across both levels on the build of commit 2324f2c: the
+  partitions' registers are 0.066 to 0.102 ns early against the top's at
+  slow and 0.058 to 0.086 ns at fast (16 items, both modes), against 0.05
+  ns; the tree stage built the top's lead at the partitions' clock pins
+  0.034 ns long at slow and 0.058 ns at fast on its estimate with no cell
+  on the pins' branch, extraction lengthened it to 1.271 to 1.307 ns at
+  slow against the partition's insertion of 1.205 ns, and the ECO's trim
+  buffer, which reaches about 0.03 ns, left it there; `make signoff`
+  therefore fails on this build;
+- the clock estimate of the top's longest nets (arrival 17.1%, delay
+  19.0%, slew 36.9% off, against about 5%);
+- no build since release 1.1 is a signed-off release, and no `--release`
+  run was made on the build of commit 2324f2c;
 - the timer under the sign-off command does not apply the constraints'
   clock-path limit, so the project's slew check stands in for it (tool;
-  tried again on the 2fd6a15 build's top and the 3ab625e build's
-  partition, whose max_slew reports list only a data pin while the slew
-  check reads a clock pin 0.038 and 0.053 ns inside the limit).
+  tried again on the 2324f2c build's top, whose max_slew report lists
+  only a data pin while the slew check reads a clock pin 0.032 ns inside
+  the limit);
+- a weakness of the Makefile: each level's make exports its settings, and
+  a level's flow started from the other level's make inherits the settings
+  that its own files do not set. The top built through `make pea_top-...`
+  takes the partition's `FIXED_SOUTH_PORTS` (its `clk`, `rst_n` and
+  `test_mode` pins stand at 1,014 to 1,023 um, not in the region that the
+  top's settings give them), and a partition built by the top's make (a
+  first `make pea_top-gds` on an empty build) would take the top's
+  `REROUTE_ALL`, `CTS_LEAF_REACH_UM` and `REGISTER_CLOCK_REACH_UM`. The
+  builds in this README ran the partition from its own make first, as
+  `make signoff` does.
 
 ## Releases
 
-The build of commit 3ab625e adds the SRAMs' antenna diodes and the finish
-stage's register clock-pin buffers; its partition gave SIGNOFF PASS and its
-top did not reach sign-off (run record "Release 1.3 mends, antennas at the SRAMs and the top's far register clock pins"). The build of commit 2fd6a15 holds every RTL mend after release 1.3 and is
-not signed off (the top's clocks check; run record "Release 1.3 mends, the
-layout"). The builds of commits 92320db (the RTL mends except the core
+The build of commit 2324f2c gives SIGNOFF PASS at both levels and passes
+the strict antenna check at both, and fails flat timing (run record
+"Release 1.3 mends, third pass"); it is not a release. The build of commit
+3ab625e (the SRAMs' antenna diodes; the same partition) did not take its
+top through sign-off, and the build of commit 2fd6a15, which holds every
+RTL mend after release 1.3, failed the top's clocks check (run records
+"Release 1.3 mends, antennas at the SRAMs and the top's far register clock
+pins" and "Release 1.3 mends, the layout"). The builds of commits 92320db (the RTL mends except the core
 reset's) and 9697919 (release 1.3) gave SIGNOFF PASS at both levels and
 failed the project's flat timing, and 92320db the slew check as well; the
 clean builds of commits 0da3cc3, 1e60b39 and 537e9d7 did not get past the
@@ -167,7 +181,7 @@ LEF, Liberty (slow, typical, fast), the netlist with scan, SPEF (slow,
 typical, fast), SDC for `func` and `shift`, the power-virus activity as
 SAIF, and the IR maps per rail with the voltage of every node (see the
 Integration notes). The pictures in doc/img are from the build of commit
-2fd6a15. No ECO script or metal patch of an earlier layout is kept, since
+2324f2c. No ECO script or metal patch of an earlier layout is kept, since
 none existed. The time of a run depends on the machine.
 
 ## Using it
