@@ -215,9 +215,7 @@ build the offsets are outside the 0.05 ns that the specification allows,
 at both corners, and flat timing fails on them: the lead is 0.07 to 0.10
 ns longer than the partition's insertion, more than the ECO stage's trim
 buffer reaches. The trees as built at slow, from the slew check's tables
-on the build of commit 2fd6a15 (on the build of commit 2324f2c the top's
-``clk`` reaches 2,783 registers at 3.280 to 3.687 ns, mean 3.400 ns, and
-``lite_clk`` 255 at 3.229 to 3.444 ns, mean 3.377 ns):
+on the same build:
 
 .. list-table::
    :header-rows: 1
@@ -230,47 +228,48 @@ on the build of commit 2fd6a15 (on the build of commit 2324f2c the top's
    * - pea_part ``clk``, behind ``u_cg_root``
      - 2,621
      - 5
-     - 1.044 to 1.294, mean 1.248
-     - 0.250
+     - 1.062 to 1.306, mean 1.258
+     - 0.244
    * - pea_part SRAM clock pins
      - 6
      - 4
-     - 0.958 mean
+     - 0.966 mean
      -
    * - pea_top ``clk``, behind ``u_cg_core``
      - 2,584
-     - 11
-     - 3.119 to 3.493, mean 3.359
-     - 0.374
+     - 11 to 12
+     - 3.280 to 3.687, mean 3.401
+     - 0.407
    * - pea_top ``clk``, ungated
      - 199
-     - 25 to 27, most of them the balancing cells at the port
-     - 3.277 to 3.653, mean 3.341
-     - 0.376
+     - 26 to 27, most of them the balancing cells at the port
+     - 3.321 to 3.683, mean 3.383
+     - 0.362
    * - pea_top SRAM clock pins
      - 5
      - 3
-     - 2.142 mean
+     - 2.179 mean
      -
    * - pea_top partition clock pins
      - 4
-     - 12
-     - 2.179 to 2.185
+     - 11
+     - 2.094 to 2.130
      -
    * - pea_top ``lite_clk``
      - 255
      - 30
-     - 3.291 to 3.487, mean 3.400
-     - 0.196
+     - 3.229 to 3.444, mean 3.377
+     - 0.215
 
 The partition's tree has 423 buffers on the paths to its registers and the
-top's 686. Of the top's 3.4 ns of insertion at slow, about 2.2 ns carries
+top's 738. Of the top's 3.4 ns of insertion at slow, about 2.1 ns carries
 the clock from the ``clk`` port across the row to the partitions' pins, and
 the rest is the partitions' own insertion, which the top's registers must
 match so that the broadcast, fill and drain registers at both ends of the
 south pins see the same edge. Under the 5% derate a path between two
 branches that part at the port pays for all of it: on the wrap's worst path
-the late launch and the early capture differ by 0.359 ns, of which clock
+of the build of commit 2fd6a15 the late launch and the early capture
+differ by 0.359 ns, of which clock
 reconvergence returns 0.078 ns, so the derate costs that path 0.28 ns.
 
 Both levels' constraints limit the clock-path transition to 0.25 ns and the
@@ -311,8 +310,10 @@ kept its sg13g2_buf_4, and flat timing of the final layout reads the
 leads in the table above.
 
 The registers of one unit do not share one arrival. On the final top of
-the build of commit 2fd6a15 (the slew check's tables at slow, the mean of
-all the top's ``clk`` registers 3.358 ns in flat timing):
+the build of commit 2324f2c (the slew check's tables at slow, the mean of
+all the top's ``clk`` registers 3.400 ns in flat timing; the registers that
+the ECO stage buffered for their distance from the tree are the latest of
+``u_ctrl`` and ``u_mover``):
 
 .. list-table::
    :header-rows: 1
@@ -323,24 +324,24 @@ all the top's ``clk`` registers 3.358 ns in flat timing):
      - Spread (ns)
    * - ``u_seq``
      - 556
-     - 3.289 to 3.443, mean 3.360
-     - 0.154
+     - 3.355 to 3.589, mean 3.404
+     - 0.234
    * - ``u_mover``
      - 1,188
-     - 3.119 to 3.445, mean 3.363
-     - 0.326
+     - 3.316 to 3.687, mean 3.405
+     - 0.371
    * - ``u_bc0`` to ``u_bc3``
      - 157 each
-     - 3.214 to 3.493, means 3.308 to 3.412
-     - 0.096 to 0.182
+     - 3.280 to 3.564, means 3.354 to 3.420
+     - 0.096 to 0.179
    * - ``u_ctrl`` on ``clk``
      - 186
-     - 3.316 to 3.369, mean 3.339
-     - 0.053
+     - 3.322 to 3.534, mean 3.376
+     - 0.212
    * - ``u_ctrl`` on ``lite_clk``
      - 253
-     - 3.291 to 3.487, mean 3.400
-     - 0.196
+     - 3.229 to 3.444, mean 3.377
+     - 0.215
 
 Keep both clocks running whenever the block is powered. The block gates its
 own core clock when idle, and it needs its clocks to apply a reset.
