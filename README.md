@@ -19,8 +19,8 @@ then each step of `make signoff` on that build; run record "Release 1.3
 mends, third pass"). Its partition is the same layout as that of the build
 of commit 3ab625e. Both levels give SIGNOFF PASS, the top's register clock
 pins are at most 59.97 ps at typical, and the strict antenna check passes
-at both levels. **Flat timing across both levels fails** on one item in
-each corner and mode: the partitions' registers are 0.066 to 0.102 ns
+at both levels. **Flat timing across both levels fails** on the clock
+arrival of each partition at slow and fast in both modes: the partitions' registers are 0.066 to 0.102 ns
 early against the top's at slow and 0.058 to 0.086 ns at fast, against
 0.05 ns, because the top's tree reaches the partitions' clock pins 0.07 to
 0.10 ns too early (its lead 1.271 to 1.307 ns at slow against the
