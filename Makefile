@@ -75,7 +75,7 @@ $(eval $(call openroad_stage,8_cts,$(B)/7_scan.odb,cts,flow/corners.tcl $(CLOCK_
 $(eval $(call openroad_stage,9_grt,$(B)/8_cts.odb,grt,flow/corners.tcl))
 $(eval $(call openroad_stage,10_route,$(B)/9_grt.odb,route,flow/corners.tcl))
 $(eval $(call openroad_stage,10_eco,$(B)/10_route.odb,eco,flow/corners.tcl $(B)/eco_spef.sha $(CLOCK_INSERTION_FILE)))
-$(eval $(call openroad_stage,11_finish,$(B)/10_eco.odb,finish,flow/corners.tcl))
+$(eval $(call openroad_stage,11_finish,$(B)/10_eco.odb,finish,flow/corners.tcl $(CLOCK_INSERTION_FILE)))
 
 # Sign-off parasitics of the routed level for the ECO stage
 # Sign-off reads each level's final.odb under its build folder, so a folder of

@@ -119,6 +119,116 @@ if {[info exists ::env(REGISTER_CLOCK_REACH_UM)] && $::env(REGISTER_CLOCK_REACH_
   puts "finish: $far_pins register clock pins over $::env(REGISTER_CLOCK_REACH_UM) um from their driver, $reach_buffers buffered"
   incr clock_pin_buffers $reach_buffers
 }
+
+# Land each partition clock pin's lead on the routed wires
+# The partition's registers take the clock with the top's registers when the
+# top's tree reaches each partition clock pin ahead of them by the
+# partition's insertion delay (its abstract). The tree stage builds that lead
+# on estimated wires and can leave it long with no cell on the pins' branch
+# to take out, and the ECO stage's trim buffer reaches about 0.03 ns. Here,
+# on the ECO's extraction at slow and fast, each pin's trim buffer takes each
+# master of CLOCK_TRIM_CELLS, with no cell or with one cell of
+# CLOCK_TRIM_CELLS or CLOCK_LEAD_CELLS behind it (clock_pin_lead_N, in front
+# of the pin's driver), and the choice with the smallest of the larger
+# errors of the two corners stays where it beats the pin as it is by more
+# than 0.005 ns. A cell only lengthens the lead, so a lead that is short
+# keeps what the trim gives it.
+
+# The larger error of a pin's lead at slow and fast, and the two leads
+proc pin_lead_error {pin goals} {
+  set clock_name [dict get $goals clock]
+  set leads {}
+  set error 0.0
+  foreach corner_name {slow fast} {
+    set value [expr {[mean_clock_arrival $clock_name $corner_name] - [mean_pin_arrival $clock_name [list $pin] $corner_name]}]
+    lappend leads $value
+    set error [expr {max($error, abs($value - [dict get $goals $corner_name]))}]
+  }
+  return [list $error $leads]
+}
+# Put the lead cell between the trim net and the pin's driver, or take it out of the path
+proc lead_cell_in {driver lead trim_net lead_net in} {
+  set input [$driver findITerm A]
+  if {$in && [$input getNet] ne $lead_net} {
+    $input disconnect
+    $input connect $lead_net
+    [$lead findITerm A] connect $trim_net
+    [$lead findITerm X] connect $lead_net
+  } elseif {!$in && [$input getNet] ne $trim_net} {
+    [$lead findITerm A] disconnect
+    [$lead findITerm X] disconnect
+    $input disconnect
+    $input connect $trim_net
+  }
+}
+set lead_cells 0
+if {$::env(CLOCK_PIN_TRIM) ne ""} {
+  if {![file exists $build/10_eco_fast.spef]} { error "finish: no fast extraction from the ECO stage ($build/10_eco_fast.spef)" }
+  read_spef -corner fast $build/10_eco_fast.spef
+  set goals [insertion_goals]
+  set trim_masters $::env(CLOCK_TRIM_CELLS)
+  set lead_masters [concat {""} [lsort -unique [concat $::env(CLOCK_TRIM_CELLS) $::env(CLOCK_LEAD_CELLS)]]]
+  foreach {port pattern} $::env(CLOCK_EARLY_PINS) {
+    foreach pin [get_pins $pattern] {
+      set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match clock_pin_driver* [[$driver getInst] getName]]} {
+        error "finish: [get_full_name $pin] is not driven by a clock_pin_driver"
+      }
+      set driver [$driver getInst]
+      set trim_net [[$driver findITerm A] getNet]
+      set trim [[$trim_net getFirstOutput] getInst]
+      if {![string match clock_pin_trim* [$trim getName]]} { error "finish: no trim buffer in front of [$driver getName]" }
+      set before [[$trim getMaster] getName]
+      set as_is [pin_lead_error $pin $goals]
+      # The lead cell stands in the path for every trial with one, and is
+      # taken out again where none is chosen
+      set name clock_pin_lead_[incr lead_cells]
+      set lead [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $trim_masters 0]] $name]
+      set lead_net [odb::dbNet_create $block ${name}_net]
+      $lead_net setSigType CLOCK
+      lassign [[$driver findITerm A] getAvgXY] found x y
+      $lead setLocation $x [expr {$y + [ord::microns_to_dbu 4.0]}]
+      $lead setPlacementStatus PLACED
+      set best {}
+      foreach trim_master $trim_masters {
+        $trim swapMaster [[ord::get_db] findMaster $trim_master]
+        foreach lead_master $lead_masters {
+          lead_cell_in $driver $lead $trim_net $lead_net [expr {$lead_master ne ""}]
+          if {$lead_master ne ""} { $lead swapMaster [[ord::get_db] findMaster $lead_master] }
+          set trial [pin_lead_error $pin $goals]
+          if {$best eq "" || [lindex $trial 0] < [lindex $best 2]} { set best [list $trim_master $lead_master {*}$trial] }
+        }
+      }
+      lassign $best trim_master lead_master error leads
+      if {[lindex $as_is 0] - $error <= 0.005} {
+        lassign [list $before "" {*}$as_is] trim_master lead_master error leads
+      }
+      $trim swapMaster [[ord::get_db] findMaster $trim_master]
+      lead_cell_in $driver $lead $trim_net $lead_net [expr {$lead_master ne ""}]
+      if {$lead_master eq ""} {
+        odb::dbInst_destroy $lead
+        odb::dbNet_destroy $lead_net
+        incr lead_cells -1
+        set placed "no lead cell"
+      } else {
+        $lead swapMaster [[ord::get_db] findMaster $lead_master]
+        lappend resized $lead
+        incr clock_pin_buffers
+        set placed "$lead_master in $name"
+      }
+      if {$trim_master ne $before} {
+        lappend resized $trim
+        incr clock_pin_buffers
+      }
+      lassign $leads slow fast
+      lassign [lindex $as_is 1] was_slow was_fast
+      puts [format "finish: %s lead %.3f ns at slow against %.3f ns, %.3f ns at fast against %.3f ns (%.3f and %.3f before), with %s in %s and %s" \
+        [get_full_name $pin] $slow [dict get $goals slow] $fast [dict get $goals fast] $was_slow $was_fast $trim_master [$trim getName] $placed]
+    }
+  }
+  puts "finish: $lead_cells lead cells in front of partition clock pins"
+}
+
 # Buffer the macro output pins near their load limit
 # The ECO stage buffers the pins that are over before its repairs, but its
 # repairs can load a read-data net further (67.5 fF against 64 fF at one
