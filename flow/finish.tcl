@@ -398,21 +398,26 @@ if {[llength $resized] || $antenna_nets || [llength $open_list]} {
   route_in_rounds $drc_report
 
   # Repair antennas as the ECO stage does, with the wrap's flag lifted
-  set held_nets {}
-  foreach net [$block getNets] {
-    if {![$net isDoNotTouch]} continue
-    $net setDoNotTouch 0
-    lappend held_nets $net
+  # Every route of this stage, the open nets' reroute included, is followed
+  # by these rounds, since a full reroute can leave nets over the limit.
+  proc antenna_rounds {drc_report} {
+    set held_nets {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {![$net isDoNotTouch]} continue
+      $net setDoNotTouch 0
+      lappend held_nets $net
+    }
+    for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
+      if {![check_antennas]} break
+      remove_fillers
+      repair_antennas $::env(ANTENNA_CELL) -iterations 1
+      filler_placement $::env(FILL_CELLS)
+      global_connect
+      route_in_rounds $drc_report
+    }
+    foreach net $held_nets { $net setDoNotTouch 1 }
   }
-  for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
-    if {![check_antennas]} break
-    remove_fillers
-    repair_antennas $::env(ANTENNA_CELL) -iterations 1
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    route_in_rounds $drc_report
-  }
-  foreach net $held_nets { $net setDoNotTouch 1 }
+  antenna_rounds $drc_report
 
   # Extract in a session of its own and route the open nets again
   for {set round 1} {$round <= 3} {incr round} {
@@ -435,6 +440,7 @@ if {[llength $resized] || $antenna_nets || [llength $open_list]} {
     filler_placement $::env(FILL_CELLS)
     global_connect
     route_in_rounds $drc_report
+    antenna_rounds $drc_report
   }
   file delete -force $build/11_finish_check.odb $build/11_finish_check.spef
   if {[llength $open_list]} { error "finish: [llength $open_list] nets still open in extraction after three rounds" }
