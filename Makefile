@@ -21,8 +21,16 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 all: place
 
 # level and stage targets, such as pea_part-place or pea_top-floorplan
+# Every flow setting is exported, so the make of a level starts without
+# those that this make's files gave, and the other level's settings never
+# reach its flow. A setting taken from the caller's environment is kept.
+FLOW_SETTINGS := $(shell sed -n 's/^export \([A-Z][A-Z0-9_]*\) *[?:]*=.*/\1/p' flow/common.mk flow/pea_part.mk flow/pea_top.mk | sort -u)
+ifeq ($(MAKELEVEL),0)
+export FLOW_CALLER_SETTINGS := $(foreach name, $(FLOW_SETTINGS), $(if $(filter environment%, $(origin $(name))),$(name)))
+endif
+level_make = env $(addprefix -u , $(filter-out $(FLOW_CALLER_SETTINGS), $(FLOW_SETTINGS))) $(MAKE) LEVEL=$(1)
 pea_part-% pea_top-%:
-	$(MAKE) LEVEL=$(firstword $(subst -, ,$@)) $*
+	@$(call level_make,$(firstword $(subst -, ,$@))) $*
 
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
@@ -121,12 +129,10 @@ $(B)/$(LEVEL).lef: $(B)/abstract.stamp
 # views of the partition for the top
 PART_VIEWS := $(abspath $(BUILD))/pea_part/pea_part.lef $(foreach corner, slow typ fast, $(abspath $(BUILD))/pea_part/pea_part_$(corner).lib)
 ifeq ($(LEVEL),pea_top)
-# The top's own settings are exported, so drop those that the partition
-# does not set before its flow runs.
 $(PART_VIEWS): FORCE
-	env -u SOUTH_CENTRE -u CHANNEL_STRAPS -u BLOCK_HALO -u WIRE_LAYER_RC -u WIRE_SIGNAL_RC $(MAKE) LEVEL=pea_part abstract
+	$(MAKE) pea_part-abstract
 $(abspath $(BUILD))/pea_part/final.gds: FORCE
-	env -u SOUTH_CENTRE -u CHANNEL_STRAPS -u BLOCK_HALO -u WIRE_LAYER_RC -u WIRE_SIGNAL_RC $(MAKE) LEVEL=pea_part gds
+	$(MAKE) pea_part-gds
 endif
 
 # layout picture of the placed level, for the documents
@@ -143,7 +149,7 @@ routed-picture: $(B)/11_finish.odb
 
 # short run for continuous integration: the partition through placement
 ci-flow:
-	$(MAKE) LEVEL=pea_part place
+	$(MAKE) pea_part-place
 
 # scan shift simulation of a level's stitched database, outside CI
 .PHONY: scan-sim scan-sim-bad
@@ -153,7 +159,7 @@ scan-sim: $(B)/7_scan.odb
 ifeq ($(LEVEL),pea_top)
 scan-sim: $(BUILD)/pea_part/7_scan.odb
 $(BUILD)/pea_part/7_scan.odb: FORCE
-	env -u SOUTH_CENTRE -u CHANNEL_STRAPS -u BLOCK_HALO -u WIRE_LAYER_RC -u WIRE_SIGNAL_RC $(MAKE) LEVEL=pea_part scan
+	$(MAKE) pea_part-scan
 endif
 
 # Break two chains in a copy of the stitched partition, which the simulation must then fail

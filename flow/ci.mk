@@ -7,11 +7,15 @@ CI_STEP := scripts/ci_step.sh $(CI_DIR)
 CHECK_FLOORPLAN := openroad -python -no_splash scripts/check_floorplan.py
 PLACED_PART := $(BUILD)/pea_part/6_place.odb
 BAD_FLOORPLAN := tests/cases/floorplan_bad
+BAD_SETTINGS := tests/cases/level_settings
 
 .PHONY: ci
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
 	@$(CI_STEP) cases -- python3 model/gen_cases.py --check
+	@$(CI_STEP) level_settings -- scripts/level_settings.sh
+	@$(CI_STEP) level_settings_bad --fails $(BAD_SETTINGS)/expected -- sh -c '\
+	  $(BAD_SETTINGS)/damage.sh $(CI_DIR)/Makefile.bad && scripts/level_settings.sh $(CI_DIR)/Makefile.bad'
 	@$(CI_STEP) lanes_throughput -- $(MAKE) --no-print-directory lanes8-throughput
 	@$(CI_STEP) lanes_throughput_bad -- $(MAKE) --no-print-directory lanes8-throughput-bad
 	@$(CI_STEP) lite_phase_bad -- $(MAKE) --no-print-directory lite-phase-bad

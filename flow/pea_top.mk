@@ -43,8 +43,13 @@ export SOUTH_CENTRE = RM_IHPSG13_1P_512x64_c2_bm_bist
 export SOUTH_GAP = 20.0
 
 # pins
+# The clock, reset and test-mode ports stand at 1,014 to 1,023 um, where the
+# tops of the builds of commits 2fd6a15 and 2324f2c had them and where the
+# top's clock tree, its lead to the partition pins and the reset
+# synchronizers were closed. Moving them means a new tree.
+export FIXED_SOUTH_PORTS = clk 1022.88 rst_n 1018.08 test_mode 1014.24
 export SOUTH_PIN_REGIONS = \
-  0.34 0.36 {clk rst_n test_mode scan_en} \
+  0.34 0.36 {scan_en} \
   0.64 0.66 {lite_clk lite_rst_n} \
   0.10 0.34 {s_axis_pix_* scan_in[*]} \
   0.66 0.90 {s_axil_* m_axis_res_* irq scan_out[*]}

@@ -93,7 +93,7 @@ views:
 	for level in pea_part pea_top; do \
 	  build=$(BUILD)/$$level; \
 	  if [ -n "$(VIEWS_FLOW)" ]; then \
-	    env -u SOUTH_CENTRE -u CHANNEL_STRAPS -u BLOCK_HALO -u WIRE_LAYER_RC -u WIRE_SIGNAL_RC $(MAKE) --no-print-directory LEVEL=$$level $(VIEWS_FLOW) || exit 1; \
+	    $(call level_make,$$level) --no-print-directory $(VIEWS_FLOW) || exit 1; \
 	  fi; \
 	  echo "views: $$level layout, abstract, netlist and parasitics"; \
 	  put $$build/final.gds $$level/$$level.gds all; \
