@@ -208,11 +208,16 @@ rc-fit:
 CLOCK_ESTIMATE_DIR = $(BUILD)/clock_estimate
 CLOCK_ESTIMATE_RESISTANCES = 0.4 0.6 0.8 0.9 1.0 1.1 1.2 1.4 1.6
 CLOCK_ESTIMATE_FIT_NETS = 10
+# A level fails where its estimate is further off than on the build of
+# release 1.3 (commit 9697919): arrival, driver-to-load delay and slew at
+# the farthest load, in percent
+CLOCK_ESTIMATE_LIMITS_pea_part = 3.0 8.4 11.7
+CLOCK_ESTIMATE_LIMITS_pea_top = 13.8 30.9 47.1
 clock-estimate:
 	@mkdir -p $(CLOCK_ESTIMATE_DIR)
-	@for level in pea_part pea_top; do \
-	  $(MAKE) --no-print-directory LEVEL=$$level clock-estimate-level || exit 1; \
-	done
+	@status=0; for level in pea_part pea_top; do \
+	  $(call level_make,$$level) --no-print-directory clock-estimate-level || status=1; \
+	done; exit $$status
 clock-estimate-level:
 	@mkdir -p $(CLOCK_ESTIMATE_DIR)
 	@spef=$$(ls $(BUILD)/signoff/$(LEVEL)/parasitics/slow*.spef | head -1) || exit 1; \
@@ -224,10 +229,14 @@ clock-estimate-level:
 	    $(OPENROAD) scripts/clock_estimate.tcl > $(CLOCK_ESTIMATE_DIR)/$(LEVEL)_fit.log 2>&1 \
 	    || { tail -20 $(CLOCK_ESTIMATE_DIR)/$(LEVEL)_fit.log; exit 1; }; \
 	  STAGE_IN=$(BUILD)/$(LEVEL)/final.odb CLOCK_ESTIMATE_NETS=20 CLOCK_ESTIMATE_OUT=$(CLOCK_ESTIMATE_DIR)/$(LEVEL).tsv \
-	    CLOCK_ESTIMATE_SPEF=$$spef $(OPENROAD) scripts/clock_estimate.tcl > $(CLOCK_ESTIMATE_DIR)/$(LEVEL).log 2>&1 \
-	    || { tail -20 $(CLOCK_ESTIMATE_DIR)/$(LEVEL).log; exit 1; }
-	@grep '^rc_fit: CLOCK_WIRE_RC' $(CLOCK_ESTIMATE_DIR)/$(LEVEL)_rc_fit.log
-	@grep '^clock_estimate:' $(CLOCK_ESTIMATE_DIR)/$(LEVEL)_fit.log $(CLOCK_ESTIMATE_DIR)/$(LEVEL).log
+	    CLOCK_ESTIMATE_SPEF=$$spef CLOCK_ESTIMATE_LIMITS="$(CLOCK_ESTIMATE_LIMITS_$(LEVEL))" \
+	    $(OPENROAD) scripts/clock_estimate.tcl > $(CLOCK_ESTIMATE_DIR)/$(LEVEL).log 2>&1; status=$$?; \
+	  grep '^rc_fit: CLOCK_WIRE_RC' $(CLOCK_ESTIMATE_DIR)/$(LEVEL)_rc_fit.log; \
+	  grep '^clock_estimate:' $(CLOCK_ESTIMATE_DIR)/$(LEVEL)_fit.log $(CLOCK_ESTIMATE_DIR)/$(LEVEL).log; \
+	  grep -E '^(PASS|FAIL) clock_estimate/' $(CLOCK_ESTIMATE_DIR)/$(LEVEL).log; \
+	  test $$status -eq 0 || { tail -5 $(CLOCK_ESTIMATE_DIR)/$(LEVEL).log; exit 1; }; \
+	  test $$(grep -c '^PASS clock_estimate/' $(CLOCK_ESTIMATE_DIR)/$(LEVEL).log) -eq 3 \
+	    || { echo "FAIL clock_estimate/$(LEVEL): no verdict on the three figures"; exit 1; }
 
 # Cells of each level and of the whole block by class, from the placed and
 # the final databases
@@ -315,7 +324,7 @@ CONGESTION_TILES = CONGESTION_OUT=$(PICTURE_DIR)/pea_top_tiles.txt openroad -no_
   scripts/congestion_picture.tcl
 ifneq ($(LEVEL),pea_top)
 congestion-picture congestion-picture-bad:
-	@$(MAKE) --no-print-directory LEVEL=pea_top $@
+	@$(call level_make,pea_top) --no-print-directory $@
 else
 congestion-picture:
 	@mkdir -p $(PICTURE_DIR)

@@ -5,8 +5,10 @@
 # gives for each the slew and arrival at its farthest load and the delay
 # from its driver's input to that load at slow, first on the tree stage's
 # placement estimate, then on sign-off's slow SPEF (CLOCK_ESTIMATE_SPEF). The
-# table goes to CLOCK_ESTIMATE_OUT. It is a report: it fails only when an
-# input is missing or a pin has no slew or arrival.
+# table goes to CLOCK_ESTIMATE_OUT. With CLOCK_ESTIMATE_LIMITS (arrival,
+# driver-to-load delay and slew, in percent) it fails where a figure is over
+# its limit; it also fails when an input is missing or a pin has no slew or
+# arrival.
 
 proc fail {text} {
   puts "FAIL clock_estimate: $text"
@@ -123,3 +125,20 @@ foreach item $nets estimate $estimates extraction $extracted {
 close $handle
 puts [format "clock_estimate: %s: %d longest clock nets (reach %.0f to %.0f um): extraction against the estimate, slew at the farthest load up to %.1f%% off, arrival there up to %.1f%%, driver-to-load delay up to %.1f%%" \
   $level [llength $nets] [lindex $nets end 1] [lindex $nets 0 1] [expr {100 * $worst_slew}] [expr {100 * $worst_arrival}] [expr {100 * $worst_delay}]]
+
+# Judge the figures against the level's limits
+if {[info exists ::env(CLOCK_ESTIMATE_LIMITS)] && $::env(CLOCK_ESTIMATE_LIMITS) ne ""} {
+  if {[llength $::env(CLOCK_ESTIMATE_LIMITS)] != 3} { fail "CLOCK_ESTIMATE_LIMITS is not three figures" }
+  set over 0
+  foreach figure {arrival delay slew} worst [list $worst_arrival $worst_delay $worst_slew] \
+      limit $::env(CLOCK_ESTIMATE_LIMITS) {
+    set percent [expr {100 * $worst}]
+    if {[format %.1f $percent] > $limit} {
+      puts [format "FAIL clock_estimate/%s/%s: %.1f%% off, over %.1f%%" $level $figure $percent $limit]
+      incr over
+    } else {
+      puts [format "PASS clock_estimate/%s/%s: %.1f%% off, at most %.1f%%" $level $figure $percent $limit]
+    }
+  }
+  if {$over} { exit 1 }
+}
