@@ -7,6 +7,9 @@
 # target from the other level's make, also from a recipe of the top's make
 # as the partition's views are built. A probe makefile, read ahead of
 # MAKEFILE through MAKEFILES, prints every flow setting as a recipe sees it.
+# Every make here starts from a clean environment, as from a login shell:
+# run from a recipe (make ci), the calling make has exported its own level's
+# settings and its MAKEFLAGS, which would else leak into the reference.
 
 makefile=${1:-Makefile}
 probe=tests/cases/level_settings/print.mk
@@ -15,9 +18,14 @@ trap 'rm -rf "$work"' EXIT
 [ -f "$makefile" ] || { echo "FAIL level_settings: no makefile $makefile"; exit 1; }
 [ -f "$probe" ] || { echo "FAIL level_settings: no probe $probe"; exit 1; }
 
+keep=()
+for name in PATH HOME PDK_ROOT PYTHON_EXE TMPDIR LANG LC_ALL; do
+  [ -n "${!name+set}" ] && keep+=("$name=${!name}")
+done
+
 settings() {
   local out=$1; shift
-  MAKEFILES=$probe make -s --no-print-directory -f "$makefile" "$@" > "$out" 2> "$out.err" \
+  env -i "${keep[@]}" MAKEFILES=$probe make -s --no-print-directory -f "$makefile" "$@" > "$out" 2> "$out.err" \
     || { echo "FAIL level_settings: make $* stopped"; tail -5 "$out.err"; exit 1; }
   [ -s "$out" ] || { echo "FAIL level_settings: make $* printed no settings"; exit 1; }
 }
