@@ -12,9 +12,9 @@ P6), those that a clean build of release 1.0 and the builds of release
 1.1 called for (B1 to B9), those of release 1.2 (D1 to D8) and those of
 release 1.3 (E1 to E18), and the defects of the RTL and of the coverage
 bar found after release 1.3's build and of the layouts and bench after it
-(G1 to G11). Serious findings are R1 to R13, C1 to C6, F1, F2, F5, F6, P1
+(G1 to G12). Serious findings are R1 to R13, C1 to C6, F1, F2, F5, F6, P1
 to P5, B1 to B9, D1 to D3, D5, D6, E1 to E3, E6 to E12, E14, E15, G1, G3,
-G6, G7, G8 and G10, minor ones M1 to M12, F3, F4, F7, P6, D4, D7, D8, E4,
+G6, G7, G8, G10 and G12, minor ones M1 to M12, F3, F4, F7, P6, D4, D7, D8, E4,
 E5, E13, E16, E17, E18, G2, G4, G5, G9 and G11.
 
 .. list-table::
@@ -882,12 +882,17 @@ E5, E13, E16, E17, E18, G2, G4, G5, G9 and G11.
        partition's insertion of 1.205 ns. The trim buffer reaches about
        0.03 ns.
      - serious
-     - None yet: the tree stage must leave the lead short enough on its
-       estimate for the trim to land it, by lengthening the registers'
-       path where the pins' branch has nothing left to take out.
+     - The finish stage lands each pin's lead on the ECO's extraction at
+       slow and fast: each master of the trim with no cell or with one
+       clock cell between the trim and the pin's driver, the choice with
+       the smallest of the larger errors of the two corners (commit
+       3c2e181). A cell only lengthens the lead, so a lead left short
+       keeps what the trim gives it. The lead and the insertion scale
+       unlike each other from slow to fast, so a residue of about 0.03 ns
+       stays at one corner.
      - ``make flat-timing`` (clock arrival items), which fails on the
        build of commit 2324f2c (partitions' registers 0.058 to 0.102 ns
-       early)
+       early); not yet run on a layout with the mend
    * - G11
      - Each level's make exports its settings, and a level's flow started
        from the other level's make inherits every setting that its own
@@ -897,9 +902,32 @@ E5, E13, E16, E17, E18, G2, G4, G5, G9 and G11.
        top's make would take the top's ``REROUTE_ALL``,
        ``CTS_LEAF_REACH_UM`` and ``REGISTER_CLOCK_REACH_UM``.
      - minor
-     - None yet. ``make signoff`` builds the partition from its own make
-       first, so its builds are not affected on the partition's side.
-     - none; found by reading the Makefile and the top's pin log
+     - Every make of a level that another make starts (the level targets,
+       and through them the partition's views and scan database at the
+       top) runs without the flow settings that the calling make's files
+       exported, and keeps only those of the caller's environment. The
+       top's own settings place ``clk``, ``rst_n`` and ``test_mode`` where
+       its earlier layouts had them.
+     - ``make ci`` steps ``level_settings`` (each level's 143 settings the
+       same from its own make, from the default make, from the other
+       level's make and, for the partition, from a recipe of the top's
+       make; every make starts from a clean environment) and
+       ``level_settings_bad``; with the Makefile of commit ec7b2e6 and this
+       tree's level files the check fails four items (19 settings of the
+       partition differ when the top's make or its recipe starts it, 5 of
+       the top's when the default or the partition's make starts it)
+   * - G12
+     - The finish stage repaired antennas only after its first route. Where
+       that route left clock-rule nets open in extraction, their reroute,
+       which routes every signal net again at the top, had no antenna round
+       after it: on the top of commit 3c2e181 it left two nets over the
+       limit on check_antennas (cumulative ratios 200.20 and 237.39 against
+       200), which sign-off's antenna check reads.
+     - serious
+     - The antenna rounds follow every route of the finish stage, the open
+       nets' reroute included (commit ec7b2e6).
+     - sign-off ``antenna`` of the top and the finish stage's summary,
+       not yet run on a layout with the mend
    * - M1
      - The lane op register is loaded six edges after the program counter,
        exactly the six cycles allowed.

@@ -27,7 +27,11 @@ early against the top's at slow and 0.058 to 0.086 ns at fast, against
 partition's insertion of 1.205 ns) and the ECO stage's trim buffer does
 not reach that far. `make signoff` therefore fails on this build, which is
 not a release; release 1.1 (commit 41692f0) stays the last signed-off
-release.
+release. The mends after it (a cell in front of each partition clock pin's
+driver and antenna rounds after every reroute in the top's finish stage,
+each level's flow from its own settings, and limits on the clock
+estimate) have no finished layout yet, so the build of commit 2324f2c is
+the last finished layout.
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
@@ -52,7 +56,7 @@ release.
 | Port registers from their mean | at most 0.5 ns | 0.287 ns (top `clk`), 0.148 ns (`lite_clk`), 0.196 ns (partition) | sign-off `clocks` |
 | `lite_clk` edge against `clk` at the pins | given in the integration notes | at most 0.088 ns early and 0.891 ns late at fast (0.370 and 2.381 ns at slow) | `make lite-phase` on the top's sign-off layout |
 | Window time at `LANES` = 8 and 6 | 2,286 cycles | 2,286 cycles at both (3.5556 and 2.6667 pixels per cycle) | `make lanes8-throughput` (RTL) |
-| Clock estimate against extraction, 20 longest clock nets | within about 5% | partition: arrival 2.1%, delay 6.9%, slew 12.1%; top: arrival 17.1%, delay 19.0%, slew 36.9% (**open**) | `make clock-estimate` |
+| Clock estimate against extraction, 20 longest clock nets | within about 5%, and no further off than on release 1.3's build (partition 3.0%, 8.4%, 11.7%; top 13.8%, 30.9%, 47.1% in arrival, delay and slew) | partition: arrival 2.1%, delay 6.9%, slew 12.1%; top: arrival 17.1%, delay 19.0%, slew 36.9% (**open**; the check fails on the partition's slew and the top's arrival) | `make clock-estimate` |
 | Partition after global route | no congested tile | 0 congested tiles; setup -0.009 ns, hold +0.057 ns | partition global-route stage |
 | Top after global route | no congested tile, timing near closure | 0 congested tiles; setup +0.002 ns, hold +0.050 ns | top global-route stage |
 | Top after its ECO | no routing marker, no antenna net | 0 markers, 0 antenna nets, all 14,656 signal nets routed again, 59 far register clock pins buffered | top ECO stage |
@@ -97,6 +101,12 @@ Closed:
   (`make lanes8-throughput`, which read 2,311 cycles at 8 lanes before the
   mend); `LANES` = 4 and 6 synthesize to the same netlists as before;
 - each coverage exclusion matches only the line that its reason names;
+- each level's flow takes only its own settings, whichever make starts it:
+  every level target runs its make without the settings that the calling
+  make exported (`make ci` step `level_settings`, which fails on the
+  Makefile of commit ec7b2e6), and the top's own settings place `clk`,
+  `rst_n` and `test_mode` at 1,014 to 1,023 um on the south edge, where
+  the top of the build of commit 2324f2c has them;
 - constraints for the modes `func` and `shift` with transition limits by
   corner, and the flow at both levels from synthesis through scan, clock
   tree, global and detailed routing, an ECO stage on the routed database,
@@ -135,9 +145,18 @@ Open (signoff/pending):
   on the pins' branch, extraction lengthened it to 1.271 to 1.307 ns at
   slow against the partition's insertion of 1.205 ns, and the ECO's trim
   buffer, which reaches about 0.03 ns, left it there; `make signoff`
-  therefore fails on this build;
-- the clock estimate of the top's longest nets (arrival 17.1%, delay
-  19.0%, slew 36.9% off, against about 5%);
+  therefore fails on this build. The finish stage now lands each pin's
+  lead with a cell in front of its driver (commit 3c2e181) and repairs
+  antennas after every reroute (commit ec7b2e6); no layout with them has
+  finished yet;
+- the clock estimate of the longest clock nets: the top's reads 17.1% in
+  arrival, 19.0% in delay and 36.9% in slew off extraction, and the
+  partition's 12.1% in slew, against about 5%; `make clock-estimate` fails
+  where a figure is further off than on release 1.3's build (top's
+  arrival over 13.8%, partition's slew over 11.7%), so `make signoff`
+  fails on it too. One resistance per unit length does not follow the
+  top's long clock nets, whose loads' via stacks and routed detours
+  differ; no mend exists yet;
 - no build since release 1.1 is a signed-off release, and no `--release`
   run was made on the build of commit 2324f2c;
 - the timer under the sign-off command does not apply the constraints'
@@ -145,16 +164,6 @@ Open (signoff/pending):
   tried again on the 2324f2c build's top, whose max_slew report lists
   only a data pin while the slew check reads a clock pin 0.032 ns inside
   the limit);
-- a weakness of the Makefile: each level's make exports its settings, and
-  a level's flow started from the other level's make inherits the settings
-  that its own files do not set. The top built through `make pea_top-...`
-  takes the partition's `FIXED_SOUTH_PORTS` (its `clk`, `rst_n` and
-  `test_mode` pins stand at 1,014 to 1,023 um, not in the region that the
-  top's settings give them), and a partition built by the top's make (a
-  first `make pea_top-gds` on an empty build) would take the top's
-  `REROUTE_ALL`, `CTS_LEAF_REACH_UM` and `REGISTER_CLOCK_REACH_UM`. The
-  builds in this README ran the partition from its own make first, as
-  `make signoff` does.
 
 ## Releases
 
@@ -194,7 +203,7 @@ SG13G2 kit in `$PDK_ROOT`.
 
 | Command | Does |
 | --- | --- |
-| `make ci` | the test command: generated cases, the window time at `LANES` = 8 and 6, the antenna check on a generated layout, sign-off lock, design, bench, mutants and coverage at both levels, partition flow through placement, early constraint runs, floorplan and scan check |
+| `make ci` | the test command: generated cases, each level's flow settings from every make that starts it, the window time at `LANES` = 8 and 6, the antenna check on a generated layout, sign-off lock, design, bench, mutants and coverage at both levels, partition flow through placement, early constraint runs, floorplan and scan check |
 | `make signoff THREADS=8` | both levels from a clean checkout to GDS, the sign-off command on each level, the project's own checks, the pictures and the hand-off views; it fails unless every level gives SIGNOFF PASS and every check passes |
 | `make pea_part-gds`, `make pea_top-gds` | the flow of one level to GDS (the top builds the partition's views first); stage targets such as `pea_top-place` stop earlier |
 | `make lanes8-throughput` | the 3x3 filter's window time at `LANES` = 8 and 6 on copies of the RTL, which must be 2,286 cycles, with every result beat checked against the model |
