@@ -815,3 +815,25 @@ partitions' clock arrival.
      - 0 (sign-off drc)
      - 403,220
      - Release 1.3 mends, third pass
+   * - 47a
+     - 29a938f
+     - pea_part
+     - sign-off: SIGNOFF PASS; strict antenna check: 0 gates over (same layout as row 46a)
+     - +0.145
+     - 0
+     - +0.072
+     - 0 (global route)
+     - 0 (sign-off drc)
+     - 426,740
+     - Release 1.3 mends, fourth pass
+   * - 47b
+     - 29a938f
+     - pea_top
+     - finish stage's lead cells placed; its reroute of every signal net not finished
+     - +0.341 (ECO)
+     - 0
+     - +0.031 (ECO)
+     - 0 (global route)
+     - not routed
+     - not read
+     - Release 1.3 mends, fourth pass
