@@ -892,7 +892,9 @@ E5, E13, E16, E17, E18, G2, G4, G5, G9 and G11.
        stays at one corner.
      - ``make flat-timing`` (clock arrival items), which fails on the
        build of commit 2324f2c (partitions' registers 0.058 to 0.102 ns
-       early); not yet run on a layout with the mend
+       early) and passes on the build of commit 29a938f (+0.011 to +0.040
+       ns at slow, -0.022 to -0.031 ns at fast, with a sg13g2_buf_4 in
+       front of each of the four pins' drivers)
    * - G11
      - Each level's make exports its settings, and a level's flow started
        from the other level's make inherits every setting that its own
@@ -926,8 +928,12 @@ E5, E13, E16, E17, E18, G2, G4, G5, G9 and G11.
      - serious
      - The antenna rounds follow every route of the finish stage, the open
        nets' reroute included (commit ec7b2e6).
-     - sign-off ``antenna`` of the top and the finish stage's summary,
-       not yet run on a layout with the mend
+     - sign-off ``antenna`` of the top and the finish stage's summary;
+       on the build of commit 29a938f the reroute for 24 open clock-rule
+       nets left 2 antenna nets, the round after it put in 3 diodes and
+       left 0, and the top's sign-off ``antenna`` and ``make
+       pea_top-antenna-strict`` pass (the summary line's "antenna nets
+       before" counts only the first route's)
    * - M1
      - The lane op register is loaded six edges after the program counter,
        exactly the six cycles allowed.

@@ -135,8 +135,9 @@ The partition's clock port needs the following in place.
   same arrival. The insertion delay is 1.2 +/- 0.1 ns at slow from the pin
   to the mean of the partition's registers. The partition's abstract stage
   writes it at slow and at fast to ``clock_insertion.txt`` beside its views,
-  and the top's ECO stage lands each pin's lead on both with a trim buffer
-  in front of the pin's sg13g2_buf_4.
+  and the top's ECO and finish stages land each pin's lead on both with a
+  trim buffer and, where the trim does not reach, a cell between the trim
+  and the pin's sg13g2_buf_4.
 * ``cg_en`` comes from a ``clk`` register and rises at least two cycles
   before the first command reaches the partition.
 
@@ -159,7 +160,7 @@ Clocks
      - 17.02 ns (58.75 MHz)
      - ``clk`` divided by two outside the block. Its rising edges must
        coincide at the block's pins with every second rising edge of
-       ``clk``, at most 0.08 ns early and 0.89 ns late.
+       ``clk``, at most 0.10 ns early and 0.83 ns late.
    * - ``clk``, ``lite_clk``
      - ``shift``
      - 50 ns (20 MHz)
@@ -167,12 +168,12 @@ Clocks
 
 You must drive ``lite_clk`` from the same source as ``clk``, with the phase
 above. The offsets are the slack, beyond the uncertainty of both clocks, of
-the paths between them on the top's sign-off layout of commit 2324f2c
+the paths between them on the top's sign-off layout of commit 29a938f
 (``make lite-phase``, one corner a session). An early ``lite_clk`` edge is
 limited by the hold of the command registers from ``lite_clk`` into ``clk``
-(0.088 ns at fast, 0.370 ns at slow), a late one by the removal of the
+(0.104 ns at fast, 0.370 ns at slow), a late one by the removal of the
 ``lite_clk`` command registers from the core reset, which the core reset
-synchronizer's last hold register drives (0.891 ns at fast, 2.381 ns at
+synchronizer's last hold register drives (0.833 ns at fast, 2.292 ns at
 slow). The setup of the paths between the clocks allows more at both
 corners. The constraints time the clocks aligned and model no offset. The crossings between the two clocks have no synchronizer and are timed
 as related single-cycle paths on ``clk``. A ``lite_clk`` that drifts against
@@ -183,9 +184,8 @@ its clock pin to the mean of its registers, and the top's tree reaches each
 partition's clock pin that much earlier than the top's own registers, within
 0.05 ns. The partition's own sign-off counts its insertion delay from the
 input of the sg13g2_buf_4 in front of its clock port, about 0.1 ns more.
-The figures below come from the build of commit 2324f2c (sign-off runs
-and flat timing). On that build the top's tree reaches the partitions'
-pins 0.06 to 0.10 ns too early, outside the 0.05 ns (see below).
+The figures below come from the build of commit 29a938f (sign-off runs
+and flat timing).
 
 .. list-table::
    :header-rows: 1
@@ -201,21 +201,19 @@ pins 0.06 to 0.10 ns too early, outside the 0.05 ns (see below).
      - 1.259 ns
      - 0.540 ns
    * - ``clk`` at the top's registers (flat timing)
-     - 3.400 ns
-     - 1.571 ns
+     - 3.386 ns
+     - 1.560 ns
    * - lead of the top's tree at the partition pins
-     - 1.271 to 1.307 ns
-     - 0.579 to 0.608 ns
+     - 1.164 to 1.194 ns
+     - 0.544 to 0.552 ns
    * - offset of the partitions' registers from the top's
-     - -0.066 to -0.102 ns
-     - -0.058 to -0.086 ns
+     - +0.011 to +0.040 ns
+     - -0.022 to -0.031 ns
 
-A positive offset is a partition's registers later than the top's. On this
-build the offsets are outside the 0.05 ns that the specification allows,
-at both corners, and flat timing fails on them: the lead is 0.07 to 0.10
-ns longer than the partition's insertion, more than the ECO stage's trim
-buffer reaches. The trees as built at slow, from the slew check's tables
-on the same build:
+A positive offset is a partition's registers later than the top's. The
+lead scales a little more from slow to fast than the partition's
+insertion, so the offsets lie on opposite sides at the two corners. The
+trees as built at slow, from the slew check's tables on the same build:
 
 .. list-table::
    :header-rows: 1
@@ -238,31 +236,31 @@ on the same build:
    * - pea_top ``clk``, behind ``u_cg_core``
      - 2,584
      - 11 to 12
-     - 3.280 to 3.687, mean 3.401
-     - 0.407
+     - 3.270 to 3.628, mean 3.387
+     - 0.358
    * - pea_top ``clk``, ungated
      - 199
      - 26 to 27, most of them the balancing cells at the port
-     - 3.321 to 3.683, mean 3.383
-     - 0.362
+     - 3.312 to 3.658, mean 3.374
+     - 0.346
    * - pea_top SRAM clock pins
      - 5
      - 3
-     - 2.179 mean
+     - 2.173 mean
      -
    * - pea_top partition clock pins
      - 4
-     - 11
-     - 2.094 to 2.130
+     - 12
+     - 2.193 to 2.223
      -
    * - pea_top ``lite_clk``
      - 255
      - 30
-     - 3.229 to 3.444, mean 3.377
-     - 0.215
+     - 3.237 to 3.450, mean 3.382
+     - 0.213
 
 The partition's tree has 423 buffers on the paths to its registers and the
-top's 738. Of the top's 3.4 ns of insertion at slow, about 2.1 ns carries
+top's 742. Of the top's 3.4 ns of insertion at slow, about 2.1 ns carries
 the clock from the ``clk`` port across the row to the partitions' pins, and
 the rest is the partitions' own insertion, which the top's registers must
 match so that the broadcast, fill and drain registers at both ends of the
@@ -293,7 +291,8 @@ cells that lengthen everything but the pins' branch, the repeaters to the
 roots every 900 um, the root gate and the levels of sg13g2_buf_16 on the
 clock rule's wires, the trunk repeated every 400 um. To the pins: the port's
 buffer, a sg13g2_buf_16 repeater every 1050 um, a binary tree of
-sg13g2_buf_16, the pin's trim buffer and its sg13g2_buf_4. Both paths are
+sg13g2_buf_16, the pin's trim buffer, the finish stage's lead cell where
+it put one, and the pin's sg13g2_buf_4. Both paths are
 2 to 3.5 ns at slow, and the lead, their difference, is mostly cells. It
 scales a little more from slow to fast than the partition's insertion,
 which is almost all cells, so no mix of cells lands it on the insertion at
@@ -302,16 +301,19 @@ the amount by which sign-off's extraction lengthened the lead on an earlier
 routed top (0.047 ns at slow, 0.052 ns at fast), and adds the cells, on
 either path, that leave the smaller of the larger errors of the two
 corners. The ECO stage then gives each pin's trim buffer the drive that
-does the same on sign-off's parasitics. In the build of commit 2324f2c the
-tree stage built 1.189 and 0.526 ns against goals of 1.155 and 0.468 ns,
-with no cell on the pins' branch, the routed top read 1.251 to 1.281 ns
-and 0.567 to 0.590 ns on sign-off's parasitics, where each trim buffer
-kept its sg13g2_buf_4, and flat timing of the final layout reads the
-leads in the table above.
+does the same on sign-off's parasitics, and the finish stage, on the
+ECO's extraction at slow and fast, chooses for each pin a trim master and
+at most one clock cell in front of the pin's sg13g2_buf_4, the choice with
+the smallest of the larger errors of the two corners. In the build of
+commit 29a938f the ECO's extraction read the leads 1.251 to 1.281 ns at
+slow and 0.567 to 0.590 ns at fast against 1.202 and 0.520 ns, the finish
+stage put a sg13g2_buf_4 in front of each pin's driver and resized two
+trims (1.176 to 1.192 ns and 0.538 to 0.556 ns on its estimate), and flat
+timing of the final layout reads the leads in the table above.
 
 The registers of one unit do not share one arrival. On the final top of
-the build of commit 2324f2c (the slew check's tables at slow, the mean of
-all the top's ``clk`` registers 3.400 ns in flat timing; the registers that
+the build of commit 29a938f (the slew check's tables at slow, the mean of
+all the top's ``clk`` registers 3.386 ns in flat timing; the registers that
 the ECO stage buffered for their distance from the tree are the latest of
 ``u_ctrl`` and ``u_mover``):
 
@@ -324,24 +326,24 @@ the ECO stage buffered for their distance from the tree are the latest of
      - Spread (ns)
    * - ``u_seq``
      - 556
-     - 3.355 to 3.589, mean 3.404
-     - 0.234
+     - 3.347 to 3.601, mean 3.392
+     - 0.254
    * - ``u_mover``
      - 1,188
-     - 3.316 to 3.687, mean 3.405
-     - 0.371
+     - 3.295 to 3.628, mean 3.389
+     - 0.333
    * - ``u_bc0`` to ``u_bc3``
      - 157 each
-     - 3.280 to 3.564, means 3.354 to 3.420
-     - 0.096 to 0.179
+     - 3.270 to 3.546, means 3.347 to 3.402
+     - 0.092 to 0.182
    * - ``u_ctrl`` on ``clk``
      - 186
-     - 3.322 to 3.534, mean 3.376
-     - 0.212
+     - 3.312 to 3.520, mean 3.367
+     - 0.208
    * - ``u_ctrl`` on ``lite_clk``
      - 253
-     - 3.229 to 3.444, mean 3.377
-     - 0.215
+     - 3.237 to 3.450, mean 3.382
+     - 0.213
 
 Keep both clocks running whenever the block is powered. The block gates its
 own core clock when idle, and it needs its clocks to apply a reset.

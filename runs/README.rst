@@ -18,7 +18,9 @@ build of commit 3ab625e, with antenna diodes at the SRAMs, gave SIGNOFF
 PASS for the partition (row 45b); its top did not reach sign-off. The
 build of commit 2324f2c (rows 46a and 46b) gave SIGNOFF PASS at both levels
 and passed the strict antenna check at both, and failed flat timing on the
-partitions' clock arrival.
+partitions' clock arrival. The build of commit 29a938f (rows 47a and
+47b) gave SIGNOFF PASS at both levels and passed flat timing and the
+strict antenna check at both, and failed the clock estimate's limits.
 
 .. list-table::
    :header-rows: 1
@@ -829,11 +831,11 @@ partitions' clock arrival.
    * - 47b
      - 29a938f
      - pea_top
-     - finish stage's lead cells placed; its reroute of every signal net not finished
-     - +0.341 (ECO)
+     - sign-off: SIGNOFF PASS; strict antenna check: 0 gates over; flat timing: PASS (partitions' registers -0.031 to +0.040 ns); clock estimate: FAIL (top's arrival 17.2%, partition's slew 12.1%)
+     - +0.475
      - 0
-     - +0.031 (ECO)
+     - +0.102
      - 0 (global route)
-     - not routed
-     - not read
+     - 0 (sign-off drc)
+     - 403,334
      - Release 1.3 mends, fourth pass

@@ -24,16 +24,16 @@ pea_top,bench_idle_start_ns,15798.8
 pea_top,bench_pixels_per_cycle,2.66667
 pea_top,bench_virus_end_ns,77104.9
 pea_top,bench_virus_start_ns,47932.6
-pea_top,cell_area_um2,403220
+pea_top,cell_area_um2,403334
 pea_top,core_area_um2,9.21828e+06
 pea_top,die_area_um2,9.54347e+06
 pea_top,excepted_endpoints,6796
 pea_top,exceptions,4
-pea_top,hold_slack_ns,0.087555
+pea_top,hold_slack_ns,0.102234
 pea_top,max_delays_ns,29.255
 pea_top,period_ns,8.51
-pea_top,power_mw,238.396
-pea_top,setup_slack_ns,0.512061
+pea_top,power_mw,238.45
+pea_top,setup_slack_ns,0.474976
 pea_top,synth_cells,8867
 pea_top,timed_endpoints,21172
-pea_top,wire_length_um,3.82198e+06
+pea_top,wire_length_um,3.82153e+06

@@ -9,29 +9,22 @@ port loads microcode and runs the block. It holds 15 SRAMs and runs a 3x3
 filter at 24 output pixels every 9 cycles. The block's sign-off goal is static
 IR drop under a power-virus load with timing closed in both modes.
 
-![Routed top level of the build of commit 2324f2c: four partitions along the north edge, the corridor's wiring, and the wrap's row through the south strip across the microcode and staging SRAMs](doc/img/pea_top_routed.png)
+![Routed top level of the build of commit 29a938f: four partitions along the north edge, the corridor's wiring, and the wrap's row through the south strip across the microcode and staging SRAMs](doc/img/pea_top_routed.png)
 
 ## Targets and results
 
-The table gives the build of commit 2324f2c (`make pea_part-gds
-pea_part-abstract` and `make pea_top-gds pea_top-abstract` at `THREADS=8`,
-then each step of `make signoff` on that build; run record "Release 1.3
-mends, third pass"). Its partition is the same layout as that of the build
-of commit 3ab625e. Both levels give SIGNOFF PASS, the top's register clock
-pins are at most 59.97 ps at typical, and the strict antenna check passes
-at both levels. **Flat timing across both levels fails** on the clock
-arrival of each partition at slow and fast in both modes: the partitions' registers are 0.066 to 0.102 ns
-early against the top's at slow and 0.058 to 0.086 ns at fast, against
-0.05 ns, because the top's tree reaches the partitions' clock pins 0.07 to
-0.10 ns too early (its lead 1.271 to 1.307 ns at slow against the
-partition's insertion of 1.205 ns) and the ECO stage's trim buffer does
-not reach that far. `make signoff` therefore fails on this build, which is
-not a release; release 1.1 (commit 41692f0) stays the last signed-off
-release. The mends after it (a cell in front of each partition clock pin's
-driver and antenna rounds after every reroute in the top's finish stage,
-each level's flow from its own settings, and limits on the clock
-estimate) have no finished layout yet, so the build of commit 2324f2c is
-the last finished layout.
+The table gives the build of commit 29a938f (`make pea_part-gds
+pea_part-abstract` and `make pea_top-gds pea_top-abstract` at `THREADS=8`
+from an empty build folder, then each step of `make signoff` on that
+build; run record "Release 1.3 mends, fourth pass"). Its partition is the
+same layout as that of the builds of commits 3ab625e and 2324f2c. Both
+levels give SIGNOFF PASS, flat timing across both levels passes with each
+partition's registers within 0.040 ns of the top's at slow and 0.031 ns at
+fast, and the strict antenna check passes at both levels. **The clock
+estimate fails** the limits of release 1.3's build: the partition's slew
+is 12.1% off extraction against 11.7%, and the top's arrival 17.2% against
+13.8%. `make signoff` therefore fails on this build, which is not a
+release; release 1.1 (commit 41692f0) stays the last signed-off release.
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
@@ -43,31 +36,31 @@ the last finished layout.
 | IR drop inside the partition at the virus's power | at most 0.8% | 0.048% | partition sign-off `ir` |
 | IR drop in the top at the virus's power | at most 0.8% | 0.527% | top sign-off `ir` |
 | IR drop at the planned hot spots | within each level's share | 12 of 12 places pass | `make ir-hotspots` |
-| Idle power over virus standard-cell power | at most 15% | 2.992% | `make idle-power` |
+| Idle power over virus standard-cell power | at most 15% | 3.008% | `make idle-power` |
 | Timing, pea_part | closed in both modes; setup at least +0.1 ns, hold at least +0.05 ns | setup +0.145 ns, hold +0.072 ns | partition sign-off |
-| Timing, pea_top | as above | setup +0.512 ns, hold +0.088 ns, through the partitions' views | top sign-off |
-| Timing across both levels | closed in both modes | setup +0.443 ns at slow, hold +0.060 ns at fast; wrap +1.410 and +1.544 ns at slow, hold +1.407 ns at fast; **FAIL** on the clock arrival items below | `make flat-timing` |
-| Wrap by its shares (0.8, 1.8, 4.0 ns) | each part within its share | sender 0.360 and 0.367 ns, wire 1.665 and 1.684 ns, receiver 3.537 and 3.456 ns | `make flat-timing` |
-| Partition registers against the top's | within 0.05 ns (aim 0.03 ns) at slow and fast | 0.066 to 0.102 ns early at slow, 0.058 to 0.086 ns early at fast (**over**, 16 items in both modes) | `make flat-timing` |
-| Clock-path slew, every clock-tree pin | at most 0.25 ns at every corner, both modes | partition 0.197, 0.133, 0.098 ns; top 0.218, 0.165, 0.150 ns (slow, typical, fast) | `make slew-check` |
-| Register clock-pin slew at typical | at most 150 ps | partition 104.23 ps, top 59.97 ps | sign-off `clocks` |
-| Worst share of a slew or load limit | under 0.9 | partition 0.812 (slew, `A_ADDR[8]` of a pair memory); top 0.864 (slew, `u_mover.u_stage_lo` `B_ADDR[7]`) | `make slew-check` |
-| Clock trees at slow | as built | partition 1.258 ns mean, skew 0.252 ns; top `clk` 3.400 ns, skew 0.407 ns; `lite_clk` 3.377 ns, skew 0.215 ns | `make slew-check` (tables) |
-| Port registers from their mean | at most 0.5 ns | 0.287 ns (top `clk`), 0.148 ns (`lite_clk`), 0.196 ns (partition) | sign-off `clocks` |
-| `lite_clk` edge against `clk` at the pins | given in the integration notes | at most 0.088 ns early and 0.891 ns late at fast (0.370 and 2.381 ns at slow) | `make lite-phase` on the top's sign-off layout |
+| Timing, pea_top | as above | setup +0.475 ns, hold +0.102 ns, through the partitions' views | top sign-off |
+| Timing across both levels | closed in both modes | setup +0.443 ns at slow, hold +0.072 ns at fast; wrap +1.425 and +1.477 ns at slow, hold +1.427 ns at fast; 0 items failed | `make flat-timing` |
+| Wrap by its shares (0.8, 1.8, 4.0 ns) | each part within its share | sender 0.375 and 0.294 ns, wire 1.695 and 1.760 ns, receiver 3.455 and 3.594 ns | `make flat-timing` |
+| Partition registers against the top's | within 0.05 ns (aim 0.03 ns) at slow and fast | 0.011 to 0.040 ns late at slow (u_part0 0.040 and u_part1 0.031 ns, over the aim), 0.022 to 0.031 ns early at fast; 16 items pass in both modes | `make flat-timing` |
+| Clock-path slew, every clock-tree pin | at most 0.25 ns at every corner, both modes | partition 0.197, 0.133, 0.098 ns; top 0.217, 0.175, 0.161 ns (slow, typical, fast) | `make slew-check` |
+| Register clock-pin slew at typical | at most 150 ps | partition 104.23 ps, top 61.61 ps | sign-off `clocks` |
+| Worst share of a slew or load limit | under 0.9 | partition 0.812 (slew, `A_ADDR[8]` of a pair memory); top 0.897 (slew, `place7206/A`, 1.345 of 1.5 ns at slow) | `make slew-check` |
+| Clock trees at slow | as built | partition 1.258 ns mean, skew 0.252 ns; top `clk` 3.386 ns, skew 0.388 ns; `lite_clk` 3.382 ns, skew 0.213 ns | `make slew-check` (tables) |
+| Port registers from their mean | at most 0.5 ns | 0.242 ns (top `clk`), 0.145 ns (`lite_clk`), 0.196 ns (partition) | sign-off `clocks` |
+| `lite_clk` edge against `clk` at the pins | given in the integration notes | at most 0.104 ns early and 0.833 ns late at fast (0.370 and 2.292 ns at slow) | `make lite-phase` on the top's sign-off layout |
 | Window time at `LANES` = 8 and 6 | 2,286 cycles | 2,286 cycles at both (3.5556 and 2.6667 pixels per cycle) | `make lanes8-throughput` (RTL) |
-| Clock estimate against extraction, 20 longest clock nets | within about 5%, and no further off than on release 1.3's build (partition 3.0%, 8.4%, 11.7%; top 13.8%, 30.9%, 47.1% in arrival, delay and slew) | partition: arrival 2.1%, delay 6.9%, slew 12.1%; top: arrival 17.1%, delay 19.0%, slew 36.9% (**open**; the check fails on the partition's slew and the top's arrival) | `make clock-estimate` |
+| Clock estimate against extraction, 20 longest clock nets | within about 5%, and no further off than on release 1.3's build (partition 3.0%, 8.4%, 11.7%; top 13.8%, 30.9%, 47.1% in arrival, delay and slew) | partition: arrival 2.1%, delay 6.9%, slew 12.1%; top: arrival 17.2%, delay 19.0%, slew 36.9% (**open**; the check fails on the partition's slew and the top's arrival) | `make clock-estimate` |
 | Partition after global route | no congested tile | 0 congested tiles; setup -0.009 ns, hold +0.057 ns | partition global-route stage |
 | Top after global route | no congested tile, timing near closure | 0 congested tiles; setup +0.002 ns, hold +0.050 ns | top global-route stage |
 | Top after its ECO | no routing marker, no antenna net | 0 markers, 0 antenna nets, all 14,656 signal nets routed again, 59 far register clock pins buffered | top ECO stage |
-| Top's route time | | route stage 53 min (ends after pass 4); ECO 2 h 07 min | stage database times |
+| Top's route time | | route stage 38 min; ECO 1 h 46 min; finish stage 1 h 30 min (every signal net routed again) | stage database times |
 | Partition utilization | 52% | 52.5% | `scripts/check_floorplan.py` |
 | Partition outline | at most 1,317,500 um2 | 1,317,465 um2 (2087.04 x 631.26 um) | locked outline, partition floorplan |
 | Channels between partitions | at most 40 um | 30 um | `scripts/check_floorplan.py` |
 | Antenna ratio on the GDS, a diode counted from the metal that joins it | at most 200 | 0 gates over at both levels (2 gates at 247.9 on the partition of commit 807e086) | `make pea_part-antenna-strict`, `make pea_top-antenna-strict` |
 | Supply taps | the ten points of the limits on TopMetal2 | each on a strap of its net | `make taps-check` |
 | SRAMs | 15 | 15 | RTL |
-| Cells as placed | about 81,000 (estimate) | 128,116 (final layout, antenna diodes included) | `make cell-count`; the specification's Size section explains the difference |
+| Cells as placed | about 81,000 (estimate) | 128,123 (final layout, antenna diodes included) | `make cell-count`; the specification's Size section explains the difference |
 
 ## Status
 
@@ -106,29 +99,34 @@ Closed:
   make exported (`make ci` step `level_settings`, which fails on the
   Makefile of commit ec7b2e6), and the top's own settings place `clk`,
   `rst_n` and `test_mode` at 1,014 to 1,023 um on the south edge, where
-  the top of the build of commit 2324f2c has them;
+  the tops of the builds of commits 2324f2c and 29a938f have them;
 - constraints for the modes `func` and `shift` with transition limits by
   corner, and the flow at both levels from synthesis through scan, clock
   tree, global and detailed routing, an ECO stage on the routed database,
   extraction and GDS, on the locked partition outline and supply taps;
-- the sign-off of both levels on the build of commit 2324f2c (SIGNOFF
+- the sign-off of both levels on the build of commit 29a938f (SIGNOFF
   PASS; partition setup +0.145 ns against the aim of +0.1 ns and hold
-  +0.072 ns, top +0.512 and +0.088 ns), with every register clock pin of
-  the top at most 59.97 ps at typical, since the ECO stage buffers every
+  +0.072 ns, top +0.475 and +0.102 ns), with every register clock pin of
+  the top at most 61.61 ps at typical, since the ECO stage buffers every
   register clock pin over 200 um from its net's driver (59 on this top);
 - both levels' GDS under the antenna limit with the metal and gates inside
   the SRAMs and partitions counted (`make pea_part-antenna-strict`, `make
   pea_top-antenna-strict`, 0 gates over);
-- the wrap within its shares and every path across both levels met in flat
-  timing (its clock arrival items fail: see Open);
+- flat timing across both levels (`make flat-timing`, 0 items failed):
+  the wrap within its shares, every path met, and each partition's
+  registers within 0.05 ns of the top's at slow and at fast in both modes,
+  since the top's finish stage lands each partition clock pin's lead on
+  the ECO's extraction with a cell in front of the pin's driver (a
+  sg13g2_buf_4 at each of the four pins on this build);
 - every clock-tree pin of both levels under the 0.25 ns clock-path limit
-  at every corner in both modes (top 0.218 ns at slow);
+  at every corner in both modes (top 0.217 ns at slow);
 - the top's ECO routes every signal net again in one session after repairing
-  antennas on its global route, clean on this build (0 markers, 0 antenna
-  nets, 2 h 07 min);
+  antennas on its global route, and its finish stage repairs antennas after
+  every route, the reroute of open nets included, clean on this build (0
+  markers, 0 antenna nets);
 - IR drop, idle power and throughput at target, every pin under 0.9 of its
-  slew and load limits (worst 0.812 partition, 0.864 top);
-- the project's own checks other than flat timing: the slew check, scan shift
+  slew and load limits (worst 0.812 partition, 0.897 top);
+- the project's own checks other than the clock estimate: the slew check, scan shift
   through the partition's 4 chains and the top's 20, four-state simulation,
   IR drop per partition instance and at the planned hot spots with maps per
   rail, idle power with every loaded driver annotated, the virus's toggle
@@ -137,39 +135,30 @@ Closed:
 
 Open (signoff/pending):
 
-- flat timing across both levels on the build of commit 2324f2c: the
-  partitions' registers are 0.066 to 0.102 ns early against the top's at
-  slow and 0.058 to 0.086 ns at fast (16 items, both modes), against 0.05
-  ns; the tree stage built the top's lead at the partitions' clock pins
-  0.034 ns long at slow and 0.058 ns at fast on its estimate with no cell
-  on the pins' branch, extraction lengthened it to 1.271 to 1.307 ns at
-  slow against the partition's insertion of 1.205 ns, and the ECO's trim
-  buffer, which reaches about 0.03 ns, left it there; `make signoff`
-  therefore fails on this build. The finish stage now lands each pin's
-  lead with a cell in front of its driver (commit 3c2e181) and repairs
-  antennas after every reroute (commit ec7b2e6); no layout with them has
-  finished yet;
-- the clock estimate of the longest clock nets: the top's reads 17.1% in
-  arrival, 19.0% in delay and 36.9% in slew off extraction, and the
+- the clock estimate of the longest clock nets on the build of commit
+  29a938f: the top's reads 17.2% in arrival, 19.0% in delay and 36.9% in slew off extraction, and the
   partition's 12.1% in slew, against about 5%; `make clock-estimate` fails
   where a figure is further off than on release 1.3's build (top's
   arrival over 13.8%, partition's slew over 11.7%), so `make signoff`
-  fails on it too. One resistance per unit length does not follow the
+  fails on it, the only step of it that fails on this build. One resistance per unit length does not follow the
   top's long clock nets, whose loads' via stacks and routed detours
   differ; no mend exists yet;
 - no build since release 1.1 is a signed-off release, and no `--release`
-  run was made on the build of commit 2324f2c;
+  run was made on the build of commit 29a938f;
 - the timer under the sign-off command does not apply the constraints'
   clock-path limit, so the project's slew check stands in for it (tool;
-  tried again on the 2324f2c build's top, whose max_slew report lists
-  only a data pin while the slew check reads a clock pin 0.032 ns inside
-  the limit);
+  tried again on the 29a938f build's top, whose max_slew report lists
+  only a data pin while the slew check reads a clock pin 0.033 ns inside
+  the limit).
 
 ## Releases
 
-The build of commit 2324f2c gives SIGNOFF PASS at both levels and passes
-the strict antenna check at both, and fails flat timing (run record
-"Release 1.3 mends, third pass"); it is not a release. The build of commit
+The build of commit 29a938f gives SIGNOFF PASS at both levels, passes
+flat timing and the strict antenna check at both, and fails the clock
+estimate's limits (run record "Release 1.3 mends, fourth pass"); it is not
+a release. The build of commit 2324f2c gave SIGNOFF PASS at both levels
+and failed flat timing on the partitions' clock arrival (run record
+"Release 1.3 mends, third pass"). The build of commit
 3ab625e (the SRAMs' antenna diodes; the same partition) did not take its
 top through sign-off, and the build of commit 2fd6a15, which holds every
 RTL mend after release 1.3, failed the top's clocks check (run records
@@ -190,7 +179,7 @@ LEF, Liberty (slow, typical, fast), the netlist with scan, SPEF (slow,
 typical, fast), SDC for `func` and `shift`, the power-virus activity as
 SAIF, and the IR maps per rail with the voltage of every node (see the
 Integration notes). The pictures in doc/img are from the build of commit
-2324f2c. No ECO script or metal patch of an earlier layout is kept, since
+29a938f. No ECO script or metal patch of an earlier layout is kept, since
 none existed. The time of a run depends on the machine.
 
 ## Using it
