@@ -203,7 +203,12 @@ release 1.3's build (commit 9697919) and fails on two of them:
 The fit over the 10 longest nets finds the partition's setting (1.1
 ohm/um) already the best of the resistances tried (rms error 6.4%); the
 top's best is 0.6 ohm/um against its 0.806, with an rms error of 11.9%.
-No single resistance brings either level within the limits; the estimate
+On the top the estimate is slow on nearly every long net: extraction's
+driver-to-load delay is 0.810 to 0.940 of the estimate on 18 of the 20
+(``build/clock_estimate/pea_top.tsv``), and the arrival is furthest off on
+the repeaters near the ``clk`` port, where it is small (``net10516``:
+0.250 ns estimated, 0.214 ns extracted). No single resistance brings
+either level within the limits; the estimate
 needs a model that follows each net's layers and detours, which changes
 the tree stage of both levels and so a new layout. That is not done here,
 and the item stays open (pending row ``clock_estimate``).
