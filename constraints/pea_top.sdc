@@ -12,8 +12,10 @@ set period [dict get {func 8.51 shift 50.0} $mode]
 set lite_period [dict get {func 17.02 shift 50.0} $mode]
 create_clock -name clk -period $period [get_ports clk]
 create_clock -name lite_clk -period $lite_period -waveform [list 0 [expr {$lite_period / 2}]] [get_ports lite_clk]
-set_clock_uncertainty -setup 0.255 [all_clocks]
-set_clock_uncertainty -hold 0.05 [all_clocks]
+set setup_uncertainty 0.255
+set hold_uncertainty 0.05
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -50,7 +52,12 @@ if {[llength $partitions]} {
   set_timing_derate -late -cell_check 1.05 $partitions
   set_timing_derate -early -cell_check 1.05 $partitions
   set_timing_derate -late -cell_delay 1.07 $partitions
-  set_clock_uncertainty -setup 0.335 [get_pins -of_objects $partitions -filter "name == clk"]
+  # An uncertainty set on a pin replaces the clock's at that pin for setup
+  # and hold alike, so the pins are given both: the setup figure above and
+  # the clocks' hold figure.
+  set partition_clock_pins [get_pins -of_objects $partitions -filter "name == clk"]
+  set_clock_uncertainty -setup [expr {$setup_uncertainty + 0.08}] $partition_clock_pins
+  set_clock_uncertainty -hold $hold_uncertainty $partition_clock_pins
 }
 
 # Mode pins
