@@ -11,11 +11,11 @@ timing of the routed levels called for, with what their review found (P1 to
 P6), those that a clean build of release 1.0 and the builds of release
 1.1 called for (B1 to B9), those of release 1.2 (D1 to D8) and those of
 release 1.3 (E1 to E18), and the defects of the RTL and of the coverage
-bar found after release 1.3's build and of the layouts and bench after it
-(G1 to G12). Serious findings are R1 to R13, C1 to C6, F1, F2, F5, F6, P1
+bar found after release 1.3's build and of the layouts, bench, constraints and flow after it
+(G1 to G14). Serious findings are R1 to R13, C1 to C6, F1, F2, F5, F6, P1
 to P5, B1 to B9, D1 to D3, D5, D6, E1 to E3, E6 to E12, E14, E15, G1, G3,
-G6, G7, G8, G10 and G12, minor ones M1 to M12, F3, F4, F7, P6, D4, D7, D8, E4,
-E5, E13, E16, E17, E18, G2, G4, G5, G9 and G11.
+G6, G7, G8, G10, G12 and G13, minor ones M1 to M12, F3, F4, F7, P6, D4, D7, D8, E4,
+E5, E13, E16, E17, E18, G2, G4, G5, G9, G11 and G14.
 
 .. list-table::
    :header-rows: 1
@@ -934,6 +934,37 @@ E5, E13, E16, E17, E18, G2, G4, G5, G9 and G11.
        left 0, and the top's sign-off ``antenna`` and ``make
        pea_top-antenna-strict`` pass (the summary line's "antenna nets
        before" counts only the first route's)
+   * - G13
+     - The top's constraints gave the partitions' clock pins their own
+       setup uncertainty (0.335 ns) with ``-setup`` alone. An uncertainty
+       set on a pin replaces the clock's at that pin for setup and hold
+       alike, so every hold check at a partition input, in the top's flow
+       and in its sign-off through the partitions' views, had no hold
+       uncertainty instead of 0.05 ns. In sta on a two-register case, a
+       ``-setup``-only uncertainty on the capturing clock pin lowered the
+       hold requirement by the clock's 0.05 ns.
+     - serious
+     - The top's constraints give those pins ``-setup`` 0.335 ns and
+       ``-hold`` 0.05 ns, the clocks' hold figure (commit 1da8005).
+       The top has not been signed off with them (run record "The
+       partitions' clock pins' hold uncertainty").
+     - top sign-off ``timing``, not yet run with the mend; on the top's
+       global-route database built with it, the worst hold at a partition
+       input reads +0.258 ns at fast and +0.878 ns at slow with the
+       0.05 ns counted
+   * - G14
+     - The flow's hold margin at the SRAMs puts 0.3 ns of hold uncertainty
+       on the SRAMs' clock pins with ``-hold`` alone, from the tree stage
+       on (tree, global-route and ECO stages of both levels). At those pins
+       it replaces the clock's 0.255 ns of setup uncertainty as well, so
+       the flow's setup repair times every path into an SRAM 0.255 ns
+       better than the constraints do. Sign-off reads the constraints, in
+       which those pins keep both figures.
+     - minor
+     - open: the flow of this build keeps it; a mend changes the layout
+       of both levels and needs a clean build of its own.
+     - sign-off ``timing`` of both levels, which times the SRAMs' inputs
+       with the constraints' uncertainty
    * - M1
      - The lane op register is loaded six edges after the program counter,
        exactly the six cycles allowed.

@@ -106,7 +106,10 @@ less 5% of the setup time), and a view's output arc sees a lumped load,
 where flat timing follows the slew of the partition's output buffer down the
 top's wire (0.06 ns on a 2.65 ns arc into 1.1 mm of wire). The top's
 constraints therefore give the partitions' clock pins 0.08 ns more setup
-uncertainty (0.335 ns) and the partitions' arcs a late factor of 1.07.
+uncertainty (0.335 ns) and the partitions' arcs a late factor of 1.07. An
+uncertainty set on a pin replaces the clock's there for setup and hold
+alike, so the same pins also carry the clocks' hold uncertainty (0.05 ns);
+set both wherever you give a pin an uncertainty of its own.
 Keep these lines when you time the top with the partition's views, or time
 flat from the netlists and SPEF of both levels.
 

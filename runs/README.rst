@@ -21,6 +21,10 @@ and passed the strict antenna check at both, and failed flat timing on the
 partitions' clock arrival. The build of commit 29a938f (rows 47a and
 47b) gave SIGNOFF PASS at both levels and passed flat timing and the
 strict antenna check at both, and failed the clock estimate's limits.
+The build of commit 1da8005, with the partitions' clock pins' hold
+uncertainty in the top's constraints (rows 48a and 48b), gave the
+partition's figures again; its top was stopped after the route stage and
+not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -839,3 +843,25 @@ strict antenna check at both, and failed the clock estimate's limits.
      - 0 (sign-off drc)
      - 403,334
      - Release 1.3 mends, fourth pass
+   * - 48a
+     - 1da8005
+     - pea_part
+     - sign-off: SIGNOFF PASS; strict antenna check: 0 gates over (same figures as row 47a)
+     - +0.145
+     - 0
+     - +0.072
+     - 0 (global route)
+     - 0 (sign-off drc)
+     - 426,740
+     - The partitions' clock pins' hold uncertainty
+   * - 48b
+     - 1da8005
+     - pea_top
+     - route stage (stopped at the start of the ECO; not signed off)
+     - +0.170
+     - 0
+     - +0.051
+     - 0 (global route)
+     - 651 (route stage markers)
+     -
+     - The partitions' clock pins' hold uncertainty

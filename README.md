@@ -25,6 +25,13 @@ estimate fails** the limits of release 1.3's build: the partition's slew
 is 12.1% off extraction against 11.7%, and the top's arrival 17.2% against
 13.8%. `make signoff` therefore fails on this build, which is not a
 release; release 1.1 (commit 41692f0) stays the last signed-off release.
+Commit 1da8005 gives the partitions' clock pins in the top's constraints
+a hold uncertainty beside their setup one (see Known issues). The
+partition does not read those constraints, and its rebuild at commit
+1da8005 gave the same sign-off figures; the top has not been taken
+through sign-off with them, so the top's rows below are of constraints
+that timed hold at the partitions' inputs without uncertainty (run record
+"The partitions' clock pins' hold uncertainty").
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
@@ -151,12 +158,37 @@ Open (signoff/pending):
   only a data pin while the slew check reads a clock pin 0.033 ns inside
   the limit).
 
+Known issues:
+
+- `pea_top:sdc:uncertainty/func` and `pea_top:sdc:uncertainty/shift`:
+  the top's constraints gave `u_part0/clk` to `u_part3/clk` a setup
+  uncertainty (0.335 ns) with `-setup` alone, which removes the clocks'
+  hold uncertainty at those pins, so every hold check at a partition
+  input had none instead of 0.05 ns. Commit 1da8005 gives the pins
+  `-hold 0.05` as well (design review G13). Not signed off: the top
+  built with it was stopped after its route stage, since on the machine
+  of that build the stages took about twice their earlier time and the
+  top could not reach sign-off within the build's time. On that build's
+  global-route database, whose stage figures equal the 29a938f build's
+  (setup +0.002 ns, hold +0.050 ns), the worst hold at a partition input
+  reads +0.258 ns at fast and +0.878 ns at slow with the 0.05 ns
+  counted; the top's sign-off hold on the 29a938f build (+0.102 ns) ends
+  at a register inside the top.
+- The flow's hold margin at the SRAMs sets 0.3 ns of hold uncertainty on
+  their clock pins with `-hold` alone from the tree stage on, which
+  removes the clocks' 0.255 ns of setup uncertainty there in the flow's
+  own timing; sign-off times those pins with both (design review G14).
+  Not mended: a mend changes both levels' layouts.
+
 ## Releases
 
 The build of commit 29a938f gives SIGNOFF PASS at both levels, passes
 flat timing and the strict antenna check at both, and fails the clock
 estimate's limits (run record "Release 1.3 mends, fourth pass"); it is not
-a release. The build of commit 2324f2c gave SIGNOFF PASS at both levels
+a release. The build of commit 1da8005 (the partitions' clock pins' hold
+uncertainty) gave the partition's sign-off figures again, and its top was
+stopped after its route stage without sign-off (run record "The
+partitions' clock pins' hold uncertainty"). The build of commit 2324f2c gave SIGNOFF PASS at both levels
 and failed flat timing on the partitions' clock arrival (run record
 "Release 1.3 mends, third pass"). The build of commit
 3ab625e (the SRAMs' antenna diodes; the same partition) did not take its
