@@ -168,7 +168,7 @@ Known issues:
   `-hold 0.05` as well (design review G13). Not signed off: the top
   built with it was stopped after its route stage, since on the machine
   of that build the stages took about twice their earlier time and the
-  top could not reach sign-off within the build's time. On that build's
+  top could not reach sign-off within the time set for that build. On that build's
   global-route database, whose stage figures equal the 29a938f build's
   (setup +0.002 ns, hold +0.050 ns), the worst hold at a partition input
   reads +0.258 ns at fast and +0.878 ns at slow with the 0.05 ns
@@ -177,7 +177,8 @@ Known issues:
 - The flow's hold margin at the SRAMs sets 0.3 ns of hold uncertainty on
   their clock pins with `-hold` alone from the tree stage on, which
   removes the clocks' 0.255 ns of setup uncertainty there in the flow's
-  own timing; sign-off times those pins with both (design review G14).
+  own timing; sign-off times those pins with the clocks' setup and hold
+  uncertainty (design review G14).
   Not mended: a mend changes both levels' layouts.
 
 ## Releases
