@@ -161,19 +161,19 @@ Open (signoff/pending):
 Known issues:
 
 - `pea_top:sdc:uncertainty/func` and `pea_top:sdc:uncertainty/shift`:
-  the top's constraints gave `u_part0/clk` to `u_part3/clk` a setup
-  uncertainty (0.335 ns) with `-setup` alone, which removes the clocks'
-  hold uncertainty at those pins, so every hold check at a partition
-  input had none instead of 0.05 ns. Commit 1da8005 gives the pins
-  `-hold 0.05` as well (design review G13). Not signed off: the top
-  built with it was stopped after its route stage, since on the machine
-  of that build the stages took about twice their earlier time and the
-  top could not reach sign-off within the time set for that build. On that build's
-  global-route database, whose stage figures equal the 29a938f build's
-  (setup +0.002 ns, hold +0.050 ns), the worst hold at a partition input
-  reads +0.258 ns at fast and +0.878 ns at slow with the 0.05 ns
-  counted; the top's sign-off hold on the 29a938f build (+0.102 ns) ends
-  at a register inside the top.
+  the top's constraints give `u_part0/clk` to `u_part3/clk` a setup
+  uncertainty of 0.335 ns and a hold uncertainty of 0.05 ns, since an
+  uncertainty on a pin replaces the clock's there for setup and hold alike
+  (design review G13). The top has not been signed off with these
+  constraints: its build was stopped after its route stage (run record
+  "The partitions' clock pins' hold uncertainty"), and the top's figures
+  in the table are of the build of commit 29a938f, whose constraints set
+  no hold uncertainty at those pins. On the top's global-route database
+  built with them, whose stage figures equal the 29a938f build's (setup
+  +0.002 ns, hold +0.050 ns), the worst hold at a partition input reads
+  +0.258 ns at fast and +0.878 ns at slow with the 0.05 ns counted; the
+  top's sign-off hold on the 29a938f build (+0.102 ns) ends at a register
+  inside the top.
 - The flow's hold margin at the SRAMs sets 0.3 ns of hold uncertainty on
   their clock pins with `-hold` alone from the tree stage on, which
   removes the clocks' 0.255 ns of setup uncertainty there in the flow's
