@@ -1070,16 +1070,28 @@ wrap's layer along its row, and the clock crosses and follows the wrap's
 raised run on Metal3 and Metal4: bound to Metal4 and Metal5, the clock nets
 beside the gated tree's root could not pass it. Leaf nets within 100 um of
 their buffer keep the default rule. The tree stage estimates clock wires
-with the values that they get (``CLOCK_WIRE_RC``): the capacitance of the
-rule's Metal5 and Metal4 runs fitted to sign-off's slow extraction of the
-rule's nets (scripts/rc_fit.py), and one resistance for both directions,
-the value that brings the estimate of the ten longest clock nets nearest
-that extraction (``make clock-estimate``). The resistance is several times
-the wire's own, because it carries each load's via stack. On the build of
-release 1.3 the estimate of the 20 longest clock nets came within 3.6%
-(partition) and 4.7% (top) of extraction in arrival at their farthest
-load; the top's driver-to-load delays differed by up to 26%, which one
-value per unit length cannot follow (run record "Release 1.3").
+with the values that they get (``CLOCK_WIRE_RC``, horizontal, then
+vertical): the capacitance of the rule's Metal5 and Metal4 runs fitted to
+sign-off's slow extraction of the rule's nets (scripts/rc_fit.py), and a
+resistance that carries the via stacks on each path as well as the wire.
+The partition takes one resistance for each direction, 1.016 ohm/um across
+and 2.163 ohm/um up and down: the fit of the path from each rule net's
+driver to its farthest load against the path's horizontal and vertical
+extent (scripts/rc_fit.py), since a vertical run takes Metal4 between the
+horizontal runs on Metal3 and Metal5 and each turn adds two via levels. The
+top takes 0.6 ohm/um both ways, the value that brings the estimate of its
+ten longest clock nets nearest extraction (``make clock-estimate``); they
+are the trunk's repeated nets of 800 to 950 um, mostly one horizontal run
+each, whose paths read 0.57 to 0.66 ohm/um, while the path fit over all
+the top's rule nets, most of them 100 to 400 um long, reads 0.78 ohm/um
+across. Fitted on the build of commit 29a938f (partition) and on the routed
+top of the build of commit 1da8005, these values put the 20 longest clock
+nets within 2.5% (partition) and 11.8% (top) of extraction in arrival at
+their farthest load, 6.2% and 15.0% in driver-to-load delay and 11.1% and
+33.8% in slew there, against 2.1%, 16.9%, 6.9%, 18.9%, 12.1% and 38.4% with
+one resistance for both directions of 1.1 and 0.806 ohm/um (run record
+"The clock wires' estimate"). Single nets stay off by their own detours and
+via stacks, which one value per unit length in each direction cannot follow.
 
 The top's registers are sparse outside the south centre, and the builder
 hung some of them, and some of its leaf buffers, up to 1.4 mm from the

@@ -72,13 +72,20 @@ export TAPS_FILE =
 # rule, as at the top (flow/pea_top.mk). Bound to Metal4 and Metal5, or
 # with twice the spacing on Metal5 as well, they left one tile of the
 # lanes' rows over by one track after global routing. The clock wires'
-# estimate comes from 'make clock-estimate' on a trial route of the rule
-# (run record "Release 1.3"): 1.1 ohm/um both ways, 0.143 and 0.139 fF/um.
+# estimate (horizontal, then vertical ohm and fF per um) takes one
+# resistance for each direction: a vertical run takes Metal4 between the
+# horizontal runs on Metal3 and Metal5, and each turn adds two via levels.
+# The resistances are scripts/rc_fit.py --rule's fit of the path from each
+# rule net's driver to its farthest load against the path's horizontal and
+# vertical extent, on sign-off's slow extraction of the build of commit
+# 29a938f (95 nets): 1.016 and 2.163 ohm/um. The capacitances, 0.143 and
+# 0.139 fF/um, come from a trial route of the rule (run record "Release
+# 1.3").
 export CLOCK_RULE_UM = 100
 export CLOCK_RULE_LAYERS = Metal3 Metal4 Metal5
 export CLOCK_RULE_SPACED_LAYERS = Metal4
 export CLOCK_ROUTING_LAYERS = Metal3-Metal5
-export CLOCK_WIRE_RC = 1.1 0.143 1.1 0.139
+export CLOCK_WIRE_RC = 1.016 0.143 2.163 0.139
 
 # placement
 export PLACE_DENSITY = 0.60

@@ -94,17 +94,21 @@ export WIRE_SIGNAL_RC = 0.766 0.196
 # top's 640, the longest 930 um) take the clock rule: twice the width on
 # Metal3 to Metal5 and twice the spacing on Metal4, and global routing keeps
 # clock nets to Metal3 to Metal5 (run record "Release 1.3"). The clock
-# wires' estimate (horizontal, then vertical ohm and fF per um) is fitted by
-# scripts/rc_fit.py --rule to sign-off's slow extraction of the top's own
-# 313 rule nets (107 mm) on the build of commit 92320db. The partition's
-# trial-route values (1.1 ohm/um) had put the top's 20 longest clock nets up
-# to 14.9% off in arrival and 64.6% in slew (run record "Release 1.3 mends,
-# second pass").
+# wires' estimate is given horizontal, then vertical, in ohm and fF per um.
+# Its capacitances are scripts/rc_fit.py --rule's fit to sign-off's slow
+# extraction of the top's own 313 rule nets (107 mm) on the build of commit
+# 92320db. Its resistance, 0.6 ohm/um both ways, is the one of 'make
+# clock-estimate' that brings the estimate of the top's 10 longest clock
+# nets nearest extraction on the build of commit 29a938f. Those are the
+# trunk's repeated nets of 800 to 950 um, whose path from driver to
+# farthest load reads 0.57 to 0.66 ohm/um; the path fit over all the top's
+# rule nets, most of them 100 to 400 um long, gives 0.78 ohm/um across and
+# 1.09 up and down.
 export CLOCK_RULE_UM = 100
 export CLOCK_RULE_LAYERS = Metal3 Metal4 Metal5
 export CLOCK_RULE_SPACED_LAYERS = Metal4
 export CLOCK_ROUTING_LAYERS = Metal3-Metal5
-export CLOCK_WIRE_RC = 0.806 0.142 0.806 0.149
+export CLOCK_WIRE_RC = 0.6 0.142 0.6 0.149
 
 # placement
 # The top's logic gathers round the microcode SRAM and the mover, and at 0.55
@@ -150,12 +154,14 @@ export CLOCK_INSERTION_NS =
 # insertion's 0.43, and by sg13g2_dlygate4sd1_1 alone 0.40. On the routed
 # top of the build of commit 92320db, sign-off's extraction read the four
 # pins' lead 1.247 to 1.279 ns at slow and 0.605 to 0.627 ns at fast, 0.047
-# and 0.052 ns longer on average than this wire estimate (CLOCK_WIRE_RC
-# above) read on the same database, so the tree stage aims that much below
-# the insertion delay.
+# and 0.052 ns longer on average than that build's wire estimate (0.806
+# ohm/um) read on the same database. On the routed top of the build of
+# commit 1da8005, the wire estimate above reads the lead 0.0055 ns longer
+# at slow and 0.0030 ns at fast than that one, so the tree stage aims 0.042
+# and 0.049 ns below the insertion delay.
 export CLOCK_EARLY_PINS = clk u_part*/clk
 export CLOCK_LEAD_CELLS = sg13g2_buf_16 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1
-export CLOCK_EARLY_EXTRACTION_NS = -0.047 -0.052
+export CLOCK_EARLY_EXTRACTION_NS = -0.042 -0.049
 # Each partition clock pin is driven by the cell that the partition's
 # constraints name as its clock port's driver. A trim buffer beside it takes,
 # in the ECO stage, the drive strength that lands the pin's lead on the

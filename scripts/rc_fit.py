@@ -15,11 +15,13 @@ With --rule, only the nets that carry that non-default rule are fitted (the
 clock rule's nets of flow/cts.tcl), by one capacitance for the horizontal
 runs on Metal3 and Metal5, one for the vertical runs on Metal4 and one for
 the pin access on Metal2, over the nets with at least 50 um of wire; at
-least 20 such nets are needed. Their
-resistance is fitted to the resistance of the path from each net's driver
-to its farthest load against the distance between them, vias included.
-The clock wires' estimate (CLOCK_WIRE_RC) takes that resistance both ways,
-and the horizontal and vertical capacitances.
+least 20 such nets are needed. Their resistance is fitted to the
+resistance of the path from each net's driver to its farthest load, vias
+included, first against the distance between them, then against its
+horizontal and vertical extents, one resistance for each direction. The
+clock wires' estimate (CLOCK_WIRE_RC, horizontal, then vertical ohm and
+fF per um) is printed with the resistance of each direction and the
+horizontal and vertical capacitances.
 """
 import sys
 
@@ -179,7 +181,7 @@ def main():
         # The resistance that a load sees is the path to it, vias included, so
         # the clock wires' resistance is fitted to the path from each net's
         # driver to its farthest load against the distance between them.
-        paths, distances = [], []
+        paths, distances, extents = [], [], []
         keys = {name.replace("\\", ""): key for key, name in graphs["_names"].items()}
         for net in block.getNets():
             net_rule = net.getNonDefaultRule()
@@ -201,24 +203,31 @@ def main():
                 found, x, y = inst.findITerm(pin).getAvgXY()
                 return x / 1000.0, y / 1000.0
             driver_x, driver_y = place(graph["driver"])
-            far, far_value = 0.0, None
+            far, far_value, far_extent = 0.0, None, None
             for load, value in reached.items():
                 x, y = place(load)
                 distance = abs(x - driver_x) + abs(y - driver_y)
                 if distance > far:
-                    far, far_value = distance, value
+                    far, far_value, far_extent = distance, value, (abs(x - driver_x), abs(y - driver_y))
             if far >= 50.0 and far_value is not None:
                 distances.append(far)
                 paths.append(far_value)
+                extents.append(far_extent)
         if len(paths) < needed:
             sys.exit(f"rc_fit: only {len(paths)} nets of rule {rule} with a path of 50 um or more to a load")
-        distances, paths = np.array(distances), np.array(paths)
+        distances, paths, extents = np.array(distances), np.array(paths), np.array(extents)
         path_fit = float(distances @ paths / (distances @ distances))
         print(f"rc_fit: {len(paths)} nets of rule {rule}: {path_fit:.4f} ohm/um from driver to farthest load, "
               f"{distances.sum() / 1e3:.1f} mm")
+        (across, upward), *_ = np.linalg.lstsq(extents, paths, rcond=None)
+        if across <= 0.0 or upward <= 0.0:
+            sys.exit(f"rc_fit: no positive resistance for each direction ({across:.4f}, {upward:.4f} ohm/um)")
+        print(f"rc_fit: {len(paths)} nets of rule {rule}: {across:.4f} ohm/um across and {upward:.4f} ohm/um "
+              f"up and down from driver to farthest load, {extents[:, 0].sum() / 1e3:.1f} and "
+              f"{extents[:, 1].sum() / 1e3:.1f} mm")
         table = dict(zip(columns, fit))
-        print("rc_fit: CLOCK_WIRE_RC = %.3f %.3f %.3f %.3f" % (path_fit, table["Metal3+Metal5"] * 1e3,
-                                                            path_fit, table["Metal4"] * 1e3))
+        print("rc_fit: CLOCK_WIRE_RC = %.3f %.3f %.3f %.3f" % (across, table["Metal3+Metal5"] * 1e3,
+                                                            upward, table["Metal4"] * 1e3))
 
 
 main()
