@@ -1080,18 +1080,21 @@ driver to its farthest load against the path's horizontal and vertical
 extent (scripts/rc_fit.py), since a vertical run takes Metal4 between the
 horizontal runs on Metal3 and Metal5 and each turn adds two via levels. The
 top takes 0.6 ohm/um both ways, the value that brings the estimate of its
-ten longest clock nets nearest extraction (``make clock-estimate``); they
-are the trunk's repeated nets of 800 to 950 um, mostly one horizontal run
-each, whose paths read 0.57 to 0.66 ohm/um, while the path fit over all
+ten longest clock nets nearest extraction (``make clock-estimate``); seven
+of them are the trunk's repeated nets of 800 to 950 um, mostly one
+horizontal run each, whose paths read 0.57 to 0.73 ohm/um, and three the
+gated tree's leaf nets at 0.67 to 0.74 ohm/um, while the path fit over all
 the top's rule nets, most of them 100 to 400 um long, reads 0.78 ohm/um
-across. Fitted on the build of commit 29a938f (partition) and on the routed
-top of the build of commit 1da8005, these values put the 20 longest clock
-nets within 2.5% (partition) and 11.8% (top) of extraction in arrival at
-their farthest load, 6.2% and 15.0% in driver-to-load delay and 11.1% and
-33.8% in slew there, against 2.1%, 16.9%, 6.9%, 18.9%, 12.1% and 38.4% with
-one resistance for both directions of 1.1 and 0.806 ohm/um (run record
-"The clock wires' estimate"). Single nets stay off by their own detours and
-via stacks, which one value per unit length in each direction cannot follow.
+across. On the build of commit 912ac23, built with these values, the
+estimate of the partition's 20 longest clock nets came within 2.1% of
+sign-off's slow extraction in arrival at their farthest load, 5.7% in
+driver-to-load delay and 9.8% in slew there, and on that build's routed
+top before its ECO within 11.1%, 14.0% and 28.2%; with one resistance for
+both directions (1.1 and 0.806 ohm/um), the build of commit 29a938f read
+2.1%, 6.9% and 12.1% (partition) and 17.2%, 19.0% and 36.9% (top) (run
+record "The clock wires' estimate"). Single nets stay off by their own
+detours and via stacks, which one value per unit length in each direction
+cannot follow.
 
 The top's registers are sparse outside the south centre, and the builder
 hung some of them, and some of its leaf buffers, up to 1.4 mm from the

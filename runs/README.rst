@@ -24,7 +24,9 @@ strict antenna check at both, and failed the clock estimate's limits.
 The build of commit 1da8005, with the partitions' clock pins' hold
 uncertainty in the top's constraints (rows 48a and 48b), gave the
 partition's figures again; its top was stopped after the route stage and
-not signed off.
+not signed off. The build of commit 912ac23, with the clock wires'
+estimate fitted for each level (rows 49a and 49b), gave SIGNOFF PASS and
+the clock estimate's limits for the partition; its top was not finished.
 
 .. list-table::
    :header-rows: 1
@@ -865,3 +867,25 @@ not signed off.
      - 651 (route stage markers)
      -
      - The partitions' clock pins' hold uncertainty
+   * - 49a
+     - 912ac23
+     - pea_part
+     - sign-off: SIGNOFF PASS; clock estimate: PASS (2.1%, 5.7%, 9.8%); strict antenna check: 0 gates over
+     - +0.138
+     - 0
+     - +0.069
+     - 0 (global route)
+     - 0 (sign-off drc)
+     - 426,780
+     - The clock wires' estimate
+   * - 49b
+     - 912ac23
+     - pea_top
+     - route stage, timed on sign-off's extraction of its routed database; clock estimate there: 11.1%, 14.0%, 28.2% (not finished, not signed off)
+     - +0.343
+     - 0
+     - +0.054
+     - 0 (global route)
+     - 851 (route stage markers)
+     -
+     - The clock wires' estimate

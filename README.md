@@ -33,6 +33,17 @@ through sign-off with them, so the top's rows below are of constraints
 that timed hold at the partitions' inputs without uncertainty (run record
 "The partitions' clock pins' hold uncertainty").
 
+Commit 912ac23 mends the clock estimate in the flow of both levels (run
+record "The clock wires' estimate"), so the flow from it on builds a new
+layout. Its partition, built from an empty build folder at `THREADS=8`,
+gives SIGNOFF PASS (setup +0.138 ns, hold +0.069 ns) and passes `make
+clock-estimate` at 2.1%, 5.7% and 9.8%; its top, built at `THREADS=12`,
+has not been finished, and on its routed database before the ECO the
+top's estimate reads 11.1%, 14.0% and 28.2% off sign-off's extraction.
+Until that top is finished and signed off, the build of commit 29a938f is
+the last finished layout and the table's figures are its own, except
+where a row names the build of commit 912ac23.
+
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
 | Sign-off, pea_part | SIGNOFF PASS | SIGNOFF PASS (29 checks) | partition sign-off |
@@ -56,7 +67,7 @@ that timed hold at the partitions' inputs without uncertainty (run record
 | Port registers from their mean | at most 0.5 ns | 0.242 ns (top `clk`), 0.145 ns (`lite_clk`), 0.196 ns (partition) | sign-off `clocks` |
 | `lite_clk` edge against `clk` at the pins | given in the integration notes | at most 0.104 ns early and 0.833 ns late at fast (0.370 and 2.292 ns at slow) | `make lite-phase` on the top's sign-off layout |
 | Window time at `LANES` = 8 and 6 | 2,286 cycles | 2,286 cycles at both (3.5556 and 2.6667 pixels per cycle) | `make lanes8-throughput` (RTL) |
-| Clock estimate against extraction, 20 longest clock nets | within about 5%, and no further off than on release 1.3's build (partition 3.0%, 8.4%, 11.7%; top 13.8%, 30.9%, 47.1% in arrival, delay and slew) | partition: arrival 2.1%, delay 6.9%, slew 12.1%; top: arrival 17.2%, delay 19.0%, slew 36.9% (**open**; the check fails on the partition's slew and the top's arrival) | `make clock-estimate` |
+| Clock estimate against extraction, 20 longest clock nets | within about 5%, and no further off than on release 1.3's build (partition 3.0%, 8.4%, 11.7%; top 13.8%, 30.9%, 47.1% in arrival, delay and slew) | build of commit 29a938f: partition 2.1%, 6.9%, 12.1%; top 17.2%, 19.0%, 36.9% (the check fails on the partition's slew and the top's arrival). Build of commit 912ac23: partition 2.1%, 5.7%, 9.8% (passes); top not finished, 11.1%, 14.0%, 28.2% on its routed database before the ECO (**open**) | `make clock-estimate`; scripts/clock_estimate.tcl on the top's routed database |
 | Partition after global route | no congested tile | 0 congested tiles; setup -0.009 ns, hold +0.057 ns | partition global-route stage |
 | Top after global route | no congested tile, timing near closure | 0 congested tiles; setup +0.002 ns, hold +0.050 ns | top global-route stage |
 | Top after its ECO | no routing marker, no antenna net | 0 markers, 0 antenna nets, all 14,656 signal nets routed again, 59 far register clock pins buffered | top ECO stage |
@@ -142,14 +153,23 @@ Closed:
 
 Open (signoff/pending):
 
-- the clock estimate of the longest clock nets on the build of commit
-  29a938f: the top's reads 17.2% in arrival, 19.0% in delay and 36.9% in slew off extraction, and the
-  partition's 12.1% in slew, against about 5%; `make clock-estimate` fails
-  where a figure is further off than on release 1.3's build (top's
-  arrival over 13.8%, partition's slew over 11.7%), so `make signoff`
-  fails on it, the only step of it that fails on this build. One resistance per unit length does not follow the
-  top's long clock nets, whose loads' via stacks and routed detours
-  differ; no mend exists yet;
+- the clock estimate of the longest clock nets: on the build of commit
+  29a938f, the last finished layout, the top's reads 17.2% in arrival,
+  19.0% in delay and 36.9% in slew off extraction and the partition's
+  12.1% in slew, and `make clock-estimate` fails where a figure is further
+  off than on release 1.3's build (top's arrival over 13.8%, partition's
+  slew over 11.7%), so `make signoff` fails on it, the only step of it
+  that fails on that build. Commit 912ac23 fits the clock wires' estimate
+  for each level: the partition takes a resistance for each direction
+  (1.016 ohm/um across, 2.163 up and down), since its vertical runs take
+  Metal4 between horizontal runs on Metal3 and Metal5 and each turn adds
+  two via levels, and the top 0.6 ohm/um both ways, the value that `make
+  clock-estimate`'s fit finds nearest extraction on the top's 10 longest
+  clock nets, most of them the trunk's repeated nets. The partition of that build passes
+  the check (2.1%, 5.7%, 9.8%); its top has not been finished (11.1%,
+  14.0% and 28.2% on its routed database). The aim of about 5% is not met
+  at either level: one value per unit length in each direction cannot
+  follow each net's own detours and via stacks;
 - no build since release 1.1 is a signed-off release, and no `--release`
   run was made on the build of commit 29a938f;
 - the timer under the sign-off command does not apply the constraints'
@@ -183,7 +203,10 @@ Known issues:
 
 ## Releases
 
-The build of commit 29a938f gives SIGNOFF PASS at both levels, passes
+The build of commit 912ac23 (the clock wires' estimate fitted for each
+level) gave SIGNOFF PASS and passed the clock estimate's limits for the
+partition; its top has not been finished (run record "The clock wires'
+estimate"). The build of commit 29a938f gives SIGNOFF PASS at both levels, passes
 flat timing and the strict antenna check at both, and fails the clock
 estimate's limits (run record "Release 1.3 mends, fourth pass"); it is not
 a release. The build of commit 1da8005 (the partitions' clock pins' hold
@@ -205,7 +228,11 @@ Release 1.1 is commit 41692f0, built and signed off (run record "Release
 1.1: the wrap's inverters, the top's clock leaves and the SRAM pins"), and
 is the last signed-off release. Release 1.0 is commit e294796, whose clean
 build fails the top's sign-off (run record "Release 1.0 from a clean
-checkout"). `make signoff THREADS=8` rebuilds every level to GDS, runs the
+checkout"). From commit 912ac23 on, a layout is built with `make
+pea_part-gds pea_part-abstract THREADS=8`, then `make pea_top-gds
+pea_top-abstract THREADS=12`; the layout repeats only at a fixed thread
+count. `make signoff` then brings every level up to date
+(on that build folder it redoes nothing), runs the
 sign-off command on both levels and the project's checks, draws the
 pictures in doc/img, and writes the hand-off views to build/views: GDS,
 LEF, Liberty (slow, typical, fast), the netlist with scan, SPEF (slow,
@@ -226,7 +253,7 @@ SG13G2 kit in `$PDK_ROOT`.
 | Command | Does |
 | --- | --- |
 | `make ci` | the test command: generated cases, each level's flow settings from every make that starts it, the window time at `LANES` = 8 and 6, the antenna check on a generated layout, sign-off lock, design, bench, mutants and coverage at both levels, partition flow through placement, early constraint runs, floorplan and scan check |
-| `make signoff THREADS=8` | both levels from a clean checkout to GDS, the sign-off command on each level, the project's own checks, the pictures and the hand-off views; it fails unless every level gives SIGNOFF PASS and every check passes |
+| `make signoff` | both levels to GDS where the build folder is not up to date (from a clean checkout, build the partition at `THREADS=8` and the top at `THREADS=12` first, as above), the sign-off command on each level, the project's own checks, the pictures and the hand-off views; it fails unless every level gives SIGNOFF PASS and every check passes |
 | `make pea_part-gds`, `make pea_top-gds` | the flow of one level to GDS (the top builds the partition's views first); stage targets such as `pea_top-place` stop earlier |
 | `make lanes8-throughput` | the 3x3 filter's window time at `LANES` = 8 and 6 on copies of the RTL, which must be 2,286 cycles, with every result beat checked against the model |
 | `make views` | the hand-off views of both levels in build/views, listed in build/views/manifest.tsv |
