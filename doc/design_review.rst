@@ -539,9 +539,15 @@ E5, E13, E16, E17, E18, G2, G4, G5, G9, G11 and G14.
        Metal3 to Metal5, at both levels, and the tree stage estimates clock
        wires with values fitted to extraction of those nets. On the
        release build: partition within 3.6% in arrival and 9.7% in delay;
-       top within 4.7% in arrival but 25.9% in delay. Open: the build of
-       commit 2fd6a15 reads the top within 13.8% in arrival, 18.8% in delay
-       and 35.5% in slew, the partition within 2.7%, 6.8% and 12.1%.
+       top within 4.7% in arrival but 25.9% in delay. The partition takes
+       a resistance for each direction, since its vertical runs on Metal4
+       add two via levels at each turn, and the top the resistance of its
+       long trunk nets (commit 912ac23): the build of commit 912ac23 reads
+       the partition within 2.1% in arrival, 5.7% in delay and 9.8% in
+       slew, and its top, on its routed database before the ECO, within
+       11.1%, 14.0% and 28.2% (the build of commit 29a938f: 2.1%, 6.9%,
+       12.1% and 17.2%, 19.0%, 36.9%). Open: the aim of about 5%, and the
+       top of that build is not finished.
      - ``make clock-estimate`` (estimate against extraction of the 20
        longest clock nets of each level), the global-route stage's
        congestion report

@@ -283,8 +283,10 @@ The clock nets of both levels that reach over 100 um from their driver are
 routed with a non-default rule, twice the width on Metal3 to Metal5 and
 twice the spacing on Metal4, and every clock net keeps to Metal3 to Metal5.
 The tree stage builds each clock net to 0.225 ns of slew at slow on an
-estimate fitted to extraction of those wires (1.1 ohm/um, 0.143 fF/um
-horizontal and 0.139 fF/um vertical; specification, Timing budgets). The
+estimate fitted to extraction of those wires (partition: 1.016 ohm/um
+across and 2.163 ohm/um up and down, 0.143 fF/um horizontal and 0.139
+fF/um vertical; top: 0.6 ohm/um both ways, 0.142 and 0.149 fF/um;
+specification, Timing budgets). The
 partition's abstract does not show the rule: its LEF blocks the layers that
 it occupies, as for any routed wire.
 
