@@ -218,14 +218,20 @@ remove_fillers
 # Route globally again and open an incremental session
 # The guides in the routed database miss pins of some nets, which stops the
 # repair (RSZ-0074), so the global route is rebuilt first. Unchanged nets keep
-# sign-off's parasitics, and changed ones get global-route estimates.
+# sign-off's parasitics, and changed ones get global-route estimates. The
+# incremental session allows congestion while the repairs run: on the top,
+# the hold repair's first pass placed a buffer beside the gated tree's root
+# gate, among the roots' delay cells, and the session's reroute of the nets
+# that the placer moved read that tile 149 tracks over and stopped the stage
+# (GRT-0232), while the same repair run to its end left two tiles one track
+# over. The session's end reports what is left (congestion report below).
 set_flow_routing_layers
 foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set congestion_report $reports/${stage}_congestion.rpt
 global_route -congestion_report_file $congestion_report -allow_congestion
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 estimate_parasitics -global_routing
 read_signoff_parasitics
 
