@@ -547,7 +547,9 @@ E5, E13, E16, E17, E18, G2, G4, G5, G9, G11 and G14.
        slew, and its top, on its routed database before the ECO, within
        11.1%, 14.0% and 28.2% (the build of commit 29a938f: 2.1%, 6.9%,
        12.1% and 17.2%, 19.0%, 36.9%). Open: the aim of about 5%, and the
-       top of that build is not finished.
+       top of that build, which stopped in its ECO stage on a global-route
+       overflow in the hold repair (the ECO's incremental session allows
+       congestion from commit e8a9b4a, not yet run to the end).
      - ``make clock-estimate`` (estimate against extraction of the 20
        longest clock nets of each level), the global-route stage's
        congestion report

@@ -179,3 +179,43 @@ clock-estimate``, read:
 The ECO stage landed the four partition clock pins' leads at 1.184 to
 1.217 ns at slow and 0.534 to 0.560 ns at fast against the partition's
 1.202 and 0.520 ns, each with a sg13g2_buf_4 trim buffer.
+
+The top's ECO stage stopped three minutes in, in its hold repair:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 214 endpoints with hold violations.
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+   Error: eco.tcl, 286 GRT-0232
+
+   violation type: Horizontal congestion
+     srcs: net:clknet_leaf_128_clock_gated_regs net:net10992
+     comment: capacity:52 usage:201 overflow:149
+     bbox = (4298.4000, 230.4000) - (4305.6000, 237.6000) on Layer -
+
+The ECO's new global route of the whole top, before any repair, leaves no
+congested tile (a run of ``flow/eco.tcl`` up to that route on the same
+``10_route.odb`` wrote no congestion report). Run again up to the hold
+repair, the stage gives the same error. The hold repair's first pass
+placed 70 sg13g2_dlygate4sd3_1, nearly all in the south strip, one of them
+(``hold10999``) at 4298.40, 230.58 um, in that tile, beside the gated
+tree's root gate ``u_cg_core.u_gate``; there the tree stage had packed
+the roots and their delay cells, about twenty sg13g2_buf_16 and
+sg13g2_buf_8 on the clock rule's nets, into some 40 by 40 um
+(``clock_delay_14`` to ``clock_delay_25`` at x 4,304 to 4,340 um). After the
+placer made room for the new cells, the incremental global route of the
+nets that moved reported the tile 149 tracks over. On the build of commit
+29a938f the same stage passed; its tree stage put 14 delay cells there,
+this one 13, and its clock arrivals differ, so the hold repair visits other
+endpoints.
+
+The ECO's global route before the repairs already allows congestion; its
+incremental session did not. Run again on the same ``10_route.odb`` with
+``global_route -start_incremental -allow_congestion``, the hold repair ran
+to its end (201 hold buffers, hold +0.101 ns on the flow's estimate), and
+``global_route -end_incremental`` left two tiles of no capacity one track
+over, both on ``net11060`` at the west edge of the staging SRAM
+``u_mover.u_stage_hi.u_macro`` (x 3,175 to 3,197 um, y 202 to 209 um). Commit e8a9b4a takes that flag into the ECO stage of both levels. Its
+top has not been run through the ECO's detailed route and the finish
+stage, and no sign-off or step of ``make signoff`` was run on the top of
+this build.

@@ -26,7 +26,8 @@ uncertainty in the top's constraints (rows 48a and 48b), gave the
 partition's figures again; its top was stopped after the route stage and
 not signed off. The build of commit 912ac23, with the clock wires'
 estimate fitted for each level (rows 49a and 49b), gave SIGNOFF PASS and
-the clock estimate's limits for the partition; its top was not finished.
+the clock estimate's limits for the partition; its top stopped in its
+ECO stage on a global-route overflow in the hold repair.
 
 .. list-table::
    :header-rows: 1
@@ -881,7 +882,7 @@ the clock estimate's limits for the partition; its top was not finished.
    * - 49b
      - 912ac23
      - pea_top
-     - route stage, timed on sign-off's extraction of its routed database; clock estimate there: 11.1%, 14.0%, 28.2% (not finished, not signed off)
+     - route stage, timed on sign-off's extraction of its routed database; clock estimate there: 11.1%, 14.0%, 28.2%; ECO stage stopped on GRT-0232 in the hold repair (not signed off)
      - +0.343
      - 0
      - +0.054

@@ -37,9 +37,14 @@ Commit 912ac23 mends the clock estimate in the flow of both levels (run
 record "The clock wires' estimate"), so the flow from it on builds a new
 layout. Its partition, built from an empty build folder at `THREADS=8`,
 gives SIGNOFF PASS (setup +0.138 ns, hold +0.069 ns) and passes `make
-clock-estimate` at 2.1%, 5.7% and 9.8%; its top, built at `THREADS=12`,
-has not been finished, and on its routed database before the ECO the
-top's estimate reads 11.1%, 14.0% and 28.2% off sign-off's extraction.
+clock-estimate` at 2.1%, 5.7% and 9.8%. Its top, built at `THREADS=12`,
+stopped in its ECO stage: the hold repair's incremental global route
+found one tile beside the gated tree's root gate 149 tracks over
+(GRT-0232). Commit e8a9b4a lets that session allow congestion, with
+which the repair runs to its end on the same database; the top has not
+yet been taken through its ECO and finish stages with it. On the top's
+routed database before the ECO, its estimate reads 11.1%, 14.0% and 28.2%
+off sign-off's extraction.
 Until that top is finished and signed off, the build of commit 29a938f is
 the last finished layout and the table's figures are its own, except
 where a row names the build of commit 912ac23.
@@ -166,8 +171,12 @@ Open (signoff/pending):
   two via levels, and the top 0.6 ohm/um both ways, the value that `make
   clock-estimate`'s fit finds nearest extraction on the top's 10 longest
   clock nets, most of them the trunk's repeated nets. The partition of that build passes
-  the check (2.1%, 5.7%, 9.8%); its top has not been finished (11.1%,
-  14.0% and 28.2% on its routed database). The aim of about 5% is not met
+  the check (2.1%, 5.7%, 9.8%); its top stopped in its ECO stage on a
+  global-route overflow in one tile beside the gated tree's root gate
+  (GRT-0232 in the hold repair; commit e8a9b4a lets the ECO's incremental
+  session allow congestion, not yet run through the ECO and finish
+  stages), after reading 11.1%, 14.0% and 28.2% on its routed database.
+  The aim of about 5% is not met
   at either level: one value per unit length in each direction cannot
   follow each net's own detours and via stacks;
 - no build since release 1.1 is a signed-off release, and no `--release`
@@ -205,8 +214,8 @@ Known issues:
 
 The build of commit 912ac23 (the clock wires' estimate fitted for each
 level) gave SIGNOFF PASS and passed the clock estimate's limits for the
-partition; its top has not been finished (run record "The clock wires'
-estimate"). The build of commit 29a938f gives SIGNOFF PASS at both levels, passes
+partition; its top stopped in its ECO stage on a global-route overflow
+in the hold repair (run record "The clock wires' estimate"). The build of commit 29a938f gives SIGNOFF PASS at both levels, passes
 flat timing and the strict antenna check at both, and fails the clock
 estimate's limits (run record "Release 1.3 mends, fourth pass"); it is not
 a release. The build of commit 1da8005 (the partitions' clock pins' hold
