@@ -33,7 +33,7 @@ through sign-off with them, so the top's rows below are of constraints
 that timed hold at the partitions' inputs without uncertainty (run record
 "The partitions' clock pins' hold uncertainty").
 
-Commit 912ac23 mends the clock estimate in the flow of both levels (run
+Commit 912ac23 fits the clock wires' estimate of each level anew (run
 record "The clock wires' estimate"), so the flow from it on builds a new
 layout. Its partition, built from an empty build folder at `THREADS=8`,
 gives SIGNOFF PASS (setup +0.138 ns, hold +0.069 ns) and passes `make
@@ -44,10 +44,9 @@ found one tile beside the gated tree's root gate 149 tracks over
 which the repair runs to its end on the same database; the top has not
 yet been taken through its ECO and finish stages with it. On the top's
 routed database before the ECO, its estimate reads 11.1%, 14.0% and 28.2%
-off sign-off's extraction.
-Until that top is finished and signed off, the build of commit 29a938f is
-the last finished layout and the table's figures are its own, except
-where a row names the build of commit 912ac23.
+off sign-off's extraction. Until that top is finished and signed off, the
+build of commit 29a938f is the last finished layout and the table's
+figures are its own, except where a row names the build of commit 912ac23.
 
 | Target | Required | Measured | Source |
 | --- | --- | --- | --- |
