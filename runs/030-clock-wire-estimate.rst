@@ -215,7 +215,12 @@ incremental session did not. Run again on the same ``10_route.odb`` with
 to its end (201 hold buffers, hold +0.101 ns on the flow's estimate), and
 ``global_route -end_incremental`` left two tiles of no capacity one track
 over, both on ``net11060`` at the west edge of the staging SRAM
-``u_mover.u_stage_hi.u_macro`` (x 3,175 to 3,197 um, y 202 to 209 um). Commit e8a9b4a takes that flag into the ECO stage of both levels. Its
-top has not been run through the ECO's detailed route and the finish
-stage, and no sign-off or step of ``make signoff`` was run on the top of
-this build.
+``u_mover.u_stage_hi.u_macro`` (x 3,175 to 3,197 um, y 202 to 209 um).
+Commit e8a9b4a takes that flag into the ECO stage of both levels. The
+partition's ECO stage, run again with it in the same build folder (10
+min), wrote a database of the same content, so its finish stage was not
+redone, and its DEF, netlist, LEF, Liberty views and insertion delays are
+byte for byte those of the build of commit 912ac23. The top's ECO stage
+was started again with it; it had not ended when this record was written,
+and no sign-off or step of ``make signoff`` was run on the top of this
+build.
