@@ -221,6 +221,13 @@ partition's ECO stage, run again with it in the same build folder (10
 min), wrote a database of the same content, so its finish stage was not
 redone, and its DEF, netlist, LEF, Liberty views and insertion delays are
 byte for byte those of the build of commit 912ac23. The top's ECO stage
-was started again with it; it had not ended when this record was written,
+was started again with it: its hold repair ran to its end (201 hold
+buffers; slow hold +0.298 ns, fast hold +0.101 ns on sign-off's parasitics
+and the estimate of changed nets), it buffered 69 register clock pins over
+200 um from their drivers, and its incremental global route ended with
+four tiles, beside the root gate and two more in the south strip, reported
+about 190 tracks over. Its detailed route of all 15,026 signal nets went
+from 38,622 markers after the first pass to 2 after the 24th and was still
+running (27th pass) when this build was stopped; the stage did not end,
 and no sign-off or step of ``make signoff`` was run on the top of this
 build.
