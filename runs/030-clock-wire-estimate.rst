@@ -227,7 +227,8 @@ and the estimate of changed nets), it buffered 69 register clock pins over
 200 um from their drivers, and its incremental global route ended with
 four tiles, beside the root gate and two more in the south strip, reported
 about 190 tracks over. Its detailed route of all 15,026 signal nets went
-from 38,622 markers after the first pass to 2 after the 24th and was still
+from 38,622 markers after the first pass to 2 after the 17th, which the
+passes to the 26th left, and was still
 running (27th pass) when this build was stopped; the stage did not end,
 and no sign-off or step of ``make signoff`` was run on the top of this
 build.
